@@ -1,0 +1,702 @@
+.. ===========================================================================
+.. specification.rst : architecture, floorplan and clocking of Tropea-SO
+.. ===========================================================================
+
+=======================
+Tropea-SO specification
+=======================
+
+Tropea-SO is the stream-output unit of a GPU geometry front end. It keeps the
+declared components of post-transform vertices and writes them, in draw order,
+into up to four memory buffers in L2. It is built in ASAP7 for a 1.1 GHz clock
+(909 ps). The GPU has one such unit per geometry front end, two in all.
+
+Four shader clusters each send a 128-bit attribute stream to a partition of
+their own. The partition stores 32 vertices in four SRAM banks and packs every
+primitive into 512-bit words that hold the primitive's memory image for each
+buffer. The top restores draw order across the four partitions, decides in the
+commit loop whether each primitive fits in every enabled buffer, combines the
+committed words into aligned 64-byte lines and writes them through a 512-bit
+AXI4 write master. A 512-bit position bus of the setup unit crosses the top
+through two register stages. Signals, packets, word formats and the reset
+behaviour at the ports are given in the Tropea-SO interface document.
+
+1 Levels and size
+=================
+
+1.1 Levels
+----------
+
+The block is built at two levels, listed in the table below. The partition is
+hardened once and placed four times.
+
+========= ============== ================================ ========== ====================== ========
+Level     Module         Instances                        Own cells  SRAMs                  Layers
+========= ============== ================================ ========== ====================== ========
+top       ``tropea_so``  1                                17,000     10 x fakeram7_64x256   M1 to M7
+partition ``so_cluster`` ``u_cluster0`` to ``u_cluster3`` 25,000     4 x fakeram_256x128    M1 to M5
+========= ============== ================================ ========== ====================== ========
+
+The cell figures are planned estimates. The block holds
+4 x 25,000 + 17,000 = 117,000 cells and 4 x 4 + 10 = 26 SRAMs. The
+specification's cell limits are twice the planned
+figures, 50,000 for the partition and 34,000 for the top's own cells. At most
+28% of the cells may be SLVT. The names of levels, modules, clocks, modes and
+port prefixes are fixed, because the sign-off limits use them.
+
+1.2 Sizing parameter
+--------------------
+
+``LANES`` is the number of dword lanes per buffer in the partition's packers
+and in the output word. It is 4, and values of 2 to 4 are accepted, with the
+packing rate in proportion. It is fixed in the package
+``so_pkg`` for both levels, and is set after the first synthesis to the value
+that brings the partition nearest to 25,000 cells.
+
+1.3 Register estimate of the top
+--------------------------------
+
+The top's planned units hold wide register arrays. Their flip-flops, counted
+from the planned units and the word format, are listed in the table below.
+
+================================================ ======================= ==========
+Array                                            Arithmetic              Flip-flops
+================================================ ======================= ==========
+position stages                                  2 x 513                 1,026
+partition landing registers                      4 x 568                 2,272
+reorder staging buffers                          4 x 567                 2,268
+reorder word metadata                            4 x 64 x 55             14,080
+combiner pending and completed lines             4 x 2 x (528 + 34)      4,496
+line store addresses and dword strobes           64 x (34 + 16)          3,200
+commit loop, working state and per-set products  604 + 64 + 672          1,340
+decoder, word path, AXI master                   estimate                1,500
+total                                                                    30,200
+================================================ ======================= ==========
+
+The flip-flops alone are thus well above the planned 17,000 cells, and with
+the read multiplexers of the metadata and line-store arrays and the four
+rotators the top's own cells are likely to exceed the specification's limit of
+34,000. The reorder metadata is the largest item.
+
+.. note::
+
+   Size after the first synthesis. The first synthesis has not been run, and
+   every cell figure in this specification is an estimate. The planned sizes
+   are corrected after the first synthesis from the cells counted per unit.
+   They are never padded or cut to match an estimate.
+
+2 Clocks, modes and reset
+=========================
+
+2.1 Clock and modes
+-------------------
+
+One clock, ``clk``, drives every register and SRAM of both levels. There are
+no generated or divided clocks. Clock gates are ``ICGx*`` cells behind
+``so_clock_gate``, with the test enable tied to ``scan_en``, so every gated
+register also shifts. The modes are listed in the table below.
+
+===== ========= ====== ================= ===================== =====================
+Mode  scan_en   Period Setup corner      Hold corners          Uncertainty (setup, hold)
+===== ========= ====== ================= ===================== =====================
+func  0         909 ps SS 0.63 V 100 C   SS, FF 0.77 V 0 C     27 ps, 8 ps
+shift 1         10 ns  SS 0.63 V 100 C   SS, FF 0.77 V 0 C     27 ps, 8 ps
+===== ========= ====== ================= ===================== =====================
+
+Derates of 5% early and late apply to cells and nets at every corner. The
+SRAM views exist at the typical corner only (0.7 V, 25 C), so their arcs take
+a derate of 10%, and every figure that rests on them is an estimate. The SRAM
+clock-to-output of 218 ps is thus timed as 240 ps, and its setup and hold of
+50 ps as 55 ps.
+
+2.2 Reset
+---------
+
+The reset is synchronous on both edges. Its register chain is listed in the
+table below, where ``k`` is the first rising edge at which ``rst_n`` is
+sampled low.
+
+=============================================== ======================
+Register                                        Falls just after edge
+=============================================== ======================
+``so_reset_sync`` first stage                   k
+``so_reset_sync`` second stage                  k + 1
+``rst_top_q`` and ``rst_cl_q[0..3]`` in the top k + 2
+``rst_q`` of every unit, top and partitions     k + 3
+=============================================== ======================
+
+The synchroniser stages are plain scan flip-flops, because no ASAP7 scan
+flip-flop has an asynchronous reset. Every ready and valid output of a port,
+and ``axi_idle``, is the driving register ANDed with its unit's ``rst_q``. The
+top's ports therefore follow ``rst_n`` after three edges, and a partition's
+ports follow its own ``rst_n`` after none. Release takes the same path. These
+are the latencies of the Tropea-SO interface, section 5. Only control
+registers are reset. Datapath registers and the two position stages have no
+reset, so the position bus keeps working while the block is in reset.
+
+``rst_n`` is also the reset of the AXI4 write port. The conditions for a reset
+of the block alone are given in the Tropea-SO integration notes.
+
+3 Interface budgets
+===================
+
+3.1 Top
+-------
+
+Each interface has one port prefix and one die edge. Its budgets are listed in
+the table below. Where one figure is given, it applies in both directions,
+ready and response signals included. Delays count from the mean clock arrival
+at the registers, with a ``-min`` of 0. The last column is what remains inside
+the block for pin-to-register paths, 909 - 27 ps less the budget. The clock
+pin is treated in section 8.
+
+==================================== ===== ============ ============ ==========
+Prefix                               Edge  Input delay  Output delay Inside
+==================================== ===== ============ ============ ==========
+``cl0_``, ``cl1_``                   north 360 ps       360 ps       522 ps
+``cl2_``, ``cl3_``                   south 360 ps       360 ps       522 ps
+``cmd_``                             west  450 ps       450 ps       432 ps
+``pos_in_``                          west  400 ps       none         482 ps
+``pos_out_``                         east  none         400 ps       482 ps
+``axi_``                             east  450 ps       450 ps       432 ps
+``rst_n``, ``scan_en``, ``scan_in``  west  40% (364 ps) none         518 ps
+``scan_out``                         east  none         40% (364 ps) 518 ps
+==================================== ===== ============ ============ ==========
+
+A ``-min`` of 0 is cheap only when port registers are not clocked late. A
+register 30 ps behind the mean at FF would need about 45 ps of minimum path
+from its port, which over all input bits is about 3,500 hold buffers. Input
+port registers are therefore clocked at or before the mean arrival and output
+port registers at or after it, within 30 ps.
+
+3.2 Partition
+-------------
+
+Both sides of every partition port are registered, apart from the ``att_``
+ports, which face the die edge. The partition's budgets are derived from the
+top's budgets and the floorplan, and are listed in the table below.
+
+=========================================== ====== ============ ============
+Ports                                       Edge   Input delay  Output delay
+=========================================== ====== ============ ============
+``att_``                                    north  380 ps       380 ps
+``cfg_``, ``out_credit``, ``rst_n``         south  545 ps       none
+``out_``                                    south  none         545 ps
+``scan_en``, ``scan_in``, ``scan_out``      south  40% (364 ps) 40% (364 ps)
+=========================================== ====== ============ ============
+
+The ``att_`` pins stand at most 5 um inside the die edge, so their budget is
+the top's 360 ps plus 20 ps for that wire and a pin buffer. The spine-side
+ports are split at 60% of the period. The top's register, placed in the spine
+strip next to the partition, gets 545 ps for its clock-to-output and at most
+about 150 um of wire. The partition keeps 909 - 27 - 545 = 337 ps for the
+register beside its pin.
+
+4 Partition ``so_cluster``
+==========================
+
+4.1 Units
+---------
+
+The partition is a pipeline from the attribute stream to at most one 512-bit
+word per cycle. Its units, in data-flow order, are listed in the table below.
+
+======================= =====================================================
+Unit                    Function
+======================= =====================================================
+``so_intake``           accepts beats, allocates one of 32 vertex slots,
+                        writes one attribute a cycle, builds primitive
+                        descriptors
+``so_sram_256x128`` (4) bank wrapper around ``fakeram_256x128``
+``so_decl_table``       two draw sets of 32 entries, four strides and a
+                        16-bit draw number, written over ``cfg_``
+``so_decl_seq``         walks each buffer's memory image for every vertex,
+                        reads at most one attribute per bank a cycle, drives
+                        the crossbar selects
+``so_xbar``             16-by-16 dword crossbar from four bank reads to
+                        4 x ``LANES`` lanes, registered in and out
+``so_packer`` (4)       one per buffer, emits slots of ``LANES`` dwords with
+                        gap and padding dwords masked
+``so_out``              forms output words in buffer order, holds 64 credits
+======================= =====================================================
+
+4.2 Bank mapping
+----------------
+
+Attribute ``a`` of vertex slot ``s`` is held in bank ``(a + s) mod 4`` at
+address ``8s + a div 4``. The 32 slots of 32 attributes make 1,024 rows of
+128 bits, which fill the four banks of 256 rows exactly.
+
+A plain mapping of attribute ``a`` to bank ``a mod 4`` fails on points with
+one attribute. Every write then goes to bank 0, and the sequencer's reads of
+four vertices also all go to bank 0, so a cycle needs five accesses of one
+single-port bank. With the slot added to the bank number, successive vertices
+rotate over the four banks, and attribute 0 of four successive slots lies in
+four different banks. The intake has priority on the banks. The sequencer
+skips a bank that is being written and reads another pending entry, and one
+bank read may feed several lanes.
+
+The intake brings one attribute (4 dwords) a cycle, whereas the packers can
+take 4 x ``LANES`` = 16 declared dwords a cycle. The peak is therefore reached
+only while resident vertices drain with the intake idle, and the packing rate
+is measured there (section 12.3).
+
+4.3 Output words
+----------------
+
+For each buffer the partition emits the primitive's memory image, which is
+every dword of every vertex's stride in address order. Gap and padding dwords
+are sent with their strobe low. A word is a row of ``16 / LANES`` slots of
+``LANES`` dwords. Each buffer's dwords fill whole slots and follow those of the
+buffers below it, so each buffer's run in a word is contiguous, and only its
+last slot may be partly used. The exact format is given in the Tropea-SO interface,
+section 4.2.
+
+Sending the padding costs output bandwidth on strides much larger than their
+declared data. In return the top needs no stride arithmetic, and one rotation
+per buffer places a whole run at its line position, padding included. A
+primitive whose runs fill at most ``16 / LANES`` slots travels as one word,
+and a stream to one buffer fills whole words.
+
+The partition holds 64 credits after reset, one for each word of its reorder
+queue, and sends a word only while it holds one.
+
+4.4 Draw sets
+-------------
+
+Each draw set holds a declaration table of 32 entries, four strides and the
+number of the draw that uses it. A beat waits at the intake with ``att_ready``
+low until set ``n mod 2`` is valid with draw number ``n``, and all 16 bits are
+compared. A cluster can therefore run any number of draws ahead without
+packing against a stale set. The top writes a set only after the draw that
+last used it has retired (section 5.4).
+
+5 Top ``tropea_so``
+===================
+
+5.1 Units
+---------
+
+The top's units, in data-flow order, are listed in the table below.
+
+=================== =========================================================
+Unit                Function
+=================== =========================================================
+``so_cmd_dec``      decodes packets, broadcasts draw sets over ``cfg_``,
+                    holds barrier packets, tracks draw retirement
+``so_pos_pipe``     two 513-bit register stages, west to east, no reset
+``so_reorder``      per cluster a landing register, a 64-word queue in two
+                    ``fakeram7_64x256`` (low and high 256 bits), word metadata
+                    in flip-flops and a staging buffer, selection of the next
+                    sequence number
+``so_commit``       the commit loop, both counters, the record queue
+``so_combine``      per buffer a 16-dword rotator, a pending line with dword
+                    valid bits and a completed-line register, round-robin to
+                    one line a cycle
+``so_line_store``   64-line queue in two ``fakeram7_64x256``, addresses and
+                    strobes in flip-flops, bypassed when empty
+``so_axi_wr``       one single-beat burst per line, outstanding count,
+                    response errors, ``axi_idle``
+=================== =========================================================
+
+5.2 Reorder and merge
+---------------------
+
+Each partition's word lands in a register in the spine. The reorder reads, each
+cycle, the queue whose head holds the next sequence number in draw order. A
+queue's SRAM pair allows one access a cycle, and a read has priority over a
+write. A landing word that cannot be written waits in the staging buffer, and
+passes straight to the read side when its queue is empty, so that a cluster
+that serves a draw alone still moves one word a cycle. One credit returns to
+the partition for each word that leaves its queue, read or bypassed.
+
+The descriptor of a primitive (sequence number, vertex count, draw set, first
+and last of its draw) goes to the commit loop when the primitive's first word
+is read. A first word is read only when both the word path and the descriptor
+path have room.
+
+The four queues' read data are merged by an AND-OR chain that runs east along
+the spine. Each queue ANDs its word with its select and ORs it into the chain,
+so only one 512-bit word crosses any point of the spine.
+
+5.3 Records, combining and writing
+----------------------------------
+
+The commit loop (section 6) pushes one record for every decided primitive, with
+a write enable per buffer. A buffer set-up pushes a position record with the
+buffer's new byte address, and a flush or a counter write pushes its own
+record behind every earlier one. The record queue holds 8 entries.
+
+The combiner follows the records in order. It keeps a running dword address
+per buffer and places each word's run for a buffer with one rotation. A run of
+at most 16 dwords touches at most two lines, the pending one and the next.
+Completed lines leave round-robin, one a cycle, and a line with no byte to
+write is not sent. Because a flush or counter record is taken only after the
+records of all earlier primitives, the partial lines it issues hold all their
+data.
+
+The line store queues 64 lines and is bypassed when empty. The AXI master
+offers each line's address and data together, keeps up to 32 lines awaiting
+their response, and keeps a sticky error bit for the counter line.
+
+5.4 Draw retirement and barriers
+--------------------------------
+
+The decoder broadcasts a draw's declarations, strides and draw number to every
+partition over ``cfg_`` and pushes the draw into a queue of two. A draw retires
+when the commit loop has decided its last primitive and the last word of its
+primitives has left the reorder store. Both events are counted, and a draw
+retires once both have happened. Retirement frees the draw's set, so a set is
+never rewritten while a word of its last primitive is still being packed.
+
+Buffer set-up, mode, flush, counter write and counter reset are barriers. The
+decoder holds a barrier, and every later word, until no draw is unretired. A
+counter write also waits, in the combiner, until every earlier line has its
+response before its own line is queued, and the decoder takes no further word
+until that line is queued. With the command stream then stopped, ``axi_idle``
+rises once the counter line has its response.
+
+6 Commit loop
+=============
+
+6.1 Function
+------------
+
+The loop decides one primitive per cycle in sequence order. For each enabled
+buffer with a non-zero stride a primitive of ``n`` vertices needs
+``n x stride`` bytes. It commits when the overflow halt is clear and every such
+buffer has that much space left. A commit advances those buffers' offsets. A
+drop sets the halt, which drops every later primitive until the next buffer
+set-up. Every decided primitive counts as needed, and every commit as written.
+
+The loop cannot be pipelined. Whether a primitive commits sets the offsets
+that decide the next one, so a second stage would decide at most one primitive
+every two cycles, half the required commit rate.
+
+6.2 Restructured form
+---------------------
+
+The loop carries, per buffer, the remaining space ``R = size - offset`` (0 when
+the offset is above the size), the products ``P[k] = k x stride`` for
+``k = 1 to 6`` and three registered fit flags ``F[k] = (R >= P[k])`` for
+``k = 1 to 3``. The products of each draw set are computed when its strides
+are written, and stand outside the loop's region.
+
+In the decision cycle ``commit`` is the flag ``F[n]`` selected by the vertex
+count, ANDed over the enabled buffers and with the inverted halt. In parallel
+each buffer compares ``R`` with ``P[2]`` to ``P[6]``. After a commit
+``R - P[n] >= P[k]`` holds exactly when ``R >= P[n + k]``, so the next flags
+are ``F[k] = (R >= P[n + k])`` after a commit and unchanged after a drop. The
+same commit selects ``R - P[n]`` and ``offset + P[n]``. Five compares per
+buffer cover every ``n + k`` from 2 to 6.
+
+The loop takes one commit bit per buffer, all equal in the base revision, so
+that the independent overflow mode changes only the combining term
+(section 11).
+
+6.3 Depth
+---------
+
+Both forms are compared in the table below at about 27 ps per gate level at
+SS. Clock-to-output (50 ps) and setup (30 ps) are added, then the 5% derate
+and the 27 ps uncertainty.
+
+=========================================== ============ ============
+Step                                        Direct form  Restructured
+=========================================== ============ ============
+select byte count or flag by vertex count   2            2
+add byte count to offset, 32 bits           10           none
+compare with size or combine flags          7            none
+AND over buffers, halt and accept           2            2
+fan-out of ``commit`` to about 340 loads    5            5
+load multiplexer                            1            1
+gate levels                                 27           10
+path, ``(levels x 27 + 80) x 1.05 + 27``    876 ps       395 ps
+margin to 909 ps for wire                   33 ps        514 ps
+=========================================== ============ ============
+
+The direct form leaves nothing for the wires between four buffers and is not
+used. In the restructured form the slowest path that does not pass through
+``commit`` is the selection of ``P[n]`` and the 32-bit subtraction (13 levels,
+about 480 ps). The compares are short, because ``P[6]`` is at most
+6 x 2,044 = 12,264 bytes, so only the low 14 bits of ``R`` are compared and
+the rest are ORed.
+
+The loop's cells stay in a region of about 45 x 20 um (section 7.2). The
+working state is about 670 flip-flops and 1,700 gates, about 330 um² by
+estimate, so the region is about 37% filled, under its 50% bound, and leaves
+room for the ECO.
+
+6.4 Load cycle and timing
+-------------------------
+
+The flags of the previous draw do not hold for the next, whose strides may
+differ. A descriptor marked as the first of its draw is therefore accepted one
+cycle after it is first presented. In that load cycle the draw set's products
+are selected into the loop and ``F[1..3]`` are recomputed from ``R``. Other
+descriptors are accepted in the cycle they are presented, unless the record
+queue is full. One load cycle per draw keeps a commit rate of 95% for draws
+of 19 primitives or more, since 19 / 20 = 95%.
+
+A descriptor accepted at edge ``c`` is decided at that edge. Just after edge
+``c`` the commit bits, the four offsets and both counters hold their new
+values, and the decision is visible for one cycle. The reference model
+reproduces exactly this timing.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition's core is about 162 x 125 um (1.3:1) at 47% utilization, where
+utilization is standard-cell and macro area over core area. It is derived as
+follows:
+
+* banks, 4 x 16.72 x 84 um = 5,618 um²
+* cells after clock tree and repair, about 3,900 um² (estimate, 25,000 cells
+  at an average of 0.156 um²)
+* core, (5,618 + 3,900) / 0.47 = 20,250 um², or 162 x 125 um
+
+The core is lower than two banks (168 um), so the four banks stand in one row
+along the north edge, the cluster side. B0 is at the west edge (MY, pins
+east), B1 and B2 stand back to back in the middle (R0 and MY), and B3 is at
+the east edge (R0, pins west). Each pair of facing banks shares a pin channel
+of about 45 x 84 um, which holds the bank address, write and read registers.
+The width adds up as 4 x 16.72 + 2 x 45 = 157 um, plus about 2.5 um at each
+edge.
+
+Below the banks a band of 125 - 84 = 41 um across the full width holds the
+intake, the crossbar, the packers and the output stage. The ``out_``,
+``cfg_``, clock, reset and scan pins stand on the south edge. Because the banks
+block M1 to M4 and M5 is vertical, nothing crosses a bank from east to west.
+The ``att_`` pins stand on the north edge over B1 and B2 and reach the intake
+on M5.
+
+7.2 Top
+-------
+
+The top's outline is 560 x 350 um (1.6:1). The four partitions stand 2 x 2, as
+listed in the table below. Partitions 2 and 3 are mirrored about the x axis,
+so that their ``att_`` edge faces south and their other pins face the spine.
+
+============== ============ ============ =========== ===========
+Instance       x (um)       y (um)       Orientation ``att_``
+============== ============ ============ =========== ===========
+``u_cluster0`` 70 to 232    220 to 345   R0          north
+``u_cluster1`` 240 to 402   220 to 345   R0          north
+``u_cluster2`` 70 to 232    5 to 130     MX          south
+``u_cluster3`` 240 to 402   5 to 130     MX          south
+============== ============ ============ =========== ===========
+
+The channel between the west and east pairs is 8 um and the partitions stand
+5 um from the north and south die edges. No plain channel is wider than
+10 um. The spine runs between the rows, from y 130 to 220 um, which is
+350 - 2 x (5 + 125) = 90 um. It holds the eight reorder SRAMs
+(``fakeram7_64x256``, 33.25 x 46.8 um) in one row. Cell strips of
+(90 - 46.8) / 2 = 21.6 um lie above and below that row. Each queue's pair
+faces a shared pin channel of about 14 um, with the queues of clusters 0 and 2
+under the west partitions and those of 1 and 3 under the east ones. The
+landing registers of clusters 0 and 1 stand in the northern strip and those of
+2 and 3 in the southern strip.
+
+The position bus and the merged read word run along the spine on M6, with
+repeaters in the strips. M6 has a pitch of 64 nm, so the spine offers
+90 / 0.064 = 1,406 tracks. The buses need 513 + about 545 = about 1,058 of
+them (75%), which leaves about 350 for the M6 power straps and for access to
+the repeaters. The landing registers, staging buffers and queue metadata need
+about 6,800 um² of the strips' 2 x 21.6 x 332 = 14,300 um² (47%), before
+repeaters and read multiplexers.
+
+The commit loop's region is about 45 x 20 um in the southern strip near the
+middle of the spine, at no more than 50% local utilization. The west zone
+(x 0 to 70 um) holds the command decoder, the first position stage and the
+reset synchroniser. The east zone (x 402 to 560 um) holds the combiner, the
+line-store SRAM pair, the AXI master and the second position stage. The top is
+lightly filled, because the aspect ratio and the 2 x 2 arrangement fix its
+outline, and the spare area carries the wide buses and the ECO.
+
+7.3 Pins
+--------
+
+The pins of each edge are listed in the table below. West and east pins use
+the horizontal layers M4 and M6, and north and south pins use M5, directly
+over the partitions' ``att_`` pins.
+
+====== ========================================== ======= =============================
+Edge   Ports                                      Pins    Room
+====== ========================================== ======= =============================
+west   ``clk``, ``rst_n``, ``scan_en``,           598     350 um, 5,468 M6 tracks
+       ``scan_in``, ``cmd_``, ``pos_in_``
+east   ``pos_out_``, ``axi_``, ``scan_out``       1,168   350 um, 5,468 M6 tracks
+north  ``cl0_``, ``cl1_``                         2 x 164 33.4 um over B1 and B2 of each
+south  ``cl2_``, ``cl3_``                         2 x 164 33.4 um over B1 and B2 of each
+====== ========================================== ======= =============================
+
+Over B1 and B2, M5 offers 33.44 / 0.048 = 697 tracks for 164 pins. The
+partition's south edge carries 604 pins on 3,375 M5 tracks. The clock pin is
+in the middle of the west edge, at y 175 um on the spine's axis.
+
+8 Clock tree
+============
+
+Each level builds its tree from its own clock pin. The top's trunk runs from
+the west pin along the spine. Each partition's clock pin is a sink of the
+top's tree whose insertion delay, taken from the partition's routed view, is
+allowed for, so that paths between top and partition registers stay balanced
+in flat timing.
+
+SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
+Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold
+uncertainty. Without the offset most of the 16 x 138 + 10 x 264 = 4,848 SRAM
+input pins of the block would need a hold buffer. With it a path needs only 13 to 33 ps, which a
+flip-flop's clock-to-output at FF nearly covers. The write and address paths
+pay in setup and keep 909 - 27 - 50 - 55 = 777 ps, or about 720 ps after the
+launching register's clock-to-output. The read paths pay in hold, which the
+SRAM's clock-to-output of about 196 ps at its early derate covers. Their setup
+budget is 909 - 27 - 240 + 30 = 672 ps at least, for the merge chain, wires and
+capture.
+
+Clock-pin slew is at most 60 ps at the typical corner. Registers on port paths
+lie within 30 ps of the mean clock arrival at every corner (section 3.1).
+
+9 Power grid
+============
+
+The partition's grid uses M1 and M2 rails and M5 straps, and the M5 straps are
+also its supply pins. Over the banks the M5 straps cross the banks' M4 supply
+stripes and connect to them. The top's own rows take the same rails and M5
+straps. The top adds M6 and M7 straps over the whole die and connects them to
+the partitions' M5 pins. The top is fed where the chip's M8 straps cross its
+M7 straps, which are its supply pins.
+
+Power is taken at 3 mW per ``fakeram_256x128`` and 2.5 mW per
+``fakeram7_64x256``, that is 12 mW of SRAM per partition and 25 mW at the
+top. The cells' power comes from the sustained workload's activity. The static
+drop of 3% is shared as 1% in the partition and 2% in the top, on VDD and on
+VSS, because the drops of the two levels add. At the typical 0.7 V these are
+7 mV and 14 mV.
+
+10 Scan
+=======
+
+Full scan covers every flip-flop, and shift runs at 100 MHz. ``DFFHQx4`` is
+excluded from mapping. Plain flip-flops are swapped for ``SDFH*`` and stitched
+by the project's own OpenDB script, because the stock scan insertion fails on
+ASAP7. ``SDFH*`` has only a QN output, so every stage inverts, and the shift
+simulation allows for the inversions.
+
+Each partition has 4 chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, each
+ending in a ``DLLx1`` lock-up latch, because the partition's tree and the
+top's are built apart. The top has 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``. Top chain ``k`` passes through chain ``k mod 4`` of
+partition ``k div 4`` and a share of the top's own registers. No chain ends on
+the synchroniser's first stage, so that the stage that samples ``rst_n``
+drives only the second stage.
+
+At about 32,000 flip-flops in all, a chain holds about 2,000. With the top's
+registers as counted in section 1.3 and about 6,000 in each partition by
+estimate, it holds nearer (30,200 + 4 x 6,000) / 16 = 3,400. The length
+follows the first synthesis.
+
+11 Independent overflow mode
+============================
+
+The ECO adds a mode in which an overflowing buffer drops only its own writes.
+It is set by bit 0 of the mode packet, which the base revision reserves and
+ignores. The base revision is built for it as follows:
+
+* The mode packet is already a barrier, so the ECO only captures the bit
+  into one new mode register when the packet is applied.
+* The commit datapath already takes one commit bit per buffer, so the ECO
+  changes only the combining term and the counters, about 80 gates and two
+  flip-flops.
+* The loop's region is at most half filled and leaves room and routing
+  space for the new cells.
+
+Partitions and the clock tree stay frozen. New flip-flops join existing clock
+leaves and scan chains. The edit is made on the routed top database by
+script, rather than through exchange files, and is judged by extracted
+connectivity and timing (Backside Routing Realization Specialist, Hard rules).
+Routing in the Backend Flow, section 25, notes that a late ECO fails when no
+routing space is left, which the loop's region provides.
+
+12 Verification and measurement
+===============================
+
+12.1 Reference model
+--------------------
+
+The Python reference model comes before the RTL. It is cycle-exact at the
+commit interface. For every decision it gives the cycle, the sequence number,
+the four commit bits, the four offsets and both counters, with the timing of
+section 6.4. It also gives each buffer's memory image and strobes, against
+which the benches compare the lines at the AXI port. A trace of commits for
+the hand-off is written by a separate make target.
+
+12.2 Testbenches
+----------------
+
+The top's testbench and the partition's testbench are self-checking, and are
+written from this specification and the interface document, independently of
+the RTL. The top's runs are listed in the table below.
+
+================== ==============================================================
+Run                Content
+================== ==============================================================
+``workload``       sustained workload, line and commit rates, activity for power
+``single_buffer``  line and commit rates on one interleaved buffer
+``single_cluster`` a draw served by one cluster alone, line rate
+``overflow``       overflows followed by further draws, counter line
+``draw_tags``      one cluster several draws ahead of another
+``long_draw``      a draw of more than 65,536 primitives
+``layout``         padded strides and declared gaps, memory image and strobes
+``one_attribute``  points of one attribute at full input rate
+``barriers``       barriers behind draws in flight, strides changed per draw
+``reset``          reset in mid-traffic, first transfer after release
+``random``         random packets, draws and stalls against the model
+================== ==============================================================
+
+The partition's runs are listed in the table below.
+
+============ ===============================================================
+Run          Content
+============ ===============================================================
+``workload`` drain of resident vertices, packing rate
+``random``   random declarations, strides and beats against the model
+``draw_tag`` beats of a draw ahead of its set, full 16-bit compare
+``banks``    bank conflicts between intake and sequencer
+``layout``   memory images with gaps and padding
+``reset``    reset in mid-traffic, first transfer after release
+============ ===============================================================
+
+The flow adds a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, and flat timing
+across the two levels.
+
+12.3 Figures
+------------
+
+The benches print the figures listed in the table below. Each must be at least
+95.
+
+=================== =========== ============================================
+Figure              Bench run   Definition
+=================== =========== ============================================
+``line_rate_pct``   top         AXI W beats per 100 cycles in steady state,
+                    workload    with ``axi_awready`` and ``axi_wready`` held
+                                high
+``commit_rate_pct`` top         commits per 100 cycles in a phase of
+                    workload    primitives that each fit one word, in draws
+                                of at least 19 primitives
+``pack_rate_pct``   partition   declared dwords on ``out_`` per cycle as a
+                    workload    percentage of 4 x ``LANES``, while resident
+                                vertices drain with the intake idle and each
+                                cycle's declarations read distinct banks
+=================== =========== ============================================
+
+12.4 Status
+-----------
+
+RTL freeze has not been declared, and the outline joins the sign-off limits at
+freeze. The first synthesis has not been run (section 1.3).

@@ -1,0 +1,131 @@
+# =============================================================================
+# tropea_so.sdc : top-level constraints for func, shift and the flow
+# =============================================================================
+
+# Units are ps and fF. The sign-off run passes SIGNOFF_MODE (func or shift).
+# Without it the flow's own mode applies: the functional clock with scan_en
+# left free, so that shift paths also get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} else {
+  set mode flow
+}
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+if {$mode eq "shift"} {
+  set period 10000.0
+} else {
+  set period 909.0
+}
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+# Functional mode: every scan multiplexer and clock gate test enable selects
+# the functional input.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Scan shift: every scan multiplexer selects the chain and every clock gate is
+# held open.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# =============================================================================
+# Port environment and derates
+# =============================================================================
+
+# Timing views are written without port drivers, because write_timing_model
+# would add the clock port's driver to every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10.0 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The reorder and line store SRAMs have only a typical view, so their arcs
+# take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Cluster ports, north and south
+foreach cluster {cl0 cl1 cl2 cl3} {
+  set inputs [get_ports [list ${cluster}_valid ${cluster}_data[*] ${cluster}_seq[*] \
+    ${cluster}_draw[*] ${cluster}_last_attr ${cluster}_last_vtx]]
+  set_input_delay  {*}$outside -max 360.0 $inputs
+  set_input_delay  {*}$outside -min 0.0   $inputs
+  set_output_delay {*}$outside -max 360.0 [get_ports ${cluster}_ready]
+  set_output_delay {*}$outside -min 0.0   [get_ports ${cluster}_ready]
+}
+
+# Command stream, west
+set_input_delay  {*}$outside -max 450.0 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay  {*}$outside -min 0.0   [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$outside -max 450.0 [get_ports cmd_ready]
+set_output_delay {*}$outside -min 0.0   [get_ports cmd_ready]
+
+# Position bus, west to east
+set_input_delay  {*}$outside -max 400.0 [get_ports {pos_in_valid pos_in_data[*]}]
+set_input_delay  {*}$outside -min 0.0   [get_ports {pos_in_valid pos_in_data[*]}]
+set_output_delay {*}$outside -max 400.0 [get_ports {pos_out_valid pos_out_data[*]}]
+set_output_delay {*}$outside -min 0.0   [get_ports {pos_out_valid pos_out_data[*]}]
+
+# AXI4 write master, east
+set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]}]
+set axi_outputs [get_ports {axi_awvalid axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*]
+  axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready axi_idle}]
+set_input_delay  {*}$outside -max 450.0 $axi_inputs
+set_input_delay  {*}$outside -min 0.0   $axi_inputs
+set_output_delay {*}$outside -max 450.0 $axi_outputs
+set_output_delay {*}$outside -min 0.0   $axi_outputs
+
+# Reset and scan
+set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max [expr {0.4 * $period}] $control_inputs
+set_input_delay  {*}$outside -min 0.0 $control_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# =============================================================================
+# Scan paths outside shift
+# =============================================================================
+
+# In functional mode the chains carry no data, and scan_out is read only in
+# scan shift.
+if {$mode eq "func"} {
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# The flow leaves scan_en free at the functional clock. scan_en changes only
+# between shift cycles at 100 MHz, and scan_out is read only in shift, so
+# both get eleven functional cycles (about 10 ns) for setup and keep their
+# hold check at the launch edge.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
+  set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
+}

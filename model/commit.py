@@ -1,0 +1,203 @@
+# =============================================================================
+# commit.py : cycle-stepped model of the commit loop
+# =============================================================================
+
+# Trace format: text, one line per clock cycle, with a header line that
+# starts with '#' and names the columns. Every value is hexadecimal. A line
+# holds the values during one cycle: inputs as the next rising edge samples
+# them, outputs as the previous edge left them. Input columns are desc_valid,
+# desc_seq, desc_nvert, desc_set, desc_first, desc_last, sw_valid, sw_set,
+# sw_buffer, sw_stride, bs_valid, bs_buffer, bs_enable, bs_size, bs_offset,
+# br_valid, cr_valid and rec_ready. Output columns are desc_ready, dec_valid,
+# dec_seq, dec_commit, offset0 to offset3, written, needed and halt. A missing
+# input column reads as 0 (rec_ready as 1); a missing output column is not
+# checked. desc_ready is checked only in cycles with desc_valid high.
+
+import sys
+
+BUFFERS = 4
+RECORD_DEPTH = 8
+MASK32 = 0xFFFFFFFF
+
+INPUTS = ["desc_valid", "desc_seq", "desc_nvert", "desc_set", "desc_first", "desc_last",
+          "sw_valid", "sw_set", "sw_buffer", "sw_stride", "bs_valid", "bs_buffer", "bs_enable",
+          "bs_size", "bs_offset", "br_valid", "cr_valid", "rec_ready"]
+OUTPUTS = ["desc_ready", "dec_valid", "dec_seq", "dec_commit", "offset0", "offset1", "offset2",
+           "offset3", "written", "needed", "halt"]
+
+
+class CommitLoop:
+    def __init__(self):
+        self.strides = [[0] * BUFFERS for _ in range(2)]
+        self.enable = [0] * BUFFERS
+        self.size = [0] * BUFFERS
+        self.offset = [0] * BUFFERS
+        self.halt = 0
+        self.written = 0
+        self.needed = 0
+        self.records = 0
+        self.loaded = False
+        self.decision = (0, 0, 0)
+
+    def outputs(self, inputs):
+        full = self.records >= RECORD_DEPTH
+        ready = int(not full and (not inputs.get("desc_first", 0) or self.loaded))
+        valid, sequence, commit = self.decision
+        values = dict(desc_ready=ready, dec_valid=valid, dec_seq=sequence, dec_commit=commit,
+                      written=self.written, needed=self.needed, halt=self.halt)
+        for b in range(BUFFERS):
+            values[f"offset{b}"] = self.offset[b]
+        return values
+
+    def fits(self, draw_set, vertices):
+        for b in range(BUFFERS):
+            stride = self.strides[draw_set][b]
+            if not self.enable[b] or stride == 0:
+                continue
+            remaining = self.size[b] - self.offset[b] if self.offset[b] <= self.size[b] else 0
+            if remaining < vertices * stride:
+                return False
+        return True
+
+    def step(self, inputs):
+        get = inputs.get
+        out = self.outputs(inputs)
+        accept = get("desc_valid", 0) and out["desc_ready"]
+        pushes = 0
+        self.decision = (0, 0, 0)
+
+        # descriptor
+        if accept:
+            draw_set = get("desc_set", 0) & 1
+            vertices = get("desc_nvert", 0)
+            commit = not self.halt and self.fits(draw_set, vertices)
+            self.needed = (self.needed + 1) & MASK32
+            if commit:
+                self.written = (self.written + 1) & MASK32
+                for b in range(BUFFERS):
+                    stride = self.strides[draw_set][b]
+                    if self.enable[b] and stride:
+                        self.offset[b] = (self.offset[b] + vertices * stride) & MASK32
+            else:
+                self.halt = 1
+            self.decision = (1, get("desc_seq", 0) & 0xFFFF, 0xF if commit else 0)
+            self.loaded = False
+            pushes += 1
+        elif get("desc_valid", 0) and get("desc_first", 0):
+            self.loaded = True
+
+        # control from the decoder
+        if get("sw_valid", 0):
+            self.strides[get("sw_set", 0) & 1][get("sw_buffer", 0) & 3] = get("sw_stride", 0) & 0xFFC
+        if get("bs_valid", 0):
+            b = get("bs_buffer", 0) & 3
+            self.enable[b] = get("bs_enable", 0) & 1
+            self.size[b] = get("bs_size", 0) & 0xFFFFFFFC
+            self.offset[b] = get("bs_offset", 0) & 0xFFFFFFFC
+            self.halt = 0
+            pushes += 1
+        if get("cr_valid", 0):
+            self.written = 0
+            self.needed = 0
+        if get("br_valid", 0) and self.records < RECORD_DEPTH:
+            pushes += 1
+
+        # record queue
+        pop = 1 if self.records > 0 and get("rec_ready", 1) else 0
+        self.records = self.records + pushes - pop
+
+
+def read_trace(path):
+    names = None
+    rows = []
+    with open(path) as f:
+        for line in f:
+            line = line.strip()
+            if not line:
+                continue
+            if line.startswith("#"):
+                names = line[1:].split()
+                continue
+            rows.append(dict(zip(names, (int(v, 16) for v in line.split()))))
+    return rows
+
+
+def check(rows, limit=20):
+    loop = CommitLoop()
+    mismatches = []
+    for cycle, row in enumerate(rows):
+        expected = loop.outputs(row)
+        for name in OUTPUTS:
+            if name not in row:
+                continue
+            if name == "desc_ready" and not row.get("desc_valid", 0):
+                continue
+            if row[name] != expected[name]:
+                mismatches.append((cycle, name, row[name], expected[name]))
+        loop.step(row)
+    for cycle, name, seen, wanted in mismatches[:limit]:
+        print(f"cycle {cycle}: {name} is {seen:x}, model {wanted:x}")
+    return len(mismatches)
+
+
+def write_trace(path, rows, names):
+    with open(path, "w") as f:
+        f.write("# " + " ".join(names) + "\n")
+        for row in rows:
+            f.write(" ".join(f"{row.get(n, 0):x}" for n in names) + "\n")
+
+
+def complete(rows):
+    loop = CommitLoop()
+    for row in rows:
+        row.update(loop.outputs(row))
+        loop.step(row)
+    return rows
+
+
+def self_test():
+    import random
+    rng = random.Random(5)
+    rows = [dict(rec_ready=1) for _ in range(4)]
+    rows.append(dict(sw_valid=1, sw_set=0, sw_buffer=0, sw_stride=16, rec_ready=1))
+    rows.append(dict(sw_valid=1, sw_set=0, sw_buffer=1, sw_stride=8, rec_ready=1))
+    rows.append(dict(bs_valid=1, bs_buffer=0, bs_enable=1, bs_size=0x100, rec_ready=1))
+    rows.append(dict(bs_valid=1, bs_buffer=1, bs_enable=1, bs_size=0x70, rec_ready=1))
+    loop = CommitLoop()
+    for row in rows:
+        loop.step(row)
+
+    # descriptors held until taken, with a stalled record queue now and then
+    sequence = 0
+    first = True
+    pending = None
+    for _ in range(120):
+        if pending is None and rng.random() < 0.8:
+            pending = dict(desc_valid=1, desc_seq=sequence, desc_nvert=rng.randrange(1, 4),
+                           desc_set=0, desc_first=int(first), desc_last=0)
+        row = dict(pending or {}, rec_ready=int(rng.random() < 0.7))
+        if loop.outputs(row)["desc_ready"] and pending:
+            pending = None
+            first = False
+            sequence += 1
+        loop.step(row)
+        rows.append(row)
+    rows = complete(rows)
+    assert any(r["halt"] for r in rows) and any(r["dec_commit"] for r in rows)
+    assert check(rows) == 0
+
+    # a damaged trace must be caught
+    bad = [dict(r) for r in rows]
+    hit = next(i for i, r in enumerate(bad) if r["dec_valid"])
+    bad[hit]["dec_commit"] ^= 0x1
+    assert check(bad, limit=0) == 1
+    bad = [dict(r) for r in rows]
+    bad[-1]["offset1"] += 4
+    assert check(bad, limit=0) == 1
+    print("commit model self-test passed")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) > 1:
+        sys.exit(1 if check(read_trace(sys.argv[1])) else 0)
+    self_test()

@@ -1,0 +1,614 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py : writes the top testbench cases
+# =============================================================================
+
+import os
+import random
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    __package__ = "model"
+
+from model.cases import (Case, entry, gap, MEASURE_LINE, MEASURE_COMMIT, MEASURE_INPUT,
+                         FIGURE_LINE_RATE, FIGURE_COMMIT_RATE, TRIGGER_RESET_BUSY,
+                         TRIGGER_RESET_IDLE)
+from model import layout
+
+ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "top")
+RANDOM_POLICY = dict(cluster=70, command=80, awready=60, wready=60, latency_min=1,
+                     latency_max=40, position=50)
+
+
+class Regions:
+    # Buffers sit in distinct 64-byte slots of one 1 MB window, under varied upper address bits.
+    def __init__(self, rng, start=0x1000):
+        self.rng = rng
+        self.low = start
+
+    def take(self, size, high=None):
+        if high is None:
+            high = self.rng.randrange(1, 0xEFFFF)
+        base = high << 20 | self.low
+        self.low += (size + 0x7F) & ~0x3F
+        assert self.low < 1 << 20, "regions exceed the testbench window"
+        return base
+
+
+class Counters:
+    def __init__(self, base=0xF123456000):
+        self.address = base
+
+    def next(self):
+        address = self.address
+        self.address += 0x40
+        return address
+
+
+def footprint(primitives, stride):
+    return sum(p[0] for p in primitives) * stride
+
+
+def round_robin(count, vertices, attributes, clusters=(0, 1, 2, 3)):
+    return [(vertices, attributes, clusters[i % len(clusters)]) for i in range(count)]
+
+
+def random_primitives(rng, count, attributes, vertices=(1, 2, 3), clusters=(0, 1, 2, 3)):
+    return [(rng.choice(vertices), attributes, rng.choice(clusters)) for _ in range(count)]
+
+
+def edge_samples(count=16):
+    return lambda lines: lines[:count] + lines[-count:]
+
+
+# =============================================================================
+# workload
+# =============================================================================
+def workload():
+    case = Case("workload", salt=1)
+    rng = random.Random(11)
+    regions = Regions(rng)
+    counters = Counters()
+    bases = [regions.take(0x10000) for _ in range(4)]
+    for b in range(4):
+        case.setup(b, 1, bases[b], 0x10000)
+
+    # 16 dwords a point from two beats, so the line rate is not input bound
+    case.declare(0x40, [entry(0, 0), entry(1, 0), entry(2, 1), entry(3, 1)], [16, 16, 16, 16])
+    case.declare(0x41, [entry(0, 0), entry(1, 0)], [16, 16, 0, 0])
+    case.draw(0x40, 0x0100, round_robin(2000, 1, 2))
+    case.draw(0x41, 0x0100 + 2000, round_robin(2000, 1, 1))
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.measure(MEASURE_LINE, 300, 1700, figure=FIGURE_LINE_RATE)
+    case.measure(MEASURE_COMMIT, 2200, 2800, bytes_per_primitive=32, figure=FIGURE_COMMIT_RATE)
+    case.policy.update(latency_min=8, latency_max=8, position=50)
+    case.samples = edge_samples()
+    case.watchdog = 20000
+    return case
+
+
+# =============================================================================
+# single_buffer
+# =============================================================================
+def single_buffer():
+    case = Case("single_buffer", salt=2)
+    rng = random.Random(12)
+    regions = Regions(rng)
+    counters = Counters()
+    case.setup(0, 1, regions.take(0x20000), 0x20000, 0x40)
+
+    interleaved = [entry(0, 0), entry(0, 1), entry(0, 0), entry(0, 1)]
+    case.declare(0x20, interleaved, [64, 0, 0, 0])
+    case.declare(0x21, [entry(0, 0), entry(0, 1)], [32, 0, 0, 0])
+    case.draw(0x20, 0x5000, round_robin(800, 1, 2))
+    case.draw(0x21, 0x5000 + 800, round_robin(800, 1, 2))
+
+    # random traffic on the same buffer with padding
+    case.declare(0x22, [entry(0, 0, 0, 3), entry(0, 2, 0, 2), entry(0, 1, 3, 1)], [28, 0, 0, 0])
+    case.draw(0x22, 0x5000 + 1600, random_primitives(rng, 300, 3))
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.measure(MEASURE_LINE, 100, 700)
+    case.measure(MEASURE_COMMIT, 900, 1150, bytes_per_primitive=32)
+    case.policy.update(RANDOM_POLICY)
+    case.samples = edge_samples()
+    case.watchdog = 30000
+    return case
+
+
+# =============================================================================
+# single_cluster
+# =============================================================================
+def single_cluster():
+    case = Case("single_cluster", salt=3)
+    rng = random.Random(13)
+    regions = Regions(rng)
+    counters = Counters()
+    for b in range(4):
+        case.setup(b, 1, regions.take(0x8000), 0x8000)
+
+    # one beat feeds all four buffers, so one cluster can fill a line a cycle
+    case.declare(0x30, [entry(b, 0) for b in range(4)], [16, 16, 16, 16])
+    case.draw(0x30, 0x0, round_robin(800, 1, 1, clusters=(0,)))
+    case.declare(0x31, [entry(0, 0), entry(0, 1, 0, 2)], [24, 0, 0, 0])
+    case.draw(0x31, 800, random_primitives(rng, 200, 2, clusters=(3,)))
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.measure(MEASURE_LINE, 100, 700)
+    case.policy.update(RANDOM_POLICY)
+    case.samples = edge_samples()
+    case.watchdog = 30000
+    return case
+
+
+# =============================================================================
+# overflow
+# =============================================================================
+def overflow():
+    case = Case("overflow", salt=4)
+    rng = random.Random(14)
+    regions = Regions(rng)
+    counters = Counters()
+    draw = 0x100
+    sequence = 0x9000
+
+    def next_draw(primitives, entries, strides):
+        nonlocal draw, sequence
+        draw += 1
+        case.declare(draw, entries, strides)
+        case.draw(draw, sequence, primitives)
+        sequence += len(primitives)
+
+    # mixed vertex counts against limits around every kind of boundary
+    entries = [entry(0, 0), entry(1, 1, 0, 2), entry(2, 0, 0, 3)]
+    strides = [16, 8, 12, 0]
+    for trial in range(8):
+        primitives = random_primitives(rng, 12, 2)
+        used = [p[0] for p in primitives]
+        j = rng.randrange(2, 11)
+        before = sum(used[:j])
+        slack = [0, 16 * used[j] - 4, 16 * used[j], 16 * used[j] + 4, 16, 32][trial % 6]
+        size0 = 16 * before + slack
+        size1 = 8 * sum(used) + (0 if trial % 3 else -8 * used[-1])
+        case.setup(0, 1, regions.take(size0 + 64), size0, 0)
+        case.setup(1, 1, regions.take(size1 + 64), size1, 0)
+        size2 = 12 * sum(used) if trial % 2 else 4
+        case.setup(2, trial % 2, regions.take(size2 + 64), size2, 0)
+        case.setup(3, 1, regions.take(64), 0, 0)
+        next_draw(primitives, entries, strides)
+        case.counter_write(counters.next())
+
+    # an overflow followed by two more draws, each on an alternate set
+    base = regions.take(0x400)
+    case.setup(0, 1, base, 0x90, 0x10)
+    case.setup(1, 0, 0, 0, 0)
+    case.setup(2, 0, 0, 0, 0)
+    case.setup(3, 0, 0, 0, 0)
+    next_draw(round_robin(20, 1, 1), [entry(0, 0)], [16, 0, 0, 0])
+    case.counter_write(counters.next())
+    next_draw(round_robin(10, 3, 2), [entry(0, 1)], [16, 0, 0, 0])
+    next_draw(random_primitives(rng, 10, 2), [entry(0, 0, 1, 2)], [8, 0, 0, 0])
+    case.counter_write(counters.next())
+
+    # a buffer set-up clears the halt
+    case.setup(0, 1, base, 0x400, 0x90)
+    next_draw(random_primitives(rng, 16, 2), [entry(0, 0, 1, 2)], [8, 0, 0, 0])
+    case.counter_write(counters.next())
+
+    # the reserved independent mode bit changes nothing in the base revision
+    case.mode(1)
+    case.setup(0, 1, regions.take(0x100), 0x40, 0)
+    case.setup(1, 1, regions.take(0x400), 0x400, 0)
+    next_draw(round_robin(12, 1, 1), [entry(0, 0), entry(1, 0)], [16, 16, 0, 0])
+    case.counter_write(counters.next())
+    case.mode(0)
+
+    # offset above size, then a counter reset
+    case.setup(0, 1, regions.take(0x100), 0x40, 0x80)
+    case.setup(1, 0, 0, 0, 0)
+    next_draw(round_robin(4, 1, 1), [entry(0, 0)], [16, 0, 0, 0])
+    case.counter_write(counters.next())
+    case.counter_reset()
+    case.setup(0, 1, regions.take(0x200), 0x200, 0)
+    next_draw(random_primitives(rng, 9, 1), [entry(0, 0, 0, 1)], [4, 0, 0, 0])
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.policy.update(RANDOM_POLICY)
+    case.watchdog = 60000
+    return case
+
+
+# =============================================================================
+# draw_tags
+# =============================================================================
+def draw_tags():
+    case = Case("draw_tags", salt=5)
+    rng = random.Random(15)
+    regions = Regions(rng)
+    counters = Counters()
+    for b in range(4):
+        case.setup(b, 1, regions.take(0x4000), 0x4000)
+    layouts = {
+        0: ([entry(0, 0)], [16, 0, 0, 0]),
+        1: ([entry(1, 1, 0, 2)], [0, 8, 0, 0]),
+        2: ([entry(2, 0, 1, 3)], [0, 0, 12, 0]),
+        3: ([entry(3, 1), entry(0, 0, 0, 1)], [4, 0, 0, 16]),
+    }
+
+    def block(draws, holder, sequence):
+        # the holder cluster keeps one primitive of the first draw back
+        for n, draw in enumerate(draws):
+            entries, strides = layouts[n % 4]
+            case.declare(draw, entries, strides)
+            primitives = []
+            for i in range(12):
+                if n == 0:
+                    cluster = holder if i == 5 else (0 if i % 2 else 2)
+                elif n == len(draws) - 1:
+                    cluster = 0
+                else:
+                    cluster = 2 + (i % 2)
+                primitives.append((1 + i % 3, 2, cluster))
+            if n == 0:
+                case.wait(holder, 400)
+            case.draw(draw, sequence, primitives)
+            sequence += 12
+        return sequence
+
+    # cluster 0 runs four draws ahead, low tag bits equal
+    sequence = block([0x0010, 0x0011, 0x0012, 0x0013, 0x0014], 1, 0x0000)
+    case.counter_write(counters.next())
+
+    # draw numbers equal in their low 15 bits
+    sequence = block([0x7F10, 0x7F11, 0x7F12, 0x7F13, 0xFF10], 3, sequence)
+    case.counter_write(counters.next())
+
+    # draw numbers that wrap
+    for draw in (0xFFFE, 0xFFFF, 0x0000, 0x0001):
+        entries, strides = layouts[draw & 3]
+        case.declare(draw, entries, strides)
+        case.draw(draw, sequence, random_primitives(rng, 10, 2))
+        sequence += 10
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.policy.update(RANDOM_POLICY)
+    case.watchdog = 40000
+    return case
+
+
+# =============================================================================
+# long_draw
+# =============================================================================
+def long_draw():
+    case = Case("long_draw", salt=6)
+    rng = random.Random(16)
+    regions = Regions(rng)
+    counters = Counters()
+    count = 66000
+    first = 0xFE28
+    case.setup(0, 1, regions.take(4 * count + 0x100), 4 * count + 0x100, 0)
+    case.setup(1, 1, regions.take(0x1000), 0x1000, 0)
+
+    case.declare(0xABC0, [entry(1, 0)], [0, 16, 0, 0])
+    case.draw(0xABC0, 0xFE00, random_primitives(rng, 40, 1))
+
+    primitives = []
+    for i in range(count):
+        cluster = (i // 16) % 4 if i < 960 else i % 4
+        primitives.append((1, 1, cluster))
+    case.declare(0xABC1, [entry(0, 0, 2, 1)], [4, 0, 0, 0])
+    case.draw(0xABC1, first, primitives)
+    case.counter_write(counters.next())
+
+    case.declare(0xABC2, [entry(1, 0, 0, 2)], [0, 8, 0, 0])
+    case.draw(0xABC2, (first + count) & 0xFFFF, random_primitives(rng, 40, 1))
+    case.flush()
+    case.counter_write(counters.next())
+
+    def samples(lines):
+        wrap = (0x10000 - first) * 4 // 64
+        again = 0x10000 * 4 // 64
+        picked = lines[:8] + lines[-8:]
+        data = [a for a in lines]
+        return picked + data[wrap - 2:wrap + 3] + data[again - 2:again + 3]
+
+    case.samples = samples
+    case.policy.update(cluster=90, command=90, awready=80, wready=80, latency_min=2,
+                       latency_max=20, position=50)
+    case.watchdog = 150000
+    return case
+
+
+# =============================================================================
+# layout
+# =============================================================================
+def layout_case():
+    case = Case("layout", salt=7)
+    rng = random.Random(17)
+    regions = Regions(rng)
+    counters = Counters()
+    case.setup(0, 1, regions.take(0x14000), 0x14000, 0x14)
+    for b in range(1, 4):
+        case.setup(b, 1, regions.take(0x6000), 0x6000, 4 * b)
+
+    # triangles of 4 dwords a vertex on a 20-byte stride
+    case.declare(0x60, [entry(0, 0)], [20, 0, 0, 0])
+    case.draw(0x60, 0x7700, round_robin(1000, 3, 1))
+    sequence = 0x7700 + 1000
+
+    # padded strides, declared gaps, truncation and unused entries
+    sets = [
+        ([entry(0, 0, 0, 3), entry(1, 1, 1, 2), gap(1, 2), entry(1, 2, 3, 4),
+          gap(2, 1), entry(2, 0), gap(2, 3), entry(3, 3, 2, 4), entry(3, 4)],
+         [16, 24, 40, 16]),
+        ([0, entry(2, 1, 0, 7), 0, gap(0, 1), entry(0, 4, 1, 1), entry(0, 2, 2, 2),
+          entry(3, 0, 0, 2), gap(3, 4), entry(3, 1, 3, 1)],
+         [20, 0, 36, 28]),
+        ([gap(1, 4), gap(1, 4), entry(1, 0, 0, 4), entry(0, 1, 0, 1), gap(0, 2),
+          entry(0, 1, 1, 1), entry(2, 3, 0, 4), entry(2, 3, 0, 4)],
+         [12, 44, 32, 0]),
+        ([entry(3, 5), entry(3, 5, 0, 4, 1), entry(3, 2, 1, 3)], [0, 0, 0, 12]),
+    ]
+    for n, (entries, strides) in enumerate(sets):
+        attributes = 6
+        case.declare(0x61 + n, entries, strides)
+        case.draw(0x61 + n, sequence, random_primitives(rng, 60, attributes))
+        sequence += 60
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.measure(MEASURE_COMMIT, 100, 800, bytes_per_primitive=48)
+    case.policy.update(RANDOM_POLICY)
+    case.samples = edge_samples(24)
+    case.watchdog = 30000
+    return case
+
+
+# =============================================================================
+# one_attribute
+# =============================================================================
+def one_attribute():
+    case = Case("one_attribute", salt=0)
+    rng = random.Random(18)
+    regions = Regions(rng)
+    counters = Counters()
+    case.setup(0, 1, regions.take(0x8000), 0x8000)
+    case.setup(1, 1, regions.take(0x8000), 0x8000)
+    case.declare(0x70, [entry(0, 0)], [16, 0, 0, 0])
+    case.draw(0x70, 0x100, round_robin(1000, 1, 1, clusters=(0,)))
+    case.declare(0x71, [entry(1, 0, 1, 3)], [0, 12, 0, 0])
+    case.draw(0x71, 0x100 + 1000, random_primitives(rng, 1000, 1, vertices=(1,)))
+    case.declare(0x72, [entry(0, 0, 0, 2)], [8, 0, 0, 0])
+    case.draw(0x72, 0x100 + 2000, random_primitives(rng, 300, 1))
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.measure(MEASURE_INPUT, 100, 900)
+    case.policy.update(RANDOM_POLICY)
+    case.samples = edge_samples()
+    case.watchdog = 30000
+    return case
+
+
+# =============================================================================
+# barriers
+# =============================================================================
+def barriers():
+    case = Case("barriers", salt=1)
+    rng = random.Random(19)
+    regions = Regions(rng)
+    counters = Counters()
+    bases = [regions.take(0x4000) for _ in range(4)]
+    for b in range(4):
+        case.setup(b, 1, bases[b] | 0x15, 0x4000 | 3, 0x8 | 2)
+
+    # counter write and counter reset right behind draws in flight
+    case.declare(0x90, [entry(0, 0), entry(1, 1, 0, 2)], [16, 8, 0, 0])
+    case.draw(0x90, 0x10, random_primitives(rng, 150, 2))
+    case.counter_write(counters.next())
+    case.counter_write(counters.next())
+    case.declare(0x91, [entry(2, 0, 0, 1)], [0, 0, 4, 0])
+    case.draw(0x91, 0x10 + 150, random_primitives(rng, 40, 1))
+    case.counter_reset()
+    case.counter_write(counters.next())
+
+    # a mode packet, ignored opcodes and an empty draw between draws
+    case.declare(0x92, [entry(3, 1, 2, 2)], [0, 0, 0, 8])
+    case.draw(0x92, 0x10 + 190, random_primitives(rng, 30, 2))
+    case.mode(1)
+    case.command([0x0 << 60 | 0x123456789])
+    case.command([0x9 << 60 | 0xABCDEF])
+    case.command([0xF << 60])
+    case.command([0x1 << 60 | 0x93 << 32 | 0x7777 << 16, 0xFFFFFFFF00000000])
+    case.draw(0x93, 0x10 + 220, random_primitives(rng, 30, 2))
+
+    # a flush mid-line, then the same line completed
+    case.flush()
+    case.declare(0x94, [entry(3, 1, 2, 2)], [0, 0, 0, 8])
+    case.draw(0x94, 0x10 + 250, random_primitives(rng, 20, 2))
+    case.counter_write(counters.next())
+
+    # a new draw's stride without a buffer set-up, then a stride rewritten
+    case.declare(0x95, [entry(0, 0)], [16, 0, 0, 0])
+    case.draw(0x95, 0x10 + 270, random_primitives(rng, 25, 1))
+    case.declare(0x96, [entry(0, 0, 0, 2)], [24, 0, 0, 0])
+    case.draw(0x96, 0x10 + 295, random_primitives(rng, 25, 1))
+    case.declare(0x98, [entry(0, 0, 1, 3)], [12, 0, 0, 0])
+    case.draw(0x98, 0x10 + 320, random_primitives(rng, 25, 1))
+    case.command([0x3 << 60 | 0x98 << 32 | 0 << 16 | 20])
+    case.draw(0x98 + 2, 0x10 + 345, random_primitives(rng, 25, 1))
+    case.counter_write(counters.next())
+
+    # a flush right behind a 90-dword triangle with the AXI port stalled
+    big = [entry(0, a) for a in range(7)] + [entry(0, 7, 0, 2)]
+    case.declare(0x9B, big, [120, 0, 0, 0])
+    case.stall_axi(300)
+    case.draw(0x9B, 0x10 + 370, [(3, 8, 2)])
+    case.flush()
+    case.counter_write(counters.next())
+
+    # a response with nothing outstanding
+    case.spurious_response()
+    case.declare(0x9C, [entry(1, 0)], [0, 16, 0, 0])
+    case.draw(0x9C, 0x10 + 371, random_primitives(rng, 8, 1))
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.policy.update(RANDOM_POLICY)
+    case.watchdog = 40000
+    return case
+
+
+# =============================================================================
+# reset
+# =============================================================================
+def reset():
+    case = Case("reset", salt=2)
+    rng = random.Random(20)
+    counters = Counters()
+    lossy = Regions(rng, start=0x1000)
+    tag = 0x5A5A5
+    case.lossy_tag = tag
+    case.phase.lossy = True
+
+    # busy: AW accepted, W held and responses outstanding
+    for b in range(4):
+        case.setup(b, 1, lossy.take(0x8000, high=tag), 0x8000)
+    case.declare(0x200, [entry(b, 0) for b in range(4)], [16, 16, 16, 16])
+    case.draw(0x200, 0x0, round_robin(240, 1, 1))
+    case.flush()
+    case.counter_write(counters.next())
+    case.new_phase(TRIGGER_RESET_BUSY)
+
+    # first word at the first cycle after release
+    regions = Regions(rng, start=0x40000)
+    for b in range(4):
+        case.setup(b, 1, regions.take(0x3000), 0x3000)
+    case.declare(0x200, [entry(0, 0), entry(1, 1), entry(2, 0, 2, 2)], [16, 20, 8, 0])
+    case.draw(0x200, 0x0, random_primitives(rng, 150, 2))
+    case.flush()
+    case.counter_write(counters.next())
+    case.new_phase(TRIGGER_RESET_IDLE)
+
+    # after an idle reset
+    case.setup(3, 1, regions.take(0x1000), 0x1000, 0x40)
+    case.declare(0x201, [entry(3, 0)], [0, 0, 0, 16])
+    case.draw(0x201, 0x0, random_primitives(rng, 60, 1))
+    case.flush()
+    case.counter_write(counters.next())
+
+    case.policy.update(RANDOM_POLICY)
+    case.policy.update(position=100)
+    case.watchdog = 40000
+    return case
+
+
+# =============================================================================
+# random
+# =============================================================================
+def random_case(seed=1):
+    case = Case("random", salt=seed & 7)
+    rng = random.Random(1000 + seed)
+    regions = Regions(rng)
+    counters = Counters()
+    draw = rng.randrange(0x10000)
+    sequence = rng.randrange(0x10000)
+    touched = []
+
+    for step in range(10):
+        # buffer set-ups, some too small
+        if step % 3 == 0:
+            for b in range(4):
+                enable = rng.random() < 0.85
+                size = rng.choice([0x300, 0x800, 0x1000, 0x1800]) + 4 * rng.randrange(16)
+                offset = 4 * rng.randrange(32)
+                base = regions.take(size + 0x100)
+                touched.append(base)
+                case.setup(b, enable, base | rng.randrange(64), size | rng.randrange(4),
+                           offset | rng.randrange(4))
+
+        # a random draw set
+        entries = []
+        for i in range(rng.randrange(1, 10)):
+            if rng.random() < 0.15:
+                entries.append(gap(rng.randrange(4), rng.randrange(1, 5)))
+            elif rng.random() < 0.1:
+                entries.append(0)
+            else:
+                entries.append(entry(rng.randrange(4), rng.randrange(6), rng.randrange(4),
+                                     rng.randrange(1, 8)))
+        strides = []
+        for b in range(4):
+            used = sum(len(layout.entry_dwords(e)) for e in entries if layout.decode_entry(e)[0] == b)
+            if used == 0 and rng.random() < 0.5:
+                strides.append(0)
+            else:
+                strides.append(4 * max(0, used + rng.randrange(-1, 3)) | rng.randrange(4))
+        draw = (draw + rng.randrange(1, 4)) & 0xFFFF
+        case.declare(draw, entries, strides)
+        count = rng.randrange(0, 60)
+        primitives = random_primitives(rng, count, 6)
+        for cluster in range(4):
+            if rng.random() < 0.2:
+                case.wait(cluster, rng.randrange(50))
+        case.draw(draw, sequence, primitives)
+        sequence = (sequence + count + rng.randrange(0, 3) * 1000) & 0xFFFF
+
+        # barriers
+        choice = rng.random()
+        if choice < 0.3:
+            case.counter_write(counters.next())
+        elif choice < 0.45:
+            case.flush()
+        elif choice < 0.55:
+            case.counter_reset()
+        elif choice < 0.6:
+            case.mode(rng.randrange(2))
+        elif choice < 0.65:
+            case.command([rng.choice([0, 9, 10, 11, 12, 13, 14, 15]) << 60 | rng.randrange(1 << 40)])
+    case.flush()
+    case.counter_write(counters.next())
+
+    # one error response on a written line
+    model = case.evaluate()
+    writes = [w[0] for w in model.line_writes]
+    case.error_line = writes[len(writes) // 3]
+    case.policy.update(RANDOM_POLICY)
+    case.watchdog = 60000
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "single_buffer": single_buffer,
+    "single_cluster": single_cluster,
+    "overflow": overflow,
+    "draw_tags": draw_tags,
+    "long_draw": long_draw,
+    "layout": layout_case,
+    "one_attribute": one_attribute,
+    "barriers": barriers,
+    "reset": reset,
+    "random": random_case,
+}
+
+
+def main(names):
+    os.makedirs(ROOT, exist_ok=True)
+    for name in names or CASES:
+        case = CASES[name]()
+        model = case.write(ROOT)
+        print(f"{name:16s} {len(model.decisions):6d} primitives "
+              f"{sum(c for _, c in model.decisions):6d} committed "
+              f"{len(model.line_writes):6d} line writes {len(model.counter_lines):3d} counter lines")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

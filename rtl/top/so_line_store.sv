@@ -1,0 +1,130 @@
+// =============================================================================
+// so_line_store.sv : 64-line output queue, bypassed when empty
+// =============================================================================
+
+module so_line_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [39:6]  in_addr,
+  input  logic [511:0] in_data,
+  input  logic [15:0]  in_strb,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [39:6]  out_addr,
+  output logic [511:0] out_data,
+  output logic [15:0]  out_strb,
+
+  output logic         empty
+);
+
+  localparam int DEPTH = 64;
+
+  logic rst_q;
+
+  always_ff @(posedge clk)
+    rst_q <= rst_n;
+
+  // ---------------------------------------------------------------------------
+  // Control: reads first, a line read stays on the SRAM output until taken
+  // ---------------------------------------------------------------------------
+  logic [5:0] wr_ptr;
+  logic [5:0] rd_ptr;
+  logic [6:0] count;
+  logic       read_wait;
+  logic       stored;
+  logic       read;
+  logic       hold;
+  logic       bypass;
+  logic       write;
+
+  assign stored = count != '0;
+  assign read   = stored & out_ready;
+  assign hold   = read_wait & !out_ready;
+  assign bypass = in_valid & !stored & !read_wait & out_ready;
+
+  assign in_ready = !read & !hold & (count != 7'(DEPTH));
+  assign write    = in_valid & in_ready & !bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      wr_ptr    <= '0;
+      rd_ptr    <= '0;
+      count     <= '0;
+      read_wait <= 1'b0;
+    end else begin
+      if (write)
+        wr_ptr <= wr_ptr + 6'd1;
+      if (read)
+        rd_ptr <= rd_ptr + 6'd1;
+      count     <= count + {6'd0, write} - {6'd0, read};
+      read_wait <= read | hold;
+    end
+  end
+
+  assign empty = !stored & !read_wait;
+
+  // ---------------------------------------------------------------------------
+  // Line data in the SRAM pair, address and strobes in flip-flops
+  // ---------------------------------------------------------------------------
+  logic         sram_ce;
+  logic [5:0]   sram_addr;
+  logic [511:0] sram_rdata;
+
+  assign sram_ce   = read | write;
+  assign sram_addr = read ? rd_ptr : wr_ptr;
+
+  so_sram_64x256 u_sram_lo (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (write),
+    .addr  (sram_addr),
+    .wdata (in_data[255:0]),
+    .rdata (sram_rdata[255:0])
+  );
+
+  so_sram_64x256 u_sram_hi (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (write),
+    .addr  (sram_addr),
+    .wdata (in_data[511:256]),
+    .rdata (sram_rdata[511:256])
+  );
+
+  logic [49:0] tag_mem [DEPTH];
+  logic [49:0] read_tag;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_tag
+    logic        tag_clk;
+    logic [49:0] entry;
+
+    so_clock_gate u_tag_gate (
+      .clk     (clk),
+      .enable  (write && wr_ptr == 6'(i)),
+      .scan_en (scan_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk)
+      entry <= {in_addr, in_strb};
+
+    assign tag_mem[i] = entry;
+  end
+
+  always_ff @(posedge clk)
+    if (read)
+      read_tag <= tag_mem[rd_ptr];
+
+  // ---------------------------------------------------------------------------
+  // Output
+  // ---------------------------------------------------------------------------
+  assign out_valid = read_wait | (in_valid & !stored & !read_wait);
+  assign out_data  = read_wait ? sram_rdata : in_data;
+  assign {out_addr, out_strb} = read_wait ? read_tag : {in_addr, in_strb};
+
+endmodule

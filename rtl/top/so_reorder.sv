@@ -1,0 +1,312 @@
+// =============================================================================
+// so_reorder.sv : restores draw order of the four partitions' words
+// =============================================================================
+
+module so_reorder
+  import so_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [3:0]        out_valid,
+  input  logic [3:0][511:0] out_data,
+  input  logic [3:0][15:0]  out_strb,
+  input  logic [3:0][19:0]  out_count,
+  input  logic [3:0][15:0]  out_seq,
+  input  logic [3:0][1:0]   out_nvert,
+  input  logic [3:0]        out_last,
+  output logic [3:0]        out_credit,
+
+  input  logic              dq_valid,
+  output logic              dq_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]       dq_draw,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic              dq_set,
+  input  logic [15:0]       dq_first_seq,
+  input  logic [31:0]       dq_count,
+
+  output logic              desc_valid,
+  input  logic              desc_ready,
+  output logic [15:0]       desc_seq,
+  output logic [1:0]        desc_nvert,
+  output logic              desc_set,
+  output logic              desc_first,
+  output logic              desc_last,
+
+  output logic              word_valid,
+  input  logic              word_ready,
+  output logic [511:0]      word_data,
+  output logic [15:0]       word_strb,
+  output logic [19:0]       word_count,
+  output logic              word_last,
+
+  output logic              drained
+);
+
+  // A popped word reaches the output queue two edges later, so four entries
+  // keep one word a cycle with one cycle of slack for a late commit record.
+  localparam int WORD_SLOTS = 4;
+  localparam int DESC_SLOTS = 4;
+
+  logic rst_q;
+
+  always_ff @(posedge clk)
+    rst_q <= rst_n;
+
+  // ---------------------------------------------------------------------------
+  // Queues, read data merged along the spine from west to east
+  // ---------------------------------------------------------------------------
+  logic [15:0]      expect_seq;
+  logic [3:0]       head_match;
+  logic [3:0][1:0]  head_nvert;
+  logic [3:0]       head_ready;
+  logic [3:0][36:0] head_meta;
+  logic [3:0]       pop;
+  logic             start;
+  logic [4:0][511:0] chain;
+
+  assign chain[0] = '0;
+
+  // clusters 0 and 2 sit under the west partitions, 1 and 3 under the east
+  for (genvar n = 0; n < 4; n++) begin : g_queue
+    localparam int POS = 2 * (n % 2) + n / 2;
+
+    so_reorder_queue u_queue (
+      .clk        (clk),
+      .rst_q      (rst_q),
+      .scan_en    (scan_en),
+      .part_valid (out_valid[n]),
+      .part_data  (out_data[n]),
+      .part_strb  (out_strb[n]),
+      .part_count (out_count[n]),
+      .part_seq   (out_seq[n]),
+      .part_nvert (out_nvert[n]),
+      .part_last  (out_last[n]),
+      .credit     (out_credit[n]),
+      .expect_seq (expect_seq),
+      .head_match (head_match[n]),
+      .head_nvert (head_nvert[n]),
+      .head_ready (head_ready[n]),
+      .head_meta  (head_meta[n]),
+      .pop        (pop[n]),
+      .pop_start  (start),
+      .chain_in   (chain[POS]),
+      .chain_out  (chain[POS+1])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Draw queue: current draw and one waiting
+  // ---------------------------------------------------------------------------
+  logic        draw_valid;
+  logic        draw_set;
+  logic [31:0] draw_left;
+  logic        draw_left_one;
+  logic        draw_first;
+  logic        next_valid;
+  logic        next_set;
+  logic [15:0] next_first_seq;
+  logic [31:0] next_count;
+  logic        draw_load;
+  logic        dq_push;
+
+  assign dq_ready  = !next_valid & rst_q;
+  assign dq_push   = dq_valid & dq_ready;
+  assign draw_load = next_valid & (!draw_valid | (start & draw_left_one));
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      draw_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (draw_load)
+        draw_valid <= 1'b1;
+      else if (start && draw_left_one)
+        draw_valid <= 1'b0;
+
+      // an empty draw is taken and dropped
+      if (dq_push)
+        next_valid <= dq_count != '0;
+      else if (draw_load)
+        next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dq_push) begin
+      next_set       <= dq_set;
+      next_first_seq <= dq_first_seq;
+      next_count     <= dq_count;
+    end
+
+    if (draw_load) begin
+      draw_set      <= next_set;
+      expect_seq    <= next_first_seq;
+      draw_left     <= next_count;
+      draw_left_one <= next_count == 32'd1;
+      draw_first    <= 1'b1;
+    end else if (start) begin
+      expect_seq    <= expect_seq + 16'd1;
+      draw_left     <= draw_left - 32'd1;
+      draw_left_one <= draw_left == 32'd2;
+      draw_first    <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Selection: start the expected primitive, then read its words in order
+  // ---------------------------------------------------------------------------
+  logic                 in_prim;
+  logic [3:0]           current;
+  logic                 prim_draw_last;
+  logic                 pop_d1;
+  logic [36:0]          meta_d1;
+  logic [$clog2(WORD_SLOTS+1)-1:0] word_count_q;
+  logic [$clog2(DESC_SLOTS+1)-1:0] desc_count_q;
+  logic                 word_room;
+  logic                 desc_room;
+  logic [3:0]           startable;
+  logic [3:0]           start_pick;
+  logic                 any_pop;
+  logic [36:0]          pop_meta;
+  logic [1:0]           pop_nvert;
+  logic                 pop_last;
+
+  assign word_room = (32'(word_count_q) + 32'(pop_d1)) < WORD_SLOTS;
+  assign desc_room = 32'(desc_count_q) < DESC_SLOTS;
+
+  assign startable = head_match & head_ready;
+
+  always_comb begin
+    start_pick = '0;
+    for (int n = 3; n >= 0; n--)
+      if (startable[n])
+        start_pick = 4'b0001 << n;
+  end
+
+  assign start = draw_valid & !in_prim & word_room & desc_room & (startable != '0);
+
+  always_comb begin
+    if (start)
+      pop = start_pick;
+    else if (in_prim && word_room)
+      pop = current & head_ready;
+    else
+      pop = '0;
+  end
+
+  assign any_pop = pop != '0;
+
+  always_comb begin
+    pop_meta  = '0;
+    pop_nvert = '0;
+    for (int n = 0; n < 4; n++) begin
+      pop_meta  = pop_meta | ({37{pop[n]}} & head_meta[n]);
+      pop_nvert = pop_nvert | ({2{start_pick[n]}} & head_nvert[n]);
+    end
+  end
+
+  assign pop_last = pop_meta[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      in_prim <= 1'b0;
+      pop_d1  <= 1'b0;
+      drained <= 1'b0;
+    end else begin
+      if (start)
+        in_prim <= !pop_last;
+      else if (any_pop && pop_last)
+        in_prim <= 1'b0;
+      pop_d1  <= any_pop;
+      drained <= any_pop & pop_last & (start ? draw_left_one : prim_draw_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      current        <= start_pick;
+      prim_draw_last <= draw_left_one;
+    end
+    if (any_pop)
+      meta_d1 <= pop_meta;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor queue to the commit loop
+  // ---------------------------------------------------------------------------
+  logic [20:0] desc_mem [DESC_SLOTS];
+  logic [1:0]  desc_wr;
+  logic [1:0]  desc_rd;
+  logic        desc_take;
+
+  assign desc_valid = desc_count_q != '0;
+  assign desc_take  = desc_valid & desc_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      desc_wr      <= '0;
+      desc_rd      <= '0;
+      desc_count_q <= '0;
+    end else begin
+      if (start)
+        desc_wr <= desc_wr + 2'd1;
+      if (desc_take)
+        desc_rd <= desc_rd + 2'd1;
+      desc_count_q <= desc_count_q + 3'(start) - 3'(desc_take);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (start)
+      desc_mem[desc_wr] <= {expect_seq, pop_nvert, draw_set, draw_first, draw_left_one};
+
+  assign {desc_seq, desc_nvert, desc_set, desc_first, desc_last} = desc_mem[desc_rd];
+
+  // ---------------------------------------------------------------------------
+  // Word queue to the combiner, written from the end of the chain
+  // ---------------------------------------------------------------------------
+  logic [548:0] word_mem [WORD_SLOTS];
+  logic [1:0]   word_wr;
+  logic [1:0]   word_rd;
+  logic         word_take;
+
+  assign word_valid = word_count_q != '0;
+  assign word_take  = word_valid & word_ready;
+
+  for (genvar i = 0; i < WORD_SLOTS; i++) begin : g_word
+    logic         word_clk;
+    logic [548:0] entry;
+
+    so_clock_gate u_word_gate (
+      .clk     (clk),
+      .enable  (pop_d1 && word_wr == 2'(i)),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      entry <= {chain[4], meta_d1};
+
+    assign word_mem[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      word_wr      <= '0;
+      word_rd      <= '0;
+      word_count_q <= '0;
+    end else begin
+      if (pop_d1)
+        word_wr <= word_wr + 2'd1;
+      if (word_take)
+        word_rd <= word_rd + 2'd1;
+      word_count_q <= word_count_q + 3'(pop_d1) - 3'(word_take);
+    end
+  end
+
+  assign {word_data, word_strb, word_count, word_last} = word_mem[word_rd];
+
+endmodule

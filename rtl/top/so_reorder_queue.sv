@@ -1,0 +1,304 @@
+// =============================================================================
+// so_reorder_queue.sv : one cluster's landing, staging and 64-word queue
+// =============================================================================
+
+module so_reorder_queue
+  import so_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_q,
+  input  logic         scan_en,
+
+  input  logic         part_valid,
+  input  logic [511:0] part_data,
+  input  logic [15:0]  part_strb,
+  input  logic [19:0]  part_count,
+  input  logic [15:0]  part_seq,
+  input  logic [1:0]   part_nvert,
+  input  logic         part_last,
+  output logic         credit,
+
+  input  logic [15:0]  expect_seq,
+  output logic         head_match,
+  output logic [1:0]   head_nvert,
+  output logic         head_ready,
+  output logic [36:0]  head_meta,
+  input  logic         pop,
+  input  logic         pop_start,
+
+  input  logic [511:0] chain_in,
+  output logic [511:0] chain_out
+);
+
+  localparam int DEPTH = 64;
+
+  // Credits of popped words are held back while more than one word waits
+  // behind the SRAM, and until HOLD_TARGET are held, so that a partition
+  // streaming alone keeps only a credit loop's worth of words in flight.
+  // A held credit is returned in the next cycle without a pop.
+  localparam int HOLD_TARGET = OUT_CREDITS - 16;
+
+  // ---------------------------------------------------------------------------
+  // Landing register
+  // ---------------------------------------------------------------------------
+  logic         land_valid;
+  logic [511:0] land_data;
+  logic [36:0]  land_meta;
+  logic [17:0]  land_desc;
+  logic         land_first;
+  logic         expect_first;
+
+  always_ff @(posedge clk) begin
+    land_data  <= part_data;
+    land_meta  <= {part_strb, part_count, part_last};
+    land_desc  <= {part_seq, part_nvert};
+    land_first <= expect_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      land_valid   <= 1'b0;
+      expect_first <= 1'b1;
+    end else begin
+      land_valid <= part_valid;
+      if (part_valid)
+        expect_first <= part_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue order: SRAM words, then the staged word, then the landed word
+  // ---------------------------------------------------------------------------
+  logic [5:0]   wr_ptr;
+  logic [5:0]   rd_ptr;
+  logic [6:0]   sram_count;
+  logic         staged;
+  logic [511:0] stage_data;
+  logic [36:0]  stage_meta;
+  logic         src_sram;
+  logic         src_stage;
+
+  logic sram_busy;
+  logic pop_sram;
+  logic pop_stage;
+  logic pop_land;
+  logic write_stage;
+  logic write_land;
+  logic sram_write;
+  logic stage_load;
+  logic keep_land;
+
+  assign sram_busy = sram_count != '0;
+
+  assign pop_sram  = pop & sram_busy;
+  assign pop_stage = pop & !sram_busy & staged;
+  assign pop_land  = pop & !sram_busy & !staged;
+
+  // a read blocks the port, so a staged word and a landed word cannot both wait
+  assign head_ready = sram_busy ? !(staged & land_valid) : (staged | land_valid);
+
+  assign write_stage = !pop & staged;
+  assign write_land  = land_valid & ((pop_stage) | (!pop & !staged));
+  assign sram_write  = write_stage | write_land;
+
+  assign stage_load = (pop_sram & land_valid) | pop_land | (write_stage & land_valid);
+  assign keep_land  = land_valid & !pop_land;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      wr_ptr     <= '0;
+      rd_ptr     <= '0;
+      sram_count <= '0;
+      staged     <= 1'b0;
+      src_sram   <= 1'b0;
+      src_stage  <= 1'b0;
+    end else begin
+      if (sram_write)
+        wr_ptr <= wr_ptr + 6'd1;
+      if (pop_sram)
+        rd_ptr <= rd_ptr + 6'd1;
+      sram_count <= sram_count + {6'd0, sram_write} - {6'd0, pop_sram};
+      staged     <= (pop_sram & (staged | land_valid)) | (write_stage & land_valid);
+      src_sram   <= pop_sram;
+      src_stage  <= pop_stage | pop_land;
+    end
+  end
+
+  // staging register, also the read source of a word taken without the SRAM
+  logic stage_clk;
+
+  so_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_load),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= land_data;
+    stage_meta <= land_meta;
+  end
+
+  // ---------------------------------------------------------------------------
+  // SRAM pair, low and high halves of the word
+  // ---------------------------------------------------------------------------
+  logic         sram_ce;
+  logic [5:0]   sram_addr;
+  logic [511:0] sram_wdata;
+  logic [511:0] sram_rdata;
+  logic [36:0]  write_meta;
+
+  assign sram_ce    = pop_sram | sram_write;
+  assign sram_addr  = pop_sram ? rd_ptr : wr_ptr;
+  assign sram_wdata = write_stage ? stage_data : land_data;
+  assign write_meta = write_stage ? stage_meta : land_meta;
+
+  so_sram_64x256 u_sram_lo (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_write),
+    .addr  (sram_addr),
+    .wdata (sram_wdata[255:0]),
+    .rdata (sram_rdata[255:0])
+  );
+
+  so_sram_64x256 u_sram_hi (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_write),
+    .addr  (sram_addr),
+    .wdata (sram_wdata[511:256]),
+    .rdata (sram_rdata[511:256])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Word metadata, one entry per SRAM word
+  // ---------------------------------------------------------------------------
+  logic [36:0] meta_mem [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_meta
+    logic        meta_clk;
+    logic [36:0] entry;
+
+    so_clock_gate u_meta_gate (
+      .clk     (clk),
+      .enable  (sram_write && wr_ptr == 6'(i)),
+      .scan_en (scan_en),
+      .gclk    (meta_clk)
+    );
+
+    always_ff @(posedge meta_clk)
+      entry <= write_meta;
+
+    assign meta_mem[i] = entry;
+  end
+
+  always_comb begin
+    if (sram_busy)
+      head_meta = meta_mem[rd_ptr];
+    else if (staged)
+      head_meta = stage_meta;
+    else
+      head_meta = land_meta;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptors of primitives not yet started, head held in a register
+  // ---------------------------------------------------------------------------
+  logic [17:0] desc_mem [DEPTH];
+  logic [17:0] desc_head;
+  logic [5:0]  desc_wr;
+  logic [5:0]  desc_rd_next;
+  logic [6:0]  desc_count;
+  logic        desc_push;
+  logic        desc_pop;
+
+  assign desc_push = keep_land & land_first;
+  assign desc_pop  = pop & pop_start & (sram_busy | staged);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_desc
+    logic        desc_clk;
+    logic [17:0] entry;
+
+    so_clock_gate u_desc_gate (
+      .clk     (clk),
+      .enable  (desc_push && desc_wr == 6'(i)),
+      .scan_en (scan_en),
+      .gclk    (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk)
+      entry <= land_desc;
+
+    assign desc_mem[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      desc_wr      <= '0;
+      desc_rd_next <= 6'd1;
+      desc_count   <= '0;
+    end else begin
+      if (desc_push)
+        desc_wr <= desc_wr + 6'd1;
+      if (desc_pop)
+        desc_rd_next <= desc_rd_next + 6'd1;
+      desc_count <= desc_count + {6'd0, desc_push} - {6'd0, desc_pop};
+    end
+  end
+
+  // the head register holds entry desc_rd_next - 1, and the entry after it
+  // is stable whenever more than one is held
+  always_ff @(posedge clk) begin
+    if (desc_pop && desc_count > 7'd1)
+      desc_head <= desc_mem[desc_rd_next];
+    else if (desc_pop || desc_count == '0)
+      desc_head <= land_desc;
+  end
+
+  logic        cand_valid;
+  logic [17:0] cand_desc;
+
+  assign cand_valid = (desc_count != '0) | (land_valid & land_first);
+  assign cand_desc  = (desc_count != '0) ? desc_head : land_desc;
+  assign head_match = cand_valid & (cand_desc[17:2] == expect_seq);
+  assign head_nvert = cand_desc[1:0];
+
+  // ---------------------------------------------------------------------------
+  // Read data onto the chain
+  // ---------------------------------------------------------------------------
+  assign chain_out = chain_in
+                   | ({512{src_sram}} & sram_rdata)
+                   | ({512{src_stage}} & stage_data);
+
+  // ---------------------------------------------------------------------------
+  // Credits
+  // ---------------------------------------------------------------------------
+  logic [6:0] held;
+  logic       backlog;
+  logic       withhold;
+  logic       credit_q;
+
+  assign backlog  = (sram_count > 7'd1) | (sram_busy & staged);
+  assign withhold = backlog | (held < 7'(HOLD_TARGET));
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      held     <= '0;
+      credit_q <= 1'b0;
+    end else begin
+      if (pop) begin
+        credit_q <= !withhold;
+        if (withhold)
+          held <= held + 7'd1;
+      end else begin
+        credit_q <= held != '0;
+        if (held != '0)
+          held <= held - 7'd1;
+      end
+    end
+  end
+
+  assign credit = credit_q & rst_q;
+
+endmodule
