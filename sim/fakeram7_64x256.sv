@@ -2,8 +2,9 @@
 // fakeram7_64x256.sv : behavioural model of the 64x256 SRAM macro
 // =============================================================================
 
-// A write leaves rd_out unchanged, and so does a cycle without ce_in.
-// The design never reads rd_out in a cycle after a write to the same macro.
+// Modelled like the kit's other fakeram macros: every enabled cycle reads the
+// addressed word, a write returns the old word, and the output is unknown
+// after a cycle without ce_in.
 module fakeram7_64x256 (
   output reg [255:0] rd_out,
   input      [5:0]   addr_in,
@@ -19,8 +20,9 @@ module fakeram7_64x256 (
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      else
-        rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -49,95 +49,59 @@ module so_axi_wr (
   assign accept     = line_valid & line_ready;
 
   // ---------------------------------------------------------------------------
-  // Write address channel: output register and one skid entry
+  // Output line and one skid line
   // ---------------------------------------------------------------------------
-  logic        aw_valid;
-  logic [33:0] aw_addr;
-  logic        aw_skid_valid;
-  logic [33:0] aw_skid_addr;
-  logic        aw_fire;
-  logic        aw_move;
-  logic        aw_skid_next;
+  // Both channels of a line are raised together from one register, and the
+  // next line is loaded only when both handshakes of this one are done. The
+  // skid line keeps line_ready a register output.
+  logic         aw_pend;
+  logic         w_pend;
+  logic [561:0] out_line;
+  logic         skid_valid;
+  logic [561:0] skid_line;
+  logic         out_free;
+  logic         out_load;
+  logic         skid_load;
+  logic         skid_next;
+  logic         out_clk;
+  logic         skid_clk;
 
-  assign aw_fire = aw_valid & axi_awready;
-  assign aw_move = !aw_valid | aw_fire;
-  assign aw_skid_next = aw_move ? (aw_skid_valid & accept) : (aw_skid_valid | accept);
+  assign out_free  = (!aw_pend | axi_awready) & (!w_pend | axi_wready);
+  assign out_load  = out_free & (skid_valid | accept);
+  assign skid_load = accept & (skid_valid | !out_free);
+  assign skid_next = out_free ? (skid_valid & accept) : (skid_valid | accept);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      aw_valid      <= 1'b0;
-      aw_skid_valid <= 1'b0;
+      aw_pend    <= 1'b0;
+      w_pend     <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      if (aw_move)
-        aw_valid <= aw_skid_valid | accept;
-      aw_skid_valid <= aw_skid_next;
+      aw_pend    <= out_load | (aw_pend & !axi_awready);
+      w_pend     <= out_load | (w_pend & !axi_wready);
+      skid_valid <= skid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_move)
-      aw_addr <= aw_skid_valid ? aw_skid_addr : line_addr;
-    if (accept && (aw_skid_valid || !aw_move))
-      aw_skid_addr <= line_addr;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Write data channel: output register and one skid entry
-  // ---------------------------------------------------------------------------
-  logic         w_valid;
-  logic [511:0] w_data;
-  logic [15:0]  w_strb;
-  logic         w_skid_valid;
-  logic [511:0] w_skid_data;
-  logic [15:0]  w_skid_strb;
-  logic         w_fire;
-  logic         w_move;
-  logic         w_skid_next;
-  logic         w_load;
-  logic         w_skid_load;
-  logic         w_clk;
-  logic         w_skid_clk;
-
-  assign w_fire      = w_valid & axi_wready;
-  assign w_move      = !w_valid | w_fire;
-  assign w_skid_next = w_move ? (w_skid_valid & accept) : (w_skid_valid | accept);
-  assign w_load      = w_move & (w_skid_valid | accept);
-  assign w_skid_load = accept & (w_skid_valid | !w_move);
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      w_valid      <= 1'b0;
-      w_skid_valid <= 1'b0;
-    end else begin
-      if (w_move)
-        w_valid <= w_skid_valid | accept;
-      w_skid_valid <= w_skid_next;
-    end
-  end
-
-  so_clock_gate u_w_gate (
+  so_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (w_load),
+    .enable  (out_load),
     .scan_en (scan_en),
-    .gclk    (w_clk)
+    .gclk    (out_clk)
   );
 
-  so_clock_gate u_w_skid_gate (
+  so_clock_gate u_skid_gate (
     .clk     (clk),
-    .enable  (w_skid_load),
+    .enable  (skid_load),
     .scan_en (scan_en),
-    .gclk    (w_skid_clk)
+    .gclk    (skid_clk)
   );
 
-  always_ff @(posedge w_clk) begin
-    w_data <= w_skid_valid ? w_skid_data : line_data;
-    w_strb <= w_skid_valid ? w_skid_strb : line_strb;
-  end
+  always_ff @(posedge out_clk)
+    out_line <= skid_valid ? skid_line : {line_addr, line_strb, line_data};
 
-  always_ff @(posedge w_skid_clk) begin
-    w_skid_data <= line_data;
-    w_skid_strb <= line_strb;
-  end
+  always_ff @(posedge skid_clk)
+    skid_line <= {line_addr, line_strb, line_data};
 
   // ---------------------------------------------------------------------------
   // Outstanding lines and responses
@@ -146,15 +110,12 @@ module so_axi_wr (
   // whose address and data have both been sent
   logic [5:0] issued;
   logic [5:0] awaiting;
-  logic [2:0] aw_lead;
   logic       both_sent;
   logic       response;
   logic       stray;
   logic [5:0] issued_next;
 
-  assign both_sent = (aw_fire & w_fire)
-                   | (aw_fire & aw_lead[2])
-                   | (w_fire & !aw_lead[2] & (aw_lead != '0));
+  assign both_sent = (aw_pend | w_pend) & out_free;
   assign response  = axi_bvalid & axi_bready;
   assign stray     = response & (awaiting == '0);
 
@@ -164,14 +125,12 @@ module so_axi_wr (
     if (!rst_q) begin
       issued   <= '0;
       awaiting <= '0;
-      aw_lead  <= '0;
       ready_q  <= 1'b0;
       err      <= 1'b0;
     end else begin
       issued   <= issued_next;
       awaiting <= awaiting + {5'd0, both_sent} - {5'd0, response & !stray};
-      aw_lead  <= aw_lead + {2'd0, aw_fire} - {2'd0, w_fire};
-      ready_q  <= !aw_skid_next & !w_skid_next & (issued_next < 6'(MAX_OUTSTANDING));
+      ready_q  <= !skid_next & (issued_next < 6'(MAX_OUTSTANDING));
       if (response && (stray || axi_bresp != 2'b00))
         err <= 1'b1;
     end
@@ -182,19 +141,19 @@ module so_axi_wr (
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
-  assign axi_awvalid = aw_valid & rst_q;
-  assign axi_awaddr  = {aw_addr, 6'd0};
+  assign axi_awvalid = aw_pend & rst_q;
+  assign axi_awaddr  = {out_line[561:528], 6'd0};
   assign axi_awlen   = 8'd0;
   assign axi_awsize  = 3'd6;
   assign axi_awburst = 2'd1;
-  assign axi_wvalid  = w_valid & rst_q;
-  assign axi_wdata   = w_data;
+  assign axi_wvalid  = w_pend & rst_q;
+  assign axi_wdata   = out_line[511:0];
   assign axi_wlast   = 1'b1;
   assign axi_bready  = rst_q;
   assign axi_idle    = wr_idle & store_empty & combine_idle & rst_q;
 
   for (genvar j = 0; j < 16; j++) begin : g_strb
-    assign axi_wstrb[4*j +: 4] = {4{w_strb[j]}};
+    assign axi_wstrb[4*j +: 4] = {4{out_line[512 + j]}};
   end
 
 endmodule

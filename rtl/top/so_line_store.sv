@@ -30,17 +30,18 @@ module so_line_store (
     rst_q <= rst_n;
 
   // ---------------------------------------------------------------------------
-  // Control: reads first, a line read stays on the SRAM output until taken
+  // Control: reads first, a held line is read again until taken
   // ---------------------------------------------------------------------------
-  logic [5:0] wr_ptr;
-  logic [5:0] rd_ptr;
-  logic [6:0] count;
-  logic       read_wait;
-  logic       stored;
-  logic       read;
-  logic       hold;
-  logic       bypass;
-  logic       write;
+  logic [5:0]  wr_ptr;
+  logic [5:0]  rd_ptr;
+  logic [63:0] rd_hot;
+  logic [6:0]  count;
+  logic        read_wait;
+  logic        stored;
+  logic        read;
+  logic        hold;
+  logic        bypass;
+  logic        write;
 
   assign stored = count != '0;
   assign read   = stored & out_ready;
@@ -54,13 +55,16 @@ module so_line_store (
     if (!rst_q) begin
       wr_ptr    <= '0;
       rd_ptr    <= '0;
+      rd_hot    <= 64'd1;
       count     <= '0;
       read_wait <= 1'b0;
     end else begin
       if (write)
         wr_ptr <= wr_ptr + 6'd1;
-      if (read)
+      if (read) begin
         rd_ptr <= rd_ptr + 6'd1;
+        rd_hot <= {rd_hot[62:0], rd_hot[63]};
+      end
       count     <= count + {6'd0, write} - {6'd0, read};
       read_wait <= read | hold;
     end
@@ -75,8 +79,10 @@ module so_line_store (
   logic [5:0]   sram_addr;
   logic [511:0] sram_rdata;
 
-  assign sram_ce   = read | write;
-  assign sram_addr = read ? rd_ptr : wr_ptr;
+  // A held line is read again every cycle, because the macro's output is
+  // not specified to hold without a read.
+  assign sram_ce   = read | write | hold;
+  assign sram_addr = read ? rd_ptr : (hold ? rd_ptr - 6'd1 : wr_ptr);
 
   so_sram_64x256 u_sram_lo (
     .clk   (clk),
@@ -116,9 +122,17 @@ module so_line_store (
     assign tag_mem[i] = entry;
   end
 
+  logic [49:0] head_tag;
+
+  always_comb begin
+    head_tag = '0;
+    for (int i = 0; i < DEPTH; i++)
+      head_tag = head_tag | ({50{rd_hot[i]}} & tag_mem[i]);
+  end
+
   always_ff @(posedge clk)
     if (read)
-      read_tag <= tag_mem[rd_ptr];
+      read_tag <= head_tag;
 
   // ---------------------------------------------------------------------------
   // Output

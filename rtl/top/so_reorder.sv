@@ -45,9 +45,9 @@ module so_reorder
   output logic              drained
 );
 
-  // A popped word reaches the output queue two edges later, so four entries
-  // keep one word a cycle with one cycle of slack for a late commit record.
-  localparam int WORD_SLOTS = 4;
+  // A popped word reaches the output queue two edges later, so three entries
+  // keep one word a cycle.
+  localparam int WORD_SLOTS = 3;
   localparam int DESC_SLOTS = 4;
 
   logic rst_q;
@@ -268,10 +268,11 @@ module so_reorder
   // ---------------------------------------------------------------------------
   // Word queue to the combiner, written from the end of the chain
   // ---------------------------------------------------------------------------
-  logic [548:0] word_mem [WORD_SLOTS];
-  logic [1:0]   word_wr;
-  logic [1:0]   word_rd;
-  logic         word_take;
+  logic [548:0]            word_mem [WORD_SLOTS];
+  logic [548:0]            word_head;
+  logic [WORD_SLOTS-1:0]   word_wr;
+  logic [WORD_SLOTS-1:0]   word_rd;
+  logic                    word_take;
 
   assign word_valid = word_count_q != '0;
   assign word_take  = word_valid & word_ready;
@@ -282,7 +283,7 @@ module so_reorder
 
     so_clock_gate u_word_gate (
       .clk     (clk),
-      .enable  (pop_d1 && word_wr == 2'(i)),
+      .enable  (pop_d1 & word_wr[i]),
       .scan_en (scan_en),
       .gclk    (word_clk)
     );
@@ -295,18 +296,24 @@ module so_reorder
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      word_wr      <= '0;
-      word_rd      <= '0;
+      word_wr      <= WORD_SLOTS'(1);
+      word_rd      <= WORD_SLOTS'(1);
       word_count_q <= '0;
     end else begin
       if (pop_d1)
-        word_wr <= word_wr + 2'd1;
+        word_wr <= {word_wr[WORD_SLOTS-2:0], word_wr[WORD_SLOTS-1]};
       if (word_take)
-        word_rd <= word_rd + 2'd1;
-      word_count_q <= word_count_q + 3'(pop_d1) - 3'(word_take);
+        word_rd <= {word_rd[WORD_SLOTS-2:0], word_rd[WORD_SLOTS-1]};
+      word_count_q <= word_count_q + {1'b0, pop_d1} - {1'b0, word_take};
     end
   end
 
-  assign {word_data, word_strb, word_count, word_last} = word_mem[word_rd];
+  always_comb begin
+    word_head = '0;
+    for (int i = 0; i < WORD_SLOTS; i++)
+      word_head = word_head | ({549{word_rd[i]}} & word_mem[i]);
+  end
+
+  assign {word_data, word_strb, word_count, word_last} = word_head;
 
 endmodule

@@ -71,6 +71,7 @@ module so_reorder_queue
   // ---------------------------------------------------------------------------
   logic [5:0]   wr_ptr;
   logic [5:0]   rd_ptr;
+  logic [63:0]  rd_hot;
   logic [6:0]   sram_count;
   logic         staged;
   logic [511:0] stage_data;
@@ -108,6 +109,7 @@ module so_reorder_queue
     if (!rst_q) begin
       wr_ptr     <= '0;
       rd_ptr     <= '0;
+      rd_hot     <= 64'd1;
       sram_count <= '0;
       staged     <= 1'b0;
       src_sram   <= 1'b0;
@@ -115,8 +117,10 @@ module so_reorder_queue
     end else begin
       if (sram_write)
         wr_ptr <= wr_ptr + 6'd1;
-      if (pop_sram)
+      if (pop_sram) begin
         rd_ptr <= rd_ptr + 6'd1;
+        rd_hot <= {rd_hot[62:0], rd_hot[63]};
+      end
       sram_count <= sram_count + {6'd0, sram_write} - {6'd0, pop_sram};
       staged     <= (pop_sram & (staged | land_valid)) | (write_stage & land_valid);
       src_sram   <= pop_sram;
@@ -193,9 +197,18 @@ module so_reorder_queue
     assign meta_mem[i] = entry;
   end
 
+  // one-hot AND-OR reads cost about a third of a binary mux tree
+  logic [36:0] meta_head;
+
+  always_comb begin
+    meta_head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      meta_head = meta_head | ({37{rd_hot[i]}} & meta_mem[i]);
+  end
+
   always_comb begin
     if (sram_busy)
-      head_meta = meta_mem[rd_ptr];
+      head_meta = meta_head;
     else if (staged)
       head_meta = stage_meta;
     else
@@ -208,7 +221,8 @@ module so_reorder_queue
   logic [17:0] desc_mem [DEPTH];
   logic [17:0] desc_head;
   logic [5:0]  desc_wr;
-  logic [5:0]  desc_rd_next;
+  logic [63:0] desc_next_hot;
+  logic [17:0] desc_next;
   logic [6:0]  desc_count;
   logic        desc_push;
   logic        desc_pop;
@@ -236,22 +250,28 @@ module so_reorder_queue
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       desc_wr      <= '0;
-      desc_rd_next <= 6'd1;
+      desc_next_hot <= 64'd2;
       desc_count   <= '0;
     end else begin
       if (desc_push)
         desc_wr <= desc_wr + 6'd1;
       if (desc_pop)
-        desc_rd_next <= desc_rd_next + 6'd1;
+        desc_next_hot <= {desc_next_hot[62:0], desc_next_hot[63]};
       desc_count <= desc_count + {6'd0, desc_push} - {6'd0, desc_pop};
     end
   end
 
-  // the head register holds entry desc_rd_next - 1, and the entry after it
-  // is stable whenever more than one is held
+  always_comb begin
+    desc_next = '0;
+    for (int i = 0; i < DEPTH; i++)
+      desc_next = desc_next | ({18{desc_next_hot[i]}} & desc_mem[i]);
+  end
+
+  // the head register holds the entry before desc_next_hot, and the entry
+  // after it is stable whenever more than one is held
   always_ff @(posedge clk) begin
     if (desc_pop && desc_count > 7'd1)
-      desc_head <= desc_mem[desc_rd_next];
+      desc_head <= desc_next;
     else if (desc_pop || desc_count == '0)
       desc_head <= land_desc;
   end
