@@ -282,13 +282,11 @@ module so_decl_seq
 
   // views of the current set and of the next primitive's set
   logic [31:0][10:0] cur_entries;
-  logic [3:0][31:0]  cur_mask;
   logic [3:0][8:0]   cur_stride;
   logic [3:0][31:0]  head_mask;
   logic [3:0][8:0]   head_stride;
 
   assign cur_entries = cur_set_q ? set_entry[1] : set_entry[0];
-  assign cur_mask    = cur_set_q ? set_mask[1] : set_mask[0];
   assign cur_stride  = cur_set_q ? set_stride[1] : set_stride[0];
   assign head_mask   = head_set ? set_mask[1] : set_mask[0];
   assign head_stride = head_set ? set_stride[1] : set_stride[0];
@@ -342,6 +340,9 @@ module so_decl_seq
     logic                  empty_q;
     logic [4:0]            slot_q;
     logic [TAKE_BITS-1:0]  taken_q;
+    logic [TAKE_BITS-1:0]  left_q;
+    logic                  left_zero;
+    logic                  left_one;
 
     logic                  entry_valid;
     logic [10:0]           entry;
@@ -355,13 +356,16 @@ module so_decl_seq
       .restart      (restart),
       .restart_head (load_prim),
       .head_mask    (head_mask[b]),
-      .mask         (cur_mask[b]),
       .entries      (cur_entries),
       .pop          (pop),
       .entry_valid  (entry_valid),
       .entry        (entry),
       .entry_last   (entry_last)
     );
+
+    // slots still owed to the current word
+    assign left_zero = left_q == 0;
+    assign left_one  = left_q == TAKE_BITS'(1);
 
     // chunk size
     logic                  entry_mode;
@@ -376,7 +380,7 @@ module so_decl_seq
     logic                  vertex_end;
     logic                  stream_end;
     logic                  slot_full;
-    logic [TAKE_BITS-1:0]  taken_go;
+    logic                  slot_step;
 
     always_comb begin
       entry_mode  = !pad_q && !empty_q;
@@ -393,7 +397,7 @@ module so_decl_seq
         size = entry_left;
       end
 
-      eligible[b] = word_go && taken_q != plan_take_q[b] && (!entry_mode || entry_valid);
+      eligible[b] = word_go && !left_zero && (!entry_mode || entry_valid);
       read[b]     = entry_mode && !entry[GAP_BIT];
       bank[b]     = entry[ATTR_LSB +: 2] + slot_q[1:0];
       address[b]  = {slot_q, entry[ATTR_LSB + 2 +: 3]};
@@ -410,9 +414,9 @@ module so_decl_seq
       vertex_end = 9'(size) == vertex_left_q;
       stream_end = vertex_end && vertex_q == cur_nvert_q - 2'd1;
       slot_full  = fill_sum == 3'(LANES);
-      taken_go   = taken_q + TAKE_BITS'(slot_full || stream_end);
+      slot_step  = slot_full || stream_end;
 
-      done_next[b] = go[b] ? taken_go == plan_take_q[b] : taken_q == plan_take_q[b];
+      done_next[b] = left_zero || (go[b] && left_one && slot_step);
       pop          = go[b] && entry_mode && entry_done;
       restart      = set_switch || (go[b] && vertex_end && entry_mode && !(entry_done && entry_last));
     end
@@ -426,6 +430,7 @@ module so_decl_seq
         pad_q         <= 1'b0;
         empty_q       <= 1'b1;
         taken_q       <= '0;
+        left_q        <= '0;
       end else begin
         if (load_prim) begin
           vertex_q      <= '0;
@@ -449,10 +454,15 @@ module so_decl_seq
             end
           end
         end
-        if (load_prim || load_word) begin
+        if (load_prim) begin
           taken_q <= '0;
-        end else if (go[b]) begin
-          taken_q <= taken_go;
+          left_q  <= first_take[b];
+        end else if (load_word) begin
+          taken_q <= '0;
+          left_q  <= next_take[b];
+        end else if (go[b] && slot_step) begin
+          taken_q <= taken_q + TAKE_BITS'(1);
+          left_q  <= left_q - TAKE_BITS'(1);
         end
       end
     end

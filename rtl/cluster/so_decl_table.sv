@@ -124,7 +124,7 @@ module so_decl_table (
       assign set_stride[s][b] = stride_q;
     end
 
-    // draw number, made valid by address 36
+    // draw number, made valid by address 36 and invalid by any other
     logic        draw_clk;
     logic        valid_q;
     logic [15:0] draw_q;
@@ -138,11 +138,17 @@ module so_decl_table (
 
     always_ff @(posedge draw_clk) begin
       if (!rst_q) begin
-        valid_q <= 1'b0;
-        draw_q  <= '0;
+        draw_q <= '0;
       end else begin
-        valid_q <= 1'b1;
-        draw_q  <= cfg_data_q;
+        draw_q <= cfg_data_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        valid_q <= 1'b0;
+      end else if (set_hit) begin
+        valid_q <= cfg_addr_q == 6'd36;
       end
     end
 

@@ -12,7 +12,6 @@ module so_entry_walker (
   input  logic               restart,
   input  logic               restart_head,
   input  logic [31:0]        head_mask,
-  input  logic [31:0]        mask,
   input  logic [31:0][10:0]  entries,
   input  logic               pop,
   output logic               entry_valid,
@@ -20,6 +19,8 @@ module so_entry_walker (
   output logic               entry_last
 );
 
+  logic [31:0] mask_q;
+  logic [31:0] first_q;
   logic [31:0] remain_q;
   logic [31:0] hot_q;
   logic        current_valid_q;
@@ -56,12 +57,22 @@ module so_entry_walker (
 
   // next position, wrapping to the list start
   logic [31:0] rest_hot;
-  logic [31:0] mask_hot;
   logic [31:0] head_hot;
 
   assign rest_hot = lowest(rest);
-  assign mask_hot = lowest(mask);
   assign head_hot = lowest(head_mask);
+
+  // The list and its first entry are copied when a primitive restarts the
+  // walker, so the wrap needs neither the set select nor a priority search.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      mask_q  <= '0;
+      first_q <= '0;
+    end else if (restart && restart_head) begin
+      mask_q  <= head_mask;
+      first_q <= head_hot;
+    end
+  end
 
   // two-entry window
   logic shifted_valid;
@@ -77,8 +88,8 @@ module so_entry_walker (
       current_valid_q <= 1'b0;
       next_valid_q    <= 1'b0;
     end else if (restart) begin
-      remain_q        <= restart_head ? head_mask : mask;
-      hot_q           <= restart_head ? head_hot : mask_hot;
+      remain_q        <= restart_head ? head_mask : mask_q;
+      hot_q           <= restart_head ? head_hot : first_q;
       current_valid_q <= 1'b0;
       next_valid_q    <= 1'b0;
     end else begin
@@ -92,8 +103,8 @@ module so_entry_walker (
         next_valid_q    <= fetched_valid;
       end
       if (fetch) begin
-        remain_q <= fetched_last ? mask : rest;
-        hot_q    <= fetched_last ? mask_hot : rest_hot;
+        remain_q <= fetched_last ? mask_q : rest;
+        hot_q    <= fetched_last ? first_q : rest_hot;
       end
     end
   end

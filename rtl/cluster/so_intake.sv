@@ -49,11 +49,60 @@ module so_intake (
   end
 
   // ---------------------------------------------------------------------------
+  // Landing and skid registers
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  seq;
+    logic [15:0]  draw;
+    logic         last_attr;
+    logic         last_vtx;
+  } beat_t;
+
+  logic  ready_q;
+  logic  take;
+  beat_t port_beat;
+  logic  land_valid_q;
+  beat_t land_q;
+  logic  skid_valid_q;
+  beat_t skid_q;
+  logic  skid_next;
+  logic  advance;
+
+  assign att_ready = ready_q & rst_q;
+  assign take      = att_valid & att_ready;
+  assign port_beat = {att_data, att_seq, att_draw, att_last_attr, att_last_vtx};
+
+  // Ready depends only on the skid register, so it can reset high and the
+  // first beat after reset is taken before any set is loaded.
+  assign skid_next = land_valid_q && !advance && (skid_valid_q || take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      ready_q      <= 1'b1;
+      land_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      ready_q      <= !skid_next;
+      land_valid_q <= skid_valid_q || take || (land_valid_q && !advance);
+      skid_valid_q <= skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!land_valid_q || advance) begin
+      land_q <= skid_valid_q ? skid_q : port_beat;
+    end
+    if (take) begin
+      skid_q <= port_beat;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Beat position
   // ---------------------------------------------------------------------------
 
-  logic            ready_q;
-  logic            accept;
   logic [4:0]      attr_q;
   logic [1:0]      vertex_q;
   logic            vertex_start_q;
@@ -67,13 +116,11 @@ module so_intake (
   logic [4:0]      beat_slot;
   logic            prim_end;
 
-  assign att_ready = ready_q & rst_q;
-  assign accept    = att_valid & att_ready;
   assign beat_slot = vertex_start_q ? pick_q : slot_q;
 
   // A primitive also ends after its third vertex, so that a longer one
   // cannot hold slots that are never released.
-  assign prim_end = att_last_attr & (att_last_vtx | vertex_q == 2'd2);
+  assign prim_end = land_q.last_attr & (land_q.last_vtx | vertex_q == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -81,23 +128,23 @@ module so_intake (
       vertex_q       <= '0;
       vertex_start_q <= 1'b1;
       prim_start_q   <= 1'b1;
-    end else if (accept) begin
-      attr_q         <= att_last_attr ? 5'd0 : attr_q + 5'd1;
-      vertex_start_q <= att_last_attr;
+    end else if (advance) begin
+      attr_q         <= land_q.last_attr ? 5'd0 : attr_q + 5'd1;
+      vertex_start_q <= land_q.last_attr;
       prim_start_q   <= prim_end;
-      if (att_last_attr) begin
+      if (land_q.last_attr) begin
         vertex_q <= prim_end ? 2'd0 : vertex_q + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (advance) begin
       slot_q                 <= beat_slot;
       prim_slots_q[vertex_q] <= beat_slot;
       if (prim_start_q) begin
-        prim_seq_q <= att_seq;
-        prim_set_q <= att_draw[0];
+        prim_seq_q <= land_q.seq;
+        prim_set_q <= land_q.draw[0];
       end
     end
   end
@@ -129,7 +176,7 @@ module so_intake (
     end
   end
 
-  assign refill = (accept & vertex_start_q) | !pick_valid_q;
+  assign refill = (advance & vertex_start_q) | !pick_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -150,35 +197,20 @@ module so_intake (
   end
 
   // ---------------------------------------------------------------------------
-  // Ready
+  // Draw check
   // ---------------------------------------------------------------------------
 
-  // The draw number of a primitive's first beat is compared while ready is
-  // low, so every primitive start costs one cycle.  att_ready must come from
-  // a register, and the beat that follows a last beat is unknown until then.
-  logic draw_match;
-  logic vertex_start_next;
-  logic prim_start_next;
-  logic pick_valid_next;
+  // Only a primitive's first beat is checked. A set that is being written
+  // counts as not loaded, because its valid bit clears one cycle later.
+  logic set_loaded;
 
-  always_comb begin
-    draw_match = att_valid
-               && set_valid[att_draw[0]]
-               && set_draw[att_draw[0]] == att_draw
-               && !set_write[att_draw[0]];
-    vertex_start_next = accept ? att_last_attr : vertex_start_q;
-    prim_start_next   = accept ? prim_end : prim_start_q;
-    pick_valid_next   = refill ? avail_merged != 0 : pick_valid_q;
-  end
+  assign set_loaded = set_valid[land_q.draw[0]]
+                   && set_draw[land_q.draw[0]] == land_q.draw
+                   && !set_write[land_q.draw[0]];
 
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= (!vertex_start_next || pick_valid_next)
-              && (!prim_start_next || (!accept && draw_match));
-    end
-  end
+  assign advance = land_valid_q
+                && (!prim_start_q || set_loaded)
+                && (!vertex_start_q || pick_valid_q);
 
   // ---------------------------------------------------------------------------
   // Bank writes
@@ -205,15 +237,15 @@ module so_intake (
       d_push_q  <= 1'b0;
       i_write_q <= '0;
     end else begin
-      d_bank_q  <= {4{accept}} & (4'b0001 << beat_bank);
-      d_push_q  <= accept & prim_end;
+      d_bank_q  <= {4{advance}} & (4'b0001 << beat_bank);
+      d_push_q  <= advance & prim_end;
       i_write_q <= d_bank_q;
     end
   end
 
   always_ff @(posedge clk) begin
     d_address_q <= {beat_slot, attr_q[4:2]};
-    d_data_q    <= att_data;
+    d_data_q    <= land_q.data;
     d_nvert_q   <= vertex_q + 2'd1;
     i_address_q <= d_address_q;
     i_data_q    <= d_data_q;

@@ -92,17 +92,24 @@ module so_out
   end
 
   // credits, taken when the sequencer opens a word
+  logic [6:0] credit_next;
+  logic       credit_ok_q;
+
+  assign credit_next = credit_q - 7'(word_reserve) + 7'(credit_in_q);
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       credit_in_q <= 1'b0;
       credit_q    <= 7'(OUT_CREDITS);
+      credit_ok_q <= 1'b1;
     end else begin
       credit_in_q <= out_credit;
-      credit_q    <= credit_q - 7'(word_reserve) + 7'(credit_in_q);
+      credit_q    <= credit_next;
+      credit_ok_q <= credit_next != 0;
     end
   end
 
-  assign credit_ok = credit_q != 0;
+  assign credit_ok = credit_ok_q;
 
   assign out_valid = valid_q & rst_q;
   assign out_data  = data_q;
