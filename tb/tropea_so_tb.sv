@@ -286,6 +286,8 @@ module tropea_so_tb;
   int          cl_attribute [0:3];
   int          cl_wait      [0:3];
   logic        cl_loaded    [0:3];
+  int          cl_early     [0:3];
+  logic [15:0] cl_early_draw[0:3];
 
   // L2 model
   logic [39:0]  aw_queue   [0:QUEUE-1];
@@ -466,6 +468,7 @@ module tropea_so_tb;
       cl_vertex[c] = 0;
       cl_attribute[c] = 0;
       cl_loaded[c] = 1'b0;
+      cl_early[c] = 0;
     end
     counter_index = int'(params[38 + 8 * number]);
     command_gate_done = 1'b0;
@@ -547,8 +550,17 @@ module tropea_so_tb;
     taken = cl_valid[c] && cl_ready[c];
     if (taken) begin
       last_progress = cycle;
-      if (!draw_started[cl_draw[c]])
-        fail($sformatf("cluster %0d beat of draw %04h accepted before its draw start", c, cl_draw[c]));
+      // The partition's landing and skid registers may take two beats of a
+      // draw that its set does not hold yet, and no more.
+      if (draw_started[cl_draw[c]])
+        cl_early[c] = 0;
+      else if (cl_early[c] > 0 && cl_early_draw[c] == cl_draw[c])
+        cl_early[c] = cl_early[c] + 1;
+      else
+        cl_early[c] = 1;
+      cl_early_draw[c] = cl_draw[c];
+      if (cl_early[c] > 2)
+        fail($sformatf("cluster %0d took a third beat of draw %04h before its draw start", c, cl_draw[c]));
       if (c == 0)
         input_beats = input_beats + 1;
       if (trace && cl_attribute[c] == 0 && cl_vertex[c] == 0)
