@@ -3,14 +3,16 @@
   "files": [
     "rtl/common/so_pkg.sv",
     "rtl/common/so_clock_gate.sv",
-    "rtl/cluster/so_sram_256x128.sv",
-    "rtl/cluster/so_intake.sv",
-    "rtl/cluster/so_decl_table.sv",
+    "rtl/cluster/so_cluster.sv",
     "rtl/cluster/so_decl_seq.sv",
-    "rtl/cluster/so_xbar.sv",
-    "rtl/cluster/so_packer.sv",
+    "rtl/cluster/so_decl_table.sv",
+    "rtl/cluster/so_entry_walker.sv",
+    "rtl/cluster/so_intake.sv",
     "rtl/cluster/so_out.sv",
-    "rtl/cluster/so_cluster.sv"
+    "rtl/cluster/so_packer.sv",
+    "rtl/cluster/so_sram_256x128.sv",
+    "rtl/cluster/so_word_plan.sv",
+    "rtl/cluster/so_xbar.sv"
   ],
   "inc": [],
   "clocks": [

@@ -4,27 +4,27 @@
     "rtl/common/so_pkg.sv",
     "rtl/common/so_clock_gate.sv",
     "rtl/common/so_reset_sync.sv",
-    "rtl/cluster/so_sram_256x128.sv",
-    "rtl/cluster/so_intake.sv",
+    "rtl/cluster/so_cluster.sv",
+    "rtl/cluster/so_decl_seq.sv",
     "rtl/cluster/so_decl_table.sv",
     "rtl/cluster/so_entry_walker.sv",
-    "rtl/cluster/so_decl_seq.sv",
-    "rtl/cluster/so_xbar.sv",
-    "rtl/cluster/so_packer.sv",
-    "rtl/cluster/so_word_plan.sv",
+    "rtl/cluster/so_intake.sv",
     "rtl/cluster/so_out.sv",
-    "rtl/cluster/so_cluster.sv",
-    "rtl/top/so_sram_64x256.sv",
-    "rtl/top/so_pos_pipe.sv",
-    "rtl/top/so_cmd_dec.sv",
-    "rtl/top/so_commit_counter.sv",
-    "rtl/top/so_commit.sv",
-    "rtl/top/so_reorder_queue.sv",
-    "rtl/top/so_reorder.sv",
-    "rtl/top/so_combine_buffer.sv",
-    "rtl/top/so_combine.sv",
-    "rtl/top/so_line_store.sv",
+    "rtl/cluster/so_packer.sv",
+    "rtl/cluster/so_sram_256x128.sv",
+    "rtl/cluster/so_word_plan.sv",
+    "rtl/cluster/so_xbar.sv",
     "rtl/top/so_axi_wr.sv",
+    "rtl/top/so_cmd_dec.sv",
+    "rtl/top/so_combine.sv",
+    "rtl/top/so_combine_buffer.sv",
+    "rtl/top/so_commit.sv",
+    "rtl/top/so_commit_counter.sv",
+    "rtl/top/so_line_store.sv",
+    "rtl/top/so_pos_pipe.sv",
+    "rtl/top/so_reorder.sv",
+    "rtl/top/so_reorder_queue.sv",
+    "rtl/top/so_sram_64x256.sv",
     "rtl/top/tropea_so.sv"
   ],
   "inc": [],

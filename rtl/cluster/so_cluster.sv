@@ -138,6 +138,8 @@ module so_cluster
   logic [3:0][1:0]                 xbar_rotate;
   logic [3:0][LANES-1:0]           pack_strobe;
   logic [3:0][$clog2(SLOTS)-1:0]   pack_slot;
+  logic [3:0][$clog2(LANES)-1:0]   pack_fill;
+  logic [3:0]                      bank_load;
   logic                            word_end;
   logic [3:0][4:0]                 word_count;
   logic [15:0]                     word_seq;
@@ -167,6 +169,8 @@ module so_cluster
     .xbar_rotate  (xbar_rotate),
     .pack_strobe  (pack_strobe),
     .pack_slot    (pack_slot),
+    .pack_fill    (pack_fill),
+    .bank_load    (bank_load),
     .word_end     (word_end),
     .word_count   (word_count),
     .word_seq     (word_seq),
@@ -183,7 +187,9 @@ module so_cluster
 
   so_xbar u_xbar (
     .clk         (clk),
+    .scan_en     (scan_en),
     .bank_data   (bank_read_data),
+    .bank_load   (bank_load),
     .source_bank (xbar_bank),
     .rotate      (xbar_rotate),
     .lane_data   (lane_data)
@@ -195,6 +201,7 @@ module so_cluster
       .rst_n        (rst_n),
       .strobe       (pack_strobe[b]),
       .slot         (pack_slot[b]),
+      .fill         (pack_fill[b]),
       .write_enable (write_enable[b])
     );
   end

@@ -5,8 +5,8 @@
 // The four buffers work on one output word at a time.  Each word has a plan
 // (slots per buffer and their place in the word), and each buffer issues one
 // chunk a cycle until its slots are filled.  A chunk is up to LANES dwords of
-// one entry, gap or padding, and never crosses a slot, so chunks land in the
-// output word without further packing.
+// one entry, gap or padding, and may run on into the buffer's next slot of the
+// same word, so chunks land in the output word without further packing.
 module so_decl_seq
   import so_pkg::*;
 (
@@ -42,6 +42,8 @@ module so_decl_seq
   output logic [3:0][1:0]                  xbar_rotate,
   output logic [3:0][LANES-1:0]            pack_strobe,
   output logic [3:0][$clog2(SLOTS)-1:0]    pack_slot,
+  output logic [3:0][$clog2(LANES)-1:0]    pack_fill,
+  output logic [3:0]                       bank_load,
 
   // word description, one cycle later
   output logic                             word_end,
@@ -284,11 +286,13 @@ module so_decl_seq
   logic [31:0][10:0] cur_entries;
   logic [3:0][8:0]   cur_stride;
   logic [3:0][31:0]  head_mask;
+  logic [3:0][31:0]  cur_mask;
   logic [3:0][8:0]   head_stride;
 
   assign cur_entries = cur_set_q ? set_entry[1] : set_entry[0];
   assign cur_stride  = cur_set_q ? set_stride[1] : set_stride[0];
   assign head_mask   = head_set ? set_mask[1] : set_mask[0];
+  assign cur_mask    = cur_set_q ? set_mask[1] : set_mask[0];
   assign head_stride = head_set ? set_stride[1] : set_stride[0];
 
   // place of each buffer in the word, and its dword count
@@ -314,9 +318,20 @@ module so_decl_seq
 
   // The walkers carry on from one primitive to the next of the same set.
   // They restart when the set changes or has been written since.
+  // The restart waits a cycle, so that it takes the list of the new current
+  // set and not of the queue head.  Only a set change costs that cycle.
   logic set_switch;
+  logic switch_q;
 
   assign set_switch = load_prim && (head_set != cur_set_q || stale_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      switch_q <= 1'b0;
+    end else begin
+      switch_q <= set_switch;
+    end
+  end
 
   // ===========================================================================
   // Buffers
@@ -330,6 +345,7 @@ module so_decl_seq
   logic [3:0][LANES-1:0]             strobe;
   logic [3:0][1:0]                   rotate;
   logic [3:0][SLOT_BITS-1:0]         slot_position;
+  logic [3:0][FILL_BITS-1:0]         slot_fill;
 
   for (genvar b = 0; b < 4; b++) begin : g_buffer
     logic [1:0]            vertex_q;
@@ -342,7 +358,6 @@ module so_decl_seq
     logic [TAKE_BITS-1:0]  taken_q;
     logic [TAKE_BITS-1:0]  left_q;
     logic                  left_zero;
-    logic                  left_one;
 
     logic                  entry_valid;
     logic [10:0]           entry;
@@ -354,8 +369,8 @@ module so_decl_seq
       .clk          (clk),
       .rst_q        (rst_q),
       .restart      (restart),
-      .restart_head (load_prim),
-      .head_mask    (head_mask[b]),
+      .reload       (switch_q),
+      .mask         (cur_mask[b]),
       .entries      (cur_entries),
       .pop          (pop),
       .entry_valid  (entry_valid),
@@ -365,60 +380,92 @@ module so_decl_seq
 
     // slots still owed to the current word
     assign left_zero = left_q == 0;
-    assign left_one  = left_q == TAKE_BITS'(1);
 
     // chunk size
     logic                  entry_mode;
     logic [2:0]            entry_size;
     logic [2:0]            entry_left;
-    logic [2:0]            slot_left;
-    logic [2:0]            vertex_left;
+    logic [2:0]            entry_room;
+    logic                  wide;
+    logic [3:0]            slot_left;
+    logic [3:0]            space;
+    logic                  vertex_small;
+    logic [3:0]            vertex_low;
+    logic                  vertex_fits;
+    logic [3:0]            span;
+    logic                  entry_fits;
     logic [2:0]            size;
-    logic [2:0]            part_sum;
-    logic [2:0]            fill_sum;
     logic                  entry_done;
+    logic                  take_span;
+    logic [3:0]            advance;
+    logic [3:0]            total;
+    logic [1:0]            part_sum;
     logic                  vertex_end;
+    logic                  last_vertex;
     logic                  stream_end;
-    logic                  slot_full;
-    logic                  slot_step;
+    logic                  span_full;
+    logic                  span_beyond;
+    logic                  full;
+    logic                  beyond;
+    logic                  done_if_go;
+    logic [1:0]            steps;
+    logic [FILL_BITS-1:0]  lane_offset;
 
+    // A chunk may run on into the next slot when the word still owes it one,
+    // and the padding after a vertex's last entry is skipped in the same
+    // cycle, so a vertex of one entry and padding takes one cycle.  The word
+    // end test is built from flat compares on the registered state, because
+    // it closes the issue loop.
     always_comb begin
-      entry_mode  = !pad_q && !empty_q;
-      entry_size  = entry[SIZE_LSB +: 3];
-      entry_left  = entry_size - {1'b0, part_q};
-      slot_left   = 3'(LANES) - 3'(fill_q);
-      vertex_left = (vertex_left_q > 9'd4) ? 3'd4 : vertex_left_q[2:0];
+      entry_mode   = !pad_q && !empty_q;
+      entry_size   = entry[SIZE_LSB +: 3];
+      entry_left   = entry_size - {1'b0, part_q};
+      entry_room   = (entry_left > 3'(LANES)) ? 3'(LANES) : entry_left;
+      wide         = left_q > TAKE_BITS'(1);
+      slot_left    = 4'(LANES) - 4'(fill_q);
+      space        = wide ? slot_left + 4'(LANES) : slot_left;
+      vertex_small = vertex_left_q[8:4] == 0;
+      vertex_low   = vertex_left_q[3:0];
+      vertex_fits  = vertex_small && vertex_low <= space;
+      span         = vertex_fits ? vertex_low : space;
+      entry_fits   = vertex_fits ? 4'(entry_room) <= vertex_low : 4'(entry_room) <= space;
+      size         = entry_fits ? entry_room : 3'(span);
+      entry_done   = entry_fits && entry_room == entry_left;
+      take_span    = !entry_mode || (entry_done && entry_last && vertex_fits);
+      advance      = take_span ? span : 4'(size);
+      last_vertex  = vertex_q == cur_nvert_q - 2'd1;
+      vertex_end   = vertex_fits && (take_span || 4'(entry_room) >= vertex_low);
+      stream_end   = vertex_end && last_vertex;
 
-      size = slot_left;
-      if (vertex_left < size) begin
-        size = vertex_left;
-      end
-      if (entry_mode && entry_left < size) begin
-        size = entry_left;
-      end
+      // chunk reaches the end of its space, or passes the first slot
+      span_full    = !vertex_fits || vertex_low == space;
+      span_beyond  = !vertex_fits || vertex_low > slot_left;
+      full         = span_full && (take_span || !entry_fits || 4'(entry_room) == space);
+      beyond       = span_beyond && (take_span || !entry_fits || 4'(entry_room) > slot_left);
 
-      eligible[b] = word_go && !left_zero && (!entry_mode || entry_valid);
+      done_if_go   = (left_q == TAKE_BITS'(1) && (full || stream_end))
+                  || (left_q == TAKE_BITS'(2) && (full || (stream_end && beyond)));
+
+      eligible[b] = word_go && !left_zero && !switch_q && (!entry_mode || entry_valid);
       read[b]     = entry_mode && !entry[GAP_BIT];
       bank[b]     = entry[ATTR_LSB +: 2] + slot_q[1:0];
       address[b]  = {slot_q, entry[ATTR_LSB + 2 +: 3]};
       rotate[b]   = entry[COMP_LSB +: 2] + part_q - 2'(fill_q);
 
       for (int l = 0; l < LANES; l++) begin
-        strobe[b][l] = read[b] && 3'(l) >= 3'(fill_q) && 3'(l) < 3'(fill_q) + size;
+        lane_offset  = FILL_BITS'(l) - fill_q;
+        strobe[b][l] = read[b] && {1'b0, lane_offset} < size;
       end
       slot_position[b] = SLOT_BITS'(plan_first[b] + taken_q);
+      slot_fill[b]     = fill_q;
 
-      part_sum   = {1'b0, part_q} + size;
-      fill_sum   = 3'(fill_q) + size;
-      entry_done = part_sum == entry_size;
-      vertex_end = 9'(size) == vertex_left_q;
-      stream_end = vertex_end && vertex_q == cur_nvert_q - 2'd1;
-      slot_full  = fill_sum == 3'(LANES);
-      slot_step  = slot_full || stream_end;
+      part_sum   = part_q + size[1:0];
+      total      = 4'(fill_q) + advance;
+      steps      = 2'((total + (stream_end ? 4'(LANES - 1) : 4'd0)) / 4'(LANES));
 
-      done_next[b] = left_zero || (go[b] && left_one && slot_step);
+      done_next[b] = left_zero || (go[b] && done_if_go);
       pop          = go[b] && entry_mode && entry_done;
-      restart      = set_switch || (go[b] && vertex_end && entry_mode && !(entry_done && entry_last));
+      restart      = switch_q || (go[b] && vertex_end && entry_mode && !(entry_done && entry_last));
     end
 
     always_ff @(posedge clk) begin
@@ -440,16 +487,16 @@ module so_decl_seq
           pad_q         <= 1'b0;
           empty_q       <= head_mask[b] == 0;
         end else if (go[b]) begin
-          fill_q <= slot_full ? FILL_BITS'(0) : FILL_BITS'(fill_sum);
+          fill_q <= FILL_BITS'(total);
           if (vertex_end) begin
             vertex_q      <= vertex_q + 2'd1;
             vertex_left_q <= cur_stride[b];
             part_q        <= '0;
             pad_q         <= 1'b0;
           end else begin
-            vertex_left_q <= vertex_left_q - 9'(size);
+            vertex_left_q <= vertex_left_q - 9'(advance);
             if (entry_mode) begin
-              part_q <= entry_done ? 2'd0 : part_sum[1:0];
+              part_q <= entry_done ? 2'd0 : part_sum;
               pad_q  <= entry_done && entry_last;
             end
           end
@@ -460,9 +507,9 @@ module so_decl_seq
         end else if (load_word) begin
           taken_q <= '0;
           left_q  <= next_take[b];
-        end else if (go[b] && slot_step) begin
-          taken_q <= taken_q + TAKE_BITS'(1);
-          left_q  <= left_q - TAKE_BITS'(1);
+        end else if (go[b]) begin
+          taken_q <= taken_q + TAKE_BITS'(steps);
+          left_q  <= left_q - TAKE_BITS'(steps);
         end
       end
     end
@@ -481,12 +528,18 @@ module so_decl_seq
   // ===========================================================================
 
   // Intake writes come first.  Among the buffers the lower one wins a bank,
-  // and buffers that read the same attribute share the read.
-  logic [3:0] blocked;
+  // and buffers that read the same attribute share the read.  A chunk whose
+  // attribute is the last one read from its bank takes it again from the
+  // crossbar's bank register and needs no bank cycle.
+  logic [3:0][7:0] last_address_q;
+  logic [3:0]      last_valid_q;
+  logic [3:0]      reuse;
+  logic [3:0]      blocked;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      blocked[b] = bank_busy[bank[b]];
+      reuse[b]   = last_valid_q[bank[b]] && last_address_q[bank[b]] == address[b];
+      blocked[b] = bank_busy[bank[b]] && !reuse[b];
       for (int c = 0; c < 3; c++) begin
         if (c < b && eligible[c] && read[c] && bank[c] == bank[b] && address[c] != address[b]) begin
           blocked[b] = 1'b1;
@@ -501,6 +554,7 @@ module so_decl_seq
   // ===========================================================================
 
   logic [3:0]                  read_enable_q;
+  logic [3:0]                  load_q;
   logic [3:0][7:0]             read_address_q;
   logic [3:0]                  read_next;
   logic [3:0][7:0]             address_next;
@@ -512,7 +566,7 @@ module so_decl_seq
       read_next[k]    = 1'b0;
       address_next[k] = '0;
       for (int b = 0; b < 4; b++) begin
-        if (go[b] && read[b] && bank[b] == 2'(k)) begin
+        if (go[b] && read[b] && !reuse[b] && bank[b] == 2'(k)) begin
           read_next[k]    = 1'b1;
           address_next[k] = address_next[k] | address[b];
         end
@@ -526,13 +580,27 @@ module so_decl_seq
     end
   end
 
+  // The held attributes are forgotten when a primitive ends, because its
+  // slots may then be written again.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       read_enable_q <= '0;
+      load_q        <= '0;
+      last_valid_q  <= '0;
       free_q        <= '0;
     end else begin
       read_enable_q <= read_next;
+      load_q        <= read_enable_q;
+      last_valid_q  <= prim_done ? 4'b0000 : last_valid_q | read_next;
       free_q        <= free_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (read_next[k]) begin
+        last_address_q[k] <= address_next[k];
+      end
     end
   end
 
@@ -541,6 +609,7 @@ module so_decl_seq
   end
 
   assign read_enable  = read_enable_q;
+  assign bank_load    = load_q;
   assign read_address = read_address_q;
   assign free_slots   = free_q;
 
@@ -554,6 +623,7 @@ module so_decl_seq
   logic [2:0][3:0][1:0]         stage_bank_q;
   logic [2:0][3:0][1:0]         stage_rotate_q;
   logic [2:0][3:0][SLOT_BITS-1:0] stage_slot_q;
+  logic [2:0][3:0][FILL_BITS-1:0] stage_fill_q;
   logic [3:0]                   stage_end_q;
   logic [3:0][3:0][4:0]         stage_count_q;
   logic [3:0][15:0]             stage_seq_q;
@@ -581,6 +651,7 @@ module so_decl_seq
     stage_bank_q   <= {stage_bank_q[1:0], bank};
     stage_rotate_q <= {stage_rotate_q[1:0], rotate};
     stage_slot_q   <= {stage_slot_q[1:0], slot_position};
+    stage_fill_q   <= {stage_fill_q[1:0], slot_fill};
     stage_count_q  <= {stage_count_q[2:0], plan_count};
     stage_seq_q    <= {stage_seq_q[2:0], cur_seq_q};
     stage_nvert_q  <= {stage_nvert_q[2:0], cur_nvert_q};
@@ -591,6 +662,7 @@ module so_decl_seq
   assign xbar_rotate = stage_rotate_q[2];
   assign pack_strobe = stage_strobe_q[2];
   assign pack_slot   = stage_slot_q[2];
+  assign pack_fill   = stage_fill_q[2];
   assign word_end    = stage_end_q[3];
   assign word_count  = stage_count_q[3];
   assign word_seq    = stage_seq_q[3];

@@ -10,8 +10,8 @@ module so_entry_walker (
   input  logic               clk,
   input  logic               rst_q,
   input  logic               restart,
-  input  logic               restart_head,
-  input  logic [31:0]        head_mask,
+  input  logic               reload,
+  input  logic [31:0]        mask,
   input  logic [31:0][10:0]  entries,
   input  logic               pop,
   output logic               entry_valid,
@@ -57,20 +57,20 @@ module so_entry_walker (
 
   // next position, wrapping to the list start
   logic [31:0] rest_hot;
-  logic [31:0] head_hot;
+  logic [31:0] mask_hot;
 
   assign rest_hot = lowest(rest);
-  assign head_hot = lowest(head_mask);
+  assign mask_hot = lowest(mask);
 
-  // The list and its first entry are copied when a primitive restarts the
+  // The list and its first entry are copied when a new set reloads the
   // walker, so the wrap needs neither the set select nor a priority search.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       mask_q  <= '0;
       first_q <= '0;
-    end else if (restart && restart_head) begin
-      mask_q  <= head_mask;
-      first_q <= head_hot;
+    end else if (reload) begin
+      mask_q  <= mask;
+      first_q <= mask_hot;
     end
   end
 
@@ -88,8 +88,8 @@ module so_entry_walker (
       current_valid_q <= 1'b0;
       next_valid_q    <= 1'b0;
     end else if (restart) begin
-      remain_q        <= restart_head ? head_mask : mask_q;
-      hot_q           <= restart_head ? head_hot : first_q;
+      remain_q        <= reload ? mask : mask_q;
+      hot_q           <= reload ? mask_hot : first_q;
       current_valid_q <= 1'b0;
       next_valid_q    <= 1'b0;
     end else begin

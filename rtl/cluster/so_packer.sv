@@ -9,6 +9,7 @@ module so_packer
   input  logic                       rst_n,
   input  logic [LANES-1:0]           strobe,
   input  logic [$clog2(SLOTS)-1:0]   slot,
+  input  logic [$clog2(LANES)-1:0]   fill,
   output logic [15:0]                write_enable
 );
 
@@ -20,11 +21,16 @@ module so_packer
     rst_q <= rst_n;
   end
 
-  // lane l of slot p is dword p * LANES + l
+  // Lane l of slot p is dword p * LANES + l.  Lanes below the chunk's first
+  // lane (fill) have run on into the next slot.
   always_comb begin
     enable_next = '0;
     for (int q = 0; q < SLOTS * LANES; q++) begin
-      enable_next[q] = strobe[q % LANES] && (32'(slot) == q / LANES);
+      if (q % LANES < 32'(fill)) begin
+        enable_next[q] = strobe[q % LANES] && (32'(slot) + 1 == q / LANES);
+      end else begin
+        enable_next[q] = strobe[q % LANES] && (32'(slot) == q / LANES);
+      end
     end
   end
 

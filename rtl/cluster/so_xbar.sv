@@ -8,7 +8,9 @@ module so_xbar
   import so_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           scan_en,
   input  logic [3:0][127:0]              bank_data,
+  input  logic [3:0]                     bank_load,
   input  logic [3:0][1:0]                source_bank,
   input  logic [3:0][1:0]                rotate,
   output logic [3:0][LANES-1:0][31:0]    lane_data
@@ -19,9 +21,24 @@ module so_xbar
   logic [3:0][LANES-1:0][31:0] lane_next;
   logic [3:0][LANES-1:0][31:0] lane_data_q;
 
-  // bank read registers
-  always_ff @(posedge clk) begin
-    bank_data_q <= bank_data;
+  // Bank read registers load only with a read, so that a later chunk can
+  // take the same attribute again without a bank cycle.
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    logic         bank_clk;
+    logic [127:0] held_q;
+
+    so_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (bank_load[k]),
+      .scan_en (scan_en),
+      .gclk    (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      held_q <= bank_data[k];
+    end
+
+    assign bank_data_q[k] = held_q;
   end
 
   // bank select and dword rotation
