@@ -33,6 +33,7 @@ FIGURE_COMMIT_RATE = 2
 TRIGGER_NONE = 0
 TRIGGER_RESET_BUSY = 1
 TRIGGER_RESET_IDLE = 2
+TRIGGER_RESET_DATA_SENT = 3
 
 
 def entry(buffer, attribute, component=0, count=4, gap=0):
@@ -83,6 +84,9 @@ class Case:
     def declare(self, draw, entries, strides):
         for i, value in enumerate(list(entries) + [0] * (32 - len(entries))):
             self.command(packets.declaration(draw, i, value))
+        self.strides(draw, strides)
+
+    def strides(self, draw, strides):
         for b, stride in enumerate(strides):
             self.command(packets.stride(draw, b, stride))
 
@@ -144,7 +148,7 @@ class Case:
             counter_starts.append(len(model.counter_lines))
             commands = [(control, word) for (control, _), word in phase.commands]
             model.run(commands, phase.draws, phase.lossy)
-            if phase.trigger in (TRIGGER_RESET_BUSY, TRIGGER_RESET_IDLE):
+            if phase.trigger in (TRIGGER_RESET_BUSY, TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT):
                 model.reset()
         self.model = model
         self.counter_starts = counter_starts

@@ -13,8 +13,9 @@ if __package__ in (None, ""):
 
 from model.cases import (Case, entry, gap, MEASURE_LINE, MEASURE_COMMIT, MEASURE_INPUT,
                          FIGURE_LINE_RATE, FIGURE_COMMIT_RATE, TRIGGER_RESET_BUSY,
-                         TRIGGER_RESET_IDLE)
+                         TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT)
 from model import layout
+from model import packets
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "top")
 RANDOM_POLICY = dict(cluster=70, command=80, awready=60, wready=60, latency_min=1,
@@ -60,6 +61,26 @@ def random_primitives(rng, count, attributes, vertices=(1, 2, 3), clusters=(0, 1
 
 def edge_samples(count=16):
     return lambda lines: lines[:count] + lines[-count:]
+
+
+def full_table(variant):
+    # Variants 0 and 2 (set 1), and 1 and 3 (set 0), complement the buffer,
+    # attribute and component of every entry.
+    flip = 3 if variant >= 2 else 0
+    entries = []
+    for e in range(layout.ENTRIES):
+        buffer = ((e + e // 8 + variant % 2) % 4) ^ flip
+        attribute = e ^ (31 if flip else 0)
+        component = ((e * 3 + variant % 2) % 4) ^ flip
+        count = 1 + (e + variant) % 7
+        is_gap = int((e + variant) % 3 == flip // 3)
+        entries.append(entry(buffer, attribute, component, count, is_gap))
+    return entries
+
+
+def tight_strides(entries):
+    return [4 * sum(len(layout.entry_dwords(e)) for e in entries if layout.decode_entry(e)[0] == b)
+            for b in range(4)]
 
 
 # =============================================================================
@@ -129,17 +150,23 @@ def single_cluster():
     regions = Regions(rng)
     counters = Counters()
     for b in range(4):
-        case.setup(b, 1, regions.take(0x8000), 0x8000)
+        case.setup(b, 1, regions.take(0xA000), 0xA000)
 
-    # one beat feeds all four buffers, so one cluster can fill a line a cycle
+    # One beat feeds all four buffers, so one cluster can fill a line a cycle.
+    # Each cluster in turn carries a block alone, and the rate is measured
+    # across all four blocks.
     case.declare(0x30, [entry(b, 0) for b in range(4)], [16, 16, 16, 16])
-    case.draw(0x30, 0x0, round_robin(800, 1, 1, clusters=(0,)))
+    blocks = []
+    for cluster in range(4):
+        case.wait(cluster, 300 * cluster)
+        blocks += round_robin(400, 1, 1, clusters=(cluster,))
+    case.draw(0x30, 0x0, blocks)
     case.declare(0x31, [entry(0, 0), entry(0, 1, 0, 2)], [24, 0, 0, 0])
-    case.draw(0x31, 800, random_primitives(rng, 200, 2, clusters=(3,)))
+    case.draw(0x31, 1600, random_primitives(rng, 200, 2, clusters=(3,)))
     case.flush()
     case.counter_write(counters.next())
 
-    case.measure(MEASURE_LINE, 100, 700)
+    case.measure(MEASURE_LINE, 100, 1500)
     case.policy.update(RANDOM_POLICY)
     case.samples = edge_samples()
     case.watchdog = 30000
@@ -364,6 +391,18 @@ def layout_case():
     case.flush()
     case.counter_write(counters.next())
 
+    # All 32 entries in use on every cluster, twice per set, with every entry
+    # field given both values of each bit across the two draws of a set.
+    for b in range(4):
+        case.setup(b, 1, regions.take(0x4000), 0x4000, 0x40 + 8 * b)
+    for n in range(4):
+        entries = full_table(n)
+        case.declare(0x65 + n, entries, tight_strides(entries))
+        case.draw(0x65 + n, sequence, random_primitives(rng, 16, 32))
+        sequence += 16
+    case.flush()
+    case.counter_write(counters.next())
+
     case.measure(MEASURE_COMMIT, 100, 800, bytes_per_primitive=48)
     case.policy.update(RANDOM_POLICY)
     case.samples = edge_samples(24)
@@ -461,6 +500,33 @@ def barriers():
     case.flush()
     case.counter_write(counters.next())
 
+    # Five times as many lines as the output queue holds, behind a stalled
+    # AXI port, and a counter write right behind them.
+    for b in range(4):
+        case.setup(b, 1, regions.take(0x2000), 0x2000, 4 * b)
+    case.declare(0x9D, [entry(b, 0, b) for b in range(4)], [16, 16, 16, 16])
+    case.stall_axi(800)
+    case.draw(0x9D, 0x10 + 379, round_robin(320, 1, 1))
+    case.counter_write(counters.next())
+
+    # Rounds of a short and a long burst of lines into a stalled AXI port,
+    # so that the output queue fills up from each of its positions in turn.
+    case.setup(0, 1, regions.take(0x48000), 0x48000)
+    for b in range(1, 4):
+        case.setup(b, 0, 0, 0)
+    case.declare(0x9E, [entry(0, a) for a in range(4)], [64, 0, 0, 0])
+    case.declare(0x9F, [entry(0, a, 3 - a % 4) for a in range(4)], [64, 0, 0, 0])
+    sequence = 0x10 + 699
+    for _ in range(64):
+        for draw, count, stall, wait in ((0x9E, 4, 60, 320), (0x9F, 67, 140, 100)):
+            case.pause(wait)
+            case.command(packets.ignored(0x9))
+            case.stall_axi(stall)
+            case.draw(draw, sequence, round_robin(count, 1, 4))
+            sequence += count
+    case.flush()
+    case.counter_write(counters.next())
+
     case.policy.update(RANDOM_POLICY)
     case.watchdog = 40000
     return case
@@ -478,29 +544,51 @@ def reset():
     case.lossy_tag = tag
     case.phase.lossy = True
 
-    # busy: AW accepted, W held and responses outstanding
+    # Busy, with AW accepted, W held and responses outstanding. Both sets
+    # hold 32 entries and four strides, those past the stride cut off.
     for b in range(4):
         case.setup(b, 1, lossy.take(0x8000, high=tag), 0x8000)
-    case.declare(0x200, [entry(b, 0) for b in range(4)], [16, 16, 16, 16])
+    filler = [entry(e % 4, 0, e % 3, 1 + e % 4) for e in range(4, 32)]
+    case.declare(0x200, [entry(b, 0) for b in range(4)] + filler, [16, 16, 16, 16])
+    case.declare(0x201, [entry(b, 0, 1, 3) for b in range(4)] + filler, [12, 12, 12, 12])
     case.draw(0x200, 0x0, round_robin(240, 1, 1))
     case.flush()
     case.counter_write(counters.next())
     case.new_phase(TRIGGER_RESET_BUSY)
 
-    # first word at the first cycle after release
+    # The reset cleared both sets, so a draw with no packets of its own and
+    # draws given strides alone write nothing and only move the offsets.
     regions = Regions(rng, start=0x40000)
     for b in range(4):
         case.setup(b, 1, regions.take(0x3000), 0x3000)
+    case.draw(0x202, 0x0, random_primitives(rng, 6, 2))
+    case.strides(0x203, [8, 12, 16, 4])
+    case.draw(0x203, 0x6, random_primitives(rng, 6, 2))
+    case.strides(0x204, [16, 4, 8, 12])
+    case.draw(0x204, 0xC, random_primitives(rng, 6, 2))
+    case.counter_write(counters.next())
+
     case.declare(0x200, [entry(0, 0), entry(1, 1), entry(2, 0, 2, 2)], [16, 20, 8, 0])
-    case.draw(0x200, 0x0, random_primitives(rng, 150, 2))
+    case.draw(0x200, 0x12, random_primitives(rng, 150, 2))
+    case.spurious_response()
     case.flush()
     case.counter_write(counters.next())
     case.new_phase(TRIGGER_RESET_IDLE)
 
-    # after an idle reset
+    # busy again after an idle reset, with W accepted and AW held
+    case.phase.lossy = True
+    for b in range(4):
+        case.setup(b, 1, lossy.take(0x2000, high=tag), 0x2000)
+    case.declare(0x205, [entry(b, 1) for b in range(4)], [16, 16, 16, 16])
+    case.draw(0x205, 0x100, round_robin(240, 1, 2))
+    case.flush()
+    case.counter_write(counters.next())
+    case.new_phase(TRIGGER_RESET_DATA_SENT)
+
     case.setup(3, 1, regions.take(0x1000), 0x1000, 0x40)
     case.declare(0x201, [entry(3, 0)], [0, 0, 0, 16])
     case.draw(0x201, 0x0, random_primitives(rng, 60, 1))
+    case.spurious_response()
     case.flush()
     case.counter_write(counters.next())
 

@@ -237,6 +237,20 @@ def random_table(rng, attributes):
     return result
 
 
+def full_table(variant, gaps=True):
+    """32 entries; variants 0 and 2, and 1 and 3, complement the fields."""
+    flip = 3 if variant >= 2 else 0
+    result = []
+    for e in range(layout.ENTRIES):
+        buffer = ((e + e // 8 + variant % 2) % 4) ^ flip
+        attribute = e ^ (31 if flip else 0)
+        component = ((e * 3 + variant % 2) % 4) ^ flip
+        count = 1 + (e + variant) % 7
+        gap = int(gaps and (e + variant) % 3 == flip // 3)
+        result.append(entry(buffer, attribute, component, count, gap))
+    return result
+
+
 def random_strides(rng, entries):
     strides = []
     for b in range(layout.BUFFERS):
@@ -476,6 +490,27 @@ def case_layout():
             case.primitive(draw, seq.next(), vertex_attributes(rng, attributes, vertices, 2))
         draw += 1
 
+    # Every entry in use, with each bit of an entry's buffer, attribute and
+    # component taking both values in each set.
+    case.phase(NORMAL, gap=5, credit_delay=4)
+    for variant in range(4):
+        t = full_table(variant)
+        case.load(draw, t, tight_strides(t))
+        for i in range(6):
+            case.primitive(draw, seq.next(), [32] * (1 + i % 3))
+        draw += 1
+
+    # The last entry of each buffer at every table position.
+    case.phase(NORMAL, gap=0, credit_delay=2)
+    for used in range(1, layout.ENTRIES + 1):
+        t = [entry((e + used) % 4, e % 4, e % 3, 1 + e % 2) if e < used else
+             entry(rng.randrange(4), rng.randrange(32), rng.randrange(4), 0, rng.randrange(2))
+             for e in range(layout.ENTRIES)]
+        case.load(draw, t, tight_strides(t))
+        case.primitive(draw, seq.next(), [4])
+        case.primitive(draw, seq.next(), [4, 4])
+        draw += 1
+
     # Declarations drawn at random, checked the same way.
     case.phase(NORMAL, gap=15, credit_delay=8, flags=SCRAMBLE | CFG_GAPS)
     for _ in range(6):
@@ -517,6 +552,27 @@ def case_reset():
     case.load(3, table((0, 0, 0, 4, 0), (1, 1, 0, 2, 0)), None)
     for draw in (2, 3, 2, 3):
         case.primitive(draw, seq.next(), [3, 3])
+
+    # Both sets full of written entries before an idle reset, then strides
+    # alone and entries alone: each must find the other cleared.
+    case.phase(NORMAL, gap=5, credit_delay=2)
+    for draw in (0x20, 0x21):
+        t = full_table(draw & 1, gaps=False)
+        case.load(draw, t, [4 * declared(t, b) + 8 for b in range(4)])
+        for vertices in (1, 2, 3):
+            case.primitive(draw, seq.next(), [32] * vertices)
+    case.phase(NORMAL, reset_len=5, gap=5, credit_delay=2)
+    case.load(0x22, None, [12, 24, 8, 20])
+    case.load(0x23, None, [20, 8, 24, 12])
+    for draw in (0x22, 0x23):
+        for vertices in (1, 3):
+            case.primitive(draw, seq.next(), [32] * vertices)
+    case.phase(NORMAL, reset_len=5, gap=5, credit_delay=2)
+    case.load(0x24, full_table(2), None)
+    case.load(0x25, full_table(3), None)
+    for draw in (0x24, 0x25):
+        for vertices in (1, 3):
+            case.primitive(draw, seq.next(), [32] * vertices)
 
     # Reset in mid-traffic, with out_credit pulsed during the reset.
     case.phase(NORMAL, gap=5, credit_delay=40, reset_at=200, mid_len=6,

@@ -23,3 +23,15 @@ name = "so_cluster"
 lef = "build/so_cluster/views/so_cluster.lef"
 gds = "build/so_cluster/6_final.gds"
 lib = { slow = "build/so_cluster/views/so_cluster_slow.lib", typical = "build/so_cluster/views/so_cluster_typical.lib", fast = "build/so_cluster/views/so_cluster_fast.lib" }
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/tropea_so.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/tropea_so.sdc"]

@@ -11,7 +11,7 @@ module tropea_so_tb;
   // ===========================================================================
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_RUNS     = 4096;
-  localparam int MAX_LINES    = 2048;
+  localparam int MAX_LINES    = 8192;
   localparam int MAX_COUNTERS = 64;
   localparam int TABLE        = 16384;
   localparam int QUEUE        = 64;
@@ -22,8 +22,9 @@ module tropea_so_tb;
   localparam int CTRL_SPURIOUS  = 2;
   localparam int CTRL_STALL_AXI = 3;
 
-  localparam int TRIGGER_RESET_BUSY = 1;
-  localparam int TRIGGER_RESET_IDLE = 2;
+  localparam int TRIGGER_RESET_BUSY      = 1;
+  localparam int TRIGGER_RESET_IDLE      = 2;
+  localparam int TRIGGER_RESET_DATA_SENT = 3;
 
   localparam int MEASURE_LINE   = 1;
   localparam int MEASURE_COMMIT = 2;
@@ -758,7 +759,7 @@ module tropea_so_tb;
       latency = latency_min + int'(random_b % (latency_max - latency_min + 1));
     if (full_rate)
       latency = 8;
-    if (phase_trigger() == TRIGGER_RESET_BUSY)
+    if (phase_trigger() == TRIGGER_RESET_BUSY || phase_trigger() == TRIGGER_RESET_DATA_SENT)
       latency = 400;
     b_due[b_tail % QUEUE] = cycle + latency;
     b_code[b_tail % QUEUE] = code;
@@ -834,6 +835,9 @@ module tropea_so_tb;
     end else if (phase_trigger() == TRIGGER_RESET_BUSY) begin
       axi_awready <= 1'b1;
       axi_wready <= (w_count < 3);
+    end else if (phase_trigger() == TRIGGER_RESET_DATA_SENT) begin
+      axi_awready <= (aw_count < 3);
+      axi_wready <= 1'b1;
     end else if (full_rate) begin
       axi_awready <= 1'b1;
       axi_wready <= 1'b1;
@@ -1044,7 +1048,7 @@ module tropea_so_tb;
     reset_was_idle = idle;
     drivers_stopped = 1'b1;
     l2_reset = 1'b1;
-    lossy_closed = 1'b1;
+    lossy_closed = params[39 + 8 * phase] == 0;
     clear_l2();
     cmd_valid <= 1'b0;
     cl_valid <= 4'h0;
@@ -1219,12 +1223,13 @@ module tropea_so_tb;
 
     // phase ends
     if (rst_n && !drivers_stopped && !finishing) begin
-      if (phase_trigger() == TRIGGER_RESET_BUSY) begin
-        if (aw_count > w_count && w_count > b_count && axi_wvalid) begin
+      if (phase_trigger() == TRIGGER_RESET_BUSY || phase_trigger() == TRIGGER_RESET_DATA_SENT) begin
+        if (phase_trigger() == TRIGGER_RESET_BUSY ? (aw_count > w_count && w_count > b_count && axi_wvalid)
+                                                  : (w_count > aw_count && aw_count > b_count && axi_awvalid)) begin
           enter_phase(phase + 1);
           start_reset(1'b0);
         end else if (traffic_done() && cycle - last_progress > 2000) begin
-          fail("reset trigger (write address taken, data held, responses open) never reached");
+          fail("reset trigger (one channel of a line taken, the other held, responses open) never reached");
           enter_phase(phase + 1);
           start_reset(1'b0);
         end
