@@ -55,7 +55,7 @@ module so_combine
     rst_q <= rst_n;
 
   // ---------------------------------------------------------------------------
-  // Run of each buffer in the word
+  // Input stage, words with the run of each buffer decoded
   // ---------------------------------------------------------------------------
   logic [3:0][4:0] run_count;
   logic [3:0][3:0] run_lane;
@@ -70,6 +70,93 @@ module so_combine
     end
   end
 
+  logic            in_valid;
+  logic [511:0]    in_data;
+  logic [15:0]     in_strb;
+  logic            in_last;
+  logic [3:0][4:0] in_count;
+  logic [3:0][3:0] in_lane;
+  logic            held_valid;
+  logic [511:0]    held_data;
+  logic [15:0]     held_strb;
+  logic            held_last;
+  logic [3:0][4:0] held_count;
+  logic [3:0][3:0] held_lane;
+  logic            held_stale;
+  logic            held_take;
+  logic            in_take;
+  logic            word_take;
+  logic            place;
+
+  // The input stage takes a word whenever the held word moves on, and the
+  // held word's run registers in the buffers are loaded in the same cycle.
+  assign held_take  = !held_valid | place;
+  assign in_take    = in_valid & held_take;
+  assign word_ready = (!in_valid | held_take) & rst_q;
+  assign word_take  = word_valid & word_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      in_valid   <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      if (word_take)
+        in_valid <= 1'b1;
+      else if (in_take)
+        in_valid <= 1'b0;
+
+      if (in_take)
+        held_valid <= 1'b1;
+      else if (place)
+        held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_take) begin
+      in_strb  <= word_strb;
+      in_last  <= word_last;
+      in_count <= run_count;
+      in_lane  <= run_lane;
+    end
+    if (in_take) begin
+      held_strb  <= in_strb;
+      held_last  <= in_last;
+      held_count <= in_count;
+      held_lane  <= in_lane;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_word
+    logic         in_clk;
+    logic         held_clk;
+    logic [127:0] in_part;
+    logic [127:0] held_part;
+
+    so_clock_gate u_in_gate (
+      .clk     (clk),
+      .enable  (word_take),
+      .scan_en (scan_en),
+      .gclk    (in_clk)
+    );
+
+    so_clock_gate u_held_gate (
+      .clk     (clk),
+      .enable  (in_take),
+      .scan_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge in_clk)
+      in_part <= word_data[128*g +: 128];
+
+    always_ff @(posedge held_clk)
+      held_part <= in_data[128*g +: 128];
+
+    assign in_data[128*g +: 128]   = in_part;
+    assign held_data[128*g +: 128] = held_part;
+  end
+
   // ---------------------------------------------------------------------------
   // Record handling
   // ---------------------------------------------------------------------------
@@ -81,7 +168,6 @@ module so_combine
   logic [3:0] line_free;
   logic [3:0] position;
   logic [3:0] flush;
-  logic       place;
   logic       stall;
   logic       is_prim;
   logic       is_position;
@@ -99,8 +185,7 @@ module so_combine
   assign line_free = ~full | sent;
   assign stall     = (need_line & ~line_free) != '0;
 
-  assign word_ready = is_prim & !stall;
-  assign place      = word_valid & word_ready;
+  assign place = held_valid & !held_stale & is_prim & !stall;
 
   // a position record that leaves the pending line moves it out first
   assign position_done = is_position & (!position_moves[rec_buffer] | line_free[rec_buffer]);
@@ -116,13 +201,21 @@ module so_combine
   always_comb begin
     rec_ready = 1'b0;
     case (rec_kind)
-      KIND_PRIM:     rec_ready = place & word_last;
+      KIND_PRIM:     rec_ready = place & held_last;
       KIND_POSITION: rec_ready = position_done;
       KIND_FLUSH:    rec_ready = flush_done;
       KIND_COUNTER:  rec_ready = counter_sent;
       default:       rec_ready = 1'b0;
     endcase
     rec_ready = rec_ready & rec_valid;
+  end
+
+  // a move or flush changes the state that the held run was worked out on
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      held_stale <= 1'b0;
+    else
+      held_stale <= ((position | flush) != '0) & (held_valid | in_take);
   end
 
   always_ff @(posedge clk) begin
@@ -150,11 +243,18 @@ module so_combine
       .clk            (clk),
       .rst_q          (rst_q),
       .scan_en        (scan_en),
-      .word_data      (word_data),
-      .word_strb      (word_strb),
-      .run_count      (run_count[b]),
-      .run_lane       (run_lane[b]),
+      .ahead_count    (in_count[b]),
+      .ahead_lane     (in_lane[b]),
+      .ahead_strb     (in_strb),
+      .held_count     (held_count[b]),
+      .held_lane      (held_lane[b]),
+      .held_strb      (held_strb),
+      .held_valid     (held_valid),
+      .info_load      (held_take | held_stale),
+      .info_redo      (held_stale),
+      .word_data      (held_data),
       .run_enable     (rec_we[b]),
+      .prim           (is_prim),
       .place          (place),
       .position       (position[b]),
       .position_addr  (rec_addr),

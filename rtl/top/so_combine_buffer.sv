@@ -7,12 +7,19 @@ module so_combine_buffer (
   input  logic         rst_q,
   input  logic         scan_en,
 
-  input  logic [511:0] word_data,
-  input  logic [15:0]  word_strb,
-  input  logic [4:0]   run_count,
-  input  logic [3:0]   run_lane,
-  input  logic         run_enable,
+  input  logic [4:0]   ahead_count,
+  input  logic [3:0]   ahead_lane,
+  input  logic [15:0]  ahead_strb,
+  input  logic [4:0]   held_count,
+  input  logic [3:0]   held_lane,
+  input  logic [15:0]  held_strb,
+  input  logic         held_valid,
+  input  logic         info_load,
+  input  logic         info_redo,
 
+  input  logic [511:0] word_data,
+  input  logic         run_enable,
+  input  logic         prim,
   input  logic         place,
   input  logic         position,
   input  logic [37:0]  position_addr,
@@ -28,7 +35,19 @@ module so_combine_buffer (
   output logic [15:0]  full_strb
 );
 
-  logic [37:0]  addr;
+  typedef struct packed {
+    logic        active;
+    logic        crosses;
+    logic        need;
+    logic [3:0]  rotate;
+    logic [15:0] first;
+    logic [15:0] keep;
+    logic [15:0] pend_after;
+    logic [3:0]  start_after;
+  } run_info_t;
+
+  logic [33:0]  line;
+  logic [3:0]   start_pos;
   logic [33:0]  pend_addr;
   logic [15:0]  pend_valid;
   logic [511:0] pend_data;
@@ -36,67 +55,99 @@ module so_combine_buffer (
   // ---------------------------------------------------------------------------
   // Run placement in the line
   // ---------------------------------------------------------------------------
-  logic        active;
-  logic [3:0]  start_pos;
-  logic [4:0]  end_pos;
-  logic        crosses;
-  logic [3:0]  rotate;
-  logic [15:0] first_mask;
-  logic [15:0] second_mask;
-  logic [15:0] rot_strb;
-  logic [15:0] first_write;
-  logic [15:0] second_write;
+  function automatic run_info_t place_run_info(
+    input logic [4:0]  count,
+    input logic [3:0]  lane,
+    input logic [15:0] strb,
+    input logic [3:0]  start,
+    input logic [15:0] pend
+  );
+    run_info_t   info;
+    logic [4:0]  end_pos;
+    logic [15:0] rot_strb;
+    logic [15:0] first_mask;
+    logic [15:0] second_mask;
+    logic [15:0] second;
+    logic [3:0]  rotate;
 
-  assign active    = run_enable & (run_count != '0);
-  assign start_pos = addr[3:0];
-  assign end_pos   = {1'b0, start_pos} + run_count;
-  assign crosses   = end_pos[4];
-  assign rotate    = start_pos - run_lane;
+    end_pos      = {1'b0, start} + count;
+    rotate       = start - lane;
+    info.active  = count != '0;
+    info.crosses = end_pos[4];
+    info.rotate  = rotate;
 
-  always_comb begin
+    rot_strb = strb;
+    for (int k = 0; k < 4; k++)
+      if (rotate[k])
+        rot_strb = (rot_strb << (1 << k)) | (rot_strb >> (16 - (1 << k)));
+
     for (int j = 0; j < 16; j++) begin
-      first_mask[j]  = active & (4'(j) >= start_pos) & (5'(j) < end_pos);
-      second_mask[j] = active & (5'(j + 16) < end_pos);
+      first_mask[j]  = (4'(j) >= start) & (5'(j) < end_pos);
+      second_mask[j] = 5'(j + 16) < end_pos;
     end
-  end
+
+    info.first       = first_mask & rot_strb;
+    second           = second_mask & rot_strb;
+    info.need        = info.crosses & ((pend | info.first) != '0);
+    info.keep        = info.crosses ? second : info.first;
+    info.pend_after  = info.crosses ? second : (pend | info.first);
+    info.start_after = end_pos[3:0];
+    return info;
+  endfunction
+
+  // The run of the word held for placement is worked out one cycle ahead.
+  // The next word's run is computed both on the present state and on the
+  // state that the held word leaves, and the held word's own placement
+  // selects between them, so no decision feeds the mask arithmetic.
+  run_info_t info;
+  run_info_t info_present;
+  run_info_t info_after;
+
+  assign info_present = info_redo
+                      ? place_run_info(held_count, held_lane, held_strb, start_pos, pend_valid)
+                      : place_run_info(ahead_count, ahead_lane, ahead_strb, start_pos, pend_valid);
+  assign info_after   = place_run_info(ahead_count, ahead_lane, ahead_strb,
+                                       info.start_after, info.pend_after);
+
+  always_ff @(posedge clk)
+    if (info_load)
+      info <= (held_valid & run_enable & !info_redo) ? info_after : info_present;
+
+  // a line that ends here is sent only if it holds a dword to write
+  assign need_line      = run_enable & info.need;
+  assign position_moves = pending & (position_addr[37:4] != pend_addr);
+  assign pending        = pend_valid != '0;
 
   // rotate left by whole dwords, lane run_lane lands on start_pos
+  logic [3:0]   rotate;
   logic [511:0] rot_data;
+
+  assign rotate = info.rotate;
 
   always_comb begin
     rot_data = word_data;
-    rot_strb = word_strb;
-    for (int k = 0; k < 4; k++) begin
-      if (rotate[k]) begin
+    for (int k = 0; k < 4; k++)
+      if (rotate[k])
         rot_data = (rot_data << (32 * (1 << k))) | (rot_data >> (512 - 32 * (1 << k)));
-        rot_strb = (rot_strb << (1 << k)) | (rot_strb >> (16 - (1 << k)));
-      end
-    end
   end
-
-  assign first_write  = first_mask & rot_strb;
-  assign second_write = second_mask & rot_strb;
-
-  // a line that ends here is sent only if it holds a dword to write
-  assign need_line      = active & crosses & ((pend_valid | first_write) != '0);
-  assign position_moves = pending & (position_addr[37:4] != pend_addr);
-  assign pending        = pend_valid != '0;
 
   // ---------------------------------------------------------------------------
   // Running address and pending line
   // ---------------------------------------------------------------------------
-  logic place_run;
-  logic clear_pending;
+  logic        place_run;
+  logic        clear_pending;
+  logic [33:0] line_next;
 
-  assign place_run     = place & active;
+  assign place_run     = place & run_enable & info.active;
   assign clear_pending = (position & position_moves) | (flush & pending);
+  assign line_next     = line + 34'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       pend_valid <= '0;
     end else begin
       if (place_run)
-        pend_valid <= crosses ? second_write : (pend_valid | first_write);
+        pend_valid <= info.pend_after;
       else if (clear_pending)
         pend_valid <= '0;
     end
@@ -104,10 +155,12 @@ module so_combine_buffer (
 
   always_ff @(posedge clk) begin
     if (place_run) begin
-      addr      <= addr + 38'(run_count);
-      pend_addr <= crosses ? addr[37:4] + 34'd1 : addr[37:4];
+      start_pos <= info.start_after;
+      line      <= info.crosses ? line_next : line;
+      pend_addr <= info.crosses ? line_next : line;
     end else if (position) begin
-      addr <= position_addr;
+      start_pos <= position_addr[3:0];
+      line      <= position_addr[37:4];
     end
   end
 
@@ -117,7 +170,7 @@ module so_combine_buffer (
 
     so_clock_gate u_pend_gate (
       .clk     (clk),
-      .enable  (place_run & (crosses ? second_write[j] : first_write[j])),
+      .enable  (place_run & info.keep[j]),
       .scan_en (scan_en),
       .gclk    (pend_clk)
     );
@@ -131,30 +184,43 @@ module so_combine_buffer (
   // ---------------------------------------------------------------------------
   // Completed line
   // ---------------------------------------------------------------------------
+  // A primitive record loads the line only through a placement, and the
+  // other records only through a flush or move, so the record kind alone
+  // picks the merge and the completion decision reaches clock gates only.
   logic         load_full;
   logic [15:0]  merge;
   logic [511:0] merged_data;
-  logic         full_clk;
 
   assign load_full = (place & need_line) | clear_pending;
-  assign merge     = place ? first_write : '0;
+  assign merge     = prim ? info.first : '0;
 
   always_comb begin
     for (int j = 0; j < 16; j++)
       merged_data[32*j +: 32] = merge[j] ? rot_data[32*j +: 32] : pend_data[32*j +: 32];
   end
 
-  so_clock_gate u_full_gate (
-    .clk     (clk),
-    .enable  (load_full),
-    .scan_en (scan_en),
-    .gclk    (full_clk)
-  );
+  for (genvar g = 0; g < 4; g++) begin : g_full
+    logic         full_clk;
+    logic [127:0] part;
 
-  always_ff @(posedge full_clk) begin
-    full_data <= merged_data;
-    full_strb <= pend_valid | merge;
-    full_addr <= place ? addr[37:4] : pend_addr;
+    so_clock_gate u_full_gate (
+      .clk     (clk),
+      .enable  (load_full),
+      .scan_en (scan_en),
+      .gclk    (full_clk)
+    );
+
+    always_ff @(posedge full_clk)
+      part <= merged_data[128*g +: 128];
+
+    assign full_data[128*g +: 128] = part;
+
+    if (g == 0) begin : g_tag
+      always_ff @(posedge full_clk) begin
+        full_strb <= pend_valid | merge;
+        full_addr <= prim ? line : pend_addr;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
