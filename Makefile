@@ -16,7 +16,7 @@ JOBS    ?= 4
 
 LEVELS := so_cluster tropea_so
 
-.PHONY: all test ci cases model-test bench lint signoff clean
+.PHONY: all test ci cases model-test bench mutants early early-so_cluster early-tropea_so
 
 all: test
 
@@ -25,11 +25,12 @@ all: test
 # -----------------------------------------------------------------------------
 
 cases:
-	$(PYTHON) -m model.gen_cases
-	$(PYTHON) -m model.gen_cluster_cases
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cluster_cases.py
 
+# The commit-loop model checks a trace of its own and a damaged copy of it.
 model-test:
-	$(PYTHON) -m model.selftest
+	$(PYTHON) -m model.commit
 
 # -----------------------------------------------------------------------------
 # Function: design and bench at each level, through signoff
@@ -40,8 +41,22 @@ bench: $(LEVELS:%=bench-%)
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff/$*.bench
 
+mutants: $(LEVELS:%=mutants-%)
+
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out build/signoff/$*.mutants
+
+# -----------------------------------------------------------------------------
+# Constraints and taps before routing: the partition placed, the top synthesised
+# -----------------------------------------------------------------------------
+
+early: early-so_cluster early-tropea_so
+
+early-so_cluster: build/so_cluster/5_gpl.odb
+	$(SIGNOFF) run signoff/so_cluster.toml --early build/so_cluster/5_gpl.odb -j $(JOBS) --out build/signoff/so_cluster.early
+
+early-tropea_so: build/tropea_so/1_synth.v
+	$(SIGNOFF) run signoff/tropea_so.toml --early build/tropea_so/1_synth.v -j $(JOBS) --out build/signoff/tropea_so.early
 
 include flow/Makefile.inc
 
@@ -51,4 +66,4 @@ include flow/Makefile.inc
 
 test: ci
 
-ci: model-test bench ci-flow
+ci: model-test bench mutants ci-flow early

@@ -177,6 +177,60 @@ if {$level eq "so_cluster"} {
     }
   }
   check partition_edges $edge_ok "each partition at most 5 um from its north or south edge"
+
+  if {[llength $partitions] == 4} {
+    set channel [um [expr {[[[lindex $partitions 1] getBBox] xMin] - [[[lindex $partitions 0] getBBox] xMax]}]]
+    check partition_channel [expr {$channel >= 0 && $channel <= 10.0}] \
+      [format "%.1f um between the west and east partitions, at most 10" $channel]
+  }
+
+  # Reorder SRAMs: one row, each queue's low half MY west of its high half R0
+  set queue_srams {}
+  foreach inst $macros {
+    if {[string match *u_reorder/* [$inst getName]]} {
+      lappend queue_srams $inst
+    }
+  }
+  set rows [lsort -unique [lmap inst $queue_srams {[[$inst getBBox] yMin]}]]
+  set pairs_ok [expr {[llength $queue_srams] == 8 && [llength $rows] == 1}]
+  for {set index 0} {$index + 1 < [llength $queue_srams]} {incr index 2} {
+    set low  [lindex $queue_srams $index]
+    set high [lindex $queue_srams [expr {$index + 1}]]
+    if {[$low getOrient] ne "MY" || [$high getOrient] ne "R0" ||
+        ![string match *_lo* [$low getName]] || ![string match *_hi* [$high getName]]} {
+      set pairs_ok 0
+    }
+  }
+  check spine_srams $pairs_ok "[llength $queue_srams] reorder SRAMs in [llength $rows] row, pairs facing their pin channel"
+
+  # Commit loop: every member in its fence, the fence at most half full
+  set region [$block findRegion commit_loop]
+  set group  [$block findGroup commit_loop]
+  if {$region eq "NULL" || $group eq "NULL"} {
+    check commit_region 0 "no commit_loop fence"
+  } else {
+    set box [lindex [$region getBoundaries] 0]
+    set outside 0
+    foreach inst [$group getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMin] < [$box xMin] || [$inst_box yMin] < [$box yMin] ||
+          [$inst_box xMax] > [$box xMax] || [$inst_box yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+    set inside_area 0.0
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $y >= [$box yMin] && $x < [$box xMax] && $y < [$box yMax]} {
+        set master [$inst getMaster]
+        set inside_area [expr {$inside_area + [$master getWidth] * double([$master getHeight])}]
+      }
+    }
+    set share [expr {100.0 * $inside_area / ([$box getDX] * double([$box getDY]))}]
+    check commit_region [expr {$share <= 50.0 && $outside == 0}] \
+      [format "%.1f x %.1f um, %.0f%% full, %d of %d members outside" \
+        [um [$box getDX]] [um [$box getDY]] $share $outside [llength [$group getInsts]]]
+  }
 }
 
 # =============================================================================

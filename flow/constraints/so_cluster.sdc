@@ -74,28 +74,38 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 #          about 20 ps at SS. With 10 ps of margin the partition sees 390 ps
 #          in both directions, and keeps 492 ps for the 84 um climb over the
 #          banks to the band below.
-#   cfg_   Registered on both sides. The top keeps 700 ps for its register,
-#   out_   its wire along the spine and any repeaters. The partition keeps
-#          909 - 700 - 27 = 182 ps for one buffer, a short wire and the
-#          setup or clock-to-output of a register beside the pin.
+#   cfg_   Registered on both sides, apart from the reset gating of
+#   out_   out_valid. The top keeps 680 ps for its register, its wire along
+#          the spine and any repeaters. The partition keeps 909 - 680 - 27
+#          = 202 ps for the setup or clock-to-output of a register beside the
+#          pin, one gate and a port buffer.
 #   other  rst_n and scan ports take 40% of the period, like the top's.
+#   shift  Every port takes 40% of the 10 ns shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+if {$mode eq "shift"} {
+  set attribute_budget [expr {0.4 * $period}]
+  set word_budget      [expr {0.4 * $period}]
+} else {
+  set attribute_budget 390.0
+  set word_budget      680.0
+}
+
 set attribute_inputs [get_ports {att_valid att_data[*] att_seq[*] att_draw[*] att_last_attr att_last_vtx}]
-set_input_delay  {*}$outside -max 390.0 $attribute_inputs
+set_input_delay  {*}$outside -max $attribute_budget $attribute_inputs
 set_input_delay  {*}$outside -min 0.0   $attribute_inputs
-set_output_delay {*}$outside -max 390.0 [get_ports att_ready]
+set_output_delay {*}$outside -max $attribute_budget [get_ports att_ready]
 set_output_delay {*}$outside -min 0.0   [get_ports att_ready]
 
 set config_inputs [get_ports {cfg_valid cfg_set cfg_addr[*] cfg_data[*]}]
-set_input_delay {*}$outside -max 700.0 $config_inputs
+set_input_delay {*}$outside -max $word_budget $config_inputs
 set_input_delay {*}$outside -min 0.0   $config_inputs
 
 set word_outputs [get_ports {out_valid out_data[*] out_strb[*] out_count[*] out_seq[*] out_nvert[*] out_last}]
-set_output_delay {*}$outside -max 700.0 $word_outputs
+set_output_delay {*}$outside -max $word_budget $word_outputs
 set_output_delay {*}$outside -min 0.0   $word_outputs
-set_input_delay  {*}$outside -max 700.0 [get_ports out_credit]
+set_input_delay  {*}$outside -max $word_budget [get_ports out_credit]
 set_input_delay  {*}$outside -min 0.0   [get_ports out_credit]
 
 set control_inputs [get_ports {rst_n scan_en scan_in[*]}]

@@ -68,38 +68,47 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # Port budgets
 # =============================================================================
 
+# In scan shift every port takes 40% of the 10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+proc port_budget {functional} {
+  global mode period
+  if {$mode eq "shift"} {
+    return [expr {0.4 * $period}]
+  }
+  return $functional
+}
 
 # Cluster ports, north and south
 foreach cluster {cl0 cl1 cl2 cl3} {
   set inputs [get_ports [list ${cluster}_valid ${cluster}_data[*] ${cluster}_seq[*] \
     ${cluster}_draw[*] ${cluster}_last_attr ${cluster}_last_vtx]]
-  set_input_delay  {*}$outside -max 360.0 $inputs
+  set_input_delay  {*}$outside -max [port_budget 360.0] $inputs
   set_input_delay  {*}$outside -min 0.0   $inputs
-  set_output_delay {*}$outside -max 360.0 [get_ports ${cluster}_ready]
+  set_output_delay {*}$outside -max [port_budget 360.0] [get_ports ${cluster}_ready]
   set_output_delay {*}$outside -min 0.0   [get_ports ${cluster}_ready]
 }
 
 # Command stream, west
-set_input_delay  {*}$outside -max 450.0 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay  {*}$outside -max [port_budget 450.0] [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay  {*}$outside -min 0.0   [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay {*}$outside -max 450.0 [get_ports cmd_ready]
+set_output_delay {*}$outside -max [port_budget 450.0] [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0.0   [get_ports cmd_ready]
 
 # Position bus, west to east
-set_input_delay  {*}$outside -max 400.0 [get_ports {pos_in_valid pos_in_data[*]}]
+set_input_delay  {*}$outside -max [port_budget 400.0] [get_ports {pos_in_valid pos_in_data[*]}]
 set_input_delay  {*}$outside -min 0.0   [get_ports {pos_in_valid pos_in_data[*]}]
-set_output_delay {*}$outside -max 400.0 [get_ports {pos_out_valid pos_out_data[*]}]
+set_output_delay {*}$outside -max [port_budget 400.0] [get_ports {pos_out_valid pos_out_data[*]}]
 set_output_delay {*}$outside -min 0.0   [get_ports {pos_out_valid pos_out_data[*]}]
 
 # AXI4 write master, east
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]}]
 set axi_outputs [get_ports {axi_awvalid axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*]
   axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready axi_idle}]
-set_input_delay  {*}$outside -max 450.0 $axi_inputs
+set_input_delay  {*}$outside -max [port_budget 450.0] $axi_inputs
 set_input_delay  {*}$outside -min 0.0   $axi_inputs
-set_output_delay {*}$outside -max 450.0 $axi_outputs
+set_output_delay {*}$outside -max [port_budget 450.0] $axi_outputs
 set_output_delay {*}$outside -min 0.0   $axi_outputs
 
 # Reset and scan

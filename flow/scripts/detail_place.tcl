@@ -7,14 +7,15 @@ set design_input $build/5_gpl.odb
 source flow/scripts/open.tcl
 
 set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
-detailed_placement
+set displacement $::env(DETAIL_MAX_DISPLACEMENT)
+detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
 # Setup repair with ideal clocks; hold waits for the tree.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_utilization $::env(MAX_UTILIZATION)
 
-detailed_placement
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 global_connect
 check_placement -verbose
@@ -24,3 +25,21 @@ set stage 6_dpl
 source flow/scripts/report_timing.tcl
 
 write_db $build/6_dpl.odb
+
+# Congestion estimate for the run record, after the database is written:
+# the sum of the overflow of every congested global-route cell
+source $::env(FASTROUTE_TCL)
+set congestion $build/logs/6_dpl_congestion.rpt
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $congestion
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+}
+set handle [open $build/6_dpl.figures a]
+puts $handle [format "%-18s %s" grt_overflow $overflow]
+close $handle
+puts "grt_overflow $overflow"

@@ -1,24 +1,20 @@
 # =============================================================================
-# global_place.tcl : chains, port buffers, global placement and repair
+# global_place.tcl : port buffers, global placement, chains and repair
 # =============================================================================
 
 set build $::env(FLOW_BUILD)
 set design_input $build/4_scan.odb
 source flow/scripts/open.tcl
 
-set density $::env(PLACE_DENSITY)
-set pad $::env(CELL_PAD_GLOBAL)
-
-# A first placement gives the registers' places for the chain order.
-global_placement -density $density -pad_left $pad -pad_right $pad
-source flow/scripts/scan_stitch.tcl
-
-# Every port gets its own buffer, so that the port's timing does not depend
-# on where the logic behind it lands.
 buffer_ports
 
-global_placement -incremental -timing_driven -routability_driven \
-  -density $density -pad_left $pad -pad_right $pad
+set pad $::env(CELL_PAD_GLOBAL)
+global_placement -timing_driven -routability_driven \
+  -density $::env(PLACE_DENSITY) -pad_left $pad -pad_right $pad
+
+# The chains follow the placed registers; their nets are short, so the
+# placement is not redone for them.
+source flow/scripts/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

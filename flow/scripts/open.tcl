@@ -37,6 +37,6 @@ if {[regexp {WARNING|ERROR} $sdc_messages]} {
   error "$::env(SDC_FILE) reads with warnings"
 }
 
-# Wire models
+# Wire models and cells barred from repair
 source $::env(SET_RC_TCL)
 set_dont_use $::env(FLOW_DONT_USE)

@@ -7,8 +7,8 @@
 # stripes of equal count, west to east. Each chain climbs the west half of
 # its stripe and comes down the east half, so that it starts and ends near
 # the south edge. At a level with hardened blocks, top chain k passes
-# through chain k mod 4 of block k div 4, together with the flops nearest
-# to that block.
+# through chain k mod 4 of block k div 4, together with a quarter of the
+# flops, those of the block's quarter of the die.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -43,33 +43,42 @@ foreach inst [$block getInsts] {
 }
 set hardened [lmap name [lsort -dictionary $hardened] {$block findInst $name}]
 
-# Groups of flops that share chains: with hardened blocks, the flops nearest
-# to each block feed that block's four chains; otherwise one group feeds all.
-if {[llength $hardened]} {
+# Groups of flops that share chains. At a top with its blocks 2 x 2, the
+# flops are halved at the median height and each half at its median x, and
+# each quarter feeds the four chains of the block in that quarter, so that
+# every chain gets the same share. Otherwise one group feeds all chains.
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {[llength $hardened] == 4} {
+  set by_height [lsort -command {apply {{a b} {expr {[centre_y $a] - [centre_y $b]}}}} $hardened]
+  set quarters {}
+  foreach pair [list [lrange $by_height 0 1] [lrange $by_height 2 3]] {
+    lappend quarters {*}[lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $pair]
+  }
+  set rows [lsort -integer -index 1 $elements]
+  set half [expr {[llength $rows] / 2}]
   set members {}
-  foreach element $elements {
-    lassign $element x y
-    set best -1
-    set index 0
-    foreach inst $hardened {
-      set box [$inst getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      if {$best < 0 || $distance < $best} {
-        set best $distance
-        set nearest $index
-      }
-      incr index
-    }
-    dict lappend members $nearest $element
+  set index 0
+  foreach part [list [lrange $rows 0 [expr {$half - 1}]] [lrange $rows $half end]] {
+    set part [lsort -integer -index 0 $part]
+    set middle [expr {[llength $part] / 2}]
+    dict set members [lindex $quarters $index] [lrange $part 0 [expr {$middle - 1}]]
+    dict set members [lindex $quarters [expr {$index + 1}]] [lrange $part $middle end]
+    incr index 2
   }
-  set groups {}
-  for {set index 0} {$index < [llength $hardened]} {incr index} {
-    lappend groups [dict get $members $index]
-  }
-  set chains_per_group [expr {$chain_count / [llength $hardened]}]
-} else {
+  set groups [lmap inst $hardened {dict get $members $inst}]
+  set chains_per_group [expr {$chain_count / 4}]
+} elseif {[llength $hardened] == 0} {
   set groups [list $elements]
   set chains_per_group $chain_count
+} else {
+  error "scan stitching expects 0 or 4 hardened blocks, found [llength $hardened]"
 }
 
 # A reset synchroniser's first stage, a flop fed from rst_n, goes to the
@@ -196,15 +205,35 @@ foreach order $chains {
   $latch setLocation $latch_x $latch_y
   $latch setPlacementStatus PLACED
 
-  # The port was tied low in the RTL
+  # The port was tied low in the RTL. The latch takes the tie's place, at
+  # the input of the port's buffer where there is one.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$bterm getNet]
-  if {$old_net ne "NULL"} {
-    $bterm disconnect
+  set load ""
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
   }
   set net [odb::dbNet_create $block "scan_out_chain_$chain"]
-  $bterm connect $net
   [$latch findITerm Q] connect $net
+  if {$load ne ""} {
+    $load disconnect
+    $load connect $net
+  } else {
+    if {[$bterm getNet] ne "NULL"} {
+      $bterm disconnect
+    }
+    $bterm connect $net
+  }
 
   puts "scan chain $chain: [llength $order] elements"
   incr chain

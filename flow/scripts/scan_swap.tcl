@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Each DFFHQN becomes the SDFH of the same drive and flavour, under the same
-# name. scan_replace fails on ASAP7, so the swap is made in the database.
-# SDFH has only QN, like the flop that it replaces, so chains invert at every
-# stage. The scan inputs stay open until the chains are stitched by location.
+# name and in the same placement group. scan_replace fails on ASAP7, so the
+# swap is made in the database. SDFH has only QN, like the flop that it
+# replaces, so chains invert at every stage. The scan inputs stay open until
+# the chains are stitched by location after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,10 +28,14 @@ foreach inst [$block getInsts] {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
 
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $scan_master $name]
   foreach pin {D CLK QN} {
     [$inst findITerm $pin] connect [dict get $nets $pin]
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
   }
   [$inst findITerm SE] connect $scan_enable
   incr swapped
@@ -41,8 +46,8 @@ global_connect
 # chain end.
 set other 0
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
   set master [$inst getMaster]
+  set name [$master getName]
   if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG|DLL)} $name]} {
     puts "non-scan register [$inst getName] ($name)"
     incr other

@@ -63,10 +63,11 @@ export PDN_STRAPS = {M5 0.12 0.072 5.4 1.5}
 # -----------------------------------------------------------------------------
 
 export FLOW_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
-export PLACE_DENSITY      = 0.62
+export PLACE_DENSITY      = 0.45
 export SCAN_CHAINS        = 4
 export CELL_PAD_GLOBAL    = 1
 export CELL_PAD_DETAIL    = 0
+export DETAIL_MAX_DISPLACEMENT = 27 27
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
 export SETUP_SLACK_MARGIN = 0

@@ -57,7 +57,8 @@ export PARTITION_WEST_X      = 70.0
 export PARTITION_EAST_X      = 240.0
 export LINE_STORE_OFFSET     = 28.0
 export COMMIT_REGION_HEIGHT        = 20.0
-export COMMIT_REGION_UTILISATION   = 50
+export COMMIT_REGION_UTILISATION   = 40
+export POSITION_REGION_UTILISATION = 30
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -76,12 +77,17 @@ export PDN_STRAPS = {M5 0.12 0.072 10.8 5.4} {M6 0.288 0.096 10.8 2.7} {M7 0.544
 # -----------------------------------------------------------------------------
 
 export FLOW_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
-export PLACE_DENSITY      = 0.45
+export PLACE_DENSITY      = 0.65
 export SCAN_CHAINS        = 16
 export CELL_PAD_GLOBAL    = 1
 export CELL_PAD_DETAIL    = 0
+
+# Repair buffers join no fence, so legalisation may have to move them far
+# out of one. The setup repair stops at the worst 5% of the endpoints,
+# because the top's misses lie in its RTL's logic.
+export DETAIL_MAX_DISPLACEMENT = 100 40
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
 export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT    = 100
+export TNS_END_PERCENT    = 5
 export MAX_UTILIZATION    = 70

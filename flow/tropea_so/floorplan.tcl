@@ -136,57 +136,70 @@ foreach inst $line_srams {
 # Regions
 # =============================================================================
 
-# The commit loop stays in a fence in the spine's southern cell strip, near
-# the middle. The fence is as wide as its cells need at the given share of
-# its area, which also leaves room for the ECO.
-set members {}
-set member_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match u_commit/* [$inst getName]]} {
-    lappend members $inst
-    set master [$inst getMaster]
-    set member_area [expr {$member_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  }
-}
-set region_height $::env(COMMIT_REGION_HEIGHT)
-set region_width [expr {100.0 * $member_area / $::env(COMMIT_REGION_UTILISATION) / $region_height}]
-set region_x [expr {($spine_left + $spine_right - $region_width) / 2.0}]
-set region_y [expr {$spine_bottom + ($sram_y - $spine_bottom - $region_height) / 2.0}]
-set region [odb::dbRegion_create $block commit_loop]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region \
-  [expr {round($region_x * $dbu)}] [expr {round($region_y * $dbu)}] \
-  [expr {round(($region_x + $region_width) * $dbu)}] [expr {round(($region_y + $region_height) * $dbu)}]
-set group [odb::dbGroup_create $region commit_loop]
-foreach inst $members {
-  $group addInst $inst
-}
-puts [format "commit loop region %.1f x %.1f um at %.1f %.1f, %d cells of %.0f um2" \
-  $region_width $region_height $region_x $region_y [llength $members] $member_area]
-
-# The position bus keeps its first stage in the west zone and its second in
-# the east zone, so that the spine carries it once.
-foreach {name pattern left right} [list \
-  position_west {u_pos_pipe/stage1_*} $margin $spine_left \
-  position_east {u_pos_pipe/pos_out_*} [expr {$line_x + 2 * $sram_width + $channel}] [expr {$die_width - $margin}]] {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [expr {round($left * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($spine_top * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
+# Instances whose names match a pattern, and their cell area in um2
+proc cells_matching {pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  set area 0.0
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
+      lappend found $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
   }
+  return [list $found $area]
+}
+
+# An exclusive fence over a box (um) holding the given instances
+proc fence {name members left bottom width height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round(($left + $width) * $dbu)}] [expr {round(($bottom + $height) * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "fence %-14s %6.1f x %5.1f um at %6.1f %6.1f, %d cells" \
+    $name $width $height $left $bottom [llength $members]]
+}
+
+# The commit loop stays in the spine's southern cell strip, near the
+# middle. Its fence is as wide as its cells need at the given share of the
+# area, which also leaves room for the ECO.
+lassign [cells_matching u_commit/*] members area
+set height $::env(COMMIT_REGION_HEIGHT)
+set width [expr {100.0 * $area / $::env(COMMIT_REGION_UTILISATION) / $height}]
+fence commit_loop $members \
+  [expr {($spine_left + $spine_right - $width) / 2.0}] \
+  [expr {$spine_bottom + ($sram_y - $spine_bottom - $height) / 2.0}] \
+  $width $height
+
+# The position bus keeps its first stage at the west edge and its second at
+# the east edge, each across the spine, so that the spine carries it once.
+set halo $::env(MACRO_HALO)
+set band_bottom [expr {$spine_bottom + $halo}]
+set band_height [expr {$spine_top - $spine_bottom - 2 * $halo}]
+foreach {name pattern edge} {position_west u_pos_pipe/stage1_* west position_east u_pos_pipe/pos_out_* east} {
+  lassign [cells_matching $pattern] members area
+  set width [expr {100.0 * $area / $::env(POSITION_REGION_UTILISATION) / $band_height}]
+  if {$edge eq "west"} {
+    set left $margin
+  } else {
+    set left [expr {$die_width - $margin - $width}]
+  }
+  fence $name $members $left $band_bottom $width $band_height
 }
 
 # =============================================================================
 # Rows and taps
 # =============================================================================
 
-set halo $::env(MACRO_HALO)
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
@@ -205,22 +218,24 @@ foreach inst $partitions {
   place_pins_over_block $edge $inst [ports_matching [list cl${cluster}_*]]
 }
 
-# West edge: position bus in over the north half, the clock in the middle,
-# command stream, reset and scan below.
+# West edge: the position bus enters across the spine, around the clock pin
+# in the middle. Command stream, reset and scan inputs stand below.
 set middle [expr {$die_height / 2.0}]
-place_edge_pins west [expr {$middle + 4.0}] [expr {$die_height - 4.0}] \
-  [ports_matching {pos_in_valid pos_in_data*}]
+set position_in [ports_matching {pos_in_valid pos_in_data*}]
+set half [expr {[llength $position_in] / 2}]
+place_edge_pins west [expr {$spine_bottom + 2.0}] [expr {$middle - 1.0}] [lrange $position_in 0 [expr {$half - 1}]]
 place_edge_pins west [expr {$middle - 0.5}] [expr {$middle + 0.5}] clk
-place_edge_pins west 4.0 [expr {$middle - 4.0}] \
+place_edge_pins west [expr {$middle + 1.0}] [expr {$spine_top - 2.0}] [lrange $position_in $half end]
+place_edge_pins west 4.0 [expr {$spine_bottom - 2.0}] \
   [ports_matching {cmd_valid cmd_ready cmd_data* rst_n scan_en scan_in*}]
 
-# East edge: position bus out over the north half, AXI below, scan outputs
-# between them.
-place_edge_pins east [expr {$middle + 4.0}] [expr {$die_height - 4.0}] \
+# East edge: the position bus leaves across the spine, the AXI master below
+# it beside the line store, and the scan outputs above it.
+place_edge_pins east [expr {$spine_bottom + 2.0}] [expr {$spine_top - 2.0}] \
   [ports_matching {pos_out_valid pos_out_data*}]
-place_edge_pins east [expr {$middle - 3.0}] [expr {$middle + 3.0}] \
+place_edge_pins east [expr {$spine_top + 2.0}] [expr {$spine_top + 10.0}] \
   [ports_matching {scan_out*}]
-place_edge_pins east 4.0 [expr {$middle - 4.0}] [ports_matching {
+place_edge_pins east 4.0 [expr {$spine_bottom - 2.0}] [ports_matching {
   axi_aw* axi_wvalid axi_wready axi_wlast axi_wstrb* axi_wdata* axi_b* axi_idle
 }]
 
