@@ -125,9 +125,11 @@ ignored. A stride is at most 2,044 bytes. A draw start with a primitive count
 of 0 is consumed and has no effect, so that draw numbers are given only to
 draws that have primitives. The primitives of a draw carry the sequence
 numbers ``first`` to ``first + count - 1``, modulo 2^16, and draws are decided
-in the order of their draw start packets. Successive draws need not have
-successive numbers, but a draw's number must differ from that of the draw
-before it.
+in the order of their draw start packets. Draw numbers normally increase by
+one from draw to draw. A draw's number must differ from that of the last
+earlier draw of the same parity, because that draw may still be loaded in the
+set, and a cluster that runs ahead would have its beats packed with the older
+declarations.
 
 The declaration entry is laid out as in the table below.
 

@@ -78,12 +78,47 @@ the read multiplexers of the metadata and line-store arrays and the four
 rotators the top's own cells are likely to exceed the specification's limit of
 34,000. The reorder metadata is the largest item.
 
-.. note::
+1.4 Size after the first synthesis
+----------------------------------
 
-   Size after the first synthesis. The first synthesis has not been run, and
-   every cell figure in this specification is an estimate. The planned sizes
-   are corrected after the first synthesis from the cells counted per unit.
-   They are never padded or cut to match an estimate.
+The first synthesis of both levels (ORFS, worst-case corner, hierarchical,
+``LANES`` of 4) gave the cells per unit in the table below. The planned sizes
+are corrected to these counts. They are the reason for the correction, and no
+function was cut or added to move them.
+
+==================== ========== ========== =================================
+Unit                 Cells      Flip-flops Remark
+==================== ========== ========== =================================
+``so_intake``        4,834      1,831      landing, skid, slots, descriptors
+``so_decl_seq``      12,563     1,479      four entry walkers, word plans
+``so_decl_table``    3,231      1,037      two sets behind clock gates
+``so_xbar``          6,544      1,028      registered in and out
+``so_packer`` (4)    296        68
+``so_out``           3,715      578
+partition total      31,188     6,021      planned 25,000, limit 50,000
+``so_reorder``       51,733     21,727     metadata of 4 x 64 words
+``so_combine``       35,570     4,725      four rotators and line registers
+``so_commit``        8,111      1,304
+``so_line_store``    7,652      3,399
+``so_axi_wr``        3,135      1,144
+``so_pos_pipe``      2,052      1,026
+``so_cmd_dec``       963        193
+top total            109,239    33,521     planned 17,000, limit 34,000
+==================== ========== ========== =================================
+
+The corrected plan is therefore 31,000 cells for the partition and 109,000
+for the top's own cells, 233,000 cells in all with the 26 SRAMs. The
+partition stays within its limit. The top's own cells are 3.2 times its limit
+and 2.1 times the 51,000 that synthesis may hold, which is an open item of
+the sign-off. The arrays of section 1.3 account for 33,500 flip-flops, and the
+read logic of the reorder metadata and the combiner's rotators for most of the
+rest.
+
+``LANES`` is 4. At 2 the partition synthesises to 29,430 cells, nearer to the
+planned 25,000 by 1,758 cells, but each partition then emits at most 8 dwords
+a cycle, so a draw served by one cluster could not reach one line per cycle
+(design review, finding 3). The RTL is written for 2 to 4 lanes, but at 2 it
+fails both benches with wrong data, which is an open weakness.
 
 2 Clocks, modes and reset
 =========================
