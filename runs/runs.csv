@@ -1,0 +1,14 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,cell_area_um2,utilisation_pct,record
+cluster-1,so_cluster,6_dpl,-87.3,-1288.1,-13.8,,,4469.1,50.5,cluster_scan_paths.rst
+cluster-2,so_cluster,6_dpl,-141.9,-25120.4,-13.3,24047,,4381.3,50.0,cluster_flavours.rst
+cluster-3,so_cluster,6_dpl,-108.8,-20692.0,-13.2,23640,,4389.5,50.1,cluster_flavours.rst
+cluster-4,so_cluster,6_dpl,-82.1,-21955.5,-13.4,18359,,4752.4,51.9,cluster_density.rst
+cluster-5,so_cluster,6_dpl,-7.5,-7.5,-13.0,24637,,4738.2,51.8,cluster_word_budget.rst
+cluster-6,so_cluster,6_dpl,0.1,0.0,-13.1,12098,,4817.9,52.2,cluster_word_budget.rst
+cluster-7,so_cluster,6_dpl,1.4,0.0,-10.1,6591,,4614.7,51.2,cluster_placement_order.rst
+cluster-8,so_cluster,6_dpl,1.4,0.0,-10.1,6756,,4614.7,51.2,cluster_placement_order.rst
+cluster-9,so_cluster,6_dpl,0.6,0.0,-10.0,6368,,4611.6,51.2,cluster_placement_order.rst
+top-1,tropea_so,5_gpl,-2012.0,-24873565.2,-2.5,,,22620.7,61.2,top_first_placement.rst
+top-2,tropea_so,5_gpl,-644.2,-9188395.8,-5.4,,,22016.8,60.9,top_first_placement.rst
+top-3,tropea_so,6_dpl,-329.5,-4286961.5,-6.6,,,22032.7,60.9,top_first_placement.rst
+top-4,tropea_so,5_gpl,-827.8,-8559704.9,-1.4,,,22637.3,61.2,top_combiner_split.rst
