@@ -1,0 +1,54 @@
+.. ===========================================================================
+.. bench_mutants.rst : mutant runs of both benches
+.. ===========================================================================
+
+==============================
+Benches against mutants
+==============================
+
+The first mutant run of the top bench caught 25 of the 30 mutants drawn over
+all modules, one short of the bar of 26, and 17 of the 20 in control logic.
+The partition bench met its bars with two survivors. Each survivor was
+answered with a test drawn from the specification, and the design was not
+changed.
+
+The following table gives the survivors of the first runs and the test that
+each one led to.
+
+=================================================== ============================================
+Survivor                                            Test added
+=================================================== ============================================
+line store tag entry 39 written on every cycle      64 rounds of bursts into a stalled AXI port,
+                                                    so the store fills from every position
+AXI master's awaiting count not reset               reset with only the write data of a line
+                                                    taken, then a stray response
+stored buffer bit of declaration entry 16 inverted  full 32-entry tables on all buffers, sets
+                                                    and clusters
+word-end test of a partition buffer delayed         single-cluster rate measured on every
+                                                    cluster
+entries and strides not cleared by reset            sets filled, reset, then strides only or
+                                                    entries only
+last entry of a buffer at a high table position     each buffer's last entry at every position
+=================================================== ============================================
+
+The runs after these tests gave the figures below (signoff mutants, run on the
+commit that added the tests).
+
+===================== ============ ==================
+Level                 All modules  Control logic
+===================== ============ ==================
+tropea_so             29 of 30     17 of 20
+so_cluster            30 of 30     20 of 20
+===================== ============ ==================
+
+Four mutants of the top's draw survive. Three change only how a partition
+divides a primitive into words (the buffers' share of slots when three
+buffers are active, and when the output sequence register loads between
+words), which the interface leaves free, so no test can tell them apart from
+the design at the ports. The fourth, a counter record's kind held at 1 in the
+combiner's counter-line condition, appears to change nothing, because that
+condition is read only while a counter record is at the head of the queue.
+The proof did not finish within its minute, so it is counted as a survivor.
+A fifth, strides of a partition not cleared by reset, is caught at the
+partition level but not at the top, where the commit loop drops the data of
+a buffer whose stride it holds as 0.

@@ -44,9 +44,9 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
 - Clock trees, routing, GDS, hand-off views and the full sign-off runs.
 - `LANES` is 4. The RTL is written for `LANES` from 2 to 4, but at 2 it
   fails the benches with wrong data, so only 4 is in use.
-- Three mutants survive at the top (listed in the run record of the
-  benches) where the specification leaves word boundaries free or the
-  changed logic is unreachable; the bars are met.
+- Four mutants survive at the top, where the interface leaves word
+  boundaries free or the changed logic appears unreachable; the bars are
+  met (runs/bench_mutants.rst).
 
 ## Targets and measured results
 
