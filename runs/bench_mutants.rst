@@ -41,14 +41,14 @@ tropea_so             29 of 30     17 of 20
 so_cluster            30 of 30     20 of 20
 ===================== ============ ==================
 
-Four mutants of the top's draw survive. Three change only how a partition
+Four mutants of the top's draw survive. Two change only how a partition
 divides a primitive into words (the buffers' share of slots when three
 buffers are active, and when the output sequence register loads between
 words), which the interface leaves free, so no test can tell them apart from
-the design at the ports. The fourth, a counter record's kind held at 1 in the
+the design at the ports. The third, a counter record's kind held at 1 in the
 combiner's counter-line condition, appears to change nothing, because that
 condition is read only while a counter record is at the head of the queue.
 The proof did not finish within its minute, so it is counted as a survivor.
-A fifth, strides of a partition not cleared by reset, is caught at the
+The fourth, strides of a partition not cleared by reset, is caught at the
 partition level but not at the top, where the commit loop drops the data of
 a buffer whose stride it holds as 0.
