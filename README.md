@@ -70,6 +70,7 @@ measurement. Figures that rest on the typical-only SRAM views are estimates.
 | Commit rate (`bench_commit_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Packing rate (`bench_pack_rate_pct`) | at least 95 | 100 | partition bench, workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
+| RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage |
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each one
 that decided something.
