@@ -176,7 +176,7 @@ module tropea_so_tb;
   endfunction
 
   // ===========================================================================
-  // Helpers
+  // Utility tasks
   // ===========================================================================
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] x;
