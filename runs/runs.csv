@@ -12,3 +12,4 @@ top-1,tropea_so,5_gpl,-2012.0,-24873565.2,-2.5,,,22620.7,61.2,top_first_placemen
 top-2,tropea_so,5_gpl,-644.2,-9188395.8,-5.4,,,22016.8,60.9,top_first_placement.rst
 top-3,tropea_so,6_dpl,-329.5,-4286961.5,-6.6,,,22032.7,60.9,top_first_placement.rst
 top-4,tropea_so,5_gpl,-827.8,-8559704.9,-1.4,,,22637.3,61.2,top_combiner_split.rst
+top-5,tropea_so,6_dpl,-425.5,-4215091.9,-5.8,failed,,22294.3,61.1,top_tie_cells.rst

@@ -27,12 +27,15 @@ source flow/scripts/report_timing.tcl
 write_db $build/6_dpl.odb
 
 # Congestion estimate for the run record, after the database is written:
-# the sum of the overflow of every congested global-route cell
+# the sum of the overflow of every congested global-route cell. A router
+# that gives up marks the figure as failed and leaves the stage standing.
 source $::env(FASTROUTE_TCL)
 set congestion $build/logs/6_dpl_congestion.rpt
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $congestion
 set overflow 0
-if {[file exists $congestion]} {
+set iterations $::env(CONGESTION_ITERATIONS)
+if {[catch {global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $congestion} message]} {
+  set overflow "failed"
+} elseif {[file exists $congestion]} {
   set handle [open $congestion]
   foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
     incr overflow $count

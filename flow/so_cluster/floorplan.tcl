@@ -72,6 +72,17 @@ foreach name $banks x $bank_x orient $bank_orient {
 }
 
 # =============================================================================
+# Tie cells
+# =============================================================================
+
+# Synthesis leaves one tie cell per module, which can drive hundreds of
+# pins across the die. Each load gets its own tie cell beside it.
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# =============================================================================
 # Rows and taps
 # =============================================================================
 

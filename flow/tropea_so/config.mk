@@ -91,3 +91,7 @@ export CAP_MARGIN         = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 5
 export MAX_UTILIZATION    = 70
+
+# Rip-up rounds of the global route that estimates congestion after
+# placement; the figure is comparable only between runs with equal rounds.
+export CONGESTION_ITERATIONS = 5

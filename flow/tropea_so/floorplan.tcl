@@ -197,6 +197,17 @@ foreach {name pattern edge} {position_west u_pos_pipe/stage1_* west position_eas
 }
 
 # =============================================================================
+# Tie cells
+# =============================================================================
+
+# Synthesis leaves one tie cell per module, which can drive hundreds of
+# pins across the die. Each load gets its own tie cell beside it.
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# =============================================================================
 # Rows and taps
 # =============================================================================
 
