@@ -26,19 +26,21 @@ on the planned floorplans at 909 ps. The partition meets setup after
 detailed placement with an ideal clock. The top does not. With the
 earlier RTL it missed by 644 ps after global placement and by 330 ps after
 detailed placement (runs top-2 and top-3), mostly on the combiner's accept
-path. The combiner has since been split into two registered stages, and the
-global placement with that RTL (run top-4) misses by 828 ps on the reorder's
-selection loop across the spine, which is the next RTL change. The top's own cells exceed the
+path. The combiner has since been split into two registered stages. With that
+RTL the top misses by 425 ps after detailed placement (run top-5), on the
+record handshake between the commit loop and the combiner, the reorder's
+head compare, and the `cmd_ready` and `axi_idle` ports, none of which
+leaves from a register. These are the next RTL changes. The top's own cells exceed the
 specification's limit by about twice (see below). The RTL is not frozen.
 
 Open items, each also in `signoff/pending` where `signoff` judges it:
 
-- Top size: 109,239 cells at synthesis against at most 51,000 (1.5 times the
+- Top size: 119,897 cells at synthesis against at most 51,000 (1.5 times the
   limit of 34,000). The reorder store's word metadata and the combiner's
   rotators and line registers are the bulk (see doc/specification.rst,
   section 1.3). No function was cut to reduce it.
-- Top setup timing: -828 ps after global placement (run top-4), on the
-  reorder's selection loop, which is still decided in the cycle of the read.
+- Top setup timing: -425 ps after detailed placement (run top-5); about
+  20,000 endpoints fail, all on paths in the RTL's logic.
 - Partition routing: the global-route estimate after placement still shows
   an overflow of 6,756 on M1 to M5.
 - Clock trees, routing, GDS, hand-off views and the full sign-off runs.
@@ -55,7 +57,7 @@ measurement. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition +1.4 ps after detailed placement, ideal clock (estimate); top -828 ps after global placement (estimate) | cluster-8, top-4 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition +1.4 ps after detailed placement, ideal clock (estimate); top -425 ps after detailed placement (estimate) | cluster-8, top-5 |
 | Hold at SS and FF, 8 ps | met | not measured, no clock tree yet | none |
 | Scan shift | 100 MHz, full scan | flip-flops swapped to scan cells, 4 chains per partition, 16 at the top; shift mode constrained, not timed after a clock tree | cluster-8, top-3 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff --early` passes `sdc` and `constrained` on both levels | CI |
@@ -65,7 +67,7 @@ measurement. Figures that rest on the typical-only SRAM views are estimates.
 | SLVT share | at most 28% of cells | partition 0.2%, top 0% | cluster-8, top-4 |
 | Static IR drop | 3% (1% partition, 2% top) | not measured | none |
 | Partition cells | 25,000 planned, limit 50,000 | 31,188 at synthesis (`LANES` 4) | cluster-8 |
-| Top cells | 17,000 planned, limit 34,000 | 109,239 at synthesis (133,499 after the combiner split, with placement buffers) | top-3, top-4 |
+| Top cells | 17,000 planned, limit 34,000 | 119,897 at synthesis with the current RTL | top-5 |
 | Line rate (`bench_line_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Commit rate (`bench_commit_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Packing rate (`bench_pack_rate_pct`) | at least 95 | 100 | partition bench, workload |
