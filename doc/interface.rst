@@ -119,6 +119,11 @@ Opcode Packet         Words Fields
 others ignored        1     none
 ====== ============== ===== ==================================================
 
+The port takes one word a cycle within a packet. After the last word of a
+packet ``cmd_ready`` is low for at least one cycle while the packet is
+applied, so a stream of one-word packets is taken at one word every two
+cycles. Barrier packets hold ``cmd_ready`` low for longer (section 2.4).
+
 Addresses of bases and counter lines are 64-byte aligned and bits 5:0 are
 ignored. Strides, sizes and offsets are multiples of 4 and bits 1:0 are
 ignored. A stride is at most 2,044 bytes. A draw start with a primitive count

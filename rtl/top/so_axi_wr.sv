@@ -13,8 +13,8 @@ module so_axi_wr (
   input  logic [511:0] line_data,
   input  logic [15:0]  line_strb,
 
-  input  logic         store_empty,
-  input  logic         combine_idle,
+  input  logic         store_empty_next,
+  input  logic         combine_idle_next,
   output logic         wr_idle,
   output logic         err,
 
@@ -113,24 +113,34 @@ module so_axi_wr (
   logic       both_sent;
   logic       response;
   logic       stray;
-  logic [5:0] issued_next;
+  logic       counted;
+  logic       none_next;
+  logic       room_next;
+  logic       idle_q;
 
   assign both_sent = (aw_pend | w_pend) & out_free;
   assign response  = axi_bvalid & axi_bready;
   assign stray     = response & (awaiting == '0);
+  assign counted   = response & !stray;
 
-  assign issued_next = issued + {5'd0, accept} - {5'd0, response & !stray};
+  // The next count is compared through decodes of the present one, so that
+  // a response from the port reaches ready_q and idle_q in a few gates.
+  assign none_next = !accept & ((issued == 6'd0) | ((issued == 6'd1) & counted));
+  assign room_next = !((issued == 6'(MAX_OUTSTANDING)) & (accept | !counted))
+                   & !((issued == 6'(MAX_OUTSTANDING - 1)) & accept & !counted);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       issued   <= '0;
       awaiting <= '0;
       ready_q  <= 1'b0;
+      idle_q   <= 1'b1;
       err      <= 1'b0;
     end else begin
-      issued   <= issued_next;
-      awaiting <= awaiting + {5'd0, both_sent} - {5'd0, response & !stray};
-      ready_q  <= !skid_next & (issued_next < 6'(MAX_OUTSTANDING));
+      issued   <= issued + {5'd0, accept} - {5'd0, counted};
+      awaiting <= awaiting + {5'd0, both_sent} - {5'd0, counted};
+      ready_q  <= !skid_next & room_next;
+      idle_q   <= none_next & store_empty_next & combine_idle_next;
       if (response && (stray || axi_bresp != 2'b00))
         err <= 1'b1;
     end
@@ -150,7 +160,7 @@ module so_axi_wr (
   assign axi_wdata   = out_line[511:0];
   assign axi_wlast   = 1'b1;
   assign axi_bready  = rst_q;
-  assign axi_idle    = wr_idle & store_empty & combine_idle & rst_q;
+  assign axi_idle    = idle_q & rst_q;
 
   for (genvar j = 0; j < 16; j++) begin : g_strb
     assign axi_wstrb[4*j +: 4] = {4{out_line[512 + j]}};

@@ -39,9 +39,9 @@ module so_cmd_dec (
   output logic         bs_valid,
   output logic [1:0]   bs_buffer,
   output logic         bs_enable,
-  output logic [39:6]  bs_base,
-  output logic [31:0]  bs_size,
-  output logic [31:0]  bs_offset,
+  output logic [39:2]  bs_addr,
+  output logic [31:0]  bs_limit,
+  output logic [31:0]  bs_remain,
 
   // mode and counter reset
   output logic         mode_valid,
@@ -72,6 +72,8 @@ module so_cmd_dec (
 
   logic [1:0]  word_q;
   logic        held_q;
+  logic        free_q;
+  logic [1:0]  settle_q;
   logic [8:0]  op_q;
   logic [15:0] number_q;
   logic [15:0] field_q;
@@ -83,6 +85,15 @@ module so_cmd_dec (
 
   logic        take;
   logic        go;
+  logic        setup_low;
+  logic        setup_high;
+  logic        addr_carry_q;
+  logic        diff_borrow_q;
+  logic [14:0] diff_low_q;
+  logic [15:0] addr_low;
+  logic [15:0] diff_low;
+  logic [15:0] diff_high;
+  logic        setup_over;
   logic        first_multi;
 
   logic        is_draw;
@@ -119,9 +130,12 @@ module so_cmd_dec (
   // ---------------------------------------------------------------------------
 
   // A complete packet is held until it can be applied, and no further word is
-  // taken meanwhile. The word registers load whenever the port is ready, so
-  // cmd_valid reaches only the few state flops.
-  assign cmd_ready   = rst_q & (!held_q | go);
+  // taken meanwhile. cmd_ready is the register free_q, so the port loses one
+  // cycle after each packet but the apply decision stays off its output path.
+  // The word registers load whenever the port is ready, so cmd_valid reaches
+  // only the few state flops.
+  assign cmd_ready   = free_q & rst_q;
+  assign held_q      = !free_q;
   assign take        = cmd_valid & cmd_ready;
   assign first_multi = (cmd_data[63:60] == OP_DRAW) |
                        (cmd_data[63:60] == OP_CWRITE) |
@@ -129,30 +143,36 @@ module so_cmd_dec (
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      word_q <= 2'd0;
-      held_q <= 1'b0;
-    end else if (take) begin
-      case (word_q)
-        2'd0: begin
-          word_q <= first_multi ? 2'd1 : 2'd0;
-          held_q <= !first_multi;
-        end
-        2'd1: begin
-          word_q <= is_buffer ? 2'd2 : 2'd0;
-          held_q <= !is_buffer;
-        end
-        default: begin
-          word_q <= 2'd0;
-          held_q <= 1'b1;
-        end
-      endcase
-    end else if (go) begin
-      held_q <= 1'b0;
+      word_q    <= 2'd0;
+      free_q    <= 1'b1;
+      settle_q  <= 2'd0;
+    end else begin
+      if (take) begin
+        case (word_q)
+          2'd0: begin
+            word_q <= first_multi ? 2'd1 : 2'd0;
+            free_q <= first_multi;
+          end
+          2'd1: begin
+            word_q <= is_buffer ? 2'd2 : 2'd0;
+            free_q <= is_buffer;
+          end
+          default: begin
+            word_q <= 2'd0;
+            free_q <= 1'b0;
+          end
+        endcase
+      end else if (go) begin
+        free_q <= 1'b1;
+      end
+      if (!held_q || go)
+        settle_q <= 2'd0;
+      else if (settle_q != 2'd2)
+        settle_q <= settle_q + 2'd1;
     end
   end
 
-  // The opcode is stored one-hot, because it steers cmd_ready, whose output
-  // budget is under half a cycle.
+  // The opcode is stored one-hot, because it steers every apply decision.
   always_ff @(posedge clk) begin
     if (cmd_ready && word_q == 2'd0) begin
       op_q     <= 9'd1 << (cmd_data[63:60] > OP_CRESET ? 4'd0 : cmd_data[63:60]);
@@ -167,8 +187,31 @@ module so_cmd_dec (
     if (cmd_ready && word_q == 2'd2) begin
       size_q   <= cmd_data[63:34];
       offset_q <= cmd_data[31:2];
+    end else if (setup_high) begin
+      size_q   <= setup_over ? offset_q : size_q;
+      offset_q <= setup_over ? 30'd0 : {diff_high[14:0], diff_low_q};
+    end
+    if (setup_low) begin
+      word1_q[16:2] <= addr_low[14:0];
+      addr_carry_q  <= addr_low[15];
+      diff_low_q    <= diff_low[14:0];
+      diff_borrow_q <= diff_low[15];
+    end
+    if (setup_high) begin
+      word1_q[39:17] <= word1_q[39:17] + {8'd0, offset_q[31:17]} + {22'd0, addr_carry_q};
     end
   end
+
+  // Buffer set-up spends two held cycles turning size and offset into the
+  // limit and remaining space, and base and offset into the position
+  // address, one half at a time, so that the commit loop loads them without
+  // arithmetic.
+  assign setup_low  = held_q & is_buffer & (settle_q == 2'd0);
+  assign setup_high = held_q & is_buffer & (settle_q == 2'd1);
+  assign addr_low   = {1'b0, word1_q[16:6], 4'b0000} + {1'b0, offset_q[16:2]};
+  assign diff_low   = {1'b0, size_q[16:2]} - {1'b0, offset_q[16:2]};
+  assign diff_high  = {1'b0, size_q[31:17]} - {1'b0, offset_q[31:17]} - {15'd0, diff_borrow_q};
+  assign setup_over = diff_high[15];
 
   // opcode of the held packet
   assign is_unknown = op_q[0];
@@ -221,7 +264,7 @@ module so_cmd_dec (
   assign dq_valid   = rst_q & held_q & is_draw & !count_zero_q & !set_busy;
   assign decl_go    = held_q & is_decl & !set_busy;
   assign sw_valid   = held_q & is_stride & !set_busy;
-  assign bs_valid   = held_q & is_buffer & no_draws & br_ready;
+  assign bs_valid   = held_q & (settle_q == 2'd2) & is_buffer & no_draws & br_ready;
   assign mode_valid = held_q & is_mode & no_draws;
   assign cr_valid   = held_q & is_creset & no_draws;
   assign br_valid   = rst_q & held_q & (is_flush | is_cwrite) & no_draws & !barrier_hold;
@@ -269,9 +312,9 @@ module so_cmd_dec (
 
   assign bs_buffer        = field_q[1:0];
   assign bs_enable        = entry_q[0];
-  assign bs_base          = word1_q[39:6];
-  assign bs_size          = {size_q, 2'b00};
-  assign bs_offset        = {offset_q, 2'b00};
+  assign bs_addr          = word1_q[39:2];
+  assign bs_limit         = {size_q, 2'b00};
+  assign bs_remain        = {offset_q, 2'b00};
 
   assign mode_independent = entry_q[0];
 

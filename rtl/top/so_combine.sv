@@ -41,7 +41,7 @@ module so_combine
   output logic [15:0]  line_strb,
 
   output logic         cw_done,
-  output logic         idle
+  output logic         idle_next
 );
 
   localparam logic [1:0] KIND_PRIM     = 2'd0;
@@ -158,6 +158,55 @@ module so_combine
   end
 
   // ---------------------------------------------------------------------------
+  // Record stage, head and one spare entry
+  // ---------------------------------------------------------------------------
+  // rec_ready comes from the spare entry's register, so the placement
+  // decision never reaches the commit loop's record queue.
+  logic        head_valid;
+  logic [1:0]  head_kind;
+  logic [3:0]  head_we;
+  logic [1:0]  head_buffer;
+  logic [39:2] head_addr;
+  logic        spare_valid;
+  logic [1:0]  spare_kind;
+  logic [3:0]  spare_we;
+  logic [1:0]  spare_buffer;
+  logic [39:2] spare_addr;
+  logic        rec_take;
+  logic        rec_done;
+  logic        head_free;
+
+  assign rec_ready = !spare_valid & rst_q;
+  assign rec_take  = rec_valid & rec_ready;
+  assign head_free = !head_valid | rec_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_free)
+        head_valid <= spare_valid | rec_take;
+      spare_valid <= head_free ? 1'b0 : (spare_valid | rec_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_kind   <= rec_kind;
+      spare_we     <= rec_we;
+      spare_buffer <= rec_buffer;
+      spare_addr   <= rec_addr;
+    end
+    if (head_free) begin
+      head_kind   <= spare_valid ? spare_kind : rec_kind;
+      head_we     <= spare_valid ? spare_we : rec_we;
+      head_buffer <= spare_valid ? spare_buffer : rec_buffer;
+      head_addr   <= spare_valid ? spare_addr : rec_addr;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Record handling
   // ---------------------------------------------------------------------------
   logic [3:0] need_line;
@@ -178,9 +227,9 @@ module so_combine
   logic       counter_go;
   logic       counter_sent;
 
-  assign is_prim     = rec_valid & (rec_kind == KIND_PRIM);
-  assign is_position = rec_valid & (rec_kind == KIND_POSITION);
-  assign flushing    = rec_valid & ((rec_kind == KIND_FLUSH) | ((rec_kind == KIND_COUNTER) & !counter_wait));
+  assign is_prim     = head_valid & (head_kind == KIND_PRIM);
+  assign is_position = head_valid & (head_kind == KIND_POSITION);
+  assign flushing    = head_valid & ((head_kind == KIND_FLUSH) | ((head_kind == KIND_COUNTER) & !counter_wait));
 
   assign line_free = ~full | sent;
   assign stall     = (need_line & ~line_free) != '0;
@@ -188,26 +237,26 @@ module so_combine
   assign place = held_valid & !held_stale & is_prim & !stall;
 
   // a position record that leaves the pending line moves it out first
-  assign position_done = is_position & (!position_moves[rec_buffer] | line_free[rec_buffer]);
-  assign position      = {3'd0, position_done} << rec_buffer;
+  assign position_done = is_position & (!position_moves[head_buffer] | line_free[head_buffer]);
+  assign position      = {3'd0, position_done} << head_buffer;
 
   assign flush      = {4{flushing}} & pending & line_free;
   assign flush_done = flushing & ((pending & ~line_free) == '0);
 
   // the counter line waits for every earlier write to be answered
-  assign counter_go   = rec_valid & (rec_kind == KIND_COUNTER) & counter_wait & (full == '0) & store_empty & wr_idle;
+  assign counter_go   = head_valid & (head_kind == KIND_COUNTER) & counter_wait & (full == '0) & store_empty & wr_idle;
   assign counter_sent = counter_go & line_ready;
 
   always_comb begin
-    rec_ready = 1'b0;
-    case (rec_kind)
-      KIND_PRIM:     rec_ready = place & held_last;
-      KIND_POSITION: rec_ready = position_done;
-      KIND_FLUSH:    rec_ready = flush_done;
-      KIND_COUNTER:  rec_ready = counter_sent;
-      default:       rec_ready = 1'b0;
+    rec_done = 1'b0;
+    case (head_kind)
+      KIND_PRIM:     rec_done = place & held_last;
+      KIND_POSITION: rec_done = position_done;
+      KIND_FLUSH:    rec_done = flush_done;
+      KIND_COUNTER:  rec_done = counter_sent;
+      default:       rec_done = 1'b0;
     endcase
-    rec_ready = rec_ready & rec_valid;
+    rec_done = rec_done & head_valid;
   end
 
   // a move or flush changes the state that the held run was worked out on
@@ -218,16 +267,23 @@ module so_combine
       held_stale <= ((position | flush) != '0) & (held_valid | in_take);
   end
 
+  logic counter_wait_next;
+
+  always_comb begin
+    counter_wait_next = counter_wait;
+    if (counter_sent)
+      counter_wait_next = 1'b0;
+    else if (flushing && flush_done && head_kind == KIND_COUNTER)
+      counter_wait_next = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       counter_wait <= 1'b0;
       cw_done      <= 1'b0;
     end else begin
-      if (counter_sent)
-        counter_wait <= 1'b0;
-      else if (flushing && flush_done && rec_kind == KIND_COUNTER)
-        counter_wait <= 1'b1;
-      cw_done <= counter_sent;
+      counter_wait <= counter_wait_next;
+      cw_done      <= counter_sent;
     end
   end
 
@@ -237,6 +293,7 @@ module so_combine
   logic [3:0][33:0]  full_addr;
   logic [3:0][511:0] full_data;
   logic [3:0][15:0]  full_strb;
+  logic [3:0]        full_load;
 
   for (genvar b = 0; b < 4; b++) begin : g_buffer
     so_combine_buffer u_buffer (
@@ -253,17 +310,18 @@ module so_combine
       .info_load      (held_take | held_stale),
       .info_redo      (held_stale),
       .word_data      (held_data),
-      .run_enable     (rec_we[b]),
+      .run_enable     (head_we[b]),
       .prim           (is_prim),
       .place          (place),
       .position       (position[b]),
-      .position_addr  (rec_addr),
+      .position_addr  (head_addr),
       .flush          (flush[b]),
       .sent           (sent[b]),
       .need_line      (need_line[b]),
       .position_moves (position_moves[b]),
       .pending        (pending[b]),
       .full           (full[b]),
+      .full_load      (full_load[b]),
       .full_addr      (full_addr[b]),
       .full_data      (full_data[b]),
       .full_strb      (full_strb[b])
@@ -304,7 +362,7 @@ module so_combine
   logic [223:0] counter_data;
   logic [33:0]  counter_addr;
 
-  assign counter_addr = rec_addr[39:6];
+  assign counter_addr = head_addr[39:6];
   assign counter_data = {30'd0, axi_err, snap_halt,
                          snap_offset3, snap_offset2, snap_offset1, snap_offset0,
                          snap_needed, snap_written};
@@ -321,6 +379,10 @@ module so_combine
   end
 
   assign line_valid = (full != '0) | counter_go;
-  assign idle       = (full == '0) & !counter_go;
+
+  // Idle for axi_idle, one cycle ahead. A set counter_wait means that the
+  // counter line is at the head and not yet sent, which is what counter_go
+  // adds once the store and the AXI master are empty.
+  assign idle_next = ((full_load | (full & ~sent)) == '0) & !counter_wait_next;
 
 endmodule

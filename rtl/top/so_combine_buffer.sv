@@ -30,6 +30,7 @@ module so_combine_buffer (
   output logic         position_moves,
   output logic         pending,
   output logic         full,
+  output logic         full_load,
   output logic [33:0]  full_addr,
   output logic [511:0] full_data,
   output logic [15:0]  full_strb
@@ -140,7 +141,26 @@ module so_combine_buffer (
 
   assign place_run     = place & run_enable & info.active;
   assign clear_pending = (position & position_moves) | (flush & pending);
-  assign line_next     = line + 34'd1;
+
+  // The line address steps one byte at a time, with a registered flag per
+  // byte saying that it is all ones, so no carry runs across the whole
+  // address and the run's crossing only selects the stepped value.
+  logic [3:0] line_ones;
+  logic [4:0] line_carry;
+
+  function automatic logic [3:0] byte_ones(input logic [33:0] value);
+    for (int k = 0; k < 4; k++)
+      byte_ones[k] = &value[8*k +: 8];
+  endfunction
+
+  assign line_carry[0] = 1'b1;
+
+  for (genvar k = 0; k < 4; k++) begin : g_line_byte
+    assign line_carry[k+1]     = line_carry[k] & line_ones[k];
+    assign line_next[8*k +: 8] = line[8*k +: 8] + {7'd0, line_carry[k]};
+  end
+
+  assign line_next[33:32] = line[33:32] + {1'b0, line_carry[4]};
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -155,12 +175,14 @@ module so_combine_buffer (
 
   always_ff @(posedge clk) begin
     if (place_run) begin
-      start_pos <= info.start_after;
-      line      <= info.crosses ? line_next : line;
-      pend_addr <= info.crosses ? line_next : line;
+      start_pos     <= info.start_after;
+      line          <= info.crosses ? line_next : line;
+      line_ones     <= info.crosses ? byte_ones(line_next) : line_ones;
+      pend_addr     <= info.crosses ? line_next : line;
     end else if (position) begin
-      start_pos <= position_addr[3:0];
-      line      <= position_addr[37:4];
+      start_pos     <= position_addr[3:0];
+      line          <= position_addr[37:4];
+      line_ones     <= byte_ones(position_addr[37:4]);
     end
   end
 
@@ -187,11 +209,10 @@ module so_combine_buffer (
   // A primitive record loads the line only through a placement, and the
   // other records only through a flush or move, so the record kind alone
   // picks the merge and the completion decision reaches clock gates only.
-  logic         load_full;
   logic [15:0]  merge;
   logic [511:0] merged_data;
 
-  assign load_full = (place & need_line) | clear_pending;
+  assign full_load = (place & need_line) | clear_pending;
   assign merge     = prim ? info.first : '0;
 
   always_comb begin
@@ -205,7 +226,7 @@ module so_combine_buffer (
 
     so_clock_gate u_full_gate (
       .clk     (clk),
-      .enable  (load_full),
+      .enable  (full_load),
       .scan_en (scan_en),
       .gclk    (full_clk)
     );
@@ -227,7 +248,7 @@ module so_combine_buffer (
     if (!rst_q)
       full <= 1'b0;
     else
-      full <= load_full | (full & !sent);
+      full <= full_load | (full & !sent);
   end
 
 endmodule

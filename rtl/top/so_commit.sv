@@ -19,11 +19,9 @@ module so_commit (
   input  logic         bs_valid,
   input  logic [1:0]   bs_buffer,
   input  logic         bs_enable,
-  input  logic [39:6]  bs_base,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]  bs_size,
-  input  logic [31:0]  bs_offset,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [39:2]  bs_addr,
+  input  logic [31:0]  bs_limit,
+  input  logic [31:0]  bs_remain,
 
   // mode and counter reset
   input  logic         mode_valid,
@@ -70,7 +68,9 @@ module so_commit (
   localparam logic [1:0] REC_FLUSH     = 2'd2;
   localparam logic [1:0] REC_COUNTER   = 2'd3;
 
-  localparam int FIFO_DEPTH = 8;
+  // The combiner's record stage holds two more records.
+  localparam int FIFO_DEPTH = 4;
+  localparam int PTR_BITS   = $clog2(FIFO_DEPTH);
 
   logic        rst_q;
 
@@ -140,10 +140,10 @@ module so_commit (
   logic        loaded_q;
   logic        load;
   logic        accept;
-  logic [3:0]  fifo_count_q;
+  logic [PTR_BITS:0] fifo_count_q;
 
   assign load       = desc_valid & desc_first & !loaded_q;
-  assign desc_ready = rst_q & !fifo_count_q[3] & (!desc_first | loaded_q);
+  assign desc_ready = rst_q & !fifo_count_q[PTR_BITS] & (!desc_first | loaded_q);
   assign accept     = desc_valid & desc_ready;
 
   always_ff @(posedge clk) begin
@@ -196,14 +196,11 @@ module so_commit (
 
   // The offset is kept as a limit minus the remaining space. The limit is the
   // size, or the offset itself when that is above the size, and changes only
-  // at buffer set-up, so the loop never adds to the offset.
-  logic [31:0] size;
-  logic [31:0] setup_offset;
-  logic [32:0] setup_remain;
+  // at buffer set-up, so the loop never adds to the offset. The decoder
+  // delivers both already worked out.
   logic        enable_q [4];
   logic [31:0] limit_q [4];
   logic [31:0] remain_q [4];
-  logic [31:0] offset [4];
   logic [14:0] prod1_q [4];
   logic [14:0] prod3_q [4];
   logic [14:0] prod5_q [4];
@@ -216,11 +213,6 @@ module so_commit (
     .scan_en (scan_en),
     .gclk    (active_clk)
   );
-
-  // an offset above the size leaves no space
-  assign size         = {bs_size[31:2], 2'b00};
-  assign setup_offset = {bs_offset[31:2], 2'b00};
-  assign setup_remain = {1'b0, size} - {1'b0, setup_offset};
 
   for (genvar b = 0; b < 4; b++) begin : g_buffer
     logic [14:0] prod [1:6];
@@ -277,8 +269,8 @@ module so_commit (
         fit_q[b]    <= 3'b000;
       end else if (bs_valid && bs_buffer == 2'(b)) begin
         enable_q[b] <= bs_enable;
-        limit_q[b]  <= setup_remain[32] ? setup_offset : size;
-        remain_q[b] <= setup_remain[32] ? 32'd0 : setup_remain[31:0];
+        limit_q[b]  <= bs_limit;
+        remain_q[b] <= bs_remain;
       end else if (load) begin
         active_q[b] <= enable_q[b] & stride_set_nonzero_q[b][desc_set];
         fit_q[b]    <= set_fit[desc_set];
@@ -287,8 +279,6 @@ module so_commit (
         fit_q[b]    <= fit_next;
       end
     end
-
-    assign offset[b] = limit_q[b] - remain_q[b];
   end
 
   // ---------------------------------------------------------------------------
@@ -369,21 +359,19 @@ module so_commit (
   logic [3:0]  fifo_we_q [FIFO_DEPTH];
   logic [1:0]  fifo_buffer_q [FIFO_DEPTH];
   logic [39:2] fifo_addr_q [FIFO_DEPTH];
-  logic [2:0]  write_ptr_q;
-  logic [2:0]  read_ptr_q;
+  logic [PTR_BITS-1:0] write_ptr_q;
+  logic [PTR_BITS-1:0] read_ptr_q;
   logic        barrier_push;
   logic        push;
   logic        pop;
   logic [1:0]  push_kind;
   logic [39:2] push_addr;
-  logic [39:2] position_addr;
 
-  assign br_ready      = rst_q & !fifo_count_q[3];
+  assign br_ready      = rst_q & !fifo_count_q[PTR_BITS];
   assign barrier_push  = br_valid & br_ready;
   assign push          = accept | bs_valid | barrier_push;
-  assign rec_valid     = rst_q & (fifo_count_q != 4'd0);
+  assign rec_valid     = rst_q & (fifo_count_q != '0);
   assign pop           = rec_valid & rec_ready;
-  assign position_addr = {bs_base, 4'b0000} + {8'd0, bs_offset[31:2]};
 
   always_comb begin
     if (accept) begin
@@ -397,21 +385,21 @@ module so_commit (
     end
   end
 
-  assign push_addr = bs_valid ? position_addr : {br_addr, 4'b0000};
+  assign push_addr = bs_valid ? bs_addr : {br_addr, 4'b0000};
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      write_ptr_q  <= 3'd0;
-      read_ptr_q   <= 3'd0;
-      fifo_count_q <= 4'd0;
+      write_ptr_q  <= '0;
+      read_ptr_q   <= '0;
+      fifo_count_q <= '0;
     end else begin
       if (push) begin
-        write_ptr_q <= write_ptr_q + 3'd1;
+        write_ptr_q <= write_ptr_q + 1'b1;
       end
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 3'd1;
+        read_ptr_q <= read_ptr_q + 1'b1;
       end
-      fifo_count_q <= fifo_count_q + {3'd0, push} - {3'd0, pop};
+      fifo_count_q <= fifo_count_q + (PTR_BITS+1)'(push) - (PTR_BITS+1)'(pop);
     end
   end
 
@@ -437,23 +425,63 @@ module so_commit (
   // Counter line snapshot
   // ---------------------------------------------------------------------------
 
-  logic        snap_clk;
+  // Each offset is the limit minus the remaining space, subtracted in two
+  // halves over two cycles. Nothing moves a limit or a remaining space in
+  // the second cycle, because the decoder takes no word until the counter
+  // line has been queued and no draw is unretired. The record reaches the
+  // combiner's head two edges after the push at the earliest, when the high
+  // halves are already loaded.
+  logic        snap_low;
+  logic        snap_high_q;
+  logic        snap_low_clk;
+  logic        snap_high_clk;
+  logic [3:0]  snap_borrow;
+  logic [15:0] snap_low_part [4];
+  logic [15:0] snap_high_part [4];
 
-  so_clock_gate u_snap_gate (
+  assign snap_low = barrier_push & br_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      snap_high_q <= 1'b0;
+    end else begin
+      snap_high_q <= snap_low;
+    end
+  end
+
+  so_clock_gate u_snap_low_gate (
     .clk     (clk),
-    .enable  (barrier_push & br_kind),
+    .enable  (snap_low),
     .scan_en (scan_en),
-    .gclk    (snap_clk)
+    .gclk    (snap_low_clk)
   );
 
-  always_ff @(posedge snap_clk) begin
+  so_clock_gate u_snap_high_gate (
+    .clk     (clk),
+    .enable  (snap_high_q),
+    .scan_en (scan_en),
+    .gclk    (snap_high_clk)
+  );
+
+  always_ff @(posedge snap_low_clk) begin
     snap_written <= written_q;
     snap_needed  <= needed_q;
-    snap_offset0 <= offset[0];
-    snap_offset1 <= offset[1];
-    snap_offset2 <= offset[2];
-    snap_offset3 <= offset[3];
     snap_halt    <= halt_q;
   end
+
+  for (genvar b = 0; b < 4; b++) begin : g_snap
+    always_ff @(posedge snap_low_clk) begin
+      {snap_borrow[b], snap_low_part[b]} <= {1'b0, limit_q[b][15:0]} - {1'b0, remain_q[b][15:0]};
+    end
+
+    always_ff @(posedge snap_high_clk) begin
+      snap_high_part[b] <= limit_q[b][31:16] - remain_q[b][31:16] - {15'd0, snap_borrow[b]};
+    end
+  end
+
+  assign snap_offset0 = {snap_high_part[0], snap_low_part[0]};
+  assign snap_offset1 = {snap_high_part[1], snap_low_part[1]};
+  assign snap_offset2 = {snap_high_part[2], snap_low_part[2]};
+  assign snap_offset3 = {snap_high_part[3], snap_low_part[3]};
 
 endmodule

@@ -19,7 +19,8 @@ module so_line_store (
   output logic [511:0] out_data,
   output logic [15:0]  out_strb,
 
-  output logic         empty
+  output logic         empty,
+  output logic         empty_next
 );
 
   localparam int DEPTH = 64;
@@ -70,7 +71,10 @@ module so_line_store (
     end
   end
 
-  assign empty = !stored & !read_wait;
+  // Nothing is read while nothing is stored, so the store stays empty when
+  // it takes no write and holds no line.
+  assign empty      = !stored & !read_wait;
+  assign empty_next = !stored & !write & !hold;
 
   // ---------------------------------------------------------------------------
   // Line data in the SRAM pair, address and strobes in flip-flops

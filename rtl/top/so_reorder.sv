@@ -59,6 +59,10 @@ module so_reorder
   // Queues, read data merged along the spine from west to east
   // ---------------------------------------------------------------------------
   logic [15:0]      expect_seq;
+  logic [15:0]      expect_plus;
+  logic             expect_ones;
+  logic             stale_q;
+  logic             draw_load;
   logic [3:0]       head_match;
   logic [3:0][1:0]  head_nvert;
   logic [3:0]       head_ready;
@@ -85,7 +89,11 @@ module so_reorder
       .part_nvert (out_nvert[n]),
       .part_last  (out_last[n]),
       .credit     (out_credit[n]),
-      .expect_seq (expect_seq),
+      .expect_seq  (expect_seq),
+      .expect_plus (expect_plus),
+      .advance     (start),
+      .restart     (draw_load),
+      .recheck     (stale_q),
       .head_match (head_match[n]),
       .head_nvert (head_nvert[n]),
       .head_ready (head_ready[n]),
@@ -109,18 +117,22 @@ module so_reorder
   logic        next_set;
   logic [15:0] next_first_seq;
   logic [31:0] next_count;
-  logic        draw_load;
   logic        dq_push;
 
   assign dq_ready  = !next_valid & rst_q;
   assign dq_push   = dq_valid & dq_ready;
   assign draw_load = next_valid & (!draw_valid | (start & draw_left_one));
 
+  // The head match flags are rebuilt in the cycle after a draw is loaded,
+  // and no primitive starts in it.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       draw_valid <= 1'b0;
       next_valid <= 1'b0;
+      stale_q    <= 1'b0;
     end else begin
+      stale_q <= draw_load;
+
       if (draw_load)
         draw_valid <= 1'b1;
       else if (start && draw_left_one)
@@ -134,6 +146,8 @@ module so_reorder
     end
   end
 
+  // expect_plus is the next sequence number, stepped with a registered carry
+  // out of its low byte (expect_ones), because the late start selects it.
   always_ff @(posedge clk) begin
     if (dq_push) begin
       next_set       <= dq_set;
@@ -144,11 +158,15 @@ module so_reorder
     if (draw_load) begin
       draw_set      <= next_set;
       expect_seq    <= next_first_seq;
+      expect_plus   <= next_first_seq + 16'd1;
+      expect_ones   <= next_first_seq[7:0] == 8'hfe;
       draw_left     <= next_count;
       draw_left_one <= next_count == 32'd1;
       draw_first    <= 1'b1;
     end else if (start) begin
-      expect_seq    <= expect_seq + 16'd1;
+      expect_seq    <= expect_plus;
+      expect_plus   <= {expect_plus[15:8] + {7'd0, expect_ones}, expect_plus[7:0] + 8'd1};
+      expect_ones   <= expect_plus[7:0] == 8'hfe;
       draw_left     <= draw_left - 32'd1;
       draw_left_one <= draw_left == 32'd2;
       draw_first    <= 1'b0;
@@ -186,7 +204,7 @@ module so_reorder
         start_pick = 4'b0001 << n;
   end
 
-  assign start = draw_valid & !in_prim & word_room & desc_room & (startable != '0);
+  assign start = draw_valid & !stale_q & !in_prim & word_room & desc_room & (startable != '0);
 
   always_comb begin
     if (start)

@@ -19,6 +19,10 @@ module so_reorder_queue
   output logic         credit,
 
   input  logic [15:0]  expect_seq,
+  input  logic [15:0]  expect_plus,
+  input  logic         advance,
+  input  logic         restart,
+  input  logic         recheck,
   output logic         head_match,
   output logic [1:0]   head_nvert,
   output logic         head_ready,
@@ -276,13 +280,83 @@ module so_reorder_queue
       desc_head <= land_desc;
   end
 
-  logic        cand_valid;
   logic [17:0] cand_desc;
 
-  assign cand_valid = (desc_count != '0) | (land_valid & land_first);
   assign cand_desc  = (desc_count != '0) ? desc_head : land_desc;
-  assign head_match = cand_valid & (cand_desc[17:2] == expect_seq);
   assign head_nvert = cand_desc[1:0];
+
+  // ---------------------------------------------------------------------------
+  // Head match, registered one cycle ahead
+  // ---------------------------------------------------------------------------
+  // Each candidate that can be at the head after this edge is compared with
+  // the sequence number that will be expected, and the start decision only
+  // selects among the results. After a draw is loaded the flag is cleared
+  // for one cycle, in which the candidate is compared with the new first
+  // sequence number (recheck).
+  logic        match_q;
+  logic [15:0] after_seq;
+  logic [15:0] cand_ref;
+  logic        cand_hit;
+  logic        after_hit;
+  logic        part_hit;
+  logic        part_hit_plus;
+  logic        match_next;
+
+  assign after_seq       = (desc_count > 7'd1) ? desc_next[17:2] : land_desc[17:2];
+  assign cand_ref        = recheck ? expect_seq : expect_plus;
+  assign cand_hit        = cand_desc[17:2] == cand_ref;
+  assign after_hit       = after_seq == expect_plus;
+  assign part_hit        = part_seq == expect_seq;
+  assign part_hit_plus   = part_seq == expect_plus;
+
+  // Results for no start, a start elsewhere and a start here are formed
+  // from registers, and the late start and pop only pick one of them. A
+  // landed first word is pushed unless it is started straight away.
+  logic land_push;
+  logic part_first;
+  logic match_hold;
+  logic match_advance;
+  logic match_pop;
+
+  assign land_push  = land_valid & land_first;
+  assign part_first = part_valid & expect_first;
+
+  always_comb begin
+    if (!land_push && desc_count == 7'd0)
+      match_hold = part_first & part_hit;
+    else
+      match_hold = recheck ? cand_hit : match_q;
+
+    if (!land_push && desc_count == 7'd0)
+      match_advance = part_first & part_hit_plus;
+    else
+      match_advance = cand_hit;
+
+    if (!land_push && desc_count == 7'd1)
+      match_pop = part_first & part_hit_plus;
+    else
+      match_pop = after_hit;
+
+    if (restart)
+      match_next = 1'b0;
+    else if (!advance)
+      match_next = match_hold;
+    else if (pop && (sram_busy || staged))
+      match_next = match_pop;
+    else if (pop)
+      match_next = part_first & part_hit_plus;
+    else
+      match_next = match_advance;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      match_q <= 1'b0;
+    else
+      match_q <= match_next;
+  end
+
+  assign head_match = match_q;
 
   // ---------------------------------------------------------------------------
   // Read data onto the chain
@@ -319,6 +393,8 @@ module so_reorder_queue
     end
   end
 
-  assign credit = credit_q & rst_q;
+  // credit_q is cleared in reset, and the partition clears its own credit
+  // register on the same edge, so the port needs no reset gating.
+  assign credit = credit_q;
 
 endmodule

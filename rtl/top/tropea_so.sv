@@ -251,9 +251,9 @@ module tropea_so (
   logic         bs_valid;
   logic [1:0]   bs_buffer;
   logic         bs_enable;
-  logic [39:6]  bs_base;
-  logic [31:0]  bs_size;
-  logic [31:0]  bs_offset;
+  logic [39:2]  bs_addr;
+  logic [31:0]  bs_limit;
+  logic [31:0]  bs_remain;
 
   logic         mode_valid;
   logic         mode_independent;
@@ -290,9 +290,9 @@ module tropea_so (
     .bs_valid         (bs_valid),
     .bs_buffer        (bs_buffer),
     .bs_enable        (bs_enable),
-    .bs_base          (bs_base),
-    .bs_size          (bs_size),
-    .bs_offset        (bs_offset),
+    .bs_addr          (bs_addr),
+    .bs_limit         (bs_limit),
+    .bs_remain        (bs_remain),
     .mode_valid       (mode_valid),
     .mode_independent (mode_independent),
     .cr_valid         (cr_valid),
@@ -386,9 +386,9 @@ module tropea_so (
     .bs_valid         (bs_valid),
     .bs_buffer        (bs_buffer),
     .bs_enable        (bs_enable),
-    .bs_base          (bs_base),
-    .bs_size          (bs_size),
-    .bs_offset        (bs_offset),
+    .bs_addr          (bs_addr),
+    .bs_limit         (bs_limit),
+    .bs_remain        (bs_remain),
     .mode_valid       (mode_valid),
     .mode_independent (mode_independent),
     .cr_valid         (cr_valid),
@@ -436,7 +436,8 @@ module tropea_so (
   logic [15:0]  store_strb;
 
   logic         store_empty;
-  logic         combine_idle;
+  logic         store_empty_next;
+  logic         combine_idle_next;
   logic         wr_idle;
   logic         axi_err;
 
@@ -472,54 +473,55 @@ module tropea_so (
     .line_data    (line_data),
     .line_strb    (line_strb),
     .cw_done      (cw_done),
-    .idle         (combine_idle)
+    .idle_next    (combine_idle_next)
   );
 
   so_line_store u_line_store (
-    .clk       (clk),
-    .rst_n     (rst_top_q),
-    .scan_en   (scan_en),
-    .in_valid  (line_valid),
-    .in_ready  (line_ready),
-    .in_addr   (line_addr),
-    .in_data   (line_data),
-    .in_strb   (line_strb),
-    .out_valid (store_valid),
-    .out_ready (store_ready),
-    .out_addr  (store_addr),
-    .out_data  (store_data),
-    .out_strb  (store_strb),
-    .empty     (store_empty)
+    .clk        (clk),
+    .rst_n      (rst_top_q),
+    .scan_en    (scan_en),
+    .in_valid   (line_valid),
+    .in_ready   (line_ready),
+    .in_addr    (line_addr),
+    .in_data    (line_data),
+    .in_strb    (line_strb),
+    .out_valid  (store_valid),
+    .out_ready  (store_ready),
+    .out_addr   (store_addr),
+    .out_data   (store_data),
+    .out_strb   (store_strb),
+    .empty      (store_empty),
+    .empty_next (store_empty_next)
   );
 
   so_axi_wr u_axi_wr (
-    .clk          (clk),
-    .rst_n        (rst_top_q),
-    .scan_en      (scan_en),
-    .line_valid   (store_valid),
-    .line_ready   (store_ready),
-    .line_addr    (store_addr),
-    .line_data    (store_data),
-    .line_strb    (store_strb),
-    .store_empty  (store_empty),
-    .combine_idle (combine_idle),
-    .wr_idle      (wr_idle),
-    .err          (axi_err),
-    .axi_awvalid  (axi_awvalid),
-    .axi_awready  (axi_awready),
-    .axi_awaddr   (axi_awaddr),
-    .axi_awlen    (axi_awlen),
-    .axi_awsize   (axi_awsize),
-    .axi_awburst  (axi_awburst),
-    .axi_wvalid   (axi_wvalid),
-    .axi_wready   (axi_wready),
-    .axi_wdata    (axi_wdata),
-    .axi_wstrb    (axi_wstrb),
-    .axi_wlast    (axi_wlast),
-    .axi_bvalid   (axi_bvalid),
-    .axi_bready   (axi_bready),
-    .axi_bresp    (axi_bresp),
-    .axi_idle     (axi_idle)
+    .clk               (clk),
+    .rst_n             (rst_top_q),
+    .scan_en           (scan_en),
+    .line_valid        (store_valid),
+    .line_ready        (store_ready),
+    .line_addr         (store_addr),
+    .line_data         (store_data),
+    .line_strb         (store_strb),
+    .store_empty_next  (store_empty_next),
+    .combine_idle_next (combine_idle_next),
+    .wr_idle           (wr_idle),
+    .err               (axi_err),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awlen         (axi_awlen),
+    .axi_awsize        (axi_awsize),
+    .axi_awburst       (axi_awburst),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_wlast         (axi_wlast),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_idle          (axi_idle)
   );
 
   // ---------------------------------------------------------------------------
