@@ -58,6 +58,43 @@ early-so_cluster: build/so_cluster/5_gpl.odb
 early-tropea_so: build/tropea_so/1_synth.v
 	$(SIGNOFF) run signoff/tropea_so.toml --early build/tropea_so/1_synth.v -j $(JOBS) --out build/signoff/tropea_so.early
 
+# -----------------------------------------------------------------------------
+# Own checks: reset in four states, scan shift through every chain
+# -----------------------------------------------------------------------------
+
+# Each check also runs once on a damaged input, where it must report a
+# fault (exit 1); an exit of 2 means that it could not run.
+must_fail = rc=0; $(1) || rc=$$?; test $$rc -eq 1
+
+.PHONY: xprop xprop-netlist scan-cluster scan-top checks-cases
+
+xprop:
+	$(PYTHON) tests/xprop/reset_xprop.py --level so_cluster --view rtl --out build/checks/xprop/so_cluster_rtl
+	$(PYTHON) tests/xprop/reset_xprop.py --level tropea_so --view rtl --out build/checks/xprop/tropea_so_rtl
+
+xprop-netlist: build/so_cluster/1_synth.v build/tropea_so/1_synth.v
+	$(PYTHON) tests/xprop/reset_xprop.py --level so_cluster --view netlist --out build/checks/xprop/so_cluster_netlist
+	$(PYTHON) tests/xprop/reset_xprop.py --level tropea_so --view netlist --out build/checks/xprop/tropea_so_netlist
+
+SCAN_STAGE ?= 10_final
+
+scan-cluster: build/so_cluster/$(SCAN_STAGE).odb
+	$(PYTHON) tests/scan/scan_shift.py --level so_cluster --netlist $< --out build/checks/scan/so_cluster
+
+scan-top: build/tropea_so/$(SCAN_STAGE).odb build/so_cluster/$(SCAN_STAGE).odb
+	$(PYTHON) tests/scan/scan_shift.py --level tropea_so --netlist $< \
+	  --partition build/so_cluster/$(SCAN_STAGE).odb --out build/checks/scan/tropea_so
+
+checks-cases:
+	$(call must_fail,$(PYTHON) tests/xprop/reset_xprop.py --level so_cluster --view rtl \
+	  --edit tests/cases/xprop/so_out_valid_unreset.json --out build/checks/xprop/case_unreset)
+	$(PYTHON) tests/scan/scan_shift.py --level scan_case --netlist tests/cases/scan/chains_good.v \
+	  --out build/checks/scan/case_good
+	$(call must_fail,$(PYTHON) tests/scan/scan_shift.py --level scan_case \
+	  --netlist tests/cases/scan/chains_cut.v --out build/checks/scan/case_cut)
+	$(call must_fail,$(PYTHON) tests/scan/scan_shift.py --level scan_case \
+	  --netlist tests/cases/scan/chains_hold.v --out build/checks/scan/case_hold)
+
 include flow/Makefile.inc
 
 # -----------------------------------------------------------------------------
@@ -66,4 +103,10 @@ include flow/Makefile.inc
 
 test: ci
 
-ci: model-test bench mutants ci-flow early
+ci: model-test bench mutants ci-flow early checks-ci
+
+# The partition's chains are simulated on its globally placed database, the
+# stage that continuous integration builds.
+.PHONY: checks-ci
+checks-ci: checks-cases xprop
+	$(MAKE) scan-cluster SCAN_STAGE=5_gpl
