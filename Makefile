@@ -39,7 +39,7 @@ model-test:
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/$*.bench
 
 mutants: $(LEVELS:%=mutants-%)
 
