@@ -7,6 +7,9 @@ set design_input $build/4_scan.odb
 source flow/scripts/open.tcl
 
 buffer_ports
+if {[info exists ::env(PORT_BUFFER_TCL)]} {
+  source $::env(PORT_BUFFER_TCL)
+}
 
 set pad $::env(CELL_PAD_GLOBAL)
 global_placement -timing_driven -routability_driven \

@@ -20,8 +20,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[$master isFiller]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
+  if {[$master getType] eq "CORE_WELLTAP"} {
     continue
   }
   incr cells

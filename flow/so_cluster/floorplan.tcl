@@ -35,6 +35,10 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # west to east. B0 and B1 face each other across the west pin channel, B2
 # and B3 across the east one, and B1 and B2 stand back to back. Bank pins
 # are on the master's west edge, so MY turns them east.
+#
+# B1 and B2 stand BANK_GAP apart. The global router counts M5 over a bank
+# as blocked, so the attribute nets drop to the intake through this gap
+# instead of over the banks.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -49,7 +53,8 @@ if {[llength $banks] != 4} {
 set master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width  [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
-set channel [expr {($core_right - $core_left - 4 * $bank_width) / 2.0}]
+set gap [expr {double($::env(BANK_GAP))}]
+set channel [expr {($core_right - $core_left - 4 * $bank_width - $gap) / 2.0}]
 
 # Bank origins sit on the M4 pitch (0.048 um), so that every bank pin lies
 # on an M4 track, and on the placement site in x.
@@ -57,7 +62,7 @@ set bank_y [expr {floor(($core_top - $bank_height) / 0.048) * 0.048}]
 set bank_x [list \
   $core_left \
   [expr {$core_left + $bank_width + $channel}] \
-  [expr {$core_left + 2 * $bank_width + $channel}] \
+  [expr {$core_left + 2 * $bank_width + $channel + $gap}] \
   [expr {$core_right - $bank_width}]]
 set bank_orient {MY R0 MY R0}
 
@@ -70,6 +75,9 @@ foreach name $banks x $bank_x orient $bank_orient {
   $inst setPlacementStatus FIRM
   puts [format "bank %-40s %-3s at %8.3f %8.3f" $name $orient [expr {$x / double($dbu)}] $bank_y]
 }
+
+set b1_box [[$block findInst [lindex $banks 1]] getBBox]
+set b2_box [[$block findInst [lindex $banks 2]] getBBox]
 
 # =============================================================================
 # Tie cells
@@ -95,16 +103,51 @@ tapcell -distance 25 \
   -halo_width_x $halo \
   -halo_width_y $halo
 
+# The gap between B1 and B2 carries routes only, so its short rows go, with
+# their end caps.
+#
+# The channels open only to the band, so a net between them runs down one,
+# under B1 and B2 and up the other. The placer's estimates cross the banks
+# straight, and the global route of run 12 found paths 557 ps short on such
+# detours. Rows in the channels therefore end CHANNEL_CELL_HEIGHT above the
+# band, which bounds the detour, and the upper channels carry only the wires
+# to the bank pins.
+set channel_top [expr {round(($bank_y + $::env(CHANNEL_CELL_HEIGHT)) * $dbu)}]
+set cut_rows {}
+set gap_bottom [$b1_box yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_gap [expr {[$box xMin] >= [$b1_box xMax] && [$box xMax] <= [$b2_box xMin]}]
+  if {$in_gap || [$box yMax] > $channel_top} {
+    lappend cut_rows $row
+  }
+  if {$in_gap} {
+    set gap_bottom [expr {min($gap_bottom, [$box yMin])}]
+  }
+}
+foreach inst [$block getInsts] {
+  set cell [$inst getBBox]
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set in_gap [expr {[$cell xMin] >= [$b1_box xMax] && [$cell xMax] <= [$b2_box xMin] && [$cell yMin] >= $gap_bottom}]
+  if {$in_gap || [$cell yMax] > $channel_top} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row $cut_rows {
+  odb::dbRow_destroy $row
+}
+puts "removed [llength $cut_rows] rows from the bank gap and the upper channels"
+
 # =============================================================================
 # Pins
 # =============================================================================
 
-# The attribute stream enters from the cluster on the north edge above B1
-# and B2 and runs down to the intake on M5, between the banks' supply straps.
-set b1 [$block findInst [lindex $banks 1]]
-set b2 [$block findInst [lindex $banks 2]]
-set att_left  [expr {[[$b1 getBBox] xMin] / double($dbu) + 1.0}]
-set att_right [expr {[[$b2 getBBox] xMax] / double($dbu) - 1.0}]
+# The attribute stream enters from the cluster on the north edge over the
+# gap between B1 and B2 and runs down it to the intake in the band.
+set att_left  [expr {[$b1_box xMax] / double($dbu) + 0.5}]
+set att_right [expr {[$b2_box xMin] / double($dbu) - 0.5}]
 place_edge_pins north $att_left $att_right [ports_matching {
   att_valid att_ready att_last_attr att_last_vtx att_draw* att_seq* att_data*
 }]

@@ -1,0 +1,35 @@
+# =============================================================================
+# backend.mk : clock tree and routing settings of so_cluster
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export CTS_ROOT_BUF         = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 40
+
+# Bank clock pins are tapped from the register tree about 40 ps ahead of
+# the registers that drive them, since every bank input needs about 50 ps
+# of hold.
+export MACRO_CLOCK_PIN      = clk
+export MACRO_CLOCK_LEAD     = 40
+export MACRO_CLOCK_REACH    = 60
+
+export HOLD_SLACK_MARGIN    = 5
+export HOLD_BUFFER_PERCENT  = 20
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Layer and capacity reduction, over the platform's 0.25 on every layer.
+# The band under B1 carries the bank write and read buses between the west
+# channel and the intake and crossbar. After the tree it overflowed by 250
+# at 0.20 on M2 and M4, and routed clean with M4 at 0.10.
+export GRT_LAYER_ADJUSTMENTS     = {M2 0.20} {M4 0.10}
+export GRT_OVERFLOW_LIMIT        = 50
+export DETAILED_ROUTE_ITERATIONS = 64
+
