@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/tropea_so/1_synth.v"
-odb   = "build/tropea_so/6_final.odb"
-gds   = "build/tropea_so/6_final.gds"
+odb   = "build/tropea_so/10_final.odb"
+gds   = "build/tropea_so/10_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -21,8 +21,24 @@ name = "fakeram_256x128"
 [[macro]]
 name = "so_cluster"
 lef = "build/so_cluster/views/so_cluster.lef"
-gds = "build/so_cluster/6_final.gds"
+gds = "build/so_cluster/views/so_cluster.gds"
 lib = { slow = "build/so_cluster/views/so_cluster_slow.lib", typical = "build/so_cluster/views/so_cluster_typical.lib", fast = "build/so_cluster/views/so_cluster_fast.lib" }
+
+# The flow swaps every flip-flop for a scan flip-flop and stitches the
+# chains by location after placement, so the layout is compared in
+# functional mode, with scan_en low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are swapped in and stitched after synthesis"
+
+# Each chain ends in a lock-up latch (DLLx1, open while the clock is low),
+# which holds the last flip-flop's bit for half a cycle toward the next chain.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lock-up latches at the chain ends, added by the flow's chain stitching"
 
 # =============================================================================
 # Modes

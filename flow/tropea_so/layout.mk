@@ -1,0 +1,63 @@
+# =============================================================================
+# layout.mk : floorplan, power grid and placement settings of tropea_so
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The top's own logic came out at about seven times the planned 17,000
+# cells, most of it the reorder store's metadata beside its SRAMs. The spine
+# is therefore about 140 um high in place of 90, so each cell strip beside
+# the SRAM row is about 46 um high and the spine carries about 2,200 M6
+# tracks. The height is two partitions (130.95 um), their edge gaps and the
+# spine. The width keeps the outline at 1.6:1, and the extra width widens
+# the east zone of the combiner. The east pair keeps an 8.3 um channel to
+# the west pair (partition width 170.1 um).
+export DIE_WIDTH             = 649.728
+export DIE_HEIGHT            = 406.08
+export CORE_MARGIN           = 0.54
+export MACRO_HALO            = 2.0
+export PARTITION_EDGE_GAP    = 2.16
+export PARTITION_WEST_X      = 70.0
+export PARTITION_EAST_X      = 248.4
+export LINE_STORE_OFFSET     = 28.0
+export COMMIT_REGION_HEIGHT        = 20.0
+export COMMIT_REGION_UTILISATION   = 40
+export POSITION_REGION_UTILISATION = 30
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PIN_LAYER_VERTICAL    = M5
+export PIN_LAYER_HORIZONTAL  = M4
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# layer, width, spacing, pitch and offset (um) of each strap pair
+export PDN_STRAPS = {M5 0.12 0.072 10.8 5.4} {M6 0.288 0.096 10.8 2.7} {M7 0.544 0.128 21.6 10.8}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export FLOW_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+export PLACE_DENSITY      = 0.55
+export SCAN_CHAINS        = 16
+export CELL_PAD_GLOBAL    = 1
+export CELL_PAD_DETAIL    = 0
+
+# Repair buffers join no fence, so legalisation may have to move them far
+# out of one. The setup repair stops at the worst 5% of the endpoints,
+# because the top's misses lie in its RTL's logic.
+export DETAIL_MAX_DISPLACEMENT = 100 40
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 5
+export MAX_UTILIZATION    = 70
+
+# Rip-up rounds of the global route that estimates congestion after
+# placement; the figure is comparable only between runs with equal rounds.
+export CONGESTION_ITERATIONS = 5
