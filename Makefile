@@ -98,6 +98,75 @@ checks-cases:
 include flow/Makefile.inc
 
 # -----------------------------------------------------------------------------
+# Hand-off views of the block: LEF, Liberty a corner per session, netlist,
+# parasitics, constraints and GDS
+# -----------------------------------------------------------------------------
+
+TOP_VIEW_DIR = build/tropea_so/views
+TOP_VIEWS    = $(TOP_VIEW_DIR)/tropea_so.lef $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/tropea_so_$(corner).lib)
+
+$(TOP_VIEWS) &: build/tropea_so/10_final.odb flow/scripts/abstract.tcl
+	for corner in slow typical fast; do
+	  VIEW_CORNER=$$corner VIEW_STAGE=10_final $(call openroad,tropea_so,flow/scripts/abstract.tcl,views_$$corner)
+	done
+
+$(TOP_VIEW_DIR)/tropea_so.%: build/tropea_so/10_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+build/tropea_so/10_final.v build/tropea_so/10_final.spef build/tropea_so/10_final.sdc: build/tropea_so/10_final.odb
+
+.PHONY: views top-views
+top-views: $(TOP_VIEWS) $(foreach kind,v spef sdc gds,$(TOP_VIEW_DIR)/tropea_so.$(kind))
+views: cluster-views top-views
+
+# -----------------------------------------------------------------------------
+# Sign-off: every level rebuilt to GDS, the command and the own scripts
+# -----------------------------------------------------------------------------
+
+# The partition runs first, because the top's check of its levels reads the
+# partition's report under build/signoff. Each run has its own folder.
+.PHONY: signoff signoff-so_cluster signoff-tropea_so signoff-scripts flat-timing clock-checks final-checks
+
+signoff: signoff-so_cluster signoff-tropea_so signoff-scripts
+
+signoff-so_cluster: build/so_cluster/10_final.gds cluster-views
+	$(SIGNOFF) run signoff/so_cluster.toml -j $(JOBS) --out build/signoff/so_cluster
+
+build/tropea_so/10_final.gds: build/so_cluster/views/so_cluster.gds
+
+signoff-tropea_so: build/tropea_so/10_final.gds signoff-so_cluster
+	$(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) --out build/signoff/tropea_so
+
+# Flat timing over the hierarchy reads the netlists and parasitics that the
+# two sign-off runs extracted, one corner per session.
+flat-timing:
+	for corner in slow fast; do
+	  FLAT_CORNER=$$corner TOP_OUT=build/signoff/tropea_so CLUSTER_OUT=build/signoff/so_cluster SIGNOFF_MODE=func \
+	    $(call openroad,tropea_so,flow/scripts/flat_timing.tcl,flat_timing_$$corner) OPENROAD_EXE=$$(command -v sta)
+	done
+
+# Clock targets after the tree, floorplan and scan targets on the routed
+# levels
+clock-checks: build/so_cluster/10_final.odb build/tropea_so/10_final.odb
+	CHECK_STAGE=10_final $(call openroad,so_cluster,flow/scripts/check_clock.tcl,check_clock)
+	CHECK_STAGE=10_final $(call openroad,tropea_so,flow/scripts/check_clock.tcl,check_clock)
+
+final-checks: build/so_cluster/10_final.odb build/tropea_so/10_final.odb
+	CHECK_STAGE=10_final $(call openroad,so_cluster,flow/check_floorplan.tcl,check_floorplan)
+	CHECK_STAGE=10_final $(call openroad,tropea_so,flow/check_floorplan.tcl,check_floorplan)
+
+# Every script runs even when an earlier one fails, and the target fails
+# when any did.
+signoff-scripts:
+	failed=0
+	for target in flat-timing clock-checks final-checks xprop xprop-netlist checks-cases; do
+	  $(MAKE) $$target || failed=1
+	done
+	$(MAKE) scan-cluster scan-top SCAN_STAGE=10_final || failed=1
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # -----------------------------------------------------------------------------
 

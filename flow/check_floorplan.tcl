@@ -4,7 +4,7 @@
 
 # Reads build/LEVEL/CHECK_STAGE.odb with the level's flow settings and holds
 # them to the plan: outline and utilisation, macro rows, orientations and
-# halos, pin edges, scan flip-flops and chains, routing layers.
+# halos, pin edges, scan flip-flops and chains, routing layers, SLVT share.
 
 set level $::env(DESIGN_NAME)
 set block_file $::env(FLOW_BUILD)/$::env(CHECK_STAGE).odb
@@ -83,9 +83,13 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 check outline_aspect [expr {abs($aspect - $target_aspect) <= 0.1}] \
   [format "die %.1f x %.1f um, aspect %.2f against %.1f" [um [$die dx]] [um [$die dy]] $aspect $target_aspect]
 
+# Fill cells are left out, so that a filled layout reads as placed.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilisation [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
@@ -140,12 +144,13 @@ if {$level eq "so_cluster"} {
   }
   check macro_row [expr {$row_ok}] "[llength $macros] banks, each within 0.5 um of the core's north edge"
 
-  # Facing banks share a pin channel of about 45 um
+  # Facing banks share a pin channel of about 45 um, and the middle pair
+  # leaves a gap of about 12 um for the attribute wires
   if {[llength $macros] == 4} {
     set west [um [expr {[[[lindex $macros 1] getBBox] xMin] - [[[lindex $macros 0] getBBox] xMax]}]]
     set east [um [expr {[[[lindex $macros 3] getBBox] xMin] - [[[lindex $macros 2] getBBox] xMax]}]]
     set back [um [expr {[[[lindex $macros 2] getBBox] xMin] - [[[lindex $macros 1] getBBox] xMax]}]]
-    check pin_channels [expr {abs($west - 45) <= 5 && abs($east - 45) <= 5 && $back < 0.5}] \
+    check pin_channels [expr {abs($west - 45) <= 5 && abs($east - 45) <= 5 && abs($back - 12) <= 1}] \
       [format "channels %.1f and %.1f um, middle pair %.1f um apart" $west $east $back]
   }
 } else {
@@ -426,6 +431,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 check layer_use [expr {$high == 0}] "$high supply or pin shapes above $top_layer"
+
+# =============================================================================
+# Threshold voltage
+# =============================================================================
+
+# SLVT share of the standard cells, with taps, fill and macros left out
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max(1, $cells)}]
+check slvt_share [expr {$cells > 0 && $slvt_share <= 28.0}] \
+  [format "%d of %d standard cells SLVT, %.1f%% against at most 28%%" $slvt $cells $slvt_share]
 
 # =============================================================================
 # Verdict
