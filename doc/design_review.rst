@@ -136,20 +136,26 @@ testbench, top or partition, and runs of the flow by what they measure.
      - serious
      - An AND-OR merge chain that runs east, so about 1,058 wires cross any
        point, and a loop region of about 45 x 20 um that fits a cell strip.
-     - global-route congestion map of the spine
+     - global-route congestion map of the spine (top runs 5 to 7): the
+       90 um spine overflowed on M2, M4 and M6 with the top at seven times
+       its planned size, so the spine was raised to 140 um
+       (runs/top_spine.rst)
    * - 14
      - An early SRAM clock costs the write and address paths setup and the
        read paths hold, the reverse of what the plan charged.
      - minor
      - Corrected, with an offset of 30 to 50 ps.
-     - routed SRAM path timing at SS and FF
+     - SRAM path timing at SS and FF after the clock tree (partition and
+       top run 7, runs/cluster_clock_tree.rst and runs/top_clock_tree.rst);
+       routed figures are in the sign-off reports
    * - 15
      - A port register 30 ps late at FF, with a ``-min`` of 0, needs about
        45 ps of minimum path, about 3,500 hold buffers over all input bits.
      - minor
      - Input port registers are clocked at or before the mean arrival and
        output port registers at or after it.
-     - hold-buffer count after the clock tree
+     - hold-buffer count after the clock tree (runs/cluster_clock_tree.rst);
+       the top's first tree was not repaired (runs/top_clock_tree.rst)
    * - 16
      - The loop took its stride products from buffer set-up, but strides
        belong to the draw set and change from draw to draw without a set-up,

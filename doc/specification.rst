@@ -484,72 +484,75 @@ reproduces exactly this timing.
 7.1 Partition
 -------------
 
-The partition's core is about 162 x 125 um (1.3:1) at 47% utilization, where
-utilization is standard-cell and macro area over core area. It is derived as
-follows:
+The partition's die is 170.1 x 130.95 um (1.3:1), at 47% utilization after
+placement, where utilization is standard-cell and macro area over core area.
+It is derived as follows:
 
 * banks, 4 x 16.72 x 84 um = 5,618 um²
-* cells after clock tree and repair, about 3,900 um² (estimate, 25,000 cells
-  at an average of 0.156 um²)
-* core, (5,618 + 3,900) / 0.47 = 20,250 um², or 162 x 125 um
+* cells after placement, 4,650 um² (the plan estimated 3,900 um² for 25,000
+  cells, and synthesis gave 31,200)
+* core, (5,618 + 4,650) / 0.47 = 21,850 um², or 169.0 x 129.9 um inside a
+  margin of 0.54 um
 
 The core is lower than two banks (168 um), so the four banks stand in one row
 along the north edge, the cluster side. B0 is at the west edge (MY, pins
-east), B1 and B2 stand back to back in the middle (R0 and MY), and B3 is at
-the east edge (R0, pins west). Each pair of facing banks shares a pin channel
-of about 45 x 84 um, which holds the bank address, write and read registers.
-The width adds up as 4 x 16.72 + 2 x 45 = 157 um, plus about 2.5 um at each
-edge.
+east), B1 and B2 stand in the middle 12 um apart (R0 and MY), and B3 is at the
+east edge (R0, pins west). Each pair of facing banks shares a pin channel of
+45 x 84 um, which holds the bank address, write and read registers. The width
+adds up as 4 x 16.72 + 2 x 45 + 12 = 169 um.
 
-Below the banks a band of 125 - 84 = 41 um across the full width holds the
+Below the banks a band of 131 - 84 = 47 um across the full width holds the
 intake, the crossbar, the packers and the output stage. The ``out_``,
-``cfg_``, clock, reset and scan pins stand on the south edge. Because the banks
-block M1 to M4 and M5 is vertical, nothing crosses a bank from east to west.
-The ``att_`` pins stand on the north edge over B1 and B2 and reach the intake
-on M5.
+``cfg_``, clock, reset and scan pins stand on the south edge. The banks block
+M1 to M4, and the global router takes M5 over a bank as blocked too, so
+nothing crosses a bank. The 164 ``att_`` pins therefore stand on the north
+edge over the 12 um gap between B1 and B2 (229 M5 tracks) and drop through it
+to the intake.
 
 7.2 Top
 -------
 
-The top's outline is 560 x 350 um (1.6:1). The four partitions stand 2 x 2, as
-listed in the table below. Partitions 2 and 3 are mirrored about the x axis,
-so that their ``att_`` edge faces south and their other pins face the spine.
+The top's outline is 649.7 x 406.1 um (1.6:1). The four partitions stand
+2 x 2, as listed in the table below. Partitions 2 and 3 are mirrored about the
+x axis, so that their ``att_`` edge faces south and their other pins face the
+spine.
 
-============== ============ ============ =========== ===========
-Instance       x (um)       y (um)       Orientation ``att_``
-============== ============ ============ =========== ===========
-``u_cluster0`` 70 to 232    220 to 345   R0          north
-``u_cluster1`` 240 to 402   220 to 345   R0          north
-``u_cluster2`` 70 to 232    5 to 130     MX          south
-``u_cluster3`` 240 to 402   5 to 130     MX          south
-============== ============ ============ =========== ===========
+============== ============== ============== =========== ===========
+Instance       x (um)         y (um)         Orientation ``att_``
+============== ============== ============== =========== ===========
+``u_cluster0`` 70.0 to 240.1  272.6 to 403.5 R0          north
+``u_cluster1`` 248.4 to 418.5 272.6 to 403.5 R0          north
+``u_cluster2`` 70.0 to 240.1  2.2 to 133.1   MX          south
+``u_cluster3`` 248.4 to 418.5 2.2 to 133.1   MX          south
+============== ============== ============== =========== ===========
 
-The channel between the west and east pairs is 8 um and the partitions stand
-5 um from the north and south die edges. No plain channel is wider than
-10 um. The spine runs between the rows, from y 130 to 220 um, which is
-350 - 2 x (5 + 125) = 90 um. It holds the eight reorder SRAMs
-(``fakeram7_64x256``, 33.25 x 46.8 um) in one row. Cell strips of
-(90 - 46.8) / 2 = 21.6 um lie above and below that row. Each queue's pair
-faces a shared pin channel of about 14 um, with the queues of clusters 0 and 2
-under the west partitions and those of 1 and 3 under the east ones. The
-landing registers of clusters 0 and 1 stand in the northern strip and those of
-2 and 3 in the southern strip.
+The channel between the west and east pairs is 8.3 um and the partitions
+stand 2.2 um from the north and south die edges. No plain channel is wider
+than 10 um. The spine runs between the rows, from y 133.1 to 272.6 um, or
+139.5 um. The plan gave it 90 um for a top of 17,000 cells. Synthesis gave the
+top about 120,000 cells (section 1.4), most of them the reorder store's
+metadata, which must stand beside the reorder SRAMs, so the spine and with it
+the die were made higher, and the die wider to keep 1.6:1.
+
+The spine holds the eight reorder SRAMs (``fakeram7_64x256``, 33.25 x 46.8 um)
+in one row at y 179.4 um. Cell strips of (139.5 - 46.8) / 2 = 46 um lie above
+and below that row. Each queue's pair faces a shared pin channel of about
+20 um, with the queues of clusters 0 and 2 under the west partitions and
+those of 1 and 3 under the east ones. The landing registers of clusters 0
+and 1 stand in the northern strip and those of 2 and 3 in the southern strip.
 
 The position bus and the merged read word run along the spine on M6, with
 repeaters in the strips. M6 has a pitch of 64 nm, so the spine offers
-90 / 0.064 = 1,406 tracks. The buses need 513 + about 545 = about 1,058 of
-them (75%), which leaves about 350 for the M6 power straps and for access to
-the repeaters. The landing registers, staging buffers and queue metadata need
-about 6,800 um² of the strips' 2 x 21.6 x 332 = 14,300 um² (47%), before
-repeaters and read multiplexers.
+139.5 / 0.064 = 2,180 tracks, of which the buses need 513 + about 545 =
+about 1,058 (49%).
 
-The commit loop's region is about 45 x 20 um in the southern strip near the
-middle of the spine, at no more than 50% local utilization. The west zone
-(x 0 to 70 um) holds the command decoder, the first position stage and the
-reset synchroniser. The east zone (x 402 to 560 um) holds the combiner, the
-line-store SRAM pair, the AXI master and the second position stage. The top is
-lightly filled, because the aspect ratio and the 2 x 2 arrangement fix its
-outline, and the spare area carries the wide buses and the ECO.
+The commit loop's region is 114 x 20 um in the southern strip near the middle
+of the spine, sized for 40% of its cells' area before repair, which leaves
+room for the ECO. The west zone (x 0 to 70 um) holds the command decoder, the
+first position stage and the reset synchroniser. The east zone (x 418.5 to
+649.7 um) holds the combiner, the line-store SRAM pair, the AXI master and the
+second position stage. Each position stage stands in a narrow region along
+its die edge.
 
 7.3 Pins
 --------
@@ -558,19 +561,18 @@ The pins of each edge are listed in the table below. West and east pins use
 the horizontal layers M4 and M6, and north and south pins use M5, directly
 over the partitions' ``att_`` pins.
 
-====== ========================================== ======= =============================
+====== ========================================== ======= ===========================
 Edge   Ports                                      Pins    Room
-====== ========================================== ======= =============================
-west   ``clk``, ``rst_n``, ``scan_en``,           598     350 um, 5,468 M6 tracks
+====== ========================================== ======= ===========================
+west   ``clk``, ``rst_n``, ``scan_en``,           598     406 um, 6,345 M6 tracks
        ``scan_in``, ``cmd_``, ``pos_in_``
-east   ``pos_out_``, ``axi_``, ``scan_out``       1,168   350 um, 5,468 M6 tracks
-north  ``cl0_``, ``cl1_``                         2 x 164 33.4 um over B1 and B2 of each
-south  ``cl2_``, ``cl3_``                         2 x 164 33.4 um over B1 and B2 of each
-====== ========================================== ======= =============================
+east   ``pos_out_``, ``axi_``, ``scan_out``       1,168   406 um, 6,345 M6 tracks
+north  ``cl0_``, ``cl1_``                         2 x 164 11 um over each B1-B2 gap
+south  ``cl2_``, ``cl3_``                         2 x 164 11 um over each B1-B2 gap
+====== ========================================== ======= ===========================
 
-Over B1 and B2, M5 offers 33.44 / 0.048 = 697 tracks for 164 pins. The
-partition's south edge carries 604 pins on 3,375 M5 tracks. The clock pin is
-in the middle of the west edge, at y 175 um on the spine's axis.
+Over the gap between B1 and B2, M5 offers 11 / 0.048 = 229 tracks for 164
+pins. The clock pin is in the middle of the west edge, on the spine's axis.
 
 8 Clock tree
 ============
@@ -591,6 +593,13 @@ launching register's clock-to-output. The read paths pay in hold, which the
 SRAM's clock-to-output of about 196 ps at its early derate covers. Their setup
 budget is 909 - 27 - 240 + 30 = 672 ps at least, for the merge chain, wires and
 capture.
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+are then tapped onto the net of the free-running register tree, reached from
+the clock pin through buffers and inverters only, whose arrival is nearest
+the lead below the mean arrival of the SRAM's writers. A net behind a clock
+gate is never used, because it would clock the SRAM only while the gate is
+open.
 
 Clock-pin slew is at most 60 ps at the typical corner. Registers on port paths
 lie within 30 ps of the mean clock arrival at every corner (section 3.1).

@@ -52,3 +52,13 @@ The proof did not finish within its minute, so it is counted as a survivor.
 The fourth, strides of a partition not cleared by reset, is caught at the
 partition level but not at the top, where the commit loop drops the data of
 a buffer whose stride it holds as 0.
+
+After the top's handshakes were registered (commit "Register the top's
+cross-unit handshakes and ports for 909 ps"), the top's draw changed with
+the RTL and still gave 29 of 30 and 17 of 20. The counter-record mutant is
+now proved equivalent and replaced, and a new one survives: the line store's
+stored flag held at 0 in its early empty flag (``empty_next``), which only
+feeds ``axi_idle``. The AXI master's outstanding count is nearly always
+nonzero whenever a line is stored, so ``axi_idle`` stays low either way, and
+no test yet holds a line in the store with no write outstanding. It is a
+listed miss until such a test is written.

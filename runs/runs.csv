@@ -8,8 +8,16 @@ cluster-6,so_cluster,6_dpl,0.1,0.0,-13.1,12098,,4817.9,52.2,cluster_word_budget.
 cluster-7,so_cluster,6_dpl,1.4,0.0,-10.1,6591,,4614.7,51.2,cluster_placement_order.rst
 cluster-8,so_cluster,6_dpl,1.4,0.0,-10.1,6756,,4614.7,51.2,cluster_placement_order.rst
 cluster-9,so_cluster,6_dpl,0.6,0.0,-10.0,6368,,4611.6,51.2,cluster_placement_order.rst
+cluster-10,so_cluster,6_dpl,0.3,0.0,-7.0,4233,,4627.6,46.7,cluster_congestion.rst
+cluster-11,so_cluster,6_dpl,-0.7,-0.7,-6.2,303,,4652.1,46.8,cluster_congestion.rst
+cluster-12,so_cluster,8_grt,-557.7,-86880.6,,19,,5041.4,48.6,cluster_channel_rows.rst
+cluster-13,so_cluster,10_final,-60.1,-4679.3,-8.4,0,0,5116.5,48.9,cluster_routing.rst
 top-1,tropea_so,5_gpl,-2012.0,-24873565.2,-2.5,,,22620.7,61.2,top_first_placement.rst
 top-2,tropea_so,5_gpl,-644.2,-9188395.8,-5.4,,,22016.8,60.9,top_first_placement.rst
 top-3,tropea_so,6_dpl,-329.5,-4286961.5,-6.6,,,22032.7,60.9,top_first_placement.rst
 top-4,tropea_so,5_gpl,-827.8,-8559704.9,-1.4,,,22637.3,61.2,top_combiner_split.rst
 top-5,tropea_so,6_dpl,-425.5,-4215091.9,-5.8,failed,,22294.3,61.1,top_tie_cells.rst
+top-6,tropea_so,6_dpl,-283.5,-3733244.3,-7.4,842,,22271.3,47.7,top_spine.rst
+top-7,tropea_so,6_dpl,-48.2,-6050.4,-3.9,,,22974.1,48.6,top_spine.rst
+top-7,tropea_so,7_cts,-484.4,-1269514.7,-262.2,,,24208.1,49.1,top_clock_tree.rst
+top-7,tropea_so,8_grt,-581.1,-1649564.1,-205.1,1809,,24208.1,49.1,top_clock_tree.rst
