@@ -28,9 +28,10 @@ export HOLD_BUFFER_PERCENT  = 20
 
 export GRT_LAYER_ADJUSTMENTS     =
 
-# The first pass stops the detailed router after eight rounds, to reach a
+# The first pass stops the detailed router after two rounds, to reach a
 # GDS in the time of one session; what remains is in its violation report.
-export DETAILED_ROUTE_ITERATIONS = 8
+# The first round of run 7 left 74,611 violations and took 27 minutes.
+export DETAILED_ROUTE_ITERATIONS = 2
 
 # The first pass is let through to detailed routing with the overflow of
 # its global route (2,061, run top-7), to reach a GDS. Most of it lies in

@@ -77,7 +77,7 @@ and every timing figure here rests on them.
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.1 ps routed and extracted; top -48.2 ps after placement with an ideal clock, -484.4 ps after its first clock tree, -581.1 ps after global route | cluster-13, top-7 |
 | Hold at SS and FF, 8 ps | met | partition -8.4 ps at FF on 42 scan inputs; top -262.2 ps at SS and -192.3 ps at FF after the tree, not repaired | cluster-13, top-7 |
-| Scan shift | 100 MHz, full scan | 4 chains per partition, 16 at the top; shift simulation passes through every chain of the routed partition and of the placed top (`tests/scan`) | cluster-13, top-5 |
+| Scan shift | 100 MHz, full scan | 4 chains per partition, 16 at the top (3,614 to 3,616 flip-flops each); the shift simulation passes through every chain of the routed partition and of the placed top with the routed partition in its four copies (`tests/scan`) | cluster-13, top-7 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; partition output setup -15.9 ps on 28 `out_` ports | cluster-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition: 2 of 928 port registers 80 ps after the mean (`signoff` clocks); 265 of 357 input registers after the mean at SS (own check) | cluster-13 |
 | Clock-pin slew at TT | at most 60 ps | partition 244.7 ps on one leaf net of 8 pins | cluster-13 |
