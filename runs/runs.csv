@@ -21,3 +21,4 @@ top-6,tropea_so,6_dpl,-283.5,-3733244.3,-7.4,842,,22271.3,47.7,top_spine.rst
 top-7,tropea_so,6_dpl,-48.2,-6050.4,-3.9,,,22974.1,48.6,top_spine.rst
 top-7,tropea_so,7_cts,-484.4,-1269514.7,-262.2,,,24208.1,49.1,top_clock_tree.rst
 top-7,tropea_so,8_grt,-581.1,-1649564.1,-205.1,1809,,24208.1,49.1,top_clock_tree.rst
+top-7,tropea_so,10_final,-676.7,-2010851.4,-203.3,,9058,24208.1,49.1,top_clock_tree.rst

@@ -77,3 +77,42 @@ cluster ports' buffers stand away from their pins, so each pin net runs
 twice along the strip. The rest lies in the spine over the reorder queues.
 The figures after the global route are setup -581.1 ps, hold -205.1 ps at
 SS and -157.7 ps at FF, with an overflow sum of 1,809 by the report's cells.
+
+Detailed route and GDS
+======================
+
+The detailed router was bounded to three rounds (``-droute_end_iter 2``) to
+reach a GDS within the session. It took 4,651 s on 10 threads with a peak of
+21 GB, and the violations fell as follows::
+
+    [INFO DRT-0199]   Number of violations = 74611.
+    [INFO DRT-0199]   Number of violations = 12326.
+    [INFO DRT-0199]   Number of violations = 9058.
+
+Of the 9,058 left, 5,169 are on M2, 2,133 on M3 and 1,173 on M4. By type
+they are end-of-line keep-outs (4,222), spacing (1,133 metal and 992 end of
+line) and 871 shorts. They follow the global route's overflow over the
+reorder queues and along the partitions' outer edges. Fill, the final
+database and the merged GDS (with the routed partition's GDS in its four
+places) took 6 minutes more.
+
+The following table gives the top's figures after the detailed route, on
+extracted parasitics at SS and FF, with the partition's timing views from its
+database after its tree.
+
+============================ ==============
+Figure                       Run 7, routed
+============================ ==============
+Worst setup slack, SS        -676.7 ps
+Total negative slack, SS     -2,011 ns
+Worst hold slack, SS         -203.3 ps
+Worst hold slack, FF         -147.2 ps
+Slew violations              2,341
+Router violations            9,058
+Cells                        141,601
+============================ ==============
+
+This pass is a first layout of the top and not a sign-off candidate. What
+it needs is listed above: a designed clock tree, rows for the cluster port
+buffers in the edge strips, the second RTL timing pass, and then repair and
+an unbounded detailed route.

@@ -15,8 +15,8 @@ bus of the setup unit passes through the top in exactly two register stages.
 The partition after detailed routing (run cluster-13): the four
 `fakeram_256x128` banks along the north edge, the middle pair 12 um apart for
 the attribute wires, with the intake, crossbar and packers in the band below
-and the lower parts of the two pin channels. The top after detailed placement
-(run top-7) is in [runs/tropea_so_placed.png](runs/tropea_so_placed.png): the
+and the lower parts of the two pin channels. The top's first routed layout
+(run top-7) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
 partitions in the corners, the reorder SRAMs along the spine and the
 line-store pair in the east zone.
 
@@ -37,7 +37,9 @@ that RTL and a spine raised from 90 to 140 um, the top misses setup by
 425 ps before (run top-5). Its first clock tree is late and unbalanced
 (register latency about 1.2 ns, clock gates clocked up to 250 ps before the
 registers that drive their enables) and the top misses setup by 484 ps and
-hold by 262 ps after it. Timing repair after the tree is left out at the top
+hold by 262 ps after it. The top was routed to GDS once in this state, with
+the detailed router bounded to three rounds: 9,058 router violations remain,
+and setup reads -676.7 ps and hold -203.3 ps on extracted parasitics. Timing repair after the tree is left out at the top
 in this first pass, because it does not converge on misses that lie in the
 clock structure (runs/top_clock_tree.rst). A second timing pass on the
 top's RTL, which decides each reorder queue's start from registered flags,
@@ -75,15 +77,15 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.1 ps routed and extracted; top -48.2 ps after placement with an ideal clock, -484.4 ps after its first clock tree, -581.1 ps after global route | cluster-13, top-7 |
-| Hold at SS and FF, 8 ps | met | partition -8.4 ps at FF on 42 scan inputs; top -262.2 ps at SS and -192.3 ps at FF after the tree, not repaired | cluster-13, top-7 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.1 ps routed and extracted; top -48.2 ps after placement with an ideal clock, -484.4 ps after its first clock tree, -676.7 ps routed and extracted | cluster-13, top-7 |
+| Hold at SS and FF, 8 ps | met | partition -8.4 ps at FF on 42 scan inputs; top -203.3 ps at SS and -147.2 ps at FF routed, not repaired | cluster-13, top-7 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition, 16 at the top (3,614 to 3,616 flip-flops each); the shift simulation passes through every chain of the routed partition and of the placed top with the routed partition in its four copies (`tests/scan`) | cluster-13, top-7 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; partition output setup -15.9 ps on 28 `out_` ports | cluster-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition: 2 of 928 port registers 80 ps after the mean (`signoff` clocks); 265 of 357 input registers after the mean at SS (own check) | cluster-13 |
 | Clock-pin slew at TT | at most 60 ps | partition 244.7 ps on one leaf net of 8 pins | cluster-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 48.9% routed | cluster-13 |
 | Top outline | about 1.6:1, channels at most 10 um | 649.7 x 406.1 um (1.60:1), 8.3 um between the partitions, 2.2 um to the die edges | top-7 |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations; top global route overflow 2,061 on M2-M7 | cluster-13, top-7 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations; top routed on M1-M7 with 9,058 router violations after three bounded rounds (global route overflow 2,061) | cluster-13, top-7 |
 | SLVT share | at most 28% of cells | partition 1.3%, top 1.1% | cluster-13, top-7 |
 | Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top not measured | cluster-13 |
 | Partition cells | 25,000 planned, limit 50,000 | 31,200 at synthesis, 35,469 routed (`LANES` 4) | cluster-13 |
