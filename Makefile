@@ -141,10 +141,12 @@ signoff-tropea_so: build/tropea_so/10_final.gds signoff-so_cluster
 # Flat timing over the hierarchy reads the netlists and parasitics that the
 # two sign-off runs extracted, one corner per session.
 flat-timing:
+	failed=0
 	for corner in slow fast; do
 	  FLAT_CORNER=$$corner TOP_OUT=build/signoff/tropea_so CLUSTER_OUT=build/signoff/so_cluster SIGNOFF_MODE=func \
-	    $(call openroad,tropea_so,flow/scripts/flat_timing.tcl,flat_timing_$$corner) OPENROAD_EXE=$$(command -v sta)
+	    $(call openroad,tropea_so,flow/scripts/flat_timing.tcl,flat_timing_$$corner) OPENROAD_EXE=$$(command -v sta) || failed=1
 	done
+	test $$failed -eq 0
 
 # Clock targets after the tree, floorplan and scan targets on the routed
 # levels

@@ -116,3 +116,25 @@ This pass is a first layout of the top and not a sign-off candidate. What
 it needs is listed above: a designed clock tree, rows for the cluster port
 buffers in the edge strips, the second RTL timing pass, and then repair and
 an unbounded detailed route.
+
+Flat timing
+===========
+
+The project's flat timing (``make flat-timing``) read the top's and the
+partition's netlists and parasitics from their sign-off runs, with the
+partition's four copies annotated by path. It confirms the top's own figures
+and shows where the levels meet::
+
+    check  paths  verdict    worst_ps         tns_ps   failing
+    setup  all    FAIL         -676.7     -2214916.8     21570
+    setup  into   FAIL         -479.2
+    setup  out_of FAIL         -213.3
+    hold   all    FAIL         -261.4      -752692.3     14046
+    hold   into   PASS          123.1
+    hold   out_of FAIL         -261.4
+
+At FF the worst hold is -179.9 ps, again on paths out of the partitions.
+The partitions' registers are clocked about 190 ps before the top's, because
+the tree balanced the partitions' pins with a delay chain placed ahead of the
+top's register tree rather than by their insertion delay, so the words that
+leave a partition reach the top's landing registers too early for hold.

@@ -40,6 +40,14 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lock-up latches at the chain ends, added by the flow's chain stitching"
 
+# Every write is one single-beat burst of one aligned 64-byte line, so these
+# AXI4 fields are fixed by the protocol's encoding of that burst.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+          "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_wlast"]
+reason = "aligned single-beat 64-byte bursts: address bits 5:0 zero, length 0, size 6, burst INCR, last 1"
+
 # =============================================================================
 # Modes
 # =============================================================================
