@@ -134,7 +134,9 @@ and shows where the levels meet::
     hold   out_of FAIL         -261.4
 
 At FF the worst hold is -179.9 ps, again on paths out of the partitions.
-The partitions' registers are clocked about 190 ps before the top's, because
-the tree balanced the partitions' pins with a delay chain placed ahead of the
-top's register tree rather than by their insertion delay, so the words that
-leave a partition reach the top's landing registers too early for hold.
+The partitions' registers are clocked about 190 ps before the top's. The
+tree builder balanced them by a chain of 18 delay buffers ahead of the top's
+register tree, which left the top's registers at about 1,175 ps against
+about 990 ps for the partitions' (pin arrival plus their 394 ps insertion
+delay), so the words that leave a partition reach the top's landing
+registers too early for hold.
