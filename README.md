@@ -98,8 +98,15 @@ and every timing figure here rests on them.
 
 The partition's full `signoff` run (run cluster-13) fails on slack, clocks
 and electrical, each in `signoff/pending`, and passes the rest, DRC, LVS,
-IR drop, equivalence, gate-level simulation and crossings among them. The
-top has had no sign-off run beyond `--early`.
+IR drop, equivalence, gate-level simulation and crossings among them. On the
+top's first routed layout (run top-7) a partial `signoff` run (layout,
+timing and electrical groups, without DRC, LVS and the function checks)
+passed placement, grid, corners, parasitics and power (the latter an
+estimate on typical-only SRAM views), and failed on slack and electrical,
+both in `signoff/pending`; structure passed once the AXI4 fields that the
+bursts hold constant were listed. The project's flat timing over both
+levels fails by -676.7 ps setup and -261.4 ps hold at SS (see
+`signoff/pending`).
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each one
 that decided something.
