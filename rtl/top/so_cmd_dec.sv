@@ -258,13 +258,14 @@ module so_cmd_dec (
   // ---------------------------------------------------------------------------
 
   // Set writes wait for their set, barriers for every started draw. A buffer
-  // set-up also needs room for its position record in the commit loop.
+  // set-up is offered to the commit loop, which takes it when its record
+  // queue has room, so the queue count stays inside the commit loop.
   assign barrier_hold = cw_wait_q | cw_seen_q;
 
   assign dq_valid   = rst_q & held_q & is_draw & !count_zero_q & !set_busy;
   assign decl_go    = held_q & is_decl & !set_busy;
   assign sw_valid   = held_q & is_stride & !set_busy;
-  assign bs_valid   = held_q & (settle_q == 2'd2) & is_buffer & no_draws & br_ready;
+  assign bs_valid   = held_q & (settle_q == 2'd2) & is_buffer & no_draws;
   assign mode_valid = held_q & is_mode & no_draws;
   assign cr_valid   = held_q & is_creset & no_draws;
   assign br_valid   = rst_q & held_q & (is_flush | is_cwrite) & no_draws & !barrier_hold;
@@ -275,7 +276,7 @@ module so_cmd_dec (
                         start |
                         decl_go |
                         sw_valid |
-                        bs_valid |
+                        (bs_valid & br_ready) |
                         mode_valid |
                         cr_valid |
                         flush_go |

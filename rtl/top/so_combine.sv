@@ -175,6 +175,7 @@ module so_combine
   logic        rec_take;
   logic        rec_done;
   logic        head_free;
+  logic        head_new;
 
   assign rec_ready = !spare_valid & rst_q;
   assign rec_take  = rec_valid & rec_ready;
@@ -184,7 +185,9 @@ module so_combine
     if (!rst_q) begin
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
+      head_new    <= 1'b0;
     end else begin
+      head_new <= head_free & (spare_valid | rec_take);
       if (head_free)
         head_valid <= spare_valid | rec_take;
       spare_valid <= head_free ? 1'b0 : (spare_valid | rec_take);
@@ -237,7 +240,7 @@ module so_combine
   assign place = held_valid & !held_stale & is_prim & !stall;
 
   // a position record that leaves the pending line moves it out first
-  assign position_done = is_position & (!position_moves[head_buffer] | line_free[head_buffer]);
+  assign position_done = is_position & !head_new & (!position_moves[head_buffer] | line_free[head_buffer]);
   assign position      = {3'd0, position_done} << head_buffer;
 
   assign flush      = {4{flushing}} & pending & line_free;

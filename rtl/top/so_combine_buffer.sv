@@ -116,7 +116,16 @@ module so_combine_buffer (
 
   // a line that ends here is sent only if it holds a dword to write
   assign need_line      = run_enable & info.need;
-  assign position_moves = pending & (position_addr[37:4] != pend_addr);
+
+  // The move decision uses the compare of the cycle before. The position
+  // record waits its first cycle at the head for it, and nothing else
+  // changes the pending line while a position record is at the head.
+  logic moves_q;
+
+  always_ff @(posedge clk)
+    moves_q <= pending & (position_addr[37:4] != pend_addr);
+
+  assign position_moves = moves_q;
   assign pending        = pend_valid != '0;
 
   // rotate left by whole dwords, lane run_lane lands on start_pos

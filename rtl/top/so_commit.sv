@@ -138,6 +138,7 @@ module so_commit (
   // The first descriptor of a draw spends one cycle loading the draw's
   // products and fit flags before it is accepted.
   logic        loaded_q;
+  logic        bs_take;
   logic        load;
   logic        accept;
   logic [PTR_BITS:0] fifo_count_q;
@@ -183,7 +184,7 @@ module so_commit (
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       halt_q <= 1'b0;
-    end else if (bs_valid) begin
+    end else if (bs_take) begin
       halt_q <= 1'b0;
     end else if (accept && !commit_all) begin
       halt_q <= 1'b1;
@@ -267,7 +268,7 @@ module so_commit (
         remain_q[b] <= 32'd0;
         active_q[b] <= 1'b0;
         fit_q[b]    <= 3'b000;
-      end else if (bs_valid && bs_buffer == 2'(b)) begin
+      end else if (bs_take && bs_buffer == 2'(b)) begin
         enable_q[b] <= bs_enable;
         limit_q[b]  <= bs_limit;
         remain_q[b] <= bs_remain;
@@ -368,8 +369,9 @@ module so_commit (
   logic [39:2] push_addr;
 
   assign br_ready      = rst_q & !fifo_count_q[PTR_BITS];
+  assign bs_take       = bs_valid & br_ready;
   assign barrier_push  = br_valid & br_ready;
-  assign push          = accept | bs_valid | barrier_push;
+  assign push          = accept | bs_take | barrier_push;
   assign rec_valid     = rst_q & (fifo_count_q != '0);
   assign pop           = rec_valid & rec_ready;
 
@@ -410,7 +412,7 @@ module so_commit (
       fifo_kind_q[write_ptr_q] <= push_kind;
       fifo_we_q[write_ptr_q]   <= commit_bits & active_q & {4{accept}};
     end
-    if (bs_valid || barrier_push) begin
+    if (bs_take || barrier_push) begin
       fifo_buffer_q[write_ptr_q] <= bs_buffer;
       fifo_addr_q[write_ptr_q]   <= push_addr;
     end

@@ -38,6 +38,7 @@ module so_line_store (
   logic [63:0] rd_hot;
   logic [6:0]  count;
   logic        read_wait;
+  logic [7:0]  data_wait;
   logic        stored;
   logic        read;
   logic        hold;
@@ -69,6 +70,16 @@ module so_line_store (
       count     <= count + {6'd0, write} - {6'd0, read};
       read_wait <= read | hold;
     end
+  end
+
+  // Copies of read_wait select the output data, one per 64 bits, because a
+  // single flip-flop cannot drive 512 loads in time. Each copy holds on its
+  // own feedback, so synthesis keeps them apart.
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      data_wait <= '0;
+    else
+      data_wait <= {8{read}} | (data_wait & {8{!out_ready}});
   end
 
   // Nothing is read while nothing is stored, so the store stays empty when
@@ -142,7 +153,10 @@ module so_line_store (
   // Output
   // ---------------------------------------------------------------------------
   assign out_valid = read_wait | (in_valid & !stored & !read_wait);
-  assign out_data  = read_wait ? sram_rdata : in_data;
+  for (genvar g = 0; g < 8; g++) begin : g_out
+    assign out_data[64*g +: 64] = data_wait[g] ? sram_rdata[64*g +: 64] : in_data[64*g +: 64];
+  end
+
   assign {out_addr, out_strb} = read_wait ? read_tag : {in_addr, in_strb};
 
 endmodule

@@ -66,9 +66,15 @@ module so_reorder
   logic [3:0]       head_match;
   logic [3:0][1:0]  head_nvert;
   logic [3:0]       head_ready;
+  logic [3:0]       head_busy;
   logic [3:0][36:0] head_meta;
   logic [3:0]       pop;
   logic             start;
+  logic             open;
+  logic             word_room;
+  logic             draw_valid;
+  logic             draw_left_one;
+  logic             next_valid;
   logic [4:0][511:0] chain;
 
   assign chain[0] = '0;
@@ -89,17 +95,22 @@ module so_reorder
       .part_nvert (out_nvert[n]),
       .part_last  (out_last[n]),
       .credit     (out_credit[n]),
-      .expect_seq  (expect_seq),
-      .expect_plus (expect_plus),
-      .advance     (start),
-      .restart     (draw_load),
-      .recheck     (stale_q),
+      .expect_seq    (expect_seq),
+      .expect_plus   (expect_plus),
+      .recheck       (stale_q),
+      .open          (open),
+      .word_room     (word_room),
+      .draw_valid    (draw_valid),
+      .draw_left_one (draw_left_one),
+      .next_valid    (next_valid),
+      .peer_match    (head_match),
+      .peer_ready    (head_ready),
+      .peer_busy     (head_busy),
       .head_match (head_match[n]),
       .head_nvert (head_nvert[n]),
       .head_ready (head_ready[n]),
+      .head_busy  (head_busy[n]),
       .head_meta  (head_meta[n]),
-      .pop        (pop[n]),
-      .pop_start  (start),
       .chain_in   (chain[POS]),
       .chain_out  (chain[POS+1])
     );
@@ -108,12 +119,9 @@ module so_reorder
   // ---------------------------------------------------------------------------
   // Draw queue: current draw and one waiting
   // ---------------------------------------------------------------------------
-  logic        draw_valid;
   logic        draw_set;
   logic [31:0] draw_left;
-  logic        draw_left_one;
   logic        draw_first;
-  logic        next_valid;
   logic        next_set;
   logic [15:0] next_first_seq;
   logic [31:0] next_count;
@@ -177,13 +185,11 @@ module so_reorder
   // Selection: start the expected primitive, then read its words in order
   // ---------------------------------------------------------------------------
   logic                 in_prim;
-  logic [3:0]           current;
   logic                 prim_draw_last;
   logic                 pop_d1;
   logic [36:0]          meta_d1;
   logic [$clog2(WORD_SLOTS+1)-1:0] word_count_q;
   logic [$clog2(DESC_SLOTS+1)-1:0] desc_count_q;
-  logic                 word_room;
   logic                 desc_room;
   logic [3:0]           startable;
   logic [3:0]           start_pick;
@@ -195,25 +201,20 @@ module so_reorder
   assign word_room = (32'(word_count_q) + 32'(pop_d1)) < WORD_SLOTS;
   assign desc_room = 32'(desc_count_q) < DESC_SLOTS;
 
+  // the queues take the same decision from the same flags
+  assign open      = draw_valid & !stale_q & word_room & desc_room;
+  assign in_prim   = head_busy != '0;
   assign startable = head_match & head_ready;
-
-  always_comb begin
-    start_pick = '0;
-    for (int n = 3; n >= 0; n--)
-      if (startable[n])
-        start_pick = 4'b0001 << n;
-  end
-
-  assign start = draw_valid & !stale_q & !in_prim & word_room & desc_room & (startable != '0);
+  assign start     = open & !in_prim & (startable != '0);
 
   always_comb begin
     if (start)
-      pop = start_pick;
-    else if (in_prim && word_room)
-      pop = current & head_ready;
+      start_pick = startable;
     else
-      pop = '0;
+      start_pick = '0;
   end
+
+  assign pop = start_pick | (head_busy & head_ready & {4{word_room}});
 
   assign any_pop = pop != '0;
 
@@ -230,24 +231,17 @@ module so_reorder
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      in_prim <= 1'b0;
       pop_d1  <= 1'b0;
       drained <= 1'b0;
     end else begin
-      if (start)
-        in_prim <= !pop_last;
-      else if (any_pop && pop_last)
-        in_prim <= 1'b0;
       pop_d1  <= any_pop;
       drained <= any_pop & pop_last & (start ? draw_left_one : prim_draw_last);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      current        <= start_pick;
+    if (start)
       prim_draw_last <= draw_left_one;
-    end
     if (any_pop)
       meta_d1 <= pop_meta;
   end

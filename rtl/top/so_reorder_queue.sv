@@ -20,15 +20,20 @@ module so_reorder_queue
 
   input  logic [15:0]  expect_seq,
   input  logic [15:0]  expect_plus,
-  input  logic         advance,
-  input  logic         restart,
   input  logic         recheck,
+  input  logic         open,
+  input  logic         word_room,
+  input  logic         draw_valid,
+  input  logic         draw_left_one,
+  input  logic         next_valid,
+  input  logic [3:0]   peer_match,
+  input  logic [3:0]   peer_ready,
+  input  logic [3:0]   peer_busy,
   output logic         head_match,
   output logic [1:0]   head_nvert,
   output logic         head_ready,
+  output logic         head_busy,
   output logic [36:0]  head_meta,
-  input  logic         pop,
-  input  logic         pop_start,
 
   input  logic [511:0] chain_in,
   output logic [511:0] chain_out
@@ -84,16 +89,15 @@ module so_reorder_queue
   logic         src_stage;
 
   logic sram_busy;
+  logic pop;
+  logic pop_start;
   logic pop_sram;
   logic pop_stage;
   logic pop_land;
   logic write_stage;
-  logic write_land;
   logic sram_write;
   logic stage_load;
   logic keep_land;
-
-  assign sram_busy = sram_count != '0;
 
   assign pop_sram  = pop & sram_busy;
   assign pop_stage = pop & !sram_busy & staged;
@@ -102,12 +106,51 @@ module so_reorder_queue
   // a read blocks the port, so a staged word and a landed word cannot both wait
   assign head_ready = sram_busy ? !(staged & land_valid) : (staged | land_valid);
 
+  // ---------------------------------------------------------------------------
+  // Start and pop
+  // ---------------------------------------------------------------------------
+  // Every queue repeats the start decision from the registered flags of all
+  // four, so that no cross-queue selection lies ahead of its own pop. No
+  // priority is needed because sequence numbers are unique across clusters,
+  // and at most one queue matches.
+  logic in_prim;
+  logic start_any;
+  logic restart;
+
+  assign in_prim   = peer_busy != '0;
+  assign pop_start = open & !in_prim & head_match & head_ready;
+  assign pop       = pop_start | (head_busy & word_room & head_ready);
+  assign start_any = open & !in_prim & ((peer_match & peer_ready) != '0);
+  assign restart   = next_valid & (!draw_valid | (start_any & draw_left_one));
+
+  // busy from the start of this queue's primitive to the pop of its last word
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      head_busy <= 1'b0;
+    else if (pop_start)
+      head_busy <= !head_meta[0];
+    else if (pop && head_meta[0])
+      head_busy <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Moves between SRAM, staging and landing registers
+  // ---------------------------------------------------------------------------
   assign write_stage = !pop & staged;
-  assign write_land  = land_valid & ((pop_stage) | (!pop & !staged));
-  assign sram_write  = write_stage | write_land;
+  assign sram_write  = pop ? (!sram_busy & staged & land_valid) : (staged | land_valid);
 
   assign stage_load = (pop_sram & land_valid) | pop_land | (write_stage & land_valid);
   assign keep_land  = land_valid & !pop_land;
+
+  // Stepped counts are formed from registers, so that the pop only selects
+  // one of them.
+  logic [6:0] sram_count_up;
+  logic [6:0] sram_count_down;
+  logic       sram_one;
+
+  assign sram_count_up   = sram_count + 7'd1;
+  assign sram_count_down = sram_count - 7'd1;
+  assign sram_one        = sram_count == 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -115,6 +158,7 @@ module so_reorder_queue
       rd_ptr     <= '0;
       rd_hot     <= 64'd1;
       sram_count <= '0;
+      sram_busy  <= 1'b0;
       staged     <= 1'b0;
       src_sram   <= 1'b0;
       src_stage  <= 1'b0;
@@ -125,7 +169,13 @@ module so_reorder_queue
         rd_ptr <= rd_ptr + 6'd1;
         rd_hot <= {rd_hot[62:0], rd_hot[63]};
       end
-      sram_count <= sram_count + {6'd0, sram_write} - {6'd0, pop_sram};
+      if (pop_sram) begin
+        sram_count <= sram_count_down;
+        sram_busy  <= !sram_one;
+      end else if (sram_write) begin
+        sram_count <= sram_count_up;
+        sram_busy  <= 1'b1;
+      end
       staged     <= (pop_sram & (staged | land_valid)) | (write_stage & land_valid);
       src_sram   <= pop_sram;
       src_stage  <= pop_stage | pop_land;
@@ -231,8 +281,13 @@ module so_reorder_queue
   logic        desc_push;
   logic        desc_pop;
 
-  assign desc_push = keep_land & land_first;
-  assign desc_pop  = pop & pop_start & (sram_busy | staged);
+  logic [6:0] desc_count_up;
+  logic [6:0] desc_count_down;
+
+  assign desc_push       = keep_land & land_first;
+  assign desc_count_up   = desc_count + 7'd1;
+  assign desc_count_down = desc_count - 7'd1;
+  assign desc_pop  = pop_start & (sram_busy | staged);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_desc
     logic        desc_clk;
@@ -261,7 +316,10 @@ module so_reorder_queue
         desc_wr <= desc_wr + 6'd1;
       if (desc_pop)
         desc_next_hot <= {desc_next_hot[62:0], desc_next_hot[63]};
-      desc_count <= desc_count + {6'd0, desc_push} - {6'd0, desc_pop};
+      if (desc_push && !desc_pop)
+        desc_count <= desc_count_up;
+      else if (desc_pop && !desc_push)
+        desc_count <= desc_count_down;
     end
   end
 
@@ -339,7 +397,7 @@ module so_reorder_queue
 
     if (restart)
       match_next = 1'b0;
-    else if (!advance)
+    else if (!start_any)
       match_next = match_hold;
     else if (pop && (sram_busy || staged))
       match_next = match_pop;
