@@ -1162,7 +1162,9 @@ module tropea_so_tb;
     rst_n = 1'b0;
     reset_release_at = 8;
     reset_was_idle = 1'b0;
-    drivers_stopped = 1'b0;
+    // Offer no traffic until the release edge, because the design's ready
+    // outputs are undefined until reset has acted at edge k + A.
+    drivers_stopped = 1'b1;
     l2_reset = 1'b1;
     cmd_valid = 1'b0;
     cmd_data = 64'h0;
