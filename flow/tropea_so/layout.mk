@@ -14,11 +14,18 @@
 # spine. The width keeps the outline at 1.6:1, and the extra width widens
 # the east zone of the combiner. The east pair keeps an 8.3 um channel to
 # the west pair (partition width 170.1 um).
+#
+# Between each partition and its die edge lies a strip of 4.86 um (the plan
+# allows 5), which leaves eight rows beyond the partition's halo for the
+# buffers of the cluster ports, whose pins stand over the partition pins.
+# With a 2.16 um strip (run top-7) there were no rows, the port buffers stood
+# tens of um away and a third of the global route's overflow lay in the
+# strips. The die is 5.4 um taller for it.
 export DIE_WIDTH             = 649.728
-export DIE_HEIGHT            = 406.08
+export DIE_HEIGHT            = 411.48
 export CORE_MARGIN           = 0.54
 export MACRO_HALO            = 2.0
-export PARTITION_EDGE_GAP    = 2.16
+export PARTITION_EDGE_GAP    = 4.86
 export PARTITION_WEST_X      = 70.0
 export PARTITION_EAST_X      = 248.4
 export LINE_STORE_OFFSET     = 28.0
