@@ -131,24 +131,16 @@ foreach group $groups {
     }
     set order [concat $leading $rest]
 
-    # The block's chain goes in where the order passes its scan pins
+    # The block's chain leads, so that its scan input stays on the scan_in
+    # port that the RTL gives it. Stitched in the middle, a block's scan
+    # inputs differ from the synthesised netlist, which equivalence reads as
+    # a changed function.
     if {[llength $hardened]} {
       set macro [lindex $hardened $group_index]
       set pin_in  "scan_in\[$stripe\]"
       set pin_out "scan_out\[$stripe\]"
       lassign [element_location $macro $pin_in] x y
-      set nearest 0
-      set best -1
-      set index 0
-      foreach element $order {
-        set distance [expr {abs([lindex $element 0] - $x) + abs([lindex $element 1] - $y)}]
-        if {$best < 0 || $distance < $best} {
-          set best $distance
-          set nearest $index
-        }
-        incr index
-      }
-      set order [linsert $order [expr {max($nearest, [llength $leading])}] [list $x $y $macro $pin_in $macro $pin_out]]
+      set order [linsert $order 0 [list $x $y $macro $pin_in $macro $pin_out]]
     }
     lappend chains $order
   }
@@ -159,7 +151,9 @@ foreach group $groups {
 set flop_flavour [lindex [split [[[lindex $elements 0 2] getMaster] getName] _] end]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$flop_flavour]
 
-# Net driven by a port, made if the port has none
+# Net driven by a port, made if the port has none. Where the port has its
+# own buffer, the chain starts at the buffer's output: joined ahead of it,
+# the buffer is left without a load, and repair later removes it.
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -167,6 +161,20 @@ proc port_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "${name}_net"]
     $bterm connect $net
+    return $net
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    set output [$buffer findITerm Y]
+    if {[string match BUF* [[$buffer getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      return [$output getNet]
+    }
   }
   return $net
 }
