@@ -7,7 +7,7 @@ import os
 from . import layout
 from . import packets
 from .stream_out import (StreamOut, Primitive, CTRL_SEND, CTRL_PAUSE,
-                         CTRL_SPURIOUS_RESPONSE, CTRL_STALL_AXI)
+                         CTRL_SPURIOUS_RESPONSE, CTRL_STALL_AXI, CTRL_IDLE_WINDOW)
 
 # params.hex: 0 magic, 1 command words, 2 lines in lines.hex, 3 counter lines,
 # 4 image checksum, 5 image bytes, 6 sampled image, 7 watchdog cycles, 8 salt,
@@ -114,6 +114,9 @@ class Case:
 
     def stall_axi(self, cycles):
         self.next_control = (CTRL_STALL_AXI, cycles)
+
+    def idle_window(self, lines):
+        self.next_control = (CTRL_IDLE_WINDOW, lines)
 
     def wait(self, cluster, cycles):
         self.pending_wait[cluster] += cycles

@@ -527,6 +527,16 @@ def barriers():
     case.flush()
     case.counter_write(counters.next())
 
+    # The AXI port held from a draw's start, with every earlier response
+    # returned, until the draw's 48 lines are queued, then released. Each
+    # primitive fills one whole line, so no partial line is left behind.
+    case.setup(0, 1, regions.take(0x1000), 0x1000)
+    case.declare(0xA0, [entry(0, a) for a in range(4)], [64, 0, 0, 0])
+    case.idle_window(48)
+    case.draw(0xA0, sequence, round_robin(48, 1, 4))
+    case.flush()
+    case.counter_write(counters.next())
+
     case.policy.update(RANDOM_POLICY)
     case.watchdog = 40000
     return case

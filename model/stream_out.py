@@ -15,6 +15,7 @@ CTRL_SEND = 0
 CTRL_PAUSE = 1
 CTRL_SPURIOUS_RESPONSE = 2
 CTRL_STALL_AXI = 3
+CTRL_IDLE_WINDOW = 4
 
 
 def dword_value(salt, cluster, index, vertex, attribute, component):

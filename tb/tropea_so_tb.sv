@@ -17,10 +17,20 @@ module tropea_so_tb;
   localparam int QUEUE        = 64;
   localparam int RESET_CYCLES = 6;
   localparam int LATENCY_A    = 3;
+  localparam int RULES        = 20;
+  localparam int STALL_MARGIN = 200;
+  localparam int SETTLE       = 16;
 
-  localparam int CTRL_PAUSE     = 1;
-  localparam int CTRL_SPURIOUS  = 2;
-  localparam int CTRL_STALL_AXI = 3;
+  localparam int CTRL_PAUSE       = 1;
+  localparam int CTRL_SPURIOUS    = 2;
+  localparam int CTRL_STALL_AXI   = 3;
+  localparam int CTRL_IDLE_WINDOW = 4;
+
+  localparam int WINDOW_OFF     = 0;
+  localparam int WINDOW_ARMED   = 1;
+  localparam int WINDOW_STALLED = 2;
+  localparam int WINDOW_DRAIN   = 3;
+  localparam int WINDOW_SETTLED = 4;
 
   localparam int TRIGGER_RESET_BUSY      = 1;
   localparam int TRIGGER_RESET_IDLE      = 2;
@@ -279,6 +289,7 @@ module tropea_so_tb;
   logic        spurious_request;
   int          words_left;
   logic        draw_started [0:65535];
+  logic        beat_seen    [0:65535];
 
   // cluster drivers
   int          cl_run       [0:3];
@@ -289,6 +300,14 @@ module tropea_so_tb;
   logic        cl_loaded    [0:3];
   int          cl_early     [0:3];
   logic [15:0] cl_early_draw[0:3];
+
+  // idle window around a stalled draw
+  int           window_state;
+  logic [15:0]  window_draw;
+  int           window_lines;
+  int           window_base;
+  int           window_count;
+  logic         window_stall;
 
   // L2 model
   logic [39:0]  aw_queue   [0:QUEUE-1];
@@ -348,8 +367,8 @@ module tropea_so_tb;
   // ===========================================================================
   // Reporting
   // ===========================================================================
-  int    kind_errors  [0:15];
-  string kind_message [0:15];
+  int    kind_errors  [0:RULES-1];
+  string kind_message [0:RULES-1];
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -441,8 +460,10 @@ module tropea_so_tb;
     end
     for (int i = 0; i < int'(params[24]); i++)
       lossy_index[lossy_lines[i][595:582]] = i;
-    for (int i = 0; i < 65536; i++)
+    for (int i = 0; i < 65536; i++) begin
       draw_started[i] = 1'b0;
+      beat_seen[i] = 1'b0;
+    end
 
     salt = params[8][2:0];
     phase_count = int'(params[17]);
@@ -560,6 +581,7 @@ module tropea_so_tb;
       else
         cl_early[c] = 1;
       cl_early_draw[c] = cl_draw[c];
+      beat_seen[cl_draw[c]] = 1'b1;
       if (cl_early[c] > 2)
         fail($sformatf("cluster %0d took a third beat of draw %04h before its draw start", c, cl_draw[c]));
       if (c == 0)
@@ -621,6 +643,8 @@ module tropea_so_tb;
       end
       if (int'(command_entry[79:76]) == CTRL_STALL_AXI)
         stall_until = cycle + int'(command_entry[75:64]);
+      if (int'(command_entry[79:76]) == CTRL_IDLE_WINDOW)
+        open_window(cmd_data[47:32], int'(command_entry[75:64]));
       command_index = command_index + 1;
       command_gate_done = 1'b0;
       command_pause = -1;
@@ -631,7 +655,7 @@ module tropea_so_tb;
       cmd_valid <= 1'b0;
     end else if (cmd_valid && !taken) begin
       cmd_valid <= 1'b1;
-    end else if (command_index >= command_end) begin
+    end else if (command_index >= command_end || (window_state != WINDOW_OFF && words_left == 0)) begin
       cmd_valid <= 1'b0;
     end else begin
       command_entry = commands[command_index];
@@ -651,6 +675,9 @@ module tropea_so_tb;
           end else if (command_pause == 1 && !spurious_request && !b_spurious) begin
             command_gate_done = 1'b1;
           end
+        end else if (kind == CTRL_IDLE_WINDOW) begin
+          if (axi_quiet() && axi_idle)
+            command_gate_done = 1'b1;
         end else begin
           command_gate_done = 1'b1;
         end
@@ -829,7 +856,7 @@ module tropea_so_tb;
     // ready policy
     random_aw = next_random(random_aw);
     random_w = next_random(random_w);
-    if (l2_reset || cycle < stall_until) begin
+    if (l2_reset || cycle < stall_until || window_stall) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
     end else if (phase_trigger() == TRIGGER_RESET_BUSY) begin
@@ -1040,6 +1067,78 @@ module tropea_so_tb;
   endtask
 
   // ===========================================================================
+  // Idle window around a stalled draw
+  // ===========================================================================
+  // The port is held from the draw start until every beat of the draw has
+  // been taken and STALL_MARGIN cycles more, far beyond the pipeline's depth,
+  // so every line of the draw is complete when the port is released. From
+  // then on axi_idle must stay low until the last of those lines has its
+  // response, and be high in the cycle after it.
+  task automatic open_window(input logic [15:0] draw, input int lines);
+    window_draw = draw;
+    window_lines = lines;
+    window_base = data_writes;
+    window_count = 0;
+    window_stall = 1'b1;
+    window_state = beat_seen[draw] ? WINDOW_STALLED : WINDOW_ARMED;
+  endtask
+
+  task automatic check_window();
+    logic        beats_left;
+    logic        drained;
+    logic [95:0] word;
+    case (window_state)
+      WINDOW_ARMED: begin
+        if (beat_seen[window_draw])
+          window_state = WINDOW_STALLED;
+        else if (axi_idle !== 1'b1)
+          fail_rule(16, "axi_idle low before any beat of the stalled draw was taken");
+      end
+
+      WINDOW_STALLED: begin
+        beats_left = 1'b0;
+        for (int c = 0; c < 4; c++) begin
+          if (cl_run[c] < run_end[c]) begin
+            word = run_word(c, cl_run[c]);
+            if (word[31:16] == window_draw)
+              beats_left = 1'b1;
+          end
+        end
+        if (!beats_left)
+          window_count = window_count + 1;
+        if (window_count > STALL_MARGIN) begin
+          if (axi_awvalid !== 1'b1 || axi_wvalid !== 1'b1)
+            fail("no line offered at the end of the AXI stall");
+          window_state = WINDOW_DRAIN;
+          window_stall = 1'b0;
+          window_count = 0;
+        end
+      end
+
+      WINDOW_DRAIN, WINDOW_SETTLED: begin
+        drained = data_writes - window_base >= window_lines && axi_quiet();
+        if (data_writes - window_base > window_lines)
+          fail_rule(17, $sformatf("%0d lines written behind the AXI stall, expected %0d",
+                                  data_writes - window_base, window_lines));
+        if (!drained) begin
+          if (axi_idle !== 1'b0)
+            fail_rule(18, $sformatf("axi_idle high with %0d of %0d lines behind the AXI stall written",
+                                    data_writes - window_base, window_lines));
+        end else begin
+          if (axi_idle !== 1'b1)
+            fail_rule(19, "axi_idle low after the last response behind the AXI stall");
+          window_state = WINDOW_SETTLED;
+          window_count = window_count + 1;
+          if (window_count >= SETTLE)
+            window_state = WINDOW_OFF;
+        end
+      end
+
+      default: ;
+    endcase
+  endtask
+
+  // ===========================================================================
   // Reset sequencing
   // ===========================================================================
   task automatic start_reset(input logic idle);
@@ -1048,6 +1147,8 @@ module tropea_so_tb;
     reset_was_idle = idle;
     drivers_stopped = 1'b1;
     l2_reset = 1'b1;
+    window_state = WINDOW_OFF;
+    window_stall = 1'b0;
     lossy_closed = params[39 + 8 * phase] == 0;
     clear_l2();
     cmd_valid <= 1'b0;
@@ -1055,8 +1156,10 @@ module tropea_so_tb;
     axi_awready <= 1'b0;
     axi_wready <= 1'b0;
     axi_bvalid <= 1'b0;
-    for (int i = 0; i < 65536; i++)
+    for (int i = 0; i < 65536; i++) begin
       draw_started[i] = 1'b0;
+      beat_seen[i] = 1'b0;
+    end
     $display("reset at edge %0d (%s)", cycle + 1, idle ? "idle" : "busy");
   endtask
 
@@ -1110,7 +1213,7 @@ module tropea_so_tb;
   initial begin
     errors = 0;
     cycle = 0;
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < RULES; i++)
       kind_errors[i] = 0;
     load_case();
     random_command = 32'h1234567 ^ seed;
@@ -1135,6 +1238,8 @@ module tropea_so_tb;
     expect_first_command = 1'b1;
     full_rate = 1'b0;
     stall_until = 0;
+    window_state = WINDOW_OFF;
+    window_stall = 1'b0;
     spurious_request = 1'b0;
     error_line_done = 1'b0;
     lossy_closed = 1'b0;
@@ -1200,6 +1305,7 @@ module tropea_so_tb;
     rst_sampled = rst_n;
 
     check_ports(edge_number);
+    check_window();
     drive_position(edge_number);
 
     // reset release, drivers restart at edge m
@@ -1270,7 +1376,7 @@ module tropea_so_tb;
 
     if (finishing) begin
       final_checks();
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < RULES; i++)
         if (kind_errors[i] > 3)
           $display("ERROR [%s]: %0d times in all: %s", test_name, kind_errors[i], kind_message[i]);
       $display("FIGURE cycles %0d", cycle);
