@@ -62,3 +62,34 @@ feeds ``axi_idle``. The AXI master's outstanding count is nearly always
 nonzero whenever a line is stored, so ``axi_idle`` stays low either way, and
 no test yet holds a line in the store with no write outstanding. It is a
 listed miss until such a test is written.
+
+On the RTL of the second timing pass (commit "Decide each reorder queue's
+start from registered flags") the draw still holds the line-store mutant,
+and the same four mutants survive. The barriers run was then given an idle
+window. The AXI port is held from the start of a draw of 48 whole lines,
+with every earlier response returned, until all the draw's beats are taken
+and 200 cycles more, so every line is queued when the port is released.
+``axi_idle`` is checked in every cycle, and must be low until the last of
+those lines has its response and high in the cycle after it. The window
+passes on the design and fails on an ``axi_idle`` that rises one cycle late,
+which every other run lets through.
+
+The window does not catch the line-store mutant, and no test at the ports
+can. The line store takes a line only while the AXI master refuses one,
+which happens only with the master's skid line full or 32 lines
+outstanding. The master's count of accepted lines without a response is
+therefore at least two when the store takes a line, and does not reach zero
+before the store's last line has been accepted, so that count alone keeps
+``axi_idle`` low. The store's early empty flag adds nothing to ``axi_idle``,
+and with ``empty_next`` tied high every run still passes. The mutant remains
+a survivor with this reason.
+
+The following table gives the top's figures on both revisions, the second
+from the commit that added the window.
+
+===================== ======================= ============ ==================
+Level                 Top RTL                 All modules  Control logic
+===================== ======================= ============ ==================
+tropea_so             handshakes registered   29 of 30     17 of 20
+tropea_so             second timing pass      29 of 30     17 of 20
+===================== ======================= ============ ==================
