@@ -18,24 +18,198 @@ set_wire_rc -clock -layer M5
 
 # The tree builder puts macros on a tree of their own, which clocks them far
 # ahead of their registers. Their clock pins are taken off before the tree
-# and tapped from the register tree after it. Hardened partitions stay on
-# the tree as sinks, whose insertion delay comes from their timing view.
-set macro_masters "*"
-if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
-  set macro_masters $::env(MACRO_CLOCK_MASTERS)
+# and tapped from the register tree after it. MACRO_CLOCK_MASTERS names the
+# masters so treated, each with its lead on its registers (ps) and the reach
+# of its tap (um).
+set macro_settings [dict create]
+foreach {pattern lead reach} $::env(MACRO_CLOCK_MASTERS) {
+  dict set macro_settings $pattern [list $lead $reach]
 }
 set macro_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match $macro_masters [$master getName]]} {
+  if {![$master isBlock]} {
+    continue
+  }
+  set setting ""
+  dict for {pattern values} $macro_settings {
+    if {[string match $pattern [$master getName]]} {
+      set setting $values
+    }
+  }
+  if {$setting eq ""} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] eq $::env(MACRO_CLOCK_PIN)} {
-      lappend macro_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
+      lappend macro_clocks [list $iterm [$iterm getNet] {*}$setting]
     }
   }
+}
+
+# The registers each macro is timed against, found before the netlist
+# changes. An SRAM's are those that drive its inputs; a partition's are also
+# those that capture its outputs.
+sta::worst_slack_cmd max
+set macro_registers [dict create]
+foreach macro $macro_clocks {
+  set inst [[lindex $macro 0] getInst]
+  set name [$inst getName]
+  set cell [get_cells $name]
+  set cells [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] \
+    -startpoints_only -only_cells -flat]
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    lappend cells {*}[get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] \
+      -endpoints_only -only_cells -flat]
+  }
+  set registers {}
+  foreach cell $cells {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {$clock_pin ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+      lappend registers $cell
+    }
+  }
+  dict set macro_registers $name $registers
+}
+foreach macro $macro_clocks {
+  [lindex $macro 0] disconnect
+}
+
+# =============================================================================
+# Repeaters off the clock net
+# =============================================================================
+
+# Repair before the tree treats the clock as a signal and strings repeaters
+# from the port (four in 244 ps at the top, run top-7). They are taken off so
+# that the tree starts at the port.
+set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+set clock_net [[$block findBTerm $clock_port] getNet]
+set repeaters 0
+set found 1
+while {$found} {
+  set found 0
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    $iterm disconnect
+    if {$output_net ne "NULL"} {
+      foreach load [$output_net getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $clock_net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      odb::dbNet_destroy $output_net
+    }
+    incr repeaters
+    set found 1
+    break
+  }
+}
+puts "clock net repeaters removed: $repeaters"
+
+# =============================================================================
+# Clock gates split by place
+# =============================================================================
+
+# A clock gate that drives hundreds of registers across the die gets a
+# subtree of its own, so its clock pin is reached 150 to 250 ps before its
+# registers and its enable path loses that much. Each gate is copied once
+# for every group of at most CLOCK_GATE_SINKS registers near each other, and
+# each copy stands among its group, which leaves one short net below it.
+proc split_sinks {sinks limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat \
+    [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+    [split_sinks [lrange $sorted $first end] $limit]]
+}
+
+proc group_centre {group} {
+  set x 0.0
+  set y 0.0
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]]
+}
+
+set gate_copies 0
+set gate_limit 0
+if {[info exists ::env(CLOCK_GATE_SINKS)] && $::env(CLOCK_GATE_SINKS) ne ""} {
+  set gate_limit $::env(CLOCK_GATE_SINKS)
+}
+if {$gate_limit > 0} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set groups [split_sinks $sinks $gate_limit]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set index 0
+    foreach group $groups {
+      lassign [group_centre $group] x y
+      if {$index == 0} {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ne "GCLK" && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr gate_copies
+      incr index
+    }
+  }
+  global_connect
+  set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
+  detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+  puts "clock gates: $gate_copies copies, at most $gate_limit registers each"
 }
 
 # =============================================================================
@@ -52,6 +226,7 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none \
+  {*}$::env(CTS_EXTRA_ARGS) \
   -repair_clock_nets
 
 set ::clock_tree_built 1
@@ -139,24 +314,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Each macro hangs on the tree net whose arrival is closest to the lead
-# below the mean arrival of the registers that drive its inputs, among the
-# nets with a pin near its clock pin. A few ps of wire are not counted.
-set lead $::env(MACRO_CLOCK_LEAD)
-set reach [expr {$::env(MACRO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+# Each macro hangs on the tree net whose arrival is closest to its lead
+# below the mean arrival of its registers, among the nets with a pin near
+# its clock pin. A partition's lead is its own insertion delay. A few ps of
+# wire are not counted.
 set macro_report {}
-foreach pair $macro_clocks {
-  lassign $pair iterm old_net
+foreach macro $macro_clocks {
+  lassign $macro iterm old_net lead reach
+  set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
   set inst [$iterm getInst]
   set name [$inst getName]
-  set inputs [get_pins -quiet $name/* -filter "direction == input"]
-  set writers {}
-  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-    if {$clock_pin ne "" && ![string match ICG* [get_property $cell ref_name]]} {
-      lappend writers $cell
-    }
-  }
+  set writers [dict get $macro_registers $name]
   set writer_latency [mean_latency $writers]
   set target [expr {$writer_latency - $lead}]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -183,9 +351,16 @@ foreach pair $macro_clocks {
   }
   lassign $best miss net latency
   $iterm connect $net
-  lappend macro_report [format "%-40s writers %4d at %6.1f ps, tapped on %-28s at %6.1f ps" \
-    $name [llength $writers] $writer_latency [$net getName] $latency]
+  lappend macro_report [format "%-40s registers %5d at %6.1f ps, target %6.1f ps, tapped on %-28s at %6.1f ps" \
+    $name [llength $writers] $writer_latency $target [$net getName] $latency]
 }
+foreach line $macro_report {
+  puts $line
+}
+
+# A tap far from its macro leaves a long clock wire, which gets repeaters.
+estimate_parasitics -placement
+repair_clock_nets
 estimate_parasitics -placement
 
 # The tree before repair, so that repair can be tried again without it
@@ -202,8 +377,12 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # lie in the clock structure, which repair cannot mend.
 set before [llength [$block getInsts]]
 if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
+  set setup_passes {}
+  if {[info exists ::env(SETUP_REPAIR_PASSES)] && $::env(SETUP_REPAIR_PASSES) ne ""} {
+    set setup_passes [list -max_passes $::env(SETUP_REPAIR_PASSES)]
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization
+    -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization {*}$setup_passes
 
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

@@ -71,8 +71,12 @@ if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
   # incremental router took over 12 minutes on the 758 buffers that
   # repair_design added, where a full route takes 3.
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set setup_passes {}
+  if {[info exists ::env(SETUP_REPAIR_PASSES)] && $::env(SETUP_REPAIR_PASSES) ne ""} {
+    set setup_passes [list -max_passes $::env(SETUP_REPAIR_PASSES)]
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization
+    -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization {*}$setup_passes
 
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

@@ -12,11 +12,12 @@ export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 
 # Bank clock pins are tapped from the register tree about 40 ps ahead of
-# the registers that drive them, since every bank input needs about 50 ps
-# of hold.
+# the registers that drive them, from a net within 60 um, since every bank
+# input needs about 50 ps of hold.
+export MACRO_CLOCK_MASTERS  = fakeram_256x128 40 60
 export MACRO_CLOCK_PIN      = clk
-export MACRO_CLOCK_LEAD     = 40
-export MACRO_CLOCK_REACH    = 60
+export CLOCK_GATE_SINKS     =
+export CTS_EXTRA_ARGS       =
 
 export HOLD_SLACK_MARGIN    = 5
 export HOLD_BUFFER_PERCENT  = 20

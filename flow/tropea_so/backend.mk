@@ -7,17 +7,34 @@
 # -----------------------------------------------------------------------------
 
 export CTS_ROOT_BUF         = BUFx12_ASAP7_75t_L
-export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE     = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Most of the top's registers are behind clock gates, so the free-running
+# registers lie thinly over the die, and clusters of 24 within 40 um gave
+# leaf nets of up to 110 um with 170 ps leaf buffers. Clusters of 12 within
+# 25 um and BUFx16f on the upper levels halved the negative slack after the
+# tree on run top-7's placement (-986 ns against -1,896 ns); clusters of 8
+# with BUFx24 were worse (-1,448 ns). The gates themselves are clustered the
+# same way.
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 25
 
-# The SRAMs are tapped from the register tree about 40 ps ahead of the
-# registers that write them. The partitions stay on the tree as sinks,
-# whose insertion delay comes from their timing views.
-export MACRO_CLOCK_MASTERS  = fakeram7_64x256
+# Macro clock pins come off the tree and are tapped from the register tree
+# after it: the SRAMs 40 ps ahead of the registers that write them from a net
+# within 40 um, the partitions ahead of the registers they exchange words
+# with by their own mean register latency (326.8 ps at SS on the routed
+# partition, run cluster-13). The partitions take an early net within
+# 200 um, since the nets within 80 um of their clock pins arrive up to
+# 127 ps late. Built on the tree, the partitions got a chain of delay
+# buffers ahead of the top's registers, which left those about 1.2 ns deep
+# (run top-7).
+export MACRO_CLOCK_MASTERS  = fakeram7_64x256 40 40 so_cluster 327 200
 export MACRO_CLOCK_PIN      = clk
-export MACRO_CLOCK_LEAD     = 40
-export MACRO_CLOCK_REACH    = 40
+
+# Clock gates are copied for every 32 registers near each other, so that no
+# gate has a subtree of its own (up to 564 registers across 370 um in run
+# top-7, whose gate enables then lost about 250 ps).
+export CLOCK_GATE_SINKS     = 32
+export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -balance_levels
 
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 20
