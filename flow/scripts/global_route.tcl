@@ -6,6 +6,7 @@ set build $::env(FLOW_BUILD)
 set design_input $build/7_cts.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
+source flow/scripts/port_nets.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -71,6 +72,9 @@ if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
   # incremental router took over 12 minutes on the 758 buffers that
   # repair_design added, where a full route takes 3.
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # Port nets held, so that buffer removal keeps every port buffer
+  keep_port_buffers $block 1
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization
 
@@ -78,6 +82,7 @@ if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_utilization $utilization -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+  keep_port_buffers $block 0
 
   detailed_placement -max_displacement $displacement
   global_connect
