@@ -3,7 +3,7 @@
 # =============================================================================
 
 set build $::env(FLOW_BUILD)
-set design_input $build/9_drt.odb
+set design_input $build/9_eco.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 set_propagated_clock [all_clocks]

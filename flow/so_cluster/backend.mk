@@ -33,3 +33,20 @@ export GRT_LAYER_ADJUSTMENTS     = {M2 0.20} {M4 0.10}
 export GRT_OVERFLOW_LIMIT        = 50
 export DETAILED_ROUTE_ITERATIONS = 64
 
+
+# -----------------------------------------------------------------------------
+# Repair round after the detailed route
+# -----------------------------------------------------------------------------
+
+# Setup and hold are repaired on extracted parasitics, with margins for the
+# nets that are routed again. Clock sinks more than ECO_CLOCK_REACH um from
+# their leaf driver move to a nearer leaf of the same tree whose arrival is
+# within ECO_CLOCK_SKEW ps. The round is switched off, because its route
+# has not reached a routed database here: with only the touched nets
+# rerouted, the detailed router stopped with DRT-1231 beside a new cell,
+# and with their neighbours as well, the global route overflowed by 216.
+export ECO_REPAIR       = 0
+export ECO_CLOCK_REACH  = 30
+export ECO_CLOCK_SKEW   = 20
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 5

@@ -1,0 +1,470 @@
+# =============================================================================
+# eco.tcl : repair round on the routed layout
+# =============================================================================
+
+set build $::env(FLOW_BUILD)
+set design_input $build/9_drt.odb
+set ::clock_tree_built 1
+source flow/scripts/open.tcl
+source flow/scripts/port_nets.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Level settings, each off or at its default when the level leaves it out
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set repair       [eco_setting ECO_REPAIR 0]
+set clock_reach  [eco_setting ECO_CLOCK_REACH 0]
+set setup_margin [eco_setting ECO_SETUP_MARGIN 0]
+set hold_margin  [eco_setting ECO_HOLD_MARGIN 0]
+set clock_skew   [eco_setting ECO_CLOCK_SKEW 0]
+
+# Extracted parasitics of the detailed route at both corners. The placement
+# estimate stands for every net that the repair changes: with the stored
+# route guides, the resizer's global-route estimate stops with RSZ-0074.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/9_drt.spef
+}
+
+puts [format "before the round: setup %.1f ps at SS, hold %.1f ps at FF, %d slew violations" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+  [sta::max_slew_violation_count]]
+
+# With the round switched off, the routed layout passes through unchanged.
+if {!$repair} {
+  write_db $build/9_eco.odb
+  set stage 9_eco
+  source flow/scripts/report_timing.tcl
+  exit
+}
+
+# =============================================================================
+# State before the round
+# =============================================================================
+
+# Pins of every net and master and place of every cell, to find afterwards
+# the cells to legalise and the nets to route again
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {$iterm getName}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# A signal port whose net reaches anything but one buffer gets a buffer of
+# the master that most port buffers have, placed at the pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set masters [dict create]
+foreach net [port_buffer_nets $block] {
+  dict incr masters [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]
+}
+set port_buffer [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+
+set added_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell ne "" && [$cell is_buffer]} {
+      continue
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set index [llength $added_ports]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  lappend added_ports [$bterm getName]
+}
+puts "port buffers added: [llength $added_ports] $added_ports"
+
+# =============================================================================
+# Clock sinks far from their leaf driver
+# =============================================================================
+
+# The tree builder can cluster a sink with a distant leaf: its clock pin
+# then sees a long wire and a slow edge, and a clock gate there delays its
+# whole branch. Such a sink moves to the leaf of the same tree, within
+# reach, whose driver's arrival is closest to that of its own driver, and
+# stays where it is when that leaf is more than ECO_CLOCK_SKEW ps off. A
+# tree is followed back through buffers and inverters only, so a sink
+# never moves across a clock gate. Macro clock pins keep the taps that the
+# clock tree stage chose for them.
+set ::repeaters [dict create]
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::repeaters $master]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    dict set ::repeaters $master [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+  }
+  return [dict get $::repeaters $master]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![repeater $inst]} {
+      return [$driver getName]
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return [$driver getName]
+    }
+    set net $input
+  }
+}
+
+proc driver_arrival {iterm} {
+  set pin [get_pins -quiet [$iterm getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set total 0.0
+  set count 0
+  dict for {clock corners} $times {
+    if {[dict exists $corners slow]} {
+      set total [expr {$total + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+set moved_sinks {}
+if {$clock_reach > 0} {
+  sta::worst_slack_cmd max
+  set reach [expr {round($clock_reach * $dbu)}]
+
+  # Leaves: clock nets driven by a buffer or an inverter, with their sinks
+  set leaves [dict create]
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![repeater [$driver getInst]]} {
+      continue
+    }
+    set pin [get_pins -quiet [$driver getName]]
+    if {$pin eq "" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![repeater $inst] && ![[$inst getMaster] isBlock]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    dict set leaves [$net getName] [list $net $driver $x $y [tree_root $net]]
+    lappend sinks {*}$loads
+  }
+
+  set emptied [dict create]
+  foreach iterm $sinks {
+    set net [$iterm getNet]
+    lassign [dict get $leaves [$net getName]] net driver driver_x driver_y root
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set arrival [driver_arrival $driver]
+    set best ""
+    dict for {name leaf} $leaves {
+      lassign $leaf other other_driver other_x other_y other_root
+      if {$other_root ne $root || $name eq [$net getName]} {
+        continue
+      }
+      if {abs($x - $other_x) + abs($y - $other_y) > $reach} {
+        continue
+      }
+      set other_arrival [driver_arrival $other_driver]
+      if {$other_arrival eq "" || $arrival eq ""} {
+        continue
+      }
+      set miss [expr {abs($other_arrival - $arrival)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $other $other_arrival]
+      }
+    }
+    if {$best eq "" || [sta::time_sta_ui [lindex $best 0]] > $clock_skew} {
+      puts "no leaf within reach of [$iterm getName] on [$net getName]"
+      continue
+    }
+    lassign $best miss other other_arrival
+    $iterm disconnect
+    $iterm connect $other
+    lappend moved_sinks [$iterm getName]
+    dict set emptied [$net getName] $net
+    sta::worst_slack_cmd max
+    puts [format "clock sink %s moved from %s (%.1f ps) to %s (%.1f ps)" [$iterm getName] \
+      [$net getName] [sta::time_sta_ui $arrival] [$other getName] [sta::time_sta_ui $other_arrival]]
+  }
+
+  # A leaf left without sinks is removed with its driver and the tree
+  # builder's dummy loads, which would otherwise drive nothing.
+  dict for {name net} $emptied {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set dummies {}
+    foreach inst $loads {
+      set driven 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set driven 1
+        }
+      }
+      if {[repeater $inst] && !$driven} {
+        lappend dummies $inst
+      }
+    }
+    if {[llength $dummies] != [llength $loads]} {
+      continue
+    }
+    set driver [[driver_iterm $net] getInst]
+    foreach inst [list {*}$dummies $driver] {
+      puts "removed [$inst getName]"
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+  sta::worst_slack_cmd max
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+set utilization $::env(MAX_UTILIZATION)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+set kept [keep_port_buffers $block 1]
+puts "port nets kept through timing repair: $kept"
+repair_timing -setup -setup_margin $setup_margin \
+  -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization
+
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin \
+  -max_utilization $utilization -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+keep_port_buffers $block 0
+
+# =============================================================================
+# Legalisation of new and resized cells
+# =============================================================================
+
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
+detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# =============================================================================
+# Route of the touched nets
+# =============================================================================
+
+# Nets whose pins changed or that reach a new, resized or moved cell lose
+# their wires and are routed again. The incremental global router stops
+# with GRT-0703 on the guides stored with the routed database, so the
+# global route is run again in full, and the detailed router keeps the
+# wires of every other net.
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# The detailed router reads the kept wires as obstructions, and stopped
+# with DRT-1231 on an unchanged pin beside a new cell that no access point
+# could reach. The nets of every cell within a site pitch or a row of a
+# changed cell are therefore routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] $inst
+}
+set site   [[lindex [$block getRows] 0] getSite]
+set pitch  [$site getWidth]
+set height [$site getHeight]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach neighbour [dict get $rows $y] {
+      set other [$neighbour getBBox]
+      if {[$other xMax] < [$box xMin] - $pitch || [$other xMin] > [$box xMax] + $pitch} {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+}
+
+set wires 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "cells changed: [llength $changed], nets touched: [dict size $touched], wires removed: $wires"
+
+source $::env(FASTROUTE_TCL)
+foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+  lassign $adjustment layer value
+  set_global_routing_layer_adjustment $layer $value
+}
+pin_access
+set congestion $build/logs/9_eco_congestion.rpt
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+  -congestion_report_file $congestion -verbose -allow_congestion
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+}
+if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
+  error "global route overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set violations $build/logs/9_eco_drc.rpt
+detailed_route \
+  -output_drc $violations \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -verbose 1
+check_antennas -report_file $build/logs/9_eco_antennas.rpt
+
+write_db $build/9_eco.odb
+
+# =============================================================================
+# Figures on extracted parasitics
+# =============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/9_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/9_eco.spef
+}
+
+set stage 9_eco
+source flow/scripts/report_timing.tcl
+
+# Markers left by the router
+set markers 0
+if {[file exists $violations]} {
+  set handle [open $violations]
+  set markers [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+set handle [open $build/$stage.figures a]
+puts $handle [format "%-18s %s" grt_overflow $overflow]
+puts $handle [format "%-18s %s" drc $markers]
+puts $handle [format "%-18s %s" port_buffers [llength $added_ports]]
+puts $handle [format "%-18s %s" clock_sinks_moved [llength $moved_sinks]]
+puts $handle [format "%-18s %s" hold_buffers $hold_buffers]
+puts $handle [format "%-18s %s" nets_rerouted [dict size $touched]]
+close $handle
