@@ -22,3 +22,5 @@ top-7,tropea_so,6_dpl,-48.2,-6050.4,-3.9,,,22974.1,48.6,top_spine.rst
 top-7,tropea_so,7_cts,-484.4,-1269514.7,-262.2,,,24208.1,49.1,top_clock_tree.rst
 top-7,tropea_so,8_grt,-581.1,-1649564.1,-205.1,1809,,24208.1,49.1,top_clock_tree.rst
 top-7,tropea_so,10_final,-676.7,-2010851.4,-203.3,,9058,24208.1,49.1,top_clock_tree.rst
+cluster-14,so_cluster,9_eco,,,,18,340,,,cluster_eco.rst
+cluster-15,so_cluster,9_eco,,,,216,,,,cluster_eco.rst
