@@ -307,9 +307,15 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set points {}
       foreach load [$net getITerms] {
-        lappend points [lrange [$load getAvgXY] 1 2]
+        lassign [$load getAvgXY] found x y
+        if {$found} {
+          lappend points [list $x $y]
+        }
       }
-      lappend drivers [list $net $points [$iterm getName]]
+      lassign [$iterm getAvgXY] found x y
+      if {$found && [llength $points]} {
+        lappend drivers [list $net $points [$iterm getName] [list $x $y]]
+      }
     }
   }
 }
@@ -318,19 +324,22 @@ foreach net [$block getNets] {
 # below the mean arrival of its registers, among the nets with a pin near
 # its clock pin. A partition's lead is its own insertion delay. A few ps of
 # wire are not counted.
-set macro_report {}
-foreach macro $macro_clocks {
+proc tap_macro {macro {shift 0.0}} {
+  global block drivers macro_registers
+  sta::worst_slack_cmd max
   lassign $macro iterm old_net lead reach
   set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
-  set inst [$iterm getInst]
-  set name [$inst getName]
+  set name [[$iterm getInst] getName]
   set writers [dict get $macro_registers $name]
   set writer_latency [mean_latency $writers]
-  set target [expr {$writer_latency - $lead}]
+  set target [expr {$writer_latency - $lead - $shift}]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "no place for the clock pin of $name"
+  }
   set best ""
   foreach driver $drivers {
-    lassign $driver net points driver_pin
+    lassign $driver net points driver_pin driver_place
     set distance [tcl::mathfunc::min {*}[lmap point $points {
       expr {abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - $pin_y)}
     }]]
@@ -343,25 +352,139 @@ foreach macro $macro_clocks {
     }
     set miss [expr {abs($latency - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net $latency]
+      set best [list $miss $net $latency $driver_place]
     }
   }
   if {$best eq ""} {
     error "no clock tree net within reach of $name"
   }
-  lassign $best miss net latency
+  lassign $best miss net latency driver_place
+  return [list $name [llength $writers] $writer_latency $target $net $latency $driver_place]
+}
+
+# Clock pin arrival (ps, slow corner) of a macro
+proc pin_arrival {name} {
+  set pin [get_pins $name/$::env(MACRO_CLOCK_PIN)]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc report_tap {tap} {
+  lassign $tap name count writer_latency target net latency
+  return [format "%-40s registers %5d at %6.1f ps, target %6.1f ps, tapped on %-28s at %6.1f ps" \
+    $name $count $writer_latency $target [$net getName] $latency]
+}
+
+# Partitions first. Each gets a buffer beside the tree net's driver, so that
+# its long wire does not load the trunk: unbuffered, four partition wires
+# on the trunk moved the top's mean arrival by about 120 ps after the SRAMs
+# had been tapped (run top-8).
+set macro_report {}
+set dbu [$block getDbUnitsPerMicron]
+set tap_buffer [lindex $::env(CTS_BUF_LIST) 0]
+foreach macro $macro_clocks {
+  set iterm [lindex $macro 0]
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set tap [tap_macro $macro]
+  lassign $tap name count writer_latency target net latency driver_place
+  lassign $driver_place x y
   $iterm connect $net
-  lappend macro_report [format "%-40s registers %5d at %6.1f ps, target %6.1f ps, tapped on %-28s at %6.1f ps" \
-    $name [llength $writers] $writer_latency $target [$net getName] $latency]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $tap_buffer \
+    -load_pins [get_pins $name/$::env(MACRO_CLOCK_PIN)] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap
+  lappend macro_report [report_tap $tap]
+}
+
+# A partition's long clock wire gets repeaters
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# SRAMs on the tree as it now stands
+foreach macro $macro_clocks {
+  set iterm [lindex $macro 0]
+  if {![string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set tap [tap_macro $macro]
+  $iterm connect [lindex $tap 4]
+  lappend macro_report [report_tap $tap]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# One correction round. A tap's own load, its buffer and its repeaters put
+# the pin later than the net's arrival (about 100 ps for a partition, 40 ps
+# for an SRAM on run top-8's placement), so each macro that misses its
+# target by more than 15 ps moves to the net that is earlier by the miss.
+foreach macro $macro_clocks {
+  set iterm [lindex $macro 0]
+  set lead [lindex $macro 2]
+  set name [[$iterm getInst] getName]
+  sta::worst_slack_cmd max
+  set miss [expr {[pin_arrival $name] - ([mean_latency [dict get $macro_registers $name]] - $lead)}]
+  if {abs($miss) <= 15.0} {
+    continue
+  }
+  set tap [tap_macro $macro $miss]
+  set net [lindex $tap 4]
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    $iterm connect $net
+  } else {
+    # The tap buffer is the first repeater back from the pin whose input is
+    # on the free-running tree
+    set net [$iterm getNet]
+    set input ""
+    while {$input eq ""} {
+      set buffer ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      set net [[$buffer findITerm A] getNet]
+      if {[dict exists $free_nets [$net getName]]} {
+        set input [$buffer findITerm A]
+      }
+    }
+    set net [lindex $tap 4]
+    $input disconnect
+    $input connect $net
+    lassign [lindex $tap 6] x y
+    $buffer setLocation $x $y
+  }
+  estimate_parasitics -placement
+  lappend macro_report "[report_tap $tap], moved by [format %.1f $miss] ps"
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Arrival at each macro's clock pin once every tap is made
+sta::worst_slack_cmd max
+foreach macro $macro_clocks {
+  set iterm [lindex $macro 0]
+  set name [[$iterm getInst] getName]
+  set arrival [pin_arrival $name]
+  if {$arrival ne ""} {
+    set arrival [format %.1f $arrival]
+  }
+  lappend macro_report [format "%-40s clock pin at %s ps, registers at %6.1f ps" \
+    $name $arrival [mean_latency [dict get $macro_registers $name]]]
 }
 foreach line $macro_report {
   puts $line
 }
-
-# A tap far from its macro leaves a long clock wire, which gets repeaters.
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
 
 # The tree before repair, so that repair can be tried again without it
 write_db $build/7_cts_tree.odb
