@@ -7,9 +7,13 @@
 # -----------------------------------------------------------------------------
 
 export CTS_ROOT_BUF         = BUFx12_ASAP7_75t_L
-export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE     = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Clusters of 24 within 40 um left 11 sinks 30 to 58 um from their leaf
+# driver in run cluster-13, two of which had 245 ps of clock slew at TT.
+# Clusters of 12 within 25 um, as at the top, and BUFx16f on the upper
+# levels keep the leaf nets short.
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 25
 
 # Bank clock pins are tapped from the register tree about 40 ps ahead of
 # the registers that drive them, from a net within 60 um, since every bank
@@ -17,7 +21,7 @@ export CTS_CLUSTER_DIAMETER = 40
 export MACRO_CLOCK_MASTERS  = fakeram_256x128 40 60
 export MACRO_CLOCK_PIN      = clk
 export CLOCK_GATE_SINKS     =
-export CTS_EXTRA_ARGS       =
+export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25
 
 export HOLD_SLACK_MARGIN    = 5
 export HOLD_BUFFER_PERCENT  = 20
