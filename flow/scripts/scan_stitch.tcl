@@ -148,7 +148,8 @@ foreach group $groups {
 }
 
 # Lock-up latch master: the first flavour of the flops
-set flop_flavour [lindex [split [[[lindex $elements 0 2] getMaster] getName] _] end]
+set ::flop_flavour [lindex [split [[[lindex $elements 0 2] getMaster] getName] _] end]
+set flop_flavour $::flop_flavour
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$flop_flavour]
 
 # Net driven by a port, made if the port has none. Where the port has its
@@ -176,7 +177,22 @@ proc port_net {name} {
       return [$output getNet]
     }
   }
-  return $net
+  if {[llength $loads]} {
+    return $net
+  }
+
+  # A scan input that the RTL leaves open has no port buffer, and every
+  # digital port needs one: the chain gets its own beside the pin.
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::flop_flavour]
+  set buffer [odb::dbInst_create $block $master ${label}port_buffer]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${label}buffered]
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # Net on an element's output pin, made if the pin has none
