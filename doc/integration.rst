@@ -6,7 +6,7 @@
 Tropea-SO integration notes
 ===============================
 
-Tropea-SO is delivered as one hard block, ``tropea_so``, of 649.7 x 406.1 um in
+Tropea-SO is delivered as one hard block, ``tropea_so``, of 649.7 x 411.5 um in
 ASAP7, routed on M1 to M7. It contains four placed copies of the hardened
 partition ``so_cluster``. Cluster ports 0 and 1 are on the north edge and 2
 and 3 on the south edge. The command stream and the position bus enter on the

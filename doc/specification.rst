@@ -512,7 +512,7 @@ to the intake.
 7.2 Top
 -------
 
-The top's outline is 649.7 x 406.1 um (1.6:1). The four partitions stand
+The top's outline is 649.7 x 411.5 um (1.58:1). The four partitions stand
 2 x 2, as listed in the table below. Partitions 2 and 3 are mirrored about the
 x axis, so that their ``att_`` edge faces south and their other pins face the
 spine.
@@ -520,22 +520,26 @@ spine.
 ============== ============== ============== =========== ===========
 Instance       x (um)         y (um)         Orientation ``att_``
 ============== ============== ============== =========== ===========
-``u_cluster0`` 70.0 to 240.1  272.6 to 403.5 R0          north
-``u_cluster1`` 248.4 to 418.5 272.6 to 403.5 R0          north
-``u_cluster2`` 70.0 to 240.1  2.2 to 133.1   MX          south
-``u_cluster3`` 248.4 to 418.5 2.2 to 133.1   MX          south
+``u_cluster0`` 70.0 to 240.1  275.6 to 406.6 R0          north
+``u_cluster1`` 248.4 to 418.5 275.6 to 406.6 R0          north
+``u_cluster2`` 70.0 to 240.1  4.8 to 135.7   MX          south
+``u_cluster3`` 248.4 to 418.5 4.8 to 135.7   MX          south
 ============== ============== ============== =========== ===========
 
 The channel between the west and east pairs is 8.3 um and the partitions
-stand 2.2 um from the north and south die edges. No plain channel is wider
-than 10 um. The spine runs between the rows, from y 133.1 to 272.6 um, or
-139.5 um. The plan gave it 90 um for a top of 17,000 cells. Synthesis gave the
+stand 4.8 to 4.9 um from the north and south die edges. That strip holds
+eight rows beyond the partitions' 2 um halo, for the buffers of the cluster
+ports, whose pins stand over the partition pins they feed. With a 2.2 um
+strip there were no rows, the port buffers stood tens of um away and a third
+of the global route's overflow lay in the strips. No plain channel is wider
+than 10 um. The spine runs between the rows, from y 135.7 to 275.6 um, or
+139.9 um. The plan gave it 90 um for a top of 17,000 cells. Synthesis gave the
 top about 120,000 cells (section 1.4), most of them the reorder store's
 metadata, which must stand beside the reorder SRAMs, so the spine and with it
-the die were made higher, and the die wider to keep 1.6:1.
+the die were made higher, and the die wider.
 
 The spine holds the eight reorder SRAMs (``fakeram7_64x256``, 33.25 x 46.8 um)
-in one row at y 179.4 um. Cell strips of (139.5 - 46.8) / 2 = 46 um lie above
+in one row at y 182.3 um. Cell strips of (139.9 - 46.8) / 2 = 47 um lie above
 and below that row. Each queue's pair faces a shared pin channel of about
 20 um, with the queues of clusters 0 and 2 under the west partitions and
 those of 1 and 3 under the east ones. The landing registers of clusters 0
@@ -543,8 +547,8 @@ and 1 stand in the northern strip and those of 2 and 3 in the southern strip.
 
 The position bus and the merged read word run along the spine on M6, with
 repeaters in the strips. M6 has a pitch of 64 nm, so the spine offers
-139.5 / 0.064 = 2,180 tracks, of which the buses need 513 + about 545 =
-about 1,058 (49%).
+139.9 / 0.064 = 2,186 tracks, of which the buses need 513 + about 545 =
+about 1,058 (48%).
 
 The commit loop's region is 114 x 20 um in the southern strip near the middle
 of the spine, sized for 40% of its cells' area before repair, which leaves
@@ -564,9 +568,9 @@ over the partitions' ``att_`` pins.
 ====== ========================================== ======= ===========================
 Edge   Ports                                      Pins    Room
 ====== ========================================== ======= ===========================
-west   ``clk``, ``rst_n``, ``scan_en``,           598     406 um, 6,345 M6 tracks
+west   ``clk``, ``rst_n``, ``scan_en``,           598     411 um, 6,429 M6 tracks
        ``scan_in``, ``cmd_``, ``pos_in_``
-east   ``pos_out_``, ``axi_``, ``scan_out``       1,168   406 um, 6,345 M6 tracks
+east   ``pos_out_``, ``axi_``, ``scan_out``       1,168   411 um, 6,429 M6 tracks
 north  ``cl0_``, ``cl1_``                         2 x 164 11 um over each B1-B2 gap
 south  ``cl2_``, ``cl3_``                         2 x 164 11 um over each B1-B2 gap
 ====== ========================================== ======= ===========================
@@ -581,7 +585,19 @@ Each level builds its tree from its own clock pin. The top's trunk runs from
 the west pin along the spine. Each partition's clock pin is a sink of the
 top's tree whose insertion delay, taken from the partition's routed view, is
 allowed for, so that paths between top and partition registers stay balanced
-in flat timing.
+in flat timing. The partition's clock pin is therefore taken off the clock
+net before the tree is built, like the SRAMs' below, and is tapped on the
+tree net whose arrival is nearest the partition's own mean register latency
+(326.8 ps at SS) below the mean arrival of the top registers that exchange
+words with it. A tap far from the pin gets repeaters.
+
+Most of the top's registers are behind clock gates, and one gate can serve
+over 500 registers across the spine. Such a gate would need a subtree of its
+own and would be clocked up to 250 ps before the registers that launch its
+enable. Every gate with more than 32 registers is therefore copied once for
+each group of up to 32 registers near each other, with every copy on the
+same enable, and each copy stands among its group. The copies are equal in
+function to the gate of the netlist.
 
 SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
 Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold
@@ -742,5 +758,7 @@ Figure              Bench run   Definition
 12.4 Status
 -----------
 
-RTL freeze has not been declared, and the outline joins the sign-off limits at
-freeze. The first synthesis has not been run (section 1.3).
+The RTL of both levels is frozen at the commit that merges the top's second
+timing pass, named in the README. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, given in its commit. The
+outlines that join the sign-off limits are given in the README.
