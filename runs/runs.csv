@@ -24,3 +24,9 @@ top-7,tropea_so,8_grt,-581.1,-1649564.1,-205.1,1809,,24208.1,49.1,top_clock_tree
 top-7,tropea_so,10_final,-676.7,-2010851.4,-203.3,,9058,24208.1,49.1,top_clock_tree.rst
 cluster-14,so_cluster,9_eco,,,,18,340,,,cluster_eco.rst
 cluster-15,so_cluster,9_eco,,,,216,,,,cluster_eco.rst
+cluster-16,so_cluster,10_final,-48.0,-1167.7,-13.6,0,0,5168.1,49.1,cluster_rerun.rst
+top-8,tropea_so,6_dpl,-9.7,-32.6,-7.1,348,,22915.7,47.9,top_second_pass.rst
+top-8,tropea_so,7_cts,-324.0,-338918.1,-141.4,,,24694.0,48.6,top_second_pass.rst
+top-8,tropea_so,8_grt,-364.2,-913468.2,-166.3,808,,24694.0,48.6,top_second_pass.rst
+top-8,tropea_so,10_final,-375.5,-1348676.4,-150.9,808,8739,24694.0,48.6,top_second_pass.rst
+top-9,tropea_so,8_grt,-372.8,-1006948.2,-122.5,687,,24694.4,48.6,top_second_pass.rst
