@@ -226,8 +226,11 @@ if {$level eq "so_cluster"} {
     set inside_area 0.0
     foreach inst [$block getInsts] {
       lassign [$inst getLocation] x y
+      set master [$inst getMaster]
+      if {[$master isFiller]} {
+        continue
+      }
       if {$x >= [$box xMin] && $y >= [$box yMin] && $x < [$box xMax] && $y < [$box yMax]} {
-        set master [$inst getMaster]
         set inside_area [expr {$inside_area + [$master getWidth] * double([$master getHeight])}]
       }
     }
