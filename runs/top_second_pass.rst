@@ -195,3 +195,6 @@ Worst hold slack, FF         -166.3 ps    -122.5 ps
 Global route overflow        808          687
 Slew violations              816          767
 ============================ ============ ============
+
+Run 9's detailed route was stopped in its first round to free memory for
+the top's sign-off run, so run 9 ends at the global route.

@@ -12,62 +12,72 @@ bus of the setup unit passes through the top in exactly two register stages.
 
 ![so_cluster after detailed routing: four banks along the north edge, cell density in blue](runs/so_cluster_final.png)
 
-The partition after detailed routing (run cluster-13): the four
+The partition after detailed routing (run cluster-16): the four
 `fakeram_256x128` banks along the north edge, the middle pair 12 um apart for
 the attribute wires, with the intake, crossbar and packers in the band below
-and the lower parts of the two pin channels. The top's first routed layout
-(run top-7) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
+and the lower parts of the two pin channels. The top's routed layout
+(run top-8) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
 partitions in the corners, the reorder SRAMs along the spine and the
 line-store pair in the east zone.
 
 ## Status
 
 The block is **not signed off**. Both levels are synthesised at full size,
-placed on their floorplans and given a first clock tree; the results of
-routing and of the sign-off runs are given below. The RTL is not frozen.
+placed, given clock trees and routed to GDS. The partition has had a full
+`signoff` run (run cluster-16), and the top every check but DRC, which did
+not finish in the session's time (run top-7). The RTL of both
+levels is **frozen** at commit 0a55ec5, the merge of the top's second
+timing pass. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, given in its commit.
 
-The partition meets setup with its clock tree. Its outline grew to
+The partition meets setup with its clock tree and misses by 48.0 ps after
+routing, where no repair runs, and its clock tree now meets the clock-pin
+slew and port-register targets (run cluster-16). Its outline grew to
 170.1 x 130.95 um to hold 47% utilisation with the cells that synthesis gave,
 and its middle banks stand 12 um apart so that the attribute wires can drop
 between them (runs/cluster_congestion.rst).
 
-The top's cross-unit handshakes and ports now start from registers. With
-that RTL and a spine raised from 90 to 140 um, the top misses setup by
-48.2 ps after detailed placement with an ideal clock (run top-7), against
-425 ps before (run top-5). Its first clock tree is late and unbalanced
-(register latency about 1.2 ns, clock gates clocked up to 250 ps before the
-registers that drive their enables) and the top misses setup by 484 ps and
-hold by 262 ps after it. The top was routed to GDS once in this state, with
-the detailed router bounded to three rounds: 9,058 router violations remain,
-and setup reads -676.7 ps and hold -203.3 ps on extracted parasitics. Timing repair after the tree is left out at the top
-in this first pass, because it does not converge on misses that lie in the
-clock structure (runs/top_clock_tree.rst). A second timing pass on the
-top's RTL, which decides each reorder queue's start from registered flags,
-is on the branch `timing-pass-2`. It passes the top bench and the mutants
-but has not been placed.
+With the second timing pass the top misses setup by 9.7 ps after detailed
+placement with an ideal clock (run top-8), against 48.2 ps in run top-7. Its
+clock tree is now built to the plan's structure: the partitions and SRAMs
+are tapped from the register tree after it is built, and clock gates with
+more than 32 registers are split by place (runs/top_second_pass.rst). Setup
+after the tree improved from -484.4 to -324.0 ps and the routed top misses by
+375.5 ps (run top-8, against 676.7 ps in run top-7). The tree's skew is
+still the limit: register clock arrivals spread from 670 to 903 ps at SS,
+the first position stage is clocked up to 130 ps after the mean, and timing
+repair after the tree does not finish at the top in useful time, so hold is
+not repaired. The global route's overflow fell from 2,061 to 808 with rows in the strips
+between the partitions and the die edges, and the detailed router, bounded
+to three rounds, leaves 8,739 violations in the spine beside the east queue
+SRAMs.
 
 Open items, each also in `signoff/pending` where `signoff` judges it:
 
-- Top size: about 120,700 cells at synthesis against at most 51,000 (1.5
-  times the limit of 34,000). The reorder store's word metadata and the
-  combiner's rotators and line registers are the bulk (see
-  doc/specification.rst, section 1.4). No function was cut to reduce it.
-- Top timing after the clock tree: -484 ps setup, -262 ps hold (run top-7).
-  The tree must be built with a designed structure (a trunk along the
-  spine, the partitions tapped early from it, clock gates balanced to their
-  registers), and the clock-gate enables of the reorder queues must leave
-  registers beside their gates.
-- Top routing: the global route leaves an overflow of 2,061, about a third
-  of it in the strips between the partitions and the die edges, where the
-  cluster ports' buffers find no rows.
-- The top was placed and given its tree with the partition's views from its
-  placed and clock-tree databases; its final timing uses the routed views.
+- Top size: 119,529 cells at synthesis against at most 51,000 (1.5 times the
+  limit of 34,000). The reorder store's word metadata and the combiner's
+  rotators and line registers are the bulk (see the Tropea-SO specification,
+  section 1.4). No function was cut to reduce it.
+- Top timing: setup -375.5 ps and hold -170.4 ps at SS, -150.9 ps at FF on
+  extracted parasitics (run top-8), from the clock tree's skew and without
+  repair after the tree.
+- Top routing: 8,739 detailed-route violations after three bounded rounds
+  (run top-8); LVS reads 456 shorts on run top-7's layout, and DRC did not
+  finish (38,712 markers in its first 51 of 533 windows).
+- Top clocks and IR drop (run top-7): clock-pin slew up to 337.1 ps at TT,
+  port registers up to 101.6 ps off the mean arrival, static drop 2.63% on
+  VDD and 3.83% on VSS against 2%.
+- Partition timing after routing: setup -48.0 ps at SS, hold -13.6 ps at FF,
+  38 pins over the slew limit and one scan input without a port buffer
+  (run cluster-16).
 - `LANES` is 4. The RTL is written for `LANES` from 2 to 4, but at 2 it
   fails the benches with wrong data, so only 4 is in use.
 - Four mutants survive at the top: two where the interface leaves word
   boundaries free, one whose change the commit loop hides, and one in the
-  line store's early empty flag, for which no test yet exists (a listed
-  miss); the bars are met (runs/bench_mutants.rst).
+  line store's early empty flag, which no test at the ports can see because
+  the AXI master's own count of unanswered lines already holds `axi_idle`
+  low whenever the store holds a line; the bars are met
+  (runs/bench_mutants.rst).
 
 ## Targets and measured results
 
@@ -77,36 +87,56 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.1 ps routed and extracted; top -48.2 ps after placement with an ideal clock, -484.4 ps after its first clock tree, -676.7 ps routed and extracted | cluster-13, top-7 |
-| Hold at SS and FF, 8 ps | met | partition -8.4 ps at FF on 42 scan inputs; top -203.3 ps at SS and -147.2 ps at FF routed, not repaired | cluster-13, top-7 |
-| Scan shift | 100 MHz, full scan | 4 chains per partition, 16 at the top (3,614 to 3,616 flip-flops each); the shift simulation passes through every chain of the routed partition and of the placed top with the routed partition in its four copies (`tests/scan`) | cluster-13, top-7 |
-| Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; partition output setup -15.9 ps on 28 `out_` ports | cluster-13 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | partition: 2 of 928 port registers 80 ps after the mean (`signoff` clocks); 265 of 357 input registers after the mean at SS (own check) | cluster-13 |
-| Clock-pin slew at TT | at most 60 ps | partition 244.7 ps on one leaf net of 8 pins | cluster-13 |
-| Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 48.9% routed | cluster-13 |
-| Top outline | about 1.6:1, channels at most 10 um | 649.7 x 406.1 um (1.60:1), 8.3 um between the partitions, 2.2 um to the die edges | top-7 |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations; top routed on M1-M7 with 9,058 router violations after three bounded rounds (global route overflow 2,061) | cluster-13, top-7 |
-| SLVT share | at most 28% of cells | partition 1.3%, top 1.1% | cluster-13, top-7 |
-| Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top not measured | cluster-13 |
-| Partition cells | 25,000 planned, limit 50,000 | 31,200 at synthesis, 35,469 routed (`LANES` 4) | cluster-13 |
-| Top cells | 17,000 planned, limit 34,000 | about 120,700 at synthesis, 141,601 after the tree | top-7 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -48.0 ps routed (`signoff`); top -9.7 ps after placement with an ideal clock, -324.0 ps after the tree, -375.5 ps routed (flow extraction), -676.7 ps on the first routed top (`signoff`) | cluster-16, top-8, top-7 |
+| Hold at SS and FF, 8 ps | met | partition -13.6 ps at FF on 138 endpoints (`signoff`); top -170.4 ps at SS and -150.9 ps at FF routed, not repaired (flow extraction) | cluster-16, top-8 |
+| Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the placed partition and of the placed top with the placed partition in its four copies (`tests/scan`) | cluster-16, top-8 |
+| Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-16, top-7 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 565 of 1,782 port registers up to 101.6 ps off at SS | cluster-16, top-7 |
+| Clock-pin slew at TT | at most 60 ps | partition passes; top 337.1 ps on 525 pins | cluster-16, top-7 |
+| SRAM clock lead on their writers | 30 to 50 ps | top 20 to 82 ps after the tap correction (placement parasitics) | top-9 |
+| Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.1% routed | cluster-16 |
+| Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1), 8.3 um between the partitions, 4.8 to 4.9 um to the die edges | top-8 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes); top routed on M1-M7 with 8,739 router violations after three bounded rounds (global route overflow 808) | cluster-16, top-8 |
+| SLVT share | at most 28% of cells | partition 2.5%, top 1.2% | cluster-16, top-8 |
+| Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 2.63% on VDD and 3.83% on VSS (`signoff` ir, an estimate on typical-only SRAM views) | cluster-16, top-7 |
+| Partition cells | 25,000 planned, limit 50,000 | 31,188 at synthesis, 35,299 routed (`LANES` 4) | cluster-16 |
+| Top cells | 17,000 planned, limit 34,000 | 119,529 at synthesis, 141,950 routed | top-8 |
 | Line rate (`bench_line_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Commit rate (`bench_commit_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Packing rate (`bench_pack_rate_pct`) | at least 95 | 100 | partition bench, workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
 | RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage, in CI |
 
-The partition's full `signoff` run (run cluster-13) fails on slack, clocks
-and electrical, each in `signoff/pending`, and passes the rest, DRC, LVS,
-IR drop, equivalence, gate-level simulation and crossings among them. On the
-top's first routed layout (run top-7) a partial `signoff` run (layout,
-timing and electrical groups, without DRC, LVS and the function checks)
-passed placement, grid, corners, parasitics and power (the latter an
-estimate on typical-only SRAM views), and failed on slack and electrical,
-both in `signoff/pending`; structure passed once the AXI4 fields that the
-bursts hold constant were listed. The project's flat timing over both
-levels fails by -676.7 ps setup and -261.4 ps hold at SS (see
-`signoff/pending`).
+The partition's full `signoff` run (run cluster-16) passes 25 checks, DRC,
+LVS, IR drop, clocks, equivalence, the RTL match, gate-level simulation and
+crossings among them, and leaves slack and electrical open. The top's full
+`signoff` run on its first routed layout (run top-7, before the second RTL
+pass) passed 15 checks, sdc, constrained, exceptions, crossings, grid, power
+and the mutants among them, failed equivalence and the RTL match (the
+partitions' scan inputs, and unpaired registers of the commit loop),
+gate-level simulation (a bench fault), clocks, IR drop and macros (a
+partition LEF older than the routed one), and left size, slack and
+electrical open. The machine's memory limit stopped that run in its routing
+check after 3 h 47 min, while a detailed route ran beside it, so routing,
+DRC, LVS and the project checks ran again on their own. LVS failed on 456
+shorts from the bounded detailed route, and DRC did not finish: its 533
+windows take about 11 hours on 4 threads, and the first 51 gave 38,712
+markers, most of them on the rule that a via be exactly as wide as its
+metal, which points at the vias of the top's wide power straps. The top is
+therefore not yet signed off in full (runs/top_signoff.rst).
+
+On the second routed top (run top-8) a partial run passed
+equivalence (with the partitions' scan inputs now left on their ports), the
+RTL match, structure and placement. The top bench's gate-level runs, which
+failed from random starts in run top-7 because the bench offered traffic
+before reset had acted, pass from all starts on run top-7's netlists since
+the bench was corrected. The project's flat timing over both levels was run
+on run top-7 and fails by -676.7 ps setup and -261.4 ps hold at SS (see
+`signoff/pending`); it needs a sign-off run's parasitics, so it was not run
+on run top-8. The project's floorplan and scan check passes on both routed
+layouts (runs cluster-16 and top-8), and its clock-target check fails on
+both: the SRAM clocks' lead on each writer and the port registers' window
+are missed at both levels (figures in `signoff/pending`).
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each one
 that decided something.
