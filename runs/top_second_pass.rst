@@ -198,3 +198,25 @@ Slew violations              816          767
 
 Run 9's detailed route was stopped in its first round to free memory for
 the top's sign-off run, so run 9 ends at the global route.
+
+Hold buffers and SRAM paths
+===========================
+
+The design review asks for the hold-buffer count after the tree and the
+SRAM path timing at SS and FF. The following table gives them after the
+tree, on placement parasitics, for the paths through the SRAM pins.
+
+================================== ============== ==============
+Figure                             Run cluster-16 Run top-8
+================================== ============== ==============
+Hold buffers after the tree        1,665          0 (no repair)
+Hold buffers at the global route   529            0 (no repair)
+Worst SRAM setup slack, SS         +447.2 ps      -239.8 ps
+Worst SRAM setup slack, FF         +537.2 ps      -23.4 ps
+Worst SRAM hold slack, SS          +82.4 ps       -78.4 ps
+Worst SRAM hold slack, FF          +2.6 ps        -125.5 ps
+================================== ============== ==============
+
+The partition's banks keep their hold with the 40 ps lead and its hold
+buffers. The top's SRAMs were clocked up to 158 ps after their writers in
+run 8, which run 9's corrected taps address.
