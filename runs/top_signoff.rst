@@ -54,7 +54,9 @@ macros         FAIL    the partition's LEF differs in pin VDD from the one
                        partition)
 lvs            FAIL    456 shorts, from the detailed route's 9,058 markers
 drc            FAIL    not finished: 51 of 533 windows in 21 minutes, with
-                       38,712 markers, most on V5.M6.AUX.2 and M4.S.5
+                       38,712 markers, most on V5.M6.AUX.2 and M4.S.5,
+                       rules that stock blocks break too and that are
+                       counted without a verdict
 routing        NOT RUN not finished: stopped twice, first by the memory
                        limit in the full run, then by the machine's stop
                        in the run of routing, levels, goals, faults and

@@ -121,8 +121,9 @@ check after 3 h 47 min, while a detailed route ran beside it, so routing,
 DRC, LVS and the project checks ran again on their own. LVS failed on 456
 shorts from the bounded detailed route, and DRC did not finish: its 533
 windows take about 11 hours on 4 threads, and the first 51 gave 38,712
-markers, most of them on the rule that a via be exactly as wide as its
-metal, which points at the vias of the top's wide power straps. The top is
+markers, most of them in rules that stock blocks break too and that the
+check counts without judging (a via exactly as wide as its metal, and M4's
+parallel run length). The top is
 therefore not yet signed off in full (runs/top_signoff.rst).
 
 On the second routed top (run top-8) a partial run passed
