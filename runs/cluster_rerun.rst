@@ -61,3 +61,48 @@ scan_in[3] joined straight to its chain. The stitch now puts a BUFx2 beside
 such a pin and starts the chain at its output. That change was checked on
 a global placement of run 16's netlist (four port buffers, scan shift
 simulation and CI gates pass), not through a full run.
+
+===================================================
+Partition run 17: the committed flow from synthesis
+===================================================
+
+Run 17 rebuilds the partition from synthesis with the committed flow on a
+new machine, on 8 threads, with nothing taken from earlier runs. It is the
+first full run with the stitch's own port buffer on open scan inputs and
+with the correction round for the bank taps. Run 16 started at global
+placement and ran on another thread count, so the two differ in detail.
+
+The following table compares the routed figures, both from `signoff`'s
+full run of each layout, at SS and FF with 5% OCV and 27 ps uncertainty.
+
+================================== ============ ============
+Figure                             Run 16       Run 17
+================================== ============ ============
+Setup after the tree               -2.6 ps      -2.6 ps
+Hold at FF after the tree          +1.9 ps      +1.9 ps
+Hold buffers after the tree        1,665        1,797
+Hold buffers at the global route   529          881
+Setup, routed                      -48.0 ps     -60.4 ps
+Setup endpoints missing, routed    81           310
+Hold at FF, routed                 -13.6 ps     -16.1 ps
+Hold endpoints missing at FF       138          243
+Router violations                  0            0
+Slew violations at SS              38           55
+Scan inputs without port buffer    1            0
+Cells, routed                      35,299       35,728
+================================== ============ ============
+
+The full `signoff` run (build/signoff/so_cluster) passed 27 checks and left
+slack and electrical open, as in run 16::
+
+    fail setup/func/SS: -0.060397 ns (at least 0), u_decl_seq/cur_nvert_q[1]$_DFFE_PP_/QN to u_decl_seq/g_buffer[0].slot_q[3]$_DFFE_PP_/D; 310 of 12488 endpoints miss, by 5.699 ns in all
+    fail hold/func/FF: -0.016083 ns (at least 0), u_xbar/g_bank[1].held_q[22]$_DFF_P_/QN to u_intake/bank_write_data[48]$_DFF_P_/SI; 243 of 12488 endpoints miss, by 1.002 ns in all
+    fail slew/func/SS: 55 pins over; worst u_xbar/_10144_/A 0.5755 ns (at most 0.32)
+
+The port-buffer item now passes. The DRC ran on 51 of the die's 252
+windows and found 15,143 markers, all in rules that stock blocks break too.
+The setup and hold misses lie after the route, where the flow has no
+repair round, and they are the next work on this level. The scan shift
+simulation passes through all four chains of the routed layout (1,477 to
+1,478 flip-flops) and the floorplan and scan check passes. The clock-target
+check fails as in run 16 (figures in signoff/pending).

@@ -30,3 +30,4 @@ top-8,tropea_so,7_cts,-324.0,-338918.1,-141.4,,,24694.0,48.6,top_second_pass.rst
 top-8,tropea_so,8_grt,-364.2,-913468.2,-166.3,808,,24694.0,48.6,top_second_pass.rst
 top-8,tropea_so,10_final,-375.5,-1348676.4,-150.9,808,8739,24694.0,48.6,top_second_pass.rst
 top-9,tropea_so,8_grt,-372.8,-1006948.2,-122.5,687,,24694.4,48.6,top_second_pass.rst
+cluster-17,so_cluster,10_final,-60.4,-5991.7,-16.1,0,0,5188.9,49.2,cluster_rerun.rst
