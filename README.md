@@ -12,7 +12,7 @@ bus of the setup unit passes through the top in exactly two register stages.
 
 ![so_cluster after detailed routing: four banks along the north edge, cell density in blue](runs/so_cluster_final.png)
 
-The partition after detailed routing (run cluster-16): the four
+The partition after detailed routing (run cluster-17): the four
 `fakeram_256x128` banks along the north edge, the middle pair 12 um apart for
 the attribute wires, with the intake, crossbar and packers in the band below
 and the lower parts of the two pin channels. The top's routed layout
@@ -24,15 +24,16 @@ line-store pair in the east zone.
 
 The block is **not signed off**. Both levels are synthesised at full size,
 placed, given clock trees and routed to GDS. The partition has had a full
-`signoff` run (run cluster-16), and the top every check but DRC, which did
-not finish in the session's time (run top-7). The RTL of both
+`signoff` run (run cluster-17, the committed flow rebuilt from synthesis),
+and the top every check but routing, levels and DRC, which did not finish
+(run top-7). The RTL of both
 levels is **frozen** at commit 0a55ec5, the merge of the top's second
 timing pass. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, given in its commit.
 
-The partition meets setup with its clock tree and misses by 48.0 ps after
-routing, where no repair runs, and its clock tree now meets the clock-pin
-slew and port-register targets (run cluster-16). Its outline grew to
+The partition meets setup with its clock tree and misses by 60.4 ps after
+routing, where no repair runs, and its clock tree meets `signoff`'s
+clock-pin slew and port-register checks (run cluster-17). Its outline grew to
 170.1 x 130.95 um to hold 47% utilisation with the cells that synthesis gave,
 and its middle banks stand 12 um apart so that the attribute wires can drop
 between them (runs/cluster_congestion.rst).
@@ -67,9 +68,9 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
 - Top clocks and IR drop (run top-7): clock-pin slew up to 337.1 ps at TT,
   port registers up to 101.6 ps off the mean arrival, static drop 2.63% on
   VDD and 3.83% on VSS against 2%.
-- Partition timing after routing: setup -48.0 ps at SS, hold -13.6 ps at FF,
-  38 pins over the slew limit and one scan input without a port buffer
-  (run cluster-16).
+- Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
+  and 55 pins over the slew limit (run cluster-17), with no repair round
+  after the detailed route.
 - `LANES` is 4. The RTL is written for `LANES` from 2 to 4, but at 2 it
   fails the benches with wrong data, so only 4 is in use.
 - Four mutants survive at the top: two where the interface leaves word
@@ -87,19 +88,19 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -48.0 ps routed (`signoff`); top -9.7 ps after placement with an ideal clock, -324.0 ps after the tree, -375.5 ps routed (flow extraction), -676.7 ps on the first routed top (`signoff`) | cluster-16, top-8, top-7 |
-| Hold at SS and FF, 8 ps | met | partition -13.6 ps at FF on 138 endpoints (`signoff`); top -170.4 ps at SS and -150.9 ps at FF routed, not repaired (flow extraction) | cluster-16, top-8 |
-| Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the placed partition and of the placed top with the placed partition in its four copies (`tests/scan`) | cluster-16, top-8 |
-| Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-16, top-7 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 565 of 1,782 port registers up to 101.6 ps off at SS | cluster-16, top-7 |
-| Clock-pin slew at TT | at most 60 ps | partition passes; top 337.1 ps on 525 pins | cluster-16, top-7 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.4 ps routed (`signoff`); top -9.7 ps after placement with an ideal clock, -324.0 ps after the tree, -375.5 ps routed (flow extraction), -676.7 ps on the first routed top (`signoff`) | cluster-17, top-8, top-7 |
+| Hold at SS and FF, 8 ps | met | partition -16.1 ps at FF on 243 endpoints (`signoff`); top -170.4 ps at SS and -150.9 ps at FF routed, not repaired (flow extraction) | cluster-17, top-8 |
+| Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the placed top with the placed partition in its four copies (`tests/scan`) | cluster-17, top-8 |
+| Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-7 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 565 of 1,782 port registers up to 101.6 ps off at SS | cluster-17, top-7 |
+| Clock-pin slew at TT | at most 60 ps | partition passes; top 337.1 ps on 525 pins | cluster-17, top-7 |
 | SRAM clock lead on their writers | 30 to 50 ps | top 20 to 82 ps after the tap correction (placement parasitics) | top-9 |
-| Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.1% routed | cluster-16 |
+| Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1), 8.3 um between the partitions, 4.8 to 4.9 um to the die edges | top-8 |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes); top routed on M1-M7 with 8,739 router violations after three bounded rounds (global route overflow 808) | cluster-16, top-8 |
-| SLVT share | at most 28% of cells | partition 2.5%, top 1.2% | cluster-16, top-8 |
-| Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 2.63% on VDD and 3.83% on VSS (`signoff` ir, an estimate on typical-only SRAM views) | cluster-16, top-7 |
-| Partition cells | 25,000 planned, limit 50,000 | 31,188 at synthesis, 35,299 routed (`LANES` 4) | cluster-16 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes); top routed on M1-M7 with 8,739 router violations after three bounded rounds (global route overflow 808) | cluster-17, top-8 |
+| SLVT share | at most 28% of cells | partition 2.2%, top 1.2% | cluster-17, top-8 |
+| Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 2.63% on VDD and 3.83% on VSS (`signoff` ir, an estimate on typical-only SRAM views) | cluster-17, top-7 |
+| Partition cells | 25,000 planned, limit 50,000 | 31,188 at synthesis, 35,728 routed (`LANES` 4) | cluster-17 |
 | Top cells | 17,000 planned, limit 34,000 | 119,529 at synthesis, 141,950 routed | top-8 |
 | Line rate (`bench_line_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Commit rate (`bench_commit_rate_pct`) | at least 95 | 100 | top bench, workload |
@@ -107,7 +108,7 @@ and every timing figure here rests on them.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
 | RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage, in CI |
 
-The partition's full `signoff` run (run cluster-16) passes 25 checks, DRC,
+The partition's full `signoff` run (run cluster-17) passes 27 checks, DRC,
 LVS, IR drop, clocks, equivalence, the RTL match, gate-level simulation and
 crossings among them, and leaves slack and electrical open. The top's full
 `signoff` run on its first routed layout (run top-7, before the second RTL
@@ -135,7 +136,7 @@ the bench was corrected. The project's flat timing over both levels was run
 on run top-7 and fails by -676.7 ps setup and -261.4 ps hold at SS (see
 `signoff/pending`); it needs a sign-off run's parasitics, so it was not run
 on run top-8. The project's floorplan and scan check passes on both routed
-layouts (runs cluster-16 and top-8), and its clock-target check fails on
+layouts (runs cluster-17 and top-8), and its clock-target check fails on
 both: the SRAM clocks' lead on each writer and the port registers' window
 are missed at both levels (figures in `signoff/pending`).
 
