@@ -338,14 +338,14 @@ global_connect
 check_placement -verbose
 
 # =============================================================================
-# Route of the touched nets
+# Global route of the touched nets
 # =============================================================================
 
 # Nets whose pins changed or that reach a new, resized or moved cell lose
-# their wires and are routed again. The incremental global router stops
-# with GRT-0703 on the guides stored with the routed database, so the
-# global route is run again in full, and the detailed router keeps the
-# wires of every other net.
+# their wires. The incremental global router stops with GRT-0703 on the
+# guides stored with the routed database, so the global route is run in
+# full: it routes only the nets without wires, and every other net keeps
+# the guide that it was routed on.
 set touched [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -364,49 +364,12 @@ foreach inst $changed {
     }
   }
 }
-
-# The detailed router reads the kept wires as obstructions, and stopped
-# with DRT-1231 on an unchanged pin beside a new cell that no access point
-# could reach. The nets of every cell within a site pitch or a row of a
-# changed cell are therefore routed again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] $inst
-}
-set site   [[lindex [$block getRows] 0] getSite]
-set pitch  [$site getWidth]
-set height [$site getHeight]
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach neighbour [dict get $rows $y] {
-      set other [$neighbour getBBox]
-      if {[$other xMax] < [$box xMin] - $pitch || [$other xMin] > [$box xMax] + $pitch} {
-        continue
-      }
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-}
-
-set wires 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr wires
   }
 }
-puts "cells changed: [llength $changed], nets touched: [dict size $touched], wires removed: $wires"
 
 source $::env(FASTROUTE_TCL)
 foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
@@ -427,6 +390,47 @@ if {[file exists $congestion]} {
 }
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "global route overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
+}
+
+# =============================================================================
+# Detailed route on the guides
+# =============================================================================
+
+# Kept wires that end at access points beside a new cell stopped the
+# detailed router with DRT-1231 in run 14. Every remaining signal and
+# clock wire is therefore removed after the global route, and the router
+# starts from the guides alone, as in stage 9_drt.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "cells changed: [llength $changed], nets routed globally: [dict size $touched], wires removed after the global route: $removed"
+
+# A connected cell pin without an access point stops the detailed router
+# with DRT-1231 only after its first iterations, so the stage stops here.
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {![llength [$iterm getPrefAccessPoints]]} {
+      lappend blocked [$iterm getName]
+    }
+  }
+}
+if {[llength $blocked]} {
+  error "pins without an access point: $blocked"
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
