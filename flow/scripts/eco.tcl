@@ -60,9 +60,15 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
+# A cell swapped to another threshold flavour keeps its footprint and pin
+# shapes, so its wires stay valid and it counts as unchanged.
+proc cell_state {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set cells_before [$inst getName] [cell_state $inst]
 }
 
 
@@ -319,8 +325,7 @@ set locked {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -338,14 +343,16 @@ global_connect
 check_placement -verbose
 
 # =============================================================================
-# Global route of the touched nets
+# Route of the touched nets
 # =============================================================================
 
 # Nets whose pins changed or that reach a new, resized or moved cell lose
-# their wires. The incremental global router stops with GRT-0703 on the
-# guides stored with the routed database, so the global route is run in
-# full: it routes only the nets without wires, and every other net keeps
-# the guide that it was routed on.
+# their wires and are routed again, and the detailed router keeps the wires
+# of every other net. The incremental global router stops with GRT-0703 on
+# the guides stored with the routed database, so the global route is run in
+# full, which routes only the nets without wires. It counts the kept wires
+# against its capacity, so each touched net is a possible detour, and the
+# nets of cells that only changed flavour keep their wires.
 set touched [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -364,19 +371,24 @@ foreach inst $changed {
     }
   }
 }
+
+set wires 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr wires
   }
 }
+puts "cells changed: [llength $changed], nets touched: [dict size $touched], wires removed: $wires"
 
+# The detailed router computes the access points of the whole layout
+# again, so the stage runs no pin access of its own, which took as long.
 source $::env(FASTROUTE_TCL)
 foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
   lassign $adjustment layer value
   set_global_routing_layer_adjustment $layer $value
 }
-pin_access
 set congestion $build/logs/9_eco_congestion.rpt
 global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $congestion -verbose -allow_congestion
@@ -390,47 +402,6 @@ if {[file exists $congestion]} {
 }
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "global route overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
-}
-
-# =============================================================================
-# Detailed route on the guides
-# =============================================================================
-
-# Kept wires that end at access points beside a new cell stopped the
-# detailed router with DRT-1231 in run 14. Every remaining signal and
-# clock wire is therefore removed after the global route, and the router
-# starts from the guides alone, as in stage 9_drt.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-puts "cells changed: [llength $changed], nets routed globally: [dict size $touched], wires removed after the global route: $removed"
-
-# A connected cell pin without an access point stops the detailed router
-# with DRT-1231 only after its first iterations, so the stage stops here.
-set blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {![llength [$iterm getPrefAccessPoints]]} {
-      lappend blocked [$iterm getName]
-    }
-  }
-}
-if {[llength $blocked]} {
-  error "pins without an access point: $blocked"
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
