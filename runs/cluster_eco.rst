@@ -119,3 +119,105 @@ of the nets that the router names in DRT-1231 and routing again. The round
 is switched off for the partition (ECO_REPAIR = 0), so that stage 10_final
 passes run 13's routed database through. Because global_route.tcl changed,
 the next build of the partition redoes the global and detailed routes.
+
+==========================================================
+Partition runs cluster-eco-1 to 3: the round on a new route
+==========================================================
+
+The three runs take the partition rebuilt after run 16 through the round
+on four threads, from its stage 9_drt, which the detailed router left
+without a violation. The repairs are the same in each run. repair_design
+mends 54 slew violations with 42 buffers, setup repair reaches +10.1 ps at
+SS, mostly by threshold swaps, and hold repair adds 456 buffers::
+
+    [INFO RSZ-0051] Resized 75 instances: 8 up, 0 up match, 0 down, 67 VT
+        final |       0 |     456 |            0 |    +0.3% |   1.354 |   0.000 | u_decl_table/cfg_addr_q[2]$_DFF_P_/D
+
+No port lacked a buffer. One clock sink, the clock gate of crossbar bank
+2, lies more than 30 um from its leaf and has no other leaf within reach,
+so no sink moved. In cluster-eco-1 legalisation moved 581 cells, the
+largest by 26.2 um.
+
+1. Routes
+=========
+
+Run cluster-eco-1 routes the 1,251 touched nets globally with the other
+wires in place, then removes the remaining 35,343 wires and runs the
+detailed route from the stored guides alone, as stage 9_drt does. It
+routed clean, in 13 iterations (19,181, 4,609, 4,150, 547, 140 and 52
+markers, down to none in the 13th). The untouched nets came back at
+342,498 um against 342,472 um. But 27 touched nets came back 30 to 95 um
+longer, among them u_decl_seq/net4113 (121 to 210 um), whose pins setup
+repair had changed and which lies on the new worst path::
+
+       4   40.6   20.6   31.0  629.7 v u_decl_seq/place4114/Y (BUFx6f_ASAP7_75t_L)
+       1    4.3   52.2  310.0  939.7 v u_decl_seq/_06510_/Y (OA211x2_ASAP7_75t_SL)
+                              -382.4   slack (VIOLATED)
+
+The round's global route counts the kept wires against its capacity
+(1,309,274 against 1,972,270 in stage 8_grt), so the nets that repair had
+just mended were sent round the crowded band. The same count fits the
+overflow of 216 in run 15.
+
+Run cluster-eco-2 kept the wires and rerouted only the touched nets, as
+run 14 did without its neighbours. It was stopped 30% into the first
+detailed iteration, because it held 7.9 GB beside cluster-eco-1's 5.5 GB.
+
+Run cluster-eco-3 keeps the wires too, and counts a cell swapped to
+another threshold flavour as unchanged, since its footprint and pins are
+the same. The touched nets fell to 1,045 and the overflow to 0. The first
+two detailed iterations left 3,931 and 284 markers, against 19,181 and
+4,609 from the guides alone, so the kept wires do stay. The third
+iteration stopped::
+
+    [ERROR DRT-1231] Pin u_xbar/lane_data\[320\]$_DFF_P_/SE does not have access point
+
+2. Diagnosis
+============
+
+Run 14's record put DRT-1231 on a pin that a new cell blocks. That does
+not hold here. The flop is unchanged, its scan-enable net (net5405, 44
+pins) is unchanged and kept its wire, and no new or changed cell stands
+in its row or in the rows above and below it. Pin access found a point
+for every pin (stdCellPinNoAp = 0 of 127,683). The error comes in the
+third iteration, the first with shifted worker boundaries, on a kept net
+that the router rips up near a marker. It points to the router's rework
+of kept wires rather than to the round's placement, so rerouting the
+neighbours of changed cells, as run 15 did, would not prevent it. Removing
+every wire avoids it, as cluster-eco-1 shows, but then the round's global
+route decides the timing of every touched net.
+
+3. Figures
+==========
+
+The following table compares the routed partition before the round with
+the round's runs, on the flow's extraction at SS and FF. The sign-off run
+on the layout before the round gave the same setup, hold and slew figures
+(310 setup endpoints over 5.699 ns, and 243 hold endpoints at FF).
+
+======================== ============ ============== ============== ==============
+Figure                   9_drt        cluster-eco-1  cluster-eco-2  cluster-eco-3
+======================== ============ ============== ============== ==============
+Setup WNS, SS            -60.4 ps     -382.4 ps      not reached    not reached
+Setup TNS, SS            -5,991.7 ps  -144,041.9 ps  not reached    not reached
+Hold WNS, SS             -8.0 ps      +13.1 ps       not reached    not reached
+Hold WNS, FF             -16.1 ps     -0.8 ps        not reached    not reached
+Slew violations, SS      55           71             not reached    not reached
+Detailed-route markers   0            0              stopped        DRT-1231
+Cells                    35,728       36,229         36,229         36,229
+Stage time, 4 threads    3,141 s (8)  5,384 s        1,496 s        1,712 s
+Peak memory              8.6 GB (8)   8.2 GB         7.9 GB         8.3 GB
+======================== ============ ============== ============== ==============
+
+4. Not checked
+==============
+
+No run of the round gave a layout fit for sign-off, so stage 10_final
+was not made from one and `signoff` was not run on it. The cure of
+removing the wires of the nets that DRT-1231 names and routing again was
+not tried, because each attempt repeats the detailed route. Not tried
+either: removing every wire before the round's global route, so that the
+touched nets are routed against the other nets' guides, as in stage
+8_grt, and then routing from the guides. With ECO_REPAIR = 0 the stage
+still writes the routed database unchanged (the same bytes as the main
+flow's pass-through), and the round stays switched off.

@@ -30,3 +30,6 @@ top-8,tropea_so,7_cts,-324.0,-338918.1,-141.4,,,24694.0,48.6,top_second_pass.rst
 top-8,tropea_so,8_grt,-364.2,-913468.2,-166.3,808,,24694.0,48.6,top_second_pass.rst
 top-8,tropea_so,10_final,-375.5,-1348676.4,-150.9,808,8739,24694.0,48.6,top_second_pass.rst
 top-9,tropea_so,8_grt,-372.8,-1006948.2,-122.5,687,,24694.4,48.6,top_second_pass.rst
+cluster-eco-1,so_cluster,9_eco,-382.4,-144041.9,-0.8,4,0,5233.1,49.4,cluster_eco.rst
+cluster-eco-2,so_cluster,9_eco,,,,4,,,,cluster_eco.rst
+cluster-eco-3,so_cluster,9_eco,,,,0,failed,,,cluster_eco.rst
