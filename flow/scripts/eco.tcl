@@ -60,6 +60,7 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
+
 # A cell swapped to another threshold flavour keeps its footprint and pin
 # shapes, so its wires stay valid and it counts as unchanged.
 proc cell_state {inst} {
@@ -70,7 +71,6 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
-
 
 # =============================================================================
 # Port buffers
