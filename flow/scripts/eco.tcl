@@ -60,11 +60,17 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
+
+# A cell swapped to another threshold flavour keeps its footprint and pin
+# shapes, so its wires stay valid and it counts as unchanged.
+proc cell_state {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set cells_before [$inst getName] [cell_state $inst]
 }
-
 
 # =============================================================================
 # Port buffers
@@ -319,8 +325,7 @@ set locked {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -342,10 +347,12 @@ check_placement -verbose
 # =============================================================================
 
 # Nets whose pins changed or that reach a new, resized or moved cell lose
-# their wires and are routed again. The incremental global router stops
-# with GRT-0703 on the guides stored with the routed database, so the
-# global route is run again in full, and the detailed router keeps the
-# wires of every other net.
+# their wires and are routed again, and the detailed router keeps the wires
+# of every other net. The incremental global router stops with GRT-0703 on
+# the guides stored with the routed database, so the global route is run in
+# full, which routes only the nets without wires. It counts the kept wires
+# against its capacity, so each touched net is a possible detour, and the
+# nets of cells that only changed flavour keep their wires.
 set touched [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -365,39 +372,6 @@ foreach inst $changed {
   }
 }
 
-# The detailed router reads the kept wires as obstructions, and stopped
-# with DRT-1231 on an unchanged pin beside a new cell that no access point
-# could reach. The nets of every cell within a site pitch or a row of a
-# changed cell are therefore routed again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] $inst
-}
-set site   [[lindex [$block getRows] 0] getSite]
-set pitch  [$site getWidth]
-set height [$site getHeight]
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach neighbour [dict get $rows $y] {
-      set other [$neighbour getBBox]
-      if {[$other xMax] < [$box xMin] - $pitch || [$other xMin] > [$box xMax] + $pitch} {
-        continue
-      }
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-}
-
 set wires 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -408,12 +382,13 @@ dict for {name net} $touched {
 }
 puts "cells changed: [llength $changed], nets touched: [dict size $touched], wires removed: $wires"
 
+# The detailed router computes the access points of the whole layout
+# again, so the stage runs no pin access of its own, which took as long.
 source $::env(FASTROUTE_TCL)
 foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
   lassign $adjustment layer value
   set_global_routing_layer_adjustment $layer $value
 }
-pin_access
 set congestion $build/logs/9_eco_congestion.rpt
 global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $congestion -verbose -allow_congestion
