@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. top_rebuild.rst : top rebuilt with the denser M5 grid
+.. ===========================================================================
+
+=====================================================
+Top run 10: the committed flow with M5 straps at 5.4 um
+=====================================================
+
+Run 10 rebuilds the top from synthesis with the committed flow on a new
+machine, on 10 threads, over the partition of run cluster-17. Its only
+change from run 9 is the M5 strap pitch of the power grid, halved from
+10.8 to 5.4 um. The run was stopped by the end of the session, at the
+global route, so it has no routed figures.
+
+1. Power grid
+=============
+
+Run top-7's sign-off read 2.63% of static drop on VDD and 3.83% on VSS
+against 2%, worst in the east zone. The cells' current runs along the M1
+and M2 rails to the nearest M5 strap, and that part of the drop grows with
+the square of the strap pitch. The partition, with the same rails and its
+M5 straps at 5.4 um, stays within its 1%.
+
+The flow's own drop analysis (analyze_power_grid at SS, with the tool's
+default voltage sources) reads 1.54% on VDD and 1.65% on VSS on run 10's
+detailed placement. It is not sign-off's analysis, and it rests on the
+typical-only SRAM views, so it is an estimate until `signoff` reads the
+routed layout. The same analysis of the old grid on the same placement,
+built again in one session, stopped with a crash of the tool
+(ORD-2008, unknown master term type), so the two grids were not compared
+by one method.
+
+On the same floorplan the grid took 12.7 minutes to build against 11.2
+with the old pitch. The denser via stacks from the rails to M5 take room
+on M3 and M4. The congestion estimate
+after detailed placement rose from 348 in run 8 to 1,140, nearly all of it
+horizontal, at x 150 to 200 um and y 100 to 200 um beside the west queue
+SRAMs::
+
+    violation type: Horizontal congestion
+        srcs: net:u_reorder/g_queue\[2\].u_queue/_09643_ ...
+        comment: capacity:23 usage:24 overflow:1
+
+2. Placement and clock tree
+===========================
+
+The following table compares run 10 with run 8 at SS and FF with 5% OCV
+and 27 ps uncertainty, on placement parasitics.
+
+================================== ============ ============
+Figure                             Run 8        Run 10
+================================== ============ ============
+Setup after detailed placement     -9.7 ps      -79.5 ps
+Total negative slack, placement    -0.03 ns     -0.24 ns
+Congestion estimate (5 rounds)     348          1,140
+Setup after the tree               -324.0 ps    -373.3 ps
+Total negative slack, tree         -339 ns      -517 ns
+Hold at SS after the tree          -167.9 ps    -161.5 ps
+Hold at FF after the tree          -141.4 ps    -128.2 ps
+Cells after the tree               141,950      142,009
+================================== ============ ============
+
+The worst path after placement is a shift path, which the flow times at
+the functional clock because it leaves scan_en free. It runs from
+partition 3's last lock-up latch, open on the falling edge, through four
+wire repeaters to the scan input of the first top flip-flop of its
+chain::
+
+     1   11.6   64.2  231.7  686.2 v u_cluster3/scan_out[3] (so_cluster)
+     1   14.1   24.6  108.5  876.0 v wire43729/Y (BUFx12f_ASAP7_75t_SL)
+                47.2   14.7  933.5 v u_axi_wr/out_line[524]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                             -79.5   slack (VIOLATED)
+
+`signoff` holds scan_en low in the functional mode and times shift at the
+scan clock, where this path has ample slack. The functional paths were
+within 50 ps after placement.
+
+After the tree the worst paths are, as in runs 7 and 8, the enables of
+the combiner's clock gates, launched by the line store's count::
+
+    Startpoint: u_line_store/count[0]$_SDFF_PN0_
+    Endpoint: u_combine/g_buffer[1].u_buffer/g_pend[14].u_pend_gate/u_icg
+                                -373.3   slack (VIOLATED)
+
+The partitions' clock pins came out 255 to 355 ps ahead of the top's
+registers against a target of 327 ps, and the SRAMs lead their registers
+by 0 to 138 ps against 40 ps (SS, placement parasitics)::
+
+    u_cluster0       clock pin at 453.5 ps, registers at  721.3 ps
+    u_cluster3       clock pin at 346.8 ps, registers at  701.7 ps
+    u_reorder/g_queue[1].u_queue/u_sram_hi/u_ram clock pin at 699.4 ps, registers at  699.6 ps
+    u_reorder/g_queue[3].u_queue/u_sram_lo/u_ram clock pin at 554.5 ps, registers at  684.5 ps
+
+3. Open
+=======
+
+The denser grid pays off in the estimate of drop, and costs congestion in
+the spine, where run 8's detailed route already left 8,739 markers. The
+next step is to keep the 5.4 um pitch over the combiner and line store,
+where the drop was worst, and return to 10.8 um over the spine. Not done in
+run 10: global route figures, the detailed route, GDS and sign-off.
