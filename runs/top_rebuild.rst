@@ -2,15 +2,16 @@
 .. top_rebuild.rst : top rebuilt with the denser M5 grid
 .. ===========================================================================
 
-=====================================================
+=======================================================
 Top run 10: the committed flow with M5 straps at 5.4 um
-=====================================================
+=======================================================
 
 Run 10 rebuilds the top from synthesis with the committed flow on a new
 machine, on 10 threads, over the partition of run cluster-17. Its only
 change from run 9 is the M5 strap pitch of the power grid, halved from
-10.8 to 5.4 um. The run was stopped by the end of the session, at the
-global route, so it has no routed figures.
+10.8 to 5.4 um. Its global route overflowed beyond the stage's limit and
+the stage stopped, so the run has no routed figures, and the grid returned
+to 10.8 um.
 
 1. Power grid
 =============
@@ -91,11 +92,30 @@ by 0 to 138 ps against 40 ps (SS, placement parasitics)::
     u_reorder/g_queue[1].u_queue/u_sram_hi/u_ram clock pin at 699.4 ps, registers at  699.6 ps
     u_reorder/g_queue[3].u_queue/u_sram_lo/u_ram clock pin at 554.5 ps, registers at  684.5 ps
 
-3. Open
-=======
+3. Global route
+===============
 
-The denser grid pays off in the estimate of drop, and costs congestion in
-the spine, where run 8's detailed route already left 8,739 markers. The
-next step is to keep the 5.4 um pitch over the combiner and line store,
-where the drop was worst, and return to 10.8 um over the spine. Not done in
-run 10: global route figures, the detailed route, GDS and sign-off.
+The global route after the tree overflowed by 3,125 by the router's count
+(3,488 by the report's cells), against 808 in run 8, and the stage stopped
+at its limit of 2,500::
+
+    M2             4293375       1118617           26.05%             4 /  0 / 871
+    M4             4326454       1186325           27.42%             4 /  0 / 1080
+    M6             3826374        859408           22.46%             5 /  0 / 1490
+    Total         27076750       4983774           18.41%            16 /  6 / 3488
+    Error: global_route.tcl, 46 global route overflow 3125 exceeds 2500
+
+The overflow grew on M2 and M4, which the via stacks to the M5 straps
+cross, and on M6, where the long horizontal nets went instead. Run 10 was
+also placed on another thread count than run 8, so not all of the rise can
+be put on the grid, but the grid is the one change in the flow, and the
+estimate after placement had already tripled.
+
+4. Outcome
+==========
+
+The M5 pitch returned to 10.8 um, and the top's static drop stays open
+(2.63% and 3.83% on run top-7). The next step is a grid whose denser M5
+straps lie only over the combiner and line store in the east zone, where
+the drop was worst, leaving the spine at 10.8 um. Not done in run 10: the
+detailed route, GDS and sign-off.

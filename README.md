@@ -53,13 +53,12 @@ between the partitions and the die edges, and the detailed router, bounded
 to three rounds, leaves 8,739 violations in the spine beside the east queue
 SRAMs.
 
-The top's M5 power straps now stand 5.4 um apart, as in the partition, in
-place of 10.8 um, to bring the static drop within 2%. Run top-10 rebuilt the
-top with that grid and reached the global route before the session ended
-(runs/top_rebuild.rst). The flow's own drop analysis reads 1.54% on VDD and
-1.65% on VSS on its placement, an estimate that `signoff` has not yet
-confirmed, and the congestion estimate after placement rose from 348 to
-1,140 beside the west queue SRAMs.
+Run top-10 rebuilt the top from synthesis with its M5 power straps 5.4 um
+apart, as in the partition, in place of 10.8 um, to bring the static drop
+within 2% (runs/top_rebuild.rst). The flow's own drop analysis read 1.54% on
+VDD and 1.65% on VSS on its placement, an estimate, but the global route
+overflowed by 3,125 against the stage's limit of 2,500 (808 in run top-8),
+so the pitch returned to 10.8 um and the drop stays open.
 
 Open items, each also in `signoff/pending` where `signoff` judges it:
 
@@ -76,8 +75,8 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   rules that stock blocks break too and that the check does not judge).
 - Top clocks and IR drop (run top-7): clock-pin slew up to 337.1 ps at TT,
   port registers up to 101.6 ps off the mean arrival, static drop 2.63% on
-  VDD and 3.83% on VSS against 2%. The denser M5 grid of run top-10 is not
-  yet through `signoff`.
+  VDD and 3.83% on VSS against 2%. A denser M5 grid over the whole die
+  overflowed the global route (run top-10).
 - Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
   and 55 pins over the slew limit (run cluster-17), with no repair round
   after the detailed route.
