@@ -24,10 +24,10 @@ line-store pair in the east zone.
 
 The block is **not signed off**. Both levels are synthesised at full size,
 placed, given clock trees and routed to GDS. The partition has had a full
-`signoff` run (run cluster-17, the committed flow rebuilt from synthesis),
-and the top every check but routing, levels and DRC, which did not finish
-(run top-7). The RTL of both
-levels is **frozen** at commit 0a55ec5, the merge of the top's second
+`signoff` run (run cluster-17, the committed flow rebuilt from synthesis).
+The top has had every check but routing, DRC, levels, goals, faults and
+record, which did not finish (run top-7). The RTL of both levels is
+**frozen** at commit 0a55ec5, the merge of the top's second
 timing pass. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, given in its commit.
 
