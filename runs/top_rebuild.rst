@@ -23,13 +23,17 @@ the square of the strap pitch. The partition, with the same rails and its
 M5 straps at 5.4 um, stays within its 1%.
 
 The flow's own drop analysis (analyze_power_grid at SS, with the tool's
-default voltage sources) reads 1.54% on VDD and 1.65% on VSS on run 10's
-detailed placement. It is not sign-off's analysis, and it rests on the
-typical-only SRAM views, so it is an estimate until `signoff` reads the
-routed layout. The same analysis of the old grid on the same placement,
-built again in one session, stopped with a crash of the tool
-(ORD-2008, unknown master term type), so the two grids were not compared
-by one method.
+default voltage sources) read both grids on run 10's detailed placement,
+the old one rebuilt in the same session. It is not sign-off's analysis,
+and it rests on the typical-only SRAM views, so the figures are estimates.
+On the old grid it reads close to sign-off's VDD figure on run top-7.
+
+================================== ============ ============
+Worst static drop, SS              M5 at 10.8   M5 at 5.4
+================================== ============ ============
+VDD                                2.79%        1.54%
+VSS                                2.93%        1.65%
+================================== ============ ============
 
 On the same floorplan the grid took 12.7 minutes to build against 11.2
 with the old pitch. The denser via stacks from the rails to M5 take room

@@ -56,7 +56,8 @@ SRAMs.
 Run top-10 rebuilt the top from synthesis with its M5 power straps 5.4 um
 apart, as in the partition, in place of 10.8 um, to bring the static drop
 within 2% (runs/top_rebuild.rst). The flow's own drop analysis read 1.54% on
-VDD and 1.65% on VSS on its placement, an estimate, but the global route
+VDD and 1.65% on VSS on its placement, against 2.79% and 2.93% with the old
+grid (estimates), but the global route
 overflowed by 3,125 against the stage's limit of 2,500 (808 in run top-8),
 so the pitch returned to 10.8 um and the drop stays open.
 
