@@ -221,3 +221,67 @@ touched nets are routed against the other nets' guides, as in stage
 8_grt, and then routing from the guides. With ECO_REPAIR = 0 the stage
 still writes the routed database unchanged (the same bytes as the main
 flow's pass-through), and the round stays switched off.
+
+=====================================================================
+Run cluster-eco-4: every wire removed before the round's global route
+=====================================================================
+
+Run cluster-eco-4 takes the round once more over run cluster-17's routed
+partition, on 4 threads, with one change in a trial copy of ``eco.tcl``
+(not in the committed flow): after the repairs and the legalisation, every
+signal and clock net loses its wires and the stored route guides are
+cleared (``grt::clear_route_guides``), so that the round's global route
+sees the whole capacity, as stage 8_grt does, and the detailed router
+starts from its guides. The repairs are those of the committed round
+(ECO_REPAIR = 1 on the command line).
+
+1. Round
+========
+
+Repair found 447 setup endpoints and 450 hold endpoints on the extracted
+parasitics, inserted 42 buffers in repair_design and 456 hold buffers, and
+changed 514 cells::
+
+    cells changed: 514, nets touched: 1045, nets rerouted: 36594, wires removed: 36091
+
+The global route ended with no overflow in its summary (4 in the
+congestion report's cells), and the detailed router reached 0 violations
+in 75 minutes (18,433, 5,030 and 4,430 after the first three iterations)
+with a peak of 8.7 GB. The stage took 94 minutes in all.
+
+2. Figures
+==========
+
+The following table compares the partition before the round with the
+round's result, on the flow's extraction at SS and FF.
+
+======================== ============ ==============
+Figure                   9_drt        cluster-eco-4
+======================== ============ ==============
+Setup WNS, SS            -60.4 ps     -96.8 ps
+Setup TNS, SS            -5,991.7 ps  -7,187.2 ps
+Hold WNS, SS             -8.0 ps      +14.5 ps
+Hold WNS, FF             -16.1 ps     +1.2 ps
+Slew violations, SS      55           12
+Detailed-route markers   0            0
+Cells                    35,728       36,229
+======================== ============ ==============
+
+Hold and most of the slew misses are mended, and the layout routes clean.
+Setup is 36.4 ps worse: the worst path is the same as before the round,
+from the declaration sequencer's vertex count to its slot registers,
+and three of its buffered wires are slower than in the first route
+(``wire7717`` 63.0 to 80.4 ps, ``place5342`` 64.2 to 81.3 ps,
+``place3316`` 67.3 to 102.4 ps at SS). The repair had planned against the
+first route's parasitics, so a fresh route of every net gives back setup
+that the repair had won.
+
+3. Outcome
+==========
+
+Of the four ways tried, removing every wire is the first that gives a
+routed database with hold met at both corners, but it trades 36 ps of
+setup for it. The round stays off in the committed flow (ECO_REPAIR = 0),
+and the trial copy's option was not committed: committed, it would change
+the inputs of both levels' stage 9_eco. Not done: stage 10_final and a
+sign-off run on this layout, and a second round on its parasitics.
