@@ -115,14 +115,89 @@ copies), as the partition's scan hold misses showed (runs/cluster_clock_tree.rst
 The likely cure is to order the chains by clock branch after the tree, or
 to bring the branches closer, before hold repair; neither was tried.
 
-4. Outcome
+4. Gates on stand-ins: one tree for gates and registers
+=======================================================
+
+The tree builder puts every clock gate on its own tree because of the
+gate's subtree, whether or not that subtree is built. A fourth variant,
+again in the trial copy of ``cts.tcl``, hands each gate's clock pin to a
+stand-in flip-flop (DFFHQNx1) at the gate's place before the tree, so that
+the builder sees only registers (``Clock net "clk"``, 9,312 sinks, one
+tree), and connects the gate to its stand-in's tree net afterwards. The
+rest is as in the third variant: gates of 12 registers on ICGx3, no gate
+trees.
+
+======================================== ============ ============
+Figure (after the tree, no repair)       Gates of 12, Stand-ins
+                                         no gate trees
+======================================== ============ ============
+Worst setup slack, SS                    -317.7 ps    -328.7 ps
+Total negative setup slack, SS           -371.5 ns    -93.4 ns
+Worst hold slack, SS                     -195.0 ps    -146.5 ps
+Worst hold slack, FF                     -153.4 ps    -106.4 ps
+Cells                                    138,077      138,209
+Stage time, one thread                   about 40 min about 12 min
+======================================== ============ ============
+
+Total negative slack falls to a fifth of run 10's, and the worst path is
+the same port-to-gate path as in the third variant. On sign-off's
+clock-arrival measure the gated registers trail the free-running ones by
+64 ps at the median (SS), where they were within 7 ps on the third
+variant's two trees.
+
+The stand-in's clock pin loads the tree with 0.45 fF, the gate's with
+2.06 fF, so a leaf that drives gates is loaded about four times as much
+once they take their stand-ins' places. The worst hold miss shows it: a
+leaf driving 13 gate pins (33.0 fF) takes 145.8 ps at FF, and the gated
+register behind it is clocked 241.5 ps after its free-running neighbour
+in the chain (``full`` to ``full_strb[4]``, -187.8 ps hold at FF, +925 ps
+setup on the same path). Hold repair on this tree (the trial script, 2
+threads) had added 10,827 buffers and taken the total hold slack from
+-505 to -349 ns after 40 minutes, with the worst endpoint unchanged at
+-201.2 ps, and was stopped.
+
+A fifth variant gives each gate four stand-ins, whose clock pins load the
+tree about as much as the gate's (1.79 fF). The tree builder put the four
+on different leaves for every gate (all 8,409 extra stand-ins went to
+another leaf than the gate's first), so the gate takes the first one's
+net and the leaves' loads match only on average:
+
+======================================== ============ ============
+Figure (after the tree, no repair)       One stand-in Four
+                                                      stand-ins
+======================================== ============ ============
+Worst setup slack, SS                    -328.7 ps    -317.5 ps
+Total negative setup slack, SS           -93.4 ns     -91.8 ns
+Worst hold slack, SS                     -146.5 ps    -186.9 ps
+Worst hold slack, FF                     -106.4 ps    -114.8 ps
+Cells                                    138,209      139,516
+======================================== ============ ============
+
+Matching the load leaves setup where it was and makes hold worse, so the
+hold misses come mostly from the gate's own delay, which puts each gated
+register behind the free-running registers of its leaf, rather than from
+the overloaded leaves.
+
+5. Outcome
 ==========
 
-None of the variants closes the top; the best (gates of 12 on ICGx3 with
-no gate trees) is the base for the next top run, with hold repair after
-the tree. The enable of a gate fed from a port or through the line
-store's count needs fewer levels than the tree can give it: a register
-ahead of the gate's enable, or an enabled flip-flop in place of a gate
-for those register groups, are RTL or synthesis changes that have not been
-made. The committed flow was not changed by these runs, so the top built
-in the same session (run top-11) keeps run 10's tree settings.
+None of the variants closes the top. Stand-ins for the gates, so that one
+tree serves gates and registers, cut the total setup slack after the tree
+from -517 ns to about -92 ns and build the tree in a third of the time;
+they are the base for the next top run. Two faults remain:
+
+- The gated registers trail the free-running ones by the gate's delay
+  (64 ps at the median at SS), which the scan chains cross many times, so
+  hold repair does not finish. A gate could take the net one level above
+  its stand-in's leaf, earlier by about a buffer's delay, or the chains be
+  ordered by clock branch after the tree. Neither was tried.
+- The enable of a gate fed from a port (``axi_awready``) or through the
+  line store's count needs fewer levels than the cycle leaves it: a
+  register ahead of the gate's enable, or an enabled flip-flop in place of
+  a gate for those register groups, are RTL or synthesis changes that have
+  not been made.
+
+The committed flow was not changed by these runs, so the top built in the
+same session (run top-11) keeps run 10's tree settings; the trial copy's
+settings (CLOCK_GATE_MASTER, CLOCK_GATE_PROXY) are described here and are
+not in the repository.
