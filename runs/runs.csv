@@ -38,3 +38,7 @@ top-10,tropea_so,6_dpl,-79.5,-236.9,-8.7,1140,,23011.3,48.0,top_rebuild.rst
 top-10,tropea_so,7_cts,-373.3,-517002.5,-128.2,,,24783.6,48.6,top_rebuild.rst
 top-10,tropea_so,8_grt,,,,3125,,,,top_rebuild.rst
 cluster-eco-4,so_cluster,9_eco,-96.8,-7187.2,1.2,4,0,5233.1,49.4,cluster_eco.rst
+top-11,tropea_so,6_dpl,-85.5,-530.0,-8.9,446,,,,top_rebuild.rst
+top-11,tropea_so,7_cts,-326.0,-344800.0,-138.8,,,,,top_rebuild.rst
+top-11,tropea_so,8_grt,-373.7,-880000.0,-158.3,769,,,,top_rebuild.rst
+top-11,tropea_so,9_drt,,,,,8952,,,top_rebuild.rst

@@ -123,3 +123,44 @@ The M5 pitch returned to 10.8 um, and the top's static drop stays open
 straps lie only over the combiner and line store in the east zone, where
 the drop was worst, leaving the spine at 10.8 um. Not done in run 10: the
 detailed route, GDS and sign-off.
+
+==========================================================
+Run 11: the 10.8 um grid again, to a detailed route
+==========================================================
+
+Run top-11 rebuilt the top from run top-10's netlist with the committed
+flow of that session (M5 straps at 10.8 um, gates copied for every 32
+registers, their own gate trees, ``-balance_levels``), on 10 threads, and
+was to go on to GDS and the views. The figures below are each stage's own
+``.figures`` file (SS and FF on the stage's parasitics), as read during
+the run. The machine was replaced before the stage after the detailed
+route had finished, and its databases and logs went with it, so no line
+of the tool's own can be quoted here and the run has no GDS.
+
+=========================== ============ ============ ============
+Figure                      6_dpl        7_cts        8_grt
+=========================== ============ ============ ============
+Worst setup slack, SS       -85.5 ps     -326.0 ps    -373.7 ps
+Total setup slack, SS       -0.53 ns     -344.8 ns    -880 ns
+Worst hold slack, SS                     -138.8 ps    -158.3 ps
+Worst hold slack, FF        -8.9 ps      -107.0 ps    -134.7 ps
+Cells                                    141,933
+Slew violations                                       946
+Global route overflow       446 (est.)                769
+Stage time, 10 threads                   27 min       23 min
+=========================== ============ ============ ============
+
+The global route's overflow by the report's cells was 842: M2 299, M4 308
+and M6 203, about a quarter of run 10's with the denser grid (3,488).
+
+After the tree the partitions' clock pins arrived at 289.7 to 424.6 ps,
+against about 660 ps for their registers at the top, and the SRAMs led
+their writers by 20 to 76 ps (target 40 ps).
+
+The detailed route ran its three bounded rounds: 74,026, 12,307 and
+8,952 violations.
+
+Outcome: the top routes with the 10.8 um grid, as in run 8. The next top
+run takes the tree with gates on stand-in flip-flops
+(runs/top_clock_gates.rst) and the east zone's denser M5 straps
+(runs/top_grid_zone.rst), both trial results on run 10's placement.

@@ -155,6 +155,16 @@ set gate_limit 0
 if {[info exists ::env(CLOCK_GATE_SINKS)] && $::env(CLOCK_GATE_SINKS) ne ""} {
   set gate_limit $::env(CLOCK_GATE_SINKS)
 }
+# A gate that drives its registers without a subtree of its own needs the
+# drive of a larger master, named by CLOCK_GATE_MASTER.
+set gate_master ""
+set gates_resized 0
+if {[info exists ::env(CLOCK_GATE_MASTER)] && $::env(CLOCK_GATE_MASTER) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
+  if {$gate_master eq "NULL"} {
+    error "no master $::env(CLOCK_GATE_MASTER)"
+  }
+}
 if {$gate_limit > 0} {
   set gates {}
   foreach inst [$block getInsts] {
@@ -173,6 +183,10 @@ if {$gate_limit > 0} {
       }
     }
     set groups [split_sinks $sinks $gate_limit]
+    if {$gate_master ne "" && [[$gate getMaster] getName] ne [$gate_master getName]} {
+      $gate swapMaster $gate_master
+      incr gates_resized
+    }
     if {[llength $groups] < 2} {
       continue
     }
@@ -209,7 +223,45 @@ if {$gate_limit > 0} {
   global_connect
   set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
   detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
-  puts "clock gates: $gate_copies copies, at most $gate_limit registers each"
+  puts "clock gates: $gate_copies copies, at most $gate_limit registers each, $gates_resized resized"
+}
+
+# =============================================================================
+# Clock gates as register sinks
+# =============================================================================
+
+# The tree builder puts clock gates on a tree of its own and balances it
+# against the registers' tree with delay buffers. With CLOCK_GATE_PROXY = N
+# each gate on the clock port's net hands its clock pin to N stand-in
+# flip-flops at its place for the tree, and takes the first stand-in's tree
+# net afterwards, so that gates and free-running registers share one tree
+# (runs/top_clock_gates.rst, section 4).
+set gate_proxies {}
+if {[info exists ::env(CLOCK_GATE_PROXY)] && $::env(CLOCK_GATE_PROXY)} {
+  set proxy_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $clock_net} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    # A gate's clock pin loads the tree about as much as CLOCK_GATE_PROXY
+    # flip-flops' (2.06 fF against 0.45 fF)
+    set proxies {}
+    for {set k 0} {$k < $::env(CLOCK_GATE_PROXY)} {incr k} {
+      set proxy [odb::dbInst_create $block $proxy_master "cts_gate_proxy_[llength $gate_proxies]_$k"]
+      $proxy setLocation $x $y
+      $proxy setPlacementStatus PLACED
+      [$proxy findITerm CLK] connect $clock_net
+      lappend proxies $proxy
+    }
+    $clock_pin disconnect
+    lappend gate_proxies [list $inst $proxies]
+  }
+  puts "clock gates on stand-ins: [llength $gate_proxies]"
 }
 
 # =============================================================================
@@ -228,6 +280,25 @@ clock_tree_synthesis \
   -apply_ndr none \
   {*}$::env(CTS_EXTRA_ARGS) \
   -repair_clock_nets
+
+# Each gate takes the tree net of its first stand-in, and the stand-ins are
+# removed
+if {[llength $gate_proxies]} {
+  set split_proxies 0
+  foreach pair $gate_proxies {
+    lassign $pair inst proxies
+    set net [[[lindex $proxies 0] findITerm CLK] getNet]
+    foreach proxy $proxies {
+      if {[[$proxy findITerm CLK] getNet] ne $net} {
+        incr split_proxies
+      }
+      [$proxy findITerm CLK] disconnect
+      odb::dbInst_destroy $proxy
+    }
+    [$inst findITerm CLK] connect $net
+  }
+  puts "clock gates whose stand-ins went to different leaves: $split_proxies"
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -30,11 +30,20 @@ export CTS_CLUSTER_DIAMETER = 25
 export MACRO_CLOCK_MASTERS  = fakeram7_64x256 40 40 so_cluster 327 200
 export MACRO_CLOCK_PIN      = clk
 
-# Clock gates are copied for every 32 registers near each other, so that no
-# gate has a subtree of its own (up to 564 registers across 370 um in run
-# top-7, whose gate enables then lost about 250 ps).
-export CLOCK_GATE_SINKS     = 32
-export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -balance_levels
+# Clock gates are copied for every 12 registers near each other, each copy
+# on ICGx3, so that every gate drives its registers without a subtree of its
+# own (up to 564 registers across 370 um in run top-7, whose gate enables
+# then lost about 250 ps). For the tree each gate hands its clock pin to a
+# stand-in flip-flop at its place, so that one tree from the clock port
+# (-clk_nets clk) serves gates and free-running registers alike: on run
+# top-10's placement this took the total setup slack after the tree from
+# -517 ns to -93.4 ns and the worst from -373.3 ps to -328.7 ps, in a third
+# of the time (runs/top_clock_gates.rst). -balance_levels is left out: the
+# tree was the same to the picosecond without it.
+export CLOCK_GATE_SINKS     = 12
+export CLOCK_GATE_MASTER    = ICGx3_ASAP7_75t_R
+export CLOCK_GATE_PROXY     = 1
+export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets clk
 
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 20

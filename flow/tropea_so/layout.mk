@@ -49,6 +49,14 @@ export PIN_LAYER_HORIZONTAL  = M4
 # 3,125 (run top-10), so the pitch stays at 10.8 um.
 export PDN_STRAPS = {M5 0.12 0.072 10.8 5.4} {M6 0.288 0.096 10.8 2.7} {M7 0.544 0.128 21.6 10.8}
 
+# The east zone, beside the line store's SRAMs, gets M5 straps every 5.4 um:
+# 21 more pairs from x 421.2 um, each between two of the whole die's. On run
+# top-10's placement the flow's drop estimate there fell from 2.93% to at
+# most 1.23%, with the global route's overflow unchanged (1,007 against
+# 1,003; runs/top_grid_zone.rst). Layer, width, spacing, pitch, offset and
+# count of each strap pair.
+export PDN_ZONE_STRAPS = {M5 0.12 0.072 10.8 421.2 21}
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------

@@ -22,6 +22,15 @@ foreach strap $::env(PDN_STRAPS) {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
     -pitch $pitch -offset $offset
 }
+# Denser straps over one zone, between the straps of the whole die: layer,
+# width, spacing, pitch, offset and count of each strap pair
+if {[info exists ::env(PDN_ZONE_STRAPS)]} {
+  foreach strap $::env(PDN_ZONE_STRAPS) {
+    lassign $strap layer width spacing pitch offset count
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+      -pitch $pitch -offset $offset -number_of_straps $count
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
