@@ -106,3 +106,22 @@ repair round, and they are the next work on this level. The scan shift
 simulation passes through all four chains of the routed layout (1,477 to
 1,478 flip-flops) and the floorplan and scan check passes. The clock-target
 check fails as in run 16 (figures in signoff/pending).
+
+==============================================
+Run 18: the same flow on a replaced machine
+==============================================
+
+The machine was replaced, and with it the build folder, so the partition
+was built again from synthesis with the committed flow on 8 threads (run
+cluster-18), in 2 h 1 min to its views (global route 46 min, detailed
+route about 35 min). The clock-tree script now carries the top's options
+for gates on stand-in flip-flops, which are off for the partition. The
+figures of every stage equal run 17's: setup -60.4 ps and -5,991.7 ps in
+all at SS, hold -8.0 ps at SS and -16.1 ps at FF, 35,728 cells, 55 slew
+violations and no router violation. Its full `signoff` run
+(build/signoff/so_cluster, 4 jobs, about 25 minutes) again passed 27
+checks and left slack and electrical open with the same items::
+
+    SIGNOFF OPEN so_cluster (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition's result therefore repeats exactly at a fixed thread count.
