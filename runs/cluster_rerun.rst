@@ -114,7 +114,7 @@ Run 18: the same flow on a replaced machine
 The machine was replaced, and with it the build folder, so the partition
 was built again from synthesis with the committed flow on 8 threads (run
 cluster-18), in 2 h 1 min to its views (global route 46 min, detailed
-route about 35 min). The clock-tree script now carries the top's options
+route 45 min). The clock-tree script now carries the top's options
 for gates on stand-in flip-flops, which are off for the partition. The
 figures of every stage equal run 17's: setup -60.4 ps and -5,991.7 ps in
 all at SS, hold -8.0 ps at SS and -16.1 ps at FF, 35,728 cells, 55 slew
