@@ -164,3 +164,67 @@ Outcome: the top routes with the 10.8 um grid, as in run 8. The next top
 run takes the tree with gates on stand-in flip-flops
 (runs/top_clock_gates.rst) and the east zone's denser M5 straps
 (runs/top_grid_zone.rst), both trial results on run 10's placement.
+
+==================================================================
+Run 12: trial of the new tree and grid on early partition views
+==================================================================
+
+Run top-12 tried the flow's new settings for the top (gates of 12 on
+ICGx3 and on stand-in flip-flops for the tree, one tree from the clock
+port, the east zone's M5 straps) through the global route, while the
+partition was still being routed (run cluster-18). So that it could start
+two hours early, it read the partition's views written from the
+partition's clock-tree database (``7_cts``), with a propagated clock on
+placement parasitics, through a trial copy of ``abstract.tcl``; the
+committed flow writes them from the routed database only. Its timing on
+paths to and from the partitions therefore does not hold for the routed
+partition, and it was stopped after the global route. It ran on 6
+threads in a separate build folder.
+
+=========================== ============ ============ ============
+Figure                      6_dpl        7_cts        8_grt
+=========================== ============ ============ ============
+Worst setup slack, SS       -119.2 ps    -370.5 ps    -338.4 ps
+Total setup slack, SS       -0.58 ns     -132.6 ns    -335.6 ns
+Worst hold slack, SS        12.7 ps      -183.9 ps    -217.6 ps
+Worst hold slack, FF        -4.5 ps      -131.9 ps    -186.7 ps
+Cells                       133,731      137,974      137,974
+Slew violations             32           1            1,014
+Global route overflow       550 (est.)                735
+Stage time, 6 threads       30 min       31 min       28 min
+=========================== ============ ============ ============
+
+Global placement took 54 minutes and the grid 14 (with the zone straps).
+The global route's overflow, 739 by the report's cells (M2 269, M4 284,
+M6 159), is about that of run 11 (842), so the zone straps cost no
+routing. The tree stage copied the gates into 2,117 copies, resized 686
+gates to ICGx3 and put all 2,803 gates on stand-ins, each of which stayed
+on its gate's leaf::
+
+    clock gates: 2117 copies, at most 12 registers each, 686 resized
+    clock gates on stand-ins: 2803
+    clock gates whose stand-ins went to different leaves: 0
+
+The top's registers now sit at a mean clock arrival of about 555 ps at SS
+(about 660 ps in run 11), the partitions' pins at 227 to 274 ps and the
+SRAMs 26 to 53 ps ahead of their writers but one, which leads by 2 ps
+(SS, placement parasitics).
+
+The worst setup path is again a port to a clock-gate enable: ``axi_awready``
+through two gates and nine repeaters (about 280 ps) to the copies of the
+AXI skid buffer's gate, which the tree reaches 157 ps before the port's
+reference arrival::
+
+    663.4 1113.4 v input external delay
+    ...   1690.3 ^ u_axi_wr/u_skid_gate/u_icg_copy27/ENA (ICGx3_ASAP7_75t_R)
+    505.9 1414.9   clock network delay (propagated)
+                            -338.4   slack (VIOLATED)
+
+The worst hold paths run from partition 0's outputs into the reorder
+queue's landing registers (-186.7 ps at FF), and rest on the early views,
+whose clock-to-output is not the routed partition's.
+
+Outcome: the new settings route as well as the old, with total setup
+slack at the global route less than half of run 11's (-335.6 ns against
+-880 ns). The run that counts (run top-13) uses the same flow with the
+routed partition's views.
