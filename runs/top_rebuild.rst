@@ -222,7 +222,24 @@ reference arrival::
 
 The worst hold paths run from partition 0's outputs into the reorder
 queue's landing registers (-186.7 ps at FF), and rest on the early views,
-whose clock-to-output is not the routed partition's.
+whose clock-to-output is not the routed partition's. Their capture side,
+though, shows a fault of the tree: with global-route parasitics at SS
+(``report_checks -format full_clock_expanded`` on the run's ``8_grt.odb``)
+the leaf buffer of the landing registers takes 185.8 ps where every buffer
+above it takes 32 to 40 ps::
+
+     8   94.0   45.8   34.9  621.2 ^ clkbuf_6_19_0_clk/Y (BUFx16f_ASAP7_75t_L)
+    13   23.4   39.5  185.8  806.9 ^ clkbuf_leaf_185_clk/Y (BUFx16f_ASAP7_75t_L)
+
+The leaf's own load is 23.4 fF; its input edge is 250 ps
+(``report_dcalc``: ``input_net_transition = 250.1``), because the net above
+it, ``clknet_6_19_0_clk``, carries the clock pins of both SRAMs of queue 0
+(25 fF each), which the tap correction moved there (``tapped on
+clknet_6_19_0_clk ... moved by 33.0 ps``), on a net that spans 82 um: 94 fF in
+all. The partitions' taps have a buffer beside the tree net's driver for
+this reason; the SRAMs' do not. A buffer at each SRAM tap is the next
+change to the tree; it was not made in this session, since the tree script
+is shared with the partition, whose stages it would have started again.
 
 Outcome: the new settings route as well as the old, with total setup
 slack at the global route less than half of run 11's (-335.6 ns against

@@ -24,8 +24,9 @@ line-store pair in the east zone.
 
 The block is **not signed off**. Both levels are synthesised at full size,
 placed, given clock trees and routed to GDS. The partition has had a full
-`signoff` run (run cluster-17, the committed flow rebuilt from synthesis).
-The top has had every check but routing, DRC, levels, goals, faults and
+`signoff` run (run cluster-17, the committed flow rebuilt from synthesis),
+repeated with the same figures and verdicts on a replaced machine (run
+cluster-18). The top has had every check but routing, DRC, levels, goals, faults and
 record, which did not finish (run top-7). The RTL of both levels is
 **frozen** at commit 0a55ec5, the merge of the top's second
 timing pass. From then on an RTL change needs a reason from a report, a
@@ -59,7 +60,17 @@ within 2% (runs/top_rebuild.rst). The flow's own drop analysis read 1.54% on
 VDD and 1.65% on VSS on its placement, against 2.79% and 2.93% with the old
 grid (estimates), but the global route
 overflowed by 3,125 against the stage's limit of 2,500 (808 in run top-8),
-so the pitch returned to 10.8 um and the drop stays open.
+so the pitch returned to 10.8 um. Trials on run top-10's placement then
+gave the flow its present tree and grid (runs/top_clock_gates.rst,
+runs/top_grid_zone.rst): clock gates copied for every 12 registers on ICGx3
+and handed to stand-in flip-flops while one tree is built from the clock
+port, and M5 straps every 5.4 um over the east zone only. Run top-11, with
+the old settings, reached a bounded detailed route (8,952 violations)
+before its machine was replaced, and run top-12 tried the new settings to
+the global route on early partition views. Run top-13, the committed flow
+on the routed partition of run cluster-18, is the top that the next full
+`signoff` run is to judge; its stages and figures so far are in
+runs/top_rebuild.rst.
 
 Open items, each also in `signoff/pending` where `signoff` judges it:
 
@@ -77,7 +88,16 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
 - Top clocks and IR drop (run top-7): clock-pin slew up to 337.1 ps at TT,
   port registers up to 101.6 ps off the mean arrival, static drop 2.63% on
   VDD and 3.83% on VSS against 2%. A denser M5 grid over the whole die
-  overflowed the global route (run top-10).
+  overflowed the global route (run top-10); the flow now adds the denser
+  straps over the east zone only (from run top-13), which sign-off has not
+  yet judged.
+- Top clock tree: on run top-12's global route, SRAM clock pins (25 fF
+  each) that the tap correction moved onto upper tree nets load those
+  nets: one leaf below such a net sees a 250 ps input edge and takes
+  185.8 ps at SS (wire and buffer) against about 35 ps for each buffer
+  above it, and its registers make the worst hold misses, beside the
+  reorder SRAMs. A buffer at each SRAM tap, as the partitions already have, is the
+  next change to the tree; it is not yet made.
 - Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
   and 55 pins over the slew limit (run cluster-17), with no repair round
   after the detailed route.
