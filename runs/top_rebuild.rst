@@ -245,3 +245,55 @@ Outcome: the new settings route as well as the old, with total setup
 slack at the global route less than half of run 11's (-335.6 ns against
 -880 ns). The run that counts (run top-13) uses the same flow with the
 routed partition's views.
+
+==============================================================
+Run 13: the new tree and grid on the routed partition
+==============================================================
+
+Run top-13 is the committed flow (gates of 12 on ICGx3 and on stand-ins
+for the tree, one tree from the clock port, the east zone's M5 straps) on
+run cluster-18's routed partition views, on 10 threads, from the same
+synthesised netlist as runs 11 and 12. Its placement equals run 11's
+(worst setup -85.5 ps, total -0.53 ns, hold at FF -8.9 ps after detailed
+placement), so the tree and the grid are the only differences from run 11.
+
+=========================== ============ ============ ============
+Figure                      6_dpl        7_cts        8_grt
+=========================== ============ ============ ============
+Worst setup slack, SS       -85.5 ps     -307.9 ps    -327.1 ps
+Total setup slack, SS       -0.53 ns     -133.6 ns    -317.0 ns
+Worst hold slack, SS        12.6 ps      -159.3 ps    -181.4 ps
+Worst hold slack, FF        -8.9 ps      -109.6 ps    -169.3 ps
+Cells                       133,801      138,021      138,021
+Slew violations             32           0            1,084
+Global route overflow       499 (est.)                657
+Stage time, 10 threads      25 min       28 min       22 min
+=========================== ============ ============ ============
+
+Against run 11 at the global route: worst setup 46.6 ps better and total
+setup slack a third (-317.0 against -880 ns), 3,912 fewer cells, overflow
+657 against 769, and hold 23 ps worse at SS and 35 ps worse at FF. Global
+placement took 57 minutes and the grid 19. The global route by layer::
+
+    M2             4291252       1127320           26.27%             4 /  0 / 277
+    M4             4349058       1165883           26.81%             4 /  0 / 236
+    M6             3828591        785396           20.51%             3 /  0 / 123
+    Total         27221664       4744662           17.43%            11 /  6 / 663
+
+After the tree the partitions' clock pins stand at 235.5 to 279.0 ps and
+their registers at the top at 553.7 to 565.7 ps; the SRAMs lead their
+writers by 17 to 52 ps (SS, placement parasitics). The worst setup path
+after the global route is no longer a gate enable but a reorder queue's
+staged word into the word assembly, launched from a register clocked at
+883.9 ps and captured at 674.5 ps, with edges of 180 to 290 ps on the
+global route's parasitics, where no repair runs::
+
+    883.9  883.9   clock network delay (propagated)
+    ...    1873.9 ^ u_reorder/g_word[2].entry[441]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    674.5 1583.5   clock network delay (propagated)
+                            -327.1   slack (VIOLATED)
+
+The worst hold misses (-169.3 ps at FF) run from partition 0's outputs into
+queue 0's landing registers, the leaf below the SRAM-loaded tree net that
+run 12 showed. The detailed route started at the end of the session and
+was stopped with it, so the run has no detailed route, GDS or views yet.

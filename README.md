@@ -80,7 +80,9 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   section 1.4). No function was cut to reduce it.
 - Top timing: setup -375.5 ps and hold -170.4 ps at SS, -150.9 ps at FF on
   extracted parasitics (run top-8), from the clock tree's skew and without
-  repair after the tree.
+  repair after the tree. With the present tree, run top-13 reads setup
+  -327.1 ps and hold -181.4 ps at SS and -169.3 ps at FF at its global
+  route (placement-stage estimates of the flow, no repair).
 - Top routing: 8,739 detailed-route violations after three bounded rounds
   (run top-8); LVS reads 456 shorts on run top-7's layout, and DRC did not
   finish (38,712 markers in its first 51 of 533 windows, most of them in
