@@ -47,3 +47,5 @@ top-12,tropea_so,8_grt,-338.4,-335635.4,-217.6,735,,23985.7,48.3,top_rebuild.rst
 top-13,tropea_so,6_dpl,-85.5,-529.9,-8.9,499,,22932.1,47.9,top_rebuild.rst
 top-13,tropea_so,7_cts,-307.9,-133593.5,-159.3,,,24015.5,48.3,top_rebuild.rst
 top-13,tropea_so,8_grt,-327.1,-316993.0,-181.4,657,,24015.5,48.3,top_rebuild.rst
+top-13,tropea_so,9_drt,-399.2,-484298.9,-202.0,,9407,24015.5,48.3,top_rebuild.rst
+top-13,tropea_so,10_final,-399.2,-484298.9,-202.0,,9407,24015.5,48.3,top_rebuild.rst

@@ -296,4 +296,54 @@ global route's parasitics, where no repair runs::
 The worst hold misses (-169.3 ps at FF) run from partition 0's outputs into
 queue 0's landing registers, the leaf below the SRAM-loaded tree net that
 run 12 showed. The detailed route started at the end of the session and
-was stopped with it, so the run has no detailed route, GDS or views yet.
+was stopped with it. It was run again in the next session from the same
+global-route database, on 12 threads.
+
+Run 13: detailed route, GDS and views
+-------------------------------------
+
+The detailed route ran its three bounded rounds in 83 minutes (100 minutes
+with extraction and reports) at a peak of 21 GB::
+
+    [INFO DRT-0199]   Number of violations = 74842.
+    [INFO DRT-0199]   Number of violations = 12476.
+    [INFO DRT-0199]   Number of violations = 9407.
+    [INFO DRT-0267] cpu time = 14:14:26, elapsed time = 01:22:51, memory = 18109.09 (MB), peak = 21146.21 (MB)
+
+Of the 9,407 markers, 5,295 are on M2, 2,320 on M3 and 1,273 on M4, and
+9,261 lie between y 67 and 280 um, in the spine's cell strips, as in runs 8
+and 11. By type: end-of-line keep-outs 4,393, rechecks 1,497, metal spacing
+1,340, end-of-line spacing 1,028, shorts 839, cut spacing 287 and 23 cut
+shorts. The wire totals 2.74 m with 2.05 million vias. The repair round after
+the route is off at the top, so 9_eco passes the layout through, and the
+final stage added fill and wrote the GDS and the views (about 20 minutes
+together).
+
+=========================== ============ ============
+Figure                      8_grt        10_final
+=========================== ============ ============
+Worst setup slack, SS       -327.1 ps    -399.2 ps
+Total setup slack, SS       -317.0 ns    -484.3 ns
+Worst hold slack, SS        -181.4 ps    -202.0 ps
+Worst hold slack, FF        -169.3 ps    -171.7 ps
+Slew violations             1,084        1,770
+Router violations                        9,407
+Cells                       138,021      138,021
+Cell area                   24,015.5 um2 24,015.5 um2
+=========================== ============ ============
+
+The 10_final figures are on the flow's own extraction. The worst setup
+path is the same as at the global route, a queue's staged word into the
+word assembly through four AO221 stages across the four queues, launched
+at 847.0 ps and captured at 655.9 ps::
+
+    847.0  847.0   clock network delay (propagated)
+    199.8 1876.4 ^ u_reorder/g_queue[3].u_queue/_10630_/Y (AO221x1_ASAP7_75t_L)
+     48.0 1924.4 ^ u_reorder/g_word[2].entry[441]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    655.9 1564.9   clock network delay (propagated)
+                            -399.2   slack (VIOLATED)
+
+The flow's skew report puts the setup skew at 513.7 ps, between a
+register of the command decoder at 714.2 ps and partition 2's clock pin at
+216.4 ps, which is the partition's insertion delay taken ahead on purpose.
+The run's layout picture is runs/tropea_so_final.png.
