@@ -149,14 +149,20 @@ flat-timing:
 	test $$failed -eq 0
 
 # Clock targets after the tree, floorplan and scan targets on the routed
-# levels
+# levels. Each level is checked even when the other fails.
 clock-checks: build/so_cluster/10_final.odb build/tropea_so/10_final.odb
-	CHECK_STAGE=10_final $(call openroad,so_cluster,flow/scripts/check_clock.tcl,check_clock)
-	CHECK_STAGE=10_final $(call openroad,tropea_so,flow/scripts/check_clock.tcl,check_clock)
+	failed=0
+	for level in so_cluster tropea_so; do
+	  CHECK_STAGE=10_final $(call openroad,$$level,flow/scripts/check_clock.tcl,check_clock) || failed=1
+	done
+	test $$failed -eq 0
 
 final-checks: build/so_cluster/10_final.odb build/tropea_so/10_final.odb
-	CHECK_STAGE=10_final $(call openroad,so_cluster,flow/check_floorplan.tcl,check_floorplan)
-	CHECK_STAGE=10_final $(call openroad,tropea_so,flow/check_floorplan.tcl,check_floorplan)
+	failed=0
+	for level in so_cluster tropea_so; do
+	  CHECK_STAGE=10_final $(call openroad,$$level,flow/check_floorplan.tcl,check_floorplan) || failed=1
+	done
+	test $$failed -eq 0
 
 # Every script runs even when an earlier one fails, and the target fails
 # when any did.
