@@ -347,3 +347,56 @@ The flow's skew report puts the setup skew at 513.7 ps, between a
 register of the command decoder at 714.2 ps and partition 2's clock pin at
 216.4 ps, which is the partition's insertion delay taken ahead on purpose.
 The run's layout picture is runs/tropea_so_final.png.
+
+==================================================================
+Run 14: trial of buffered SRAM taps and gate copies bounded in size
+==================================================================
+
+Run top-14 is a trial on run top-13's detailed placement, on 6 threads,
+with two changes to the tree script on a scratch copy of the flow (not in
+the committed flow, because a change to the tree script reruns the
+partition from its tree):
+
+- each SRAM's clock tap gets a buffer beside the tree net's driver, as the
+  partitions' taps have, and the correction round moves that buffer's
+  input, in place of hanging the SRAM's 25 fF pin and its wire on the net;
+- a clock gate's group of registers is halved while it is more than 40 um
+  wide or tall, besides the limit of 12 registers, so no copy drives a long
+  net without a buffer. Run top-13 had 208 gates whose registers spread
+  over more than 40 um (up to 140.6 um, a reorder queue's stage-gate copy),
+  run 14 none, with 2,518 copies against 2,117.
+
+The two changes were tried together, so the figures below do not separate
+them.
+
+=========================== ============ ============ ============ ============
+Figure                      13 7_cts     14 7_cts     13 8_grt     14 8_grt
+=========================== ============ ============ ============ ============
+Worst setup slack, SS       -307.9 ps    -334.2 ps    -327.1 ps    -357.2 ps
+Total setup slack, SS       -133.6 ns    -138.7 ns    -317.0 ns    -395.9 ns
+Worst hold slack, SS        -159.3 ps    -93.7 ps     -181.4 ps    -148.6 ps
+Worst hold slack, FF        -109.6 ps    -81.3 ps     -169.3 ps    -136.7 ps
+Cells                       138,021      138,517      138,021      138,517
+Slew violations             0            0            1,084        1,155
+Global route overflow                                 657          697
+=========================== ============ ============ ============ ============
+
+Hold gains 33 ps at both corners after the global route, and setup loses
+30 ps. The worst setup paths are clock-gate enables: the AXI ready input
+into the copies of the write master's output and skid gates, and the
+master's registered ready into the combiner's pending-line gate copies,
+whose clock pins stand ahead of their registers. The more copies a gate
+has, the more its enable fans out and the earlier its copies are clocked.
+The worst hold paths are still the partitions' outputs into the queues'
+landing registers (partition 2 into queue 2 at -136.7 ps, FF), which no
+repair at the top yet addresses. After the correction round the SRAMs lead
+their writers by -21.8 to +63.6 ps against a target of 40 ps, a wider
+spread than run 13's 17 to 52 ps, because the buffered tap adds its own
+delay, which one correction round does not fully take out.
+
+Run 13's worst hold paths, partition 0 into queue 0 below the
+SRAM-loaded tree net, are no longer the worst, which points to the
+buffered SRAM taps as the source of the hold gain; a run with that change
+alone is needed to confirm it. The gate-size bound needs the enables to be fed from a register near the
+gates, or a tree below a single gate, before it pays; it is not taken
+into the flow as it stands.

@@ -91,9 +91,13 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   185.8 ps at SS (wire and buffer) against about 35 ps for each buffer
   above it, and its registers make the worst hold misses out of the
   partitions, beside the reorder SRAMs. A buffer at each SRAM tap, as the
-  partitions already have, is the next change to the tree; it is not yet
-  made. The gate copies are split by count, not by place, so one copy's 12
-  registers can lie 70 um apart under a single gate.
+  partitions already have, was tried together with a 40 um bound on the
+  size of each clock-gate copy's group (run top-14, on a scratch copy of
+  the flow): hold at the global route improved from -181.4 to -148.6 ps at
+  SS and from -169.3 to -136.7 ps at FF, and setup worsened from -327.1 to
+  -357.2 ps on the gate enables (runs/top_rebuild.rst). Neither change is
+  in the committed flow yet. Without the bound, 208 gate copies drive
+  registers spread over more than 40 um (up to 140.6 um) with no buffer.
 - Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
   and 55 pins over the slew limit (run cluster-17), with no repair round
   after the detailed route.
