@@ -395,8 +395,14 @@ spread than run 13's 17 to 52 ps, because the buffered tap adds its own
 delay, which one correction round does not fully take out.
 
 Run 13's worst hold paths, partition 0 into queue 0 below the
-SRAM-loaded tree net, are no longer the worst, which points to the
-buffered SRAM taps as the source of the hold gain; a run with that change
-alone is needed to confirm it. The gate-size bound needs the enables to be fed from a register near the
-gates, or a tree below a single gate, before it pays; it is not taken
-into the flow as it stands.
+SRAM-loaded tree net, are no longer the worst.
+
+Run top-15 then took the buffered SRAM taps alone (no size bound, 2,117
+gate copies as in run 13), on 8 threads, to the tree. Its figures after
+the tree are those of run 13 within 2 ps: setup -307.9 ps (total
+-147.6 ns), hold -161.1 ps at SS and -110.8 ps at FF. So the hold gain of
+run 14 comes from the bound on the gate copies' size, not from the SRAM
+taps, and the bound also costs setup on the gate enables. Neither change
+is taken into the flow as it stands: the bound needs the enables fed from
+a register near the gates before it pays, and the SRAM taps' buffer did
+not move hold after the tree.

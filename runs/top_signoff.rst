@@ -132,12 +132,23 @@ macros         FAIL    8312 s  passes on the design; its pending row
                                stood with nothing under it, and is removed
 ============== ======= ======= ============================================
 
-Routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
-record had not reported when this record was written, at 00:20 after the
-start at 21:17. The routing check had read four of its strips of the die
-(849, 1,363, 1,771 and 1,533 router markers in them) and the port-budget
-audit of the shift mode had run for 45 minutes, with the functional mode's
-audit and the remaining strips waiting behind it.
+The port-budget audits ran one after the other, the shift mode's for 91
+minutes (23:35 to 01:06) and the functional mode's from 01:10, and the
+following checks reported at about 5 h 21 min:
+
+============== ======= ======= ============================================
+exceptions     PASS    19235 s
+clocks         OPEN    19237 s clock-pin slew 519.4 ps at TT on 7,706 of
+                               34,230 pins over 60 ps; port registers up
+                               to 73.4 ps from the mean at SS (909 of
+                               1,768 over 45.5 ps)
+constrained    PASS    19238 s
+sdc            PASS    19241 s
+============== ======= ======= ============================================
+
+Routing, levels, goals, faults and record had not reported when this
+record was written (02:45): the routing check had read nine strips of the
+die, up to x 606 um, with 849 to 1,771 router markers in each.
 
 The tool's own lines for the main misses::
 

@@ -28,10 +28,10 @@ partition has had a full `signoff` run (run cluster-17, the committed flow
 rebuilt from synthesis), repeated with the same figures and verdicts on a
 replaced machine (run cluster-18). The top's latest layout, run top-13 (the
 committed flow on run cluster-18's routed partition), went through a full
-`signoff` run on 14 threads (runs/top_signoff.rst), whose routing, clock,
-constraint and project checks had not reported when this status was
-written, because the command runs the top's OpenROAD steps one at a time
-within the machine's memory. The RTL of
+`signoff` run on 14 threads (runs/top_signoff.rst), whose routing check and
+project checks (levels, goals, faults, record) had not reported when this
+status was written, because the command runs the top's OpenROAD steps one
+at a time within the machine's memory. The RTL of
 both levels is **frozen** at commit 0a55ec5, the merge of the top's second
 timing pass. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, given in its commit.
@@ -95,8 +95,10 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   size of each clock-gate copy's group (run top-14, on a scratch copy of
   the flow): hold at the global route improved from -181.4 to -148.6 ps at
   SS and from -169.3 to -136.7 ps at FF, and setup worsened from -327.1 to
-  -357.2 ps on the gate enables (runs/top_rebuild.rst). Neither change is
-  in the committed flow yet. Without the bound, 208 gate copies drive
+  -357.2 ps on the gate enables (runs/top_rebuild.rst). The SRAM taps'
+  buffer alone (run top-15) left hold after the tree as in run top-13, so
+  the gain came from the bound. Neither change is in the committed flow
+  yet. Without the bound, 208 gate copies drive
   registers spread over more than 40 um (up to 140.6 um) with no buffer.
 - Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
   and 55 pins over the slew limit (run cluster-17), with no repair round
@@ -121,9 +123,9 @@ and every timing figure here rests on them.
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.4 ps routed (`signoff`); top -85.5 ps after placement with an ideal clock and -307.9 ps after the tree (flow figures), -399.2 ps routed on 7,194 endpoints (`signoff`, no repair) | cluster-17, top-13 |
 | Hold at SS and FF, 8 ps | met | partition -16.1 ps at FF on 243 endpoints (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-17, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
-| Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-7 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 1,311 of 1,768 port registers out of their window at SS, -80.0 to +74.6 ps (project's clock check, clock wires by placement estimate) | cluster-17, top-13 |
-| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top up to 206.3 ps, 3,969 pins over 60 ps (project's clock check) | cluster-17, top-13 |
+| Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
+| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks) | cluster-17, top-13 |
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
@@ -145,10 +147,10 @@ and electrical open. The top's full `signoff` run on run top-13 passed
 lock, design, bench, coverage, mutants, structure, crossings, equivalence
 (with scan_en low), the RTL match, gate-level simulation (22 of 22),
 placement, grid, power (an estimate on the typical-only SRAM views),
-parasitics and corners, and left size, slack, electrical, LVS, DRC and IR
-drop open. Its macros check passes, since the partition's views are now
-those of its routed layout. Routing, clocks, sdc, constrained, exceptions,
-levels, goals, faults and record had not reported when this was written.
+parasitics, corners, sdc, constrained and exceptions, and left size,
+slack, electrical, clocks, LVS, DRC and IR drop open. Its macros check passes, since the partition's views are now
+those of its routed layout. Routing, levels, goals, faults and record had not
+reported when this was written.
 The project's flat timing over both
 levels (`make flat-timing`, on the sign-off run's extraction of each level)
 fails by -399.2 ps setup and -202.0 ps hold at SS, -133.6 ps on paths into
