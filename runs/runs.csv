@@ -52,3 +52,5 @@ top-13,tropea_so,10_final,-399.2,-484298.9,-202.0,,9407,24015.5,48.3,top_rebuild
 top-14,tropea_so,7_cts,-334.2,-138684.1,-93.7,,,24162.9,48.4,top_rebuild.rst
 top-14,tropea_so,8_grt,-357.2,-395931.6,-148.6,697,,24162.9,48.4,top_rebuild.rst
 top-15,tropea_so,7_cts,-307.9,-147644.6,-161.1,,,,,top_rebuild.rst
+top-16,tropea_so,7_cts,-127.7,-29875.4,-100.3,,,24167.8,48.4,top_rebuild.rst
+top-16,tropea_so,8_grt,-269.4,-156263.2,-136.8,664,,24167.8,48.4,top_rebuild.rst

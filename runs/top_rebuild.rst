@@ -406,3 +406,78 @@ taps, and the bound also costs setup on the gate enables. Neither change
 is taken into the flow as it stands: the bound needs the enables fed from
 a register near the gates before it pays, and the SRAM taps' buffer did
 not move hold after the tree.
+
+==================================================================
+Run 16: repair after the tree, on the bounded gate copies
+==================================================================
+
+Two trials on run top-13's tree (its 7_cts database, a scratch build,
+4 threads each, beside the top's sign-off run) first asked whether timing
+repair after the tree runs at the top at all, which the flow had left out
+since run top-7:
+
+- Setup repair, bounded to 300 passes, ran in 22 minutes: the worst setup
+  slack went from -328.1 to -156.4 ps and the total from -301.8 to
+  -37.3 ns (4,670 endpoints at the start), mostly by 1,301 swaps to a
+  faster flavour, 226 cells sized up and 14 buffers. The worst endpoints
+  it worked on were the write master's skid and output gate enables, a
+  partition's scan input and the reorder store's metadata registers.
+- Hold repair found 28,458 endpoints that miss hold (total -566.5 ns) and
+  had placed 18,543 buffers after 43 minutes, with the total at -336.1 ns
+  and the worst (-168.5 ps) not yet reached; it was stopped there.
+
+The misses by kind, on the same tree (placement estimate, the flow's
+clock wire model, FF): 12,662 scan inputs (worst -180.7 ps), 3,804 data
+inputs between the top's own registers (-189.2 ps), 2,261 data inputs fed
+by the partitions (-161.5 ps), 257 scan enables and 82 gate enables. At
+SS the register clock arrivals lay over 660 to 836 ps for free-running
+registers, 667 to 836 ps at the gates' clock pins and 724 to 894 ps below
+the gates (means 729.7, 724.5 and 789.7 ps): the gate's own delay puts the
+gated registers about 60 ps after the free-running ones, and each group
+spreads over about 170 ps. Hold misses of that size need a tree with less
+skew, not buffers.
+
+Run top-16 is then run top-13's detailed placement with the 40 um bound
+on the gate copies' groups and the SRAM tap buffers of run top-14, and
+setup repair after the tree bounded to 300 passes, with no hold repair
+and no repair on the global route's parasitics (a first attempt with it
+was stopped after 55 minutes in the stage: each repeater that
+repair_design adds there reroutes the die incrementally). The tree stage
+took 67 minutes on 4 threads and the global route 29 minutes on 8, on
+the scratch copy of the flow whose settings are now the committed
+flow's.
+
+=========================== ============ ============ ============ ============
+Figure                      13 7_cts     16 7_cts     13 8_grt     16 8_grt
+=========================== ============ ============ ============ ============
+Worst setup slack, SS       -307.9 ps    -127.7 ps    -327.1 ps    -269.4 ps
+Total setup slack, SS       -133.6 ns    -29.9 ns     -317.0 ns    -156.3 ns
+Worst hold slack, SS        -159.3 ps    -100.3 ps    -181.4 ps    -136.8 ps
+Worst hold slack, FF        -109.6 ps    -90.0 ps     -169.3 ps    -119.2 ps
+Cells                       138,021      138,525      138,021      138,525
+SLVT share                  1.2%         1.5%         1.2%         1.5%
+Slew violations             0            1            1,084        1,076
+Global route overflow                                 657          664
+=========================== ============ ============ ============ ============
+
+Setup gains 58 ps and half the total at the global route, hold 45 ps at
+SS and 50 ps at FF, and the overflow is within 1% of run 13's. The SRAM
+clock pins lead their writers by -21.8 to +63.6 ps (target 30 to 50), as
+in run top-14, and the partitions' clock pins stand 287 to 323 ps ahead of
+their registers at the tree's estimate (insertion 326.8 ps). The arrivals
+below the gates now lie over 669 to 834 ps (mean 759.1 ps), against 641 to
+836 ps for the free-running registers (mean 707.1 ps), and the hold misses
+are as many as before (19,341 endpoints at FF, 12,592 of them scan
+inputs).
+
+Outcome: the bound, the SRAM tap buffers and the bounded setup repair are
+taken into the committed flow (flow/tropea_so/backend.mk). The
+partition's settings leave the bound and the tap buffers off and its
+repair as it was, so its tree and later stages do the same work as
+before, though a rebuild redoes them because the tree script changed. Run
+top-16
+has not been taken to the detailed route in this pass, so the top's
+routed and signed-off layout is still run top-13's. Hold at the top stays
+open until the tree's skew is reduced: the gated registers' 50 to 60 ps
+lag behind the free-running ones and the 170 ps spread within each group
+are the next work on the tree.

@@ -123,21 +123,27 @@ puts "clock net repeaters removed: $repeaters"
 # registers and its enable path loses that much. Each gate is copied once
 # for every group of at most CLOCK_GATE_SINKS registers near each other, and
 # each copy stands among its group, which leaves one short net below it.
-proc split_sinks {sinks limit} {
+# With CLOCK_GATE_DIAMETER (um), a group wider or taller than that is halved
+# too, so that no copy drives a long net without a buffer.
+proc split_sinks {sinks limit {diameter 0}} {
   set count [llength $sinks]
-  if {$count <= $limit} {
+  if {$count < 2} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$diameter > 0 && max($width, $height) > $diameter}]
+  if {$count <= $limit && !$wide} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set groups [expr {($count + $limit - 1) / $limit}]
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
   set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
   return [concat \
-    [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [split_sinks [lrange $sorted $first end] $limit]]
+    [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit $diameter] \
+    [split_sinks [lrange $sorted $first end] $limit $diameter]]
 }
 
 proc group_centre {group} {
@@ -154,6 +160,10 @@ set gate_copies 0
 set gate_limit 0
 if {[info exists ::env(CLOCK_GATE_SINKS)] && $::env(CLOCK_GATE_SINKS) ne ""} {
   set gate_limit $::env(CLOCK_GATE_SINKS)
+}
+set gate_diameter 0
+if {[info exists ::env(CLOCK_GATE_DIAMETER)] && $::env(CLOCK_GATE_DIAMETER) ne ""} {
+  set gate_diameter [expr {int($::env(CLOCK_GATE_DIAMETER) * [$block getDbUnitsPerMicron])}]
 }
 # A gate that drives its registers without a subtree of its own needs the
 # drive of a larger master, named by CLOCK_GATE_MASTER.
@@ -182,7 +192,7 @@ if {$gate_limit > 0} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    set groups [split_sinks $sinks $gate_limit]
+    set groups [split_sinks $sinks $gate_limit $gate_diameter]
     if {$gate_master ne "" && [[$gate getMaster] getName] ne [$gate_master getName]} {
       $gate swapMaster $gate_master
       incr gates_resized
@@ -479,14 +489,29 @@ repair_clock_nets
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# SRAMs on the tree as it now stands
+# SRAMs on the tree as it now stands. With SRAM_CLOCK_TAP_BUFFER = 1 each
+# stands behind a buffer beside the tree net's driver, as the partitions
+# do: unbuffered, an SRAM's clock pin (25 fF) and its wire on an upper tree
+# net slowed the leaves below that net (runs/top_rebuild.rst, run 12).
+set sram_tap_buffer [expr {[info exists ::env(SRAM_CLOCK_TAP_BUFFER)] && $::env(SRAM_CLOCK_TAP_BUFFER) eq "1"}]
 foreach macro $macro_clocks {
   set iterm [lindex $macro 0]
   if {![string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
   set tap [tap_macro $macro]
-  $iterm connect [lindex $tap 4]
+  if {$sram_tap_buffer} {
+    lassign $tap name count writer_latency target net latency driver_place
+    lassign $driver_place x y
+    $iterm connect $net
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $tap_buffer \
+      -load_pins [get_pins $name/$::env(MACRO_CLOCK_PIN)] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap
+  } else {
+    $iterm connect [lindex $tap 4]
+  }
   lappend macro_report [report_tap $tap]
 }
 estimate_parasitics -placement
@@ -507,7 +532,7 @@ foreach macro $macro_clocks {
   }
   set tap [tap_macro $macro $miss]
   set net [lindex $tap 4]
-  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]] && !$sram_tap_buffer} {
     $iterm disconnect
     $iterm connect $net
   } else {
@@ -578,9 +603,12 @@ if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization {*}$setup_passes
 
+  # HOLD_REPAIR = 0 leaves hold to the level's later stages
   set before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_utilization $utilization -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_utilization $utilization -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  }
 }
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 

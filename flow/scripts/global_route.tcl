@@ -64,10 +64,12 @@ set displacement $::env(DETAIL_MAX_DISPLACEMENT)
 set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
 
 # A level can leave timing repair out (REPAIR_TIMING = 0) where its misses
-# lie in the clock structure. Antenna repair then waits for the detailed
-# route too, and the first global route stands.
+# lie in the clock structure, and GRT_REPAIR = 0 leaves it out here only.
+# Antenna repair then waits for the detailed route too, and the first
+# global route stands.
 set hold_buffers 0
-if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
+set grt_repair [expr {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)}]
+if {(![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)) && $grt_repair} {
   # Repair on the first route's parasitics, then a second full route. The
   # incremental router took over 12 minutes on the 758 buffers that
   # repair_design added, where a full route takes 3.

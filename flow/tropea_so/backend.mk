@@ -29,6 +29,10 @@ export CTS_CLUSTER_DIAMETER = 25
 # (run top-7).
 export MACRO_CLOCK_MASTERS  = fakeram7_64x256 40 40 so_cluster 327 200
 export MACRO_CLOCK_PIN      = clk
+# Each SRAM's tap is a buffer beside the tree net's driver, as each
+# partition's is, in place of the SRAM's 25 fF pin and its wire on the net
+# (runs/top_rebuild.rst, runs 14 to 16).
+export SRAM_CLOCK_TAP_BUFFER = 1
 
 # Clock gates are copied for every 12 registers near each other, each copy
 # on ICGx3, so that every gate drives its registers without a subtree of its
@@ -40,9 +44,13 @@ export MACRO_CLOCK_PIN      = clk
 # -517 ns to -93.4 ns and the worst from -373.3 ps to -328.7 ps, in a third
 # of the time (runs/top_clock_gates.rst). -balance_levels is left out: the
 # tree was the same to the picosecond without it.
+# A copy's group is halved too while it is more than 40 um wide or tall:
+# run top-13 had 208 copies over 40 um (up to 140.6 um), one of them the
+# 594 ps clock edge and the pulse-width misses at sign-off.
 export CLOCK_GATE_SINKS     = 12
 export CLOCK_GATE_MASTER    = ICGx3_ASAP7_75t_R
 export CLOCK_GATE_PROXY     = 1
+export CLOCK_GATE_DIAMETER  = 40
 export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets clk
 
 export HOLD_SLACK_MARGIN    = 10
@@ -80,10 +88,19 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # Timing repair after the tree
 # -----------------------------------------------------------------------------
 
-# Left out at the top for now: after the tree the misses are skew between
-# clock-gate pins and their enables' launch registers, and between the SRAM
-# pins and their writers, in a tree of about 1.2 ns. Setup repair had not
-# finished its first endpoint after 11 minutes, and slew repair on the
-# global route's parasitics its first iteration after 20, so the tree
-# itself is the work.
-export REPAIR_TIMING = 0
+# Setup repair after the tree, bounded to 300 passes: on run top-13's tree
+# it took the worst setup slack from -328.1 to -156.4 ps and the total from
+# -301.8 to -37.3 ns in 22 minutes on 4 threads, mostly by swapping 1,301
+# cells to a faster flavour, and with the 40 um bound and the SRAM tap
+# buffers (run top-16) it left -269.4 ps (total -156.3 ns) at the global
+# route against -327.1 ps (-317.0 ns) in run top-13 (runs/top_rebuild.rst).
+# Hold repair stays off: on run top-13's tree it placed 18,543 buffers in
+# 43 minutes and had taken only 41% of the total hold slack (-566.5 to
+# -336.1 ns; 28,458 endpoints, most of them scan inputs), so hold waits for
+# a tree with less skew. Repair on the global route's parasitics stays off
+# too: each repeater that repair_design adds there reroutes the whole die
+# incrementally, and its slew repair had not ended after 35 minutes.
+export REPAIR_TIMING       = 1
+export SETUP_REPAIR_PASSES = 300
+export HOLD_REPAIR         = 0
+export GRT_REPAIR          = 0

@@ -51,11 +51,23 @@ registers and handed to stand-in flip-flops while the tree is built; the
 partitions and SRAMs are tapped from it afterwards
 (runs/top_clock_gates.rst). Its skew is still the limit: register clock
 arrivals spread over 211 ps at SS (the project's clock check), the worst setup path is launched 191 ps
-after its capture, and timing repair after the tree does not finish at the
-top in useful time, so hold is not repaired (-202.0 ps at SS). The global
+after its capture, and run top-13 had no timing repair after the tree, so
+hold is not repaired (-202.0 ps at SS). The global
 route's overflow is 657 and the detailed router, bounded to three rounds,
 leaves 9,407 violations, nearly all in the spine's cell strips
 (runs/top_rebuild.rst).
+
+The committed flow has since changed at the top's tree (run top-16, taken
+to the global route only): clock-gate copies are bounded to 40 um, each
+SRAM is tapped through a buffer, and setup is repaired after the tree in
+300 passes. At the global route that gives setup -269.4 ps (total
+-156.3 ns) and hold -136.8 ps at SS and -119.2 ps at FF, against run
+top-13's -327.1 ps (-317.0 ns), -181.4 ps and -169.3 ps, with the same
+overflow (664). Hold repair by buffers stays off: on run top-13's tree it
+had placed 18,543 buffers in 43 minutes for 41% of the total hold slack,
+since the misses come from the tree's skew (runs/top_rebuild.rst). The
+routed and signed-off top is still run top-13, from the flow at commit
+4daa2fc.
 
 The static drop moved with the east zone's denser M5 straps: the worst is
 now at partition 1's supply pins, 3.25% on VDD and 3.39% on VSS against 2%
@@ -74,7 +86,7 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   buffer's gate enables), hold -202.0 ps at SS and -171.7 ps at FF, and
   pulse width -154.9 ps at SS on the clock pins below one combiner gate copy
   whose 12 registers spread over 52 x 71 um (594.3 ps of clock slew there).
-  No repair runs after the tree or the route at the top.
+  Run top-13 had no repair after the tree or the route.
 - Top routing: 9,407 detailed-route violations after three bounded rounds
   (run top-13). LVS reads 473 shorts, one of them joining VDD and VSS
   through two signal nets, and DRC reads 695 markers in 11 judged rules on
@@ -97,8 +109,9 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   SS and from -169.3 to -136.7 ps at FF, and setup worsened from -327.1 to
   -357.2 ps on the gate enables (runs/top_rebuild.rst). The SRAM taps'
   buffer alone (run top-15) left hold after the tree as in run top-13, so
-  the gain came from the bound. Neither change is in the committed flow
-  yet. Without the bound, 208 gate copies drive
+  the gain came from the bound. Both are in the committed flow since run
+  top-16, which also repairs setup after the tree. In run top-13, without
+  the bound, 208 gate copies drive
   registers spread over more than 40 um (up to 140.6 um) with no buffer.
 - Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
   and 55 pins over the slew limit (run cluster-17), with no repair round
@@ -120,7 +133,7 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.4 ps routed (`signoff`); top -85.5 ps after placement with an ideal clock and -307.9 ps after the tree (flow figures), -399.2 ps routed on 7,194 endpoints (`signoff`, no repair) | cluster-17, top-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.4 ps routed (`signoff`); top -85.5 ps after placement with an ideal clock and -307.9 ps after the tree (flow figures), -399.2 ps routed on 7,194 endpoints (`signoff`, no repair); -269.4 ps at the global route with setup repair after the tree (flow figure, committed flow) | cluster-17, top-13, top-16 |
 | Hold at SS and FF, 8 ps | met | partition -16.1 ps at FF on 243 endpoints (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-17, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
@@ -158,7 +171,7 @@ the partitions and -170.6 ps hold on paths out of them. Its floorplan and
 scan check passes on both routed layouts, the scan shift simulation passes
 through all 4 partition chains and all 16 top chains of the routed layouts,
 the four-state reset simulation shows every control output known after
-reset X clock-target check fails on
+reset, and the clock-target check fails on
 both levels (figures in `signoff/pending`). The first full run, on run
 top-7, is recorded beside it in runs/top_signoff.rst.
 
