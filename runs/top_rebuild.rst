@@ -481,3 +481,41 @@ routed and signed-off layout is still run top-13's. Hold at the top stays
 open until the tree's skew is reduced: the gated registers' 50 to 60 ps
 lag behind the free-running ones and the 170 ps spread within each group
 are the next work on the tree.
+
+==================================================================
+Run 17: trial of a delay buffer ahead of the free-running registers
+==================================================================
+
+On run top-16's tree at the tree's own wire model (M5), the free-running
+registers' clock pins arrived at 547 to 649 ps at SS (mean 601.3 ps), the
+gates' clock pins at a mean of 606.5 ps and the registers below the gates
+at 605 to 714 ps (mean 667.7 ps): the gate's own delay puts the gated
+registers 66 ps after the free-running ones. Run top-17 (a scratch copy of
+the committed flow, 4 threads, on run top-13's detailed placement) put one
+BUFx2 (RVT) ahead of the free-running registers of each tree net right
+after the tree, before the macros are tapped: 616 buffers for the 6,003
+registers. A test on run top-16's tree had moved their mean from 601.3 to
+650.3 ps, 17 ps before the gated registers' mean (a BUFx4f moved it to
+627.5 ps).
+
+=========================== ============ ============
+Figure                      16 7_cts     17 7_cts
+=========================== ============ ============
+Worst setup slack, SS       -127.7 ps    -129.8 ps
+Total setup slack, SS       -29.9 ns     -28.8 ns
+Worst hold slack, SS        -100.3 ps    -157.0 ps
+Worst hold slack, FF        -90.0 ps     -115.4 ps
+Cells                       138,525      139,142
+=========================== ============ ============
+
+Hold got worse. The worst hold paths are now the position bus's inputs
+into its first register stage (``pos_in_data[235]`` into
+``u_pos_pipe/stage1_data_q[235]``, -134.1 ps at SS on the tree's wire
+model): the input's minimum delay counts from a reference register's clock
+pin below a gate, and the first stage, a free-running register, now
+captures 50 ps later. Over the whole top the misses at FF fell from
+19,341 to 18,452 endpoints, the worst scan-input miss from -121.9 to
+-107.9 ps, and the worst data-input miss grew from -176.9 to -216.7 ps
+(the flow's placement estimate). The buffer is not taken into the flow: a
+delay on the free-running side has to leave the port registers at the
+ports' reference, or the gates have to be clocked earlier instead.
