@@ -146,9 +146,33 @@ constrained    PASS    19238 s
 sdc            PASS    19241 s
 ============== ======= ======= ============================================
 
-Routing, levels, goals, faults and record had not reported when this
-record was written (02:45): the routing check had read nine strips of the
-die, up to x 606 um, with 849 to 1,771 router markers in each.
+That first invocation was stopped at the end of its working session
+before routing, levels, goals, faults and record had reported. The run was
+then made again in full on the same layout, also on 14 threads
+(build/signoff/tropea_so, 6 h 51 min), with trial runs of the tree beside
+it on up to 8 threads. It reported every check with the verdicts and
+figures above, and these besides:
+
+============== ======= ======= ============================================
+placement      PASS    4080 s
+ir             OPEN    21256 s 3.25% on VDD, 3.39% on VSS, as before
+routing        OPEN    24630 s 7,909 router markers in 29 rules (784
+                               shorts); 0 of 143,629 signal nets open
+levels         OPEN    24630 s the partition's own run is OPEN, its items
+                               listed at its level
+goals          PASS    24630 s line and commit rates 100 of at least 95
+faults         N/A             no fault is listed
+record         ERROR   24630 s runs/signoff.csv has no row for tropea_so
+============== ======= ======= ============================================
+
+Its last line::
+
+    SIGNOFF FAIL tropea_so (not signed off): 20 passed; failed: record; open: size, routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The only failing check is record: the top's figures have never been
+written to runs/signoff.csv, which only a full run with --record does, and
+a third full run did not fit the session. It is listed in signoff/pending
+until the next full run of the top, which is to be made with --record.
 
 The tool's own lines for the main misses::
 

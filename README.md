@@ -27,11 +27,12 @@ placed, given clock trees and routed to GDS with their hand-off views. The
 partition has had a full `signoff` run (run cluster-17, the committed flow
 rebuilt from synthesis), repeated with the same figures and verdicts on a
 replaced machine (run cluster-18). The top's latest layout, run top-13 (the
-committed flow on run cluster-18's routed partition), went through a full
-`signoff` run on 14 threads (runs/top_signoff.rst), whose routing check and
-project checks (levels, goals, faults, record) had not reported when this
-status was written, because the command runs the top's OpenROAD steps one
-at a time within the machine's memory. The RTL of
+committed flow on run cluster-18's routed partition), went through a complete
+`signoff` run on 14 threads in 6 h 51 min (runs/top_signoff.rst): SIGNOFF
+FAIL, with 20 checks passed, size, routing, IR drop, DRC, LVS, slack,
+clocks, electrical and levels open, and record failed because
+runs/signoff.csv holds no figures of the top yet (the next full top run is
+to be made with --record). The RTL of
 both levels is **frozen** at commit 0a55ec5, the merge of the top's second
 timing pass. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, given in its commit.
@@ -162,8 +163,9 @@ lock, design, bench, coverage, mutants, structure, crossings, equivalence
 placement, grid, power (an estimate on the typical-only SRAM views),
 parasitics, corners, sdc, constrained and exceptions, and left size,
 slack, electrical, clocks, LVS, DRC and IR drop open. Its macros check passes, since the partition's views are now
-those of its routed layout. Routing, levels, goals, faults and record had not
-reported when this was written.
+those of its routed layout. Goals pass; routing (7,909 router markers, 784
+shorts, no open net) and levels (the partition's own run is OPEN) are open;
+record fails, since no top figures have been recorded.
 The project's flat timing over both
 levels (`make flat-timing`, on the sign-off run's extraction of each level)
 fails by -399.2 ps setup and -202.0 ps hold at SS, -133.6 ps on paths into
