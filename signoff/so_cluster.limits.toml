@@ -30,3 +30,7 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_pack_rate_pct"     # declared dwords on out_ per cycle over 4 x LANES, resident vertices draining
 min = 95
+
+[[goal]]
+figure = "die_area_um2"            # 1.3:1 core at 47% of 5,120 um2 cells and 5,618 um2 banks, plus the edge margin
+max = 23200

@@ -1,7 +1,7 @@
 # tropea_so: the top, with four so_cluster partitions
 kind = "block"
 kit = "asap7"
-cells = 34000                      # twice the planned 17,000 of the top's own
+cells = 220000                     # twice the corrected 110,000 of the top's own (first synthesis)
 
 [timing]
 
@@ -76,3 +76,7 @@ min = 95
 [[goal]]
 figure = "bench_commit_rate_pct"   # commits per 100 cycles, small-primitive phase
 min = 95
+
+[[goal]]
+figure = "die_area_um2"            # 1.6:1 holding 2 x 2 partitions of 170.1 x 131.0 um, 140 um spine, 5 um edges
+max = 272000
