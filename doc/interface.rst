@@ -111,8 +111,9 @@ Opcode Packet         Words Fields
 0x4    buffer set-up  3     w0[17:16] buffer, w0[0] enable, w1[39:0] base
                             address, w2[63:32] size in bytes, w2[31:0] offset
                             in bytes
-0x5    mode           1     w0[0] independent overflow (reserved in the base
-                            revision and ignored)
+0x5    mode           1     w0[0] independent overflow (ECO revision,
+                            section 3.1; reserved and ignored in the base
+                            revision)
 0x6    flush          1     none
 0x7    counter write  2     w1[39:0] line address
 0x8    counter reset  1     none
@@ -221,6 +222,7 @@ Each buffer has a base address, a size, an offset and an enable, written by a
 buffer set-up packet. An offset above the size leaves no space. A disabled
 buffer is not written, and its offset does not advance. After reset every
 buffer is disabled, with base, size and offset 0, and both counters are 0.
+In the ECO revision the mode register is also 0 after reset.
 
 2.4 Barriers
 ------------
@@ -230,7 +232,7 @@ decoder holds a barrier, and every later command word, until every draw
 started before it has retired. It then applies it:
 
 * buffer set-up loads the buffer's registers and clears the overflow halt;
-* mode loads the mode register;
+* mode loads the mode register, which only the ECO revision reads;
 * flush writes every buffer's partial line, after all data of earlier
   primitives;
 * counter write first writes every partial line, then waits until every write
@@ -258,6 +260,30 @@ Every decided primitive retires and increments the counter of primitives
 needed. A committed primitive also increments the counter of primitives
 written. Both counters are 32 bits and wrap.
 
+This is the base revision's loop, and the ECO revision's while its mode bit
+is 0. In the ECO revision a mode packet with bit 0 set selects independent
+overflow for the draws started after it, and the rules below replace those
+above until a mode packet clears the bit:
+
+* each enabled buffer with a non-zero stride decides on its own: it writes
+  the primitive, and its offset advances by ``vertices * stride``, exactly
+  when it has that space left below its size, and otherwise that buffer
+  alone drops the primitive, with nothing of it written to the buffer and
+  its offset unchanged;
+* the other buffers write the primitive when they have room, whatever the
+  halt, so a later primitive with fewer vertices, a later draw with a
+  smaller stride or a buffer set-up can give a buffer room again;
+* the overflow halt is set whenever any buffer drops a primitive, and is
+  cleared only by a buffer set-up, as in base mode;
+* every decided primitive increments the counter of primitives needed, and a
+  primitive that every enabled buffer with a non-zero stride wrote also
+  increments the counter of primitives written.
+
+In both modes the counter of primitives needed less that of primitives
+written is the number of primitives that some buffer lacks. A halt set in
+independent mode stays set when a mode packet clears the bit, and base mode
+then drops every primitive until the next buffer set-up.
+
 Data of committed primitives is combined per buffer into 64-byte lines. A line
 is written when the data reaches its end, when a primitive places data in
 another line, at a flush and at a counter write. A line with no byte to write
@@ -280,6 +306,10 @@ Dword Contents
 6     status: bit 0 overflow halt, bit 1 AXI error seen since reset
 7..15 0
 ===== ==========================================================
+
+Status bit 0 is set when a primitive has been dropped since the last buffer
+set-up. In the ECO revision's independent mode this is a primitive dropped
+by any buffer. The mode bit itself is not in the counter line.
 
 3.3 Outcomes where requests meet
 --------------------------------
@@ -304,6 +334,11 @@ Two clusters send the same sequence number   outside this specification
 Partial line flushed, then completed         the same line is written twice
                                              with disjoint strobes
 Set write for a busy set                     held with every later word
+Mode packet behind a draw in flight          held until the draw retires, so
+(ECO revision)                               the new mode applies from the
+                                             next draw on
+Mode bit cleared while the halt is set       halt stays set, every primitive
+(ECO revision)                               is dropped until a buffer set-up
 ============================================ =================================
 
 4 Partition ports

@@ -403,6 +403,9 @@ buffer with a non-zero stride a primitive of ``n`` vertices needs
 buffer has that much space left. A commit advances those buffers' offsets. A
 drop sets the halt, which drops every later primitive until the next buffer
 set-up. Every decided primitive counts as needed, and every commit as written.
+This is the function of the base revision, and of the ECO revision while its
+mode bit is 0. The independent overflow mode of the ECO revision is given in
+section 11.
 
 The loop cannot be pipelined. Whether a primitive commits sets the offsets
 that decide the next one, so a second stage would decide at most one primitive
@@ -426,8 +429,8 @@ same commit selects ``R - P[n]`` and ``offset + P[n]``. Five compares per
 buffer cover every ``n + k`` from 2 to 6.
 
 The loop takes one commit bit per buffer, all equal in the base revision, so
-that the independent overflow mode changes only the combining term
-(section 11).
+that the independent overflow mode of the ECO revision changes only the
+combining term (section 11.5).
 
 6.3 Depth
 ---------
@@ -662,24 +665,126 @@ follows the first synthesis.
 11 Independent overflow mode
 ============================
 
-The ECO adds a mode in which an overflowing buffer drops only its own writes.
-It is set by bit 0 of the mode packet, which the base revision reserves and
-ignores. The base revision is built for it as follows:
+The ECO revision adds a second overflow mode, in which a buffer that lacks
+room drops only its own writes and the other buffers go on. The base
+revision is delivered without it and ignores the mode bit. Both revisions
+are built from the same frozen sources, the ECO revision through a patch of
+the commit loop (section 11.5). Everything in this section holds for the ECO
+revision only. With its mode bit at 0 the ECO revision behaves exactly as the
+base revision.
 
-* The mode packet is already a barrier, so the ECO only captures the bit
-  into one new mode register when the packet is applied.
-* The commit datapath already takes one commit bit per buffer, so the ECO
-  changes only the combining term and the counters, about 80 gates and two
-  flip-flops.
-* The loop's region is at most half filled and leaves room and routing
-  space for the new cells.
+11.1 Mode register
+------------------
 
-Partitions and the clock tree stay frozen. New flip-flops join existing clock
-leaves and scan chains. The edit is made on the routed top database by
+Bit 0 of the mode packet (opcode 0x5, ``w0[0]``) selects independent overflow
+when it is 1. The mode packet is a barrier (section 5.4), so the bit is loaded
+into the mode register when the packet is applied, after every draw started
+before it has retired. It therefore applies to every primitive of the draws
+started after the packet and to none before it. The register is reset to 0.
+Buffer set-up, flush, counter write and counter reset leave it unchanged, and
+it is not part of the counter line.
+
+11.2 Decision in independent mode
+---------------------------------
+
+Each enabled buffer with a non-zero stride decides on its own. Buffer ``b``
+writes a primitive of ``n`` vertices, and its offset advances by
+``n x stride``, exactly when it has that much space left (its size less its
+offset, none when the offset is above the size). Otherwise buffer ``b`` alone drops the primitive.
+Nothing of it is written to ``b`` and the offset of ``b`` does not move. The
+other buffers write the primitive when they have room for it. The overflow
+halt takes no part in the decision.
+
+No state is kept per buffer beyond its offset. A buffer that dropped a
+primitive keeps the same space, so it drops every later primitive of the
+same size in the draw. A later primitive with fewer vertices, a later draw
+with a smaller stride, or a buffer set-up can give it room again, and the
+buffer then writes that primitive. A disabled buffer or one with a stride of
+0 takes no part, as in base mode.
+
+11.3 Halt and status
+--------------------
+
+In independent mode the overflow halt is set whenever a decided primitive is
+dropped by any buffer, so bit 0 of the counter line's status word still reads
+that an overflow has happened since the last buffer set-up. A buffer set-up
+clears the halt in both modes. A halt that was set in independent mode stays
+set when a mode packet returns the bit to 0, and base mode then drops every
+primitive until the next buffer set-up (section 6.1).
+
+11.4 Counters and commit bits
+-----------------------------
+
+The counters count as listed in the table below.
+
+====================== ================================ ==================================
+Counter                Base mode                        Independent mode
+====================== ================================ ==================================
+primitives needed      every decided primitive          every decided primitive
+primitives written     every committed primitive        every primitive that each enabled
+                                                        buffer with a non-zero stride
+                                                        wrote
+====================== ================================ ==================================
+
+In both modes needed minus written is therefore the number of primitives that
+some buffer lacks.
+
+The decision trace gives four commit bits per decision (section 6.4). Bit
+``b`` is set as listed in the table below.
+
+================================ ============================= =========================
+Buffer ``b``                     Base mode                     Independent mode
+================================ ============================= =========================
+enabled, with a non-zero stride  1 when the primitive commits  1 when ``b`` writes it
+disabled, or with a stride of 0  1 when the primitive commits  1
+================================ ============================= =========================
+
+In base mode the four bits are equal, as in the base revision. In independent
+mode the bits can differ, and all four are set exactly when the primitive
+counts as written. A buffer that takes no part never lacks room, so its bit
+is 1.
+
+11.5 Implementation
+-------------------
+
+The loop already takes one commit bit per buffer (section 6.2), and each
+buffer's fit term (its flag ``F[n]``, or 1 for a buffer that takes no part)
+is formed before the AND over the buffers. The ECO changes only the combining
+term and the mode register:
+
+* the mode register is loaded from the decoder's mode bit when the mode
+  packet is applied;
+* in independent mode each commit bit is its own buffer's fit term, and in
+  base mode every bit is the AND of the four fit terms with the inverted halt,
+  as before;
+* the term that sets the halt and increments the counter of primitives
+  written is the AND of the four fit terms, with the inverted halt in base
+  mode only.
+
+Each buffer's offset, fit flags and record write enable already follow its
+own commit bit, and the combiner already writes each buffer's run only when
+that buffer's record bit is set, so nothing else changes. The counters
+themselves are unchanged, because only the term that increments the counter
+of primitives written changes. The base revision's loop already holds a mode
+register loaded from the packet, but with no reader, so synthesis removes it.
+The change adds that flip-flop and a four-bit multiplexer with its select
+term to the loop (section 11.7 gives the count).
+
+11.6 Physical ECO
+-----------------
+
+Partitions and the clock tree stay frozen. In the top at most 250 instances
+may be added or resized and at most 500 moved. New flip-flops join existing
+clock leaves and scan chains. The edit is made on the routed top database by
 script, rather than through exchange files, and is judged by extracted
 connectivity and timing (Backside Routing Realization Specialist, Hard rules).
 Routing in the Backend Flow, section 25, notes that a late ECO fails when no
-routing space is left, which the loop's region provides.
+routing space is left, which the loop's region provides (section 7.2).
+
+11.7 Size of the change
+-----------------------
+
+The customer's estimate for the change is about 80 gates and two flip-flops.
 
 12 Verification and measurement
 ===============================
@@ -691,7 +796,9 @@ The Python reference model comes before the RTL. It is cycle-exact at the
 commit interface. For every decision it gives the cycle, the sequence number,
 the four commit bits, the four offsets and both counters, with the timing of
 section 6.4. It also gives each buffer's memory image and strobes, against
-which the benches compare the lines at the AXI port. A trace of commits for
+which the benches compare the lines at the AXI port. It models both
+revisions behind one switch, the base revision by default, and in the ECO
+revision the independent overflow mode of section 11. A trace of commits for
 the hand-off is written by a separate make target.
 
 12.2 Testbenches
