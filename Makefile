@@ -28,7 +28,8 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cluster_cases.py
 
-# The commit-loop model checks a trace of its own and a damaged copy of it.
+# The commit-loop model checks a trace of its own and a damaged copy of it,
+# in the base revision and in the ECO revision's independent mode.
 model-test:
 	$(PYTHON) -m model.commit
 

@@ -8,26 +8,40 @@
 # them, outputs as the previous edge left them. Input columns are desc_valid,
 # desc_seq, desc_nvert, desc_set, desc_first, desc_last, sw_valid, sw_set,
 # sw_buffer, sw_stride, bs_valid, bs_buffer, bs_enable, bs_size, bs_offset,
-# br_valid, cr_valid and rec_ready. Output columns are desc_ready, dec_valid,
-# dec_seq, dec_commit, offset0 to offset3, written, needed and halt. A missing
-# input column reads as 0 (rec_ready as 1); a missing output column is not
-# checked. desc_ready is checked only in cycles with desc_valid high.
+# br_valid, cr_valid, mode_valid, mode_independent and rec_ready. Output
+# columns are desc_ready, dec_valid, dec_seq, dec_commit, offset0 to offset3,
+# written, needed and halt. A missing input column reads as 0 (rec_ready as
+# 1); a missing output column is not checked. desc_ready is checked only in
+# cycles with desc_valid high.
+#
+# The revision is "base" unless "eco" is asked for. Only the ECO revision
+# reads the mode register, whose bit 1 selects independent overflow.
 
 import sys
 
 BUFFERS = 4
 RECORD_DEPTH = 8
 MASK32 = 0xFFFFFFFF
+ALL_BITS = (1 << BUFFERS) - 1
+
+REVISION_BASE = "base"
+REVISION_ECO = "eco"
+REVISIONS = (REVISION_BASE, REVISION_ECO)
 
 INPUTS = ["desc_valid", "desc_seq", "desc_nvert", "desc_set", "desc_first", "desc_last",
           "sw_valid", "sw_set", "sw_buffer", "sw_stride", "bs_valid", "bs_buffer", "bs_enable",
-          "bs_size", "bs_offset", "br_valid", "cr_valid", "rec_ready"]
+          "bs_size", "bs_offset", "br_valid", "cr_valid", "mode_valid", "mode_independent",
+          "rec_ready"]
 OUTPUTS = ["desc_ready", "dec_valid", "dec_seq", "dec_commit", "offset0", "offset1", "offset2",
            "offset3", "written", "needed", "halt"]
 
 
 class CommitLoop:
-    def __init__(self):
+    def __init__(self, revision=REVISION_BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
+        self.independent = 0
         self.strides = [[0] * BUFFERS for _ in range(2)]
         self.enable = [0] * BUFFERS
         self.size = [0] * BUFFERS
@@ -49,15 +63,21 @@ class CommitLoop:
             values[f"offset{b}"] = self.offset[b]
         return values
 
+    # one bit per buffer, set when the buffer has room or takes no part
     def fits(self, draw_set, vertices):
+        bits = 0
         for b in range(BUFFERS):
             stride = self.strides[draw_set][b]
-            if not self.enable[b] or stride == 0:
-                continue
             remaining = self.size[b] - self.offset[b] if self.offset[b] <= self.size[b] else 0
-            if remaining < vertices * stride:
-                return False
-        return True
+            if not self.enable[b] or stride == 0 or remaining >= vertices * stride:
+                bits |= 1 << b
+        return bits
+
+    def combine(self, fit):
+        if self.revision == REVISION_ECO and self.independent:
+            return fit == ALL_BITS, fit
+        commit = fit == ALL_BITS and not self.halt
+        return commit, ALL_BITS if commit else 0
 
     def step(self, inputs):
         get = inputs.get
@@ -70,17 +90,17 @@ class CommitLoop:
         if accept:
             draw_set = get("desc_set", 0) & 1
             vertices = get("desc_nvert", 0)
-            commit = not self.halt and self.fits(draw_set, vertices)
+            written, bits = self.combine(self.fits(draw_set, vertices))
             self.needed = (self.needed + 1) & MASK32
-            if commit:
+            if written:
                 self.written = (self.written + 1) & MASK32
-                for b in range(BUFFERS):
-                    stride = self.strides[draw_set][b]
-                    if self.enable[b] and stride:
-                        self.offset[b] = (self.offset[b] + vertices * stride) & MASK32
             else:
                 self.halt = 1
-            self.decision = (1, get("desc_seq", 0) & 0xFFFF, 0xF if commit else 0)
+            for b in range(BUFFERS):
+                stride = self.strides[draw_set][b]
+                if bits >> b & 1 and self.enable[b] and stride:
+                    self.offset[b] = (self.offset[b] + vertices * stride) & MASK32
+            self.decision = (1, get("desc_seq", 0) & 0xFFFF, bits)
             self.loaded = False
             pushes += 1
         elif get("desc_valid", 0) and get("desc_first", 0):
@@ -99,6 +119,8 @@ class CommitLoop:
         if get("cr_valid", 0):
             self.written = 0
             self.needed = 0
+        if get("mode_valid", 0):
+            self.independent = get("mode_independent", 0) & 1
         if get("br_valid", 0) and self.records < RECORD_DEPTH:
             pushes += 1
 
@@ -122,8 +144,8 @@ def read_trace(path):
     return rows
 
 
-def check(rows, limit=20):
-    loop = CommitLoop()
+def check(rows, limit=20, revision=REVISION_BASE):
+    loop = CommitLoop(revision)
     mismatches = []
     for cycle, row in enumerate(rows):
         expected = loop.outputs(row)
@@ -147,12 +169,42 @@ def write_trace(path, rows, names):
             f.write(" ".join(f"{row.get(n, 0):x}" for n in names) + "\n")
 
 
-def complete(rows):
-    loop = CommitLoop()
+def complete(rows, revision=REVISION_BASE):
+    loop = CommitLoop(revision)
     for row in rows:
         row.update(loop.outputs(row))
         loop.step(row)
     return rows
+
+
+def descriptors(loop, rng, rows, count, sequence, draw_set):
+    # descriptors held until taken, with a stalled record queue now and then
+    first = True
+    pending = None
+    taken = 0
+    while taken < count:
+        if pending is None and rng.random() < 0.8:
+            pending = dict(desc_valid=1, desc_seq=sequence & 0xFFFF, desc_nvert=rng.randrange(1, 4),
+                           desc_set=draw_set, desc_first=int(first), desc_last=int(taken == count - 1))
+        row = dict(pending or {}, rec_ready=int(rng.random() < 0.7))
+        if loop.outputs(row)["desc_ready"] and pending:
+            pending = None
+            first = False
+            sequence += 1
+            taken += 1
+        loop.step(row)
+        rows.append(row)
+    for _ in range(RECORD_DEPTH + 2):
+        row = dict(rec_ready=1)
+        loop.step(row)
+        rows.append(row)
+    return sequence
+
+
+def control(loop, rows, **values):
+    row = dict(values, rec_ready=1)
+    loop.step(row)
+    rows.append(row)
 
 
 def self_test():
@@ -194,10 +246,80 @@ def self_test():
     bad = [dict(r) for r in rows]
     bad[-1]["offset1"] += 4
     assert check(bad, limit=0) == 1
-    print("commit model self-test passed")
+    print("commit model self-test passed (base revision)")
+    self_test_independent()
+
+
+def self_test_independent():
+    import random
+    rng = random.Random(7)
+    loop = CommitLoop(REVISION_ECO)
+    rows = []
+    for _ in range(4):
+        control(loop, rows)
+    for draw_set, strides in ((0, (16, 8, 0, 12)), (1, (4, 8, 8, 0))):
+        for b, stride in enumerate(strides):
+            control(loop, rows, sw_valid=1, sw_set=draw_set, sw_buffer=b, sw_stride=stride)
+    for b, (enable, size) in enumerate(((1, 0x50), (1, 0x70), (1, 0x100), (0, 0))):
+        control(loop, rows, bs_valid=1, bs_buffer=b, bs_enable=enable, bs_size=size)
+
+    # independent mode: buffers 0 and 1 run out at different times, buffer 2
+    # has stride 0 and buffer 3 is disabled
+    control(loop, rows, mode_valid=1, mode_independent=1)
+    start = len(rows)
+    sequence = descriptors(loop, rng, rows, 60, 0x100, 0)
+    independent = range(start, len(rows))
+
+    # base mode with the halt still set, then a set-up that clears it
+    control(loop, rows, mode_valid=1, mode_independent=0)
+    start = len(rows)
+    sequence = descriptors(loop, rng, rows, 10, sequence, 1)
+    halted = range(start, len(rows))
+    control(loop, rows, bs_valid=1, bs_buffer=0, bs_enable=1, bs_size=0x200)
+    control(loop, rows, bs_valid=1, bs_buffer=1, bs_enable=1, bs_size=0x100, bs_offset=0x70)
+    start = len(rows)
+    sequence = descriptors(loop, rng, rows, 30, sequence, 1)
+    cleared = range(start, len(rows))
+
+    # independent again on the other set
+    control(loop, rows, mode_valid=1, mode_independent=1)
+    descriptors(loop, rng, rows, 40, sequence, 0)
+
+    rows = complete(rows, REVISION_ECO)
+    decided = [r for r in rows if r["dec_valid"]]
+    assert check(rows, revision=REVISION_ECO) == 0
+    assert check(rows, limit=0, revision=REVISION_BASE) > 0
+    assert any(r["dec_commit"] not in (0, ALL_BITS) for r in decided)
+    assert all(rows[i]["dec_commit"] == 0 for i in halted if rows[i]["dec_valid"])
+    assert any(rows[i]["dec_commit"] == ALL_BITS for i in cleared if rows[i]["dec_valid"])
+    last = rows[-1]
+    assert last["needed"] - last["written"] == sum(r["dec_commit"] != ALL_BITS for r in decided)
+
+    # buffer 0 drops a larger primitive and still writes a later smaller one
+    bits = [rows[i]["dec_commit"] & 1 for i in independent if rows[i]["dec_valid"]]
+    assert 0 in bits and 1 in bits[bits.index(0):]
+
+    # a damaged trace must be caught
+    bad = [dict(r) for r in rows]
+    hit = next(i for i, r in enumerate(bad) if r["dec_valid"] and r["dec_commit"] not in (0, ALL_BITS))
+    bad[hit]["dec_commit"] ^= 0x2
+    assert check(bad, limit=0, revision=REVISION_ECO) == 1
+    bad = [dict(r) for r in rows]
+    bad[-1]["written"] += 1
+    assert check(bad, limit=0, revision=REVISION_ECO) == 1
+    print("commit model self-test passed (ECO revision, independent overflow)")
+
+
+def main(arguments):
+    revision = REVISION_BASE
+    if arguments[:1] == ["--revision"]:
+        revision = arguments[1]
+        arguments = arguments[2:]
+    if arguments:
+        return 1 if check(read_trace(arguments[0]), revision=revision) else 0
+    self_test()
+    return 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) > 1:
-        sys.exit(1 if check(read_trace(sys.argv[1])) else 0)
-    self_test()
+    sys.exit(main(sys.argv[1:]))

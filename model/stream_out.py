@@ -6,9 +6,15 @@ from . import layout
 from . import packets
 
 BUFFERS = 4
+ALL_BITS = (1 << BUFFERS) - 1
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 LINE = 64
+
+# Only the ECO revision reads the mode bit, which selects independent overflow.
+REVISION_BASE = "base"
+REVISION_ECO = "eco"
+REVISIONS = (REVISION_BASE, REVISION_ECO)
 
 # bench control kinds carried beside each command word
 CTRL_SEND = 0
@@ -82,7 +88,10 @@ class PendingLine:
 
 
 class StreamOut:
-    def __init__(self, salt=0, error_line=None):
+    def __init__(self, salt=0, error_line=None, revision=REVISION_BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.salt = salt
         self.error_line = error_line
         self.image = Image()
@@ -90,6 +99,7 @@ class StreamOut:
         self.counter_lines = []
         self.line_writes = []
         self.decisions = []
+        self.commit_bits = []
         self.error_pending = error_line is not None
         self.reset()
 
@@ -143,28 +153,34 @@ class StreamOut:
             self.emit(buffer, lossy)
 
     # ------------------------------------------------------------------ draws
+    # Decisions are (sequence, written), with the four commit bits of each
+    # in commit_bits. A buffer that takes no part has its fit bit set.
     def decide(self, draw_set, sequence, primitive, lossy):
         n = primitive.vertices
-        fits = True
+        fit = 0
         for b, buffer in enumerate(self.buffers):
             stride = draw_set.strides[b]
-            if not buffer.enable or stride == 0:
-                continue
             remaining = buffer.size - buffer.offset if buffer.offset <= buffer.size else 0
-            if remaining < n * stride:
-                fits = False
-        commit = fits and not self.halt
-        self.decisions.append((sequence, commit))
+            if not buffer.enable or stride == 0 or remaining >= n * stride:
+                fit |= 1 << b
+        if self.revision == REVISION_ECO and self.mode:
+            written = fit == ALL_BITS
+            bits = fit
+        else:
+            written = fit == ALL_BITS and not self.halt
+            bits = ALL_BITS if written else 0
+        self.decisions.append((sequence, written))
+        self.commit_bits.append(bits)
         self.needed = (self.needed + 1) & MASK32
-        if not commit:
+        if written:
+            self.written = (self.written + 1) & MASK32
+        else:
             self.halt = 1
-            return
-        self.written = (self.written + 1) & MASK32
 
         memory = layout.vertex_layout(draw_set.entries, draw_set.strides)
         for b, buffer in enumerate(self.buffers):
             stride = draw_set.strides[b]
-            if not buffer.enable or stride == 0:
+            if not bits >> b & 1 or not buffer.enable or stride == 0:
                 continue
             for v in range(n):
                 start = buffer.base + buffer.offset + v * stride
