@@ -48,6 +48,53 @@ mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out build/signoff/$*.mutants
 
 # -----------------------------------------------------------------------------
+# ECO revision: the frozen sources copied and patched, then judged as a design
+# of its own
+# -----------------------------------------------------------------------------
+
+ECO_SRC     := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-rtl eco-size
+
+# Every patch in eco/ applies in name order, and none may need fuzz.
+eco-rtl:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl sim tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do
+	  patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --quiet -d $(ECO_SRC) -i $(CURDIR)/$$patch
+	done
+
+bench-tropea_so_eco mutants-tropea_so_eco: eco-rtl
+
+# Cells of the commit loop in both revisions, as gates before ABC and mapped
+# to the worst-case library. ABC restructures the whole loop on each run, so
+# only the gates before it show the change itself.
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS    = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(ECO_LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
+ECO_LIB_ARGS = $(foreach lib,$(ECO_LIBS),-liberty $(lib))
+
+eco-size: eco-rtl
+	mkdir -p build/eco/size
+	for revision in base eco; do
+	  source=rtl/top
+	  test $$revision = base || source=$(ECO_SRC)/rtl/top
+	  yosys -q -l build/eco/size/so_commit_$$revision.log -p "
+	    $(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);)
+	    read_slang $$source/so_commit.sv $$source/so_commit_counter.sv rtl/common/so_clock_gate.sv --top so_commit
+	    synth -top so_commit -flatten -noabc
+	    opt_clean
+	    tee -q -o build/eco/size/so_commit_$${revision}_gates.txt stat
+	    dfflibmap $(ECO_LIB_ARGS)
+	    abc $(ECO_LIB_ARGS)
+	    opt_clean
+	    tee -q -o build/eco/size/so_commit_$${revision}_asap7.txt stat $(ECO_LIB_ARGS)"
+	done
+	diff build/eco/size/so_commit_base_gates.txt build/eco/size/so_commit_eco_gates.txt | grep -E '^[<>] +[0-9]+ +(cells|[$$])' || true
+	grep -H -E ' cells$$|DFF' build/eco/size/so_commit_*_asap7.txt
+
+# -----------------------------------------------------------------------------
 # Constraints and taps before routing: the partition placed, the top synthesised
 # -----------------------------------------------------------------------------
 
