@@ -785,6 +785,28 @@ routing space is left, which the loop's region provides (section 7.2).
 -----------------------
 
 The customer's estimate for the change is about 80 gates and two flip-flops.
+The commit loop was synthesised alone with Yosys in both revisions
+(``make eco-size``), and its cells are compared in the table below.
+
+================================= ============== ============= ===========
+Cells of ``so_commit``            Base revision  ECO revision  Change
+================================= ============== ============= ===========
+two-input multiplexers, generic   855            859           +4
+OR gates, generic                 1,597          1,598         +1
+AND gates, generic                3,202          3,201         -1
+flip-flops                        1,133          1,134         +1
+all cells, generic                8,688          8,693         +5
+all cells, mapped to ASAP7        6,058          6,014         -44
+================================= ============== ============= ===========
+
+The generic cells are Yosys's gates before ABC. The change is therefore four
+multiplexers, one OR gate and the mode register, which the base revision's
+synthesis removes because nothing reads it. ABC restructures the loop's
+6,000 cells anew for each revision, so the mapped totals differ by more than
+the change and in the other direction, and do not measure it. In the routed
+top the commit net, which drives about 340 loads through one buffer tree,
+becomes four nets, one per buffer, which share those loads. The physical ECO
+splits that tree, and its buffers count among the added or resized cells.
 
 12 Verification and measurement
 ===============================

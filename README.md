@@ -126,6 +126,31 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   low whenever the store holds a line; the bars are met
   (runs/bench_mutants.rst).
 
+## ECO revision
+
+The ECO revision adds the independent overflow mode, in which a buffer that
+lacks room drops only its own writes (Tropea-SO specification, section 11).
+Its RTL change is `eco/independent_overflow.patch` against the frozen
+`so_commit.sv`. `make eco-rtl` copies `rtl/`, `sim/` and `tb/` to
+`build/eco/src` and applies every patch in `eco/` in name order, so `rtl/`
+stays frozen and make still rebuilds the base revision.
+`designs/tropea_so_eco.json` and `signoff/tropea_so_eco.toml` describe the
+patched copy to `signoff` with the top's limits (`make bench-tropea_so_eco`,
+`make mutants-tropea_so_eco`). The reference model gives both revisions, the
+base revision by default. The physical ECO of the routed top is not started,
+so the ECO's configuration has no database, `[frozen]` table or layout
+figure yet.
+
+On the patched RTL (`signoff run signoff/tropea_so_eco.toml --only
+lock,design,bench,coverage -j 2`) design passes and 9 of the 11 top runs
+pass. `overflow` and `random` fail, because they set the mode bit and expect
+the base revision's results, which the ECO revision gives only while the bit
+is 0. Coverage was therefore not judged and mutants were not run on the ECO
+revision. `make eco-size` synthesises the commit loop in both revisions with
+Yosys: before ABC the change is four multiplexers, one OR gate and one
+flip-flop, against the customer's estimate of about 80 gates and two
+flip-flops (specification, section 11.7).
+
 ## Targets and measured results
 
 The table below gives each target of the specification against the latest
@@ -219,5 +244,6 @@ netlists (`tests/xprop`) and the scan shift simulation through every chain
 | `tb/` | the self-checking benches of both levels |
 | `flow/` | constraints by mode, flow settings and the implementation stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
+| `eco/` | patches of the ECO revision against the frozen sources |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
