@@ -360,7 +360,10 @@ so only one 512-bit word crosses any point of the spine.
 The commit loop (section 6) pushes one record for every decided primitive, with
 a write enable per buffer. A buffer set-up pushes a position record with the
 buffer's new byte address, and a flush or a counter write pushes its own
-record behind every earlier one. The record queue holds 8 entries.
+record behind every earlier one. The record queue holds 4 entries in the
+commit loop, and the combiner's record stage holds two more. A descriptor,
+buffer set-up, flush or counter write is taken only while the loop's queue
+has room.
 
 The combiner follows the records in order. It keeps a running dword address
 per buffer and places each word's run for a buffer with one rotation. A run of

@@ -12,7 +12,8 @@
 # columns are desc_ready, dec_valid, dec_seq, dec_commit, offset0 to offset3,
 # written, needed and halt. A missing input column reads as 0 (rec_ready as
 # 1); a missing output column is not checked. desc_ready is checked only in
-# cycles with desc_valid high.
+# cycles with desc_valid high. A buffer set-up or a barrier is taken only
+# while the record queue has room, and the decoder holds it until then.
 #
 # The revision is "base" unless "eco" is asked for. Only the ECO revision
 # reads the mode register, whose bit 1 selects independent overflow.
@@ -20,7 +21,7 @@
 import sys
 
 BUFFERS = 4
-RECORD_DEPTH = 8
+RECORD_DEPTH = 4
 MASK32 = 0xFFFFFFFF
 ALL_BITS = (1 << BUFFERS) - 1
 
@@ -106,10 +107,11 @@ class CommitLoop:
         elif get("desc_valid", 0) and get("desc_first", 0):
             self.loaded = True
 
-        # control from the decoder
+        # control from the decoder; a set-up, like a barrier, waits for room
+        room = self.records < RECORD_DEPTH
         if get("sw_valid", 0):
             self.strides[get("sw_set", 0) & 1][get("sw_buffer", 0) & 3] = get("sw_stride", 0) & 0xFFC
-        if get("bs_valid", 0):
+        if get("bs_valid", 0) and room:
             b = get("bs_buffer", 0) & 3
             self.enable[b] = get("bs_enable", 0) & 1
             self.size[b] = get("bs_size", 0) & 0xFFFFFFFC
@@ -121,7 +123,7 @@ class CommitLoop:
             self.needed = 0
         if get("mode_valid", 0):
             self.independent = get("mode_independent", 0) & 1
-        if get("br_valid", 0) and self.records < RECORD_DEPTH:
+        if get("br_valid", 0) and room:
             pushes += 1
 
         # record queue
