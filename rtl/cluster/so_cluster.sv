@@ -192,6 +192,7 @@ module so_cluster
     .bank_load   (bank_load),
     .source_bank (xbar_bank),
     .rotate      (xbar_rotate),
+    .fill        (pack_fill),
     .lane_data   (lane_data)
   );
 

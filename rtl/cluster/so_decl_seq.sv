@@ -453,7 +453,7 @@ module so_decl_seq
       rotate[b]   = entry[COMP_LSB +: 2] + part_q - 2'(fill_q);
 
       for (int l = 0; l < LANES; l++) begin
-        lane_offset  = FILL_BITS'(l) - fill_q;
+        lane_offset  = FILL_BITS'(l) - fill_q + ((FILL_BITS'(l) < fill_q) ? FILL_BITS'(LANES) : '0);
         strobe[b][l] = read[b] && {1'b0, lane_offset} < size;
       end
       slot_position[b] = SLOT_BITS'(plan_first[b] + taken_q);
@@ -487,7 +487,7 @@ module so_decl_seq
           pad_q         <= 1'b0;
           empty_q       <= head_mask[b] == 0;
         end else if (go[b]) begin
-          fill_q <= FILL_BITS'(total);
+          fill_q <= FILL_BITS'(total % 4'(LANES));
           if (vertex_end) begin
             vertex_q      <= vertex_q + 2'd1;
             vertex_left_q <= cur_stride[b];

@@ -13,6 +13,7 @@ module so_xbar
   input  logic [3:0]                     bank_load,
   input  logic [3:0][1:0]                source_bank,
   input  logic [3:0][1:0]                rotate,
+  input  logic [3:0][$clog2(LANES)-1:0]  fill,
   output logic [3:0][LANES-1:0][31:0]    lane_data
 );
 
@@ -47,7 +48,9 @@ module so_xbar
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       logic [1:0] dword;
 
-      assign dword           = rotate[b] + 2'(l);
+      // Lanes below the chunk's fill have run on into the next slot, so
+      // they take the dword LANES further on, which is no change at 4 lanes.
+      assign dword           = rotate[b] + 2'(l) + ((l < 32'(fill[b])) ? 2'(LANES) : 2'd0);
       assign lane_next[b][l] = source_word[b][32 * dword +: 32];
     end
   end
