@@ -33,13 +33,15 @@ module so_word_plan
   assign rank[3]      = rank[2] + 3'(active[2]);
   assign active_count = rank[3] + 3'(active[3]);
 
-  // even share
+  // Even share.  With four buffers active no buffer takes a spare slot,
+  // because one extra slot would make the word take two cycles (the fifth
+  // slot at 3 lanes), and four packers fill an even share in one.
   always_comb begin
     case (active_count)
       3'd1:    begin base = TAKE_BITS'(SLOTS);     extra = 3'd0;          end
       3'd2:    begin base = TAKE_BITS'(SLOTS / 2); extra = 3'(SLOTS % 2); end
       3'd3:    begin base = TAKE_BITS'(SLOTS / 3); extra = 3'(SLOTS % 3); end
-      default: begin base = TAKE_BITS'(SLOTS / 4); extra = 3'(SLOTS % 4); end
+      default: begin base = TAKE_BITS'(SLOTS / 4); extra = 3'd0;          end
     endcase
   end
 
