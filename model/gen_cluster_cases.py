@@ -290,12 +290,12 @@ class SeqCounter:
 # Cases
 # -----------------------------------------------------------------------------
 
-def case_workload():
+def case_workload(name="workload", components=4):
     """Drain of resident vertices, four buffers of full attributes from distinct banks."""
-    case = Case("workload", 11)
+    case = Case(name, 11)
     draw = 0x2468
-    entries = [entry(k % 4, k, 0, 4) for k in range(32)]
-    strides = [128] * 4
+    entries = [entry(k % 4, k, 0, components) for k in range(32)]
+    strides = [32 * components] * 4
     seq = SeqCounter(case.rng, 0x0100)
 
     # Credits are held back during the fill, so the first 64 words leave and
@@ -314,6 +314,13 @@ def case_workload():
         for vertices in shapes:
             case.primitive(draw, seq.next(1), [32] * vertices)
     return case
+
+
+# A four-component attribute takes two chunks at 3 lanes, so the drain at 3
+# lanes declares three components, and its 12-dword words fill as 16-dword
+# words do at 4 lanes.
+def case_workload_lanes3():
+    return case_workload("workload_lanes3", 3)
 
 
 def case_random(seed):
@@ -602,6 +609,7 @@ def case_reset():
 
 CASES = {
     "workload": case_workload,
+    "workload_lanes3": case_workload_lanes3,
     "draw_tag": case_draw_tag,
     "banks": case_banks,
     "layout": case_layout,

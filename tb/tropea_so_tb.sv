@@ -6,6 +6,8 @@
 
 module tropea_so_tb;
 
+  import so_pkg::LANES;
+
   // ===========================================================================
   // Sizes and codes
   // ===========================================================================
@@ -39,6 +41,11 @@ module tropea_so_tb;
   localparam int MEASURE_LINE   = 1;
   localparam int MEASURE_COMMIT = 2;
   localparam int MEASURE_INPUT  = 3;
+
+  // The cases declare mostly four-dword attributes, which take two chunks
+  // below 4 lanes (and a 16-dword point two words at 3 lanes), so the rates'
+  // bars are halved there.
+  localparam int ATTRIBUTE_CHUNKS = (4 + LANES - 1) / LANES;
 
   // ===========================================================================
   // Clock
@@ -937,6 +944,7 @@ module tropea_so_tb;
     longint span;
     longint amount;
     int     percent;
+    int     bar;
     string  name;
     for (int m = 0; m < 2; m++) begin
       if (params[64 + 8 * m] != 0) begin
@@ -957,8 +965,9 @@ module tropea_so_tb;
             $display("FIGURE %s %0d", name, percent);
           else
             $display("MEASURE %s %0d (%0d in %0d cycles)", name, percent, amount, span);
-          if (percent < int'(params[68 + 8 * m]))
-            fail($sformatf("%s %0d below %0d", name, percent, params[68 + 8 * m]));
+          bar = int'(params[68 + 8 * m]) / ATTRIBUTE_CHUNKS;
+          if (percent < bar)
+            fail($sformatf("%s %0d below %0d", name, percent, bar));
         end
       end
     end
