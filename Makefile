@@ -47,6 +47,33 @@ mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out build/signoff/$*.mutants
 
 # -----------------------------------------------------------------------------
+# Other LANES: short benches at 2 and 3 lanes, packing rate in proportion
+# -----------------------------------------------------------------------------
+
+# Each level is built with SO_LANES defined, from a design description that
+# designs/lanes.py writes with its own short list of runs.
+LANES_OTHER := 2 3
+
+.PHONY: lanes-bench lanes-cases
+
+lanes-bench:
+	failed=0
+	for lanes in $(LANES_OTHER); do
+	  for level in $(LEVELS); do
+	    $(PYTHON) designs/lanes.py $$level $$lanes --out build/designs/$$level-lanes$$lanes.json
+	    $(SIGNOFF) run signoff/$$level.toml -D variant=-lanes$$lanes -D designs=build/designs \
+	      --only design,bench -j $(JOBS) --out build/signoff/$$level-lanes$$lanes.bench || failed=1
+	  done
+	  $(PYTHON) tests/lanes/check_figure.py build/signoff/so_cluster-lanes$$lanes.bench/report.json \
+	    bench_pack_rate_pct 95 || failed=1
+	done
+	test $$failed -eq 0
+
+lanes-cases:
+	$(call must_fail,$(PYTHON) tests/lanes/check_figure.py tests/cases/lanes/pack_rate_low.json \
+	  bench_pack_rate_pct 95)
+
+# -----------------------------------------------------------------------------
 # Constraints and taps before routing: the partition placed, the top synthesised
 # -----------------------------------------------------------------------------
 
@@ -180,10 +207,10 @@ signoff-scripts:
 
 test: ci
 
-ci: model-test bench mutants ci-flow early checks-ci
+ci: model-test bench lanes-bench mutants ci-flow early checks-ci
 
 # The partition's chains are simulated on its globally placed database, the
 # stage that continuous integration builds.
 .PHONY: checks-ci
-checks-ci: checks-cases xprop
+checks-ci: checks-cases lanes-cases xprop
 	$(MAKE) scan-cluster SCAN_STAGE=5_gpl

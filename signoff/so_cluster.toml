@@ -3,7 +3,14 @@
 # =============================================================================
 
 include = "signoff/so_cluster.limits.toml"
-design = "designs/so_cluster.json"
+name = "so_cluster$variant"
+design = "$designs/so_cluster$variant.json"
+
+# Another LANES, from designs/lanes.py (make lanes-bench):
+#   -D variant=-lanes2 -D designs=build/designs
+[vars]
+variant = ""
+designs = "designs"
 
 [files]
 synth = "build/so_cluster/1_synth.v"

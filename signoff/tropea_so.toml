@@ -3,8 +3,15 @@
 # =============================================================================
 
 include = "signoff/tropea_so.limits.toml"
-design = "designs/tropea_so.json"
+name = "tropea_so$variant"
+design = "$designs/tropea_so$variant.json"
 patience = 4
+
+# Another LANES, from designs/lanes.py (make lanes-bench):
+#   -D variant=-lanes2 -D designs=build/designs
+[vars]
+variant = ""
+designs = "designs"
 
 [files]
 synth = "build/tropea_so/1_synth.v"
