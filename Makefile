@@ -74,6 +74,23 @@ lanes-cases:
 	  bench_pack_rate_pct 95)
 
 # -----------------------------------------------------------------------------
+# LANES 4 unchanged: the partition's RTL proved equal to the frozen commit
+# -----------------------------------------------------------------------------
+
+FROZEN_RTL ?= ec179bb
+
+.PHONY: equiv-lanes4
+
+# The proof takes about ten minutes on one thread, the damaged copy as long,
+# so it runs outside CI.
+equiv-lanes4:
+	$(PYTHON) tests/equiv/rtl_equiv.py --level so_cluster --base $(FROZEN_RTL) \
+	  --out build/checks/equiv/so_cluster
+	git diff --quiet $(FROZEN_RTL) -- rtl/top
+	$(call must_fail,$(PYTHON) tests/equiv/rtl_equiv.py --level so_cluster --base $(FROZEN_RTL) \
+	  --edit tests/cases/equiv/so_xbar_run_on.json --out build/checks/equiv/case_run_on)
+
+# -----------------------------------------------------------------------------
 # Constraints and taps before routing: the partition placed, the top synthesised
 # -----------------------------------------------------------------------------
 
