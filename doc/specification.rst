@@ -51,7 +51,36 @@ port prefixes are fixed, because the sign-off limits use them.
 and in the output word. It is 4, and values of 2 to 4 are accepted, with the
 packing rate in proportion. It is fixed in the package
 ``so_pkg`` for both levels, and is set after the first synthesis to the value
-that brings the partition nearest to 25,000 cells.
+that brings the partition nearest to 25,000 cells. A build at another value
+defines ``SO_LANES``, and without it the package gives 4.
+
+At 3 lanes a word holds five slots of 3 dwords, and its last dword is never
+used. When four buffers are active, each takes one slot of a word, so that
+the four packers issue the word in one cycle.
+
+Both benches pass at 2 and 3 lanes, and continuous integration runs four of
+each level's runs there (``make lanes-bench``). The figures of the complete
+benches are listed in the table below. The packing rate is counted against
+4 x ``LANES`` and keeps its bar of 95. The cases of the other rates declare
+four-dword attributes, which take two chunks below 4 lanes, so there the
+benches hold those rates to half their bar.
+
+================================= =========== =========== ===========
+Figure                            2 lanes     3 lanes     4 lanes
+================================= =========== =========== ===========
+``pack_rate_pct`` (partition)     100.2       100.0       100.0
+``intake_rate_pct`` (partition)   56.6        56.6        96.7
+``line_rate_pct`` (top)           100         50          100
+``commit_rate_pct`` (top)         100         100         100
+================================= =========== =========== ===========
+
+The partition's figures at 2 and 3 lanes come from the signoff bench runs
+``so_cluster-lanes2`` and ``so_cluster-lanes3``, the top's from
+``tropea_so-lanes2`` and ``tropea_so-lanes3``, and those at 4 lanes from the
+runs of both configurations as committed. At 3 lanes the top's line rate does
+not stay in proportion. Each 16-dword point of its workload needs two slots
+per buffer and so two words, and the top takes one word a cycle, so the
+figure halves. The run records give the details (runs/lanes.rst).
 
 1.3 Register estimate of the top
 --------------------------------
@@ -117,8 +146,7 @@ rest.
 ``LANES`` is 4. At 2 the partition synthesises to 29,430 cells, nearer to the
 planned 25,000 by 1,758 cells, but each partition then emits at most 8 dwords
 a cycle, so a draw served by one cluster could not reach one line per cycle
-(design review, finding 3). The RTL is written for 2 to 4 lanes, but at 2 it
-fails both benches with wrong data, which is an open weakness.
+(design review, finding 3). Both benches pass at 2 and 3 lanes (section 1.2).
 
 2 Clocks, modes and reset
 =========================

@@ -117,8 +117,14 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
 - Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
   and 55 pins over the slew limit (run cluster-17), with no repair round
   after the detailed route.
-- `LANES` is 4. The RTL is written for `LANES` from 2 to 4, but at 2 it
-  fails the benches with wrong data, so only 4 is in use.
+- `LANES` is 4. Both benches pass at 2 and 3 lanes (`make lanes-bench`,
+  runs so_cluster-lanes2 and -lanes3, tropea_so-lanes2 and -lanes3), with a
+  packing rate of 100.2 and 100.0 against 4 x `LANES`. Below 4 lanes the
+  benches hold their other rates to half their bar, and at 3 lanes the top's
+  workload reads a line rate of 50, because each of its points takes two
+  words, so 3 lanes do not keep the line rate in proportion. The partition's
+  RTL at 4 lanes is proved equal to the frozen commit (`make equiv-lanes4`,
+  10,725 signals). See runs/lanes.rst.
 - Four mutants survive at the top: two where the interface leaves word
   boundaries free, one whose change the commit loop hides, and one in the
   line store's early empty flag, which no test at the ports can see because
@@ -193,7 +199,7 @@ Python 3.11 and the ASAP7 kit of the flow's platform folder.
 
 This is what continuous integration runs (`.ci/run`). It runs the model's
 self-test, `signoff run --only lock,design,bench,coverage` and the mutants on
-each level, the partition's flow through global placement with its gates,
+each level, short benches of both levels at 2 and 3 lanes, the partition's flow through global placement with its gates,
 the floorplan and scan check, `signoff run --early` on each level, the
 four-state reset simulation of both levels' RTL, the scan shift simulation
 of the placed partition, and each of the project's checks on its damaged
