@@ -110,6 +110,8 @@ Run                                             Result
 ``tropea_so`` lock, design, bench, coverage     bench 11 of 11, line 100, commit 100, lines
                                                 99.9% (1,167 of 1,168), branches 99.6%
                                                 (507 of 509)
+``tropea_so`` mutants                           29 of 30 and 17 of 20 in control logic, the
+                                                four survivors of runs/bench_mutants.rst
 =============================================== =============================================
 
 Lock reads N/A in these runs, since the worktree they ran in has no shared
@@ -125,5 +127,5 @@ word at 3 lanes holds at most 15 dwords, and 12 with four buffers active, so
 3 lanes cannot keep the top's line rate in proportion. The bench holds that
 figure to 47 below 4 lanes, so CI does not catch a line rate at 3 lanes
 between 47 and 71 (95 x 3 / 4). The partition was not synthesised at 3
-lanes, the top's mutants were not rerun (its own RTL is unchanged), and
-neither level was taken through the flow at 2 or 3 lanes.
+lanes, and neither level was taken through the flow at 2 or 3 lanes. The
+mutants were run at 4 lanes only.
