@@ -26,6 +26,7 @@ all: test
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_eco_cases.py
 	$(PYTHON) model/gen_cluster_cases.py
 
 # The commit-loop model checks a trace of its own and a damaged copy of it,
