@@ -47,21 +47,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/top_eco"
     ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=single_buffer",
       "+test=single_cluster",
-      "+test=overflow",
+      "+test=overflow +cases=top_eco",
       "+test=draw_tags",
       "+test=long_draw",
       "+test=layout",
       "+test=one_attribute",
       "+test=barriers",
       "+test=reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1 +cases=top_eco",
+      "+test=independent +cases=top_eco"
     ]
   },
   "spec": "doc/specification.rst",
