@@ -822,7 +822,21 @@ Run                Content
 ``barriers``       barriers behind draws in flight, strides changed per draw
 ``reset``          reset in mid-traffic, first transfer after release
 ``random``         random packets, draws and stalls against the model
+``independent``    ECO revision only: sustained workload in independent mode
+                   with line and commit rates, then in each mode one buffer
+                   overflowing, all four overflowing, overflow at a draw's
+                   first and at its last primitive, a mode change between
+                   draws and a buffer set-up that ends an overflow, each
+                   followed by a counter line, and a reset that returns the
+                   mode to base
 ================== ==============================================================
+
+The ECO revision's bench runs every run of the table. Its ``overflow`` and
+``random`` runs contain mode packets that set the independent overflow bit,
+so they are checked against the ECO revision's model. The other runs give the
+same results in both revisions. The ``independent`` run prints the line and
+commit rates of section 12.3 for the independent mode, and each must be at
+least 95 there too.
 
 The partition's runs are listed in the table below.
 
