@@ -70,7 +70,7 @@ class Stream:
 
 
 def mode_word(independent, reserved=0):
-    # reserved bits of the mode packet are set now and then, and must be ignored
+    # reserved bits 59:1 of the mode packet are set now and then, and must be ignored
     return [packets.MODE << 60 | (reserved & 0x7FFFFFFFFFFFFFF) << 1 | (independent & 1)]
 
 
@@ -155,22 +155,25 @@ def first_and_last(case, stream, regions, counters, mode):
 
 
 def mode_change(case, stream, regions, counters, mode):
-    # Buffer 2 runs out in the first mode, the other mode follows right
-    # behind the draw, and the halt set before the change stays set.
+    # Buffer 2 runs out in the first mode, and the other mode follows right
+    # behind the draw. The halt set before the change stays set, and the
+    # first draw after it leaves buffer 2 out, so that in base mode only the
+    # halt drops it.
     rng = stream.rng
     other = 1 - mode
     vertices = random_vertices(rng, 14)
     sizes = [0x800, 0x400, 12 * sum(vertices[:6]) + 8, 0xA00]
     setup_all(case, regions, sizes)
     stream.draw(vertices)
-    case.command(mode_word(other, reserved=rng.randrange(1 << 20) << 2))
+    case.command(mode_word(other, reserved=rng.randrange(1 << 59)))
+    stream.draw(random_vertices(rng, 6), strides=[16, 8, 0, 20])
     stream.draw(random_vertices(rng, 10))
     case.counter_write(counters.next())
 
     # Back to the first mode with no set-up. A draw that no buffer takes part
     # in is then dropped in base mode, with the halt set, and written in
     # independent mode.
-    case.command(mode_word(mode))
+    case.command(mode_word(mode, reserved=(1 << 59) - 1))
     stream.draw(random_vertices(rng, 6))
     stream.draw(random_vertices(rng, 4), strides=[0, 0, 0, 0])
     case.counter_write(counters.next())
