@@ -141,12 +141,19 @@ base revision by default. The physical ECO of the routed top is not started,
 so the ECO's configuration has no database, `[frozen]` table or layout
 figure yet.
 
-On the patched RTL (`signoff run signoff/tropea_so_eco.toml --only
-lock,design,bench,coverage -j 2`) design passes and 9 of the 11 top runs
-pass. `overflow` and `random` fail, because they set the mode bit and expect
-the base revision's results, which the ECO revision gives only while the bit
-is 0. Coverage was therefore not judged and mutants were not run on the ECO
-revision. `make eco-size` synthesises the commit loop in both revisions with
+The ECO revision's bench is the frozen bench with
+`eco/20_tb_overflow.patch`, which adds `+cases=` to read a run from another
+folder of `tests/cases`. Its twelve runs are the eleven base runs, of which
+`overflow` and `random` read the ECO revision's results from
+`tests/cases/top_eco` because their mode packets set the bit, and the new
+`independent` run (specification, section 12.2). On the patched RTL
+(`signoff run signoff/tropea_so_eco.toml --only lock,design,bench,coverage
+-j 2`) design, bench and coverage pass: all 12 runs pass, the independent
+run's line and commit rates are both 100, and coverage is 99.9% of lines and
+99.6% of branches. Mutants (`--only mutants -j 2`) catch 29 of 30 and 17 of
+20 in control logic, with the base revision's four survivors and none in the
+commit loop. The three ECO cases fail on the base revision's RTL, which
+ignores the mode bit (364, 9 and 92 errors). `make eco-size` synthesises the commit loop in both revisions with
 Yosys: before ABC the change is four multiplexers, one OR gate and one
 flip-flop, against the customer's estimate of about 80 gates and two
 flip-flops (specification, section 11.7).
