@@ -103,7 +103,7 @@ eco-size: eco-rtl
 # designs/lanes.py writes with its own short list of runs.
 LANES_OTHER := 2 3
 
-.PHONY: lanes-bench lanes-cases
+.PHONY: lanes-bench
 
 lanes-bench:
 	failed=0
@@ -113,14 +113,8 @@ lanes-bench:
 	    $(SIGNOFF) run signoff/$$level.toml -D variant=-lanes$$lanes -D designs=build/designs \
 	      --only design,bench -j $(JOBS) --out build/signoff/$$level-lanes$$lanes.bench || failed=1
 	  done
-	  $(PYTHON) tests/lanes/check_figure.py build/signoff/so_cluster-lanes$$lanes.bench/report.json \
-	    bench_pack_rate_pct 95 || failed=1
 	done
 	test $$failed -eq 0
-
-lanes-cases:
-	$(call must_fail,$(PYTHON) tests/lanes/check_figure.py tests/cases/lanes/pack_rate_low.json \
-	  bench_pack_rate_pct 95)
 
 # -----------------------------------------------------------------------------
 # LANES 4 unchanged: the partition's RTL proved equal to the frozen commit
@@ -278,5 +272,5 @@ ci: model-test bench lanes-bench mutants ci-flow early checks-ci
 # The partition's chains are simulated on its globally placed database, the
 # stage that continuous integration builds.
 .PHONY: checks-ci
-checks-ci: checks-cases lanes-cases xprop
+checks-ci: checks-cases xprop
 	$(MAKE) scan-cluster SCAN_STAGE=5_gpl

@@ -13,7 +13,8 @@ runs it as the variant ``NAME-lanesN``. The runs below ran every run of
 each bench with ``--only design,bench`` (or ``--only bench``), on one or two
 threads. ``make lanes-bench``, which CI runs with four runs of each level,
 passed the four variants in 3 min 36 s on two threads, with packing rates of
-100.2 and 100.0.
+100.2 and 100.0. The partition bench fails a run itself when its packing rate
+is below 95%, at every ``LANES``, so these runs need no check of their own.
 
 Cause
 =====
