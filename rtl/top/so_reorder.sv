@@ -45,9 +45,9 @@ module so_reorder
   output logic              drained
 );
 
-  // A popped word reaches the output queue two edges later, so three entries
-  // keep one word a cycle.
-  localparam int WORD_SLOTS = 3;
+  // A popped word reaches the output queue three edges later, so four
+  // entries keep one word a cycle.
+  localparam int WORD_SLOTS = 4;
   localparam int DESC_SLOTS = 4;
 
   logic rst_q;
@@ -67,7 +67,6 @@ module so_reorder
   logic [3:0][1:0]  head_nvert;
   logic [3:0]       head_ready;
   logic [3:0]       head_busy;
-  logic [3:0][36:0] head_meta;
   logic [3:0]       pop;
   logic             start;
   logic             open;
@@ -75,9 +74,17 @@ module so_reorder
   logic             draw_valid;
   logic             draw_left_one;
   logic             next_valid;
-  logic [4:0][511:0] chain;
+  logic [3:0][548:0] chain_in;
+  logic [3:0][548:0] chain_out;
 
-  assign chain[0] = '0;
+  // The chain carries each word with its metadata and is cut at the middle
+  // of the spine. The west pair's word is registered there and the east
+  // pair's word at the chain's end, both in the cycle after the read, and the
+  // two registers are ORed into the word queue in the next cycle.
+  assign chain_in[0] = '0;
+  assign chain_in[1] = chain_out[0];
+  assign chain_in[2] = '0;
+  assign chain_in[3] = chain_out[2];
 
   // clusters 0 and 2 sit under the west partitions, 1 and 3 under the east
   for (genvar n = 0; n < 4; n++) begin : g_queue
@@ -110,9 +117,8 @@ module so_reorder
       .head_nvert (head_nvert[n]),
       .head_ready (head_ready[n]),
       .head_busy  (head_busy[n]),
-      .head_meta  (head_meta[n]),
-      .chain_in   (chain[POS]),
-      .chain_out  (chain[POS+1])
+      .chain_in   (chain_in[POS]),
+      .chain_out  (chain_out[POS])
     );
   end
 
@@ -187,18 +193,18 @@ module so_reorder
   logic                 in_prim;
   logic                 prim_draw_last;
   logic                 pop_d1;
-  logic [36:0]          meta_d1;
+  logic                 pop_d2;
+  logic                 last_draw_d1;
+  logic                 last_draw_d2;
   logic [$clog2(WORD_SLOTS+1)-1:0] word_count_q;
   logic [$clog2(DESC_SLOTS+1)-1:0] desc_count_q;
   logic                 desc_room;
   logic [3:0]           startable;
   logic [3:0]           start_pick;
   logic                 any_pop;
-  logic [36:0]          pop_meta;
   logic [1:0]           pop_nvert;
-  logic                 pop_last;
 
-  assign word_room = (32'(word_count_q) + 32'(pop_d1)) < WORD_SLOTS;
+  assign word_room = (32'(word_count_q) + 32'(pop_d1) + 32'(pop_d2)) < WORD_SLOTS;
   assign desc_room = 32'(desc_count_q) < DESC_SLOTS;
 
   // the queues take the same decision from the same flags
@@ -219,31 +225,72 @@ module so_reorder
   assign any_pop = pop != '0;
 
   always_comb begin
-    pop_meta  = '0;
     pop_nvert = '0;
-    for (int n = 0; n < 4; n++) begin
-      pop_meta  = pop_meta | ({37{pop[n]}} & head_meta[n]);
+    for (int n = 0; n < 4; n++)
       pop_nvert = pop_nvert | ({2{start_pick[n]}} & head_nvert[n]);
-    end
-  end
-
-  assign pop_last = pop_meta[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      pop_d1  <= 1'b0;
-      drained <= 1'b0;
-    end else begin
-      pop_d1  <= any_pop;
-      drained <= any_pop & pop_last & (start ? draw_left_one : prim_draw_last);
-    end
   end
 
   always_ff @(posedge clk) begin
     if (start)
       prim_draw_last <= draw_left_one;
-    if (any_pop)
-      meta_d1 <= pop_meta;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Merge registers, at the middle and at the end of the chain
+  // ---------------------------------------------------------------------------
+  logic [548:0] west_word;
+  logic [548:0] east_word;
+
+  for (genvar g = 0; g < 4; g++) begin : g_merge
+    logic         merge_clk;
+    logic [127:0] west_part;
+    logic [127:0] east_part;
+
+    so_clock_gate u_merge_gate (
+      .clk     (clk),
+      .enable  (pop_d1),
+      .scan_en (scan_en),
+      .gclk    (merge_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
+      west_part <= chain_out[1][37 + 128*g +: 128];
+      east_part <= chain_out[3][37 + 128*g +: 128];
+    end
+
+    assign west_word[37 + 128*g +: 128] = west_part;
+    assign east_word[37 + 128*g +: 128] = east_part;
+
+    if (g == 0) begin : g_meta
+      logic [36:0] west_meta;
+      logic [36:0] east_meta;
+
+      always_ff @(posedge merge_clk) begin
+        west_meta <= chain_out[1][36:0];
+        east_meta <= chain_out[3][36:0];
+      end
+
+      assign west_word[36:0] = west_meta;
+      assign east_word[36:0] = east_meta;
+    end
+  end
+
+  // A draw is drained when its last word reaches the merge registers, two
+  // cycles after its pop, because the word's last flag travels with it.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      pop_d1       <= 1'b0;
+      pop_d2       <= 1'b0;
+      last_draw_d1 <= 1'b0;
+      last_draw_d2 <= 1'b0;
+      drained      <= 1'b0;
+    end else begin
+      pop_d1       <= any_pop;
+      pop_d2       <= pop_d1;
+      last_draw_d1 <= any_pop & (start ? draw_left_one : prim_draw_last);
+      last_draw_d2 <= last_draw_d1;
+      drained      <= pop_d2 & last_draw_d2 & (west_word[0] | east_word[0]);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -278,7 +325,7 @@ module so_reorder
   assign {desc_seq, desc_nvert, desc_set, desc_first, desc_last} = desc_mem[desc_rd];
 
   // ---------------------------------------------------------------------------
-  // Word queue to the combiner, written from the end of the chain
+  // Word queue to the combiner, written from the merge registers
   // ---------------------------------------------------------------------------
   logic [548:0]            word_mem [WORD_SLOTS];
   logic [548:0]            word_head;
@@ -295,13 +342,13 @@ module so_reorder
 
     so_clock_gate u_word_gate (
       .clk     (clk),
-      .enable  (pop_d1 & word_wr[i]),
+      .enable  (pop_d2 & word_wr[i]),
       .scan_en (scan_en),
       .gclk    (word_clk)
     );
 
     always_ff @(posedge word_clk)
-      entry <= {chain[4], meta_d1};
+      entry <= west_word | east_word;
 
     assign word_mem[i] = entry;
   end
@@ -312,11 +359,11 @@ module so_reorder
       word_rd      <= WORD_SLOTS'(1);
       word_count_q <= '0;
     end else begin
-      if (pop_d1)
+      if (pop_d2)
         word_wr <= {word_wr[WORD_SLOTS-2:0], word_wr[WORD_SLOTS-1]};
       if (word_take)
         word_rd <= {word_rd[WORD_SLOTS-2:0], word_rd[WORD_SLOTS-1]};
-      word_count_q <= word_count_q + {1'b0, pop_d1} - {1'b0, word_take};
+      word_count_q <= word_count_q + 3'(pop_d2) - 3'(word_take);
     end
   end
 

@@ -33,10 +33,9 @@ module so_reorder_queue
   output logic [1:0]   head_nvert,
   output logic         head_ready,
   output logic         head_busy,
-  output logic [36:0]  head_meta,
 
-  input  logic [511:0] chain_in,
-  output logic [511:0] chain_out
+  input  logic [548:0] chain_in,
+  output logic [548:0] chain_out
 );
 
   localparam int DEPTH = 64;
@@ -87,6 +86,7 @@ module so_reorder_queue
   logic [36:0]  stage_meta;
   logic         src_sram;
   logic         src_stage;
+  logic [36:0]  head_meta;
 
   logic sram_busy;
   logic pop;
@@ -417,11 +417,20 @@ module so_reorder_queue
   assign head_match = match_q;
 
   // ---------------------------------------------------------------------------
-  // Read data onto the chain
+  // Read data and its metadata onto the chain
   // ---------------------------------------------------------------------------
-  assign chain_out = chain_in
-                   | ({512{src_sram}} & sram_rdata)
-                   | ({512{src_stage}} & stage_data);
+  // The popped word's metadata is taken into a register beside the queue,
+  // so that it travels east on the chain with its word.
+  logic [36:0] read_meta;
+
+  always_ff @(posedge clk)
+    read_meta <= head_meta;
+
+  assign chain_out[548:37] = chain_in[548:37]
+                           | ({512{src_sram}} & sram_rdata)
+                           | ({512{src_stage}} & stage_data);
+  assign chain_out[36:0]   = chain_in[36:0]
+                           | ({37{src_sram | src_stage}} & read_meta);
 
   // ---------------------------------------------------------------------------
   // Credits
