@@ -61,14 +61,14 @@ module so_axi_wr (
   logic [561:0] skid_line;
   logic         out_free;
   logic         out_load;
-  logic         skid_load;
   logic         skid_next;
   logic         out_clk;
   logic         skid_clk;
+  logic         awvalid_q;
+  logic         wvalid_q;
 
   assign out_free  = (!aw_pend | axi_awready) & (!w_pend | axi_wready);
   assign out_load  = out_free & (skid_valid | accept);
-  assign skid_load = accept & (skid_valid | !out_free);
   assign skid_next = out_free ? (skid_valid & accept) : (skid_valid | accept);
 
   always_ff @(posedge clk) begin
@@ -83,22 +83,41 @@ module so_axi_wr (
     end
   end
 
+  // Each valid port is driven by a flip-flop of its own that holds the
+  // pending flag ANDed with rst_q, so no gate lies behind the register.
+  always_ff @(posedge clk) begin
+    awvalid_q <= rst_n & rst_q & (out_load | (aw_pend & !axi_awready));
+    wvalid_q  <= rst_n & rst_q & (out_load | (w_pend & !axi_wready));
+  end
+
+  // The ready inputs reach only the output line's hold multiplexer, never a
+  // clock gate. Its gate opens whenever a line could move in, and the skid
+  // line takes every accepted line, which is read only if it was not sent
+  // straight on.
   so_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (out_load),
+    .enable  (skid_valid | accept),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   so_clock_gate u_skid_gate (
     .clk     (clk),
-    .enable  (skid_load),
+    .enable  (accept),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );
 
+  // A new line passes the last multiplexer only, because it arrives late
+  // from the combiner through the line store's bypass.
+  logic         take_new;
+  logic [561:0] out_kept;
+
+  assign take_new = out_free & !skid_valid;
+  assign out_kept = out_free ? skid_line : out_line;
+
   always_ff @(posedge out_clk)
-    out_line <= skid_valid ? skid_line : {line_addr, line_strb, line_data};
+    out_line <= take_new ? {line_addr, line_strb, line_data} : out_kept;
 
   always_ff @(posedge skid_clk)
     skid_line <= {line_addr, line_strb, line_data};
@@ -151,12 +170,12 @@ module so_axi_wr (
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
-  assign axi_awvalid = aw_pend & rst_q;
+  assign axi_awvalid = awvalid_q;
   assign axi_awaddr  = {out_line[561:528], 6'd0};
   assign axi_awlen   = 8'd0;
   assign axi_awsize  = 3'd6;
   assign axi_awburst = 2'd1;
-  assign axi_wvalid  = w_pend & rst_q;
+  assign axi_wvalid  = wvalid_q;
   assign axi_wdata   = out_line[511:0];
   assign axi_wlast   = 1'b1;
   assign axi_bready  = rst_q;
