@@ -9,6 +9,7 @@ module so_axi_wr (
 
   input  logic         line_valid,
   output logic         line_ready,
+  output logic         line_ready_next,
   input  logic [39:6]  line_addr,
   input  logic [511:0] line_data,
   input  logic [15:0]  line_strb,
@@ -136,6 +137,7 @@ module so_axi_wr (
   logic       none_next;
   logic       room_next;
   logic       idle_q;
+  logic       ready_next;
 
   assign both_sent = (aw_pend | w_pend) & out_free;
   assign response  = axi_bvalid & axi_bready;
@@ -148,6 +150,10 @@ module so_axi_wr (
   assign room_next = !((issued == 6'(MAX_OUTSTANDING)) & (accept | !counted))
                    & !((issued == 6'(MAX_OUTSTANDING - 1)) & accept & !counted);
 
+  // the line store registers its own ready from the next value of this one
+  assign ready_next      = !skid_next & room_next;
+  assign line_ready_next = rst_n & rst_q & ready_next;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       issued   <= '0;
@@ -158,7 +164,7 @@ module so_axi_wr (
     end else begin
       issued   <= issued + {5'd0, accept} - {5'd0, counted};
       awaiting <= awaiting + {5'd0, both_sent} - {5'd0, counted};
-      ready_q  <= !skid_next & room_next;
+      ready_q  <= ready_next;
       idle_q   <= none_next & store_empty_next & combine_idle_next;
       if (response && (stray || axi_bresp != 2'b00))
         err <= 1'b1;

@@ -246,9 +246,17 @@ module so_combine
   assign flush      = {4{flushing}} & pending & line_free;
   assign flush_done = flushing & ((pending & ~line_free) == '0);
 
-  // the counter line waits for every earlier write to be answered
-  assign counter_go   = head_valid & (head_kind == KIND_COUNTER) & counter_wait & (full == '0) & store_empty & wr_idle;
-  assign counter_sent = counter_go & line_ready;
+  // The counter line waits for every earlier write to be answered. It goes
+  // one cycle after the wait ends, from a register, because the counts
+  // behind the wait are too slow for the line multiplexer. The wait cannot
+  // end before the line is sent, since no line is pending or loaded while
+  // the counter record is at the head.
+  logic counter_ready;
+  logic counter_go_q;
+
+  assign counter_ready = head_valid & (head_kind == KIND_COUNTER) & counter_wait & (full == '0) & store_empty & wr_idle;
+  assign counter_go    = counter_go_q;
+  assign counter_sent  = counter_go & line_ready;
 
   always_comb begin
     rec_done = 1'b0;
@@ -283,9 +291,11 @@ module so_combine
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       counter_wait <= 1'b0;
+      counter_go_q <= 1'b0;
       cw_done      <= 1'b0;
     end else begin
       counter_wait <= counter_wait_next;
+      counter_go_q <= counter_ready & !counter_sent;
       cw_done      <= counter_sent;
     end
   end
@@ -334,29 +344,39 @@ module so_combine
   // ---------------------------------------------------------------------------
   // Round robin over the completed lines, one line a cycle
   // ---------------------------------------------------------------------------
+  // The grant is registered, worked out from the next state of the
+  // completed lines and of the last grant, so that it reaches the line
+  // multiplexer straight from flip-flops.
   logic [1:0] last_grant;
+  logic [1:0] last_grant_next;
+  logic [3:0] full_next;
   logic [3:0] grant;
 
-  always_comb begin
+  function automatic logic [3:0] round_robin(input logic [3:0] waiting, input logic [1:0] last);
     logic [1:0] index;
-    grant = '0;
+    round_robin = '0;
     for (int i = 4; i >= 1; i--) begin
-      index = last_grant + 2'(i);
-      if (full[index])
-        grant = 4'b0001 << index;
+      index = last + 2'(i);
+      if (waiting[index])
+        round_robin = 4'b0001 << index;
     end
+  endfunction
+
+  assign sent      = grant & {4{line_ready}};
+  assign full_next = {4{rst_q}} & (full_load | (full & ~sent));
+
+  always_comb begin
+    last_grant_next = last_grant;
+    for (int b = 0; b < 4; b++)
+      if (sent[b])
+        last_grant_next = 2'(b);
+    if (!rst_q)
+      last_grant_next = '0;
   end
 
-  assign sent = grant & {4{line_ready}};
-
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      last_grant <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++)
-        if (sent[b])
-          last_grant <= 2'(b);
-    end
+    last_grant <= last_grant_next;
+    grant      <= round_robin(full_next, last_grant_next);
   end
 
   // ---------------------------------------------------------------------------

@@ -15,6 +15,7 @@ module so_line_store (
 
   output logic         out_valid,
   input  logic         out_ready,
+  input  logic         out_ready_next,
   output logic [39:6]  out_addr,
   output logic [511:0] out_data,
   output logic [15:0]  out_strb,
@@ -37,29 +38,47 @@ module so_line_store (
   logic [5:0]  rd_ptr;
   logic [63:0] rd_hot;
   logic [6:0]  count;
+  logic [6:0]  count_next;
   logic        read_wait;
+  logic        read_wait_next;
   logic [7:0]  data_wait;
   logic        stored;
   logic        read;
   logic        hold;
   logic        bypass;
   logic        write;
+  logic        ready_q;
+  logic        ready_next;
 
   assign stored = count != '0;
   assign read   = stored & out_ready;
   assign hold   = read_wait & !out_ready;
   assign bypass = in_valid & !stored & !read_wait & out_ready;
 
-  assign in_ready = !read & !hold & (count != 7'(DEPTH));
+  assign in_ready = ready_q;
   assign write    = in_valid & in_ready & !bypass;
+
+  assign count_next     = rst_q ? count + {6'd0, write} - {6'd0, read} : '0;
+  assign read_wait_next = rst_q & (read | hold);
+
+  // in_ready is registered, worked out from the next count and the AXI
+  // master's next ready, so that the count does not reach the combiner's
+  // placement and its clock gates.
+  assign ready_next = !((count_next != '0) & out_ready_next)
+                    & !(read_wait_next & !out_ready_next)
+                    & (count_next != 7'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    count     <= count_next;
+    read_wait <= read_wait_next;
+    ready_q   <= ready_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       wr_ptr    <= '0;
       rd_ptr    <= '0;
       rd_hot    <= 64'd1;
-      count     <= '0;
-      read_wait <= 1'b0;
     end else begin
       if (write)
         wr_ptr <= wr_ptr + 6'd1;
@@ -67,8 +86,6 @@ module so_line_store (
         rd_ptr <= rd_ptr + 6'd1;
         rd_hot <= {rd_hot[62:0], rd_hot[63]};
       end
-      count     <= count + {6'd0, write} - {6'd0, read};
-      read_wait <= read | hold;
     end
   end
 

@@ -431,6 +431,7 @@ module tropea_so (
 
   logic         store_valid;
   logic         store_ready;
+  logic         store_ready_next;
   logic [39:6]  store_addr;
   logic [511:0] store_data;
   logic [15:0]  store_strb;
@@ -477,21 +478,22 @@ module tropea_so (
   );
 
   so_line_store u_line_store (
-    .clk        (clk),
-    .rst_n      (rst_top_q),
-    .scan_en    (scan_en),
-    .in_valid   (line_valid),
-    .in_ready   (line_ready),
-    .in_addr    (line_addr),
-    .in_data    (line_data),
-    .in_strb    (line_strb),
-    .out_valid  (store_valid),
-    .out_ready  (store_ready),
-    .out_addr   (store_addr),
-    .out_data   (store_data),
-    .out_strb   (store_strb),
-    .empty      (store_empty),
-    .empty_next (store_empty_next)
+    .clk            (clk),
+    .rst_n          (rst_top_q),
+    .scan_en        (scan_en),
+    .in_valid       (line_valid),
+    .in_ready       (line_ready),
+    .in_addr        (line_addr),
+    .in_data        (line_data),
+    .in_strb        (line_strb),
+    .out_valid      (store_valid),
+    .out_ready      (store_ready),
+    .out_ready_next (store_ready_next),
+    .out_addr       (store_addr),
+    .out_data       (store_data),
+    .out_strb       (store_strb),
+    .empty          (store_empty),
+    .empty_next     (store_empty_next)
   );
 
   so_axi_wr u_axi_wr (
@@ -500,6 +502,7 @@ module tropea_so (
     .scan_en           (scan_en),
     .line_valid        (store_valid),
     .line_ready        (store_ready),
+    .line_ready_next   (store_ready_next),
     .line_addr         (store_addr),
     .line_data         (store_data),
     .line_strb         (store_strb),
