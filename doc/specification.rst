@@ -323,7 +323,7 @@ Unit                Function
 ``so_reorder``      per cluster a landing register, a 64-word queue in two
                     ``fakeram7_64x256`` (low and high 256 bits), word metadata
                     in flip-flops and a staging buffer, selection of the next
-                    sequence number
+                    sequence number, the merge chain with its two registers
 ``so_commit``       the commit loop, both counters, the record queue
 ``so_combine``      per buffer a 16-dword rotator, a pending line with dword
                     valid bits and a completed-line register, round-robin to
@@ -352,7 +352,18 @@ path have room.
 
 The four queues' read data are merged by an AND-OR chain that runs east along
 the spine. Each queue ANDs its word with its select and ORs it into the chain,
-so only one 512-bit word crosses any point of the spine.
+so only one 512-bit word crosses any point of the spine. The word's metadata
+(strobes, run counts and last flag) is registered in its queue at the pop and
+travels on the chain with the word.
+
+The chain is cut in the middle of the spine. The chain of the west queues
+(clusters 0 and 2) ends in a merge register there, and the chain of the east
+queues (clusters 1 and 3) in a merge register at its east end. Both are
+loaded in the cycle after the read, and in the next cycle the two registers
+are ORed into the word queue. A popped word therefore reaches the word queue
+three edges after its pop, and the word queue holds four words, which keeps
+one word a cycle. A draw counts as drained for its retirement (section 5.4)
+when its last word reaches the merge registers.
 
 5.3 Records, combining and writing
 ----------------------------------
@@ -373,6 +384,21 @@ data.
 The line store queues 64 lines and is bypassed when empty. The AXI master
 offers each line's address and data together, keeps up to 32 lines awaiting
 their response, and keeps a sticky error bit for the counter line.
+
+Every clock-gate enable of the top is driven from registers through a short
+cone, never from a port. The handshakes between the combiner, the line store
+and the AXI master are therefore registered as follows.
+
+* The line store's ready is a register, loaded with the value that its next
+  count, its next read wait and the AXI master's next ready give.
+* The combiner's round-robin grant is a register, loaded from the next state
+  of the completed lines and of the last grant.
+* The counter line is offered one cycle after its wait ends. Nothing can end
+  the wait before the line is sent, because no line is pending or loaded
+  while the counter record is at the head.
+* The AXI ready inputs reach only the hold multiplexer of the output line.
+  Its clock gate opens whenever a line could move in, and the skid line takes
+  every accepted line, which is read only when the output line was busy.
 
 5.4 Draw retirement and barriers
 --------------------------------
@@ -607,8 +633,8 @@ flip-flop's clock-to-output at FF nearly covers. The write and address paths
 pay in setup and keep 909 - 27 - 50 - 55 = 777 ps, or about 720 ps after the
 launching register's clock-to-output. The read paths pay in hold, which the
 SRAM's clock-to-output of about 196 ps at its early derate covers. Their setup
-budget is 909 - 27 - 240 + 30 = 672 ps at least, for the merge chain, wires and
-capture.
+budget is 909 - 27 - 240 + 30 = 672 ps at least, for half the merge chain,
+wires and capture.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 are then tapped onto the net of the free-running register tree, reached from

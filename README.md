@@ -35,7 +35,11 @@ runs/signoff.csv holds no figures of the top yet (the next full top run is
 to be made with --record). The RTL of
 both levels is **frozen** at commit 0a55ec5, the merge of the top's second
 timing pass. From then on an RTL change needs a reason from a report, a
-review finding or a failing test, given in its commit.
+review finding or a failing test, given in its commit. Three such changes
+at the top (the merge chain cut in the middle of the spine, no AXI ready
+input on a clock gate, a registered line-store ready and combiner grant)
+were taken to detailed placement in run top-18 and are not yet routed or
+signed off (runs/top_logic_depth.rst).
 
 The partition meets setup with its clock tree and misses by 60.4 ps after
 routing, where no repair runs, and its clock tree meets `signoff`'s
