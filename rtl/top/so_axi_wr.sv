@@ -9,6 +9,7 @@ module so_axi_wr (
 
   input  logic         line_valid,
   output logic         line_ready,
+  output logic         line_ready_next,
   input  logic [39:6]  line_addr,
   input  logic [511:0] line_data,
   input  logic [15:0]  line_strb,
@@ -61,14 +62,14 @@ module so_axi_wr (
   logic [561:0] skid_line;
   logic         out_free;
   logic         out_load;
-  logic         skid_load;
   logic         skid_next;
   logic         out_clk;
   logic         skid_clk;
+  logic         awvalid_q;
+  logic         wvalid_q;
 
   assign out_free  = (!aw_pend | axi_awready) & (!w_pend | axi_wready);
   assign out_load  = out_free & (skid_valid | accept);
-  assign skid_load = accept & (skid_valid | !out_free);
   assign skid_next = out_free ? (skid_valid & accept) : (skid_valid | accept);
 
   always_ff @(posedge clk) begin
@@ -83,22 +84,41 @@ module so_axi_wr (
     end
   end
 
+  // Each valid port is driven by a flip-flop of its own that holds the
+  // pending flag ANDed with rst_q, so no gate lies behind the register.
+  always_ff @(posedge clk) begin
+    awvalid_q <= rst_n & rst_q & (out_load | (aw_pend & !axi_awready));
+    wvalid_q  <= rst_n & rst_q & (out_load | (w_pend & !axi_wready));
+  end
+
+  // The ready inputs reach only the output line's hold multiplexer, never a
+  // clock gate. Its gate opens whenever a line could move in, and the skid
+  // line takes every accepted line, which is read only if it was not sent
+  // straight on.
   so_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (out_load),
+    .enable  (skid_valid | accept),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   so_clock_gate u_skid_gate (
     .clk     (clk),
-    .enable  (skid_load),
+    .enable  (accept),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );
 
+  // A new line passes the last multiplexer only, because it arrives late
+  // from the combiner through the line store's bypass.
+  logic         take_new;
+  logic [561:0] out_kept;
+
+  assign take_new = out_free & !skid_valid;
+  assign out_kept = out_free ? skid_line : out_line;
+
   always_ff @(posedge out_clk)
-    out_line <= skid_valid ? skid_line : {line_addr, line_strb, line_data};
+    out_line <= take_new ? {line_addr, line_strb, line_data} : out_kept;
 
   always_ff @(posedge skid_clk)
     skid_line <= {line_addr, line_strb, line_data};
@@ -117,6 +137,7 @@ module so_axi_wr (
   logic       none_next;
   logic       room_next;
   logic       idle_q;
+  logic       ready_next;
 
   assign both_sent = (aw_pend | w_pend) & out_free;
   assign response  = axi_bvalid & axi_bready;
@@ -129,6 +150,10 @@ module so_axi_wr (
   assign room_next = !((issued == 6'(MAX_OUTSTANDING)) & (accept | !counted))
                    & !((issued == 6'(MAX_OUTSTANDING - 1)) & accept & !counted);
 
+  // the line store registers its own ready from the next value of this one
+  assign ready_next      = !skid_next & room_next;
+  assign line_ready_next = rst_n & rst_q & ready_next;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       issued   <= '0;
@@ -139,7 +164,7 @@ module so_axi_wr (
     end else begin
       issued   <= issued + {5'd0, accept} - {5'd0, counted};
       awaiting <= awaiting + {5'd0, both_sent} - {5'd0, counted};
-      ready_q  <= !skid_next & room_next;
+      ready_q  <= ready_next;
       idle_q   <= none_next & store_empty_next & combine_idle_next;
       if (response && (stray || axi_bresp != 2'b00))
         err <= 1'b1;
@@ -151,12 +176,12 @@ module so_axi_wr (
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
-  assign axi_awvalid = aw_pend & rst_q;
+  assign axi_awvalid = awvalid_q;
   assign axi_awaddr  = {out_line[561:528], 6'd0};
   assign axi_awlen   = 8'd0;
   assign axi_awsize  = 3'd6;
   assign axi_awburst = 2'd1;
-  assign axi_wvalid  = w_pend & rst_q;
+  assign axi_wvalid  = wvalid_q;
   assign axi_wdata   = out_line[511:0];
   assign axi_wlast   = 1'b1;
   assign axi_bready  = rst_q;
