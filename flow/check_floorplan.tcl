@@ -7,7 +7,11 @@
 # halos, pin edges, scan flip-flops and chains, routing layers, SLVT share.
 
 set level $::env(DESIGN_NAME)
-set block_file $::env(FLOW_BUILD)/$::env(CHECK_STAGE).odb
+if {[info exists ::env(CHECK_DATABASE)]} {
+  set block_file $::env(CHECK_DATABASE)
+} else {
+  set block_file $::env(FLOW_BUILD)/$::env(CHECK_STAGE).odb
+}
 read_db $block_file
 
 set block [ord::get_db_block]
@@ -23,6 +27,16 @@ proc check {name passed detail} {
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
+}
+
+# Area (dbu2) of a box inside x0 y0 x1 y1
+proc overlap {box x0 y0 x1 y1} {
+  set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  if {$dx <= 0 || $dy <= 0} {
+    return 0.0
+  }
+  return [expr {double($dx) * $dy}]
 }
 
 # =============================================================================
@@ -208,36 +222,80 @@ if {$level eq "so_cluster"} {
   }
   check spine_srams $pairs_ok "[llength $queue_srams] reorder SRAMs in [llength $rows] row, pairs facing their pin channel"
 
-  # Commit loop: every member in its fence, the fence at most half full
+  # Commit loop: every member in its fence, and the fence's free area at
+  # most half filled, because the ECO places its new cells there. The limit
+  # and the box (x0 y0 x1 y1 in um) can be overridden to try the check.
+  set region_limit 50.0
+  if {[info exists ::env(COMMIT_REGION_LIMIT)]} {
+    set region_limit $::env(COMMIT_REGION_LIMIT)
+  }
   set region [$block findRegion commit_loop]
   set group  [$block findGroup commit_loop]
   if {$region eq "NULL" || $group eq "NULL"} {
     check commit_region 0 "no commit_loop fence"
   } else {
     set box [lindex [$region getBoundaries] 0]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {[info exists ::env(COMMIT_REGION_BOX)]} {
+      lassign [lmap value $::env(COMMIT_REGION_BOX) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    }
+
     set outside 0
     foreach inst [$group getInsts] {
       set inst_box [$inst getBBox]
-      if {[$inst_box xMin] < [$box xMin] || [$inst_box yMin] < [$box yMin] ||
-          [$inst_box xMax] > [$box xMax] || [$inst_box yMax] > [$box yMax]} {
+      if {[$inst_box xMin] < $x0 || [$inst_box yMin] < $y0 ||
+          [$inst_box xMax] > $x1 || [$inst_box yMax] > $y1} {
         incr outside
       }
     }
-    set inside_area 0.0
+
+    # Free area: rows inside the box, less macros and placement blockages
+    set obstacles {}
     foreach inst [$block getInsts] {
-      lassign [$inst getLocation] x y
-      set master [$inst getMaster]
-      if {[$master isFiller]} {
-        continue
-      }
-      if {$x >= [$box xMin] && $y >= [$box yMin] && $x < [$box xMax] && $y < [$box yMax]} {
-        set inside_area [expr {$inside_area + [$master getWidth] * double([$master getHeight])}]
+      if {[[$inst getMaster] isBlock] && [overlap [$inst getBBox] $x0 $y0 $x1 $y1] > 0} {
+        lappend obstacles [$inst getBBox]
       }
     }
-    set share [expr {100.0 * $inside_area / ([$box getDX] * double([$box getDY]))}]
-    check commit_region [expr {$share <= 50.0 && $outside == 0}] \
-      [format "%.1f x %.1f um, %.0f%% full, %d of %d members outside" \
-        [um [$box getDX]] [um [$box getDY]] $share $outside [llength [$group getInsts]]]
+    foreach blockage [$block getBlockages] {
+      if {[overlap [$blockage getBBox] $x0 $y0 $x1 $y1] > 0} {
+        lappend obstacles [$blockage getBBox]
+      }
+    }
+    set free 0.0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set rx0 [expr {max([$row_box xMin], $x0)}]
+      set ry0 [expr {max([$row_box yMin], $y0)}]
+      set rx1 [expr {min([$row_box xMax], $x1)}]
+      set ry1 [expr {min([$row_box yMax], $y1)}]
+      if {$rx1 <= $rx0 || $ry1 <= $ry0} {
+        continue
+      }
+      set free [expr {$free + double($rx1 - $rx0) * ($ry1 - $ry0)}]
+      foreach obstacle $obstacles {
+        set free [expr {$free - [overlap $obstacle $rx0 $ry0 $rx1 $ry1]}]
+      }
+    }
+
+    # Standard cells, fill left out, counted by the part inside the box
+    set cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isFiller] || [$master isBlock]} {
+        continue
+      }
+      set cells [expr {$cells + [overlap [$inst getBBox] $x0 $y0 $x1 $y1]}]
+    }
+    if {$free <= 0} {
+      check commit_region 0 [format "no free area in the box %.1f %.1f %.1f %.1f um" \
+        [um $x0] [um $y0] [um $x1] [um $y1]]
+    } else {
+      set share [expr {100.0 * $cells / $free}]
+      check commit_region [expr {$share <= $region_limit && $outside == 0}] \
+        [format "%.1f x %.1f um at %.1f %.1f, cells %.1f of %.1f um2 free, %.1f%% full against %.0f%%, %d of %d members outside" \
+          [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [um $x0] [um $y0] [um [um $cells]] [um [um $free]] \
+          $share $region_limit $outside [llength [$group getInsts]]]
+    }
   }
 }
 
