@@ -124,19 +124,19 @@ views: cluster-views top-views
 # Sign-off: every level rebuilt to GDS, the command and the own scripts
 # -----------------------------------------------------------------------------
 
-# The partition runs first, because the top's check of its levels reads the
-# partition's report under build/signoff. Each run has its own folder.
-.PHONY: signoff signoff-so_cluster signoff-tropea_so signoff-scripts flat-timing clock-checks final-checks
+# Each run has its own folder. The top's check of its levels reads the
+# partition's report under build/signoff, so the partition runs first.
+.PHONY: signoff-so_cluster signoff-tropea_so signoff-scripts flat-timing clock-checks final-checks
 
-signoff: signoff-so_cluster signoff-tropea_so signoff-scripts
+SIGNOFF_FLAGS ?=
 
 signoff-so_cluster: build/so_cluster/10_final.gds cluster-views
-	$(SIGNOFF) run signoff/so_cluster.toml -j $(JOBS) --out build/signoff/so_cluster
+	$(SIGNOFF) run signoff/so_cluster.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/so_cluster
 
 build/tropea_so/10_final.gds: build/so_cluster/views/so_cluster.gds
 
 signoff-tropea_so: build/tropea_so/10_final.gds signoff-so_cluster
-	$(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) --out build/signoff/tropea_so
+	$(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so
 
 # Flat timing over the hierarchy reads the netlists and parasitics that the
 # two sign-off runs extracted, one corner per session.
@@ -168,11 +168,222 @@ final-checks: build/so_cluster/10_final.odb build/tropea_so/10_final.odb
 # when any did.
 signoff-scripts:
 	failed=0
-	for target in flat-timing clock-checks final-checks xprop xprop-netlist checks-cases; do
+	for target in flat-timing clock-checks final-checks xprop xprop-netlist checks-cases floorplan-cases trace-base; do
 	  $(MAKE) $$target || failed=1
 	done
 	$(MAKE) scan-cluster scan-top SCAN_STAGE=10_final || failed=1
 	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Sign-off in parts: side by side, each skipped once done
+# -----------------------------------------------------------------------------
+
+# `make signoff` builds both levels to GDS and runs every part below, as many
+# side by side as SIGNOFF_PARTS allows. Threads: each flow stage takes
+# FLOW_CORES, each sign-off run JOBS, the Verilator builds TRACE_JOBS and
+# the other scripts one. The partition's run and scripts go on while the top
+# builds. The top's scripts wait for the top's run, because that run alone
+# takes most of the machine's memory (runs/signoff_time.rst).
+#
+# A part is skipped when its inputs hash as at its last run that exited 0
+# (flow/scripts/signoff_part.sh), so a stopped `make signoff` loses at most
+# the stage or part in progress. A failed part runs again next time, or
+# keeps its failure with SIGNOFF_RERUN_FAILED=0. Times go to
+# build/signoff/parts/times.txt, with the flow stages', and a summary ends
+# the target, which fails when any part failed or could not run.
+SIGNOFF_PARTS        ?= 3
+SIGNOFF_RERUN_FAILED ?= 1
+SIGNOFF_STATE         = build/signoff/parts
+PART                  = SIGNOFF_RERUN_FAILED=$(SIGNOFF_RERUN_FAILED) flow/scripts/signoff_part.sh run $(SIGNOFF_STATE)
+
+.PHONY: signoff signoff-parts signoff-summary
+
+signoff:
+	mkdir -p $(SIGNOFF_STATE)
+	date -u +%FT%TZ > $(SIGNOFF_STATE)/session
+	rc=0
+	$(MAKE) -k -j $(SIGNOFF_PARTS) signoff-parts TIMES_FILE=$(abspath $(SIGNOFF_STATE))/times.txt || rc=$$?
+	$(MAKE) --no-print-directory signoff-summary || rc=1
+	test $$rc -eq 0
+
+# Sources of each level's sign-off run, hashed with its built inputs
+level_cases   = $(if $(filter so_cluster,$(1)),cluster,top)
+level_sources = signoff/$(1).toml signoff/$(1).limits.toml $(wildcard signoff/pending tb/pending) \
+  designs/$(1).json $(shell python3 flow/scripts/design_files.py designs/$(1).json) \
+  $(wildcard tb/*.sv sim/*.sv model/*.py flow/constraints/*.sdc) doc/specification.rst \
+  $(shell find tests/cases/$(call level_cases,$(1)) -type f | sort)
+level_built   = build/$(1)/1_synth.v build/$(1)/10_final.odb build/$(1)/10_final.gds
+SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>&1)
+
+# Settings that a stage or check script reads
+level_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/layout.mk flow/$(1)/backend.mk) flow/constraints/$(1).sdc
+
+XPROP_SOURCES = tests/xprop/reset_xprop.py tests/scan/netlist.py sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv
+SCAN_SOURCES  = tests/scan/scan_shift.py tests/scan/netlist.py tests/scan/write_netlist.tcl
+
+SIGNOFF_PART_NAMES = signoff-so_cluster signoff-tropea_so flat-timing \
+  clock-so_cluster clock-tropea_so floorplan-so_cluster floorplan-tropea_so floorplan-cases \
+  xprop-rtl xprop-so_cluster xprop-tropea_so checks-cases trace-cases \
+  scan-so_cluster scan-tropea_so trace-base
+
+signoff-parts: $(SIGNOFF_PART_NAMES:%=part-%)
+
+signoff-summary:
+	flow/scripts/signoff_part.sh summary $(SIGNOFF_STATE) $(SIGNOFF_PART_NAMES)
+
+.PHONY: $(SIGNOFF_PART_NAMES:%=part-%)
+
+# Sign-off runs
+part-signoff-so_cluster: $(call level_built,so_cluster) cluster-views
+	@$(PART) signoff-so_cluster -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	  $(call level_built,so_cluster) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) $(call level_sources,so_cluster) -- \
+	  $(SIGNOFF) run signoff/so_cluster.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/so_cluster
+
+part-signoff-tropea_so: $(call level_built,tropea_so) part-signoff-so_cluster
+	@$(PART) signoff-tropea_so -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	  $(call level_built,tropea_so) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) build/signoff/so_cluster/report.json \
+	  $(call level_sources,tropea_so) -- \
+	  $(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so
+
+FLAT_INPUTS = $(foreach level,so_cluster tropea_so,$(foreach file,layout/final.v parasitics/SS.spef parasitics/FF.spef,\
+  build/signoff/$(level)/$(file))) flow/scripts/flat_timing.tcl $(call level_settings,tropea_so) $(CLUSTER_VIEWS)
+
+part-flat-timing: part-signoff-so_cluster part-signoff-tropea_so
+	@$(PART) flat-timing $(FLAT_INPUTS) -- $(MAKE) --no-print-directory flat-timing
+
+# Clock, floorplan and scan checks of each routed level. Phony targets take
+# no pattern rule, so each level gets its own.
+define level_parts
+part-clock-$(1): build/$(1)/10_final.odb
+	@$$(PART) clock-$(1) $$< flow/scripts/check_clock.tcl $$(FLOW_COMMON) $$(call level_settings,$(1)) -- \
+	  env CHECK_STAGE=10_final $$(call openroad,$(1),flow/scripts/check_clock.tcl,check_clock)
+
+part-floorplan-$(1): build/$(1)/10_final.odb
+	@$$(PART) floorplan-$(1) $$< flow/check_floorplan.tcl $$(call level_settings,$(1)) -- \
+	  env CHECK_STAGE=10_final $$(call openroad,$(1),flow/check_floorplan.tcl,check_floorplan)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_parts,$(level))))
+
+part-scan-so_cluster: build/so_cluster/10_final.odb
+	@$(PART) scan-so_cluster $^ $(SCAN_SOURCES) -- \
+	  $(PYTHON) tests/scan/scan_shift.py --level so_cluster --netlist $< --out build/checks/scan/so_cluster
+
+part-scan-tropea_so: build/tropea_so/10_final.odb build/so_cluster/10_final.odb
+	@$(PART) scan-tropea_so $^ $(SCAN_SOURCES) -- \
+	  $(PYTHON) tests/scan/scan_shift.py --level tropea_so --netlist $< \
+	  --partition build/so_cluster/10_final.odb --out build/checks/scan/tropea_so
+
+# The top's scripts wait for the top's run, for memory.
+part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base: | part-signoff-tropea_so
+
+# Four-state reset simulations and the checks' own cases
+part-xprop-rtl:
+	@$(PART) xprop-rtl $(XPROP_SOURCES) $(shell python3 flow/scripts/design_files.py designs/tropea_so.json) -- \
+	  $(MAKE) --no-print-directory xprop
+
+part-xprop-so_cluster: build/so_cluster/1_synth.v
+	@$(PART) xprop-so_cluster $^ $(XPROP_SOURCES) $(wildcard $(KIT_SRAM_MODEL)) -- \
+	  $(PYTHON) tests/xprop/reset_xprop.py --level so_cluster --view netlist --out build/checks/xprop/so_cluster_netlist
+
+part-xprop-tropea_so: build/tropea_so/1_synth.v build/so_cluster/1_synth.v
+	@$(PART) xprop-tropea_so $^ $(XPROP_SOURCES) $(wildcard $(KIT_SRAM_MODEL)) -- \
+	  $(PYTHON) tests/xprop/reset_xprop.py --level tropea_so --view netlist --out build/checks/xprop/tropea_so_netlist
+
+part-checks-cases:
+	@$(PART) checks-cases $(XPROP_SOURCES) $(SCAN_SOURCES) $(shell find tests/cases/xprop tests/cases/scan -type f | sort) \
+	  $(shell python3 flow/scripts/design_files.py designs/so_cluster.json) -- \
+	  $(MAKE) --no-print-directory checks-cases
+
+part-trace-cases:
+	@$(PART) trace-cases $(TRACE_SOURCES) $(wildcard tests/cases/trace/*) $(TRACE_CASE_SOURCES) -- \
+	  $(MAKE) --no-print-directory trace-cases
+
+part-floorplan-cases: $(FLOORPLAN_CASE_DB)
+	@$(PART) floorplan-cases $< flow/check_floorplan.tcl $(wildcard tests/cases/floorplan/*) $(call level_settings,tropea_so) -- \
+	  $(MAKE) --no-print-directory floorplan-cases-run
+
+part-trace-base: $(TRACE_BASE_NETLIST) $(TRACE_BASE_PARTITION)
+	@$(PART) trace-base $^ $(TRACE_SOURCES) $(shell python3 flow/scripts/design_files.py $(TRACE_BASE_DESIGN)) \
+	  $(TRACE_BASE_DESIGN) $(TRACE_CASE_SOURCES) -s "$(TRACE_TESTS)" -- \
+	  $(MAKE) --no-print-directory trace-base-run
+
+KIT_SRAM_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+
+# -----------------------------------------------------------------------------
+# Commit trace of the routed top against the reference model
+# -----------------------------------------------------------------------------
+
+# The top bench runs on the RTL and on the routed netlists (the top with the
+# partition in its four copies), and each writes one line for every commit
+# decision. Both must match the reference model, and the netlist's must match
+# the RTL's cycle for cycle. Another revision plugs in with its own call of
+# commit_trace: the design description with its RTL, its netlists, its runs
+# and, where its registers differ, a table of them (tests/trace/commit_trace.py).
+TRACE_TESTS          ?= workload overflow
+TRACE_JOBS           ?= 2
+TRACE_BASE_DESIGN    ?= designs/tropea_so.json
+TRACE_BASE_NETLIST   ?= build/tropea_so/10_final.v
+TRACE_BASE_PARTITION ?= build/so_cluster/10_final.v
+TRACE_SOURCES        = tests/trace/commit_trace.py tests/trace/commit_probe.sv tests/scan/netlist.py \
+  tb/tropea_so_tb.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
+TRACE_CASE_SOURCES   = $(wildcard model/*.py) $(shell find tests/cases/top -type f | sort)
+
+# $(call commit_trace,REVISION,DESIGN,NETLIST,PARTITION,TESTS,REGISTERS)
+define commit_trace
+.PHONY: trace-$(1) trace-$(1)-run
+trace-$(1): $(3) $(4)
+	$(MAKE) --no-print-directory trace-$(1)-run
+
+trace-$(1)-run:
+	$(PYTHON) tests/trace/commit_trace.py --view rtl --design $(2) $(foreach test,$(5),--test $(test)) \
+	  --jobs $(TRACE_JOBS) --out build/checks/trace/$(1)_rtl
+	$(PYTHON) tests/trace/commit_trace.py --view netlist --netlist $(3) --partition $(4) \
+	  $(if $(6),--registers $(6)) $(foreach test,$(5),--test $(test)) --jobs $(TRACE_JOBS) \
+	  --reference build/checks/trace/$(1)_rtl --out build/checks/trace/$(1)_netlist
+endef
+
+$(eval $(call commit_trace,base,$(TRACE_BASE_DESIGN),$(TRACE_BASE_NETLIST),$(TRACE_BASE_PARTITION),$(TRACE_TESTS),))
+
+# The comparison on a committed trace of the overflow run, and on two damaged
+# copies: one commit bit flipped, and one decision a cycle late.
+.PHONY: trace-cases
+trace-cases:
+	$(PYTHON) tests/trace/commit_trace.py --trace tests/cases/trace/overflow.trace --test overflow
+	$(call must_fail,$(PYTHON) tests/trace/commit_trace.py --trace tests/cases/trace/overflow_commit.trace \
+	  --test overflow)
+	$(call must_fail,$(PYTHON) tests/trace/commit_trace.py --trace tests/cases/trace/overflow_late.trace \
+	  --test overflow --reference tests/cases/trace/overflow.trace)
+
+# -----------------------------------------------------------------------------
+# Commit loop's region: the floorplan check on a case that must fail
+# -----------------------------------------------------------------------------
+
+# The case sets the check's limit or box through the environment; every
+# other floorplan target must still pass and the commit region must fail.
+FLOORPLAN_CASE_DB ?= build/tropea_so/6_dpl.odb
+FLOORPLAN_CASES    = $(wildcard tests/cases/floorplan/*.env)
+
+.PHONY: floorplan-cases floorplan-cases-run
+floorplan-cases: $(FLOORPLAN_CASE_DB)
+	$(MAKE) --no-print-directory floorplan-cases-run
+
+floorplan-cases-run:
+	mkdir -p build/checks/floorplan
+	failed=0
+	for case in $(FLOORPLAN_CASES); do
+	  log=build/checks/floorplan/$$(basename $$case .env).log
+	  rc=0
+	  (set -a; source $$case; set +a; CHECK_DATABASE=$(abspath $(FLOORPLAN_CASE_DB)) \
+	    $(call openroad,tropea_so,flow/check_floorplan.tcl,check_floorplan_case)) > $$log 2>&1 || rc=$$?
+	  if [ $$rc -ne 0 ] && grep -q "^FAIL commit_region" $$log && [ $$(grep -c "^FAIL" $$log) -eq 1 ]; then
+	    echo "$$case: the commit region fails as it must: $$(grep '^FAIL' $$log)"
+	  else
+	    echo "$$case: expected only commit_region to fail (exit $$rc), see $$log"
+	    failed=1
+	  fi
+	done
+	test -n "$(FLOORPLAN_CASES)" && test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
 # Continuous integration: the README's test command
@@ -185,5 +396,5 @@ ci: model-test bench mutants ci-flow early checks-ci
 # The partition's chains are simulated on its globally placed database, the
 # stage that continuous integration builds.
 .PHONY: checks-ci
-checks-ci: checks-cases xprop
+checks-ci: checks-cases xprop trace-cases
 	$(MAKE) scan-cluster SCAN_STAGE=5_gpl

@@ -204,8 +204,43 @@ the project's own scripts: flat timing across the hierarchy
 (`flow/scripts/flat_timing.tcl`), the clock targets
 (`flow/scripts/check_clock.tcl`), the floorplan and scan targets
 (`flow/check_floorplan.tcl`), the four-state reset simulation of the
-netlists (`tests/xprop`) and the scan shift simulation through every chain
-(`tests/scan`). It takes hours and runs outside CI.
+netlists (`tests/xprop`), the scan shift simulation through every chain
+(`tests/scan`) and the commit trace of the routed top (`tests/trace`). It
+takes hours and runs outside CI.
+
+## Sign-off targets
+
+`make signoff` runs its parts side by side, up to `SIGNOFF_PARTS` (3) at
+once: the partition's `signoff` run and scripts while the top builds, the
+top's run once the partition's report exists, and the top's scripts after
+the top's run, which needs most of the machine's memory. Threads are set by
+`FLOW_CORES` (each flow stage, 4), `JOBS` (each `signoff` run, 4) and
+`TRACE_JOBS` (each Verilator build of the commit trace, 2). A part is
+skipped when its inputs hash as at its last run that exited 0, so a stopped
+run resumes at the stage or part in progress. A failed part runs again
+(`SIGNOFF_RERUN_FAILED=0` keeps its failure instead), and the target ends
+with a summary that fails on any part that failed or could not run. Times
+are written to `build/signoff/parts/times.txt`, with each part's log beside
+it (runs/signoff_time.rst).
+
+The following targets were added for it.
+
+| Target | Does |
+|---|---|
+| `signoff-summary` | the table of parts with result and time, failing on any part not passed |
+| `part-NAME` | one part, for example `part-scan-tropea_so`, skipped once done |
+| `trace-base` | the top bench's workload and overflow runs on the RTL and on the routed netlists; each commit decision (cycle, sequence number, commit bits, offsets, counters) matches the reference model, and the netlist's trace matches the RTL's cycle for cycle |
+| `trace-cases` | the trace comparison on a committed overflow trace and on two damaged copies, which must fail |
+| `floorplan-cases` | the floorplan check on the top's placed database with the cases of `tests/cases/floorplan`, where only the commit loop's region may fail |
+
+The floorplan check holds the commit loop's region at the top to at most
+50% of its free area (standard-cell area inside the region over the row
+area left by macros and blockages), since the ECO places its cells there.
+`COMMIT_REGION_LIMIT` and `COMMIT_REGION_BOX` (x0 y0 x1 y1 in um) override
+the limit and the region for a case. Another revision of the top plugs into
+the commit trace with one more `$(call commit_trace,...)` line in the
+Makefile, naming its design description, netlists, runs and, where its
+registers differ, a table of them (`--registers`).
 
 ## Layout of the repository
 
