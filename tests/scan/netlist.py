@@ -45,13 +45,22 @@ def run(command, log_path, timeout, env=None):
                                        env=full_env, start_new_session=True)
         except FileNotFoundError:
             raise CheckError(f"{command[0]} is not installed")
+        # The tool runs in its own session so that its compilers can be ended
+        # together, which also keeps a stop of make from reaching them: end
+        # the group on a time-out, an interrupt or a termination.
+        previous = signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(128 + number))
         try:
             returncode = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            # Verilator's make and compilers run below the wrapper: end the group.
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
             raise CheckError(f"{command[0]} timed out after {timeout} s, see {log_path}")
+        except BaseException:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise
+        finally:
+            signal.signal(signal.SIGTERM, previous)
     if returncode != 0:
         with open(log_path) as log:
             tail = log.read().splitlines()[-15:]
