@@ -1,0 +1,139 @@
+.. ===========================================================================
+.. signoff_time.rst : run time and resumption of make signoff
+.. ===========================================================================
+
+=======================================
+Sign-off in parts: times and resumption
+=======================================
+
+`make signoff` used to run its parts one after the other: both levels built
+to GDS, the partition's `signoff` run, the top's, then the project's scripts
+in a loop. A stop anywhere lost every `signoff` run and script in progress
+or not yet reached, and a second call ran them all again. Each part is now
+run by flow/scripts/signoff_part.sh, which skips it when the hash of its
+inputs equals the stamp of its last run that exited 0, keeps its exit status
+and appends its time to build/signoff/parts/times.txt. The flow stages keep
+their own content hashes (the .inputs files), so a stop loses at most the
+stage or part in progress.
+
+1 Parts and their order
+=======================
+
+The parts and what each waits for are listed in the following table.
+Threads are those of the part itself.
+
+====================== ================================= ====================
+Part                   Waits for                         Threads
+====================== ================================= ====================
+signoff-so_cluster     the partition's GDS and views     JOBS (4)
+signoff-tropea_so      the top's GDS, signoff-so_cluster JOBS (4)
+flat-timing            both sign-off runs                1
+clock-, floorplan-,    the partition's routed database   1, FLOW_CORES for
+scan-so_cluster                                          OpenROAD
+xprop-so_cluster       the partition's netlist           1
+xprop-tropea_so        both synthesised netlists         1
+floorplan-cases        the top's placed database         FLOW_CORES
+xprop-rtl,             nothing                           1
+checks-cases,
+trace-cases
+clock-, floorplan-,    signoff-tropea_so (memory)        1, TRACE_JOBS (2)
+scan-tropea_so,                                          for Verilator
+trace-base
+====================== ================================= ====================
+
+At most `SIGNOFF_PARTS` (3) run at once, beside the flow stages of the level
+being built, so the partition's run and scripts go on while the top builds.
+The top's scripts wait for the top's run: run top-13's record gives the
+command about 26 GB for itself and 10 GB for each OpenROAD session on the
+top's 442 MB database, and the top's scripts take 2 to 4 GB each.
+
+2 Times
+=======
+
+The following table gives each part's time, from the records of the runs
+named and from the runs of this session (times.txt), with the machine
+shared by other work. A stamp is written only by a run that exited 0.
+
+======================== ========== ============ ============================
+Part                     Threads    Time         Run
+======================== ========== ============ ============================
+Partition, flow to views 8          2 h 1 min    cluster-18
+Top, flow to views       10 and 12  about 4 h    top-13: grid 19 min,
+                                    30 min       global placement 57 min,
+                                                 detailed placement 25 min,
+                                                 tree 28 min, global route
+                                                 22 min, detailed route
+                                                 100 min, final with GDS
+                                                 and views about 20 min
+signoff-so_cluster       4 jobs     about 25 min cluster-18
+signoff-so_cluster       2 jobs     3,104 s      this session, OPEN, 26
+                                                 passed, 4.4 GB
+signoff-tropea_so        14 jobs    6 h 51 min   top-13
+trace-base, RTL view     3          51 s         this session, build 49 s
+trace-base, netlists     2          2,473 s      this session, build
+                                                 2,458 s (verilation
+                                                 1,504 s, C++ 888 s), runs
+                                                 3 s and 4 s, 3.8 GB
+scan-so_cluster          2          101 s        this session
+floorplan on the top     1          71 s and     this session, run top-13's
+                                    101 s        6_dpl and 10_final (1.6 GB)
+floorplan-so_cluster     1          21 s         this session
+clock-so_cluster         1          137 s        this session, fails
+floorplan-cases          1          82 s         this session
+xprop-so_cluster         1          16 s         this session
+xprop-rtl                1          9 s          this session
+checks-cases             2          44 s         this session (3 s with the
+                                                 Verilator builds kept)
+trace-cases              1          3 s          this session
+======================== ========== ============ ============================
+
+The longest chain is the partition's flow, the top's flow, the top's
+`signoff` run and the top's scripts: about 2 h, 4 h 30 min, 6 h 51 min and
+45 minutes, where the commit trace's Verilator build sets the last. The
+partition's run and scripts (about 30 minutes on 4 jobs) and the case
+checks now stand off that chain, and the top's `signoff` run no longer
+waits for the partition's scripts. A second call with nothing changed runs
+no part: each reports "inputs unchanged since its last complete run,
+skipped".
+
+3 Resumption, as run
+====================
+
+On the partition's routed layout of run cluster-18 (copied into the build
+folder) the following was seen:
+
+- A part stopped by SIGTERM to make's process group (scan-so_cluster during
+  its Verilator build) left its status as unfinished and no stamp, and no
+  process of it ran on. Before the fix to tests/scan/netlist.py the
+  Verilator build, which runs in a session of its own, went on after make
+  had stopped. The next call ran the part again (101 s) and stamped it, and
+  the call after skipped it.
+- The clock check of the partition failed (18 targets, as in
+  signoff/pending) and was recorded with exit 2. The summary listed it as
+  FAILED and exited 1. With `SIGNOFF_RERUN_FAILED=0` the next call kept
+  the failure without running it.
+- A part whose inputs did not exist in the session is listed as not run,
+  which also fails the summary.
+
+The partition's `signoff` run completed (SIGNOFF OPEN, slack and electrical
+open as in run cluster-18) but was not stamped: flow/scripts/signoff_part.sh
+was edited while the run went on, and bash read the edited file. The script
+is now read whole before it runs.
+
+4 Not run
+=========
+
+A whole `make signoff` was not run in this session. At the current commit it
+rebuilds the partition from its clock tree, because flow/scripts/cts.tcl and
+global_route.tcl have changed since run cluster-18, and then the top, whose
+tree, route and backend settings have changed since run top-13: about 13
+hours before the top's scripts. The top's `signoff` run, flat timing and the
+top's clock, floorplan and scan parts were not run as parts. The trials above
+used -o on the partition's databases so that make did not rebuild them.
+
+Weaknesses: the inputs of a `signoff` run are the files that the project
+knows it reads (configuration, limits, pending list, design description, RTL,
+benches, models, cases, constraints, specification, databases and views);
+runs/signoff.csv is left out, since a run with --record writes it. The
+command line is not hashed, so a change of JOBS alone reruns nothing. The
+commit trace builds Verilator again on each run of the part.
