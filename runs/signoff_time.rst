@@ -69,6 +69,11 @@ signoff-so_cluster       4 jobs     about 25 min cluster-18
 signoff-so_cluster       2 jobs     3,104 s      this session, OPEN, 26
                                                  passed, 4.4 GB
 signoff-tropea_so        14 jobs    6 h 51 min   top-13
+flat-timing              1          1,069 s      this session on the
+                                                 extraction of runs top-13
+                                                 and cluster-18: slow 622 s,
+                                                 fast 446 s, 4.6 GB, same
+                                                 figures as recorded
 trace-base, RTL view     3          51 s         this session, build 49 s
 trace-base, netlists     2          2,473 s      this session, build
                                                  2,458 s (verilation
@@ -127,8 +132,9 @@ A whole `make signoff` was not run in this session. At the current commit it
 rebuilds the partition from its clock tree, because flow/scripts/cts.tcl and
 global_route.tcl have changed since run cluster-18, and then the top, whose
 tree, route and backend settings have changed since run top-13: about 13
-hours before the top's scripts. The top's `signoff` run, flat timing and the
-top's clock, floorplan and scan parts were not run as parts. The trials above
+hours before the top's scripts. The top's `signoff` run and the top's clock,
+floorplan, scan and trace parts were not run as parts; flat timing, the
+floorplan check on the top and the commit trace were run on their own. The trials above
 used -o on the partition's databases so that make did not rebuild them.
 
 Weaknesses: the inputs of a `signoff` run are the files that the project
