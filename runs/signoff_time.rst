@@ -134,8 +134,9 @@ global_route.tcl have changed since run cluster-18, and then the top, whose
 tree, route and backend settings have changed since run top-13: about 13
 hours before the top's scripts. The top's `signoff` run and the top's clock,
 floorplan, scan and trace parts were not run as parts; flat timing, the
-floorplan check on the top and the commit trace were run on their own. The trials above
-used -o on the partition's databases so that make did not rebuild them.
+floorplan check on the top and the commit trace were run on their own. The
+trials above used -o on the partition's databases so that make did not
+rebuild them.
 
 Weaknesses: the inputs of a `signoff` run are the files that the project
 knows it reads (configuration, limits, pending list, design description, RTL,
