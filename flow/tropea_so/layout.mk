@@ -47,7 +47,14 @@ export PIN_LAYER_HORIZONTAL  = M4
 # flow's estimate of static drop to about 1.6%, but their via stacks from
 # the rails took enough of M2 to M4 that the global route overflowed by
 # 3,125 (run top-10), so the pitch stays at 10.8 um.
-export PDN_STRAPS = {M5 0.12 0.072 10.8 5.4} {M6 0.288 0.096 10.8 2.7} {M7 0.544 0.128 21.6 10.8}
+#
+# The M7 straps, which are the top's supply pins, stand every 10.8 um in
+# place of 21.6. That halves the M6 run from a pin to each partition pin
+# and to each spine cell, and took the drop estimate on run top-13's
+# layout from 1.46% to 0.86% at the partitions and from 1.97% to 1.71% in
+# the spine (runs/top_power_grid.rst). It costs 6% of M7's tracks more and
+# leaves the spine's M6 tracks as they were.
+export PDN_STRAPS = {M5 0.12 0.072 10.8 5.4} {M6 0.288 0.096 10.8 2.7} {M7 0.544 0.128 10.8 10.8}
 
 # The east zone, beside the line store's SRAMs, gets M5 straps every 5.4 um:
 # 21 more pairs from x 421.2 um, each between two of the whole die's. On run
@@ -56,6 +63,15 @@ export PDN_STRAPS = {M5 0.12 0.072 10.8 5.4} {M6 0.288 0.096 10.8 2.7} {M7 0.544
 # 1,003; runs/top_grid_zone.rst). Layer, width, spacing, pitch, offset and
 # count of each strap pair.
 export PDN_ZONE_STRAPS = {M5 0.12 0.072 10.8 421.2 21}
+
+# M6 straps over each partition, placed from its lower edge: layer, width,
+# spacing, pitch and offset. The offset puts the middle of one pair on the
+# partition's mid-height (0.48 + 0.192 + 12 x 5.4 = 65.47 um of 130.95),
+# which holds for the mirrored pair as well. The pitch is the partition's
+# own M5 pitch, half the core's, and halves the current that each
+# crossing onto a 0.12 um partition pin carries (1.76% to 1.46% at the
+# partitions with M7 at 21.6 um). The spine's M6 tracks are untouched.
+export PDN_PARTITION_STRAPS = M6 0.288 0.096 5.4 0.48
 
 # -----------------------------------------------------------------------------
 # Placement

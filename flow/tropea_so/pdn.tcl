@@ -44,10 +44,19 @@ define_pdn_grid -name srams -macro -cells fakeram7_64x256 \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid srams -layers {M4 M5}
 
-# Partitions: their M5 straps are their supply pins, under the M6 straps.
+# Partitions: their M5 straps are their supply pins. Over each partition
+# the core's M6 straps give way to this grid's own, which are placed from
+# the partition's edge so that one pair crosses the pins at mid-height.
+# Sign-off draws each pin's whole current at the pin's middle, and with
+# the core's straps that point lay 2.3 to 3.6 um of 0.12 um M5 from the
+# nearest crossing, which was half of the top's drop.
 define_pdn_grid -name partitions -macro -cells so_cluster \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
+lassign $::env(PDN_PARTITION_STRAPS) layer width spacing pitch offset
+add_pdn_stripe -grid partitions -layer $layer -width $width -spacing $spacing \
+  -pitch $pitch -offset $offset
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
