@@ -626,16 +626,56 @@ lie within 30 ps of the mean clock arrival at every corner (section 3.1).
 The partition's grid uses M1 and M2 rails and M5 straps, and the M5 straps are
 also its supply pins. Over the banks the M5 straps cross the banks' M4 supply
 stripes and connect to them. The top's own rows take the same rails and M5
-straps. The top adds M6 and M7 straps over the whole die and connects them to
-the partitions' M5 pins. The top is fed where the chip's M8 straps cross its
-M7 straps, which are its supply pins.
+straps. The top adds M6 and M7 straps and connects them to the partitions' M5
+pins. The top is fed where the chip's M8 straps cross its M7 straps, which are
+its supply pins. The straps of each level are listed in the table below (one
+VDD and one VSS strap a pair).
 
-Power is taken at 3 mW per ``fakeram_256x128`` and 2.5 mW per
-``fakeram7_64x256``, that is 12 mW of SRAM per partition and 25 mW at the
-top. The cells' power comes from the sustained workload's activity. The static
-drop of 3% is shared as 1% in the partition and 2% in the top, on VDD and on
-VSS, because the drops of the two levels add. At the typical 0.7 V these are
-7 mV and 14 mV.
+===== ============================ ========= ========== =====================
+Layer Where                        Width     Pair pitch Connects to
+===== ============================ ========= ========== =====================
+M5    partition, whole area        0.12 um   5.4 um     rails, bank stripes
+M5    top, west of x 421.2 um      0.12 um   10.8 um    rails, SRAM stripes
+M5    top, east zone               0.12 um   5.4 um     rails, SRAM stripes
+M6    top, outside the partitions  0.288 um  10.8 um    top M5, M7
+M6    top, over each partition     0.288 um  5.4 um     partition M5 pins, M7
+M7    top, whole die (pins)        0.544 um  10.8 um    M6
+===== ============================ ========= ========== =====================
+
+Over each partition the top's M6 straps belong to the partition's macro grid
+and are placed from the partition's edge, so that one pair crosses the pins at
+the partition's mid-height, in both orientations. Sign-off's drop analysis
+draws each partition pin's current at the pin's middle, and 0.12 um of M5
+from there to the nearest crossing costs about 1% of drop an um. The spine's M6
+straps keep the 10.8 um pitch, so the buses of section 7.2 keep their tracks.
+A pair of straps takes about 12 M6 tracks or 20 M7 tracks. Over a partition
+the M6 straps take 300 of its 2,046 tracks, where the top's signals use about
+1%, and the M7 straps take 12% of the M7 tracks across the die.
+
+Power is taken as sign-off takes it. A ``fakeram_256x128`` bank gets 3 mW and
+a ``fakeram7_64x256`` SRAM 2.5 mW on top of their Liberty power at the
+workload's activity, which gave 5.6 to 6.0 mW for each top SRAM and 37.2 mW
+for each partition. The cells' power comes from the sustained workload's
+activity. The static drop of 3% is shared as 1% in the partition and 2% in the
+top, on VDD and on VSS, because the drops of the two levels add. At the
+typical 0.7 V these are 7 mV and 14 mV.
+
+The drop by level is given in the table below. The partition's figures are its
+own sign-off run (run cluster-18). The top's are the flow's analysis on run
+top-13's layout with this grid rebuilt, fed and loaded as sign-off feeds and
+loads it (runs/top_power_grid.rst). They are estimates, on typical-only SRAM
+views, until a top built with this grid has been signed off. With run
+top-13's own grid sign-off read 3.25% on VDD and 3.39% on VSS at the
+partitions' pins.
+
+=============================================== ======= ======= =======
+Drop                                            VDD     VSS     Budget
+=============================================== ======= ======= =======
+Partition, own grid (sign-off)                  0.41%   0.49%   1%
+Top, at the partitions' pins (estimate)         0.84%   0.86%   2%
+Top, worst cell in the spine (estimate)         1.76%   1.71%   2%
+Partition's cells, both levels (sum)            1.25%   1.35%   3%
+=============================================== ======= ======= =======
 
 10 Scan
 =======

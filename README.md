@@ -74,6 +74,11 @@ The static drop moved with the east zone's denser M5 straps: the worst is
 now at partition 1's supply pins, 3.25% on VDD and 3.39% on VSS against 2%
 (run top-13), where run top-7 read 2.63% and 3.83% in the east zone. A
 denser M5 grid over the whole die overflowed the global route (run top-10).
+The committed grid has since put one M6 pair on each partition's mid-height,
+where sign-off draws the partition pins' current, M6 straps every 5.4 um over
+the partitions and M7 straps every 10.8 um. On run top-13's layout the flow's
+estimate then reads 0.84% and 0.86% at the partitions' pins and 1.76% and
+1.71% in the spine (runs/top_power_grid.rst); no top has been built with it.
 
 Open items, each also in `signoff/pending` where `signoff` judges it:
 
