@@ -137,11 +137,28 @@ Spine, die      M7     30 pairs, 6%      60 pairs, 12%     3.6% (spine)
 The spine's M6 tracks, where the buses run, are unchanged. The M7 straps
 cross the spine, where the top's signals use little of M7.
 
+Run top-13's clock-tree database was also routed globally with each grid
+rebuilt on it (the platform's layer adjustment of 0.25, M2 to M7, five
+congestion rounds, no pin access, one thread). The overflow, summed over
+the congestion report as the flow sums it, is given in the table below.
+
+=============================== ======= ======
+Overflow                        Base    t8
+=============================== ======= ======
+Spine, horizontal               645     670
+Spine, vertical                 19      31
+Over the partitions             1       7
+Total                           665     708
+=============================== ======= ======
+
+Run top-13's own global route, with pin access, left 663.
+
 7. Not run and open
 ===================
 
 - No top has been placed or routed with the new grid, and sign-off has not
-  seen it. The figures above are on run top-13's placement.
+  seen it. The figures above are on run top-13's placement, and the global
+  route above had no pin access, no timing and no repair.
 - Design t4 (0.544 um M6 at 10.8 um, not centred) was built but not
   analysed. VDD was analysed for the base, t6 and t8 only.
 - pdngen adds one M7 pair in the 8.3 um channel between the north
