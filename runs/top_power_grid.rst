@@ -162,10 +162,10 @@ Run top-13's own global route, with pin access, left 663.
 - Design t4 (0.544 um M6 at 10.8 um, not centred) was built but not
   analysed. VDD was analysed for the base, t6 and t8 only.
 - pdngen adds one M7 pair in the 8.3 um channel between the north
-  partitions as soon as the partitions' grid has straps of its own: in t1
-  at x 243.6 to 244.9 um, from the spine's top M6 strap at y 262.7 um to
-  the die's edge. The committed grid also has one M7 pair more than its
-  60. It is part of the estimate but has not been looked into.
+  partitions as soon as the partitions' grid has straps of its own, at
+  x 243.6 to 244.9 um from the spine's top M6 strap at y 262.7 um to the
+  die's edge (in t1 and in the committed grid). It is part of the
+  estimate but has not been looked into.
 - The new straps' vias (V5 onto the partition pins, V6 at 78 nm pitch) have
   not been through DRC.
 - The partitions' current is drawn at their pins' middle by the analysis
