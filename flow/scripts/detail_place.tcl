@@ -31,6 +31,19 @@ write_db $build/6_dpl.odb
 # that gives up marks the figure as failed and leaves the stage standing.
 source $::env(FASTROUTE_TCL)
 set congestion $build/logs/6_dpl_congestion.rpt
+
+# The ideal clock net is left out, since the tree replaces it. Routed as one
+# net of 6,832 pins it saturated a global-route edge at the top (GRT-0229).
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set clock_net [[$block findBTerm [get_full_name $source]] getNet]
+    if {$clock_net ne "NULL"} {
+      $clock_net setSpecial
+    }
+  }
+}
+
 set overflow 0
 set iterations $::env(CONGESTION_ITERATIONS)
 if {[catch {global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $congestion} message]} {
