@@ -347,10 +347,13 @@ module so_combine
   // The grant is registered, worked out from the next state of the
   // completed lines and of the last grant, so that it reaches the line
   // multiplexer straight from flip-flops.
-  logic [1:0] last_grant;
-  logic [1:0] last_grant_next;
-  logic [3:0] full_next;
-  logic [3:0] grant;
+  logic [1:0]      last_grant;
+  logic [1:0]      last_grant_next;
+  logic [3:0]      full_next;
+  logic [3:0]      grant;
+  logic [3:0]      grant_next;
+  logic            grant_hold;
+  logic [8:0][3:0] grant_copy;
 
   function automatic logic [3:0] round_robin(input logic [3:0] waiting, input logic [1:0] last);
     logic [1:0] index;
@@ -374,9 +377,19 @@ module so_combine
       last_grant_next = '0;
   end
 
+  assign grant_next = round_robin(full_next, last_grant_next);
+
+  // Copies of the grant select the line, one per 64 bits of data and one
+  // for the address and strobes, because one flip-flop cannot drive 562
+  // loads in time. Each copy holds on its own output while no line is sent
+  // or loaded, when the grant cannot change, so synthesis keeps them apart.
+  assign grant_hold = rst_q & !line_ready & (full_load == '0);
+
   always_ff @(posedge clk) begin
     last_grant <= last_grant_next;
-    grant      <= round_robin(full_next, last_grant_next);
+    grant      <= grant_next;
+    for (int c = 0; c < 9; c++)
+      grant_copy[c] <= ({4{!grant_hold}} & grant_next) | ({4{grant_hold}} & grant_copy[c]);
   end
 
   // ---------------------------------------------------------------------------
@@ -395,9 +408,10 @@ module so_combine
     line_data = {288'd0, {224{counter_go}} & counter_data};
     line_strb = {16{counter_go}};
     for (int b = 0; b < 4; b++) begin
-      line_addr = line_addr | ({34{grant[b]}} & full_addr[b]);
-      line_data = line_data | ({512{grant[b]}} & full_data[b]);
-      line_strb = line_strb | ({16{grant[b]}} & full_strb[b]);
+      line_addr = line_addr | ({34{grant_copy[8][b]}} & full_addr[b]);
+      line_strb = line_strb | ({16{grant_copy[8][b]}} & full_strb[b]);
+      for (int g = 0; g < 8; g++)
+        line_data[64*g +: 64] = line_data[64*g +: 64] | ({64{grant_copy[g][b]}} & full_data[b][64*g +: 64]);
     end
   end
 
