@@ -197,6 +197,7 @@ module so_reorder
   logic                 last_draw_d1;
   logic                 last_draw_d2;
   logic [$clog2(WORD_SLOTS+1)-1:0] word_count_q;
+  logic [$clog2(WORD_SLOTS+1)-1:0] word_used_q;
   logic [$clog2(DESC_SLOTS+1)-1:0] desc_count_q;
   logic                 desc_room;
   logic [3:0]           startable;
@@ -204,7 +205,10 @@ module so_reorder
   logic                 any_pop;
   logic [1:0]           pop_nvert;
 
-  assign word_room = (32'(word_count_q) + 32'(pop_d1) + 32'(pop_d2)) < WORD_SLOTS;
+  // word_used_q counts the stored words and the two in flight, a cycle
+  // ahead of the old sum. Nothing pops without room, so it never passes
+  // WORD_SLOTS (a power of two), and its top bit is the full flag.
+  assign word_room = !word_used_q[$clog2(WORD_SLOTS+1)-1];
   assign desc_room = 32'(desc_count_q) < DESC_SLOTS;
 
   // the queues take the same decision from the same flags
@@ -358,12 +362,14 @@ module so_reorder
       word_wr      <= WORD_SLOTS'(1);
       word_rd      <= WORD_SLOTS'(1);
       word_count_q <= '0;
+      word_used_q  <= '0;
     end else begin
       if (pop_d2)
         word_wr <= {word_wr[WORD_SLOTS-2:0], word_wr[WORD_SLOTS-1]};
       if (word_take)
         word_rd <= {word_rd[WORD_SLOTS-2:0], word_rd[WORD_SLOTS-1]};
       word_count_q <= word_count_q + 3'(pop_d2) - 3'(word_take);
+      word_used_q  <= word_used_q + 3'(any_pop) - 3'(word_take);
     end
   end
 
