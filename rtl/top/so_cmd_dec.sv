@@ -112,6 +112,7 @@ module so_cmd_dec (
   logic [1:0]  drained_pending_q;
   logic        set_busy;
   logic        no_draws;
+  logic        no_draws_q;
   logic        start;
   logic        retire;
 
@@ -229,20 +230,24 @@ module so_cmd_dec (
   // ---------------------------------------------------------------------------
 
   // At most two draws are unretired, and then they hold different sets, so
-  // the oldest set and a count describe the queue of started draws.
+  // the oldest set and a count describe the queue of started draws. The
+  // empty flag has a register of its own, because it gates the buffer
+  // set-up that selects most of the commit loop's state.
   assign set_busy = (draws_q == 2'd2) | ((draws_q == 2'd1) & (oldest_set_q == number_q[0]));
-  assign no_draws = (draws_q == 2'd0);
+  assign no_draws = no_draws_q;
   assign start    = dq_valid & dq_ready;
   assign retire   = (decided_pending_q != 2'd0) & (drained_pending_q != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       draws_q           <= 2'd0;
+      no_draws_q        <= 1'b1;
       oldest_set_q      <= 1'b0;
       decided_pending_q <= 2'd0;
       drained_pending_q <= 2'd0;
     end else begin
       draws_q           <= draws_q + {1'b0, start} - {1'b0, retire};
+      no_draws_q        <= (draws_q + {1'b0, start} - {1'b0, retire}) == 2'd0;
       decided_pending_q <= decided_pending_q + {1'b0, decided} - {1'b0, retire};
       drained_pending_q <= drained_pending_q + {1'b0, drained} - {1'b0, retire};
       if (start && (no_draws || retire)) begin
