@@ -378,7 +378,10 @@ the partition for each word that leaves its queue, read or bypassed.
 The descriptor of a primitive (sequence number, vertex count, draw set, first
 and last of its draw) goes to the commit loop when the primitive's first word
 is read. A first word is read only when both the word path and the descriptor
-path have room.
+path have room. The word path has room while the word queue's words and the
+words in flight to it number fewer than four. That sum is a register of its
+own, stepped by every pop and every word taken, so the room test that gates
+each pop starts at a flip-flop.
 
 The four queues' read data are merged by an AND-OR chain that runs east along
 the spine. Each queue ANDs its word with its select and ORs it into the chain,
@@ -425,7 +428,9 @@ and the AXI master are therefore registered as follows.
 * The line store's ready is a register, loaded with the value that its next
   count, its next read wait and the AXI master's next ready give.
 * The combiner's round-robin grant is a register, loaded from the next state
-  of the completed lines and of the last grant.
+  of the completed lines and of the last grant. The line multiplexer takes
+  nine copies of it, one for each 64 bits of data and one for the address
+  and strobes. A copy holds its value while no line is sent or loaded.
 * The counter line is offered one cycle after its wait ends. Nothing can end
   the wait before the line is sent, because no line is pending or loaded
   while the counter record is at the head.
@@ -444,7 +449,9 @@ retires once both have happened. Retirement frees the draw's set, so a set is
 never rewritten while a word of its last primitive is still being packed.
 
 Buffer set-up, mode, flush, counter write and counter reset are barriers. The
-decoder holds a barrier, and every later word, until no draw is unretired. A
+decoder holds a barrier, and every later word, until no draw is unretired.
+The flag for no unretired draw is a register, loaded from the next draw
+count, because a buffer set-up selects most of the commit loop's state. A
 counter write also waits, in the combiner, until every earlier line has its
 response before its own line is queued, and the decoder takes no further word
 until that line is queued. With the command stream then stopped, ``axi_idle``

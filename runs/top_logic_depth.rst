@@ -176,3 +176,96 @@ What failed or was not run
   (``-o build/so_cluster/10_final.odb``).
 * The change has not had the independent review that the project gives a
   change of architecture.
+
+Second pass: the three paths left after run top-18
+==================================================
+
+The three functional paths that stayed below the margin after run top-18's
+placement were each cut at their cause, one commit each (bac8de9, aac9b0a,
+98e4a5c). None of them was placed. They were judged at synthesis by the
+same OpenSTA read as above (SS, ideal clock, no wire load, func mode), on
+run top-18's synthesis netlist and on a synthesis of commit 98e4a5c. As
+run top-18 showed (+103.9 ps at synthesis for -0.1 ps after placement),
+the synthesis slack does not rank these paths, so the change is judged by
+the fanout and the cells that each path crosses.
+
+* The combiner's line multiplexer takes nine copies of the grant, one for
+  each 64 bits of data and one for the address and strobes. A copy holds
+  its value while no line is sent or loaded, when the grant cannot change.
+  That feedback differs for each copy, so synthesis keeps all 36
+  flip-flops. Each grant bit now drives at most 64 loads, not 562. At
+  synthesis a copy reaches the AND-OR after two cells (88 ps). The AXI
+  master's hold multiplexer is unchanged and is still three cells.
+* The reorder counts the stored words and the two in flight in a register
+  of its own (``word_used_q``), stepped by every pop and every word taken.
+  It never passes four, so its top bit is the full flag and the room test
+  no longer adds anything. At synthesis the room flag reaches the queues at
+  180 ps, which was 291 ps after six cells (an add, a compare and three
+  buffers).
+* The command decoder registers its flag for no unretired draw from the
+  next draw count. The flag gates the buffer set-up's valid, whose take
+  selects most of the commit loop's state. At synthesis the valid reaches
+  the commit loop at 165 ps, which was 246 ps. It still passes four cells,
+  because it ANDs the held packet's opcode and settle count.
+
+The synthesis figures are given in the table below. The run top-18 column
+is its synthesis netlist timed again with this script.
+
+============================================== ============ ============
+Figure at synthesis (func, SS)                 Run top-18   98e4a5c
+============================================== ============ ============
+Cells                                          124,531      123,770
+Flip-flops                                     35,987       36,027
+Worst setup                                    +103.9 ps    +92.1 ps
+``u_axi_wr/out_line`` data inputs              +156.7 ps    +199.8 ps
+Worst path from a grant copy                   n/a          +234.2 ps
+Grant copies' data inputs                      n/a          +210.1 ps
+Queues' ``sram_count``                         +198.9 ps    +337.8 ps
+Worst path from the word count                 +134.2 ps    +257.8 ps
+Worst path from the draw count or its flag     +325.9 ps    +334.0 ps
+``u_commit/active_q``                          +405.7 ps    +394.1 ps
+``u_line_store/in_ready``                      +117.9 ps    +92.1 ps
+Worst clock-gate enable                        +199.4 ps    +256.2 ps
+Output ports                                   +132.1 ps    +132.1 ps
+============================================== ============ ============
+
+The new worst path at synthesis runs from ``axi_awready`` (450 ps of
+input delay) through the AXI master's room logic into the line store's
+``in_ready``. Neither unit was changed in this pass, and the path lost
+26 ps to a different mapping of the same logic. It did not reach the
+margin after run top-18's placement.
+
+On commit 98e4a5c ``make model-test`` passes, and ``signoff run --only
+lock,design,bench,coverage`` on the top passes the design and bench checks
+(14 of 14 each, line and commit rates 100, 4,244 cycles, as before) with
+99.9% of lines (1,194 of 1,195) and 99.6% of branches covered. The lock
+check is not applicable in the worktree. The bench was run on the final
+RTL only, not after each commit.
+
+The units that this pass leaves alone were proved equivalent with the same
+Yosys script, each with every equivalence cell proven. Against the frozen
+RTL (commit ec179bb): ``so_combine_buffer`` (3,558 cells), ``so_commit``
+with its counters (3,002), ``so_pos_pipe`` (1,026), ``so_sram_64x256``
+(256), ``so_reset_sync`` (3) and ``so_cluster`` with its units (23,256).
+Against the merge of the first pass (commit 0a0a297), for the units that
+it changed: ``so_axi_wr`` (2,366), ``so_line_store`` (9,055) and
+``so_reorder_queue`` (11,894). The script again fails on the copy of
+``so_pos_pipe`` with one data bit inverted, with one cell unproven.
+
+None of the three changes moves a cycle. The copies and the flags hold
+the values that the logic they replace would give, and the bench takes
+the same 4,244 cycles as on run top-18's RTL. The interface and the
+Python model are unchanged.
+
+What this pass did not run
+--------------------------
+
+* No placement was run, so the three paths' slack after placement is not
+  known. The full top run that follows from the main branch is to give it.
+* The first path also crosses the AXI master's hold multiplexer (three
+  cells after run top-18's synthesis), which this pass did not change.
+* The buffer set-up's take still selects most of the commit loop's state
+  through one net of 57 loads after placement. Only the decode ahead of it
+  was shortened.
+* The partition's RTL is unchanged, and its benches were not run again.
+* The change has not had an independent review.

@@ -41,7 +41,10 @@ review finding or a failing test, given in its commit. Three such changes
 at the top (the merge chain cut in the middle of the spine, no AXI ready
 input on a clock gate, a registered line-store ready and combiner grant)
 were taken to detailed placement in run top-18 and are not yet routed or
-signed off (runs/top_logic_depth.rst).
+signed off (runs/top_logic_depth.rst). Three more, for the paths that
+placement left below the margin (copies of the combiner's grant, a
+registered word-room flag in the reorder, a registered no-draws flag in
+the decoder), have been synthesised and timed but not placed.
 
 The partition meets setup with its clock tree and misses by 60.4 ps after
 routing, where no repair runs, and its clock tree meets `signoff`'s
