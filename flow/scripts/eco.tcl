@@ -4,6 +4,14 @@
 
 set build $::env(FLOW_BUILD)
 set design_input $build/9_drt.odb
+
+# A round whose detailed route is retried runs that route in a session of
+# its own, which reads the globally routed database named by
+# ECO_ROUTE_INPUT and does only the steps from the detailed route on.
+set route_only [expr {[info exists ::env(ECO_ROUTE_INPUT)] && $::env(ECO_ROUTE_INPUT) ne ""}]
+if {$route_only} {
+  set design_input $::env(ECO_ROUTE_INPUT)
+}
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
@@ -11,6 +19,46 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Detailed route, extraction and figures of the round
+proc route_round {} {
+  global build
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set violations $build/logs/9_eco_drc.rpt
+  detailed_route \
+    -output_drc $violations \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -verbose 1
+  check_antennas -report_file $build/logs/9_eco_antennas.rpt
+
+  write_db $build/9_eco.odb
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/9_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/9_eco.spef
+  }
+
+  set stage 9_eco
+  source flow/scripts/report_timing.tcl
+
+  # Markers left by the router
+  set markers 0
+  if {[file exists $violations]} {
+    set handle [open $violations]
+    set markers [regexp -all {violation type:} [read $handle]]
+    close $handle
+  }
+  set handle [open $build/$stage.figures a]
+  puts $handle [format "%-18s %s" drc $markers]
+  close $handle
+}
+
+if {$route_only} {
+  route_round
+  exit
+}
 
 # Level settings, each off or at its default when the level leaves it out
 proc eco_setting {name default} {
@@ -29,21 +77,6 @@ set clock_skew   [eco_setting ECO_CLOCK_SKEW 0]
 # estimate stands for every net that the repair changes: with the stored
 # route guides, the resizer's global-route estimate stops with RSZ-0074.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/9_drt.spef
-}
-
-puts [format "before the round: setup %.1f ps at SS, hold %.1f ps at FF, %d slew violations" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
-  [sta::max_slew_violation_count]]
-
-# With the round switched off, the routed layout passes through unchanged.
-if {!$repair} {
-  write_db $build/9_eco.odb
-  set stage 9_eco
-  source flow/scripts/report_timing.tcl
-  exit
-}
 
 # =============================================================================
 # State before the round
@@ -57,8 +90,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
+if {$repair} {
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # A cell swapped to another threshold flavour keeps its footprint and pin
@@ -68,8 +103,252 @@ proc cell_state {inst} {
   return [list $footprint [$inst getLocation] [$inst getOrient]]
 }
 set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
+if {$repair} {
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+}
+
+# =============================================================================
+# Port registers in their window
+# =============================================================================
+
+# With ECO_PORT_WINDOW (ps), input port registers are clocked at most that
+# much before the mean flip-flop arrival and output port registers at most
+# that much after it, at both corners, as the specification's clock targets
+# ask. A register outside its window moves to a leaf of the same tree, with a
+# pin within ECO_PORT_REACH um, whose flip-flops arrive inside the window by
+# ECO_PORT_GUARD ps. The moves are chosen on the placement estimate of the
+# clock wires, as the clock-target check reads them, and are made before the
+# extracted parasitics are read: a net changed after that stops the
+# resizer with EST-0104. The moved pins then have no extracted wire until
+# the round's own extraction.
+set port_window [eco_setting ECO_PORT_WINDOW 0]
+set port_reach  [eco_setting ECO_PORT_REACH 30]
+set port_guard  [eco_setting ECO_PORT_GUARD 5]
+set port_moves  {}
+
+# Rising-edge clock arrival midway between early and late (ps), by corner
+proc clock_pin_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        dict lappend found $corner [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {corner times} $found {
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+  }]
+}
+
+# Clock gate or port that a clock net is reached from through repeaters
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+if {$repair && $port_window > 0} {
+  set flop_pins {}
+  foreach pin [sta::all_registers -clock_pins -edge_triggered] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend flop_pins $pin
+    }
+  }
+  foreach pin $flop_pins {
+    set flop_of([get_full_name [$pin instance]]) $pin
+  }
+
+  # Port registers by side, without the clock and scan ports
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set data_inputs {}
+  set data_outputs {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_sources || [regexp {^(scan_en|scan_in|scan_out)} $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend data_inputs $port
+    } else {
+      lappend data_outputs $port
+    }
+  }
+  set port_side [dict create]
+  foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+    set name [get_full_name $cell]
+    if {[info exists flop_of($name)]} {
+      dict set port_side $name input
+    }
+  }
+  foreach cell [get_fanin -to $data_outputs -startpoints_only -only_cells] {
+    set name [get_full_name $cell]
+    if {[info exists flop_of($name)]} {
+      if {[dict exists $port_side $name]} {
+        dict set port_side $name both
+      } else {
+        dict set port_side $name output
+      }
+    }
+  }
+
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    set total [dict create slow 0.0 fast 0.0]
+    set leaves [dict create]
+    foreach pin $flop_pins {
+      set times [clock_pin_arrival $pin]
+      dict set arrivals $pin $times
+      foreach corner {slow fast} {
+        dict set total $corner [expr {[dict get $total $corner] + [dict get $times $corner]}]
+      }
+      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set mean [dict map {corner sum} $total {expr {$sum / [llength $flop_pins]}}]
+
+    # Each leaf: root, mean arrival of its flip-flops and pin places
+    set leaf_data [dict create]
+    dict for {name pins} $leaves {
+      set net [$block findNet $name]
+      set offsets {}
+      foreach corner {slow fast} {
+        set sum 0.0
+        foreach pin $pins {
+          set sum [expr {$sum + [dict get $arrivals $pin $corner]}]
+        }
+        lappend offsets [expr {$sum / [llength $pins] - [dict get $mean $corner]}]
+      }
+      set places {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend places [list $x $y]
+        }
+      }
+      dict set leaf_data $name [list [clock_root $net] $offsets $places 0 [llength $pins]]
+    }
+
+    set outside 0
+    set moved 0
+    dict for {name side} $port_side {
+      switch $side {
+        input  { set low [expr {-$port_window}]; set high 0.0 }
+        output { set low 0.0; set high $port_window }
+        both   { set low [expr {-$port_window}]; set high $port_window }
+      }
+      # A register within 1 ps of its window's edge counts as outside,
+      # because the moves of others shift the mean and their leaves by
+      # about that much.
+      set pin $flop_of($name)
+      set fits 1
+      foreach corner {slow fast} {
+        set offset [expr {[dict get $arrivals $pin $corner] - [dict get $mean $corner]}]
+        if {$offset < $low + 1.0 || $offset > $high - 1.0} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        continue
+      }
+      incr outside
+      set iterm [sta::sta_to_db_pin $pin]
+      set own [[$iterm getNet] getName]
+      set own_data [dict get $leaf_data $own]
+      set root [lindex $own_data 0]
+      if {[lindex $own_data 4] < 2} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      dict for {leaf data} $leaf_data {
+        lassign $data leaf_root offsets places added
+        if {$leaf eq $own || $leaf_root ne $root || $added >= 3} {
+          continue
+        }
+        lassign $offsets slow_offset fast_offset
+        if {$slow_offset < $low + $port_guard || $slow_offset > $high - $port_guard
+            || $fast_offset < $low + $port_guard || $fast_offset > $high - $port_guard} {
+          continue
+        }
+        set distance [expr {[tcl::mathfunc::min {*}[lmap place $places {
+          expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}
+        }]] / double($dbu)}]
+        if {$distance <= $port_reach && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $leaf]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set target [lindex $best 1]
+      $iterm disconnect
+      $iterm connect [$block findNet $target]
+      lappend port_moves [list $iterm $own $target]
+      set data [dict get $leaf_data $target]
+      lset data 3 [expr {[lindex $data 3] + 1}]
+      dict set leaf_data $target $data
+      set data [dict get $leaf_data $own]
+      lset data 4 [expr {[lindex $data 4] - 1}]
+      dict set leaf_data $own $data
+      incr moved
+    }
+    puts "port registers, pass $pass: $outside outside the window, $moved moved"
+    if {!$moved} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/9_drt.spef
+}
+
+set port_targets [dict create]
+foreach move $port_moves {
+  lassign $move iterm from to
+  dict set port_targets [$iterm getName] $to
+}
+if {[dict size $port_targets]} {
+  puts "port registers moved to another leaf: [dict size $port_targets]"
+}
+
+puts [format "before the round: setup %.1f ps at SS, hold %.1f ps at FF, %d slew violations" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+  [sta::max_slew_violation_count]]
+
+# With the round switched off, the routed layout passes through unchanged.
+if {!$repair} {
+  write_db $build/9_eco.odb
+  set stage 9_eco
+  source flow/scripts/report_timing.tcl
+  exit
 }
 
 # =============================================================================
@@ -225,6 +504,9 @@ if {$clock_reach > 0} {
 
   set emptied [dict create]
   foreach iterm $sinks {
+    if {[dict exists $port_targets [$iterm getName]]} {
+      continue
+    }
     set net [$iterm getNet]
     lassign [dict get $leaves [$net getName]] net driver driver_x driver_y root
     lassign [$iterm getAvgXY] found x y
@@ -384,8 +666,11 @@ puts "cells changed: [llength $changed], nets touched: [dict size $touched], wir
 
 # The detailed router computes the access points of the whole layout
 # again, so the stage runs no pin access of its own, which took as long.
+# ECO_LAYER_ADJUSTMENTS replaces the level's reductions here: the kept
+# wires already take their tracks, so the stage's reductions count them
+# twice and send the touched nets round (cluster-19).
 source $::env(FASTROUTE_TCL)
-foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+foreach adjustment [eco_setting ECO_LAYER_ADJUSTMENTS $::env(GRT_LAYER_ADJUSTMENTS)] {
   lassign $adjustment layer value
   set_global_routing_layer_adjustment $layer $value
 }
@@ -404,42 +689,70 @@ if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "global route overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set violations $build/logs/9_eco_drc.rpt
-detailed_route \
-  -output_drc $violations \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-  -verbose 1
-check_antennas -report_file $build/logs/9_eco_antennas.rpt
-
-write_db $build/9_eco.odb
-
-# =============================================================================
-# Figures on extracted parasitics
-# =============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/9_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/9_eco.spef
+# The detailed router can stop with DRT-1231 (a pin without access point)
+# on a net that kept its wires, even one that no change is near. With
+# ECO_ROUTE_RETRIES, the route runs in a session of its own, and after such
+# a stop the wires of every net on the named pin's cell are removed too, the
+# global route is run again, and so is the detailed route.
+set retries [eco_setting ECO_ROUTE_RETRIES 0]
+if {!$retries} {
+  route_round
+} else {
+  set attempt 0
+  while {1} {
+    write_db $build/9_eco_guides.odb
+    file delete $build/9_eco.figures
+    set log $build/logs/9_eco_route_$attempt.log
+    set ::env(ECO_ROUTE_INPUT) $build/9_eco_guides.odb
+    set failed [catch {
+      exec [info nameofexecutable] -threads $::env(NUM_CORES) -no_splash -exit \
+        flow/scripts/eco.tcl >& $log
+    }]
+    unset ::env(ECO_ROUTE_INPUT)
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {!$failed && [file exists $build/9_eco.figures]} {
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin_name] || $attempt >= $retries} {
+      error "detailed route of the round failed (attempt $attempt), see $log"
+    }
+    incr attempt
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell $inst_name for DRT-1231 on $pin_name"
+    }
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set touched [$net getName] $net
+      lappend cleared [$net getName]
+    }
+    puts "detailed route stopped on $pin_name, wires removed from: $cleared"
+    global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+      -congestion_report_file $congestion -verbose -allow_congestion
+  }
+  file delete $build/9_eco_guides.odb
+  puts "detailed route of the round: [expr {$attempt + 1}] attempts"
 }
 
-set stage 9_eco
-source flow/scripts/report_timing.tcl
-
-# Markers left by the router
-set markers 0
-if {[file exists $violations]} {
-  set handle [open $violations]
-  set markers [regexp -all {violation type:} [read $handle]]
-  close $handle
-}
-set handle [open $build/$stage.figures a]
+set handle [open $build/9_eco.figures a]
 puts $handle [format "%-18s %s" grt_overflow $overflow]
-puts $handle [format "%-18s %s" drc $markers]
 puts $handle [format "%-18s %s" port_buffers [llength $added_ports]]
 puts $handle [format "%-18s %s" clock_sinks_moved [llength $moved_sinks]]
+puts $handle [format "%-18s %s" port_registers_moved [dict size $port_targets]]
 puts $handle [format "%-18s %s" hold_buffers $hold_buffers]
 puts $handle [format "%-18s %s" nets_rerouted [dict size $touched]]
 close $handle

@@ -44,14 +44,24 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # -----------------------------------------------------------------------------
 
 # Setup and hold are repaired on extracted parasitics, with margins for the
-# nets that are routed again. Clock sinks more than ECO_CLOCK_REACH um from
-# their leaf driver move to a nearer leaf of the same tree whose arrival is
-# within ECO_CLOCK_SKEW ps. The round is switched off, because its route
-# has not reached a routed database here: with only the touched nets
-# rerouted, the detailed router stopped with DRT-1231 beside a new cell,
-# and with their neighbours as well, the global route overflowed by 216.
-export ECO_REPAIR       = 0
-export ECO_CLOCK_REACH  = 30
-export ECO_CLOCK_SKEW   = 20
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 5
+# nets that are routed again, and hold keeps the margin that flat timing
+# across the hierarchy takes from a block (4 to 6 ps). Clock sinks more than
+# ECO_CLOCK_REACH um from their leaf driver move to a nearer leaf of the
+# same tree whose arrival is within ECO_CLOCK_SKEW ps. Port registers move
+# to a leaf within ECO_PORT_REACH um that clocks them inside their window
+# of ECO_PORT_WINDOW ps around the mean arrival. The detailed route, which
+# stops with DRT-1231 on kept wires, runs again up to ECO_ROUTE_RETRIES
+# times without the wires of the named cell's nets.
+#
+# The round is switched off. With it, run cluster-19 routed clean after one
+# retry, but the touched nets came back round the kept wires, and setup fell
+# to -489.6 ps at SS.
+export ECO_REPAIR        = 0
+export ECO_CLOCK_REACH   = 30
+export ECO_CLOCK_SKEW    = 20
+export ECO_SETUP_MARGIN  = 10
+export ECO_HOLD_MARGIN   = 10
+export ECO_PORT_WINDOW   = 30
+export ECO_PORT_REACH    = 30
+export ECO_PORT_GUARD    = 5
+export ECO_ROUTE_RETRIES = 3

@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. cluster_closure.rst : partition closure rounds after the detailed route
+.. ===========================================================================
+
+==========================================================
+Partition run cluster-19: repair round with port registers
+==========================================================
+
+Run cluster-19 takes the repair round (stage 9_eco) over run cluster-18's
+routed partition, on 6 threads, with three changes to ``eco.tcl``: port
+registers move to leaves that clock them inside their window, the detailed
+route of the round runs again after DRT-1231, and the state before the
+round is taken ahead of any change. Stages 7_cts to 9_drt are run
+cluster-18's, made on 8 threads and kept with ``make -o``.
+
+1. Diagnosis on run cluster-18
+==============================
+
+Repair on global-route parasitics is already on for the partition (only the
+top sets ``GRT_REPAIR = 0``). The first global route read -277.3 ps over 753
+endpoints, and repair ended at -78.5 ps over 396 before the second route.
+The stage's figures then read 30.7 ps better for setup than the extraction
+after the detailed route, and 3.5 ps worse for hold at FF.
+
+=================== ============= ===================
+Figure              8_grt         9_drt and sign-off
+=================== ============= ===================
+Setup WNS, SS       -29.7 ps      -60.4 ps
+Setup TNS, SS       -2,315.4 ps   -5,991.7 ps
+Hold WNS, FF        -19.6 ps      -16.1 ps
+Slew violations     26            55
+=================== ============= ===================
+
+The worst path runs from the declaration sequencer's vertex count to its
+slot registers. Its launching flip-flop is clocked 50.7 ps after the
+capturing one, and three repeaters on its long wires take 63 to 64 ps
+each::
+
+    334.1  334.1   clock network delay (propagated)
+     63.0  491.5 v u_decl_seq/wire7717/Y (BUFx16f_ASAP7_75t_R)
+    283.4 1192.4   clock network delay (propagated)
+                    -60.4   slack (VIOLATED)
+
+All 417 port registers outside their window (209 input, 208 output, at SS
+or FF) hang on the free-running tree, and 389 of them have a leaf of that
+tree within 30 um whose flip-flops arrive inside the window with 5 ps to
+spare.
+
+The four banks have the same 146 writers (``u_intake/bank_write_data`` and
+``u_decl_seq/read_address``). Their clock arrivals spread from 288.5 to
+337.6 ps at SS and from 171.5 to 208.8 ps at FF, and the banks' clock pins
+arrive at 287.7 to 325.3 ps at SS and 192.9 to 211.9 ps at FF, so no tap
+can hold one bank within 20 ps of every writer. A lead made of tree delay
+also shrinks with the corner: the flip-flops' mean arrival at FF is 0.60 of
+that at SS. A lead of 50 ps at SS is then about 30 ps at FF, so the window
+of 30 to 50 ps at every corner is met only by a lead of 50 ps at SS with no
+spread among the writers. The bank taps were left as they are.
+
+2. Round
+========
+
+The port registers are moved first, on the placement estimate of the clock
+wires as the clock-target check reads them, in up to ten passes, at most
+three new sinks on a leaf in each pass and never the last sink of a leaf.
+The moves settled at about 160 registers outside the window counted with
+1 ps to spare::
+
+    port registers, pass 1: 471 outside the window, 126 moved
+    port registers, pass 10: 161 outside the window, 41 moved
+    port registers moved to another leaf: 440
+    before the round: setup -98.4 ps at SS, hold -36.7 ps at FF, 55 slew violations
+
+Setup repair reached +10.1 ps at SS on its estimate, with 326 cells resized
+and 5 buffers added, and hold repair added 1,817 buffers at a margin of
+10 ps. The global route of the 3,745 touched nets ended with an overflow of
+32. The first detailed route stopped in its third iteration on the same pin
+as run cluster-eco-3::
+
+    [ERROR DRT-1231] Pin u_xbar/lane_data\[320\]$_DFF_P_/SE does not have access point
+    detailed route stopped on u_xbar/lane_data\[320\]$_DFF_P_/SE, wires removed from: clknet_leaf_115_clk_regs u_xbar/_00763_ {u_xbar/lane_next\[320\]} net5405 u_xbar/_00549_
+    detailed route of the round: 2 attempts
+
+The second route, without the wires of that flip-flop's five nets, ended
+with no violation in 21 minutes. Two earlier tries stopped before that. In
+the first the clock pins were moved after the extracted parasitics had been
+read, and repair_design stopped with EST-0104 (inconsistent parasitics
+state). In the second the state before the round was taken after the moves,
+so the moved leaves kept their old wires and guides, and the detailed route
+stopped with DRT-0222 on eight leaf drivers whose every sink had moved.
+
+3. Figures
+==========
+
+The following table compares run cluster-18's routed partition with the
+round's result. Both are the flow's extraction at SS and FF, which equals
+sign-off's on run cluster-18.
+
+=============================== =============== ===============
+Figure                          cluster-18      cluster-19
+=============================== =============== ===============
+Setup WNS, SS                   -60.4 ps        -489.6 ps
+Setup TNS, SS                   -5,991.7 ps     -140,361.3 ps
+Hold WNS, SS                    -8.0 ps         -77.6 ps
+Hold WNS, FF                    -16.1 ps        -80.0 ps
+Slew violations, SS             55              81
+Router violations               0               0
+Cells                           35,728          37,590
+Input port registers out, SS    197 of 357      108
+Output port registers out, SS   208 of 568      36
+Bank lead, SS                   -36.8 to 49.8   unchanged
+Clock pins over 60 ps, TT       4               41
+Stage time, 6 threads           \-              3,373 s
+Peak memory                     \-              8.3 GB
+=============================== =============== ===============
+
+The touched nets came back round the kept wires. On the worst path the net
+from ``u_decl_seq/place4114``, which run cluster-eco-1 already saw
+lengthened, and the new repeater ``rebuffer8061`` take 317 and 186 ps::
+
+    4   44.6   23.9   31.0  582.5 v u_decl_seq/place4114/Y (BUFx6f_ASAP7_75t_L)
+    1    4.3   52.8  316.8  899.2 v u_decl_seq/_06510_/Y (OA211x2_ASAP7_75t_SL)
+    2    8.6   32.7  186.4 1515.4 v rebuffer8061/Y (BUFx12f_ASAP7_75t_SL)
+
+The global route of the round subtracts the stage's layer reductions (M2
+0.20, M4 0.10 over the platform's 0.25) and the kept wires as well, so the
+touched nets see about half of their real room.
+
+4. Outcome and what was not run
+===============================
+
+The retry cures DRT-1231, and the port moves take most output registers
+and half of the input registers into their window, but the round's layout
+is far worse in setup and hold than the layout before it. The round stays
+off (``ECO_REPAIR = 0``), and stage 10_final keeps run cluster-18's layout.
+Neither sign-off nor the final stage was run on run cluster-19's layout.
+The settings in ``backend.mk`` differ from run cluster-18's only in the
+round's own variables, but the stages from 7_cts hash that file, so the
+next build of the partition redoes them.
