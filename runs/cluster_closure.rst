@@ -136,3 +136,48 @@ Neither sign-off nor the final stage was run on run cluster-19's layout.
 The settings in ``backend.mk`` differ from run cluster-18's only in the
 round's own variables, but the stages from 7_cts hash that file, so the
 next build of the partition redoes them.
+
+===================================================================
+Run cluster-20: the round without port moves and layer reductions
+===================================================================
+
+Run cluster-20 repeats the round over run cluster-18's layout with two
+settings on the command line: ``ECO_PORT_WINDOW=0``, so that no clock pin
+moves, and ``ECO_LAYER_ADJUSTMENTS`` of 0 on M2 to M5, so that the round's
+global route counts only the kept wires against the touched nets. The
+repairs match run cluster-eco-3's: repair_design mended 54 slew violations
+with 42 buffers, setup repair reached +10.1 ps at SS (75 cells resized,
+mostly in flavour), and hold repair added 1,417 buffers at its 10 ps
+margin. The 2,941 touched nets routed globally with no overflow in the
+router's summary (38 in the congestion report's cells). The detailed route
+stopped once more on ``u_xbar/lane_data[320]`` with DRT-1231 and routed
+clean on the second attempt. The stage took 2,909 s on 6 threads, with a
+peak of 8.2 GB.
+
+The following table gives the round's result on the flow's extraction.
+
+=============================== =============== ===============
+Figure                          cluster-18      cluster-20
+=============================== =============== ===============
+Setup WNS, SS                   -60.4 ps        -233.8 ps
+Setup TNS, SS                   -5,991.7 ps     -66,255.1 ps
+Hold WNS, SS                    -8.0 ps         +18.9 ps
+Hold WNS, FF                    -16.1 ps        +0.8 ps
+Slew violations, SS             55              10
+Router violations               0               0
+Cells                           35,728          37,190
+=============================== =============== ===============
+
+Hold is met at both corners, though without the 4 to 6 ps that flat timing
+takes, and most slew violations are mended. Setup is lost on the same
+nets as in run cluster-19, which the full capacity did not shorten::
+
+     1    1.5   26.4  114.2  541.0 v u_decl_seq/_06315_/Y (OA211x2_ASAP7_75t_SL)
+     1    4.3   46.3  241.9  813.4 v u_decl_seq/_06510_/Y (OA211x2_ASAP7_75t_SL)
+                                     -233.8   slack (VIOLATED)
+
+So the detours do not come from the layer reductions alone. The nets
+around ``u_decl_seq/place4114`` and ``_06510_`` were not traced wire by wire,
+and a round that keeps the touched nets of the worst paths on their first
+route (for example by resizing only) was not tried. Sign-off and the final
+stage were not run on this layout, and the round stays off.

@@ -56,3 +56,4 @@ top-16,tropea_so,7_cts,-127.7,-29875.4,-100.3,,,24167.8,48.4,top_rebuild.rst
 top-16,tropea_so,8_grt,-269.4,-156263.2,-136.8,664,,24167.8,48.4,top_rebuild.rst
 top-17,tropea_so,7_cts,-129.8,-28800.4,-157.0,,,24212.5,48.4,top_rebuild.rst
 cluster-19,so_cluster,9_eco,-489.6,-140361.3,-80.0,32,0,5332.7,49.9,cluster_closure.rst
+cluster-20,so_cluster,9_eco,-233.8,-66255.1,0.8,38,0,5303.2,49.8,cluster_closure.rst

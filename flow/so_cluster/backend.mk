@@ -55,7 +55,8 @@ export DETAILED_ROUTE_ITERATIONS = 64
 #
 # The round is switched off. With it, run cluster-19 routed clean after one
 # retry, but the touched nets came back round the kept wires, and setup fell
-# to -489.6 ps at SS.
+# to -489.6 ps at SS. Without port moves and layer reductions in its global
+# route (run cluster-20) it met hold, and setup still fell to -233.8 ps.
 export ECO_REPAIR        = 0
 export ECO_CLOCK_REACH   = 30
 export ECO_CLOCK_SKEW    = 20
