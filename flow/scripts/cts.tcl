@@ -8,9 +8,16 @@ source flow/scripts/open.tcl
 
 set block [ord::get_db_block]
 
-# The platform's clock wire model is M2-like at 51 ohm/um. The tree is
-# routed on M4 and M5, and M5 has 19 ohm/um.
-set_wire_rc -clock -layer M5
+# The platform's clock wire model is M2-like at 51 ohm/um. The partition's
+# tree is routed on M4 and M5, and M5 has 19 ohm/um. CTS_CLOCK_WIRE_LAYER
+# left empty keeps the platform's model.
+set clock_wire_layer M5
+if {[info exists ::env(CTS_CLOCK_WIRE_LAYER)]} {
+  set clock_wire_layer $::env(CTS_CLOCK_WIRE_LAYER)
+}
+if {$clock_wire_layer ne ""} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 
 # =============================================================================
 # Macro clock pins off the tree
@@ -237,6 +244,54 @@ if {$gate_limit > 0} {
 }
 
 # =============================================================================
+# Free-running registers behind a leaf buffer
+# =============================================================================
+
+# A register behind a clock gate is one cell further from the tree than a
+# free-running one, and was clocked about 70 ps later at SS (run top-13).
+# With FREE_REGISTER_BUFFER each group of free-running registers, grouped
+# as the gates' copies are, gets a buffer with the gate's output stage, and
+# the tree treats these buffers like the gates, so that every register is
+# one cell below the tree.
+set leaf_buffers [dict create]
+if {[info exists ::env(FREE_REGISTER_BUFFER)] && $::env(FREE_REGISTER_BUFFER) ne ""} {
+  set buffer_master [[ord::get_db] findMaster $::env(FREE_REGISTER_BUFFER)]
+  if {$buffer_master eq "NULL"} {
+    error "no master $::env(FREE_REGISTER_BUFFER)"
+  }
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [split_sinks $sinks $gate_limit $gate_diameter] {
+    lassign [group_centre $group] x y
+    set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_$index"]
+    [$buffer findITerm A] connect $clock_net
+    set leaf_net [odb::dbNet_create $block "clock_leaf_$index"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set leaf_buffers [$buffer getName] 1
+    incr index
+  }
+  global_connect
+  set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
+  detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+  puts "free-running registers: [llength $sinks] behind $index leaf buffers"
+}
+
+# =============================================================================
 # Clock gates as register sinks
 # =============================================================================
 
@@ -250,10 +305,13 @@ set gate_proxies {}
 if {[info exists ::env(CLOCK_GATE_PROXY)] && $::env(CLOCK_GATE_PROXY)} {
   set proxy_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set clock_pin [$inst findITerm CLK]
+    } elseif {[dict exists $leaf_buffers [$inst getName]]} {
+      set clock_pin [$inst findITerm A]
+    } else {
       continue
     }
-    set clock_pin [$inst findITerm CLK]
     if {[$clock_pin getNet] ne $clock_net} {
       continue
     }
@@ -269,9 +327,9 @@ if {[info exists ::env(CLOCK_GATE_PROXY)] && $::env(CLOCK_GATE_PROXY)} {
       lappend proxies $proxy
     }
     $clock_pin disconnect
-    lappend gate_proxies [list $inst $proxies]
+    lappend gate_proxies [list $clock_pin $proxies]
   }
-  puts "clock gates on stand-ins: [llength $gate_proxies]"
+  puts "clock gates and leaf buffers on stand-ins: [llength $gate_proxies]"
 }
 
 # =============================================================================
@@ -296,7 +354,7 @@ clock_tree_synthesis \
 if {[llength $gate_proxies]} {
   set split_proxies 0
   foreach pair $gate_proxies {
-    lassign $pair inst proxies
+    lassign $pair clock_pin proxies
     set net [[[lindex $proxies 0] findITerm CLK] getNet]
     foreach proxy $proxies {
       if {[[$proxy findITerm CLK] getNet] ne $net} {
@@ -305,7 +363,7 @@ if {[llength $gate_proxies]} {
       [$proxy findITerm CLK] disconnect
       odb::dbInst_destroy $proxy
     }
-    [$inst findITerm CLK] connect $net
+    $clock_pin connect $net
   }
   puts "clock gates whose stand-ins went to different leaves: $split_proxies"
 }

@@ -7,6 +7,12 @@
 # -----------------------------------------------------------------------------
 
 export CTS_ROOT_BUF         = BUFx12_ASAP7_75t_L
+
+# The tree is built on the platform's clock wire model. With the M5 model
+# the tree builder saw about 100 ps less insertion than the extraction of
+# run top-13 gave, and left leaf nets with 80 ps of wire and 243 ps edges
+# that it took for short ones (trial run top-19).
+export CTS_CLOCK_WIRE_LAYER =
 # Most of the top's registers are behind clock gates, so the free-running
 # registers lie thinly over the die, and clusters of 24 within 40 um gave
 # leaf nets of up to 110 um with 170 ps leaf buffers. Clusters of 12 within
@@ -48,7 +54,16 @@ export SRAM_CLOCK_TAP_BUFFER = 1
 # run top-13 had 208 copies over 40 um (up to 140.6 um), one of them the
 # 594 ps clock edge and the pulse-width misses at sign-off.
 export CLOCK_GATE_SINKS     = 12
-export CLOCK_GATE_MASTER    = ICGx3_ASAP7_75t_R
+export CLOCK_GATE_MASTER    = ICGx3_ASAP7_75t_L
+
+# The free-running registers are grouped the same way behind BUFx3, whose
+# delay equals the gate's from its clock pin (47.7 against 47.3 ps at SS,
+# 33.0 against 32.7 ps at TT, into 15 fF), so that the gated registers are
+# no longer clocked a cell later than the rest. On run top-13's placement
+# this took the clock pins over 60 ps at TT from 1,998 to 314, while the
+# skew between registers stayed at about 195 ps (trial runs top-16 and
+# top-20, the project's clock check).
+export FREE_REGISTER_BUFFER = BUFx3_ASAP7_75t_L
 export CLOCK_GATE_PROXY     = 1
 export CLOCK_GATE_DIAMETER  = 40
 export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets clk
