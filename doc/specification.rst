@@ -663,10 +663,39 @@ words with it. A tap far from the pin gets repeaters.
 Most of the top's registers are behind clock gates, and one gate can serve
 over 500 registers across the spine. Such a gate would need a subtree of its
 own and would be clocked up to 250 ps before the registers that launch its
-enable. Every gate with more than 32 registers is therefore copied once for
-each group of up to 32 registers near each other, with every copy on the
+enable. Every gate is therefore copied once for each group of up to 12
+registers near each other and at most 40 um across, with every copy on the
 same enable, and each copy stands among its group. The copies are equal in
 function to the gate of the netlist.
+
+The free-running registers are grouped in the same way, and each group is
+driven by a buffer with the gate's output stage (BUFx3 beside ICGx3, both
+LVT, 47.7 and 47.3 ps at SS into 15 fF). Every register is thus one cell
+below the tree, and the tree's sinks are the gate copies and these buffers.
+Without the buffers the gated registers were clocked about 70 ps after the
+free-running ones.
+
+The top's tree is budgeted as listed in the table below at SS, with the
+platform's wire model for the clock. On run top-13 that model read a mean
+register arrival of 721 ps, against 711 ps for the free-running and 785 ps
+for the gated registers in the routed extraction.
+
+============================================ =========== ==========================
+Part                                         Budget (ps) Trial run top-20 (ps)
+============================================ =========== ==========================
+west clock pin to the tree's root            150         210 to 240
+tree levels to the gate copies and buffers   250         330 to 540
+gate copy or leaf buffer and leaf net        70          33 to 64
+insertion delay at the registers             below 500   619 to 818, mean 703
+skew between registers                       50          198
+clock-pin slew at TT                         60          238 (314 pins over 60)
+============================================ =========== ==========================
+
+The tree builder's tree does not meet the skew budget (runs top-19 and
+top-20). Its lowest levels drive up to 21 leaf buffers from one net, and one
+such leaf buffer in the east zone sees a 460 ps edge after 153 ps of wire,
+which makes the latest registers. A trunk designed from the floorplan,
+balanced to each zone and partition tap, is the planned next step.
 
 SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
 Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold

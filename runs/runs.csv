@@ -58,3 +58,5 @@ top-17,tropea_so,7_cts,-129.8,-28800.4,-157.0,,,24212.5,48.4,top_rebuild.rst
 top-18,tropea_so,6_dpl,-119.1,-235.4,-9.6,,,23862.4,48.3,top_logic_depth.rst
 cluster-19,so_cluster,9_eco,-489.6,-140361.3,-80.0,32,0,5332.7,49.9,cluster_closure.rst
 cluster-20,so_cluster,9_eco,-233.8,-66255.1,0.8,38,0,5303.2,49.8,cluster_closure.rst
+top-19,tropea_so,7_cts,-124.2,-15661.3,-122.2,,,24036.0,48.3,top_clock_balance.rst
+top-20,tropea_so,7_cts,-221.2,-42124.3,-221.0,,,24036.4,48.3,top_clock_balance.rst
