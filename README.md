@@ -22,156 +22,35 @@ the line-store pair in the east zone.
 
 ## Status
 
-The block is **not signed off**. Both levels are synthesised at full size,
-placed, given clock trees and routed to GDS with their hand-off views. The
-partition has had a full `signoff` run (run cluster-17, the committed flow
-rebuilt from synthesis), repeated with the same figures and verdicts on a
-replaced machine (run cluster-18). The top's latest layout, run top-13 (the
-committed flow on run cluster-18's routed partition), went through a complete
-`signoff` run on 14 threads in 6 h 51 min (runs/top_signoff.rst): SIGNOFF
-FAIL, with 20 checks passed, size, routing, IR drop, DRC, LVS, slack,
-clocks, electrical and levels open, and record failed because
-runs/signoff.csv holds no figures of the top yet (the next full top run is
-to be made with --record). The size check has since passed on the same
-netlist against the corrected limit of 220,000 cells (`signoff --only size`).
-The RTL of
-both levels is **frozen** at commit 0a55ec5, the merge of the top's second
-timing pass. From then on an RTL change needs a reason from a report, a
-review finding or a failing test, given in its commit. Three such changes
-at the top (the merge chain cut in the middle of the spine, no AXI ready
-input on a clock gate, a registered line-store ready and combiner grant)
-were taken to detailed placement in run top-18 and are not yet routed or
-signed off (runs/top_logic_depth.rst). Three more, for the paths that
-placement left below the margin (copies of the combiner's grant, a
-registered word-room flag in the reorder, a registered no-draws flag in
-the decoder), have been synthesised and timed but not placed.
+The block is **not signed off**. Both levels have been routed to GDS and
+have had one full `signoff` run each: the partition is SIGNOFF OPEN (run
+cluster-18, slack and electrical open) and the top SIGNOFF FAIL (run top-13,
+routing, IR drop, DRC, LVS, slack, clocks, electrical and levels open, and
+record failed because no top figures are recorded yet). Every open item
+stands in `signoff/pending` with its figure, and the run records are under
+`runs/`.
 
-The partition meets setup with its clock tree and misses by 60.4 ps after
-routing, where no repair runs, and its clock tree meets `signoff`'s
-clock-pin slew and port-register checks (run cluster-17). Its outline grew to
-170.1 x 130.95 um to hold 47% utilisation with the cells that synthesis gave,
-and its middle banks stand 12 um apart so that the attribute wires can drop
-between them (runs/cluster_congestion.rst).
+The RTL of both levels is frozen at commit 0a55ec5. Since then it has
+changed only for a report, a review finding or a failing test:
 
-The top misses setup by 85.5 ps after detailed placement with an ideal
-clock and by 307.9 ps after its clock tree (the flow's figures), and by
-399.2 ps routed (`signoff` at SS, run top-13), against 676.7 ps on the first routed top (run top-7). The
-tree is built from the clock port with clock gates copied for every 12
-registers and handed to stand-in flip-flops while the tree is built; the
-partitions and SRAMs are tapped from it afterwards
-(runs/top_clock_gates.rst). Its skew is still the limit: register clock
-arrivals spread over 211 ps at SS (the project's clock check), the worst setup path is launched 191 ps
-after its capture, and run top-13 had no timing repair after the tree, so
-hold is not repaired (-202.0 ps at SS). The global
-route's overflow is 657 and the detailed router, bounded to three rounds,
-leaves 9,407 violations, nearly all in the spine's cell strips
-(runs/top_rebuild.rst).
+- the top's logic depth (the reorder merge cut at the spine's midpoint, no
+  AXI ready input on a clock-gate enable, registered line-store ready,
+  combiner grant, word room and draw flag; runs/top_logic_depth.rst);
+- `LANES` of 2 and 3, which failed both benches (runs/lanes.rst; the
+  partition at 4 lanes is proved equal to the frozen RTL).
 
-The committed flow has since changed at the top's tree (run top-16, taken
-to the global route only): clock-gate copies are bounded to 40 um, each
-SRAM is tapped through a buffer, and setup is repaired after the tree in
-300 passes. At the global route that gives setup -269.4 ps (total
--156.3 ns) and hold -136.8 ps at SS and -119.2 ps at FF, against run
-top-13's -327.1 ps (-317.0 ns), -181.4 ps and -169.3 ps, with the same
-overflow (664). Hold repair by buffers stays off: on run top-13's tree it
-had placed 18,543 buffers in 43 minutes for 41% of the total hold slack,
-since the misses come from the tree's skew (runs/top_rebuild.rst). The
-routed and signed-off top is still run top-13, from the flow at commit
-4daa2fc.
+These changes, the new top tree (runs/top_clock_balance.rst) and the new top
+grid (runs/top_power_grid.rst) have not yet been routed or signed off. The
+routed and signed-off layouts are still runs cluster-18 and top-13, built
+from the frozen RTL.
 
-The static drop moved with the east zone's denser M5 straps: the worst is
-now at partition 1's supply pins, 3.25% on VDD and 3.39% on VSS against 2%
-(run top-13), where run top-7 read 2.63% and 3.83% in the east zone. A
-denser M5 grid over the whole die overflowed the global route (run top-10).
-The committed grid has since put one M6 pair on each partition's mid-height,
-where sign-off draws the partition pins' current, M6 straps every 5.4 um over
-the partitions and M7 straps every 10.8 um. On run top-13's layout the flow's
-estimate then reads 0.84% and 0.86% at the partitions' pins and 1.76% and
-1.71% in the spine (runs/top_power_grid.rst); no top has been built with it.
-
-Open items, each also in `signoff/pending` where `signoff` judges it:
-
-- Top timing (`signoff` on run top-13): setup -399.2 ps at SS on 7,194 of
-  74,659 endpoints and -105.6 ps at TT (the AXI ready input into the skid
-  buffer's gate enables), hold -202.0 ps at SS and -171.7 ps at FF, and
-  pulse width -154.9 ps at SS on the clock pins below one combiner gate copy
-  whose 12 registers spread over 52 x 71 um (594.3 ps of clock slew there).
-  Run top-13 had no repair after the tree or the route.
-- Top routing: 9,407 detailed-route violations after three bounded rounds
-  (run top-13). LVS reads 473 shorts, one of them joining VDD and VSS
-  through two signal nets, and DRC reads 695 markers in 11 judged rules on
-  the 546 of 2,730 windows that it ran, besides 207,512 in rules that stock
-  blocks break too and that the check does not judge.
-- Top clocks and IR drop: clock-pin slew, the port registers' window, the
-  SRAMs' lead on their writers and the partitions' clock pins, which stand
-  399 to 452 ps ahead of the register mean at SS against their insertion
-  delay of 326.8 ps (the project's clock check on run top-13); static drop
-  3.25% on VDD and 3.39% on VSS against 2%.
-- Top clock tree: on run top-12's global route, SRAM clock pins (25 fF
-  each) that the tap correction moved onto upper tree nets load those
-  nets: one leaf below such a net sees a 250 ps input edge and takes
-  185.8 ps at SS (wire and buffer) against about 35 ps for each buffer
-  above it, and its registers make the worst hold misses out of the
-  partitions, beside the reorder SRAMs. A buffer at each SRAM tap, as the
-  partitions already have, was tried together with a 40 um bound on the
-  size of each clock-gate copy's group (run top-14, on a scratch copy of
-  the flow): hold at the global route improved from -181.4 to -148.6 ps at
-  SS and from -169.3 to -136.7 ps at FF, and setup worsened from -327.1 to
-  -357.2 ps on the gate enables (runs/top_rebuild.rst). The SRAM taps'
-  buffer alone (run top-15) left hold after the tree as in run top-13, so
-  the gain came from the bound. Both are in the committed flow since run
-  top-16, which also repairs setup after the tree. In run top-13, without
-  the bound, 208 gate copies drive
-  registers spread over more than 40 um (up to 140.6 um) with no buffer.
-- Partition timing after routing: setup -60.4 ps at SS, hold -16.1 ps at FF
-  and 55 pins over the slew limit (run cluster-17), with no repair round
-  after the detailed route.
-- `LANES` is 4. Both benches pass at 2 and 3 lanes (`make lanes-bench`,
-  runs so_cluster-lanes2 and -lanes3, tropea_so-lanes2 and -lanes3), with a
-  packing rate of 100.2 and 100.0 against 4 x `LANES`. Below 4 lanes the
-  benches hold their other rates to half their bar, and at 3 lanes the top's
-  workload reads a line rate of 50, because each of its points takes two
-  words, so 3 lanes do not keep the line rate in proportion. The partition's
-  RTL at 4 lanes is proved equal to the frozen commit (`make equiv-lanes4`,
-  10,725 signals). See runs/lanes.rst.
-- Four mutants survive at the top: two where the interface leaves word
-  boundaries free, one whose change the commit loop hides, and one in the
-  line store's early empty flag, which no test at the ports can see because
-  the AXI master's own count of unanswered lines already holds `axi_idle`
-  low whenever the store holds a line; the bars are met
-  (runs/bench_mutants.rst).
-
-## ECO revision
-
-The ECO revision adds the independent overflow mode, in which a buffer that
-lacks room drops only its own writes (Tropea-SO specification, section 11).
-Its RTL change is `eco/independent_overflow.patch` against the frozen
-`so_commit.sv`. `make eco-rtl` copies `rtl/`, `sim/` and `tb/` to
-`build/eco/src` and applies every patch in `eco/` in name order, so `rtl/`
-stays frozen and make still rebuilds the base revision.
-`designs/tropea_so_eco.json` and `signoff/tropea_so_eco.toml` describe the
-patched copy to `signoff` with the top's limits (`make bench-tropea_so_eco`,
-`make mutants-tropea_so_eco`). The reference model gives both revisions, the
-base revision by default. The physical ECO of the routed top is not started,
-so the ECO's configuration has no database, `[frozen]` table or layout
-figure yet.
-
-The ECO revision's bench is the frozen bench with
-`eco/20_tb_overflow.patch`, which adds `+cases=` to read a run from another
-folder of `tests/cases`. Its twelve runs are the eleven base runs, of which
-`overflow` and `random` read the ECO revision's results from
-`tests/cases/top_eco` because their mode packets set the bit, and the new
-`independent` run (specification, section 12.2). On the patched RTL
-(`signoff run signoff/tropea_so_eco.toml --only lock,design,bench,coverage
--j 2`) design, bench and coverage pass: all 12 runs pass, the independent
-run's line and commit rates are both 100, and coverage is 99.9% of lines and
-99.6% of branches. Mutants (`--only mutants -j 2`) catch 29 of 30 and 17 of
-20 in control logic, with the base revision's four survivors and none in the
-commit loop. The three ECO cases fail on the base revision's RTL, which
-ignores the mode bit (364, 9 and 92 errors). `make eco-size` synthesises the commit loop in both revisions with
-Yosys: before ABC the change is four multiplexers, one OR gate and one
-flip-flop, against the customer's estimate of about 80 gates and two
-flip-flops (specification, section 11.7).
+Two revisions are built from this repository. The base revision ignores
+the independent overflow bit of the mode packet. The ECO revision adds the
+independent overflow mode (Tropea-SO specification, section 11) as patches
+in `eco/`, which `make eco-rtl` applies to a copy of the frozen sources, so
+that make still rebuilds the base. Its bench passes all 12 runs on the
+patched RTL, and its physical ECO is a scripted stage on the base top's
+routed database (runs/eco_physical.rst).
 
 ## Targets and measured results
 
