@@ -144,13 +144,17 @@ def single_buffer():
 # =============================================================================
 # single_cluster
 # =============================================================================
+STALL_POINTS = 1300
+STALL_PATTERN = [(100, 100), (4, 1), (60, 2), (60, 10), (60, 1), (60, 2), (60, 10), (300, 2)]
+
+
 def single_cluster():
     case = Case("single_cluster", salt=3)
     rng = random.Random(13)
     regions = Regions(rng)
     counters = Counters()
     for b in range(4):
-        case.setup(b, 1, regions.take(0xA000), 0xA000)
+        case.setup(b, 1, regions.take(0x10000), 0x10000)
 
     # One beat feeds all four buffers, so one cluster can fill a line a cycle.
     # Each cluster in turn carries a block alone, and the rate is measured
@@ -161,12 +165,35 @@ def single_cluster():
         case.wait(cluster, 300 * cluster)
         blocks += round_robin(400, 1, 1, clusters=(cluster,))
     case.draw(0x30, 0x0, blocks)
-    case.declare(0x31, [entry(0, 0), entry(0, 1, 0, 2)], [24, 0, 0, 0])
-    case.draw(0x31, 1600, random_primitives(rng, 200, 2, clusters=(3,)))
     case.flush()
-    case.counter_write(counters.next())
 
+    # Cluster 1 streams alone while the AXI port stalls. The first stall
+    # fills the line store, so the short stalls behind it reach the word
+    # queue and hold the reorder queue for 1, 2 and 10 cycles. Each pair is
+    # the gap after the previous stall and the stall, in cycles.
+    case.declare(0x31, [entry(b, 0) for b in range(4)], [16, 16, 16, 16])
+    case.draw(0x31, 1600, round_robin(STALL_POINTS, 1, 1, clusters=(1,)))
+    held = 0
+    for gap, stall in STALL_PATTERN:
+        case.pause(held + gap)
+        case.command(packets.ignored(0x9))
+        case.stall_axi(stall)
+        case.command(packets.ignored(0x9))
+        held = stall
+
+    # The counter write's own flush writes the last partial line, whose
+    # error response must reach status bit 1 of the counter line.
+    case.declare(0x32, [entry(0, 0), entry(0, 1, 0, 2)], [24, 0, 0, 0])
+    case.draw(0x32, 1600 + STALL_POINTS, random_primitives(rng, 200, 2, clusters=(3,)))
+    case.counter_write(counters.next())
+    writes = case.evaluate().line_writes
+    case.error_line = writes[-1][0]
+    assert [w[0] for w in writes].count(case.error_line) == 1 and writes[-1][1] != (1 << 64) - 1
+
+    # The second rate is taken behind the stalls, over a last stall of 2
+    # cycles, with the AXI port otherwise ready.
     case.measure(MEASURE_LINE, 100, 1500)
+    case.measure(MEASURE_LINE, 1600 + 640, 1600 + STALL_POINTS - 40)
     case.policy.update(RANDOM_POLICY)
     case.samples = edge_samples()
     case.watchdog = 30000
@@ -595,6 +622,8 @@ def reset():
     case.counter_write(counters.next())
     case.new_phase(TRIGGER_RESET_DATA_SENT)
 
+    # counters, offsets and both status bits as reset left them
+    case.counter_write(counters.next())
     case.setup(3, 1, regions.take(0x1000), 0x1000, 0x40)
     case.declare(0x201, [entry(3, 0)], [0, 0, 0, 16])
     case.draw(0x201, 0x0, random_primitives(rng, 60, 1))
