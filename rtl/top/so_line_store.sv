@@ -63,9 +63,12 @@ module so_line_store (
 
   // in_ready is registered, worked out from the next count and the AXI
   // master's next ready, so that the count does not reach the combiner's
-  // placement and its clock gates.
-  assign ready_next = !((count_next != '0) & out_ready_next)
-                    & !(read_wait_next & !out_ready_next)
+  // placement and its clock gates. No line is taken while a read line is
+  // on the output, because a write in the cycle that the store empties
+  // would refill it, and it would then take one line every two cycles for
+  // as long as lines keep coming.
+  assign ready_next = !read_wait_next
+                    & !((count_next != '0) & out_ready_next)
                     & (count_next != 7'(DEPTH));
 
   always_ff @(posedge clk) begin
