@@ -221,7 +221,8 @@ Vertex ``v`` (0, 1 or 2) of a primitive committed at offset ``o`` in buffer
 Each buffer has a base address, a size, an offset and an enable, written by a
 buffer set-up packet. An offset above the size leaves no space. A disabled
 buffer is not written, and its offset does not advance. After reset every
-buffer is disabled, with base, size and offset 0, and both counters are 0.
+buffer is disabled, with base, size and offset 0, both counters are 0, and
+the overflow halt and the AXI error bit are clear.
 In the ECO revision the mode register is also 0 after reset.
 
 2.4 Barriers
@@ -279,8 +280,10 @@ above until a mode packet clears the bit:
   primitive that every enabled buffer with a non-zero stride wrote also
   increments the counter of primitives written.
 
-In both modes the counter of primitives needed less that of primitives
-written is the number of primitives that some buffer lacks. A halt set in
+The counter of primitives needed less that of primitives written is the
+number of dropped primitives in base mode, and in independent mode the number
+of primitives that at least one enabled buffer with a non-zero stride
+dropped. A halt set in
 independent mode stays set when a mode packet clears the bit, and base mode
 then drops every primitive until the next buffer set-up.
 
@@ -309,7 +312,10 @@ Dword Contents
 
 Status bit 0 is set when a primitive has been dropped since the last buffer
 set-up. In the ECO revision's independent mode this is a primitive dropped
-by any buffer. The mode bit itself is not in the counter line.
+by any buffer. Status bit 1 is read when the counter line is formed, after
+the wait for every earlier response, so it includes an error response to a
+line that the counter write's own flush wrote. The mode bit itself is not in
+the counter line.
 
 3.3 Outcomes where requests meet
 --------------------------------

@@ -372,16 +372,32 @@ cycle, the queue whose head holds the next sequence number in draw order. A
 queue's SRAM pair allows one access a cycle, and a read has priority over a
 write. A landing word that cannot be written waits in the staging buffer, and
 passes straight to the read side when its queue is empty, so that a cluster
-that serves a draw alone still moves one word a cycle. One credit returns to
-the partition for each word that leaves its queue, read or bypassed.
+that serves a draw alone moves one word a cycle while its queue stays empty.
+The partition's output has no flow control, and the landing register takes a
+word in every cycle. When the staging buffer and the landing register both
+hold a word behind a busy SRAM, the queue is therefore not read, and the staged
+word is written instead, so that no word is lost.
+
+One credit returns to the partition for each word that leaves its queue, read
+or bypassed, but a queue holds credits back while more than one word waits
+behind its SRAM, and until it holds 48. A partition that streams alone then
+has 16 credits in flight. A held credit is returned in a cycle without a pop.
+The partition's 64 credits bound the words in a queue's SRAM, staging buffer
+and landing register to 64, the SRAM's depth.
+
+A stall of the word path costs a streaming cluster more cycles than the stall.
+The queue fills its SRAM, and afterwards writes the words that keep landing and
+reads none until its partition has spent its credits, then reads its SRAM
+empty while its credits are held back. With one cluster streaming and the AXI
+port stalled for 100 cycles and then for 1, 2 and 10 cycles every 60 cycles,
+580 lines took 914 cycles, of which 126 were stalled (trace of top run
+``single_cluster``, lines 60 to 640 of its second draw). Once the SRAM is
+empty again the cluster moves one word a cycle.
 
 The descriptor of a primitive (sequence number, vertex count, draw set, first
 and last of its draw) goes to the commit loop when the primitive's first word
 is read. A first word is read only when both the word path and the descriptor
-path have room. The word path has room while the word queue's words and the
-words in flight to it number fewer than four. That sum is a register of its
-own, stepped by every pop and every word taken, so the room test that gates
-each pop starts at a flip-flop.
+path have room.
 
 The four queues' read data are merged by an AND-OR chain that runs east along
 the spine. Each queue ANDs its word with its select and ORs it into the chain,
@@ -391,12 +407,24 @@ travels on the chain with the word.
 
 The chain is cut in the middle of the spine. The chain of the west queues
 (clusters 0 and 2) ends in a merge register there, and the chain of the east
-queues (clusters 1 and 3) in a merge register at its east end. Both are
-loaded in the cycle after the read, and in the next cycle the two registers
-are ORed into the word queue. A popped word therefore reaches the word queue
-three edges after its pop, and the word queue holds four words, which keeps
-one word a cycle. A draw counts as drained for its retirement (section 5.4)
-when its last word reaches the merge registers.
+queues (clusters 1 and 3) in a merge register at its east end. A word popped
+in cycle ``p`` is read from the SRAM at the edge that ends cycle ``p``, is
+loaded into its merge register at the next edge, and the two merge registers
+are ORed into the word queue at the edge after that, the third edge after the
+pop. The word can leave the word queue in cycle ``p + 3``. A draw counts as
+drained for its retirement (section 5.4) when its last word reaches the merge
+registers.
+
+The word path has room while a registered count is below four. The count
+holds the words in the word queue and the words popped but not yet written
+into it, and is stepped at each edge by the pops and the words taken in the
+cycle before, so the room test that gates each pop starts at a flip-flop. A
+word therefore counts from the edge after its pop until the edge after it is
+taken, at least three cycles. At one word a cycle three words are counted in
+every cycle, so the word queue needs four entries for the next pop to have
+room, and four is enough. After a stall of the word queue's reader, the
+first word taken frees room for a pop at the next edge, and that word arrives
+as the fourth word already queued is taken, so no cycle is lost.
 
 5.3 Records, combining and writing
 ----------------------------------
@@ -417,9 +445,13 @@ write is not sent. Because a flush or counter record is taken only after the
 records of all earlier primitives, the partial lines it issues hold all their
 data.
 
-The line store queues 64 lines and is bypassed when empty. The AXI master
-offers each line's address and data together, keeps up to 32 lines awaiting
-their response, and keeps a sticky error bit for the counter line.
+The line store queues 64 lines and is bypassed when empty. Its SRAM pair
+either reads or writes in a cycle, so while it holds a line it reads one line
+a cycle and takes none, and it takes none in the cycle in which its last line
+is on the output either. The next line then takes the bypass, and lines pass
+one a cycle again. The AXI master offers each line's address and data
+together, keeps up to 32 lines awaiting their response, and keeps a sticky
+error bit for the counter line.
 
 Every clock-gate enable of the top is driven from registers through a short
 cone, never from a port. The handshakes between the combiner, the line store
@@ -434,9 +466,24 @@ and the AXI master are therefore registered as follows.
 * The counter line is offered one cycle after its wait ends. Nothing can end
   the wait before the line is sent, because no line is pending or loaded
   while the counter record is at the head.
-* The AXI ready inputs reach only the hold multiplexer of the output line.
-  Its clock gate opens whenever a line could move in, and the skid line takes
-  every accepted line, which is read only when the output line was busy.
+* No AXI ready input reaches a clock-gate enable. The output line's clock
+  gate opens whenever a line could move in, and the skid line takes every
+  accepted line, which is read only when the output line was busy. The ready
+  inputs reach the registers listed below, within the 432 ps that the AXI
+  port's input delay leaves (section 3.1). The worst of these paths at
+  synthesis, from ``axi_awready`` into the line store's ready register, had
+  +92.1 ps of slack on the RTL of the second logic-depth pass
+  (runs/top_logic_depth.rst).
+
+  * the output line's hold multiplexer and its address and data pending
+    flags, with the ``axi_awvalid`` and ``axi_wvalid`` flip-flops
+  * the skid line's valid flag and the count of lines awaiting a response
+  * the master's ready register and, through the master's next ready, the
+    line store's ready register
+
+  With both ready inputs high the output line moves on in every cycle, the
+  skid line stays empty, and the master takes one line a cycle (top run
+  ``workload``, line rate 100).
 
 5.4 Draw retirement and barriers
 --------------------------------
@@ -832,8 +879,9 @@ primitives written     every committed primitive        every primitive that eac
                                                         wrote
 ====================== ================================ ==================================
 
-In both modes needed minus written is therefore the number of primitives that
-some buffer lacks.
+In base mode needed minus written is therefore the number of dropped
+primitives, and in independent mode the number of primitives that at least
+one enabled buffer with a non-zero stride dropped.
 
 The decision trace gives four commit bits per decision (section 6.4). Bit
 ``b`` is set as listed in the table below.
@@ -855,26 +903,47 @@ is 1.
 
 The loop already takes one commit bit per buffer (section 6.2), and each
 buffer's fit term (its flag ``F[n]``, or 1 for a buffer that takes no part)
-is formed before the AND over the buffers. The ECO changes only the combining
-term and the mode register:
+is formed before the AND over the buffers. A decision is a cycle in which a
+descriptor is accepted. Load cycles and idle cycles are not decisions, and
+in them no commit bit, counter or halt acts. The ECO changes only the
+combining term and the mode register, as listed in the table below.
 
-* the mode register is loaded from the decoder's mode bit when the mode
-  packet is applied;
-* in independent mode each commit bit is its own buffer's fit term, and in
-  base mode every bit is the AND of the four fit terms with the inverted halt,
-  as before;
-* the term that sets the halt and increments the counter of primitives
-  written is the AND of the four fit terms, with the inverted halt in base
-  mode only.
+================= =================================== ===========================
+Term              Base mode                           Independent mode
+================= =================================== ===========================
+commit bit ``b``  AND of the four fit terms and the   fit term of buffer ``b``
+                  inverted halt, as before
+written           AND of the four fit terms and the   AND of the four fit terms
+                  inverted halt
+================= =================================== ===========================
 
-Each buffer's offset, fit flags and record write enable already follow its
-own commit bit, and the combiner already writes each buffer's run only when
-that buffer's record bit is set, so nothing else changes. The counters
-themselves are unchanged, because only the term that increments the counter
-of primitives written changes. The base revision's loop already holds a mode
-register loaded from the packet, but with no reader, so synthesis removes it.
-The change adds that flip-flop and a four-bit multiplexer with its select
-term to the loop (section 11.7 gives the count).
+A decision increments the counter of primitives written when the written
+term is 1, and sets the halt when it is 0. The mode register is loaded from
+the decoder's mode bit when the mode packet is applied.
+
+At a decision buffer ``b``'s offset and fit flags move when its commit bit is
+1 and it takes part (enabled, with a non-zero stride in the draw), and its
+record write enable is its commit bit ANDed with the same two conditions. A
+buffer that takes no part therefore never gets a write enable, although its
+commit bit is 1 and the partition still sends its dwords when its stride is
+not 0. The combiner places a buffer's run, and advances that buffer's running
+dword address, only when its record write enable is set. A run that a buffer
+dropped leaves its address where it was, so the next primitive that the
+buffer writes follows on at its unchanged offset. All of this is already so
+in the base revision, so nothing else changes, and the counters themselves
+are unchanged, because only the term that increments the counter of
+primitives written changes.
+
+The base revision's loop already holds a mode register loaded from the
+packet, but with no reader, so synthesis removes it. In a flat synthesis of
+the top the decoder's load term of that register (a held mode packet with no
+unretired draw, ``mode_valid``) can go too, because its only other reader is
+the decoder's release of the packet, where synthesis may merge it with the
+other packets' terms. The register's data bit is the
+packet's bit 0, which the decoder keeps for buffer set-ups. The change adds
+to the loop the flip-flop, a four-bit multiplexer with its select term and
+one OR gate (section 11.7 gives the count), and to the decoder the load
+term, unless the netlist still has it as a net.
 
 11.6 Physical ECO
 -----------------
@@ -886,6 +955,18 @@ script, rather than through exchange files, and is judged by extracted
 connectivity and timing (Backside Routing Realization Specialist, Hard rules).
 Routing in the Backend Flow, section 25, notes that a late ECO fails when no
 routing space is left, which the loop's region provides (section 7.2).
+
+The edit script adds, on the routed base netlist, the cells listed below.
+
+* In the decoder, the mode register's load term (section 11.5), unless the
+  netlist still holds it as a net. The script finds it by its inputs, the
+  held flag, the decoded mode opcode and the flag for no unretired draw.
+* In the commit loop, the mode register on an existing clock leaf and scan
+  chain, the four multiplexers of the commit bits and the written term.
+* The split of the commit net into five nets, one per commit bit, each
+  driving its buffer's offset, fit flags and record write enable, and the
+  written term, which keeps the 32-bit counter of primitives written and the
+  halt's set.
 
 11.7 Size of the change
 -----------------------
@@ -909,10 +990,12 @@ The generic cells are Yosys's gates before ABC. The change is therefore four
 multiplexers, one OR gate and the mode register, which the base revision's
 synthesis removes because nothing reads it. ABC restructures the loop's
 6,000 cells anew for each revision, so the mapped totals differ by more than
-the change and in the other direction, and do not measure it. In the routed
-top the commit net, which drives about 340 loads through one buffer tree,
-becomes four nets, one per buffer, which share those loads. The physical ECO
-splits that tree, and its buffers count among the added or resized cells.
+the change and in the other direction, and do not measure it. The count
+covers ``so_commit`` alone. The decoder's load term of section 11.5 is not in
+it, and the change has not been measured on a flat synthesis of the top. In
+the routed top the commit net, which drives about 340 loads through one buffer
+tree, becomes five nets, which share those loads. The physical ECO splits that
+tree, and its buffers count among the added or resized cells.
 
 12 Verification and measurement
 ===============================
@@ -941,14 +1024,19 @@ Run                Content
 ================== ==============================================================
 ``workload``       sustained workload, line and commit rates, activity for power
 ``single_buffer``  line and commit rates on one interleaved buffer
-``single_cluster`` a draw served by one cluster alone, line rate
+``single_cluster`` a draw served by one cluster alone, line rate, then one
+                   cluster streaming with the AXI port stalled for 100
+                   cycles and then 1, 2 and 10 cycles, line rate behind the
+                   stalls, and an error response on the line that a counter
+                   write's own flush writes
 ``overflow``       overflows followed by further draws, counter line
 ``draw_tags``      one cluster several draws ahead of another
 ``long_draw``      a draw of more than 65,536 primitives
 ``layout``         padded strides and declared gaps, memory image and strobes
 ``one_attribute``  points of one attribute at full input rate
 ``barriers``       barriers behind draws in flight, strides changed per draw
-``reset``          reset in mid-traffic, first transfer after release
+``reset``          reset in mid-traffic, first transfer after release, a
+                   counter line right after a reset
 ``random``         random packets, draws and stalls against the model
 ``independent``    ECO revision only: sustained workload in independent mode
                    with line and commit rates, then in each mode one buffer
