@@ -12,7 +12,10 @@ its budgets for area, pins, timing, clocks and power were recomputed. Only
 faults that could be shown with a failing case were kept. Cases 1 to 15 come
 from the first reading and cases 16 to 21 from a second reading of the plan.
 Later changes to the architecture are reviewed in the same way and added
-here.
+here. Cases 22 to 30 come from a reading of the top's logic-depth change and
+of the ECO revision's independent overflow mode. Their worked cases were made
+on the documents, so each was then settled against the RTL and the model by a
+bench run before the documents or the RTL were changed.
 
 1 Findings
 ==========
@@ -205,3 +208,108 @@ testbench, top or partition, and runs of the flow by what they measure.
        block alone. A response with nothing outstanding is dropped and sets
        the error bit.
      - top ``reset``, ``axi_idle`` around a counter write
+   * - 22
+     - Reads had priority over writes at a reorder queue. With one cluster
+       streaming, the word queue held for 2 cycles leaves a staged and a
+       landed word behind a busy SRAM that is read every cycle, and the next
+       word, sent without flow control, is lost.
+     - serious
+     - The RTL loses no word. With a staged and a landed word behind a busy
+       SRAM it writes instead of reading, and it holds credits back while
+       words wait behind the SRAM. Section 5.2 now says so. The bench run
+       for this case found two rate faults behind such stalls. The line
+       store, once it held a line, then took one line every two cycles for
+       as long as lines kept coming (rate 50 behind the stalls). Its ready
+       register now stays low while a read line is on its output (commit
+       6056e4e). The reorder queue still reads nothing after a stall until
+       its partition has spent its credits, so with stalls every 60 cycles
+       580 lines took 914 cycles, 126 of them stalled. This is listed as a
+       weakness in section 5.2, since one word a cycle returns once the
+       queue's SRAM is empty.
+     - top ``single_cluster``: stalls of 100, 1, 2 and 10 cycles, memory
+       image, and line rate behind the stalls (98, over one more stall);
+       the rate during the stalls is read from the run's trace and has no
+       bar
+   * - 23
+     - The plan said that the AXI ready inputs reach only the output line's
+       hold multiplexer, but whether the master can take the next line
+       depends on them. Built as written, with ready held high, the master
+       takes lines at edges ``t``, ``t + 1``, ``t + 3`` and ``t + 4``.
+     - minor
+     - The RTL's next ready and so the line store's ready register do take
+       the ready inputs, and no clock-gate enable does. Section 5.3 lists
+       the registers that they reach and their slack at synthesis.
+     - top ``workload``, line rate 100 with ready held high, and top
+       ``single_cluster``, line rate behind AXI stalls
+   * - 24
+     - The plan gave the merge latency as three edges without saying from
+       which edge, and no rule for the word queue's room. Counted with a
+       registered room flag, four entries give four words in five cycles.
+     - minor
+     - The RTL counts the stored words and the words in flight in a
+       register and pops while it is below four, so a word counts for three
+       cycles and four entries keep one word a cycle. Section 5.2 now gives
+       the edges from the pop, the room rule and the four entries.
+     - top ``workload`` (line rate 100) and top ``single_cluster``, the word
+       queue's reader stalled and released, line rate behind the stalls
+   * - 25
+     - Section 11.5 gave the commit bits and the written term without the
+       decision, so a buffer with ``F[n]`` at 1 would advance in a load or
+       idle cycle, and it said that the written term sets the halt, which is
+       its complement.
+     - minor
+     - The RTL acts on the commit bits, the written term and the halt only
+       at an accepted descriptor. Section 11.5 now defines a decision, gives
+       both terms in a table and says that a decision sets the halt when the
+       written term is 0.
+     - ECO bench, ``independent``, counter lines and memory image in both
+       modes, with a load cycle at every draw
+   * - 26
+     - A disabled buffer with a non-zero stride still gets dwords from the
+       partition and has its commit bit at 1, and section 11.5 made the
+       record write enable follow the commit bit, so it would be written.
+       Whether a buffer's dword address moves on a run that it dropped was
+       not given.
+     - minor
+     - The RTL's record write enable is the commit bit ANDed with the
+       buffer taking part, and the combiner moves a buffer's address only on
+       its write enable. Section 11.5 now states both.
+     - ECO bench, ``independent``: a disabled buffer with a stride of 20,
+       and a buffer that drops a triangle and then writes a point
+   * - 27
+     - The ECO was sized on ``so_commit`` alone. A flat synthesis of the
+       base revision also drops the decoder's load term of the mode
+       register, and the commit net becomes five nets, since the written
+       term keeps the counter and the halt.
+     - minor
+     - Sections 11.5 to 11.7 now plan the decoder's term and five nets. The
+       change has not been measured on a flat synthesis of the top.
+     - none yet, the physical ECO is not started
+   * - 28
+     - It was not given whether status bit 1 of a counter line includes an
+       error response to a line that the counter write's own flush wrote.
+     - minor
+     - The RTL and the model read the error bit when the counter line is
+       formed, after the wait for every earlier response. Interface section
+       3.2 now says so.
+     - top ``single_cluster``, an error response to the last partial line,
+       written by the counter write's flush
+   * - 29
+     - In base mode needed minus written was said to count the primitives
+       that some buffer lacks, but with every buffer out of the draw and the
+       halt set a primitive is dropped although no buffer lacks room.
+     - minor
+     - The documents now give the number of dropped primitives in base mode
+       and, in independent mode, the number that at least one taking-part
+       buffer dropped.
+     - ECO bench, ``independent``, a draw that no buffer takes part in,
+       dropped in base mode with the halt set
+   * - 30
+     - The reset value of the overflow halt was not given.
+     - minor
+     - Interface section 2.3 now lists the halt and the AXI error bit as
+       clear after reset.
+     - top ``reset`` in part: a counter line right after a reset reads
+       status 0, but the halt was clear before that reset, so a halt that
+       kept its value through reset would not be seen there
+
