@@ -545,7 +545,7 @@ def barriers():
     case.declare(0x9F, [entry(0, a, 3 - a % 4) for a in range(4)], [64, 0, 0, 0])
     sequence = 0x10 + 699
     for _ in range(64):
-        for draw, count, stall, wait in ((0x9E, 4, 60, 320), (0x9F, 67, 140, 100)):
+        for draw, count, stall, wait in ((0x9E, 3, 60, 320), (0x9F, 66, 140, 100)):
             case.pause(wait)
             case.command(packets.ignored(0x9))
             case.stall_axi(stall)
