@@ -84,12 +84,27 @@ before the store's last line has been accepted, so that count alone keeps
 and with ``empty_next`` tied high every run still passes. The mutant remains
 a survivor with this reason.
 
+The line store's ready was then changed so that it takes no line while a
+read line is on its output (design review, case 22). The draw changed with
+the RTL and again held the line-store tag mutant of the first runs, entry 39
+reloaded whenever the write pointer stands there, which shows only when the
+store is full from that position. It survived, 28 of 30 and 17 of 20. With
+the ready changed, fewer lines were stored in each round of the barriers
+run, whose rounds of 4 and 67 lines now filled the store from 48 of its 64
+positions, not from position 39. Rounds of 3 and 66 lines fill it from all
+64, read from the store's pointers by a probe outside the bench. The
+barriers run then fails on that mutant with a line written with no strobe
+and two counter lines short of 40 bytes of the image, and the mutant run
+gives 29 of 30 and 17 of 20, with the same four survivors as before.
+
 The following table gives the top's figures on both revisions, the second
-from the commit that added the window.
+from the commit that added the window and the last from the commit that
+changed the barriers run's rounds.
 
 ===================== ======================= ============ ==================
 Level                 Top RTL                 All modules  Control logic
 ===================== ======================= ============ ==================
 tropea_so             handshakes registered   29 of 30     17 of 20
 tropea_so             second timing pass      29 of 30     17 of 20
+tropea_so             line store ready fixed  29 of 30     17 of 20
 ===================== ======================= ============ ==================

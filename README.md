@@ -44,7 +44,13 @@ were taken to detailed placement in run top-18 and are not yet routed or
 signed off (runs/top_logic_depth.rst). Three more, for the paths that
 placement left below the margin (copies of the combiner's grant, a
 registered word-room flag in the reorder, a registered no-draws flag in
-the decoder), have been synthesised and timed but not placed.
+the decoder), have been synthesised and timed but not placed. The review
+of these changes and of the ECO (doc/design_review.rst, cases 22 to 30)
+led to one more, found by a bench run with AXI stalls behind one
+streaming cluster: the line store takes no line while a read line is on
+its output, which ends a rate of one line every two cycles that lasted
+as long as lines kept coming after a stall. It has been simulated, not
+synthesised.
 
 The partition meets setup with its clock tree and misses by 60.4 ps after
 routing, where no repair runs, and its clock tree meets `signoff`'s
