@@ -91,10 +91,9 @@ module so_axi_wr (
     wvalid_q  <= rst_n & rst_q & (out_load | (w_pend & !axi_wready));
   end
 
-  // The ready inputs reach only the output line's hold multiplexer, never a
-  // clock gate. Its gate opens whenever a line could move in, and the skid
-  // line takes every accepted line, which is read only if it was not sent
-  // straight on.
+  // The ready inputs never reach a clock gate. The output line's gate opens
+  // whenever a line could move in, and the skid line takes every accepted
+  // line, which is read only if it was not sent straight on.
   so_clock_gate u_out_gate (
     .clk     (clk),
     .enable  (skid_valid | accept),
