@@ -387,8 +387,10 @@ and landing register to 64, the SRAM's depth.
 
 A stall of the word path costs a streaming cluster more cycles than the stall.
 The queue fills its SRAM, and afterwards writes the words that keep landing and
-reads none until its partition has spent its credits, then reads its SRAM
-empty while its credits are held back. With one cluster streaming and the AXI
+reads none until its partition has spent its credits. The credits that the
+queue held back are returned in those cycles, because no word pops, so this
+can last until all 64 are spent. The queue then reads its SRAM empty while
+its credits are held back. With one cluster streaming and the AXI
 port stalled for 100 cycles and then for 1, 2 and 10 cycles every 60 cycles,
 580 lines took 914 cycles, of which 126 were stalled (trace of top run
 ``single_cluster``, lines 60 to 640 of its second draw). Once the SRAM is
