@@ -140,6 +140,13 @@ Open items, each also in `signoff/pending` where `signoff` judges it:
   words, so 3 lanes do not keep the line rate in proportion. The partition's
   RTL at 4 lanes is proved equal to the frozen commit (`make equiv-lanes4`,
   10,725 signals). See runs/lanes.rst.
+- A stall of the word path costs a cluster that streams alone more than
+  the stall: its reorder queue writes the words that keep landing and reads
+  none until the partition has spent its credits. With the AXI port
+  stalled for 100 cycles and then for 1, 2 and 10 cycles every 60 cycles,
+  580 lines took 914 cycles, 126 of them stalled (trace of the top bench's
+  `single_cluster` run, specification section 5.2, design review case 22).
+  No word is lost, and one line a cycle returns once the queue is empty.
 - Four mutants survive at the top: two where the interface leaves word
   boundaries free, one whose change the commit loop hides, and one in the
   line store's early empty flag, which no test at the ports can see because
