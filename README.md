@@ -37,7 +37,13 @@ changed only for a report, a review finding or a failing test:
   AXI ready input on a clock-gate enable, registered line-store ready,
   combiner grant, word room and draw flag; runs/top_logic_depth.rst);
 - `LANES` of 2 and 3, which failed both benches (runs/lanes.rst; the
-  partition at 4 lanes is proved equal to the frozen RTL).
+  partition at 4 lanes is proved equal to the frozen RTL);
+- the line store's rate after an AXI stall, found by a bench run that the
+  review of these changes and of the ECO asked for (doc/design_review.rst,
+  cases 22 to 30): the store took one line every two cycles for as long as
+  lines kept coming; it now takes one a cycle (simulated, not synthesised);
+- a loop over packed arrays in the combiner's line multiplexer written with
+  constant indices, which Icarus needs for the four-state reset simulation.
 
 These changes, the new top tree (runs/top_clock_balance.rst) and the new top
 grid (runs/top_power_grid.rst) have not yet been routed or signed off. The
