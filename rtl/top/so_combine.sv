@@ -403,6 +403,15 @@ module so_combine
                          snap_offset3, snap_offset2, snap_offset1, snap_offset0,
                          snap_needed, snap_written};
 
+  // Each 64-bit group of a buffer's data, selected by its own grant copy
+  logic [3:0][511:0] data_term;
+
+  for (genvar b = 0; b < 4; b++) begin : g_term
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      assign data_term[b][64*g +: 64] = {64{grant_copy[g][b]}} & full_data[b][64*g +: 64];
+    end
+  end
+
   always_comb begin
     line_addr = {34{counter_go}} & counter_addr;
     line_data = {288'd0, {224{counter_go}} & counter_data};
@@ -410,8 +419,7 @@ module so_combine
     for (int b = 0; b < 4; b++) begin
       line_addr = line_addr | ({34{grant_copy[8][b]}} & full_addr[b]);
       line_strb = line_strb | ({16{grant_copy[8][b]}} & full_strb[b]);
-      for (int g = 0; g < 8; g++)
-        line_data[64*g +: 64] = line_data[64*g +: 64] | ({64{grant_copy[g][b]}} & full_data[b][64*g +: 64]);
+      line_data = line_data | data_term[b];
     end
   end
 
