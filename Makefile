@@ -235,3 +235,22 @@ ci: model-test bench mutants ci-flow early checks-ci
 .PHONY: checks-ci
 checks-ci: checks-cases xprop
 	$(MAKE) scan-cluster SCAN_STAGE=5_gpl
+
+# -----------------------------------------------------------------------------
+# Cells that the ECO removes, and its new register, excepted from [frozen]
+# -----------------------------------------------------------------------------
+
+.PHONY: eco-removed
+eco-removed: build/tropea_so_eco/patch.txt
+	{
+	  echo "# ============================================================================="
+	  echo "# tropea_so_eco.removed.toml : ECO cells excepted from [frozen], generated"
+	  echo "# ============================================================================="
+	  echo
+	  echo "# Written by make eco-removed from build/tropea_so_eco/patch.txt: the new"
+	  echo "# register, which joins the clock tree, and every removed cell."
+	  echo "[frozen]"
+	  echo "except = ["
+	  awk '$$1 == "cell" && $$4 == "register" {printf "  \"%s\",\n", $$2} $$1 == "remove" {printf "  \"%s\",\n", $$2}' $<
+	  echo "]"
+	} > signoff/tropea_so_eco.removed.toml

@@ -2,18 +2,28 @@
 # tropea_so_eco.toml : sign-off configuration of the top's ECO revision
 # =============================================================================
 
-include = "signoff/tropea_so.limits.toml"
+include = ["signoff/tropea_so.limits.toml", "signoff/tropea_so_eco.removed.toml"]
 design = "designs/tropea_so_eco.json"
 patience = 4
 
 # The design and bench read the patched copy under build/eco/src, which
-# make eco-rtl writes. The layout parts below are not built yet: the ECO's
-# routed database, its [files] and the [frozen] table against the base
-# revision's routed top come with the physical ECO.
-#
-# [files]                  not yet built: synth, odb and gds of the ECO database
-# [frozen]                 not yet built: start is the base revision's routed
-#                          top, with partitions and the clock tree kept
+# make eco-rtl writes. The layout is the base revision's routed top with the
+# functional patch of make eco-final.
+[files]
+synth = "build/tropea_so_eco/1_synth_top.v"
+odb   = "build/tropea_so_eco/10_final.odb"
+gds   = "build/tropea_so_eco/10_final.gds"
+
+# Partitions, SRAMs and every unchanged cell stay where the base revision's
+# routed top has them, and its clock tree stays as built. The patch adds
+# one register, u_commit/mode_independent_q, on an existing leaf of the
+# free-running tree, and removes the old next-state gates of the changed
+# registers; the removed cells are listed in the included file, which
+# make eco-removed writes from the patch.
+[frozen]
+start  = "build/tropea_so/10_final.odb"
+keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
+reason = "the ECO's mode register joins an existing clock leaf, and the old next-state gates of the changed registers are removed"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -68,8 +78,8 @@ sdc  = ["flow/constraints/tropea_so.sdc"]
 # ECO bounds
 # =============================================================================
 
-# The specification's bounds on the edit of the routed top. Their figures
-# come from the frozen check, which runs once the ECO database is built.
+# The specification's bounds on the edit of the routed top, from the frozen
+# check.
 [[goal]]
 figure = "eco_cells_added_or_resized"
 value  = "cells_added + cells_resized"
