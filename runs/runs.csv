@@ -55,3 +55,4 @@ top-15,tropea_so,7_cts,-307.9,-147644.6,-161.1,,,,,top_rebuild.rst
 top-16,tropea_so,7_cts,-127.7,-29875.4,-100.3,,,24167.8,48.4,top_rebuild.rst
 top-16,tropea_so,8_grt,-269.4,-156263.2,-136.8,664,,24167.8,48.4,top_rebuild.rst
 top-17,tropea_so,7_cts,-129.8,-28800.4,-157.0,,,24212.5,48.4,top_rebuild.rst
+eco-1,tropea_so,9_eco,,,,0,,,,eco_physical.rst
