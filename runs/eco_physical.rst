@@ -107,9 +107,10 @@ the stage now runs it only with ``ECO_INCREMENTAL_GRT = 1``. Pin access
 and track assignment for the detailed router took about 25 minutes on 4
 threads.
 
-The router's first round reroutes well beyond the touched nets: it read
-13,963 markers at 90% of the round (38 minutes), against run top-13's
-9,407 after three rounds, and the round had not ended when this record was
+The router's first round reroutes well beyond the touched nets: it ended
+with 15,284 markers after 43.6 minutes (2 h 45 min of CPU time), against
+run top-13's 9,407 after three rounds, and the second round
+(``-droute_end_iter 1`` runs two) had not ended when this record was
 written. Whether the touched nets route without a new marker is therefore
 not known yet. The figures of the stage so far are given in the table
 below, beside run top-13's.
@@ -122,7 +123,7 @@ cells removed                             1,365
 cells moved                               0
 nets with changed pins                    1,994
 global route overflow       657           0 (its nets)
-router markers              9,407         13,963 at 90% of round 1
+router markers              9,407         15,284 after round 1 of 2
 =========================== ============= =============
 
 5. Against the specification's bounds
