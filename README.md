@@ -66,48 +66,59 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.4 ps routed (`signoff`); top -85.5 ps after placement with an ideal clock and -307.9 ps after the tree (flow figures), -399.2 ps routed on 7,194 endpoints (`signoff`, no repair); -269.4 ps at the global route with setup repair after the tree (flow figure, committed flow) | cluster-17, top-13, top-16 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.4 ps routed (`signoff`); top -399.2 ps routed on 7,194 endpoints (`signoff`, no repair); with the new RTL -0.1 ps in functional mode after placement with an ideal clock (run top-18, depth pass 1) | cluster-18, top-13 (4daa2fc), top-18 |
 | Hold at SS and FF, 8 ps | met | partition -16.1 ps at FF on 243 endpoints (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-17, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
-| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks) | cluster-17, top-13 |
+| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 314 pins over 60 ps with the leaf buffers (project's clock check, placement estimate) | cluster-17, top-13, top-20 (3fda2ba) |
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes); top routed on M1-M7 with 9,407 router violations after three bounded rounds (global route overflow 657) | cluster-17, top-13 |
 | SLVT share | at most 28% of cells | partition 2.2%, top 1.2% (1,686 of 138,021 cells) | cluster-18, top-13 |
-| Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 3.25% on VDD and 3.39% on VSS at partition 1's supply pins (`signoff` ir, an estimate on typical-only SRAM views) | cluster-17, top-13 |
+| Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 3.25% on VDD and 3.39% on VSS at partition 1's supply pins (`signoff` ir); with the new grid 1.76% and 1.71% at worst by the flow's analysis calibrated to `signoff` on the same layout (all estimates on typical-only SRAM views) | cluster-17, top-13, grid d9073ce |
 | Partition cells | 31,000 after the first synthesis, limit 50,000 | 31,188 at synthesis, 35,728 routed (`LANES` 4) | cluster-17 |
-| Top cells | 110,000 after the first synthesis, limit 220,000 | 119,529 at synthesis (`signoff` size passes), 138,021 routed, 110,930 by `signoff` without buffers and ties | top-13 |
+| Top cells | 110,000 after the first synthesis, limit 220,000 | 119,529 at synthesis (`signoff` size passes), 138,021 routed, 110,930 by `signoff` without buffers and ties; 138,507 placed with the new RTL | top-13, top-21 (cc4e13d) |
 | Line rate (`bench_line_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Commit rate (`bench_commit_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Packing rate (`bench_pack_rate_pct`) | at least 95 | 100 | partition bench, workload |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
 | RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage, in CI |
 
-The partition's full `signoff` run (run cluster-17, repeated as run
-cluster-18) passes 27 checks, DRC, LVS, IR drop, clocks, equivalence, the
-RTL match, gate-level simulation and crossings among them, and leaves slack
-and electrical open. The top's full `signoff` run on run top-13 passed
-lock, design, bench, coverage, mutants, structure, crossings, equivalence
-(with scan_en low), the RTL match, gate-level simulation (22 of 22),
-placement, grid, power (an estimate on the typical-only SRAM views),
-parasitics, corners, sdc, constrained and exceptions, and left size,
-slack, electrical, clocks, LVS, DRC and IR drop open. Its macros check passes, since the partition's views are now
-those of its routed layout. Goals pass; routing (7,909 router markers, 784
-shorts, no open net) and levels (the partition's own run is OPEN) are open;
-record fails, since no top figures have been recorded.
-The project's flat timing over both
-levels (`make flat-timing`, on the sign-off run's extraction of each level)
-fails by -399.2 ps setup and -202.0 ps hold at SS, -133.6 ps on paths into
-the partitions and -170.6 ps hold on paths out of them. Its floorplan and
-scan check passes on both routed layouts, the scan shift simulation passes
-through all 4 partition chains and all 16 top chains of the routed layouts,
-the four-state reset simulation shows every control output known after
-reset, and the clock-target check fails on
-both levels (figures in `signoff/pending`). The first full run, on run
-top-7, is recorded beside it in runs/top_signoff.rst.
+The partition's full `signoff` run (run cluster-18) passes 27 checks and
+leaves slack and electrical open. The top's (run top-13, before the changes
+above) passes 20 and leaves routing, IR drop, DRC, LVS, slack, clocks,
+electrical and levels open, with record failed. The project's flat timing,
+clock-target check and floorplan check on the same layouts are in
+`signoff/pending` and runs/top_signoff.rst; the scan shift simulation and the
+four-state reset simulation pass.
+
+## Open items
+
+Each is in `signoff/pending` with its figure where `signoff` or a project
+script judges it.
+
+- Top clock tree: the tree builder leaves about 195 ps of register skew at SS
+  against 50 ps and an insertion delay of about 700 ps against 500 ps
+  (runs/top_clock_balance.rst). A trunk designed from the floorplan is next.
+- Top congestion: the placement's estimate reads 740 in the spine over the
+  reorder queues (run top-21), and the routed top-13 has 9,407 router
+  violations and 473 LVS shorts.
+- Top hold, slew and IR drop on a routed layout with the new RTL, grid and
+  tree: not yet built.
+- Partition: setup -60.4 ps and hold -16.1 ps after routing; two repair
+  rounds on the routed layout lost setup on rerouted nets (runs
+  cluster_closure.rst). The SRAM clock lead of 30 to 50 ps cannot hold at
+  every corner with the tree's delay scaling by 0.6 from SS to FF.
+- Physical ECO: the scripted stage on run top-13 added 943 cells against
+  the 250 allowed, because synthesis folds the commit term into each
+  register's next state (runs/eco_physical.rst).
+- A reorder queue reads nothing after a stall of the word path until its
+  partition has spent its credits, up to 64 cycles (doc/design_review.rst,
+  case 22).
+- At 3 lanes the top's line rate is 50, not in proportion (runs/lanes.rst).
+- Four mutants survive at the top (runs/bench_mutants.rst).
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each one
 that decided something.
@@ -166,16 +177,9 @@ The following targets were added for it.
 | `floorplan-cases` | the floorplan check on the top's placed database with the cases of `tests/cases/floorplan`, where only the commit loop's region may fail |
 
 The floorplan check holds the commit loop's region at the top to at most
-50% of its free area (standard-cell area inside the region over the row
-area left by macros and blockages), since the ECO places its cells there.
-`COMMIT_REGION_LIMIT` and `COMMIT_REGION_BOX` (x0 y0 x1 y1 in um) override
-the limit and the region for a case. Another revision of the top plugs into
-the commit trace with one more `$(call commit_trace,...)` line in the
-Makefile, naming its design description, netlists, runs and, where its
-registers differ, a table of them (`--registers`). On run top-13 the region
-is 42.3% full after placement and after routing, and the commit traces of
-the routed netlists match the model and the RTL in both runs (the
-Verilator build takes 41 minutes on 2 threads, each run under 10 s).
+50% of its free area, since the ECO places its cells there (42.3% on run
+top-13). The commit trace of the routed netlists matched the model and the
+RTL on run top-13 (runs/signoff_time.rst).
 
 ## Layout of the repository
 
