@@ -1023,10 +1023,17 @@ synthesis removes because nothing reads it. ABC restructures the loop's
 6,000 cells anew for each revision, so the mapped totals differ by more than
 the change and in the other direction, and do not measure it. The count
 covers ``so_commit`` alone. The decoder's load term of section 11.5 is not in
-it, and the change has not been measured on a flat synthesis of the top. In
-the routed top the commit net, which drives about 340 loads through one buffer
-tree, becomes five nets, which share those loads. The physical ECO splits that
-tree, and its buffers count among the added or resized cells.
+it, and the change has not been measured on a flat synthesis of the top.
+
+The plan was that the routed top's commit net, with about 340 loads through
+one buffer tree, would become five nets that share those loads. The routed
+top has no such net: the flow's synthesis runs ABC after Yosys's own
+passes, which folds the commit term into the next-state logic of each of the
+151 registers that it reaches. The first trial of the scripted ECO on run
+top-13 (run eco-1) therefore copied each changed register's new logic and
+added 943 cells, against the specification's 250 added or resized
+(runs/eco_physical.rst). A patch of one multiplexer per endpoint with one
+shared select term per buffer has not been tried.
 
 12 Verification and measurement
 ===============================

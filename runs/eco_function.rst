@@ -15,7 +15,7 @@ stays frozen and make still rebuilds the base revision.
 ``designs/tropea_so_eco.json`` and ``signoff/tropea_so_eco.toml`` describe the
 patched copy to ``signoff`` with the top's limits (``make bench-tropea_so_eco``,
 ``make mutants-tropea_so_eco``). The reference model gives both revisions, the
-base revision by default. The physical ECO of the routed top is not started,
+base revision by default. The physical ECO of the routed top is recorded in runs/eco_physical.rst,
 so the ECO's configuration has no database, ``[frozen]`` table or layout
 figure yet.
 
