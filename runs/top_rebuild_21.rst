@@ -32,8 +32,20 @@ congestion estimate (overflow)  499           failed        740
 
 (a) routed. The flow mode leaves scan_en free, so its worst paths are scan
 shift paths from the partitions' lock-up latches (half a cycle at the
-functional clock); the three worst of run top-21 are of that kind. The
-functional-mode slack with scan_en at 0 was not read on this run.
+functional clock); the three worst of run top-21 are of that kind.
+
+The functional mode (scan_en at 0, ideal clock, placement parasitics, SS),
+read by a separate OpenROAD session as for run top-18, still reports setup
+checks on scan inputs, the worst four of them negative (-101.5 to -33.1 ps).
+Apart from those, every endpoint meets setup, with no margin::
+
+    u_axi_wr/out_line[29]$_DFFE_PP_/D                         1.42 (MET)
+    u_commit/remain_q[1][16]$_DFFE_PP_/D                      1.51 (MET)
+    u_reorder/g_queue[1].u_queue/g_meta[2].u_meta_gate/u_icg/ENA  2.15 (MET)
+
+The target of the logic-depth work, about 45 ps of margin for the gap
+between placement and routed sign-off, is therefore not reached. The commit
+loop's ``remain_q`` now stands among the worst paths.
 
 The congestion estimate of run top-18 had failed with::
 
