@@ -81,7 +81,14 @@ if {(![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)) && $grt_repai
   if {[info exists ::env(SETUP_REPAIR_PASSES)] && $::env(SETUP_REPAIR_PASSES) ne ""} {
     set setup_passes [list -max_passes $::env(SETUP_REPAIR_PASSES)]
   }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  # GRT_SETUP_MARGIN, where a level sets it, stands for the setup that the
+  # detailed route and sign-off extraction take from the global route's
+  # estimate; without it the placement's margin applies.
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  if {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(GRT_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $setup_margin \
     -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization {*}$setup_passes
 
   set before [llength [$block getInsts]]

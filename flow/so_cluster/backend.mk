@@ -36,6 +36,12 @@ export HOLD_BUFFER_PERCENT  = 20
 # at 0.20 on M2 and M4, and routed clean with M4 at 0.10.
 export GRT_LAYER_ADJUSTMENTS     = {M2 0.20} {M4 0.10}
 export GRT_OVERFLOW_LIMIT        = 50
+
+# Setup repair on the global route's parasitics aims this far above met.
+# On run cluster-18 the global route read -29.7 ps at SS after its repair
+# and sign-off's extraction of the routed layout -60.4 ps, a gap of 30.7 ps
+# (runs/cluster_closure.rst).
+export GRT_SETUP_MARGIN          = 30
 export DETAILED_ROUTE_ITERATIONS = 64
 
 
