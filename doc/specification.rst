@@ -575,10 +575,12 @@ about 480 ps). The compares are short, because ``P[6]`` is at most
 6 x 2,044 = 12,264 bytes, so only the low 14 bits of ``R`` are compared and
 the rest are ORed.
 
-The loop's cells stay in a region of about 45 x 20 um (section 7.2). The
-working state is about 670 flip-flops and 1,700 gates, about 330 um² by
-estimate, so the region is about 37% filled, under its 50% bound, and leaves
-room for the ECO.
+The loop's cells stay in a region of 114 x 20 um (section 7.2). The plan
+estimated its working state at about 670 flip-flops and 1,700 gates, or
+about 330 um², which would have needed 45 x 20 um. The synthesised loop is
+about 910 um², and the region is sized for 40% of that before repair. It
+was 42.3% filled on run top-13, under its 50% bound, which leaves room for
+the ECO.
 
 6.4 Load cycle and timing
 -------------------------
