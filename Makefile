@@ -207,6 +207,79 @@ build/tropea_so/10_final.v build/tropea_so/10_final.spef build/tropea_so/10_fina
 top-views: $(TOP_VIEWS) $(foreach kind,v spef sdc gds,$(TOP_VIEW_DIR)/tropea_so.$(kind))
 views: cluster-views top-views
 
+# ECO revision's top, from the final stage on its own build folder
+ECO_VIEW_DIR = $(ECO_BUILD)/views
+ECO_VIEWS    = $(ECO_VIEW_DIR)/tropea_so.lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/tropea_so_$(corner).lib)
+
+$(ECO_VIEWS) &: $(ECO_BUILD)/10_final.odb flow/scripts/abstract.tcl
+	for corner in slow typical fast; do
+	  VIEW_CORNER=$$corner VIEW_STAGE=10_final $(call eco_openroad,flow/scripts/abstract.tcl,views_$$corner)
+	done
+
+$(ECO_VIEW_DIR)/tropea_so.%: $(ECO_BUILD)/10_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/10_final.v $(ECO_BUILD)/10_final.spef $(ECO_BUILD)/10_final.sdc: $(ECO_BUILD)/10_final.odb
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS) $(foreach kind,v spef sdc gds,$(ECO_VIEW_DIR)/tropea_so.$(kind))
+
+# Constraints of each mode, one mode a session. The final stage writes only
+# the flow's own mode, which leaves scan_en free.
+VIEW_MODES       = func shift
+CLUSTER_MODE_SDC = $(foreach mode,$(VIEW_MODES),$(CLUSTER_VIEW_DIR)/so_cluster_$(mode).sdc)
+TOP_MODE_SDC     = $(foreach mode,$(VIEW_MODES),$(TOP_VIEW_DIR)/tropea_so_$(mode).sdc)
+ECO_MODE_SDC     = $(foreach mode,$(VIEW_MODES),$(ECO_VIEW_DIR)/tropea_so_$(mode).sdc)
+
+$(CLUSTER_MODE_SDC) &: build/so_cluster/10_final.odb flow/scripts/mode_sdc.tcl flow/constraints/so_cluster.sdc
+	for mode in $(VIEW_MODES); do
+	  SIGNOFF_MODE=$$mode VIEW_STAGE=10_final $(call openroad,so_cluster,flow/scripts/mode_sdc.tcl,sdc_$$mode)
+	done
+
+$(TOP_MODE_SDC) &: build/tropea_so/10_final.odb $(CLUSTER_VIEWS) flow/scripts/mode_sdc.tcl flow/constraints/tropea_so.sdc
+	for mode in $(VIEW_MODES); do
+	  SIGNOFF_MODE=$$mode VIEW_STAGE=10_final $(call openroad,tropea_so,flow/scripts/mode_sdc.tcl,sdc_$$mode)
+	done
+
+$(ECO_MODE_SDC) &: $(ECO_BUILD)/10_final.odb $(CLUSTER_VIEWS) flow/scripts/mode_sdc.tcl flow/constraints/tropea_so.sdc
+	for mode in $(VIEW_MODES); do
+	  SIGNOFF_MODE=$$mode VIEW_STAGE=10_final $(call eco_openroad,flow/scripts/mode_sdc.tcl,sdc_$$mode)
+	done
+
+# -----------------------------------------------------------------------------
+# Hand-off of both revisions: the top's views with the partition's beside
+# them, one folder a revision
+# -----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one model, and OpenRCX refuses a second
+# corner on the same model (RCX-0433), so each corner's SPEF is the final
+# stage's one extraction under that corner's name. The partitions are frozen
+# by the ECO, so both folders get the same partition views.
+HANDOFF_DIR = build/handoff
+
+.PHONY: handoff
+handoff: cluster-views top-views eco-views $(CLUSTER_MODE_SDC) $(TOP_MODE_SDC) $(ECO_MODE_SDC)
+	rm -rf $(HANDOFF_DIR)
+	for revision in base eco; do
+	  folder=$(HANDOFF_DIR)/$$revision
+	  top=$(TOP_VIEW_DIR)
+	  test $$revision = base || top=$(ECO_VIEW_DIR)
+	  mkdir -p $$folder
+	  for level in tropea_so:$$top so_cluster:$(CLUSTER_VIEW_DIR); do
+	    design=$${level%%:*}
+	    views=$${level#*:}
+	    cp $$views/$$design.gds $$views/$$design.lef $$views/$$design.v $$folder/
+	    for corner in slow typical fast; do
+	      cp $$views/$${design}_$$corner.lib $$folder/
+	      cp $$views/$$design.spef $$folder/$${design}_$$corner.spef
+	    done
+	    for mode in $(VIEW_MODES); do
+	      cp $$views/$${design}_$$mode.sdc $$folder/
+	    done
+	  done
+	done
+
 # -----------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the command and the own scripts
 # -----------------------------------------------------------------------------
