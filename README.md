@@ -58,6 +58,8 @@ that make still rebuilds the base. Its bench passes all 12 runs on the
 patched RTL, and its physical ECO is a scripted stage on the base top's
 routed database (runs/eco_physical.rst).
 
+Chip integration and the hand-off views of both revisions (`make handoff`) are described in doc/integration.rst.
+
 ## Targets and measured results
 
 The table below gives each target of the specification against the latest
