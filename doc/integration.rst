@@ -129,9 +129,8 @@ costs few hold buffers. On run top-13 that window is not yet met (section 9).
 -------------
 
 The partition's views are delivered beside the top's, and their constraints
-use the budgets listed in the table below. They are the values of the
-partition's constraints and sign-off configuration. The Tropea-SO
-specification, section 3.2, still gives the earlier 380 ps and 545 ps.
+use the budgets listed in the table below (Tropea-SO specification,
+section 3.2).
 
 =========================================== ====== ============ ============
 Ports                                       Edge   Input delay  Output delay

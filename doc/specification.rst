@@ -244,18 +244,21 @@ top's budgets and the floorplan, and are listed in the table below.
 =========================================== ====== ============ ============
 Ports                                       Edge   Input delay  Output delay
 =========================================== ====== ============ ============
-``att_``                                    north  380 ps       380 ps
-``cfg_``, ``out_credit``, ``rst_n``         south  545 ps       none
-``out_``                                    south  none         545 ps
-``scan_en``, ``scan_in``, ``scan_out``      south  40% (364 ps) 40% (364 ps)
+``att_``                                    north  390 ps       390 ps
+``cfg_``, ``out_credit``                    south  680 ps       none
+``out_``                                    south  none         680 ps
+``rst_n`` and the scan ports                south  40% (364 ps) 40% (364 ps)
 =========================================== ====== ============ ============
 
-The ``att_`` pins stand at most 5 um inside the die edge, so their budget is
-the top's 360 ps plus 20 ps for that wire and a pin buffer. The spine-side
-ports are split at 60% of the period. The top's register, placed in the spine
-strip next to the partition, gets 545 ps for its clock-to-output and at most
-about 150 um of wire. The partition keeps 909 - 27 - 545 = 337 ps for the
-register beside its pin.
+The ``att_`` pins stand at most 5 um inside the die edge. The top's 360 ps
+reaches them through the top's input buffer and at most 10 um of wire, about
+20 ps at SS, and 10 ps of margin gives 390 ps. The partition keeps 492 ps
+for the climb over the banks to the band below. The spine-side ports are
+registered on both sides, apart from the reset gating of ``out_valid``. The
+top's register, its wire along the spine and any repeaters take 680 ps, and
+the partition keeps 909 - 680 - 27 = 202 ps for the setup or
+clock-to-output of the register beside its pin, one gate and a port
+buffer.
 
 4 Partition ``so_cluster``
 ==========================
