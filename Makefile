@@ -83,7 +83,7 @@ eco-size: eco-rtl
 	  test $$revision = base || source=$(ECO_SRC)/rtl/top
 	  yosys -q -l build/eco/size/so_commit_$$revision.log -p "
 	    $(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);)
-	    read_slang $$source/so_commit.sv $$source/so_commit_counter.sv rtl/common/so_clock_gate.sv --top so_commit
+	    read_slang $$source/so_commit.sv $$source/so_commit_counter.sv $$source/so_commit_bit.sv rtl/common/so_clock_gate.sv --top so_commit
 	    synth -top so_commit -flatten -noabc
 	    opt_clean
 	    tee -q -o build/eco/size/so_commit_$${revision}_gates.txt stat

@@ -20,6 +20,7 @@
     "rtl/top/so_combine_buffer.sv",
     "rtl/top/so_commit.sv",
     "rtl/top/so_commit_counter.sv",
+    "rtl/top/so_commit_bit.sv",
     "rtl/top/so_line_store.sv",
     "rtl/top/so_pos_pipe.sv",
     "rtl/top/so_reorder.sv",

@@ -20,6 +20,7 @@
     "build/eco/src/rtl/top/so_combine_buffer.sv",
     "build/eco/src/rtl/top/so_commit.sv",
     "build/eco/src/rtl/top/so_commit_counter.sv",
+    "build/eco/src/rtl/top/so_commit_bit.sv",
     "build/eco/src/rtl/top/so_line_store.sv",
     "build/eco/src/rtl/top/so_pos_pipe.sv",
     "build/eco/src/rtl/top/so_reorder.sv",

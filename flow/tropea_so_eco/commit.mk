@@ -13,6 +13,7 @@ ECO_SOURCE ?= build/eco/src/rtl
 export VERILOG_FILES = $(ECO_SOURCE)/common/so_pkg.sv \
                        $(ECO_SOURCE)/common/so_clock_gate.sv \
                        $(ECO_SOURCE)/top/so_commit_counter.sv \
+                       $(ECO_SOURCE)/top/so_commit_bit.sv \
                        $(ECO_SOURCE)/top/so_commit.sv
 export SDC_FILE      = flow/tropea_so_eco/commit.sdc
 

@@ -164,6 +164,9 @@ module so_commit (
   logic        halt_q;
   logic [3:1]  vertex_select;
   logic [3:0]  buffer_ok;
+  // Kept as a net, which the halt and the counter of primitives written read
+  // in either revision.
+  (* keep *)
   logic        commit_all;
   logic [3:0]  commit_bits;
   logic [3:0]  active_q;
@@ -179,7 +182,17 @@ module so_commit (
 
   // Combine term. Every buffer takes the same commit bit in this revision.
   assign commit_all  = !halt_q & (&buffer_ok);
-  assign commit_bits = {4{commit_all}};
+
+  // Each buffer's commit bit is driven by a cell of its own, so that the
+  // netlist keeps one net per buffer for a later change of the combine term.
+  // Its own fit term is already in commit_all, so the AND changes nothing.
+  for (genvar b = 0; b < 4; b++) begin : g_commit_bit
+    so_commit_bit u_commit_bit (
+      .fit        (buffer_ok[b]),
+      .commit     (commit_all),
+      .commit_bit (commit_bits[b])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
