@@ -174,6 +174,7 @@ class Circuit:
                 else:
                     self.loads[net].append((name, pin))
         self.sources = sources
+        self.substitute = False
         self.values = {}
         self.compiled = {}
 
@@ -225,6 +226,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--same", nargs="*", default=[], help="TOP_NET=PORT for nets that the flat netlist merged")
+    parser.add_argument("--kept", nargs="*", default=[], help="module nets that both netlists keep by name")
     args = parser.parse_args()
 
     functions = read_functions(args.liberty)
@@ -272,6 +274,8 @@ def main():
     # Base sources: register outputs, module inputs (named top signals) and
     # constants; buffers and gates outside the instance pass through
     def base_source(net, circuit):
+        if circuit.substitute and net in kept_base:
+            return new_circuit.value(kept_base[net])
         if net not in circuit.driver:
             return variable(("net", net))
         instance, pin = circuit.driver[net]
@@ -325,7 +329,8 @@ def main():
         instance, pin = circuit.driver[net]
         cell, pins = circuit.instances[instance]
         if is_register(cell):
-            state = variable(("reg", same_register.get(register_name(instance), register_name(instance))))
+            name = register_name(instance)
+            state = variable(("reg", new_same.get(name, same_register.get(name, name))))
             return ~state if pin == "QN" else state
         if cell.startswith("TIELO"):
             return 0
@@ -336,8 +341,27 @@ def main():
         return None
 
     same_register = {}
+    new_same = {}
     base_circuit = Circuit(base, functions, base_source)
     new_circuit = Circuit(new, functions, new_source)
+
+    # Kept nets stand in both netlists under the module's own name. The base
+    # is simulated with the new values on them, as it will run once their
+    # loads are moved to the new drivers, and the plain base beside it.
+    kept_base = {}
+    for local in sorted(set(new_circuit.driver) | set(aliases)):
+        if any(local == name or local.startswith(name + "[") for name in args.kept):
+            if prefix + local in base_circuit.driver:
+                source = local
+                while source in aliases:
+                    source = aliases[source]
+                kept_base[prefix + local] = source
+    missing_kept = [name for name in args.kept
+                    if not any(net == prefix + name or net.startswith(prefix + name + "[") for net in kept_base)]
+    if missing_kept:
+        sys.exit(f"kept nets missing from a netlist: {' '.join(missing_kept)}")
+    base_circuit.substitute = True
+    plain_circuit = Circuit(base, functions, base_source)
 
     # Registers that synthesis merged or that repair cloned differently in
     # the two netlists are matched by their next state.
@@ -368,6 +392,73 @@ def main():
     print("registers matched by next state:", same_register)
     base_circuit.values.clear()
     new_circuit.values.clear()
+    plain_circuit.values.clear()
+
+    # Synthesis names the registers of a merged array differently from run
+    # to run, so a name can stand for another register in each netlist. A
+    # register whose next state also holds its own value is matched with its
+    # own output as one shared variable, in rounds, because one pair found
+    # can let the registers behind it match.
+    def register_pins(instances, strip):
+        found = {}
+        for name, (cell, pins) in instances.items():
+            if is_register(cell) and (not strip or name.startswith(prefix)):
+                found[register_name(name[len(prefix):] if strip else name)] = pins
+        return found
+    base_pins = register_pins(base, True)
+    new_pins = register_pins(new, False)
+    own = variable(("own",))
+
+    def own_next(circuit, pins):
+        saved = circuit.values
+        circuit.values = {}
+        for pin, value in (("Q", own), ("QN", ~own & MASK)):
+            if pin in pins:
+                circuit.values[pins[pin]] = value
+        try:
+            return circuit.value(pins["D"])
+        finally:
+            circuit.values = saved
+
+    def unpaired(name):
+        return new_same.get(name, "new ").startswith("new ")
+
+    for _ in range(4):
+        taken = set(new_same.values())
+        base_open = [name for name in sorted(base_pins)
+                     if name not in same_register and name not in taken and
+                     (name not in new_pins or name in new_same or
+                      base_circuit.value(base_pins[name]["D"]) != new_circuit.value(new_pins[name]["D"]))]
+        new_open = [name for name in sorted(new_pins)
+                    if name not in same_register and unpaired(name) and
+                    (name not in base_pins or name in new_same or name in base_open)]
+        signatures = collections.defaultdict(list)
+        for name in new_open:
+            signatures[own_next(new_circuit, new_pins[name])].append(name)
+        # Registers with one signature hold equal values from reset on, so a
+        # group of them pairs in name order when both sides have as many.
+        base_groups = collections.defaultdict(list)
+        for name in base_open:
+            base_groups[own_next(base_circuit, base_pins[name])].append(name)
+        found = {}
+        for signature, names in base_groups.items():
+            match = signatures.get(signature, [])
+            if len(match) == len(names):
+                for new_name, base_name in zip(match, names):
+                    if new_name != base_name:
+                        found[new_name] = base_name
+        if not found:
+            break
+        new_same.update(found)
+        # A new register that lost its base namesake gets a variable of its own
+        for name in set(found.values()):
+            if name in new_pins and unpaired(name):
+                new_same[name] = "new " + name
+        base_circuit.values.clear()
+        new_circuit.values.clear()
+        plain_circuit.values.clear()
+    print("registers matched with their own value shared:", len([name for name, value in new_same.items()
+                                                               if not value.startswith("new ")]))
 
     # Endpoints: register D, clock gate enables, module outputs
     def endpoints(instances, strip):
@@ -386,21 +477,27 @@ def main():
 
     base_ends = endpoints(base, True)
     new_ends = endpoints(new, False)
+    def base_key(key):
+        if key[0] != "reg" or key[1] not in new_same:
+            return key
+        name = new_same[key[1]]
+        return None if name.startswith("new ") else ("reg", name)
+
     # An endpoint whose new cone reaches a register that the base lacks has
     # changed, even where the vectors never show it: wide carries differ
     # too rarely.
     new_only = {register_name(name) for name, (cell, pins) in new.items()
                 if is_register(cell) and register_name(name) not in same_register
-                and ("reg", register_name(name)) not in base_ends}
+                and base_key(("reg", register_name(name))) not in base_ends}
 
-    def reaches_new_register(net):
+    def reaches_new_register(net, stop=frozenset()):
         seen = set()
         stack = [net]
         while stack:
             current = stack.pop()
             while current in aliases:
                 current = aliases[current]
-            if current in seen or current not in new_circuit.driver:
+            if current in seen or current in stop or current not in new_circuit.driver:
                 continue
             seen.add(current)
             instance, pin = new_circuit.driver[current]
@@ -414,30 +511,57 @@ def main():
             stack.extend(value for name, value in pins.items() if name not in OUTPUTS)
         return False
 
+    # A kept net has changed where its value differs or its new cone reaches
+    # the new register. Endpoints behind it are judged with its new value.
+    kept_local = frozenset(kept_base.values())
+    changed_kept = []
+    for net, local in sorted(kept_base.items()):
+        if plain_circuit.value(net) != new_circuit.value(local) or reaches_new_register(local):
+            changed_kept.append((net, local))
+    print("kept nets changed:", " ".join(local for _, local in changed_kept) or "none")
+
     changed = []
     added = []
     for key, end in sorted(new_ends.items()):
         ends = end if isinstance(end, list) else [end]
         new_value = new_circuit.value(ends[0][2])
-        if key not in base_ends:
+        partner_key = base_key(key)
+        if partner_key not in base_ends:
             added.append((key, ends[0]))
             continue
-        base_list = base_ends[key] if isinstance(base_ends[key], list) else [base_ends[key]]
-        structural = reaches_new_register(ends[0][2])
+        base_list = base_ends[partner_key] if isinstance(base_ends[partner_key], list) else [base_ends[partner_key]]
+        structural = reaches_new_register(ends[0][2], kept_local)
         for base_end in base_list:
             if structural or base_circuit.value(base_end[2]) != new_value:
                 changed.append((key, base_end, ends[0]))
     groups = collections.Counter(re.sub(r"\[\d+\]", "[]", key[1]) for key, _, _ in changed)
     print("changed endpoints:", dict(groups))
-    missing = sorted(key for key in set(base_ends) - set(new_ends) if key[1] not in same_register)
+    missing = sorted(key for key in set(base_ends) - {base_key(key) for key in new_ends}
+                     if key[1] not in same_register)
     print(f"endpoints: {len(new_ends)} new, {len(base_ends)} base, {len(changed)} changed, "
           f"{len(added)} added, {len(missing)} only in the base")
     for key in missing:
         print(f"  only in the base: {key}")
 
-    # Base nets by value, the root of each buffer tree first
+    # Base nets by value, the root of each buffer tree first. A changed kept
+    # net and every net behind it take their new values only through the
+    # patch, so no new gate may read them.
+    behind_kept = set()
+    stack = [net for net, _ in changed_kept]
+    while stack:
+        net = stack.pop()
+        if net in behind_kept:
+            continue
+        behind_kept.add(net)
+        for instance, pin in base_circuit.loads.get(net, []):
+            cell, pins = base[instance]
+            if is_register(cell) or cell.startswith("ICG"):
+                continue
+            stack.extend(value for name, value in pins.items() if name in OUTPUTS)
     by_value = {}
     for net in list(base_circuit.driver):
+        if net in behind_kept:
+            continue
         instance, pin = base_circuit.driver[net]
         cell = base[instance][0]
         if not instance.startswith(prefix) and not is_register(cell):
@@ -502,6 +626,12 @@ def main():
     for key, base_end, new_end in changed:
         rewired.append((base_end[0], base_end[1], resolve(new_end[2]), base_end[2]))
 
+    # Every load of a changed kept net moves to its new driver
+    for net, local in changed_kept:
+        driver = resolve(local)
+        for instance, pin in sorted(base_circuit.loads.get(net, [])):
+            rewired.append((instance, pin, driver, net))
+
     for key, new_end in added:
         if key[0] == "reg":
             resolve(new_circuit.instances[new_end[0]][1].get("QN") or new_circuit.instances[new_end[0]][1]["Q"])
@@ -532,6 +662,9 @@ def main():
                 loads[value].discard((instance, name))
                 queue.append(value)
 
+    # A removed cell keeps its pins as they were
+    rewired = [entry for entry in rewired if entry[0] not in removed]
+
     with open(args.out, "w") as handle:
         for name, master, kind in cells:
             handle.write(f"cell {name} {master} {kind}\n")
@@ -544,6 +677,8 @@ def main():
     print(f"patch: {len(cells)} cells added, {len(rewired)} pins rewired, {len(removed)} cells removed")
     for key, base_end, new_end in changed:
         print(f"  changed {key[0]} {key[1]} at {base_end[0]}/{base_end[1]}")
+    for net, local in changed_kept:
+        print(f"  changed kept net {local}: {len(base_circuit.loads.get(net, []))} loads moved")
     for key, new_end in added:
         print(f"  added {key[0]} {key[1]}")
 
