@@ -157,3 +157,179 @@ base top was (``make eco-synth-top``, 13 minutes on one thread). The new
 logic's timing (``make eco-timing``, flow/scripts/eco_timing.tcl) was not
 run for the same reason. Nothing was done about slew or load on the new
 nets: the patch adds no buffers, and ``repair_design`` was not run on it.
+
+======================================================
+Run eco-2: the commit term kept as nets in the base
+======================================================
+
+Run eco-2 changes the base revision's commit loop so that its netlist keeps
+the combine term as nets, and measures what the ECO's patch then becomes.
+No routed top with the change exists yet. The patch generator was therefore
+run against the top's synthesis netlist in place of a routed one, and the
+loop's timing was taken on the commit loop synthesised alone.
+
+1. The change
+=============
+
+``commit_all`` carries a ``keep`` attribute, and each buffer's commit bit is
+the output of its own ``so_commit_bit``, an AND of that buffer's fit term and
+``commit_all``. The AND changes nothing in the base revision, because
+``commit_all`` already contains every fit term. The flow keeps every module
+as a level of hierarchy (``SYNTH_HIERARCHICAL``, ``SYNTH_MINIMUM_KEEP_SIZE``
+of 0), and ABC maps each module alone, so the AND stays one cell whose net
+carries exactly one buffer's loads. The ECO patch now sets each commit bit
+cell's shared input to ``mode_independent_q | commit_all``, which selects the
+buffer's own fit term in independent mode and is the same function as
+before.
+
+What synthesis keeps was read from the commit loop synthesised alone with
+the top's settings (flow/tropea_so_eco/commit.mk, one thread, about 80 s a
+trial). The trials are listed in the table below.
+
+========================= =============================================================
+RTL form                  What the netlist keeps
+========================= =============================================================
+``keep`` on three nets    ``buffer_ok``, ``commit_all`` and ``commit_bits`` kept:
+                          ``commit_all`` has 6 loads and the commit bits are four BUFx2
+                          without a load. ABC still maps 110 ``remain_q``, 12 ``fit_q``
+                          and 4 ``fifo_we_q`` bits from the logic behind ``commit_all``
+``keep`` on an enable     a kept per-buffer enable (accept, commit bit and active):
+                          four nets of 9 loads each, but ``commit_all`` still reaches
+                          110 ``remain_q`` bits around them
+``keep`` on an AND        each kept commit bit is ``commit_all & buffer_ok[b]``: one
+                          AND5 per bit, which ABC merges, so that only
+                          ``commit_bits[2]`` has loads
+``so_commit_bit``         chosen: ``commit_all`` (AND5x1) and one AND2x4 per commit
+                          bit. Each bit reaches only its own buffer's 30 ``remain_q``,
+                          3 ``fit_q`` and 4 ``fifo_we_q`` bits
+========================= =============================================================
+
+Yosys hands a kept wire to ABC as an output. ABC then builds the net, but
+its readers may still be mapped from the logic behind it, so only a module
+boundary keeps the loads on the net. The top's synthesis (``make
+build/tropea_so/1_synth.v``, ``FLOW_CORES=2``, 3 minutes) holds the same
+nets::
+
+    u_commit/commit_all       AND5x1_ASAP7_75t_L  6 loads: 4 commit bit cells, halt_q, u_written clock gate
+    u_commit/commit_bits[b]   AND2x4_ASAP7_75t_L  2 loads, reaching remain_q 30, fit_q 3, fifo_we_q 4 of buffer b
+
+OpenROAD flattens the hierarchy with the parent's net names
+(``commit_bits\[0\]``), as a link of the synthesised commit loop showed.
+
+2. The patch
+============
+
+``flow/scripts/eco_patch.py`` takes the kept nets (``ECO_KEPT_NETS``). It
+simulates the base with the new values on them, moves every load of a
+changed one to a copy of its new cone and judges the endpoints behind them
+with those values. A second change was needed: the two synthesis runs name
+the registers of merged arrays differently (the top's ``limit_q[2]`` is
+``limit_q[0][32..63]`` in the ECO's commit loop). Registers are therefore
+also matched by their next state with their own output as a shared
+variable. The generator's figures are given in the table below. Every row
+except run eco-1's ran on the top's synthesis netlist, flattened by script
+with eco_patch.py's own reader, against the ECO's commit loop synthesised
+alone (``make build/tropea_so_eco/1_synth.v``).
+
+=========================== ============== ========= ======= ========= =======
+Base netlist                Generator      Changed   Cells   Pins      Cells
+                                           endpoints added   rewired   removed
+=========================== ============== ========= ======= ========= =======
+run top-13 routed (eco-1)   before         151       943     151       1,365
+present base, synthesis     before         149       1,003   149       1,272
+changed base, synthesis     before         280       1,621   280       2,041
+changed base, synthesis     new, no kept   149       869     149       1,442
+changed base, synthesis     new, kept      1         17      10        7
+=========================== ============== ========= ======= ========= =======
+
+On the present base the new generator writes the same patch as before, byte
+for byte. The 17 cells of the last row are the mode register with four
+gates for its load, two gates for the new ``commit_all``, five for the
+commit bits (``mode_independent_q | commit_all`` and four AND2x4), and five
+for ``halt_q``. The base maps the halt's next state, in a decision, as
+``!commit_all``, which holds only while ``commit_all`` implies a clear halt.
+In independent mode ``commit_all`` can be 1 with the halt set, so the
+halt's new cone is copied. The generator's own lines::
+
+    kept nets changed: commit_all commit_bits[0] commit_bits[1] commit_bits[2] commit_bits[3]
+    changed endpoints: {'halt_q': 1}
+    patch: 17 cells added, 10 pins rewired, 7 cells removed
+
+The patch was applied to the flat base by script and the generator run
+again with another seed: it found no endpoint changed and added no cell. A
+copy with one commit bit's rewire left out showed 22 changed endpoints.
+
+3. Cost in the base
+===================
+
+The commit loop was synthesised alone with commit.mk in both revisions of
+the RTL and timed with OpenSTA at SS (LVT, RVT and SLVT libraries), ideal
+clock and no wires, at the top's period of 909 ps with 27 ps of setup
+uncertainty and the top's 5% late derate. Inputs arrive at 0 ps behind a
+BUFx2, so the descriptor's paths are included. The figures are given in the
+table below.
+
+======================================== ============ ============ =========
+Figure                                   Present base Changed base Change
+======================================== ============ ============ =========
+from ``fit_q``, ``active_q``, ``halt_q`` 497.0 ps     510.8 ps     +13.8 ps
+from ``desc_valid``, ``desc_nvert``      468.0 ps     543.4 ps     +75.4 ps
+commit loop, worst of the two            497.0 ps     543.4 ps     +46.4 ps
+worst register to register, any path     562.0 ps     556.4 ps     -5.6 ps
+cells of ``so_commit``                   6,626        6,817        +191
+area of ``so_commit``                    887.4 um2    906.4 um2    +19.0 um2
+cells of ``u_commit``, top synthesis     6,720        6,889        +169
+======================================== ============ ============ =========
+
+The commit bit cell adds one AND2x4 (30.7 ps) to the loop. ABC also maps
+the next-state logic behind it without knowing that the commit bits arrive
+late, since they come from another module, and places them eight cells
+ahead of the flip-flop. The descriptor's worst path passes four buffers
+that ABC built on ``desc_nvert[1]`` (143.0 ps, against 31.3 ps on the
+present base). These figures move by as much from one ABC result to the
+next: the ``keep`` attributes alone, without the module, gave 450.1 ps
+(-46.9 ps). In the top's synthesis ``u_reorder`` and ``u_combine`` also
+differ (+1,144 and +213 cells) with unchanged RTL, so the top's total does
+not measure the change.
+
+By this measure the change costs more than about 10 ps in the commit loop.
+Run top-21 met setup after placement with 1.5 ps on
+``u_commit/remain_q[1][16]``, so the loop will probably fail there unless
+repair recovers the difference.
+
+4. Proofs and benches
+=====================
+
+``so_commit`` was proved equal to the present base with Yosys
+(``synth -flatten -noabc``, clock gates everted, then ``equiv_make``,
+``equiv_struct``, ``equiv_simple``, ``equiv_induct`` and ``equiv_status
+-assert``): 1,588 signals proven in 126 s. A copy whose commit bit cell ORs
+instead of ANDs fails with the four commit bits unproven. The ECO revision's
+``so_commit`` against that of the previous patch leaves ``active_q[3:0]``
+unproven. Yosys leaves two words of some arrays as unnamed registers
+(``enable_q``, ``limit_q`` and ``stride_set_nonzero_q`` on one side,
+``remain_q`` on the other), and the induction leaves those free. With the
+arrays mapped to registers right after ``proc`` (``proc; flatten;
+memory_map; opt_clean`` ahead of ``synth``), the ECO revision is proven
+equal (1,834 signals, 20 s), the base again (1,833), and the OR copy fails
+again.
+
+``make eco-rtl`` applies both patches with ``--fuzz=0``. ``make
+bench-tropea_so`` and ``make bench-tropea_so_eco`` (``JOBS=2``) pass design,
+bench and coverage, all runs of each, with line and commit rates of 100.
+``make eco-size`` now gives 8,722 generic cells for the base and 8,721 for
+the ECO revision.
+
+5. What was not run
+===================
+
+No top has been placed or routed with the change, so the loop's cost after
+placement and repair is not known. The routed top of run top-13 lacks the
+kept nets, and ``make eco-patch`` on it stops with ``kept nets missing from
+a netlist``. The patch was not applied to a
+database (``make eco-final``), and neither the ECO's timing nor its
+sign-off configuration was run. Repair after synthesis may clone a commit
+bit cell. The generator then moves only the loads on the named net and
+copies the cones behind the clone. Mutants were not run on
+either revision, and sections 11.5 to 11.7 of the specification still
+describe the ECO as a multiplexer on each commit bit.
