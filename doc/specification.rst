@@ -1031,14 +1031,28 @@ covers ``so_commit`` alone. The decoder's load term of section 11.5 is not in
 it, and the change has not been measured on a flat synthesis of the top.
 
 The plan was that the routed top's commit net, with about 340 loads through
-one buffer tree, would become five nets that share those loads. The routed
-top has no such net: the flow's synthesis runs ABC after Yosys's own
-passes, which folds the commit term into the next-state logic of each of the
-151 registers that it reaches. The first trial of the scripted ECO on run
-top-13 (run eco-1) therefore copied each changed register's new logic and
-added 943 cells, against the specification's 250 added or resized
-(runs/eco_physical.rst). A patch of one multiplexer per endpoint with one
-shared select term per buffer has not been tried.
+one buffer tree, would become five nets that share those loads. The top
+built from the frozen RTL has no such net: the flow's synthesis runs ABC
+after Yosys's own passes, which folds the commit term into the next-state
+logic of each of the 151 registers that it reaches. The first trial of the
+scripted ECO on run top-13 (run eco-1) therefore copied each changed
+register's new logic and added 943 cells, against the specification's 250
+added or resized (runs/eco_physical.rst).
+
+The base revision therefore keeps the combine term as nets. ``commit_all``
+is kept, and each buffer's commit bit is the output of a cell of its own
+(``so_commit_bit``, the AND of the buffer's fit term and ``commit_all``,
+which equals ``commit_all``). The flow keeps every module as a level of
+hierarchy, so each commit bit's net carries exactly its buffer's loads. On
+the top's synthesis the patch generator then adds 17 cells: the mode
+register with four gates for its load, two for the new written term, five
+for the commit bits and five for the halt (run eco-2, against the
+synthesised top in place of a routed one). In independent mode each commit
+bit cell takes the OR of the mode register and ``commit_all`` in place of
+``commit_all``. The kept nets cost the base's commit loop about 14 ps from
+its own state and up to 46 ps from the descriptor inputs, by the loop's own
+synthesis timed with an ideal clock and no wires (run eco-2). No top has
+been placed with them yet.
 
 12 Verification and measurement
 ===============================
