@@ -998,11 +998,12 @@ The edit script adds, on the routed base netlist, the cells listed below.
   netlist still holds it as a net. The script finds it by its inputs, the
   held flag, the decoded mode opcode and the flag for no unretired draw.
 * In the commit loop, the mode register on an existing clock leaf and scan
-  chain, the four multiplexers of the commit bits and the written term.
-* The split of the commit net into five nets, one per commit bit, each
-  driving its buffer's offset, fit flags and record write enable, and the
-  written term, which keeps the 32-bit counter of primitives written and the
-  halt's set.
+  chain, the new input of each buffer's commit bit cell (the OR of the mode
+  register and ``commit_all``) and the written term.
+* The loads of the kept nets (section 11.7) move to the new drivers: each
+  commit bit's net still drives its buffer's offset, fit flags and record
+  write enable, and the written term keeps the 32-bit counter of primitives
+  written and the halt's set.
 
 11.7 Size of the change
 -----------------------
