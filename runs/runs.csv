@@ -63,3 +63,4 @@ top-20,tropea_so,7_cts,-221.2,-42124.3,-221.0,,,24036.4,48.3,top_clock_balance.r
 eco-1,tropea_so,9_eco,,,,0,,,,eco_physical.rst
 top-21,tropea_so,6_dpl,-101.5,-242.2,-10.2,740,,23693.7,48.2,top_rebuild_21.rst
 eco-2,tropea_so,1_synth,,,,,,,,eco_physical.rst
+top-22,tropea_so,6_dpl,-13.2,-13.2,0.6,1311,,23749.5,48.2,top_density_22.rst
