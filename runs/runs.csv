@@ -64,3 +64,4 @@ eco-1,tropea_so,9_eco,,,,0,,,,eco_physical.rst
 top-21,tropea_so,6_dpl,-101.5,-242.2,-10.2,740,,23693.7,48.2,top_rebuild_21.rst
 eco-2,tropea_so,1_synth,,,,,,,,eco_physical.rst
 top-22,tropea_so,6_dpl,-13.2,-13.2,0.6,1311,,23749.5,48.2,top_density_22.rst
+top-23,tropea_so,6_dpl,-88.4,-171.5,-30.7,1248,,23721.7,48.2,top_density_22.rst

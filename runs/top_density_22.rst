@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_density_22.rst : trial run top-22, placement density 0.40
+.. top_density_22.rst : trial runs top-22 and top-23, density and congestion
 .. ===========================================================================
 
-=============================================
-Top run 22: placement density 0.40 in place of 0.55
-=============================================
+========================================================
+Runs top-22 and top-23: placement density and congestion
+========================================================
 
 Run top-21's congestion estimate after placement (740, of which 689
 horizontal) lay in the spine between x 130 and 390 um, while the top's cells
@@ -61,12 +61,25 @@ output words.
 2 Outcome
 =========
 
-A lower density lengthens the wires between the SRAM pin channels, the
-partitions' word pins and the logic that serves them, so the columns at the
-channels and at the fence's edges carry more horizontal wire. The density
-stays at 0.55. The congestion is local to the channels and fences and is not
-a shortage of area, so the next attempts act there (the fence's place and
-the channels), not on the density.
+Run top-23 then placed the same RTL (with the kept commit nets of run eco-2
+added) at the committed density of 0.55, on the routed views of run
+cluster-21. Its estimate is 1,248 (1,207 horizontal), nearly that of run
+top-22, with the heaviest windows moved to x 130 and 260 um. The density
+therefore makes little difference, and the rise from run top-21's 740 comes
+with the RTL after commit cc4e13d (the line store's fix, the combiner's
+rewrite for Icarus and the kept commit nets) or with the spread between
+placements, which these two runs cannot tell apart. The estimate of either
+run stands in the spine's southern strip over the reorder queues, as before.
+The density stays at 0.55.
 
-Not run: the tree, the routes and sign-off on this placement; the
-functional-mode setup (scan_en at 0) was not read.
+=============================== ============= ============= =============
+Figure after placement          top-21 (0.55) top-22 (0.40) top-23 (0.55)
+=============================== ============= ============= =============
+RTL                             cc4e13d       5f7b6ec       6f96529
+congestion estimate (overflow)  740           1,311         1,248
+setup, flow mode (ps)           -101.5        -13.2         -88.4
+hold at FF (ps)                 -10.2         +0.6          -30.7
+=============================== ============= ============= =============
+
+Not run: the tree, the routes and sign-off on either placement; the
+functional-mode setup (scan_en at 0) of run top-22 was not read.
