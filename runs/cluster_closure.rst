@@ -181,3 +181,77 @@ around ``u_decl_seq/place4114`` and ``_06510_`` were not traced wire by wire,
 and a round that keeps the touched nets of the worst paths on their first
 route (for example by resizing only) was not tried. Sign-off and the final
 stage were not run on this layout, and the round stays off.
+
+====================================================================
+Runs cluster-21 and cluster-22: the partition rebuilt from synthesis
+====================================================================
+
+Run cluster-21 rebuilt the partition from synthesis on 8 threads at commit
+6346824, with the RTL changes since run cluster-18 (``LANES`` wrap, the
+line store's fix at the top) and one flow change: setup repair on the
+global route's parasitics aims 30 ps above met (``GRT_SETUP_MARGIN``), the
+gap between run cluster-18's global route and its sign-off extraction. It
+took 53 minutes to the views, and its full ``signoff`` run (4 jobs,
+13 minutes) is SIGNOFF OPEN with only slack and electrical open::
+
+    FAIL setup/func/SS   -0.038149 ns, u_decl_seq/cur_nvert_q[1] to
+                         u_decl_seq/g_buffer[1].slot_q[3]; 22 of 12488 endpoints miss
+    FAIL output_setup/func/SS  -0.000863 ns, u_out/out_data[245] to out_data[245]
+    FAIL hold/func/FF    -0.00248 ns, u_intake/bank_write_data[125] to
+                         g_bank[3].u_bank/u_macro/wd_in[125]; 4 of 12488 endpoints miss
+    FAIL slew/func/SS    81 pins over; worst u_decl_seq/_08327_/B 0.4225 ns
+
+Every setup miss after routing (103 in the flow's report) starts at the
+declaration sequencer's ``cur_nvert_q``, through the compare of the vertex
+count with the primitive's length into the issue loop and the slot
+registers. The slew misses are the 39 loads of one repeater net
+(``place3826`` from ``desc_pop``, BUFx5) and a few crossbar gates. The
+stage figures were 43 slew misses at the global route and 81 after the
+detailed route, so repair after the global route's setup and hold repair
+leaves them.
+
+Run cluster-22 (6 threads) added one RTL change for that report: each
+buffer's last-vertex compare is kept in a register, loaded with the
+primitive and on each vertex end, so the issue loop starts at a register
+beside its buffer. The partition and top benches and the partition's
+mutants pass. The ``cur_nvert_q`` paths are gone from the routed report,
+but the run is worse, as listed in the table below.
+
+=============================== =============== ===============
+Figure (flow, SS / FF)          cluster-21      cluster-22
+=============================== =============== ===============
+Setup WNS after the tree        -6.1 ps         -2.2 ps
+Setup WNS at the global route   -10.0 ps        -54.6 ps
+Setup WNS after the route       -38.1 ps        -94.3 ps
+Setup TNS after the route       -499.0 ps       -2,238.6 ps
+Hold WNS at FF after the route  -2.5 ps         -11.6 ps
+Slew violations after the route 81              57
+Router violations               0               0
+=============================== =============== ===============
+
+Its worst path runs from ``u_intake/vertex_start_q`` into ``land_q``. Read
+on the same path at both stages, its launching flip-flop is clocked 83 ps
+after the capturing one already after the tree, because one of the tree's
+fifth-level buffers drives a long net (86.7 ps against 35.4 ps on the
+capturing side), and the skew grows to 98 ps at the global route. Its data
+path doubles on two repeater nets (``place4191``, 17.9 to 32.6 fF, and
+``place3627``) that the second global route takes a longer way::
+
+    8   22.10   36.21   86.67  324.25 ^ clkbuf_5_26__f_clk_regs/Y (7_cts, launch)
+    9   20.97   32.46   35.38 1151.94 ^ clkbuf_5_12__f_clk_regs/Y (7_cts, capture)
+    4   32.55  158.78   62.94  718.62 v u_intake/place4191/Y (8_grt)
+
+Setup repair at the global route had reached +11.5 ps on the first route,
+and hold repair +1.1 ps at FF. A trial of the stage that keeps the first
+route and reroutes only the changed nets (``global_route
+-start_incremental``, with slew repaired again after setup and hold) read
+the same repair and -74.2 ps afterwards, on a path through the same kind of
+long clock branch (``u_intake/bank_busy[2]`` into ``slot_q``). So the loss
+after repair is not the second route alone, and that trial was not
+adopted.
+
+The partition's tree therefore leaves up to 83 ps of skew between branches
+after the tree, which the routed timing then exposes on whichever long path
+crosses them. The RTL change is kept, since the path family it removes is
+real. Run cluster-21 stays the partition's best layout. Not run: sign-off on
+run cluster-22, and any tree change for the partition.

@@ -65,3 +65,5 @@ top-21,tropea_so,6_dpl,-101.5,-242.2,-10.2,740,,23693.7,48.2,top_rebuild_21.rst
 eco-2,tropea_so,1_synth,,,,,,,,eco_physical.rst
 top-22,tropea_so,6_dpl,-13.2,-13.2,0.6,1311,,23749.5,48.2,top_density_22.rst
 top-23,tropea_so,6_dpl,-88.4,-171.5,-30.7,1248,,23721.7,48.2,top_density_22.rst
+cluster-21,so_cluster,10_final,-38.1,-499.0,-2.5,0,0,5198.9,49.3,cluster_closure.rst
+cluster-22,so_cluster,9_drt,-94.3,-2238.6,-11.6,0,0,,49.2,cluster_closure.rst
