@@ -402,6 +402,7 @@ module so_decl_seq
     logic [1:0]            part_sum;
     logic                  vertex_end;
     logic                  last_vertex;
+    logic                  last_vertex_q;
     logic                  stream_end;
     logic                  span_full;
     logic                  span_beyond;
@@ -433,7 +434,7 @@ module so_decl_seq
       entry_done   = entry_fits && entry_room == entry_left;
       take_span    = !entry_mode || (entry_done && entry_last && vertex_fits);
       advance      = take_span ? span : 4'(size);
-      last_vertex  = vertex_q == cur_nvert_q - 2'd1;
+      last_vertex  = last_vertex_q;
       vertex_end   = vertex_fits && (take_span || 4'(entry_room) >= vertex_low);
       stream_end   = vertex_end && last_vertex;
 
@@ -511,6 +512,16 @@ module so_decl_seq
           taken_q <= taken_q + TAKE_BITS'(steps);
           left_q  <= left_q - TAKE_BITS'(steps);
         end
+      end
+    end
+
+    // The compare of the vertex count with the primitive's length is kept
+    // ready in a register, because it heads the issue loop's longest path.
+    always_ff @(posedge clk) begin
+      if (load_prim) begin
+        last_vertex_q <= np_nvert_q[np_rptr_q] == 2'd1;
+      end else if (go[b] && vertex_end) begin
+        last_vertex_q <= vertex_q + 2'd2 == cur_nvert_q;
       end
     end
 
