@@ -67,3 +67,4 @@ top-22,tropea_so,6_dpl,-13.2,-13.2,0.6,1311,,23749.5,48.2,top_density_22.rst
 top-23,tropea_so,6_dpl,-88.4,-171.5,-30.7,1248,,23721.7,48.2,top_density_22.rst
 cluster-21,so_cluster,10_final,-38.1,-499.0,-2.5,0,0,5198.9,49.3,cluster_closure.rst
 cluster-22,so_cluster,9_drt,-94.3,-2238.6,-11.6,0,0,,49.2,cluster_closure.rst
+top-23,tropea_so,8_grt,-208.3,-185175.9,-168.4,1951,,,48.7,top_density_22.rst

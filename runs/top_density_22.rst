@@ -83,3 +83,49 @@ hold at FF (ps)                 -10.2         +0.6          -30.7
 
 Not run: the tree, the routes and sign-off on either placement; the
 functional-mode setup (scan_en at 0) of run top-22 was not read.
+
+3 Tree and global route of run top-23
+=====================================
+
+Run top-23 went on through the committed tree stage (6 threads, 1,862 s)
+and the global route (1,129 s), to give the new RTL's figures before any
+change of the tree. The project's clock check on the tree reads as in runs
+top-19 and top-20, as listed below (SS, placement estimate of the clock
+wires).
+
+=============================== =============================
+Figure                          top-23, 7_cts
+=============================== =============================
+flip-flop latency at SS         639.4 to 1,049.5 ps, mean 721.9
+skew at SS / TT / FF            410.1 / 372.8 / 355.0 ps
+clock pins over 60 ps at TT     413 (worst 270.2 ps)
+port registers out of window    625 of 690 inputs, 515 of 515
+                                outputs at SS
+setup / hold after the tree     -141.9 ps / -289.2 ps at FF (flow)
+=============================== =============================
+
+The global route after the tree overflows by 1,951, all but 60 of it
+horizontal, spread over the three horizontal layers::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             4278509       1172805           27.41%             3 /  0 / 555
+    M4             4349058       1222569           28.11%             5 /  0 / 569
+    M6             3754869        857433           22.84%             4 /  0 / 767
+    M7             4388010        135229            3.08%             0 /  2 / 14
+
+The overflow stands in the spine's southern strip and the SRAM row, over
+queues 0 to 3 (x 130 to 325 um), as listed below by 65 x 41 um window.
+
+::
+
+    y\x    0   65  130  195  260  325  390  455  520  585
+    246    0    0    0    0   25    0    0    0    0    0
+    205    0   19    4    0  211    8    0    0    0    0
+    164    0   41  155   69  384  133    0   27    0    0
+    123    0    9  409  157  200   76    5    1    0    0
+
+Nine in ten of the nets through the overflowing cells belong to the reorder
+store, the rest mostly to the commit loop. The spine is short of horizontal
+tracks where the queues' metadata stands, on every horizontal layer at
+once, so neither density nor a layer's adjustment removes it; the metadata's
+place or size has to change. Not run: the detailed route and sign-off.
