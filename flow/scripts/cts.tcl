@@ -640,6 +640,16 @@ foreach line $macro_report {
   puts $line
 }
 
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+# SCAN_ORDER_BY_LEAF = 1 stitches each chain again now that its flops have
+# their leaves, ahead of hold repair
+if {[info exists ::env(SCAN_ORDER_BY_LEAF)] && $::env(SCAN_ORDER_BY_LEAF)} {
+  source flow/scripts/scan_order.tcl
+}
+
 # The tree before repair, so that repair can be tried again without it
 write_db $build/7_cts_tree.odb
 
