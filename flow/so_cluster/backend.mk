@@ -26,6 +26,16 @@ export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_di
 export HOLD_SLACK_MARGIN    = 5
 export HOLD_BUFFER_PERCENT  = 20
 
+# The chains are stitched by place before the tree exists, and on run
+# cluster-21's tree 633 of their hops missed hold at FF, most of them next
+# to a leaf behind a clock gate. Stitched again after the tree, leaf by leaf
+# and from the latest leaf to the earliest in steps of 4 ps inside each
+# branch three drivers above the leaves, 7 missed and hold repair added 334
+# buffers instead of 1,705 (runs/cluster_scan_order.rst).
+export SCAN_ORDER_BY_LEAF       = 1
+export SCAN_ORDER_BRANCH_LEVELS = 3
+export SCAN_ORDER_TOLERANCE     = 4
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
