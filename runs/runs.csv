@@ -62,3 +62,5 @@ top-19,tropea_so,7_cts,-124.2,-15661.3,-122.2,,,24036.0,48.3,top_clock_balance.r
 top-20,tropea_so,7_cts,-221.2,-42124.3,-221.0,,,24036.4,48.3,top_clock_balance.rst
 eco-1,tropea_so,9_eco,,,,0,,,,eco_physical.rst
 top-21,tropea_so,6_dpl,-101.5,-242.2,-10.2,740,,23693.7,48.2,top_rebuild_21.rst
+cluster-scan-1,so_cluster,8_grt,-10.0,-25.0,-2.0,0,,5198.9,49.3,cluster_scan_order.rst
+cluster-scan-2,so_cluster,9_drt,-37.0,-386.1,-13.8,0,0,5031.8,48.5,cluster_scan_order.rst
