@@ -91,8 +91,14 @@ if {(![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)) && $grt_repai
   repair_timing -setup -setup_margin $setup_margin \
     -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization {*}$setup_passes
 
+  # GRT_HOLD_MARGIN likewise stands for the hold that the second global
+  # route and the detailed route take
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(GRT_HOLD_MARGIN)
+  }
   set before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  repair_timing -hold -hold_margin $hold_margin \
     -max_utilization $utilization -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set hold_buffers [expr {[llength [$block getInsts]] - $before}]
   keep_port_buffers $block 0

@@ -52,6 +52,13 @@ export GRT_OVERFLOW_LIMIT        = 50
 # and sign-off's extraction of the routed layout -60.4 ps, a gap of 30.7 ps
 # (runs/cluster_closure.rst).
 export GRT_SETUP_MARGIN          = 30
+
+# Hold repair on the global route's parasitics aims this far above met. With
+# the chains by clock leaf, paths into the intake's descriptor entries left
+# at +5 ps there read -13.8 ps at FF after the detailed route (run
+# cluster-scan-2), and at 15 ps the routed partition met hold at both corners
+# (run cluster-scan-3, runs/cluster_scan_order.rst).
+export GRT_HOLD_MARGIN           = 15
 export DETAILED_ROUTE_ITERATIONS = 64
 
 
