@@ -163,25 +163,27 @@ Run cluster-scan-2 was taken on through 8_grt and 9_drt with the settings
 of run cluster-21 (setup margin of 30 ps at global route). Run
 cluster-scan-1's global route on 4 threads repeated run cluster-21's on 8
 threads figure for figure (953 hold buffers), so run cluster-21's detailed
-route stands for run cluster-scan-1's, which was not repeated. The
-following table gives the flow's figures, on extracted parasitics after the
-detailed route.
+route stands for run cluster-scan-1's, which was not repeated. Run
+cluster-scan-3 repeats run cluster-scan-2's global and detailed route with a
+hold margin of 15 ps at global route (``GRT_HOLD_MARGIN``). The following
+table gives the flow's figures, on extracted parasitics after the detailed
+route.
 
-=================================== ================ ================
-Figure                              cluster-21       cluster-scan-2
-=================================== ================ ================
-Hold buffers, 8_grt                 953              118
-Hold buffers, 7_cts and 8_grt       2,658            452
-Setup WNS, SS                       -38.1 ps         -37.0 ps
-Setup TNS, SS                       -499.0 ps        -386.1 ps
-Hold WNS, SS                        +9.9 ps          -5.7 ps
-Hold WNS, FF                        -2.5 ps          -13.8 ps
-Endpoints missing hold, FF          2                84
-Slew violations, SS                 81               63
-Cells                               35,772           33,528
-Cell area                           5,198.9 um2      5,031.8 um2
-Router violations                   0                0
-=================================== ================ ================
+=============================== ============ ============== ==============
+Figure                          cluster-21   cluster-scan-2 cluster-scan-3
+=============================== ============ ============== ==============
+Hold buffers, 8_grt             953          118            799
+Hold buffers, 7_cts and 8_grt   2,658        452            1,133
+Setup WNS, SS                   -38.1 ps     -37.0 ps       -26.1 ps
+Setup TNS, SS                   -499.0 ps    -386.1 ps      -283.7 ps
+Hold WNS, SS                    +9.9 ps      -5.7 ps        +11.7 ps
+Hold WNS, FF                    -2.5 ps      -13.8 ps       +1.3 ps
+Endpoints missing hold, FF      2            84             0
+Slew violations, SS             81           63             74
+Cells                           35,772       33,528         34,209
+Cell area                       5,198.9 um2  5,031.8 um2    5,081.5 um2
+Router violations               0            0              0
+=============================== ============ ============== ==============
 
 Routed hold at FF is worse with the new chains. Two of the 84 misses are
 scan inputs, and 82 are D pins of the intake's descriptor entries, which
@@ -211,8 +213,13 @@ global route and the detailed route took up to 19 ps from it. A stage
 endpoints, 31 of them D pins of the descriptor entries, with setup
 -15.7 ps at SS.
 
-The scan shift simulation also passes on run cluster-scan-2's routed
-database.
+With 15 ps of hold margin at global route (run cluster-scan-3) these paths
+get their own buffers, and the routed partition meets hold at both corners
+with 1,133 hold buffers in all, against run cluster-21's 2,658 and -2.5 ps.
+Setup is 12 ps better than on run cluster-21 and the cells are 1,563 fewer.
+The margin is set for the partition with the switch. The scan shift
+simulation passes on run cluster-scan-2's routed database, and was not run
+on run cluster-scan-3's.
 
 6. The top
 ==========
@@ -232,7 +239,10 @@ later repair.
 ==========
 
 The switch was not tried at the top, and no top database after the tree was
-at hand. Sign-off and the final stage were not run on either layout, and
-run cluster-scan-1's detailed route was not repeated on 4 threads. The
+at hand. Sign-off and the final stage were not run on any of these layouts,
+and run cluster-scan-1's detailed route was not repeated on 4 threads. Run
+cluster-scan-3 set the margin on the command line for its own two stages,
+and the flow's ``GRT_HOLD_MARGIN``, which does the same, was written after
+it and has not run. The
 trials of section 3 were run outside the flow and differ from the stage's
 own count by one scan input.

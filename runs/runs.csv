@@ -64,3 +64,4 @@ eco-1,tropea_so,9_eco,,,,0,,,,eco_physical.rst
 top-21,tropea_so,6_dpl,-101.5,-242.2,-10.2,740,,23693.7,48.2,top_rebuild_21.rst
 cluster-scan-1,so_cluster,8_grt,-10.0,-25.0,-2.0,0,,5198.9,49.3,cluster_scan_order.rst
 cluster-scan-2,so_cluster,9_drt,-37.0,-386.1,-13.8,0,0,5031.8,48.5,cluster_scan_order.rst
+cluster-scan-3,so_cluster,9_drt,-26.1,-283.7,1.3,0,0,5081.5,48.7,cluster_scan_order.rst
