@@ -26,6 +26,16 @@ export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_di
 export HOLD_SLACK_MARGIN    = 5
 export HOLD_BUFFER_PERCENT  = 20
 
+# The chains are stitched by place before the tree exists, and on run
+# cluster-21's tree 633 of their hops missed hold at FF, most of them next
+# to a leaf behind a clock gate. Stitched again after the tree, leaf by leaf
+# and from the latest leaf to the earliest in steps of 4 ps inside each
+# branch three drivers above the leaves, 7 missed and hold repair added 334
+# buffers instead of 1,705 (runs/cluster_scan_order.rst).
+export SCAN_ORDER_BY_LEAF       = 1
+export SCAN_ORDER_BRANCH_LEVELS = 3
+export SCAN_ORDER_TOLERANCE     = 4
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
@@ -42,6 +52,13 @@ export GRT_OVERFLOW_LIMIT        = 50
 # and sign-off's extraction of the routed layout -60.4 ps, a gap of 30.7 ps
 # (runs/cluster_closure.rst).
 export GRT_SETUP_MARGIN          = 30
+
+# Hold repair on the global route's parasitics aims this far above met. With
+# the chains by clock leaf, paths into the intake's descriptor entries left
+# at +5 ps there read -13.8 ps at FF after the detailed route (run
+# cluster-scan-2), and at 15 ps the routed partition met hold at both corners
+# (run cluster-scan-3, runs/cluster_scan_order.rst).
+export GRT_HOLD_MARGIN           = 15
 export DETAILED_ROUTE_ITERATIONS = 64
 
 
