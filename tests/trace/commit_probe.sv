@@ -45,6 +45,11 @@ endmodule
 // step of the written counter. Steps are counted only from the fourth cycle
 // after the reset's release, because the registers start at random and the
 // reset acts three cycles after rst_n.
+//
+// In the ECO revision's independent mode the commit bits can differ. A
+// buffer's bit is then seen as a step of its own offset, or is 1 when the
+// buffer takes no part in the draw (active at 0). The base revision's bind
+// ties active and mode to 0, which leaves the step of the written counter.
 module commit_trace_gates (
   input logic             clk,
   input logic             rst_n,
@@ -53,13 +58,23 @@ module commit_trace_gates (
   input logic [3:0][31:0] limit,
   input logic [3:0][31:0] remain,
   input logic [31:0]      written,
-  input logic [31:0]      needed
+  input logic [31:0]      needed,
+  input logic [3:0]       active,
+  input logic             mode
 );
 
   logic [2:0]       released = 3'd0;
   logic [1:0]       desc_rd_q;
   logic [3:0][15:0] slot_seq_q;
   logic [31:0]      written_q;
+  logic [3:0][31:0] offset;
+  logic [3:0][31:0] offset_q;
+  logic [3:0]       commit;
+
+  for (genvar b = 0; b < 4; b++) begin : g_buffer
+    assign offset[b] = limit[b] - remain[b];
+    assign commit[b] = written == written_q + 32'd1 || (active[b] ? offset[b] != offset_q[b] : mode);
+  end
 
   always @(negedge clk) begin
     if (!rst_n)
@@ -69,17 +84,18 @@ module commit_trace_gates (
     desc_rd_q  <= desc_rd;
     slot_seq_q <= slot_seq;
     written_q  <= written;
+    offset_q   <= offset;
   end
 
   commit_trace_writer u_writer (
     .clk      (clk),
     .decision (released >= 3'd4 && desc_rd == desc_rd_q + 2'd1),
     .seq      (slot_seq_q[desc_rd_q]),
-    .commit   (written == written_q + 32'd1 ? 4'hf : 4'h0),
-    .offset0  (limit[0] - remain[0]),
-    .offset1  (limit[1] - remain[1]),
-    .offset2  (limit[2] - remain[2]),
-    .offset3  (limit[3] - remain[3]),
+    .commit   (commit),
+    .offset0  (offset[0]),
+    .offset1  (offset[1]),
+    .offset2  (offset[2]),
+    .offset3  (offset[3]),
     .written  (written),
     .needed   (needed)
   );

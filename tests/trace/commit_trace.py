@@ -5,6 +5,7 @@
 
 import argparse
 import filecmp
+import importlib
 import json
 import os
 import re
@@ -25,7 +26,8 @@ CONTENT = FIELDS[1:]
 PERIOD_NS = "0.909"
 
 # Registers of the base revision that carry the trace in the netlist:
-# field, instance pattern, and the bits of the field taken from the match
+# field, instance pattern, and the bits of the field taken from the match.
+# A pattern without a group is one flip-flop.
 REGISTERS = {
     "desc_rd":  (r"u_reorder/desc_rd\[(\d+)\]\$", 2),
     "slot_seq": (r"u_reorder/desc_mem\[(\d+)\]\[(\d+)\]\$", (4, 16, 5)),
@@ -34,6 +36,12 @@ REGISTERS = {
     "written":  (r"u_commit/u_written/count\[(\d+)\]\$", 32),
     "needed":   (r"u_commit/u_needed/count\[(\d+)\]\$", 32),
 }
+
+# Fields that only the ECO revision's table gives, tied off for the base
+TIED = {"active": "4'h0", "mode": "1'b0"}
+
+# Generator of each case folder, whose cases also give the model's revision
+GENERATORS = {"top": "gen_cases", "top_eco": "gen_eco_cases"}
 
 RTL_BIND = """bind tropea_so commit_trace_writer u_commit_trace (
   .clk      (clk),
@@ -54,13 +62,16 @@ RTL_BIND = """bind tropea_so commit_trace_writer u_commit_trace (
 # Reference model
 # =============================================================================
 
-def model_trace(test):
+def model_trace(test, folder):
     """Decisions of the reference model for one run of the top bench, after
     checking that the generator still gives the committed stimulus."""
-    from model import cases, gen_cases, stream_out
+    from model import cases, stream_out
 
-    if test not in gen_cases.CASES:
-        raise CheckError(f"no case generator for {test}")
+    if folder not in GENERATORS:
+        raise CheckError(f"no case generator for tests/cases/{folder}")
+    generator = importlib.import_module(f"model.{GENERATORS[folder]}")
+    if test not in generator.CASES:
+        raise CheckError(f"no case generator for {test} in model/{GENERATORS[folder]}.py")
 
     class TracedStreamOut(stream_out.StreamOut):
         def __init__(self, *args, **kwargs):
@@ -69,29 +80,27 @@ def model_trace(test):
 
         def decide(self, draw_set, sequence, primitive, lossy):
             super().decide(draw_set, sequence, primitive, lossy)
-            commit = self.decisions[-1][1]
-            bits = 0xF if commit is True else 0 if commit is False else commit & 0xF
-            self.trace.append(dict(seq=sequence & 0xFFFF, commit=bits, written=self.written,
-                                   needed=self.needed,
+            self.trace.append(dict(seq=sequence & 0xFFFF, commit=self.commit_bits[-1],
+                                   written=self.written, needed=self.needed,
                                    **{f"offset{b}": buffer.offset & 0xFFFFFFFF
                                       for b, buffer in enumerate(self.buffers)}))
 
     saved = cases.StreamOut
     cases.StreamOut = TracedStreamOut
     try:
-        case = gen_cases.CASES[test]()
+        case = generator.CASES[test]()
         with tempfile.TemporaryDirectory() as scratch:
             model = case.write(scratch)
-            committed = os.path.join(ROOT, "tests", "cases", "top", test)
+            committed = os.path.join(ROOT, "tests", "cases", folder, test)
             names = sorted(os.listdir(os.path.join(scratch, test)))
             _, differ, missing = filecmp.cmpfiles(os.path.join(scratch, test), committed, names,
                                                   shallow=False)
     finally:
         cases.StreamOut = saved
     if differ or missing:
-        raise CheckError(f"tests/cases/top/{test} is not what model/gen_cases.py writes"
-                         f" ({', '.join(differ + missing)}): run the generator")
-    return model.trace
+        raise CheckError(f"tests/cases/{folder}/{test} is not what model/{GENERATORS[folder]}.py"
+                         f" writes ({', '.join(differ + missing)}): run the generator")
+    return model.revision, model.trace
 
 
 # =============================================================================
@@ -192,7 +201,9 @@ def netlist_bind(module, registers):
             if key in found:
                 raise CheckError(f"two flip-flops for {field} {key}: {inst.name}")
             found[key] = value
-        if isinstance(shape, int):
+        if regex.groups == 0:
+            keys = [()]
+        elif isinstance(shape, int):
             keys = [(bit,) for bit in range(shape - 1, -1, -1)]
         else:
             words, width, low = shape
@@ -204,6 +215,8 @@ def netlist_bind(module, registers):
             raise CheckError(f"{len(missing)} flip-flops of {field} not in the netlist"
                              f" (pattern {pattern}): {shown}")
         fields[field] = "{" + ", ".join(found[key] for key in keys) + "}"
+    for field, value in TIED.items():
+        fields.setdefault(field, value)
     lines = ["bind tropea_so commit_trace_gates u_commit_trace (", "  .clk (clk),", "  .rst_n (rst_n),"]
     lines += [f"  .{field} ({value})," for field, value in fields.items()]
     lines[-1] = lines[-1].rstrip(",")
@@ -214,15 +227,24 @@ def netlist_bind(module, registers):
 # Simulation
 # =============================================================================
 
-def build(args, work):
-    """Verilator build of the top bench on the view, with the trace writer
-    bound into the top. Returns the binary and the build time."""
+def bench_run(design, test):
+    """Plusargs of the design's bench run with +test=TEST, and the case
+    folder that the run reads."""
+    for entry in design["bench"]["plusargs"]:
+        plusargs = entry.split()
+        if f"+test={test}" in plusargs:
+            folders = [arg[len("+cases="):] for arg in plusargs if arg.startswith("+cases=")]
+            return plusargs, folders[-1] if folders else "top"
+    raise CheckError(f"the bench of {design['top']} has no run +test={test}")
+
+
+def build(args, design, work):
+    """Verilator build of the design's bench on the view, with the trace
+    writer bound into the top. Returns the binary and the build time."""
     sram_models = [netlist.require_file(os.path.join(ROOT, "sim", name), "SRAM model")
                    for name in ("fakeram7_64x256.sv", "fakeram_256x128.sv")]
     bind = os.path.join(work, "commit_bind.sv")
     if args.view == "rtl":
-        with open(args.design) as handle:
-            design = json.load(handle)
         files = [netlist.require_file(os.path.join(ROOT, path), "RTL file") for path in design["files"]]
         files += [netlist.require_file(os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv"),
                                        "clock gate model")]
@@ -247,7 +269,7 @@ def build(args, work):
         handle.write(text)
 
     objects = os.path.join(work, "obj")
-    bench = netlist.require_file(os.path.join(ROOT, "tb", "tropea_so_tb.sv"), "top bench")
+    bench = [netlist.require_file(os.path.join(ROOT, path), "bench file") for path in design["bench"]["files"]]
     seconds = netlist.run(
         ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-COMBDLY", "-Wno-TIMESCALEMOD",
@@ -255,12 +277,12 @@ def build(args, work):
          "-Mdir", objects, "--build-jobs", str(args.jobs), "--verilate-jobs", str(args.jobs),
          "-CFLAGS", "-O1",
          "-o", "trace_bench"] + files + sram_models
-        + [os.path.join(HERE, "commit_probe.sv"), bind, bench],
+        + [os.path.join(HERE, "commit_probe.sv"), bind] + bench,
         os.path.join(work, "verilator.log"), args.build_timeout)
     return os.path.join(objects, "trace_bench"), seconds
 
 
-def simulate(binary, test, work, timeout):
+def simulate(binary, test, plusargs, work, timeout):
     trace = os.path.join(work, f"{test}.trace")
     log_path = os.path.join(work, f"{test}.log")
     if os.path.exists(trace):
@@ -269,8 +291,8 @@ def simulate(binary, test, work, timeout):
     cwd = os.getcwd()
     os.chdir(ROOT)
     try:
-        seconds = netlist.run([binary, f"+test={test}", f"+period_ns={PERIOD_NS}",
-                               f"+commit_trace={trace}"], log_path, timeout)
+        seconds = netlist.run([binary] + plusargs + [f"+period_ns={PERIOD_NS}", f"+commit_trace={trace}"],
+                              log_path, timeout)
     finally:
         os.chdir(cwd)
     with open(log_path) as handle:
@@ -287,18 +309,19 @@ def simulate(binary, test, work, timeout):
 # Main
 # =============================================================================
 
-def check(label, rows, test, reference):
-    problems = compare(f"{label} against the model", rows, model_trace(test), CONTENT)
+def check(label, rows, test, folder, reference):
+    revision, expected = model_trace(test, folder)
+    problems = compare(f"{label} against the {revision} model", rows, expected, CONTENT)
     if reference is not None:
         problems += compare(f"{label} against the reference trace", rows, read_trace(reference), FIELDS)
-    return problems
+    return revision, problems
 
 
 def main():
     parser = argparse.ArgumentParser(description="Commit trace of the top against the reference model")
     parser.add_argument("--view", choices=["rtl", "netlist"], help="simulate this view of the top")
     parser.add_argument("--design", default=os.path.join(ROOT, "designs", "tropea_so.json"),
-                        help="design description with the RTL files, for the RTL view")
+                        help="design description with the RTL files and the bench's runs")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "tropea_so", "10_final.v"))
     parser.add_argument("--partition", default=os.path.join(ROOT, "build", "so_cluster", "10_final.v"))
     parser.add_argument("--registers", help="JSON table of the netlist registers, for another revision")
@@ -316,28 +339,34 @@ def main():
     problems = []
     tests = args.test or ["workload", "overflow"]
     try:
+        with open(netlist.require_file(args.design, "design description")) as handle:
+            design = json.load(handle)
         if args.trace:
             if len(tests) != 1:
                 raise CheckError("--trace needs exactly one --test")
+            _, folder = bench_run(design, tests[0])
             rows = read_trace(args.trace)
-            problems = check(args.trace, rows, tests[0], args.reference)
-            say(f"{args.trace}: {len(rows)} decisions")
+            revision, problems = check(args.trace, rows, tests[0], folder, args.reference)
+            say(f"{args.trace}: {len(rows)} decisions, {revision} model")
         else:
             if not args.view:
                 raise CheckError("give --view or --trace")
             work = os.path.abspath(args.out)
             os.makedirs(work, exist_ok=True)
-            binary, build_seconds = build(args, work)
+            runs = {test: bench_run(design, test) for test in tests}
+            binary, build_seconds = build(args, design, work)
             say(f"{args.view}: Verilator build {build_seconds:.0f} s")
-            for test in tests:
-                trace, seconds, cycles = simulate(binary, test, work, args.timeout)
+            for test, (plusargs, folder) in runs.items():
+                trace, seconds, cycles = simulate(binary, test, plusargs, work, args.timeout)
                 rows = read_trace(trace)
                 reference = os.path.join(args.reference, f"{test}.trace") if args.reference else None
-                found = check(f"{args.view} {test}", rows, test, reference)
+                revision, found = check(f"{args.view} {test}", rows, test, folder, reference)
                 problems += found
-                committed = sum(1 for row in rows if row["commit"])
+                committed = sum(1 for row in rows if row["commit"] == 0xF)
+                partial = sum(1 for row in rows if row["commit"] not in (0, 0xF))
                 say(f"{args.view} {test}: {cycles} cycles in {seconds:.0f} s, {len(rows)} decisions,"
-                    f" {committed} committed, {'mismatch' if found else 'matches'}")
+                    f" {committed} committed, {partial} in part, {revision} model,"
+                    f" {'mismatch' if found else 'matches'}")
     except CheckError as error:
         fail(f"commit trace: {error}", 2)
 
