@@ -491,19 +491,35 @@ TRACE_CASE_SOURCES   = $(wildcard model/*.py) $(shell find tests/cases/top -type
 
 # $(call commit_trace,REVISION,DESIGN,NETLIST,PARTITION,TESTS,REGISTERS)
 define commit_trace
-.PHONY: trace-$(1) trace-$(1)-run
+.PHONY: trace-$(1) trace-$(1)-run trace-$(1)-rtl
 trace-$(1): $(3) $(4)
 	$(MAKE) --no-print-directory trace-$(1)-run
 
-trace-$(1)-run:
+trace-$(1)-rtl:
 	$(PYTHON) tests/trace/commit_trace.py --view rtl --design $(2) $(foreach test,$(5),--test $(test)) \
 	  --jobs $(TRACE_JOBS) --out build/checks/trace/$(1)_rtl
-	$(PYTHON) tests/trace/commit_trace.py --view netlist --netlist $(3) --partition $(4) \
+
+trace-$(1)-run: trace-$(1)-rtl
+	$(PYTHON) tests/trace/commit_trace.py --view netlist --design $(2) --netlist $(3) --partition $(4) \
 	  $(if $(6),--registers $(6)) $(foreach test,$(5),--test $(test)) --jobs $(TRACE_JOBS) \
 	  --reference build/checks/trace/$(1)_rtl --out build/checks/trace/$(1)_netlist
 endef
 
 $(eval $(call commit_trace,base,$(TRACE_BASE_DESIGN),$(TRACE_BASE_NETLIST),$(TRACE_BASE_PARTITION),$(TRACE_TESTS),))
+
+# The ECO revision runs the new mode's workload and every overflow run in
+# both modes, on the patched RTL and on the ECO's routed top with the frozen
+# partition. Its register table adds each buffer's active flag and the mode
+# register, from which the netlist's commit bits are read in independent mode.
+TRACE_ECO_TESTS        ?= independent overflow random
+TRACE_ECO_DESIGN       ?= designs/tropea_so_eco.json
+TRACE_ECO_NETLIST      ?= $(ECO_BUILD)/10_final.v
+TRACE_ECO_REGISTERS     = tests/trace/tropea_so_eco_registers.json
+TRACE_ECO_CASE_SOURCES  = $(wildcard model/*.py) $(shell find tests/cases/top_eco -type f | sort)
+
+$(eval $(call commit_trace,eco,$(TRACE_ECO_DESIGN),$(TRACE_ECO_NETLIST),$(TRACE_BASE_PARTITION),$(TRACE_ECO_TESTS),$(TRACE_ECO_REGISTERS)))
+
+trace-eco-rtl: eco-rtl
 
 # The comparison on a committed trace of the overflow run, and on two damaged
 # copies: one commit bit flipped, and one decision a cycle late.
