@@ -456,7 +456,8 @@ part-checks-cases:
 	  $(MAKE) --no-print-directory checks-cases
 
 part-trace-cases:
-	@$(PART) trace-cases $(TRACE_SOURCES) $(wildcard tests/cases/trace/*) $(TRACE_CASE_SOURCES) -- \
+	@$(PART) trace-cases $(TRACE_SOURCES) $(wildcard tests/cases/trace/*) $(TRACE_ECO_DESIGN) \
+	  $(sort $(TRACE_CASE_SOURCES) $(TRACE_ECO_CASE_SOURCES)) -- \
 	  $(MAKE) --no-print-directory trace-cases
 
 part-floorplan-cases: $(FLOORPLAN_CASE_DB)
@@ -522,7 +523,9 @@ $(eval $(call commit_trace,eco,$(TRACE_ECO_DESIGN),$(TRACE_ECO_NETLIST),$(TRACE_
 trace-eco-rtl: eco-rtl
 
 # The comparison on a committed trace of the overflow run, and on two damaged
-# copies: one commit bit flipped, and one decision a cycle late.
+# copies: one commit bit flipped, and one decision a cycle late. The ECO
+# revision's trace of the same run has one bit flipped where buffer 0 alone
+# drops a primitive.
 .PHONY: trace-cases
 trace-cases:
 	$(PYTHON) tests/trace/commit_trace.py --trace tests/cases/trace/overflow.trace --test overflow
@@ -530,6 +533,10 @@ trace-cases:
 	  --test overflow)
 	$(call must_fail,$(PYTHON) tests/trace/commit_trace.py --trace tests/cases/trace/overflow_late.trace \
 	  --test overflow --reference tests/cases/trace/overflow.trace)
+	$(PYTHON) tests/trace/commit_trace.py --trace tests/cases/trace/eco_overflow.trace --test overflow \
+	  --design $(TRACE_ECO_DESIGN)
+	$(call must_fail,$(PYTHON) tests/trace/commit_trace.py --trace tests/cases/trace/eco_overflow_commit.trace \
+	  --test overflow --design $(TRACE_ECO_DESIGN))
 
 # -----------------------------------------------------------------------------
 # Commit loop's region: the floorplan check on a case that must fail
