@@ -384,7 +384,7 @@ SCAN_SOURCES  = tests/scan/scan_shift.py tests/scan/netlist.py tests/scan/write_
 SIGNOFF_PART_NAMES = signoff-so_cluster signoff-tropea_so flat-timing \
   clock-so_cluster clock-tropea_so floorplan-so_cluster floorplan-tropea_so floorplan-cases \
   xprop-rtl xprop-so_cluster xprop-tropea_so checks-cases trace-cases \
-  scan-so_cluster scan-tropea_so trace-base
+  scan-so_cluster scan-tropea_so trace-base trace-eco
 
 signoff-parts: $(SIGNOFF_PART_NAMES:%=part-%)
 
@@ -435,7 +435,7 @@ part-scan-tropea_so: build/tropea_so/10_final.odb build/so_cluster/10_final.odb
 	  --partition build/so_cluster/10_final.odb --out build/checks/scan/tropea_so
 
 # The top's scripts wait for the top's run, for memory.
-part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base: | part-signoff-tropea_so
+part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base part-trace-eco: | part-signoff-tropea_so
 
 # Four-state reset simulations and the checks' own cases
 part-xprop-rtl:
@@ -463,11 +463,6 @@ part-trace-cases:
 part-floorplan-cases: $(FLOORPLAN_CASE_DB)
 	@$(PART) floorplan-cases $< flow/check_floorplan.tcl $(wildcard tests/cases/floorplan/*) $(call level_settings,tropea_so) -- \
 	  $(MAKE) --no-print-directory floorplan-cases-run
-
-part-trace-base: $(TRACE_BASE_NETLIST) $(TRACE_BASE_PARTITION)
-	@$(PART) trace-base $^ $(TRACE_SOURCES) $(shell python3 flow/scripts/design_files.py $(TRACE_BASE_DESIGN)) \
-	  $(TRACE_BASE_DESIGN) $(TRACE_CASE_SOURCES) -s "$(TRACE_TESTS)" -- \
-	  $(MAKE) --no-print-directory trace-base-run
 
 KIT_SRAM_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
@@ -521,6 +516,25 @@ TRACE_ECO_CASE_SOURCES  = $(wildcard model/*.py) $(shell find tests/cases/top_ec
 $(eval $(call commit_trace,eco,$(TRACE_ECO_DESIGN),$(TRACE_ECO_NETLIST),$(TRACE_BASE_PARTITION),$(TRACE_ECO_TESTS),$(TRACE_ECO_REGISTERS)))
 
 trace-eco-rtl: eco-rtl
+
+# Parts of make signoff. Their netlists are prerequisites, so the rules
+# stand below the variables that name them.
+part-trace-base: $(TRACE_BASE_NETLIST) $(TRACE_BASE_PARTITION)
+	@$(PART) trace-base $^ $(TRACE_SOURCES) $(shell python3 flow/scripts/design_files.py $(TRACE_BASE_DESIGN)) \
+	  $(TRACE_BASE_DESIGN) $(TRACE_CASE_SOURCES) -s "$(TRACE_TESTS)" -- \
+	  $(MAKE) --no-print-directory trace-base-run
+
+# The ECO's RTL is written by make eco-rtl from the frozen RTL and the
+# patches, which are hashed in its place.
+part-trace-eco: $(TRACE_ECO_NETLIST) $(TRACE_BASE_PARTITION)
+	@$(PART) trace-eco $^ $(TRACE_SOURCES) $(TRACE_ECO_REGISTERS) $(TRACE_ECO_DESIGN) $(ECO_PATCHES) \
+	  $(shell python3 flow/scripts/design_files.py $(TRACE_BASE_DESIGN)) $(TRACE_ECO_CASE_SOURCES) \
+	  -s "$(TRACE_ECO_TESTS)" -- \
+	  $(MAKE) --no-print-directory trace-eco-run
+
+# The ECO is made on the routed top that the same call builds, so its patch
+# waits for that top rather than failing on a netlist not yet written.
+$(ECO_BUILD)/patch.inputs $(ECO_BUILD)/9_eco.inputs: | $(ECO_BASE).v $(ECO_BASE).odb
 
 # The comparison on a committed trace of the overflow run, and on two damaged
 # copies: one commit bit flipped, and one decision a cycle late. The ECO
