@@ -322,8 +322,11 @@ extraction and writes each mode's SDC by ``flow/scripts/mode_sdc.tcl``.
 
 The cycle-exact trace of commits on the sustained workload and the overflow
 runs is written by ``make trace-base`` for the base revision, from the RTL and
-from the routed netlists, and matched the model on run top-13. The ECO
-revision has no trace target yet.
+from the routed netlists, and matched the model on run top-13. ``make
+trace-eco`` does the same for the ECO revision on its runs ``independent``,
+``overflow`` and ``random``, with the model in its ECO revision. Its RTL part
+matches the model. No routed ECO top has been built, so its netlist part
+has not been run.
 
 9 Open items
 ============

@@ -175,7 +175,9 @@ The following targets were added for it.
 | `signoff-summary` | the table of parts with result and time, failing on any part not passed |
 | `part-NAME` | one part, for example `part-scan-tropea_so`, skipped once done |
 | `trace-base` | the top bench's workload and overflow runs on the RTL and on the routed netlists; each commit decision (cycle, sequence number, commit bits, offsets, counters) matches the reference model, and the netlist's trace matches the RTL's cycle for cycle |
-| `trace-cases` | the trace comparison on a committed overflow trace and on two damaged copies, which must fail |
+| `trace-eco` | the same comparison for the ECO revision, on its `independent`, `overflow` and `random` runs against the model's ECO revision, on the patched RTL and on the ECO's routed netlist with the partition's |
+| `trace-base-rtl`, `trace-eco-rtl` | the RTL part of either trace alone, which needs no routed netlist |
+| `trace-cases` | the trace comparison on a committed overflow trace of each revision, on two damaged copies of the base revision's and on one of the ECO revision's, which must fail |
 | `floorplan-cases` | the floorplan check on the top's placed database with the cases of `tests/cases/floorplan`, where only the commit loop's region may fail |
 
 The floorplan check holds the commit loop's region at the top to at most
