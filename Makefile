@@ -460,6 +460,9 @@ part-trace-cases:
 	  $(sort $(TRACE_CASE_SOURCES) $(TRACE_ECO_CASE_SOURCES)) -- \
 	  $(MAKE) --no-print-directory trace-cases
 
+# The top's placed database that the floorplan cases are checked on
+FLOORPLAN_CASE_DB ?= build/tropea_so/6_dpl.odb
+
 part-floorplan-cases: $(FLOORPLAN_CASE_DB)
 	@$(PART) floorplan-cases $< flow/check_floorplan.tcl $(wildcard tests/cases/floorplan/*) $(call level_settings,tropea_so) -- \
 	  $(MAKE) --no-print-directory floorplan-cases-run
@@ -558,7 +561,6 @@ trace-cases:
 
 # The case sets the check's limit or box through the environment; every
 # other floorplan target must still pass and the commit region must fail.
-FLOORPLAN_CASE_DB ?= build/tropea_so/6_dpl.odb
 FLOORPLAN_CASES    = $(wildcard tests/cases/floorplan/*.env)
 
 .PHONY: floorplan-cases floorplan-cases-run
