@@ -724,27 +724,57 @@ below the tree, and the tree's sinks are the gate copies and these buffers.
 Without the buffers the gated registers were clocked about 70 ps after the
 free-running ones.
 
-The top's tree is budgeted as listed in the table below at SS, with the
-platform's wire model for the clock. On run top-13 that model read a mean
-register arrival of 721 ps, against 711 ps for the free-running and 785 ps
-for the gated registers in the routed extraction.
+Above the gate copies and leaf buffers the top's tree is designed from the
+floorplan. A root buffer stands beside the west pin, and a line of
+repeaters carries the clock to the middle of the leaf drivers' span, on a
+trunk line in the rows just above the SRAM row. From there a binary trunk of
+three levels, in which each node drives one line west and one east of equal
+length, reaches eight column nodes about 80 um apart. Trunk buffers are
+BUFx12f in SLVT, at most 90 um apart. That spacing gives the fastest
+repeated clock wire with the platform's wire model, 0.52 ps/um at SS in SLVT
+against 0.60 ps/um in LVT.
+
+From each column node a rib of two buffers runs north and south to the
+middle of that side's taps. Each tap stands at the centre of up to 144 leaf
+drivers within 60 um and drives cluster buffers, each of which drives up to
+12 leaf drivers within 40 um. Every path from the pin to a register thus
+passes the same number of cells: four on the root line, four on the trunk,
+two on the rib, the tap, the cluster buffer and the leaf driver.
+
+The trunk is balanced by its symmetry. Below the column nodes the lengths
+differ with the floorplan, because the west strip and the east zone reach
+both die edges while the spine is 140 um high. The ribs, taps, cluster
+buffers and leaf drivers are therefore sized from measured arrivals at SS
+once the tree is built. The three buffer levels first take their fastest
+master, and the latest register then sets the target. Level by level from
+the ribs down, each driver takes the master that brings its latest
+register nearest the target, and one that is still more than 20 ps early
+with its slowest master gets a BUFx2 ahead of it.
+
+The tree is budgeted as listed in the table below, as late arrivals at SS
+with 5% OCV and the platform's wire model, along the latest path, which
+ends in the south-east corner of the east zone.
 
 ============================================ =========== ==========================
-Part                                         Budget (ps) Trial run top-20 (ps)
+Part                                         Budget (ps) Trial run top-22 (ps)
 ============================================ =========== ==========================
-west clock pin to the tree's root            150         210 to 240
-tree levels to the gate copies and buffers   250         330 to 540
-gate copy or leaf buffer and leaf net        70          33 to 64
-insertion delay at the registers             below 500   619 to 818, mean 703
-skew between registers                       50          198
-clock-pin slew at TT                         60          238 (314 pins over 60)
+west pin and root line to the trunk's middle 230
+trunk to the column nodes                    200
+rib to the taps                              80
+tap and its net                              55
+cluster buffer and its net                   45
+gate copy or leaf buffer and leaf net        55
+insertion delay at the registers             below 500
+skew between registers                       50
+clock-pin slew at TT                         60
 ============================================ =========== ==========================
 
-The tree builder's tree does not meet the skew budget (runs top-19 and
-top-20). Its lowest levels drive up to 21 leaf buffers from one net, and one
-such leaf buffer in the east zone sees a 460 ps edge after 153 ps of wire,
-which makes the latest registers. A trunk designed from the floorplan,
-balanced to each zone and partition tap, is the planned next step.
+The budgeted path sums to 665 ps, over the specification's 500 ps. The
+latest leaf drivers stand about 640 um east of the pin and 200 um south of
+it, and that distance alone costs about 440 ps with the model's clock wire
+(51 ohm/um). The insertion target needs a faster wire than the model's,
+such as the trunk on M6 and M7 (12 ohm/um), which the placement estimate
+does not show.
 
 SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
 Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold

@@ -291,6 +291,10 @@ if {[info exists ::env(FREE_REGISTER_BUFFER)] && $::env(FREE_REGISTER_BUFFER) ne
   puts "free-running registers: [llength $sinks] behind $index leaf buffers"
 }
 
+# With CTS_TRUNK = 1 the tree above the gate copies and leaf buffers is
+# built below from the floorplan, and the tree builder is not run.
+set trunk [expr {[info exists ::env(CTS_TRUNK)] && $::env(CTS_TRUNK) eq "1"}]
+
 # =============================================================================
 # Clock gates as register sinks
 # =============================================================================
@@ -302,7 +306,7 @@ if {[info exists ::env(FREE_REGISTER_BUFFER)] && $::env(FREE_REGISTER_BUFFER) ne
 # net afterwards, so that gates and free-running registers share one tree
 # (runs/top_clock_gates.rst, section 4).
 set gate_proxies {}
-if {[info exists ::env(CLOCK_GATE_PROXY)] && $::env(CLOCK_GATE_PROXY)} {
+if {!$trunk && [info exists ::env(CLOCK_GATE_PROXY)] && $::env(CLOCK_GATE_PROXY)} {
   set proxy_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -333,21 +337,347 @@ if {[info exists ::env(CLOCK_GATE_PROXY)] && $::env(CLOCK_GATE_PROXY)} {
 }
 
 # =============================================================================
+# Designed trunk
+# =============================================================================
+
+# Master named by a setting
+proc setting_master {name} {
+  set master [[ord::get_db] findMaster $::env($name)]
+  if {$master eq "NULL"} {
+    error "no master $::env($name) for $name"
+  }
+  return $master
+}
+
+# Blocked areas (dbu): macros with their halo and a row's margin, and the
+# exclusive fences, which take no clock buffer
+proc blocked_areas {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+  set areas {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set margin [expr {$dbu}]
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $areas
+}
+
+# Nearest point out of every blocked area, moving along x, y or either,
+# and inside the core
+proc clear_spot {x y {axis xy}} {
+  global blocked core
+  for {set round 0} {$round < 10} {incr round} {
+    set moved 0
+    foreach area $blocked {
+      lassign $area x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set moves {}
+      if {$axis ne "y"} {
+        lappend moves [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0]
+      }
+      if {$axis ne "x"} {
+        lappend moves [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]
+      }
+      set best ""
+      foreach move $moves {
+        lassign $move dx dy
+        set nx [expr {$x + $dx}]
+        set ny [expr {$y + $dy}]
+        if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} {
+          continue
+        }
+        set distance [expr {abs($dx) + abs($dy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $nx $ny]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best distance x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+
+# Clock buffer centred on a point (dbu) with a clock net of its own
+proc clock_buffer {name master x y} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Buffers from one point to another along x then y (or y then x), at most
+# one segment apart or as many as given, the first on the start and the
+# last buffer's net ending at the far point, or each at the end of its
+# segment
+proc drive_line {name input_net master from to level {order xy} {count 0} {at start}} {
+  global segment clock_levels
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$count == 0} {
+    set count [expr {max(1, int(ceil(double($length) / $segment)))}]
+  }
+  set net $input_net
+  for {set k 0} {$k < $count} {incr k} {
+    set along [expr {double($length) * ($at eq "end" ? $k + 1 : $k) / $count}]
+    if {$order eq "xy" && $along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}]
+      set y $y0
+      set axis x
+    } elseif {$order eq "xy"} {
+      set x $x1
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set y [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]
+      set axis y
+    } elseif {$along <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 >= $y0 ? $along : -$along)}]
+      set axis y
+    } else {
+      set rest [expr {$along - abs($y1 - $y0)}]
+      set x [expr {$x0 + ($x1 >= $x0 ? $rest : -$rest)}]
+      set y $y1
+      set axis x
+    }
+    lassign [clear_spot $x $y $axis] x y
+    set buffer [clock_buffer ${name}_$k $master $x $y]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+    dict lappend clock_levels $level $buffer
+  }
+  return $net
+}
+
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc clock_output {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+# Loads of a clock buffer or gate: instance and pin
+proc clock_loads {inst} {
+  set loads {}
+  set net [[$inst findITerm [clock_output $inst]] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+# Trunk branches along the trunk line: each node drives one line to the
+# middle of each half of its span, down to the column nodes
+proc trunk_branch {name net x span depth level} {
+  global trunk_y trunk_master column_nodes
+  if {$depth == 0} {
+    lappend column_nodes [list $net $x]
+    return
+  }
+  set quarter [expr {$span / 4.0}]
+  foreach side {west east} sign {-1 1} {
+    set target [expr {$x + $sign * $quarter}]
+    set branch_net [drive_line ${name}_$side $net $trunk_master \
+      [list $x $trunk_y] [list $target $trunk_y] trunk_$level]
+    trunk_branch ${name}_$side $branch_net $target [expr {$span / 2.0}] \
+      [expr {$depth - 1}] [expr {$level + 1}]
+  }
+}
+
+if {$trunk} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set blocked [blocked_areas]
+  set clock_levels [dict create]
+  set trunk_master  [setting_master CTS_TRUNK_BUFFER]
+  set segment [expr {$::env(CTS_TRUNK_SEGMENT) * $dbu}]
+
+  # Leaf drivers
+  set leaf_drivers {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leaf_drivers [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $leaf_drivers {lindex $sink 1}]
+  set span_west [tcl::mathfunc::min {*}$xs]
+  set span_east [tcl::mathfunc::max {*}$xs]
+
+  # Trunk line. The pin's height is the spine's middle, which the SRAM row
+  # takes, so the line moves to the nearest free rows beside the row and
+  # every trunk buffer moves with it.
+  set pin_box [[$block findBTerm $clock_port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set spine_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set centre_x [expr {($span_west + $span_east) / 2}]
+  set trunk_y [lindex [clear_spot $centre_x $spine_y y] 1]
+
+  # Root beside the pin, and a line to the middle of the span
+  lassign [clear_spot $pin_x $spine_y x] root_x root_y
+  set net [drive_line clock_trunk_root $clock_net $trunk_master \
+    [list $root_x $root_y] [list $centre_x $trunk_y] trunk_0 yx]
+
+  # Balanced branches to the column nodes
+  set columns $::env(CTS_TRUNK_COLUMNS)
+  set depth [expr {int(round(log($columns) / log(2)))}]
+  set column_nodes {}
+  trunk_branch clock_trunk $net $centre_x [expr {double($span_east - $span_west)}] $depth 1
+
+  # Leaf drivers by column and by side of the spine's middle
+  set column_width [expr {double($span_east - $span_west) / $columns}]
+  set half_sinks [dict create]
+  foreach sink $leaf_drivers {
+    lassign $sink iterm x y
+    set column [expr {min($columns - 1, int(($x - $span_west) / $column_width))}]
+    set side [expr {$y >= $spine_y ? "north" : "south"}]
+    dict lappend half_sinks $column,$side $sink
+  }
+
+  # A rib from each column node runs north and south to the middle of that
+  # side's taps, where its last buffer stands and drives them. Each tap stands at the
+  # centre of up to CTS_TAP_SINKS leaf drivers within CTS_TAP_SPAN and drives
+  # cluster buffers, each of which drives up to CTS_CLUSTER_SINKS leaf
+  # drivers within CTS_CLUSTER_SPAN. Ribs and taps differ in length with
+  # the floorplan, so their buffers are sized afterwards to equal delays.
+  set level_master [setting_master CTS_CLUSTER_BUFFER]
+  set cluster_diameter [expr {$::env(CTS_CLUSTER_SPAN) * $dbu}]
+  set tap_diameter [expr {$::env(CTS_TAP_SPAN) * $dbu}]
+  set ribs {}
+  set rib_buffers 1
+  set column 0
+  foreach node [lsort -real -index 1 $column_nodes] {
+    lassign $node node_net node_x
+    foreach side {north south} {
+      if {![dict exists $half_sinks $column,$side]} {
+        continue
+      }
+      set parts [split_sinks [dict get $half_sinks $column,$side] $::env(CTS_TAP_SINKS) $tap_diameter]
+      set centres [lmap part $parts {clear_spot {*}[group_centre $part]}]
+      set middle_x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres]}]
+      set middle_y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres]}]
+      set length [expr {abs($middle_x - $node_x) + abs($middle_y - $trunk_y)}]
+      set rib_buffers [expr {max($rib_buffers, int(ceil(double($length) / $segment)))}]
+      lappend ribs [list $column $side $node_net $node_x $middle_x $middle_y $parts $centres]
+    }
+    incr column
+  }
+
+  # Every rib has as many buffers as the longest needs
+  foreach rib $ribs {
+    lassign $rib column side node_net node_x middle_x middle_y parts centres
+    set rib_net [drive_line clock_rib_${column}_$side $node_net $trunk_master \
+      [list $node_x $trunk_y] [list $middle_x $middle_y] rib_line yx $rib_buffers end]
+    set rib_driver [lindex [dict get $clock_levels rib_line] end]
+    dict set clock_levels rib_line [lrange [dict get $clock_levels rib_line] 0 end-1]
+    dict lappend clock_levels rib $rib_driver
+
+    set index 0
+    foreach part $parts centre $centres {
+      lassign $centre x y
+      set tap [clock_buffer clock_tap_${column}_${side}_$index $level_master $x $y]
+      [$tap findITerm A] connect $rib_net
+      dict lappend clock_levels tap $tap
+      set tap_net [[$tap findITerm Y] getNet]
+      set cluster 0
+      foreach group [split_sinks $part $::env(CTS_CLUSTER_SINKS) $cluster_diameter] {
+        lassign [clear_spot {*}[group_centre $group]] x y
+        set buffer [clock_buffer clock_cluster_${column}_${side}_${index}_$cluster $level_master $x $y]
+        [$buffer findITerm A] connect $tap_net
+        set net [[$buffer findITerm Y] getNet]
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        dict lappend clock_levels cluster $buffer
+        incr cluster
+      }
+      incr index
+    }
+  }
+
+  # Taps and ribs left without loads
+  set removed 1
+  while {$removed} {
+    set removed 0
+    dict for {level buffers} $clock_levels {
+      set kept {}
+      foreach inst $buffers {
+        if {[llength [clock_loads $inst]]} {
+          lappend kept $inst
+          continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      dict set clock_levels $level $kept
+    }
+  }
+
+  set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
+  detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+  dict for {level buffers} $clock_levels {
+    puts [format "trunk level %-10s %5d buffers" $level [llength $buffers]]
+  }
+  puts [format "trunk line at y %.2f um, %d columns from x %.2f to %.2f um" \
+    [expr {double($trunk_y) / $dbu}] $columns \
+    [expr {double($span_west) / $dbu}] [expr {double($span_east) / $dbu}]]
+}
+
+# =============================================================================
 # Tree
 # =============================================================================
 
 # The tree gets no double-spaced rule. With it, the global router spent
 # rounds taking the rule off congested clock nets one at a time.
-repair_clock_inverters
-clock_tree_synthesis \
-  -root_buf $::env(CTS_ROOT_BUF) \
-  -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -apply_ndr none \
-  {*}$::env(CTS_EXTRA_ARGS) \
-  -repair_clock_nets
+if {!$trunk} {
+  repair_clock_inverters
+  clock_tree_synthesis \
+    -root_buf $::env(CTS_ROOT_BUF) \
+    -buf_list $::env(CTS_BUF_LIST) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -apply_ndr none \
+    {*}$::env(CTS_EXTRA_ARGS) \
+    -repair_clock_nets
+}
 
 # Each gate takes the tree net of its first stand-in, and the stand-ins are
 # removed
@@ -372,6 +702,192 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# =============================================================================
+# Trunk levels sized and balanced
+# =============================================================================
+
+# Late arrival (ps, slow corner) at a pin of an instance
+proc late_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# Register clock pins below a clock buffer or gate: instance and pin
+proc registers_below {inst} {
+  set found {}
+  foreach load [clock_loads $inst] {
+    lassign $load load_inst pin
+    if {[regexp {^(BUF|ICG)} [[$load_inst getMaster] getName]] && $pin in {A CLK}} {
+      lappend found {*}[registers_below $load_inst]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+# Latest late arrival (ps, slow corner) among the registers below a driver
+proc latest_below {inst} {
+  global below
+  set latest ""
+  foreach load [dict get $below [$inst getName]] {
+    set time [late_arrival {*}$load]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+proc level_family {inst} {
+  global level_masters
+  return $level_masters
+}
+
+proc leaf_family {inst} {
+  global gate_family buffer_family
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_family : $buffer_family}]
+}
+
+# Register arrival below each driver with each master of its family:
+# name, master name, arrival. Every master is tried on all drivers at once,
+# because each try needs the parasitics estimated again (a swapped cell's
+# nets lose their wire until then, about 20 ps on a long tap net) and the
+# timer updated, which take seconds however small the change. The drivers
+# keep their masters afterwards.
+proc arrivals_by_master {drivers family measure} {
+  set table [dict create]
+  set originals [lmap inst $drivers {$inst getMaster}]
+  set rounds [tcl::mathfunc::max {*}[lmap inst $drivers {llength [$family $inst]}]]
+  for {set k 0} {$k < $rounds} {incr k} {
+    set tried {}
+    foreach inst $drivers {
+      set masters [$family $inst]
+      if {$k < [llength $masters]} {
+        $inst swapMaster [lindex $masters $k]
+        lappend tried $inst
+      }
+    }
+    estimate_parasitics -placement
+    foreach inst $tried {
+      dict set table [$inst getName] [[$inst getMaster] getName] [$measure $inst]
+    }
+  }
+  foreach inst $drivers original $originals {
+    $inst swapMaster $original
+  }
+  return $table
+}
+
+# Each driver takes the master that brings its latest register nearest
+# the target, or the fastest master with no target; returns the drivers
+# that stay early by more than the step
+proc choose_masters {drivers table target step} {
+  set early {}
+  foreach inst $drivers {
+    set choice ""
+    dict for {name time} [dict get $table [$inst getName]] {
+      set miss [expr {$target eq "" ? $time : abs($time - $target)}]
+      if {$choice eq "" || $miss < [lindex $choice 0]} {
+        set choice [list $miss $name $time]
+      }
+    }
+    lassign $choice miss name time
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    if {$target ne "" && $target - $time > $step} {
+      lappend early $inst
+    }
+  }
+  return $early
+}
+
+# Delay buffer ahead of a clock input, beside it
+proc delay_ahead {inst} {
+  global delay_master delay_count
+  set iterm [$inst findITerm [clock_input $inst]]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [clock_buffer clock_delay_$delay_count $delay_master $x $y]
+  $iterm disconnect
+  $iterm connect [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] connect $net
+  incr delay_count
+}
+
+
+if {$trunk} {
+  set level_masters [lmap name $::env(CTS_LEVEL_BUFFERS) {[ord::get_db] findMaster $name}]
+  set gate_family [lmap name $::env(CTS_LEAF_GATES) {[ord::get_db] findMaster $name}]
+  set buffer_family [lmap name $::env(CTS_LEAF_BUFFERS) {[ord::get_db] findMaster $name}]
+  set delay_master [setting_master CTS_DELAY_BUFFER]
+  set delay_count 0
+  set step $::env(CTS_DELAY_STEP)
+
+  set below [dict create]
+  set leaves {}
+  foreach cluster [dict get $clock_levels cluster] {
+    foreach load [clock_loads $cluster] {
+      set leaf [lindex $load 0]
+      set registers [registers_below $leaf]
+      if {[llength $registers]} {
+        dict set below [$leaf getName] $registers
+        lappend leaves $leaf
+      }
+    }
+  }
+  foreach inst [concat [dict get $clock_levels rib] [dict get $clock_levels tap] \
+    [dict get $clock_levels cluster]] {
+    dict set below [$inst getName] [registers_below $inst]
+  }
+
+  # Ribs, taps and clusters on the fastest master set the target: the
+  # latest register arrival
+  set fastest [lindex $level_masters end]
+  foreach level {rib tap cluster} {
+    foreach inst [dict get $clock_levels $level] {
+      $inst swapMaster $fastest
+    }
+  }
+  estimate_parasitics -placement
+  set latest [lsort -real -decreasing -index 0 [lmap leaf $leaves {
+    list [latest_below $leaf] [$leaf getName]
+  }]]
+  set target [lindex $latest 0 0]
+  puts [format "balance target %.1f ps, earliest leaf %.1f ps" $target [lindex $latest end 0]]
+  foreach entry [concat [lrange $latest 0 4] [lrange $latest end-4 end]] {
+    puts [format "  %-64s %7.1f" [lindex $entry 1] [lindex $entry 0]]
+  }
+
+  # Measured balancing from the ribs down. Each driver takes the master
+  # that brings its latest register nearest the target, and one that is
+  # still early by more than CTS_DELAY_STEP gets a delay buffer ahead and
+  # is sized again.
+  foreach {level family} {rib level_family tap level_family cluster level_family leaf leaf_family} {
+    set drivers [expr {$level eq "leaf" ? $leaves : [dict get $clock_levels $level]}]
+    set early [choose_masters $drivers [arrivals_by_master $drivers $family latest_below] $target $step]
+    foreach inst $early {
+      delay_ahead $inst
+    }
+    if {[llength $early]} {
+      estimate_parasitics -placement
+      set early [choose_masters $early [arrivals_by_master $early $family latest_below] $target $step]
+    }
+    puts "balance of level $level: [llength $drivers] sized, $delay_count delay buffers so far, [llength $early] still early"
+  }
+
+  set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
+  detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+  estimate_parasitics -placement
+  set times [lsort -real [lmap leaf $leaves {latest_below $leaf}]]
+  puts [format "balanced: latest register below each leaf driver %.1f to %.1f ps" [lindex $times 0] [lindex $times end]]
+}
+
+# CTS_STOP_AFTER = trunk stops before the macro taps, for trials of the
+# register tree
+if {[info exists ::env(CTS_STOP_AFTER)] && $::env(CTS_STOP_AFTER) eq "trunk"} {
+  write_db $build/7_cts_trunk.odb
+  exit
+}
 
 # =============================================================================
 # Macro clock taps
@@ -642,6 +1158,11 @@ foreach line $macro_report {
 
 # The tree before repair, so that repair can be tried again without it
 write_db $build/7_cts_tree.odb
+
+# CTS_STOP_AFTER = taps stops here, for trials of the tree
+if {[info exists ::env(CTS_STOP_AFTER)] && $::env(CTS_STOP_AFTER) eq "taps"} {
+  exit
+}
 
 # =============================================================================
 # Timing repair

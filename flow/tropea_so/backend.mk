@@ -68,6 +68,43 @@ export CLOCK_GATE_PROXY     = 1
 export CLOCK_GATE_DIAMETER  = 40
 export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets clk
 
+# -----------------------------------------------------------------------------
+# Designed trunk
+# -----------------------------------------------------------------------------
+
+# The tree above the gate copies and leaf buffers is built by cts.tcl from
+# the floorplan (specification section 8) in place of the tree builder,
+# whose own levels spread the leaf drivers over about 100 ps (runs top-19
+# and top-20). The trunk buffer and its spacing give the fastest repeated
+# clock wire with the platform's model: BUFx12f at 86 um takes 0.52 ps/um
+# at SS in SLVT and 0.60 ps/um in LVT, against 0.71 at 40 um and 0.65 at
+# 150 um in LVT. With eight columns of about 80 um, every leaf driver lies
+# within 40 um in x of its column node.
+export CTS_TRUNK            = 1
+export CTS_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_SL
+export CTS_TRUNK_SEGMENT    = 90
+export CTS_TRUNK_COLUMNS    = 8
+
+# A tap serves up to 144 leaf drivers within 60 um, twelve cluster buffers
+# of up to 12 leaf drivers within 40 um, the grouping of the gate copies.
+export CTS_CLUSTER_BUFFER   = BUFx12f_ASAP7_75t_L
+export CTS_TAP_SINKS        = 144
+export CTS_TAP_SPAN         = 60
+export CTS_CLUSTER_SINKS    = 12
+export CTS_CLUSTER_SPAN     = 40
+
+# Masters for sizing ribs, taps and cluster buffers (slowest first, the last
+# being the fastest) and the leaf drivers' own families. At 30 fF BUFx2
+# takes 98 ps and BUFx16f 33 ps at SS, so a level can absorb about 60 ps of
+# imbalance by size alone. A driver still early by more than 20 ps gets a
+# BUFx2 ahead, which adds 20 to 35 ps.
+export CTS_LEVEL_BUFFERS    = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                              BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+export CTS_LEAF_GATES       = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export CTS_LEAF_BUFFERS     = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+export CTS_DELAY_STEP       = 20
+
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 20
 
