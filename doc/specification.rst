@@ -748,8 +748,24 @@ buffers and leaf drivers are therefore sized from measured arrivals at SS
 once the tree is built. The three buffer levels first take their fastest
 master, and the latest register then sets the target. Level by level from
 the ribs down, each driver takes the master that brings its latest
-register nearest the target, and one that is still more than 20 ps early
-with its slowest master gets a BUFx2 ahead of it.
+register nearest its aim, and one that is still more than 20 ps early with
+its slowest master gets up to four BUFx2 ahead of it. Buffers stay at
+BUFx6f or larger and leaf drivers at x3 or larger, to hold the clock-pin
+slew.
+
+A leaf driver's aim is the target less an offset by the class of its
+registers, so that the port registers fall in their windows of section
+3.1. The offsets are listed in the table below. A buffer above aims at the
+latest of its leaf drivers' aims.
+
+================================= ===========
+Registers of the leaf driver      Offset (ps)
+================================= ===========
+fed from an input port            -45
+feeding an output port            -15
+both                              -28
+neither                           -14
+================================= ===========
 
 The tree is budgeted as listed in the table below, as late arrivals at SS
 with 5% OCV and the platform's wire model, along the latest path, which

@@ -522,7 +522,7 @@ if {$trunk} {
   set core [$block getCoreArea]
   set blocked [blocked_areas]
   set clock_levels [dict create]
-  set trunk_master  [setting_master CTS_TRUNK_BUFFER]
+  set trunk_master [setting_master CTS_TRUNK_BUFFER]
   set segment [expr {$::env(CTS_TRUNK_SEGMENT) * $dbu}]
 
   # Leaf drivers
@@ -568,11 +568,11 @@ if {$trunk} {
   }
 
   # A rib from each column node runs north and south to the middle of that
-  # side's taps, where its last buffer stands and drives them. Each tap stands at the
-  # centre of up to CTS_TAP_SINKS leaf drivers within CTS_TAP_SPAN and drives
-  # cluster buffers, each of which drives up to CTS_CLUSTER_SINKS leaf
-  # drivers within CTS_CLUSTER_SPAN. Ribs and taps differ in length with
-  # the floorplan, so their buffers are sized afterwards to equal delays.
+  # side's taps, where its last buffer stands and drives them. Each tap
+  # stands at the centre of up to CTS_TAP_SINKS leaf drivers within
+  # CTS_TAP_SPAN and drives cluster buffers, each of which drives up to
+  # CTS_CLUSTER_SINKS leaf drivers within CTS_CLUSTER_SPAN. Ribs and taps
+  # differ in length with the floorplan, which the sizing below absorbs.
   set level_master [setting_master CTS_CLUSTER_BUFFER]
   set cluster_diameter [expr {$::env(CTS_CLUSTER_SPAN) * $dbu}]
   set tap_diameter [expr {$::env(CTS_TAP_SPAN) * $dbu}]
@@ -627,26 +627,6 @@ if {$trunk} {
         incr cluster
       }
       incr index
-    }
-  }
-
-  # Taps and ribs left without loads
-  set removed 1
-  while {$removed} {
-    set removed 0
-    dict for {level buffers} $clock_levels {
-      set kept {}
-      foreach inst $buffers {
-        if {[llength [clock_loads $inst]]} {
-          lappend kept $inst
-          continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-      }
-      dict set clock_levels $level $kept
     }
   }
 
@@ -780,21 +760,23 @@ proc arrivals_by_master {drivers family measure} {
 }
 
 # Each driver takes the master that brings its latest register nearest
-# the target, or the fastest master with no target; returns the drivers
-# that stay early by more than the step
+# the target plus the driver's offset; returns the drivers that stay early
+# by more than the step
 proc choose_masters {drivers table target step} {
+  global offsets
   set early {}
   foreach inst $drivers {
+    set goal [expr {$target + [dict get $offsets [$inst getName]]}]
     set choice ""
     dict for {name time} [dict get $table [$inst getName]] {
-      set miss [expr {$target eq "" ? $time : abs($time - $target)}]
+      set miss [expr {abs($time - $goal)}]
       if {$choice eq "" || $miss < [lindex $choice 0]} {
         set choice [list $miss $name $time]
       }
     }
     lassign $choice miss name time
     $inst swapMaster [[ord::get_db] findMaster $name]
-    if {$target ne "" && $target - $time > $step} {
+    if {$goal - $time > $step} {
       lappend early $inst
     }
   }
@@ -813,7 +795,6 @@ proc delay_ahead {inst} {
   [$buffer findITerm A] connect $net
   incr delay_count
 }
-
 
 if {$trunk} {
   set level_masters [lmap name $::env(CTS_LEVEL_BUFFERS) {[ord::get_db] findMaster $name}]
@@ -840,6 +821,68 @@ if {$trunk} {
     dict set below [$inst getName] [registers_below $inst]
   }
 
+  # Port registers. Registers fed from an input port must be clocked at
+  # or before the mean arrival and those feeding an output port at or
+  # after it (section 3.1), so each leaf driver aims at the target plus the
+  # offset of its registers' class, and a buffer above aims at the latest
+  # of its leaf drivers' aims. scan_en and the scan ports carry no
+  # functional data and are left out, as the clock check does.
+  set clock_ports [lmap source [get_property [lindex [all_clocks] 0] sources] {get_full_name $source}]
+  set data_inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [regexp {^(scan_en|scan_in|scan_out)} $name]} continue
+    set port
+  }]
+  set data_outputs [lmap port [all_outputs] {
+    if {[regexp {^scan_out} [get_full_name $port]]} continue
+    set port
+  }]
+  set register_side [dict create]
+  foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+    dict set register_side [get_full_name $cell] input
+  }
+  foreach cell [get_fanin -to $data_outputs -startpoints_only -only_cells] {
+    set name [get_full_name $cell]
+    dict set register_side $name [expr {[dict exists $register_side $name] ? "both" : "output"}]
+  }
+  set class_offsets $::env(CTS_PORT_OFFSETS)
+  set offsets [dict create]
+  set register_offset [dict create]
+  foreach leaf $leaves {
+    set sides {}
+    foreach load [dict get $below [$leaf getName]] {
+      set name [string map {\\ {}} [[lindex $load 0] getName]]
+      if {[dict exists $register_side $name]} {
+        lappend sides [dict get $register_side $name]
+      }
+    }
+    set sides [lsort -unique $sides]
+    if {![llength $sides]} {
+      set class other
+    } elseif {[llength $sides] == 1} {
+      set class [lindex $sides 0]
+    } else {
+      set class both
+    }
+    set offset [dict get $class_offsets $class]
+    dict set offsets [$leaf getName] $offset
+    foreach load [dict get $below [$leaf getName]] {
+      dict set register_offset [[lindex $load 0] getName] $offset
+    }
+  }
+  foreach level {rib tap cluster} {
+    foreach inst [dict get $clock_levels $level] {
+      dict set offsets [$inst getName] [tcl::mathfunc::max {*}[lmap load [dict get $below [$inst getName]] {
+        dict get $register_offset [[lindex $load 0] getName]
+      }]]
+    }
+  }
+  set counts [dict create]
+  dict for {name offset} $offsets {
+    dict incr counts $offset
+  }
+  puts "leaf driver and buffer offsets (ps, count): $counts"
+
   # Ribs, taps and clusters on the fastest master set the target: the
   # latest register arrival
   set fastest [lindex $level_masters end]
@@ -859,16 +902,21 @@ if {$trunk} {
   }
 
   # Measured balancing from the ribs down. Each driver takes the master
-  # that brings its latest register nearest the target, and one that is
-  # still early by more than CTS_DELAY_STEP gets a delay buffer ahead and
-  # is sized again.
-  foreach {level family} {rib level_family tap level_family cluster level_family leaf leaf_family} {
+  # that brings its latest register nearest its aim, and one that is still
+  # early by more than CTS_DELAY_STEP gets a delay buffer ahead and is
+  # sized again, up to CTS_DELAY_CHAIN times, so that a whole early branch
+  # is delayed once near the trunk rather than at each of its leaves. The
+  # leaf drivers are sized twice, because each try moves a whole level at
+  # once and so loads the cluster nets unlike the mix that is chosen (up
+  # to 20 ps on run top-22's placement).
+  foreach {level family} {rib level_family tap level_family cluster level_family \
+    leaf leaf_family leaf leaf_family} {
     set drivers [expr {$level eq "leaf" ? $leaves : [dict get $clock_levels $level]}]
     set early [choose_masters $drivers [arrivals_by_master $drivers $family latest_below] $target $step]
-    foreach inst $early {
-      delay_ahead $inst
-    }
-    if {[llength $early]} {
+    for {set round 0} {$round < $::env(CTS_DELAY_CHAIN) && [llength $early]} {incr round} {
+      foreach inst $early {
+        delay_ahead $inst
+      }
       estimate_parasitics -placement
       set early [choose_masters $early [arrivals_by_master $early $family latest_below] $target $step]
     }

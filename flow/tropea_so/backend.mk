@@ -93,17 +93,29 @@ export CTS_TAP_SPAN         = 60
 export CTS_CLUSTER_SINKS    = 12
 export CTS_CLUSTER_SPAN     = 40
 
-# Masters for sizing ribs, taps and cluster buffers (slowest first, the last
-# being the fastest) and the leaf drivers' own families. At 30 fF BUFx2
-# takes 98 ps and BUFx16f 33 ps at SS, so a level can absorb about 60 ps of
-# imbalance by size alone. A driver still early by more than 20 ps gets a
-# BUFx2 ahead, which adds 20 to 35 ps.
-export CTS_LEVEL_BUFFERS    = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
-                              BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
-export CTS_LEAF_GATES       = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-export CTS_LEAF_BUFFERS     = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+# Masters for sizing ribs, taps and cluster buffers (the last being the
+# fastest) and the leaf drivers' own families. The smallest are those that
+# keep a 30 fF cluster net within the 60 ps slew at TT (BUFx6f 42 ps,
+# BUFx4f 61 ps); with BUFx2 and BUFx3 allowed, trial run top-22 had 9,271
+# clock pins over 60 ps. Between BUFx6f and BUFx16f a level can absorb
+# about 12 ps of imbalance by size. A driver still early by more than 20 ps
+# gets a BUFx2 ahead, which adds 20 to 35 ps, and up to four in a row: the
+# spine's ribs arrive about 100 ps before the east zone's, and with one
+# buffer a level trial run top-22 put 1,373 of them ahead of leaf drivers.
+export CTS_LEVEL_BUFFERS    = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+export CTS_LEAF_GATES       = ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export CTS_LEAF_BUFFERS     = BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP       = 20
+export CTS_DELAY_CHAIN      = 4
+
+# Aim of each leaf driver's latest register against the target (ps) by the
+# class of its registers. The other registers' mean fell 43 ps below the
+# target in trial run top-22 (late arrivals at SS), so input port
+# registers aim just below it and output port registers 28 ps above it,
+# which holds both windows when a leaf's own registers spread by at most
+# 28 ps.
+export CTS_PORT_OFFSETS     = input -45 output -15 both -28 other -14
 
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 20
