@@ -761,36 +761,42 @@ latest of its leaf drivers' aims.
 ================================= ===========
 Registers of the leaf driver      Offset (ps)
 ================================= ===========
-fed from an input port            -45
-feeding an output port            -15
-both                              -28
+fed from an input port            -24
+feeding an output port            0
+both                              -14
 neither                           -14
 ================================= ===========
 
 The tree is budgeted as listed in the table below, as late arrivals at SS
 with 5% OCV and the platform's wire model, along the latest path, which
-ends in the south-east corner of the east zone.
+ends in the south-east quarter of the east zone. The trial figures of the
+parts are that path's with every buffer on its fastest master (trial 3 of
+runs/top_clock_trunk.rst), and those of the registers are the project's
+clock check of trial 4 (midway between early and late).
 
 ============================================ =========== ==========================
 Part                                         Budget (ps) Trial run top-22 (ps)
 ============================================ =========== ==========================
-west pin and root line to the trunk's middle 230
-trunk to the column nodes                    200
-rib to the taps                              80
-tap and its net                              55
-cluster buffer and its net                   45
-gate copy or leaf buffer and leaf net        55
-insertion delay at the registers             below 500
-skew between registers                       50
-clock-pin slew at TT                         60
+west pin and root line to the trunk's middle 230         235
+trunk to the column nodes                    200         197
+rib to the taps                              80          153
+tap and its net                              55          43
+cluster buffer and its net                   45          38
+gate copy or leaf buffer and leaf net        55          74
+insertion delay at the registers             below 500   653 to 694, mean 672
+skew between registers                       50          41 (46 at TT, 59 at FF)
+clock-pin slew at TT                         60          76 (827 pins over 60)
 ============================================ =========== ==========================
 
-The budgeted path sums to 665 ps, over the specification's 500 ps. The
-latest leaf drivers stand about 640 um east of the pin and 200 um south of
-it, and that distance alone costs about 440 ps with the model's clock wire
-(51 ohm/um). The insertion target needs a faster wire than the model's,
-such as the trunk on M6 and M7 (12 ohm/um), which the placement estimate
-does not show.
+The budgeted path sums to 665 ps and the trial's to 740 ps, over the
+specification's 500 ps. The latest leaf drivers stand about 640 um east of
+the pin and 200 um south of it, and that distance alone costs about 440 ps
+with the model's clock wire (51 ohm/um). The insertion target needs a
+faster wire than the model's, such as the trunk on M6 and M7 (12 ohm/um),
+which the placement estimate does not show. The rib exceeds its budget
+because the east zone's halves span both die edges: the column node's net
+carries both ribs' first wires (46 ps), and the rib's last buffer drives
+eight taps up to 76 um away.
 
 SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
 Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold

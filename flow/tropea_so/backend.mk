@@ -110,12 +110,12 @@ export CTS_DELAY_STEP       = 20
 export CTS_DELAY_CHAIN      = 4
 
 # Aim of each leaf driver's latest register against the target (ps) by the
-# class of its registers. The other registers' mean fell 43 ps below the
-# target in trial run top-22 (late arrivals at SS), so input port
-# registers aim just below it and output port registers 28 ps above it,
-# which holds both windows when a leaf's own registers spread by at most
-# 28 ps.
-export CTS_PORT_OFFSETS     = input -45 output -15 both -28 other -14
+# class of its registers, so that input port registers stand before the
+# mean arrival and output port registers after it. These aims left 131
+# input and 26 output port registers outside their windows at SS in trial
+# 4 on run top-22's placement; aims of -45 and -15 took the register skew
+# to 59 ps and left 245 output port registers early.
+export CTS_PORT_OFFSETS     = input -24 output 0 both -14 other -14
 
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 20

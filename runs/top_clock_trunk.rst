@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. top_clock_trunk.rst : the top's clock tree designed from the floorplan
+.. ===========================================================================
+
+====================================================
+Top clock tree: trunk designed from the floorplan
+====================================================
+
+The top's tree above the gate copies and leaf buffers is now built by
+``cts.tcl`` from the floorplan (``CTS_TRUNK = 1``, specification section 8)
+in place of the tree builder. Four trials, which stopped before the macro
+taps (``CTS_STOP_AFTER = trunk``), and two runs of the complete tree stage
+were made on the detailed placement of run top-22 (placement density 0.40),
+each as one OpenROAD session on 4 threads, with the partition's early views
+and its routed insertion delay of 326.8 ps (run cluster-13) as the
+stand-in. Figures are late arrivals at SS with 5% OCV in the flow's log,
+and the project's clock check (``check_clock.tcl``, midway between early
+and late, placement parasitics with the platform's clock wire model) in
+the tables. The setup and hold figures rest on the typical-only SRAM views
+and are estimates.
+
+Cause
+=====
+
+On runs top-19 and top-20 the tree builder's own levels spread its sinks
+over about 100 ps, and one 21-load net fed a leaf buffer with a 460 ps edge
+after 153 ps of wire. Register skew stayed at about 195 ps at SS
+(runs/top_clock_balance.rst).
+
+Design
+======
+
+A root buffer beside the west pin drives a line of four repeaters to the
+middle of the leaf drivers' span, on a trunk line just above the SRAM row.
+Three balanced levels reach eight column nodes, and from each node a rib of
+two buffers runs north and south to that side's taps. Each tap drives
+cluster buffers of up to 12 leaf drivers. The trunk is BUFx12f in SLVT at
+most 90 um apart. Run top-22 placed 2,628 gate copies and 559 leaf buffers,
+which the tree reached through 66 taps and 358 cluster buffers.
+
+The trunk reaches its column nodes at about 430 ps. Below them the paths
+differ with the floorplan, and the east zone's halves, which reach both die
+edges, are the slowest. With every buffer on its fastest master the latest
+register was in the combiner, at the east zone's south half (trial 3)::
+
+    clock_trunk_east_east_west_0/Y    BUFx12f_SL   432.1  ( 565.7, 231.8)
+    clock_rib_6_south_0/A             BUFx12f_SL   478.2  ( 524.8, 175.6)
+    clock_rib_6_south_1/Y             BUFx16f_SL   549.1  ( 528.2, 121.6)
+    clock_tap_6_south_7/Y             BUFx16f_SL   618.1  ( 549.1, 178.1)
+    clock_cluster_6_south_7_1/Y       BUFx12f      660.3  ( 556.4, 157.8)
+    .../g_pend[7].u_pend_gate/u_icg/GCLK ICGx3     733.2  ( 548.8, 156.2)
+    .../g_pend[7].dword[9]$_DFF_P_/CLK             739.1  ( 558.0, 172.9)
+
+That path sets the target of the balancing: 748.3 ps late, or about 713 ps
+midway, against the earliest leaf driver's registers at 587.1 ps. The
+sizing pass then slows every other path to it.
+
+Trials
+======
+
+The first trial sized each level to equal stage delays, the slowest buffer's
+fastest delay. The slowest tap (137 ps, a west-strip tap over 100 um of
+cluster buffers) then set every tap, which added about 100 ps to every
+path, so the sizing was changed to aim each driver's latest register at the
+target instead.
+
+The second trial showed that a cell swapped by ``swapMaster`` leaves its
+nets without wire parasitics until the next ``estimate_parasitics``. The
+latest register below a swapped rib buffer read 847.2 ps against 869.9 ps
+after a new estimate, so every
+table of the sizing was about 20 ps optimistic and the balanced tree came
+out 150 ps later than its target. Each try of a master is now followed by
+an estimate, about 25 s with the timer's update, which is why a whole level
+is tried at once.
+
+The third trial balanced the registers to 57.1 ps at SS, but the leaf
+drivers had been allowed down to ICGx2 and BUFx2 and the cluster buffers
+down to BUFx2, which left 9,271 clock pins over 60 ps at TT. The fourth
+kept the level buffers at BUFx6f and over and the leaf drivers at x3 and
+over, sized the leaf drivers twice (each try moves a whole level and so
+loads the cluster nets unlike the mix that is chosen), and aimed port
+registers by their class. It met the skew target at SS, but put 2,062
+delay buffers ahead of leaf drivers, because one delay buffer a level could
+not absorb the 100 ps by which the spine's ribs lead the east zone's. The
+complete stage therefore allows up to four delay buffers in a row at each
+level.
+
+The first complete stage also aimed input port registers 45 ps and output
+port registers 15 ps below the target. It stopped at the timing repair::
+
+    Error: cts.tcl, 1246 can't read "utilization": no such variable
+
+because ``cts.tcl`` was edited while the stage ran, and the session, which
+appears to read its script as it goes, skipped lines. Its tree had been written
+before, but partition 3's clock pin showed a 16.7 ns edge, so part of the
+macro taps was skipped as well. Its register figures stand in the table
+below as an aside: the new aims took the skew to 59.0 ps at SS, pushed 11
+input port registers below their window and left 245 output port registers
+before the mean, so the complete stage was run again with the aims of
+trial 4 and the delay chains.
+
+Results
+=======
+
+The table below compares the project's clock check on the trees.
+Run top-20 is the tree builder's tree with leaf buffers on run top-13's
+placement and the frozen RTL, so its figures compare in kind, not path for
+path.
+
+======================== ============ ============ ============ ============ ============
+Figure                   top-20       trial 3      trial 4      first stage  7_cts
+======================== ============ ============ ============ ============ ============
+register skew at SS      198.3        57.1         40.8         59.0
+skew at TT / FF          -            53.1 / 62.2  45.9 / 58.8  47.9 / 54.6
+lowest arrival at SS     619          654.6        653.0        641.0
+highest arrival at SS    818          711.6        693.8        700.0
+mean arrival at SS       702.6        688.9        672.0        677.0
+pins over 60 ps at TT    314          9,271        827          848 (a)
+worst pin slew at TT     238.5        101.8        75.5         (a)
+input port regs outside  686          271          131          11
+output port regs outside 396          177          26           245
+delay buffers            none         401          2,062        1,085
+======================== ============ ============ ============ ============ ============
+
+(a) The first stage's worst pin is partition 3's clock pin (16.7 ns),
+which the skipped part of the macro taps left unbuffered.
+
+Figures are in ps. Port registers are counted at SS against the windows of
+section 3.1 (input registers from 30 ps before the mean to the mean,
+output registers from the mean to 30 ps after it).
+
+Not met and not run
+===================
+
+The insertion delay misses the specification's 500 ps by about 190 ps.
+The east zone's latest leaf drivers stand about 640 um east and 200 um
+south of the west pin, and the trunk alone takes about 430 ps to its
+column nodes at 0.69 ps/um late, with the trunk buffers at their fastest
+spacing in SLVT. The skew target at SS is met; at FF the skew is about
+59 ps, because the trunk's SLVT buffers and long wires scale between
+corners unlike the LVT delay buffers that balance the spine.
+
+No tree of the committed flow (``CTS_TRUNK = 0``) was built on run top-22's
+placement, so the comparison is with run top-20. Neither the global route
+nor sign-off was run on the new tree.
