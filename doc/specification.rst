@@ -772,7 +772,7 @@ with 5% OCV and the platform's wire model, along the latest path, which
 ends in the south-east quarter of the east zone. The trial figures of the
 parts are that path's with every buffer on its fastest master (trial 3 of
 runs/top_clock_trunk.rst), and those of the registers are the project's
-clock check of trial 4 (midway between early and late).
+clock check of the complete tree stage (midway between early and late).
 
 ============================================ =========== ==========================
 Part                                         Budget (ps) Trial run top-22 (ps)
@@ -783,9 +783,9 @@ rib to the taps                              80          153
 tap and its net                              55          43
 cluster buffer and its net                   45          38
 gate copy or leaf buffer and leaf net        55          74
-insertion delay at the registers             below 500   653 to 694, mean 672
-skew between registers                       50          41 (46 at TT, 59 at FF)
-clock-pin slew at TT                         60          76 (827 pins over 60)
+insertion delay at the registers             below 500   658 to 700, mean 678
+skew between registers                       50          42 (41 at TT, 54 at FF)
+clock-pin slew at TT                         60          815 pins over 60
 ============================================ =========== ==========================
 
 The budgeted path sums to 665 ps and the trial's to 740 ps, over the

@@ -62,3 +62,4 @@ top-19,tropea_so,7_cts,-124.2,-15661.3,-122.2,,,24036.0,48.3,top_clock_balance.r
 top-20,tropea_so,7_cts,-221.2,-42124.3,-221.0,,,24036.4,48.3,top_clock_balance.rst
 eco-1,tropea_so,9_eco,,,,0,,,,eco_physical.rst
 top-21,tropea_so,6_dpl,-101.5,-242.2,-10.2,740,,23693.7,48.2,top_rebuild_21.rst
+top-22,tropea_so,7_cts,-5352.5,-9314301.7,-6065.9,,,24986.7,48.7,top_clock_trunk.rst

@@ -110,20 +110,56 @@ path.
 ======================== ============ ============ ============ ============ ============
 Figure                   top-20       trial 3      trial 4      first stage  7_cts
 ======================== ============ ============ ============ ============ ============
-register skew at SS      198.3        57.1         40.8         59.0
-skew at TT / FF          -            53.1 / 62.2  45.9 / 58.8  47.9 / 54.6
-lowest arrival at SS     619          654.6        653.0        641.0
-highest arrival at SS    818          711.6        693.8        700.0
-mean arrival at SS       702.6        688.9        672.0        677.0
-pins over 60 ps at TT    314          9,271        827          848 (a)
-worst pin slew at TT     238.5        101.8        75.5         (a)
-input port regs outside  686          271          131          11
-output port regs outside 396          177          26           245
-delay buffers            none         401          2,062        1,085
+register skew at SS      198.3        57.1         40.8         59.0         42.4
+skew at TT / FF          -            53.1 / 62.2  45.9 / 58.8  47.9 / 54.6  41.2 / 53.6
+lowest arrival at SS     619          654.6        653.0        641.0        658.0
+highest arrival at SS    818          711.6        693.8        700.0        700.4
+mean arrival at SS       702.6        688.9        672.0        677.0        678.0
+pins over 60 ps at TT    314          9,271        827          848 (a)      815 (a)
+worst pin slew at TT     238.5        101.8        75.5         (a)          (a)
+input port regs outside  686          271          131          11           181
+output port regs outside 396          177          26           245          1
+delay buffers            none         401          2,062        1,085        1,074
 ======================== ============ ============ ============ ============ ============
 
-(a) The first stage's worst pin is partition 3's clock pin (16.7 ns),
-which the skipped part of the macro taps left unbuffered.
+(a) The worst pin of both complete stages is partition 3's clock pin
+(16.7 ns), which the early view makes a 1,889 fF load (below).
+
+The complete stage took 3,105 s on 4 threads (3.9 GB): about 30 minutes
+for the gate copies, the trunk and its sizing, 20 minutes for the macro
+taps and 5 minutes for the repair. Its tree left the SRAMs' leads on their
+writers between -17.0 and 64.5 ps at SS against the 30 to 50 ps asked for, and its setup repair
+stopped after its first pass::
+
+    [INFO RSZ-0094] Found 11223 endpoints with setup violations.
+    final | ... | -6136.882 | -10014.7 | -10489303.0 | 11223 | ...
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Setup and hold
+==============
+
+The partition's early views give its clock pin the capacitance of its
+unbuffered clock net (``capacitance : 1888.6556`` in the slow view), so
+each partition tap, a BUFx24 at the end of its repeaters, reaches its pin
+4.6 to 5.7 ns after the clock edge. Every path into or out of a partition
+then misses by about 5 ns, and the stage's own figures read only that.
+Paths between the top's own flip-flops were read apart, in a session of
+their own on ``7_cts.odb``. Hold was not repaired (HOLD_REPAIR = 0).
+
+=============================================== ================ ================
+Figure (ps)                                     top-20           7_cts
+=============================================== ================ ================
+setup at SS, all paths                          -221.2           -5,352.5
+hold at SS / FF, all paths                      -221.0 / -209.9  -5,170.6 / -6,063.0
+setup at SS, top flip-flop to top flip-flop     not read         -96.4
+hold at SS / FF, top flip-flop to top flip-flop not read         -58.4 / -51.7
+=============================================== ================ ================
+
+The worst hold paths between the top's flip-flops are scan inputs
+(``g_desc[46].entry[13]/SI`` at SS, ``g_full[3].part[121]/SI`` at FF),
+against -187.8 ps on such a path with the tree builder's tree
+(runs/top_clock_gates.rst). The worst setup path ends at a reorder queue's
+``head_match`` register.
 
 Figures are in ps. Port registers are counted at SS against the windows of
 section 3.1 (input registers from 30 ps before the mean to the mean,
@@ -132,14 +168,20 @@ output registers from the mean to 30 ps after it).
 Not met and not run
 ===================
 
-The insertion delay misses the specification's 500 ps by about 190 ps.
+The skew target at SS is met (42.4 ps), and the clock-pin slew and the
+port windows are not: 815 clock pins stand over 60 ps at TT (the worst
+register pin was not read apart from the partitions' pins), and 181 input
+port registers stand up to 5.1 ps after the mean at SS. The insertion delay misses the
+specification's 500 ps by about 200 ps.
 The east zone's latest leaf drivers stand about 640 um east and 200 um
 south of the west pin, and the trunk alone takes about 430 ps to its
 column nodes at 0.69 ps/um late, with the trunk buffers at their fastest
-spacing in SLVT. The skew target at SS is met; at FF the skew is about
-59 ps, because the trunk's SLVT buffers and long wires scale between
+spacing in SLVT. At FF the skew is 53.6 ps, because the trunk's SLVT buffers and long wires scale between
 corners unlike the LVT delay buffers that balance the spine.
 
 No tree of the committed flow (``CTS_TRUNK = 0``) was built on run top-22's
-placement, so the comparison is with run top-20. Neither the global route
-nor sign-off was run on the new tree.
+placement, so the comparison is with run top-20. The partition's routed
+views were not at hand, so its taps and every path across its boundary
+are untested; the next trial needs views whose clock pin carries the
+routed tree's input capacitance. Neither hold repair, the global route nor
+sign-off was run on the new tree.
