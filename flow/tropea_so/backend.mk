@@ -68,6 +68,55 @@ export CLOCK_GATE_PROXY     = 1
 export CLOCK_GATE_DIAMETER  = 40
 export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets clk
 
+# -----------------------------------------------------------------------------
+# Designed trunk
+# -----------------------------------------------------------------------------
+
+# The tree above the gate copies and leaf buffers is built by cts.tcl from
+# the floorplan (specification section 8) in place of the tree builder,
+# whose own levels spread the leaf drivers over about 100 ps (runs top-19
+# and top-20). The trunk buffer and its spacing give the fastest repeated
+# clock wire with the platform's model: BUFx12f at 86 um takes 0.52 ps/um
+# at SS in SLVT and 0.60 ps/um in LVT, against 0.71 at 40 um and 0.65 at
+# 150 um in LVT. With eight columns of about 80 um, every leaf driver lies
+# within 40 um in x of its column node.
+export CTS_TRUNK            = 1
+export CTS_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_SL
+export CTS_TRUNK_SEGMENT    = 90
+export CTS_TRUNK_COLUMNS    = 8
+
+# A tap serves up to 144 leaf drivers within 60 um, twelve cluster buffers
+# of up to 12 leaf drivers within 40 um, the grouping of the gate copies.
+export CTS_CLUSTER_BUFFER   = BUFx12f_ASAP7_75t_L
+export CTS_TAP_SINKS        = 144
+export CTS_TAP_SPAN         = 60
+export CTS_CLUSTER_SINKS    = 12
+export CTS_CLUSTER_SPAN     = 40
+
+# Masters for sizing ribs, taps and cluster buffers (the last being the
+# fastest) and the leaf drivers' own families. The smallest are those that
+# keep a 30 fF cluster net within the 60 ps slew at TT (BUFx6f 42 ps,
+# BUFx4f 61 ps); with BUFx2 and BUFx3 allowed, trial run top-22 had 9,271
+# clock pins over 60 ps. Between BUFx6f and BUFx16f a level can absorb
+# about 12 ps of imbalance by size. A driver still early by more than 20 ps
+# gets a BUFx2 ahead, which adds 20 to 35 ps, and up to four in a row: the
+# spine's ribs arrive about 100 ps before the east zone's, and with one
+# buffer a level trial run top-22 put 1,373 of them ahead of leaf drivers.
+export CTS_LEVEL_BUFFERS    = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+export CTS_LEAF_GATES       = ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export CTS_LEAF_BUFFERS     = BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+export CTS_DELAY_STEP       = 20
+export CTS_DELAY_CHAIN      = 4
+
+# Aim of each leaf driver's latest register against the target (ps) by the
+# class of its registers, so that input port registers stand before the
+# mean arrival and output port registers after it. These aims left 131
+# input and 26 output port registers outside their windows at SS in trial
+# 4 on run top-22's placement; aims of -45 and -15 took the register skew
+# to 59 ps and left 245 output port registers early.
+export CTS_PORT_OFFSETS     = input -24 output 0 both -14 other -14
+
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 20
 
