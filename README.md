@@ -22,13 +22,12 @@ the line-store pair in the east zone.
 
 ## Status
 
-The block is **not signed off**. Both levels have been routed to GDS and
-have had one full `signoff` run each: the partition is SIGNOFF OPEN (run
-cluster-18, slack and electrical open) and the top SIGNOFF FAIL (run top-13,
-routing, IR drop, DRC, LVS, slack, clocks, electrical and levels open, and
-record failed because no top figures are recorded yet). Every open item
-stands in `signoff/pending` with its figure, and the run records are under
-`runs/`.
+The block is **not signed off**. The partition's latest full `signoff` run
+is SIGNOFF OPEN with only slack and electrical open (run cluster-21, rebuilt
+from synthesis). The top's only full run is SIGNOFF FAIL (run top-13, from
+the frozen RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical
+and levels open and no figures recorded. Every open item stands in
+`signoff/pending` with its figure, and the run records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
 changed only for a report, a review finding or a failing test:
@@ -40,15 +39,20 @@ changed only for a report, a review finding or a failing test:
   partition at 4 lanes is proved equal to the frozen RTL);
 - the line store's rate after an AXI stall, found by a bench run that the
   review of these changes and of the ECO asked for (doc/design_review.rst,
-  cases 22 to 30): the store took one line every two cycles for as long as
-  lines kept coming; it now takes one a cycle (simulated, not synthesised);
+  cases 22 to 30);
 - a loop over packed arrays in the combiner's line multiplexer written with
-  constant indices, which Icarus needs for the four-state reset simulation.
+  constant indices, which Icarus needs for the four-state reset simulation;
+- the commit loop's combine term kept as one net per buffer, so that the
+  ECO changes a few cells (run eco-2: 17 added, against 943 in run eco-1;
+  proved equal to the previous loop; runs/eco_physical.rst);
+- each buffer's last-vertex compare in the partition's declaration
+  sequencer held in a register, since every routed setup miss of run
+  cluster-21 started there (runs/cluster_closure.rst).
 
-These changes, the new top tree (runs/top_clock_balance.rst) and the new top
-grid (runs/top_power_grid.rst) have not yet been routed or signed off. The
-routed and signed-off layouts are still runs cluster-18 and top-13, built
-from the frozen RTL.
+The top's tree is now designed from the floorplan in place of the tree
+builder's (runs/top_clock_trunk.rst), and the partition's scan chains are
+ordered by clock leaf after its tree (runs/cluster_scan_order.rst). No top
+has been routed with the present RTL, tree and grid.
 
 Two revisions are built from this repository. The base revision ignores
 the independent overflow bit of the mode packet. The ECO revision adds the
@@ -68,12 +72,13 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -60.4 ps routed (`signoff`); top -399.2 ps routed on 7,194 endpoints (`signoff`, no repair); with the new RTL -0.1 ps in functional mode after placement with an ideal clock (run top-18, depth pass 1) | cluster-18, top-13 (4daa2fc), top-18 |
-| Hold at SS and FF, 8 ps | met | partition -16.1 ps at FF on 243 endpoints (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-17, top-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -38.1 ps routed on 22 endpoints (`signoff`), -20.5 ps by the flow's extraction of run cluster-23; top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); with the present RTL every functional endpoint meets setup after placement with an ideal clock, worst +4.0 ps, commit loop +5.7 ps | cluster-21, cluster-23, top-13 (4daa2fc), top-23 |
+| Hold at SS and FF, 8 ps | met | partition -2.5 ps at FF on 4 endpoints (`signoff`), -1.1 ps by the flow's extraction of run cluster-23; top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-21, cluster-23, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
-| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 314 pins over 60 ps with the leaf buffers (project's clock check, placement estimate) | cluster-17, top-13, top-20 (3fda2ba) |
+| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 815 pins over 60 ps with the designed trunk (project's clock check, placement estimate) | cluster-21, top-13, top-22 trunk (a5dfaa6) |
+| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 42.4 ps (41.2 at TT, 53.6 at FF), arrivals 658 to 700 ps with the designed trunk; 410.1 ps and 639 to 1,050 ps with the tree builder on run top-23 (project's clock check, placement estimate) | top-22 trunk (a5dfaa6), top-23 |
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
@@ -88,7 +93,7 @@ and every timing figure here rests on them.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
 | RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage, in CI |
 
-The partition's full `signoff` run (run cluster-18) passes 27 checks and
+The partition's full `signoff` run (run cluster-21) passes 27 checks and
 leaves slack and electrical open. The top's (run top-13, before the changes
 above) passes 20 and leaves routing, IR drop, DRC, LVS, slack, clocks,
 electrical and levels open, with record failed. The project's flat timing,
@@ -101,21 +106,25 @@ four-state reset simulation pass.
 Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
-- Top clock tree: the tree builder leaves about 195 ps of register skew at SS
-  against 50 ps and an insertion delay of about 700 ps against 500 ps
-  (runs/top_clock_balance.rst). A trunk designed from the floorplan is next.
-- Top congestion: the placement's estimate reads 740 in the spine over the
-  reorder queues (run top-21), and the routed top-13 has 9,407 router
-  violations and 473 LVS shorts.
-- Top hold, slew and IR drop on a routed layout with the new RTL, grid and
-  tree: not yet built.
-- Partition: setup -60.4 ps and hold -16.1 ps after routing; two repair
-  rounds on the routed layout lost setup on rerouted nets (runs
-  cluster_closure.rst). The SRAM clock lead of 30 to 50 ps cannot hold at
-  every corner with the tree's delay scaling by 0.6 from SS to FF.
-- Physical ECO: the scripted stage on run top-13 added 943 cells against
-  the 250 allowed, because synthesis folds the commit term into each
-  register's next state (runs/eco_physical.rst).
+- Top congestion: after the tree the global route of run top-23 overflows
+  by 1,951 on M2, M4 and M6 over the reorder queues' metadata (64 entries
+  of 37 bits and 64 of 18 bits in flip-flops per queue) in the spine's
+  southern strip. A lower placement density does not help (runs
+  top_density_22.rst); the metadata's place or size has to change.
+- Top clock tree: the designed trunk meets the skew target, but not the
+  insertion delay (about 430 ps of trunk at the platform's wire model), the
+  clock-pin slew at TT, the input port window or the SRAM leads
+  (runs/top_clock_trunk.rst).
+- Top hold, slew, IR drop, routing, DRC and LVS on a layout with the present
+  RTL, tree and grid: not yet built past the global route.
+- Partition: a few setup misses (-38.1 ps in `signoff` on run cluster-21)
+  and slew misses on repaired repeater nets after the detailed route; its
+  tree leaves up to 83 ps between branches (runs/cluster_closure.rst). The
+  SRAM clock lead of 30 to 50 ps cannot hold at every corner with the
+  tree's delay scaling by 0.6 from SS to FF.
+- Physical ECO: with the kept commit nets the patch is 17 cells on the
+  synthesised base (run eco-2); it has not been applied to a routed top.
+  `make handoff` writes the views of both revisions and has not been run.
 - A reorder queue reads nothing after a stall of the word path until its
   partition has spent its credits, up to 64 cycles (doc/design_review.rst,
   case 22).
