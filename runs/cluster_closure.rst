@@ -255,3 +255,41 @@ after the tree, which the routed timing then exposes on whichever long path
 crosses them. The RTL change is kept, since the path family it removes is
 real. Run cluster-21 stays the partition's best layout. Not run: sign-off on
 run cluster-22, and any tree change for the partition.
+
+==================================================================
+Run cluster-23: last-vertex register, chains by leaf, hold margin
+==================================================================
+
+Run cluster-23 rebuilt the partition from synthesis at commit 4b004b4 on 8
+threads (45 minutes to the views), with the last-vertex register of run
+cluster-22, the scan chains ordered by clock leaf after the tree and the
+15 ps hold margin at the global route (runs/cluster_scan_order.rst). Its
+full ``signoff`` run (6 jobs, 510 s) leaves slack and electrical open, and
+record failed only because runs/signoff.csv still held an earlier run's
+figures; a second run with ``--record`` writes this one's::
+
+    FAIL setup/func/SS  -0.020504 ns, u_decl_seq/switch_q to
+                        u_decl_seq/g_buffer[1].slot_q[1]; 13 of 12496 endpoints miss, by 0.06955 ns in all
+    FAIL hold/func/FF   -0.001101 ns, u_intake/bank_write_data[79] to
+                        g_bank[3].u_bank/u_macro/wd_in[79]; 2 of 12496 endpoints miss
+    FAIL slew/func/SS   40 pins over; worst u_xbar/_10084_/A 0.4586 ns (at most 0.32)
+
+The following table compares it with run cluster-21 (both ``signoff``).
+
+=============================== =============== ===============
+Figure                          cluster-21      cluster-23
+=============================== =============== ===============
+Setup WNS at SS                 -38.1 ps        -20.5 ps
+Setup endpoints missing         22              13
+Hold WNS at FF                  -2.5 ps         -1.1 ps
+Hold endpoints missing          4               2
+Output setup at SS              -0.9 ps         met
+Slew misses at SS / TT / FF     81 / 59 / 45    40 / 6 / 5
+Hold buffers, tree and route    2,658           1,009
+Cells                           35,772          34,164
+Router violations               0               0
+=============================== =============== ===============
+
+The setup misses are still the issue loop into the slot registers, now
+from ``switch_q``, and the two hold misses are bank write data into the
+bank's ``wd_in``, as before. Run cluster-23 is the partition's best layout.
