@@ -93,7 +93,7 @@ and every timing figure here rests on them.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
 | RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage, in CI |
 
-The partition's full `signoff` run (run cluster-23) passes 27 checks and
+The partition's full `signoff` run (run cluster-23) passes 26 checks and
 leaves slack and electrical open. The top's (run top-13, before the changes
 above) passes 20 and leaves routing, IR drop, DRC, LVS, slack, clocks,
 electrical and levels open, with record failed. The project's flat timing,
