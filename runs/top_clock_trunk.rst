@@ -185,3 +185,33 @@ views were not at hand, so its taps and every path across its boundary
 are untested; the next trial needs views whose clock pin carries the
 routed tree's input capacitance. Neither hold repair, the global route nor
 sign-off was run on the new tree.
+
+Run top-24: the trunk on run top-23's placement
+===============================================
+
+Run top-24 built the committed trunk (commit 7b047d0's cts.tcl and
+backend.mk) on run top-23's detailed placement (present RTL, density 0.55)
+with the routed views of run cluster-21, on 6 threads. The tree was read
+from the stage's 7_cts_tree.odb by the project's clock check, before timing
+repair, which was still running when this was written. The figures are
+listed in the table below beside run top-23's tree builder on the same
+placement.
+
+=============================== ================= =================
+Figure (clock check, estimate)  top-23, builder   top-24, trunk
+=============================== ================= =================
+register arrival at SS          639.4 to 1,049.5  659.7 to 702.3
+skew at SS / TT / FF            410.1 / 372.8 /   42.5 / 61.7 /
+                                355.0             73.9
+clock pins over 60 ps at TT     413               389 (worst 194.8 ps
+                                                  at u_cluster0/clk)
+input / output port registers   625 / 515         43 / 1
+outside their window at SS
+=============================== ================= =================
+
+The skew target holds at SS only. At TT and FF the SLVT trunk and the LVT
+delay buffers scale apart, as on run top-22, so the balancing has to be
+done at each corner or with one flavour in the tree. The partitions' clock
+pins stand 265 to 401 ps ahead of the register mean at SS against their
+326.8 ps of insertion. Not run: the rest of the stage's repair, the global
+route and sign-off.
