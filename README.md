@@ -78,7 +78,7 @@ and every timing figure here rests on them.
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
 | Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 815 pins over 60 ps with the designed trunk (project's clock check, placement estimate) | cluster-21, top-13, top-22 trunk (a5dfaa6) |
-| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 42.4 ps (41.2 at TT, 53.6 at FF), arrivals 658 to 700 ps with the designed trunk; 410.1 ps and 639 to 1,050 ps with the tree builder on run top-23 (project's clock check, placement estimate) | top-22 trunk (a5dfaa6), top-23 |
+| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 42.5 ps at SS (61.7 at TT, 73.9 at FF), arrivals 660 to 702 ps with the designed trunk on the present RTL's placement; 410.1 ps and 639 to 1,050 ps with the tree builder on the same placement (project's clock check, placement estimate) | top-24 (7b047d0), top-23 |
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
