@@ -4,6 +4,15 @@
 
 set build $::env(FLOW_BUILD)
 set design_input $build/9_drt.odb
+set design_spef  $build/9_drt.spef
+
+# Level settings, each off or at its default when the level leaves it out
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
 
 # A round whose detailed route is retried runs that route in a session of
 # its own, which reads the globally routed database named by
@@ -11,6 +20,45 @@ set design_input $build/9_drt.odb
 set route_only [expr {[info exists ::env(ECO_ROUTE_INPUT)] && $::env(ECO_ROUTE_INPUT) ne ""}]
 if {$route_only} {
   set design_input $::env(ECO_ROUTE_INPUT)
+}
+
+# =============================================================================
+# Rounds
+# =============================================================================
+
+# With ECO_ROUNDS above 1, each round runs in a session of its own on the
+# routed database and extracted parasitics of the round before, and the
+# rounds stop early once one finds nothing to change. A new route changes
+# the slew and coupling of the nets that it touches, so the misses that it
+# leaves are judged only on the next round's extraction.
+set rounds [eco_setting ECO_ROUNDS 1]
+set round  [eco_setting ECO_ROUND 0]
+if {!$route_only && $rounds > 1 && !$round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ::env(ECO_ROUND) $round
+    set log $build/logs/9_eco_round_$round.log
+    if {[catch {
+      exec [info nameofexecutable] -threads $::env(NUM_CORES) -no_splash -exit \
+        flow/scripts/eco.tcl >& $log
+    }]} {
+      error "round $round of the repair stopped, see $log"
+    }
+    set edits 0
+    set handle [open $build/9_eco.figures]
+    regexp -line {^edits\s+(\d+)} [read $handle] -> edits
+    close $handle
+    puts "round $round: $edits edits"
+    if {!$edits} {
+      break
+    }
+    file copy -force $build/9_eco.odb $build/9_eco_round_$round.odb
+    file copy -force $build/9_eco.spef $build/9_eco_round_$round.spef
+  }
+  exit
+}
+if {!$route_only && $round > 1} {
+  set design_input $build/9_eco_round_[expr {$round - 1}].odb
+  set design_spef  $build/9_eco_round_[expr {$round - 1}].spef
 }
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
@@ -60,13 +108,6 @@ if {$route_only} {
   exit
 }
 
-# Level settings, each off or at its default when the level leaves it out
-proc eco_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set repair       [eco_setting ECO_REPAIR 0]
 set clock_reach  [eco_setting ECO_CLOCK_REACH 0]
 set setup_margin [eco_setting ECO_SETUP_MARGIN 0]
@@ -327,7 +368,7 @@ if {$repair && $port_window > 0} {
 }
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/9_drt.spef
+  read_spef -corner $corner $design_spef
 }
 
 set port_targets [dict create]
@@ -584,19 +625,48 @@ if {$clock_reach > 0} {
 # Repair
 # =============================================================================
 
-set utilization $::env(MAX_UTILIZATION)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# With ECO_EXACT, the drivers of the slew misses are resized, the setup
+# misses get threshold swaps and resizing on their own paths, and each hold
+# miss gets one delay cell, all judged on the extracted parasitics. The
+# repair tools would instead buffer and resize across the block, and the
+# rerouted nets lost setup (cluster-19, cluster-20).
+if {[eco_setting ECO_EXACT 0]} {
+  source flow/scripts/eco_exact.tcl
+} else {
+  set utilization $::env(MAX_UTILIZATION)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-set kept [keep_port_buffers $block 1]
-puts "port nets kept through timing repair: $kept"
-repair_timing -setup -setup_margin $setup_margin \
-  -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization
+  set kept [keep_port_buffers $block 1]
+  puts "port nets kept through timing repair: $kept"
+  repair_timing -setup -setup_margin $setup_margin \
+    -repair_tns $::env(TNS_END_PERCENT) -max_utilization $utilization
 
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin \
-  -max_utilization $utilization -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set hold_buffers [expr {[llength [$block getInsts]] - $before}]
-keep_port_buffers $block 0
+  set before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin \
+    -max_utilization $utilization -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+  keep_port_buffers $block 0
+}
+
+# The worst paths are searched afresh, since sta::worst_slack read
+# -1,391.7 ps after a round's edits where report_checks found no path worse
+# than +4.9 ps. A path end lasts only until the next search.
+set setup_worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow] 0] slack]]
+set hold_worst  [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner fast] 0] slack]]
+puts [format "after the edits: setup %.1f ps at SS, hold %.1f ps at FF, %d slew violations" \
+  $setup_worst $hold_worst [sta::max_slew_violation_count]]
+
+# A round that finds nothing to change passes its input through.
+set edit_count [expr {[info exists edits] ? [llength $edits] : -1}]
+if {!$edit_count} {
+  write_db $build/9_eco.odb
+  set stage 9_eco
+  source flow/scripts/report_timing.tcl
+  set handle [open $build/9_eco.figures a]
+  puts $handle [format "%-18s %s" edits 0]
+  close $handle
+  exit
+}
 
 # =============================================================================
 # Legalisation of new and resized cells
@@ -664,6 +734,18 @@ dict for {name net} $touched {
 }
 puts "cells changed: [llength $changed], nets touched: [dict size $touched], wires removed: $wires"
 
+# Threshold swaps alone keep every wire, so such a round is not routed.
+if {![dict size $touched]} {
+  write_db $build/9_eco.odb
+  file copy -force $design_spef $build/9_eco.spef
+  set stage 9_eco
+  source flow/scripts/report_timing.tcl
+  set handle [open $build/9_eco.figures a]
+  puts $handle [format "%-18s %s" edits $edit_count]
+  close $handle
+  exit
+}
+
 # The detailed router computes the access points of the whole layout
 # again, so the stage runs no pin access of its own, which took as long.
 # ECO_LAYER_ADJUSTMENTS replaces the level's reductions here: the kept
@@ -703,6 +785,9 @@ if {!$retries} {
     write_db $build/9_eco_guides.odb
     file delete $build/9_eco.figures
     set log $build/logs/9_eco_route_$attempt.log
+    if {$round} {
+      set log $build/logs/9_eco_round_${round}_route_$attempt.log
+    }
     set ::env(ECO_ROUTE_INPUT) $build/9_eco_guides.odb
     set failed [catch {
       exec [info nameofexecutable] -threads $::env(NUM_CORES) -no_splash -exit \
@@ -755,4 +840,5 @@ puts $handle [format "%-18s %s" clock_sinks_moved [llength $moved_sinks]]
 puts $handle [format "%-18s %s" port_registers_moved [dict size $port_targets]]
 puts $handle [format "%-18s %s" hold_buffers $hold_buffers]
 puts $handle [format "%-18s %s" nets_rerouted [dict size $touched]]
+puts $handle [format "%-18s %s" edits $edit_count]
 close $handle

@@ -76,16 +76,31 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # stops with DRT-1231 on kept wires, runs again up to ECO_ROUTE_RETRIES
 # times without the wires of the named cell's nets.
 #
-# The round is switched off. With it, run cluster-19 routed clean after one
-# retry, but the touched nets came back round the kept wires, and setup fell
-# to -489.6 ps at SS. Without port moves and layer reductions in its global
-# route (run cluster-20) it met hold, and setup still fell to -233.8 ps.
-export ECO_REPAIR        = 0
-export ECO_CLOCK_REACH   = 30
-export ECO_CLOCK_SKEW    = 20
-export ECO_SETUP_MARGIN  = 10
-export ECO_HOLD_MARGIN   = 10
-export ECO_PORT_WINDOW   = 30
-export ECO_PORT_REACH    = 30
-export ECO_PORT_GUARD    = 5
-export ECO_ROUTE_RETRIES = 3
+# The round with the repair tools lost setup on the rerouted nets: with it,
+# run cluster-19 routed clean after one retry, but setup fell to -489.6 ps
+# at SS, and without port moves and layer reductions (run cluster-20) it
+# still fell to -233.8 ps. The round now runs in its exact form
+# (ECO_EXACT): the drivers of slew misses are resized, or buffered where no
+# size serves, the setup misses get threshold swaps and single-step
+# upsizing on their own paths, and each hold miss one delay cell from
+# ECO_HOLD_CELLS. Clock sinks and port registers stay on their leaves, and
+# the round's global route counts only the kept wires. A new route changes
+# the slew and coupling of the nets it touches, so the round is repeated on
+# its own extraction, up to ECO_ROUNDS times (run cluster-24).
+export ECO_REPAIR              = 1
+export ECO_EXACT               = 1
+export ECO_ROUNDS              = 3
+export ECO_CLOCK_REACH         = 0
+export ECO_CLOCK_SKEW          = 20
+export ECO_SETUP_MARGIN        = 10
+export ECO_HOLD_MARGIN         = 10
+export ECO_SLEW_MARGIN         = 5
+export ECO_SLEW_REROUTE_MARGIN = 20
+# The delay cells stay barred from the repair tools (FLOW_DONT_USE) and are
+# named here for the round alone.
+export ECO_HOLD_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+export ECO_PORT_WINDOW         = 0
+export ECO_PORT_REACH          = 30
+export ECO_PORT_GUARD          = 5
+export ECO_LAYER_ADJUSTMENTS   = {M2 0} {M3 0} {M4 0} {M5 0}
+export ECO_ROUTE_RETRIES       = 3
