@@ -51,8 +51,9 @@ if {!$route_only && $rounds > 1 && !$round} {
     if {!$edits} {
       break
     }
-    file copy -force $build/9_eco.odb $build/9_eco_round_$round.odb
-    file copy -force $build/9_eco.spef $build/9_eco_round_$round.spef
+    foreach kind {odb spef figures} {
+      file copy -force $build/9_eco.$kind $build/9_eco_round_$round.$kind
+    }
   }
   exit
 }
@@ -648,20 +649,22 @@ if {[eco_setting ECO_EXACT 0]} {
   keep_port_buffers $block 0
 }
 
-# The worst paths are searched afresh, since sta::worst_slack read
-# -1,391.7 ps after a round's edits where report_checks found no path worse
+# The worst paths are searched afresh, since after the trial swaps
+# sta::worst_slack read -1,391.7 ps where report_checks found no path worse
 # than +4.9 ps. A path end lasts only until the next search.
 set setup_worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow] 0] slack]]
 set hold_worst  [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner fast] 0] slack]]
 puts [format "after the edits: setup %.1f ps at SS, hold %.1f ps at FF, %d slew violations" \
   $setup_worst $hold_worst [sta::max_slew_violation_count]]
 
-# A round that finds nothing to change passes its input through.
+# A round that finds nothing to change passes its input through with its
+# figures. The trial swaps leave sta::worst_slack stale (-1,184.3 ps in the
+# third round of run cluster-24, on a layout at +4.9 ps), so the figures are
+# not taken again here.
 set edit_count [expr {[info exists edits] ? [llength $edits] : -1}]
 if {!$edit_count} {
   write_db $build/9_eco.odb
-  set stage 9_eco
-  source flow/scripts/report_timing.tcl
+  file copy -force [file rootname $design_input].figures $build/9_eco.figures
   set handle [open $build/9_eco.figures a]
   puts $handle [format "%-18s %s" edits 0]
   close $handle
