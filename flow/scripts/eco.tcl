@@ -649,18 +649,14 @@ if {[eco_setting ECO_EXACT 0]} {
   keep_port_buffers $block 0
 }
 
-# The worst paths are searched afresh, since after the trial swaps
-# sta::worst_slack read -1,391.7 ps where report_checks found no path worse
-# than +4.9 ps. A path end lasts only until the next search.
+# A path end lasts only until the next search.
 set setup_worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow] 0] slack]]
 set hold_worst  [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner fast] 0] slack]]
 puts [format "after the edits: setup %.1f ps at SS, hold %.1f ps at FF, %d slew violations" \
   $setup_worst $hold_worst [sta::max_slew_violation_count]]
 
 # A round that finds nothing to change passes its input through with its
-# figures. The trial swaps leave sta::worst_slack stale (-1,184.3 ps in the
-# third round of run cluster-24, on a layout at +4.9 ps), so the figures are
-# not taken again here.
+# figures.
 set edit_count [expr {[info exists edits] ? [llength $edits] : -1}]
 if {!$edit_count} {
   write_db $build/9_eco.odb
