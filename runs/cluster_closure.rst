@@ -293,3 +293,193 @@ Router violations               0               0
 The setup misses are still the issue loop into the slot registers, now
 from ``switch_q``, and the two hold misses are bank write data into the
 bank's ``wd_in``, as before. Run cluster-23 is the partition's best layout.
+
+==================================================================
+Run cluster-24: exact repair rounds on run cluster-23's route
+==================================================================
+
+Run cluster-24 takes stage 9_eco over run cluster-23's routed partition on
+4 threads, in the round's exact form (``ECO_EXACT``, flow/scripts/
+eco_exact.tcl), and then stage 10_final and the views as the flow makes
+them. Stages up to 9_drt are run cluster-23's, kept with ``make -o``. The
+repair tools are not used. Each edit is chosen on the extracted parasitics
+of the route before it, and only the nets whose pins changed or moved are
+routed again.
+
+1. Causes in run cluster-23
+===========================
+
+The worst setup path runs from ``u_decl_seq/switch_q`` into ``slot_q[1]``.
+Its launching flip-flop is clocked 44.1 ps after the capturing one (19.4 ps
+after pessimism removal), and five cells on it are still in the R or L
+flavour, the launching flip-flop among them, such as ``_06633_`` (OA211x2,
+R, 63.4 ps) and ``_06718_`` (AND3x1, L, 51.4 ps). Paths from
+``u_intake/bank_busy[1]`` and ``[3]`` reach the slot registers over the 31
+and 32 fF wires of ``place5279`` and ``place4866``, which take 109 and 144
+ps into their loads. Three more slot registers miss on those paths. The
+other nine of sign-off's 13 misses are port paths into the declaration
+table (``cfg_data``, ``cfg_addr``), which the flow's session, timing both
+corners from one reference pin, reads about 10 ps better than sign-off
+(``cfg_data_q[2]``: +4.2 ps against -6.0 ps).
+
+Both hold misses are bank 3's write data. ``place4744`` and ``place4792``
+(BUFx2) drive ``wd_in[79]`` and ``wd_in[103]`` of banks 2 and 3 together.
+Bank 3's clock pin arrives 34.7 ps after the launching register's at FF,
+after pessimism removal, and the bank asks for 50 ps of hold.
+
+The 40 slew misses lie on 18 nets. Fourteen are placement repeaters (BUFx2,
+one BUFx3) at x = 22, 50 or 59 um that drive 30 to 41 fF over 70 to 110 um
+to crossbar and intake gates, three are bank write data inverters (INVx3),
+and one is a BUFx6f over 90 um. At FF the same pins read only 5 to 20%
+lower than at SS, so the wire's resistance carries most of the slew.
+
+2. Round
+========
+
+The round takes, in this order:
+
+- every net with a pin within ``ECO_SLEW_MARGIN`` (5%) of the slew limit:
+  its driver is swapped to a faster flavour if that brings the net under
+  the same margin, or else upsized in its family far enough to reach
+  ``ECO_SLEW_REROUTE_MARGIN`` (20%), or else buffered at the middle of its
+  wire to the farthest loads;
+- every setup endpoint under ``ECO_SETUP_MARGIN`` (10 ps): on its worst
+  path, the cell whose change gains most, swaps before single-step
+  upsizing, with no change that takes a path through the cell under
+  ``ECO_HOLD_MARGIN`` (10 ps) for hold;
+- every hold miss launched by a register: one HB1xp67 delay cell ahead of
+  its pin (HB2xp67 if HB1xp67 fell short of 10 ps).
+
+Unchanged cells are locked around the legalisation, and the round's global
+route counts only the kept wires (``ECO_LAYER_ADJUSTMENTS`` of 0). The
+round then runs again on its own extraction, up to ``ECO_ROUNDS`` (3)
+times, until a round finds nothing to change. The log of the first round
+reads::
+
+    before the round: setup -20.5 ps at SS, hold -1.1 ps at FF, 40 slew violations
+    slew: u_xbar/place4357 BUFx2_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, 360.9 to 255.9 ps
+    slew: eco_slew_buffer_20 added on u_xbar/net4504 at (66.7, 69.0) um for 1 of 1 loads, no size of BUFx2_ASAP7_75t_L served (458.6 ps)
+    setup: u_decl_seq/g_buffer[1].slot_q[1]$_DFFE_PP_/D -20.5 to 7.3 ps: u_decl_seq/_06718_ AND3x1_ASAP7_75t_L to AND3x1_ASAP7_75t_SL, ...
+    hold: g_bank[3].u_bank/u_macro/wd_in[79] -1.1 to 17.9 ps at FF (setup 571.1 ps at SS), HB1xp67_ASAP7_75t_R
+    cells changed: 23, nets touched: 52, wires removed: 44
+    detailed route stopped on u_intake/land_q\[38\]$_DFFE_PP_/SI, wires removed from: clknet_leaf_66_clk_regs ...
+
+The following table lists the edits of each round. A swap keeps its cell's
+footprint and wires. A size or a new cell is legalised and routed again.
+
+=============================== =========== =========== ===========
+Edit                            Round 1     Round 2     Round 3
+=============================== =========== =========== ===========
+Slew: flavour swaps             7           2           0
+Slew: larger sizes              11          0           0
+Slew: buffers added             6           1           0
+Setup: flavour swaps            23          8           0
+Setup: larger sizes             5 (4 cells) 3           0
+Hold: delay cells               2           0           0
+Nets routed again               57          12          0
+Detailed route attempts         2           1           not run
+=============================== =========== =========== ===========
+
+The six buffers of the first round sit on the nets that no size served:
+``u_xbar/net4504`` and ``net4511`` (about 110 um to one load), ``net5656``
+(90 um to two bank-side loads), and the far branches of
+``bank_write_data[100]``, ``[101]`` and ``[110]``, whose inverters drive a
+load 55 to 66 um away beside a near one. The second round's buffer is on
+``u_xbar/net4433``, whose BUFx4f came back from its new route at 340.5 ps
+where the estimate on its old wire gave 253.2 ps. The five nets of the
+retried cell are counted among the first round's 57.
+
+The 20% for rerouted nets comes from two earlier runs of the stage. In the
+first, with 10% for every net, 2 of 14 resized drivers' new routes came back
+slower than their old wires, ``u_xbar/net4368`` by 67 ps (287.7 to
+354.7 ps, with 36% more resistance), while the other 12 came back 5 to 55%
+faster, and ``bank_write_data[81]``, which the
+round did not touch, rose from 319.2 to 326.1 ps through the coupling of a
+new wire beside it. That run ended with 5 slew misses. The second, the
+present settings with one round, ended with one slew miss and setup at
+-1.5 ps, on a path from ``bank_busy[1]`` whose stage after the upsized
+``_10278_`` came back 5.7 ps slower on its new wire and the wire of
+``place5279`` 3.4 ps slower. The later rounds exist for those two.
+
+3. Figures
+==========
+
+The full ``signoff`` run of the result (4 jobs, 15 minutes, with
+``--record``) is SIGNOFF PASS, with 27 checks passed and lock, frozen,
+antenna, rebuilt, levels, faults and record not applicable. Its slack and
+electrical items read::
+
+    PASS setup/func/SS  0.000471 ns (at least 0), cfg_set to u_decl_table/cfg_set_q$_DFF_P_/D
+    PASS hold/func/FF   0.001136 ns (at least 0), u_intake/bank_write_data[100]$_DFF_P_/QN to
+                        g_bank[3].u_bank/u_macro/wd_in[100]
+    PASS slew/func/SS   0 pins over; worst u_xbar/_07743_/A 0.3023 ns (at most 0.32)
+    PASS slew/func/TT   0 pins over; worst u_xbar/_07670_/A 0.2875 ns (at most 0.32)
+    PASS slew/func/FF   0 pins over; worst u_xbar/_09166_/A1 0.2867 ns (at most 0.32)
+
+A run of slack and electrical alone came first, and failed only on the two
+pending rows that no longer had a miss under them, which were then removed.
+
+The following table compares run cluster-23 with run cluster-24. Slack and
+slew are the full ``signoff`` runs' figures, the rest the flow's.
+
+=============================== =============== ===============
+Figure                          cluster-23      cluster-24
+=============================== =============== ===============
+Setup WNS at SS                 -20.5 ps        +0.5 ps
+Setup endpoints missing         13              0
+Hold WNS at FF                  -1.1 ps         +1.1 ps
+Hold endpoints missing          2               0
+Slew misses at SS / TT / FF     40 / 6 / 5      0 / 0 / 0
+Worst slew at SS                458.6 ps        302.3 ps
+Cells                           34,164          34,173
+SLVT share                      2.6%            2.8%
+Router violations               0               0
+Stage 9_eco, 4 threads          \-              2,302 s, 7.8 GB
+=============================== =============== ===============
+
+The worst setup path after the round is a port path that the round did not
+touch: ``cfg_set`` into ``cfg_set_q`` reads +0.5 ps at SS, where it read
++0.6 ps on run cluster-23, and the flow reads it at +10.8 ps. The issue
+loop into ``slot_q[1]`` reads +4.9 ps in both. The worst hold path is now
+bank 3's ``wd_in[100]`` at +1.1 ps at FF (``wd_in[101]`` and ``[110]`` +2.4
+and +2.5 ps): the buffers on the far branches of those nets took the long
+wire off their inverters, so the near branch into bank 3 switches sooner.
+The two delay cells leave ``wd_in[79]`` and ``[103]`` of bank 3 at +39.0
+and +33.6 ps at FF, where the round's estimate without their new wires
+gave 17.9 and 18.8 ps.
+
+The project's clock-target check on the result, with the flow's placement
+estimate for the clock wires, fails on 18 targets: bank clock leads of
+-38.8 to +44.2 ps on the writing flip-flops against 30 to 50 ps, 256 of 357
+input port registers and 74 of 568 output port registers outside their
+window at SS, flip-flop skew of 75.5 ps at SS, and the bank clock pins up
+to 166.5 ps of slew at TT (4 pins over 60 ps). The round changed no clock
+net apart from leaf 66's route, which the retry of the detailed route laid
+again, and the clock pin load of the two flip-flops swapped to SL.
+
+4. What failed or was not checked
+=================================
+
+The first round's detailed route stopped once on DRT-1231
+(``u_intake/land_q[38]``), and the retry routed clean without the wires of
+that cell's five nets, one of them a clock leaf. After the third round,
+which found nothing to change, sta::worst_slack read -1,184.3 ps in the
+stage's figures on a layout whose worst path is +4.9 ps, a value that the
+trial swaps left behind, and the run's 9_eco.figures hold it (10_final's
+are right). After the run, eco_exact.tcl was made to find every delay again
+once its trials end (``sta::delays_invalid``, checked on the second round's
+database), and a round without edits now passes its input's figures
+through. Neither changes an edit. The margins of 0.5 ps for setup and 1.1
+ps for hold are inside the 4 to 6 ps that flat timing across the hierarchy
+takes from a block, so the top's flat timing may still show them. The
+``lock`` check read no lock file next to the worktree (N/A), and record
+only wrote the figures. Each round and each detailed route runs in a
+session of its own while the stage's first session waits, so the stage held
+up to three OpenROAD processes (7.8 GB at most in the router). Not run: the
+top on this partition's views, flat timing, and the scan shift and reset
+simulations on this layout.
+
+Run cluster-24 is the partition's best layout, and the round stays on in
+its exact form. Because ``backend.mk`` changed, the next build of the
+partition redoes the stages from 7_cts, and the changed ``eco.tcl`` redoes
+the top's stage 9_eco, which passes its route through.
