@@ -23,8 +23,8 @@ the line-store pair in the east zone.
 ## Status
 
 The block is **not signed off**. The partition's latest full `signoff` run
-is SIGNOFF OPEN with only slack and electrical open (run cluster-23, rebuilt
-from synthesis). The top's only full run is SIGNOFF FAIL (run top-13, from
+is SIGNOFF PASS (run cluster-24, exact repair rounds on run cluster-23's
+route). The top's only full run is SIGNOFF FAIL (run top-13, from
 the frozen RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical
 and levels open and no figures recorded. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
@@ -72,8 +72,8 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -20.5 ps routed on 13 endpoints (`signoff`); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); with the present RTL every functional endpoint meets setup after placement with an ideal clock, worst +4.0 ps, commit loop +5.7 ps | cluster-23 (4b004b4), top-13 (4daa2fc), top-23 |
-| Hold at SS and FF, 8 ps | met | partition -1.1 ps at FF on 2 endpoints (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-23, top-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition +0.5 ps routed (`signoff`); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); with the present RTL every functional endpoint meets setup after placement with an ideal clock, worst +4.0 ps, commit loop +5.7 ps | cluster-24 (117edae), top-13 (4daa2fc), top-23 |
+| Hold at SS and FF, 8 ps | met | partition +1.1 ps at FF (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-24, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
@@ -93,8 +93,8 @@ and every timing figure here rests on them.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
 | RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage, in CI |
 
-The partition's full `signoff` run (run cluster-23) passes 26 checks and
-leaves slack and electrical open. The top's (run top-13, before the changes
+The partition's full `signoff` run (run cluster-24) passes 27 checks, with
+7 not applicable. The top's (run top-13, before the changes
 above) passes 20 and leaves routing, IR drop, DRC, LVS, slack, clocks,
 electrical and levels open, with record failed. The project's flat timing,
 clock-target check and floorplan check on the same layouts are in
@@ -117,11 +117,11 @@ script judges it.
   (runs/top_clock_trunk.rst).
 - Top hold, slew, IR drop, routing, DRC and LVS on a layout with the present
   RTL, tree and grid: not yet built past the global route.
-- Partition: 13 setup misses (-20.5 ps), 2 hold misses (-1.1 ps) and 40
-  slew misses in `signoff` on run cluster-23, after the detailed route; its
-  tree leaves up to 83 ps between branches (runs/cluster_closure.rst). The
-  SRAM clock lead of 30 to 50 ps cannot hold at every corner with the
-  tree's delay scaling by 0.6 from SS to FF.
+- Partition: signed off on run cluster-24 with 0.5 ps of setup and 1.1 ps
+  of hold to spare, less than the 4 to 6 ps that flat timing takes from a
+  block; its tree leaves up to 83 ps between branches
+  (runs/cluster_closure.rst). The SRAM clock lead of 30 to 50 ps cannot
+  hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
   synthesised base (run eco-2); it has not been applied to a routed top.
   `make handoff` writes the views of both revisions and has not been run.
