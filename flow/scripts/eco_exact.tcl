@@ -6,10 +6,10 @@
 # routed database and its extracted parasitics at both corners, and sets
 # setup_margin and hold_margin (ps).
 
-set slew_margin   [eco_setting ECO_SLEW_MARGIN 5]
+set slew_margin    [eco_setting ECO_SLEW_MARGIN 5]
 set reroute_margin [eco_setting ECO_SLEW_REROUTE_MARGIN 20]
-set hold_cells  [eco_setting ECO_HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
-set flavours    {R L SL}
+set hold_cells     [eco_setting ECO_HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+set flavours       {R L SL}
 
 proc dont_use {name} {
   foreach pattern $::env(FLOW_DONT_USE) {
