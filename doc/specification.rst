@@ -783,33 +783,41 @@ neither                           -14
 ================================= ===========
 
 The tree is budgeted as listed in the table below, as late arrivals at SS
-with 5% OCV along the latest path, which ends in the south-east quarter of
-the east zone. Clock nets are estimated as M4 and M5 wire (20 and 19
+with 5% OCV. Clock nets are estimated as M4 and M5 wire (20 and 19
 ohm/um), the layers that the global router gives them, and every clock
-cell from the root to the leaves is SLVT. The figures of run top-22 were
-made with the platform's clock wire model (51 ohm/um), an SLVT trunk and
-LVT levels below it (trial 3 of runs/top_clock_trunk.rst), and are kept
-for comparison.
+cell from the root to the leaves is SLVT. The parts of run top-trunk-3 are
+those of the path to its earliest register, which passes one delay buffer
+on the rib. Its register figures are the project's clock check, midway
+between early and late. The figures of run top-22 were made with the
+platform's clock wire model (51 ohm/um), an SLVT trunk and LVT levels below
+it (trial 3 of runs/top_clock_trunk.rst).
 
 ============================================ =========== =============== ====================
-Part                                         Budget (ps) Run top-22 (ps) Run top-trunk-1 (ps)
+Part                                         Budget (ps) Run top-22 (ps) Run top-trunk-3 (ps)
 ============================================ =========== =============== ====================
-west pin and root line to the trunk's middle 140         235             to be measured
-trunk to the column nodes                    150         197             to be measured
-rib to the taps                              80          153             to be measured
-tap and its net                              40          43              to be measured
-cluster buffer and its net                   35          38              to be measured
-gate copy or leaf buffer and leaf net        45          74              to be measured
-insertion delay at the registers             below 500   658 to 700      to be measured
-skew between registers at SS / TT / FF       50          42 / 41 / 54    to be measured
-clock-pin slew at TT                         60          815 over 60     to be measured
+west pin and root line to the trunk's middle 140         235             146
+trunk to the column nodes                    150         197             185
+rib to the taps                              80          153             87 (19 of delay)
+tap and its net                              40          43              44
+cluster buffer and its net                   35          38              38
+gate copy or leaf buffer and leaf net        45          74              34
+insertion delay at the registers             below 500   658 to 700      495 to 540
+skew between registers at SS / TT / FF       50          42 / 41 / 54    45 / 35 / 36
+clock-pin slew at TT                         60          815 over 60     94 over 60
 ============================================ =========== =============== ====================
 
-The budgeted path sums to 490 ps. The latest leaf drivers stand about
+The budgeted path sums to 490 ps and run top-trunk-3's parts to 534 ps.
+The trunk exceeds its budget because each of its nodes drives two lines
+of equal length, so that the column nodes are reached after seven stages
+whatever their distance from the pin. The latest leaf drivers stand about
 640 um east of the pin and 200 um south of it, and a repeated M4 and M5
 clock wire of SLVT BUFx12f stages 90 to 120 um apart costs about 0.42
-ps/um, so that distance alone takes about 350 ps. The remainder is the
-fanout of the tap, cluster and leaf levels.
+ps/um, so that distance alone takes about 350 ps. The balancing target,
+the latest register with every level on its fastest master, is therefore
+570.8 ps late (about 540 ps midway), and the insertion target is missed by
+40 ps. With an M6 and M7 wire model the registers of run top-24's tree
+arrived 75 ps earlier at their latest, but the global router puts no
+clock net on M6 or M7 while M4 and M5 are free.
 
 SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
 Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold

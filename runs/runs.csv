@@ -74,3 +74,6 @@ cluster-scan-3,so_cluster,9_drt,-26.1,-283.7,1.3,0,0,5081.5,48.7,cluster_scan_or
 top-22,tropea_so,7_cts,-5352.5,-9314301.7,-6065.9,,,24986.7,48.7,top_clock_trunk.rst
 cluster-23,so_cluster,10_final,-20.5,-30.3,-1.1,0,0,5071.8,48.7,cluster_closure.rst
 top-24,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst
+top-trunk-1,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst
+top-trunk-2,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst
+top-trunk-3,tropea_so,7_cts,-221.9,-2425.0,-82.5,,,25000.6,48.7,top_clock_trunk.rst

@@ -215,3 +215,202 @@ done at each corner or with one flavour in the tree. The partitions' clock
 pins stand 265 to 401 ps ahead of the register mean at SS against their
 326.8 ps of insertion. Not run: the rest of the stage's repair, the global
 route and sign-off.
+
+Runs top-trunk-1 to 3: wire model, one flavour and the partition taps
+======================================================================
+
+Runs top-trunk-1 to 3 rebuilt the trunk on run top-23's detailed placement
+with the routed views of run cluster-23 (clock pin 8.7 fF), each as one
+OpenROAD session on 4 threads. The tree database written before timing
+repair (``7_cts_tree.odb``) was read by the project's clock check, with
+``report_clock_skew`` and ``report_clock_latency`` at SS, TT and FF and the
+clock paths to the earliest and latest registers in the same session. The
+setup and hold figures rest on the typical-only SRAM views and are
+estimates.
+
+Broken partition clock net
+--------------------------
+
+The 16,729.8 ps clock-pin slew at ``u_cluster3/clk`` comes from the first
+complete stage on run top-22's placement, which read the partition's early
+views. Its check log reads the tree database written after the macro taps,
+before timing repair, so the repair was not the cause. Two faults met
+there. The early view gives the partition's clock pin the capacitance of
+its unbuffered clock net (1,888.7 fF), so the first tap put each pin about
+2.6 to 5.5 ns late, and the correction round then moved only the tap
+buffer to a net on the root line, beside the west pin, and left the
+repeaters that ``repair_clock_nets`` had placed for the first tap where they
+were. The database shows the chain that resulted::
+
+    u_cluster3/clk   net44262, 119.8 um, from wire44263 (BUFx24) at (407.2, 181.8)
+    net44276         142.8 um, from wire44277 (BUFx12f) at (287.2, 205.7)
+    net44277          75.8 um, from wire44278 (BUFx6f) at (223.4, 218.4)
+    clock_tap        84.1 um, from u_cluster3_clock_tap (BUFx16f) at (152.8, 232.2)
+    clock_trunk_root_2
+
+The pin at (333, 135) is thus reached over about 420 um of wire that runs
+east past it and back, and its last 120 um (6.1 kOhm at the platform's
+model) end on 1.9 pF. Run top-24's routed views (8.7 fF) hid the size of
+the fault, but the same move left its partition pins 265 to 401 ps ahead
+of the register mean and u_cluster0/clk at 194.8 ps of slew at TT.
+
+The correction now takes a missed tap apart, buffers and nets, and builds
+it again from the net whose arrival is nearest the target less the tap's
+own delay. A pin more than 60 um from its tap buffer is reached by a line
+of trunk buffers, the last beside the pin, and a partition that is still
+early gets delay buffers ahead of its tap buffer. The partition's lead is
+now the mean clock arrival at its registers, midway between early and
+late, with run cluster-23's netlist and parasitics timed alone in ``sta``:
+296 ps at SS (217 at TT, 173 at FF), in place of run cluster-13's 326.8 ps.
+
+Wire model
+----------
+
+The clock nets of run top-24's tree were routed alone (``set_nets_to_route``
+and ``global_route`` on the tree database) with the flow's clock layers
+(M4 to M7). Every trunk and rib net lay on M4 and M5 only, for example::
+
+    clock_trunk_east_east_east_0  110.58 um   M4 39.90 um   M5 70.68 um
+    clock_rib_7_south_1           412.68 um   M4 163.59 um  M5 249.09 um
+
+The registers' late arrival at SS with each wire model, on the same tree,
+is listed in the table below. The M4 and M5 pair, which ``set_wire_rc
+-clock -layers {M4 M5}`` gives, matches the routed parasitics within 2%.
+
+================================== ================== ========
+Clock wire model (run top-24 tree) Arrival at SS (ps) Mean
+================================== ================== ========
+platform (51 ohm/um)               710.1 to 756.9     733.9
+M5                                 518.5 to 614.5     581.4
+M4 and M5                          538.9 to 633.3     600.4
+M6 and M7                          454.1 to 566.1     527.9
+clock nets' global route           547.3 to 649.6     601.6
+================================== ================== ========
+
+The trunk and rib nets now take that model (``CTS_CLOCK_WIRE_LAYER = M4
+M5``), in ``cts.tcl`` and in the clock check alike. The partition's own
+tree is not changed.
+
+One flavour
+-----------
+
+Run top-24's tree mixed an SLVT trunk with LVT level buffers, leaf
+drivers and delay buffers. Its register skew was 42.5 ps at SS and grew
+to 61.7 ps at TT and 73.9 ps at FF, because the balancing at SS set LVT
+delay against SLVT delay, and the two scale apart between corners. Every
+clock cell from the root buffer to the gate copies and leaf buffers,
+delay buffers included, is now SLVT (ICGx3 and BUFx3 still match: 24.1
+and 24.4 ps at SS into 5.8 fF). SLVT also takes about 17% off each stage.
+The trunk's stages stand 120 um apart (90 before), which saves one of the
+four buffers of the root line at about the same delay per um.
+
+Runs
+----
+
+Run top-trunk-1 stopped after the balancing (``wrong # args: should be
+"while test command"``), because ``cts.tcl`` was edited while it ran, the
+trap that had stopped the first round's complete stage. Every later run
+read a copy of the script. Run top-trunk-2 stopped at the first tap::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+because ``insert_buffer`` refuses nets changed since the last estimate,
+and the rebuilt taps had dropped the estimate ahead of it. Run top-trunk-3
+is the complete stage with that fixed (commit 2086727). It took 66 minutes:
+4 for the gate copies and the trunk, 33 for the balancing, 26 for the
+macro taps and 7 for the repair and the reports.
+
+Results
+-------
+
+The balancing target, the latest register with every level on its fastest
+master, fell from 751.7 ps (run top-24) to 570.8 ps late at SS. The table
+below compares the project's clock check on the two trees, both read
+before timing repair.
+
+================================== ====================== ======================
+Figure (clock check, estimate)     top-24                 top-trunk-3
+================================== ====================== ======================
+register arrival at SS             659.7 to 702.3         495.3 to 539.9
+mean arrival at SS / TT / FF       680.7 / 572.3 / 517.7  514.3 / 418.3 / 368.3
+register skew at SS / TT / FF      42.5 / 61.7 / 73.9     44.6 / 34.9 / 36.0
+partition pins, offset at SS       -401.4 to -264.8       -292.7 to -261.1
+partition pins, offset at FF       -294.5 to -177.4       -209.7 to -181.0
+clock pins over 60 ps at TT        389                    94
+worst clock-pin slew at TT         194.8 (u_cluster0)     89.8 (an SRAM)
+input port registers out, SS/TT/FF 43 / 310 / 315         168 / 279 / 288
+output port registers out          1 / 1 / 185            1 / 1 / 1
+SRAMs within 30 to 50 ps at SS     0 of 10                0 of 10
+delay buffers                      959                    1,257
+================================== ====================== ======================
+
+The skew target now holds at every corner. The partitions' pins stand
+within 35 ps of the register mean less their own latency at SS (296 ps),
+and 8 to 37 ps early at FF, where that latency is 173 ps. Of the 94 pins
+over 60 ps at TT, 89 are behind SLVT gate copies and 5 are SRAM pins behind
+their BUFx16f tap buffers.
+
+The earliest register is behind one delay buffer on a spine rib::
+
+    clock_trunk_root_2/Y            BUFx12f_SL   145.8  (209.0, 232.1)
+    clock_trunk_west_west_east_0/Y  BUFx12f_SL   330.3  ( 82.3, 232.1)
+    clock_rib_1_south_0/Y           BUFx12f_SL   372.7  (122.6, 178.9)
+    clock_delay_2/Y                 BUFx2_SL     392.1  (117.1, 160.5)
+    clock_rib_1_south_1/Y           BUFx8_SL     417.5  (117.2, 160.8)
+    clock_tap_1_south_0/Y           BUFx6f_SL    461.4  (100.2, 162.1)
+    clock_cluster_1_south_0_2/Y     BUFx16f_SL   499.0  (105.6, 150.3)
+    clock_leaf_36/Y                 BUFx3_SL     532.4  ( 99.0, 140.3)
+    u_cmd_dec/dq_draw[11]/CLK                    532.5  ( 98.9, 139.7)
+
+and the latest on the same column's north rib behind four, which overshoot
+the target by 8 ps, and below the SRAM taps of queue 0::
+
+    clock_rib_1_north_0/Y           BUFx12f_SL   365.1  (122.6, 239.6)
+    clock_delay_1, 10, 15 and 19    BUFx2_SL     441.0  (120.8, 246.4)
+    clock_rib_1_north_1/Y           BUFx8_SL     477.8  (121.6, 246.4)
+    clock_tap_1_north_3/Y           BUFx8_SL     514.6  (143.2, 268.5)
+    clock_cluster_1_north_3_0/Y     BUFx8_SL     543.9  (132.6, 268.0)
+    clock_leaf_122/Y                BUFx3_SL     577.4  (122.9, 264.7)
+    u_reorder/g_queue[0].u_queue/land_data[187]/CLK  578.6
+
+The spine's ribs lead the east zone's by about 80 ps, which the delay
+buffers absorb. ``report_clock_skew`` reads 361.8 ps at SS because it
+counts the partitions' clock pins as sinks (u_cluster0/clk at 206.1 ps).
+
+The clock nets of run top-trunk-3's tree, routed alone with the flow's
+clock layers, again lay on M4 and M5 (``clock_rib_7_south_1``: 140.8 um on
+M4, 254.2 um on M5, 14.3 um on M6), and the registers' late arrival at SS
+with the routed parasitics was 541.5 to 592.2 ps (mean 563.3) against
+531.4 to 579.4 ps (mean 551.8) with the estimate.
+
+Setup and hold after the complete stage
+---------------------------------------
+
+The stage's setup repair ran its 300 passes. The figures are listed in the
+table below.
+
+=============================== ====================== =================
+Figure (ps)                     top-22, 7_cts          top-trunk-3
+=============================== ====================== =================
+setup at SS, worst / total      -5,352.5 / -9,314,302  -221.9 / -2,425.0
+setup endpoints before repair   11,223                 4,591
+hold at SS / FF, worst          -5,170.6 / -6,065.9    -82.5 / -74.3
+=============================== ====================== =================
+
+The worst setup path is a scan path from partition 3's ``scan_out[3]``,
+launched on the falling edge, into ``u_axi_wr/out_line[534]/SI``. The worst
+hold paths at FF run from ``pos_in_data`` into ``u_pos_pipe``'s first stage,
+whose registers are clocked 73 ps after the input's reference.
+
+Not met and not run
+-------------------
+
+The insertion delay misses the specification's 500 ps by 40 ps at the
+latest register (section 8 gives the parts). The input port registers
+stand up to 9.7 ps after the mean at SS (168 of 690) and up to 19.0 ps at
+FF. None of the ten SRAMs keeps every writer within 30 to 50 ps: queue 3's
+SRAMs lead by 0 to 33 ps and queues 0 and 1 by up to 90 ps at SS, since
+the correction round picks nets by the first tap's delay, which a tap on
+another level does not repeat. Hold was not repaired (``HOLD_REPAIR = 0``).
+The global route with all nets, the detailed route and sign-off were not
+run on this tree.

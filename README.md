@@ -77,8 +77,8 @@ and every timing figure here rests on them.
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
-| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 815 pins over 60 ps with the designed trunk (project's clock check, placement estimate) | cluster-21, top-13, top-22 trunk (a5dfaa6) |
-| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 42.5 ps at SS (61.7 at TT, 73.9 at FF), arrivals 660 to 702 ps with the designed trunk on the present RTL's placement; 410.1 ps and 639 to 1,050 ps with the tree builder on the same placement (project's clock check, placement estimate) | top-24 (7b047d0), top-23 |
+| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 94 pins over 60 ps with the designed trunk, worst 89.8 ps (project's clock check, placement estimate) | cluster-21, top-13, top-trunk-3 (2086727) |
+| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 44.6 ps at SS (34.9 at TT, 36.0 at FF), arrivals 495 to 540 ps with the designed trunk on the present RTL's placement; 410.1 ps and 639 to 1,050 ps with the tree builder on the same placement (project's clock check, placement estimate) | top-trunk-3 (2086727), top-23 |
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
@@ -111,10 +111,10 @@ script judges it.
   of 37 bits and 64 of 18 bits in flip-flops per queue) in the spine's
   southern strip. A lower placement density does not help (runs
   top_density_22.rst); the metadata's place or size has to change.
-- Top clock tree: the designed trunk meets the skew target, but not the
-  insertion delay (about 430 ps of trunk at the platform's wire model), the
-  clock-pin slew at TT, the input port window or the SRAM leads
-  (runs/top_clock_trunk.rst).
+- Top clock tree: the designed trunk meets the skew target at SS, TT and
+  FF, but misses the insertion delay by 40 ps (about 350 ps of M4 and M5
+  trunk to the far corner), and not yet the clock-pin slew at TT (94 pins),
+  the input port window or the SRAM leads (runs/top_clock_trunk.rst).
 - Top hold, slew, IR drop, routing, DRC and LVS on a layout with the present
   RTL, tree and grid: not yet built past the global route.
 - Partition: 13 setup misses (-20.5 ps), 2 hold misses (-1.1 ps) and 40
