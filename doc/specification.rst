@@ -765,8 +765,8 @@ master, and the latest register then sets the target. Level by level from
 the ribs down, each driver takes the master that brings its latest
 register nearest its aim, and one that is still more than 20 ps early with
 its slowest master gets up to four BUFx2 ahead of it. Buffers stay at
-BUFx6f or larger and leaf drivers at x3 or larger, to hold the clock-pin
-slew.
+BUFx6f or larger, leaf buffers at BUFx3 or larger and gate copies at ICGx4
+or larger, to hold the clock-pin slew.
 
 A leaf driver's aim is the target less an offset by the class of its
 registers, so that the port registers fall in their windows of section
@@ -776,8 +776,8 @@ latest of its leaf drivers' aims.
 ================================= ===========
 Registers of the leaf driver      Offset (ps)
 ================================= ===========
-fed from an input port            -24
-feeding an output port            0
+fed from an input port            -38
+feeding an output port            -6
 both                              -14
 neither                           -14
 ================================= ===========

@@ -77,3 +77,4 @@ top-24,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst
 top-trunk-1,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst
 top-trunk-2,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst
 top-trunk-3,tropea_so,7_cts,-221.9,-2425.0,-82.5,,,25000.6,48.7,top_clock_trunk.rst
+top-trunk-4,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst

@@ -414,3 +414,34 @@ the correction round picks nets by the first tap's delay, which a tap on
 another level does not repeat. Hold was not repaired (``HOLD_REPAIR = 0``).
 The global route with all nets, the detailed route and sign-off were not
 run on this tree.
+
+Run top-trunk-4: gate copies from ICGx4, port aims and a second tap round
+-------------------------------------------------------------------------
+
+Run top-trunk-4 repeated the stage up to the macro taps (``CTS_STOP_AFTER
+= taps``) with three changes: gate copies sized from ICGx4 up, since 89 of
+run top-trunk-3's 94 slow clock pins were behind ICGx3 copies; input and
+output port aims of -38 and -6 ps, since the mean stood about 29 ps below
+the target; and a second correction round of the macro taps, with the tap
+delay measured again. It placed 1,623 delay buffers. The table below
+compares the project's clock check with run top-trunk-3.
+
+================================== ====================== ======================
+Figure (clock check, estimate)     top-trunk-3            top-trunk-4
+================================== ====================== ======================
+register arrival at SS             495.3 to 539.9         486.8 to 531.8
+register skew at SS / TT / FF      44.6 / 34.9 / 36.0     45.0 / 37.5 / 37.7
+clock pins over 60 ps at TT        94                     7
+worst clock-pin slew at TT         89.8 (an SRAM)         89.8 (the same SRAM)
+input port registers out, SS/TT/FF 168 / 279 / 288        15 / 53 / 276
+output port registers out          1 / 1 / 1              1 / 1 / 1
+SRAM writer pairs out of 30 to 50  28,695                 20,472
+ps at SS (of 33,780)
+partition pins, offset at SS       -292.7 to -261.1       -291.4 to -259.8
+================================== ====================== ======================
+
+The second round moved eight SRAMs again, but each new tap was as far off
+its target as the first (up to 33 ps late), because the tap delay of one
+level of the tree does not hold on another, so no SRAM keeps every writer
+in its window. Setup and hold were not run on this tree, and the figures
+of the complete stage above remain those of run top-trunk-3.

@@ -1201,39 +1201,44 @@ foreach kind {partition sram} {
 }
 sta::worst_slack_cmd max
 
-# One correction round. A tap's buffer, its wire and its repeaters put the
+# Two correction rounds. A tap's buffer, its wire and its repeaters put the
 # pin later than the net's arrival (about 100 ps for a partition, 40 ps for
 # an SRAM on run top-8's placement). Each macro that misses its target by
 # more than 10 ps is tapped again, from the net whose arrival is nearest
-# the target less that tap delay.
-set moved 0
-foreach macro $macro_clocks {
-  sta::worst_slack_cmd max
-  set iterm [lindex $macro 0]
-  set name [[$iterm getInst] getName]
-  set miss [expr {[pin_arrival $name] - [macro_target $macro]}]
-  if {abs($miss) <= 10.0} {
-    continue
+# the target less that tap delay. The delay differs from level to level of
+# the tree, so it is measured again on the second round: with one round,
+# run top-trunk-3 left SRAM pins up to 33 ps off their targets.
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  foreach macro $macro_clocks {
+    sta::worst_slack_cmd max
+    set iterm [lindex $macro 0]
+    set name [[$iterm getInst] getName]
+    set miss [expr {[pin_arrival $name] - [macro_target $macro]}]
+    if {abs($miss) <= 10.0} {
+      continue
+    }
+    lassign [dict get $macro_nets $name] net latency
+    set tap_delay [expr {[pin_arrival $name] - $latency}]
+    set tap [tap_macro $macro $tap_delay]
+    if {[lindex $tap 4] eq $net} {
+      continue
+    }
+    set sram [string match fakeram* [[[$iterm getInst] getMaster] getName]]
+    if {$sram && !$sram_tap_buffer} {
+      $iterm disconnect
+      $iterm connect [lindex $tap 4]
+    } else {
+      remove_tap $iterm
+      make_tap $iterm [lindex $tap 4] [lindex $tap 6]
+    }
+    dict set macro_nets $name [list [lindex $tap 4] [lindex $tap 5]]
+    lappend macro_report "[report_tap $tap], again after a miss of [format %.1f $miss] ps"
+    incr moved
   }
-  lassign [dict get $macro_nets $name] net latency
-  set tap_delay [expr {[pin_arrival $name] - $latency}]
-  set tap [tap_macro $macro $tap_delay]
-  if {[lindex $tap 4] eq $net} {
-    continue
+  if {!$moved} {
+    break
   }
-  set sram [string match fakeram* [[[$iterm getInst] getMaster] getName]]
-  if {$sram && !$sram_tap_buffer} {
-    $iterm disconnect
-    $iterm connect [lindex $tap 4]
-  } else {
-    remove_tap $iterm
-    make_tap $iterm [lindex $tap 4] [lindex $tap 6]
-  }
-  dict set macro_nets $name [list [lindex $tap 4] [lindex $tap 5]]
-  lappend macro_report "[report_tap $tap], again after a miss of [format %.1f $miss] ps"
-  incr moved
-}
-if {$moved} {
   estimate_parasitics -placement
   repair_clock_nets
   estimate_parasitics -placement

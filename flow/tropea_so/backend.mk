@@ -110,8 +110,10 @@ export CTS_CLUSTER_SPAN     = 40
 # gets a BUFx2 ahead, which adds 20 to 35 ps, and up to four in a row: the
 # spine's ribs arrive about 100 ps before the east zone's, and with one
 # buffer a level trial run top-22 put 1,373 of them ahead of leaf drivers.
+# Gate copies are sized from ICGx4 up: on ICGx3 in SLVT, 89 copies left
+# their registers' clock pins over 60 ps at TT (run top-trunk-3).
 export CTS_LEVEL_BUFFERS    = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_LEAF_GATES       = ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+export CTS_LEAF_GATES       = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 export CTS_LEAF_BUFFERS     = BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_SL
 export CTS_TAP_BUFFER       = BUFx16f_ASAP7_75t_SL
@@ -123,8 +125,10 @@ export CTS_DELAY_CHAIN      = 4
 # mean arrival and output port registers after it. These aims left 131
 # input and 26 output port registers outside their windows at SS in trial
 # 4 on run top-22's placement; aims of -45 and -15 took the register skew
-# to 59 ps and left 245 output port registers early.
-export CTS_PORT_OFFSETS     = input -24 output 0 both -14 other -14
+# to 59 ps and left 245 output port registers early. On the M4/M5 model the
+# mean stands about 29 ps below the target, and aims of -24 and 0 left 168
+# input port registers up to 9.7 ps after it at SS (run top-trunk-3).
+export CTS_PORT_OFFSETS     = input -38 output -6 both -14 other -14
 
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 20

@@ -77,7 +77,7 @@ and every timing figure here rests on them.
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
-| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 94 pins over 60 ps with the designed trunk, worst 89.8 ps (project's clock check, placement estimate) | cluster-21, top-13, top-trunk-3 (2086727) |
+| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 7 pins over 60 ps with the designed trunk, worst 89.8 ps on an SRAM (project's clock check, placement estimate) | cluster-21, top-13, top-trunk-4 |
 | Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 44.6 ps at SS (34.9 at TT, 36.0 at FF), arrivals 495 to 540 ps with the designed trunk on the present RTL's placement; 410.1 ps and 639 to 1,050 ps with the tree builder on the same placement (project's clock check, placement estimate) | top-trunk-3 (2086727), top-23 |
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
@@ -112,9 +112,9 @@ script judges it.
   southern strip. A lower placement density does not help (runs
   top_density_22.rst); the metadata's place or size has to change.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
-  FF, but misses the insertion delay by 40 ps (about 350 ps of M4 and M5
-  trunk to the far corner), and not yet the clock-pin slew at TT (94 pins),
-  the input port window or the SRAM leads (runs/top_clock_trunk.rst).
+  FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
+  trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
+  the input port window at FF or the SRAM leads (runs/top_clock_trunk.rst).
 - Top hold, slew, IR drop, routing, DRC and LVS on a layout with the present
   RTL, tree and grid: not yet built past the global route.
 - Partition: 13 setup misses (-20.5 ps), 2 hold misses (-1.1 ps) and 40
