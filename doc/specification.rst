@@ -709,10 +709,16 @@ the west pin along the spine. Each partition's clock pin is a sink of the
 top's tree whose insertion delay, taken from the partition's routed view, is
 allowed for, so that paths between top and partition registers stay balanced
 in flat timing. The partition's clock pin is therefore taken off the clock
-net before the tree is built, like the SRAMs' below, and is tapped on the
-tree net whose arrival is nearest the partition's own mean register latency
-(326.8 ps at SS) below the mean arrival of the top registers that exchange
-words with it. A tap far from the pin gets repeaters.
+net before the tree is built, like the SRAMs' below, and is tapped so that
+it is clocked by the partition's own insertion delay ahead of the mean
+arrival of the top registers that exchange words with it. That delay is
+the mean clock arrival at the partition's registers, midway between early
+and late, with its routed netlist and parasitics timed alone: 296 ps at
+SS, 217 ps at TT and 173 ps at FF (run cluster-23). The tap is a buffer
+beside the driver of the chosen tree net, followed by a line of trunk
+buffers whose last stands beside the partition's pin. A tap that misses
+its target by more than 10 ps is taken apart and made again from another
+net, and one that is still early gets delay buffers ahead of it.
 
 Most of the top's registers are behind clock gates, and one gate can serve
 over 500 registers across the spine. Such a gate would need a subtree of its
@@ -724,7 +730,7 @@ function to the gate of the netlist.
 
 The free-running registers are grouped in the same way, and each group is
 driven by a buffer with the gate's output stage (BUFx3 beside ICGx3, both
-LVT, 47.7 and 47.3 ps at SS into 15 fF). Every register is thus one cell
+SLVT, 24.4 and 24.1 ps at SS into 5.8 fF with a 20 ps input edge). Every register is thus one cell
 below the tree, and the tree's sinks are the gate copies and these buffers.
 Without the buffers the gated registers were clocked about 70 ps after the
 free-running ones.
@@ -735,15 +741,19 @@ repeaters carries the clock to the middle of the leaf drivers' span, on a
 trunk line in the rows just above the SRAM row. From there a binary trunk of
 three levels, in which each node drives one line west and one east of equal
 length, reaches eight column nodes about 80 um apart. Trunk buffers are
-BUFx12f in SLVT, at most 90 um apart. That spacing gives the fastest
-repeated clock wire with the platform's wire model, 0.52 ps/um at SS in SLVT
-against 0.60 ps/um in LVT.
+BUFx12f, at most 120 um apart. Clock nets are routed on M4 and M5, and on
+that wire a stage costs the buffer's own delay of about 25 ps at SS plus
+the wire's, so that stages 90 to 120 um apart give about the same delay
+per um and the longer spacing needs fewer buffers. Every clock cell from
+the root buffer to the gate copies and leaf buffers, delay buffers
+included, is SLVT, so that every stage of the tree scales alike from SS
+to FF.
 
 From each column node a rib of two buffers runs north and south to the
 middle of that side's taps. Each tap stands at the centre of up to 144 leaf
 drivers within 60 um and drives cluster buffers, each of which drives up to
 12 leaf drivers within 40 um. Every path from the pin to a register thus
-passes the same number of cells: four on the root line, four on the trunk,
+passes the same number of cells: three on the root line, four on the trunk,
 two on the rib, the tap, the cluster buffer and the leaf driver.
 
 The trunk is balanced by its symmetry. Below the column nodes the lengths
@@ -755,8 +765,8 @@ master, and the latest register then sets the target. Level by level from
 the ribs down, each driver takes the master that brings its latest
 register nearest its aim, and one that is still more than 20 ps early with
 its slowest master gets up to four BUFx2 ahead of it. Buffers stay at
-BUFx6f or larger and leaf drivers at x3 or larger, to hold the clock-pin
-slew.
+BUFx6f or larger, leaf buffers at BUFx3 or larger and gate copies at ICGx4
+or larger, to hold the clock-pin slew.
 
 A leaf driver's aim is the target less an offset by the class of its
 registers, so that the port registers fall in their windows of section
@@ -766,42 +776,48 @@ latest of its leaf drivers' aims.
 ================================= ===========
 Registers of the leaf driver      Offset (ps)
 ================================= ===========
-fed from an input port            -24
-feeding an output port            0
+fed from an input port            -38
+feeding an output port            -6
 both                              -14
 neither                           -14
 ================================= ===========
 
 The tree is budgeted as listed in the table below, as late arrivals at SS
-with 5% OCV and the platform's wire model, along the latest path, which
-ends in the south-east quarter of the east zone. The trial figures of the
-parts are that path's with every buffer on its fastest master (trial 3 of
-runs/top_clock_trunk.rst), and those of the registers are the project's
-clock check of the complete tree stage (midway between early and late).
+with 5% OCV. Clock nets are estimated as M4 and M5 wire (20 and 19
+ohm/um), the layers that the global router gives them, and every clock
+cell from the root to the leaves is SLVT. The parts of run top-trunk-3 are
+those of the path to its earliest register, which passes one delay buffer
+on the rib. Its register figures are the project's clock check, midway
+between early and late. The figures of run top-22 were made with the
+platform's clock wire model (51 ohm/um), an SLVT trunk and LVT levels below
+it (trial 3 of runs/top_clock_trunk.rst).
 
-============================================ =========== ==========================
-Part                                         Budget (ps) Trial run top-22 (ps)
-============================================ =========== ==========================
-west pin and root line to the trunk's middle 230         235
-trunk to the column nodes                    200         197
-rib to the taps                              80          153
-tap and its net                              55          43
-cluster buffer and its net                   45          38
-gate copy or leaf buffer and leaf net        55          74
-insertion delay at the registers             below 500   658 to 700, mean 678
-skew between registers                       50          42 (41 at TT, 54 at FF)
-clock-pin slew at TT                         60          815 pins over 60
-============================================ =========== ==========================
+============================================ =========== =============== ====================
+Part                                         Budget (ps) Run top-22 (ps) Run top-trunk-3 (ps)
+============================================ =========== =============== ====================
+west pin and root line to the trunk's middle 140         235             146
+trunk to the column nodes                    150         197             185
+rib to the taps                              80          153             87 (19 of delay)
+tap and its net                              40          43              44
+cluster buffer and its net                   35          38              38
+gate copy or leaf buffer and leaf net        45          74              34
+insertion delay at the registers             below 500   658 to 700      495 to 540
+skew between registers at SS / TT / FF       50          42 / 41 / 54    45 / 35 / 36
+clock-pin slew at TT                         60          815 over 60     94 over 60
+============================================ =========== =============== ====================
 
-The budgeted path sums to 665 ps and the trial's to 740 ps, over the
-specification's 500 ps. The latest leaf drivers stand about 640 um east of
-the pin and 200 um south of it, and that distance alone costs about 440 ps
-with the model's clock wire (51 ohm/um). The insertion target needs a
-faster wire than the model's, such as the trunk on M6 and M7 (12 ohm/um),
-which the placement estimate does not show. The rib exceeds its budget
-because the east zone's halves span both die edges: the column node's net
-carries both ribs' first wires (46 ps), and the rib's last buffer drives
-eight taps up to 76 um away.
+The budgeted path sums to 490 ps and run top-trunk-3's parts to 534 ps.
+The trunk exceeds its budget because each of its nodes drives two lines
+of equal length, so that the column nodes are reached after seven stages
+whatever their distance from the pin. The latest leaf drivers stand about
+640 um east of the pin and 200 um south of it, and a repeated M4 and M5
+clock wire of SLVT BUFx12f stages 90 to 120 um apart costs about 0.42
+ps/um, so that distance alone takes about 350 ps. The balancing target,
+the latest register with every level on its fastest master, is therefore
+570.8 ps late (about 540 ps midway), and the insertion target is missed by
+40 ps. With an M6 and M7 wire model the registers of run top-24's tree
+arrived 75 ps earlier at their latest, but the global router puts no
+clock net on M6 or M7 while M4 and M5 are free.
 
 SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
 Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold
@@ -817,9 +833,9 @@ wires and capture.
 The SRAM clock pins are taken off the clock net before the tree is built and
 are then tapped onto the net of the free-running register tree, reached from
 the clock pin through buffers and inverters only, whose arrival is nearest
-the lead below the mean arrival of the SRAM's writers. A net behind a clock
-gate is never used, because it would clock the SRAM only while the gate is
-open.
+the lead below the middle of the range of the SRAM's writers, because every
+writer must stand within the window. A net behind a clock gate is never
+used, because it would clock the SRAM only while the gate is open.
 
 Clock-pin slew is at most 60 ps at the typical corner. Registers on port paths
 lie within 30 ps of the mean clock arrival at every corner (section 3.1).
