@@ -773,35 +773,33 @@ neither                           -14
 ================================= ===========
 
 The tree is budgeted as listed in the table below, as late arrivals at SS
-with 5% OCV and the platform's wire model, along the latest path, which
-ends in the south-east quarter of the east zone. The trial figures of the
-parts are that path's with every buffer on its fastest master (trial 3 of
-runs/top_clock_trunk.rst), and those of the registers are the project's
-clock check of the complete tree stage (midway between early and late).
+with 5% OCV along the latest path, which ends in the south-east quarter of
+the east zone. Clock nets are estimated as M4 and M5 wire (20 and 19
+ohm/um), the layers that the global router gives them, and every clock
+cell from the root to the leaves is SLVT. The figures of run top-22 were
+made with the platform's clock wire model (51 ohm/um), an SLVT trunk and
+LVT levels below it (trial 3 of runs/top_clock_trunk.rst), and are kept
+for comparison.
 
-============================================ =========== ==========================
-Part                                         Budget (ps) Trial run top-22 (ps)
-============================================ =========== ==========================
-west pin and root line to the trunk's middle 230         235
-trunk to the column nodes                    200         197
-rib to the taps                              80          153
-tap and its net                              55          43
-cluster buffer and its net                   45          38
-gate copy or leaf buffer and leaf net        55          74
-insertion delay at the registers             below 500   658 to 700, mean 678
-skew between registers                       50          42 (41 at TT, 54 at FF)
-clock-pin slew at TT                         60          815 pins over 60
-============================================ =========== ==========================
+============================================ =========== =============== ====================
+Part                                         Budget (ps) Run top-22 (ps) Run top-trunk-1 (ps)
+============================================ =========== =============== ====================
+west pin and root line to the trunk's middle 140         235             to be measured
+trunk to the column nodes                    150         197             to be measured
+rib to the taps                              80          153             to be measured
+tap and its net                              40          43              to be measured
+cluster buffer and its net                   35          38              to be measured
+gate copy or leaf buffer and leaf net        45          74              to be measured
+insertion delay at the registers             below 500   658 to 700      to be measured
+skew between registers at SS / TT / FF       50          42 / 41 / 54    to be measured
+clock-pin slew at TT                         60          815 over 60     to be measured
+============================================ =========== =============== ====================
 
-The budgeted path sums to 665 ps and the trial's to 740 ps, over the
-specification's 500 ps. The latest leaf drivers stand about 640 um east of
-the pin and 200 um south of it, and that distance alone costs about 440 ps
-with the model's clock wire (51 ohm/um). The insertion target needs a
-faster wire than the model's, such as the trunk on M6 and M7 (12 ohm/um),
-which the placement estimate does not show. The rib exceeds its budget
-because the east zone's halves span both die edges: the column node's net
-carries both ribs' first wires (46 ps), and the rib's last buffer drives
-eight taps up to 76 um away.
+The budgeted path sums to 490 ps. The latest leaf drivers stand about
+640 um east of the pin and 200 um south of it, and a repeated M4 and M5
+clock wire of SLVT BUFx12f stages 90 to 120 um apart costs about 0.42
+ps/um, so that distance alone takes about 350 ps. The remainder is the
+fanout of the tap, cluster and leaf levels.
 
 SRAM clock pins are driven 30 to 50 ps ahead of the registers around them.
 Every SRAM input needs 55 ps of hold after derating, 63 ps with the hold

@@ -81,8 +81,14 @@ if {$spef_folder ne ""} {
   }
 } else {
   source $::env(SET_RC_TCL)
+  set clock_wire_layer [setting CTS_CLOCK_WIRE_LAYER ""]
+  if {[llength $clock_wire_layer] == 1} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  } elseif {[llength $clock_wire_layer] == 2} {
+    set_wire_rc -clock -layers $clock_wire_layer
+  }
   estimate_parasitics -placement
-  puts "note: clock wires from the placement estimate, not from extraction"
+  puts "note: clock wires from the placement estimate ([expr {$clock_wire_layer eq "" ? "platform model" : $clock_wire_layer}]), not from extraction"
 }
 
 # =============================================================================

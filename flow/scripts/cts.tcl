@@ -8,15 +8,18 @@ source flow/scripts/open.tcl
 
 set block [ord::get_db_block]
 
-# The platform's clock wire model is M2-like at 51 ohm/um. The partition's
-# tree is routed on M4 and M5, and M5 has 19 ohm/um. CTS_CLOCK_WIRE_LAYER
-# left empty keeps the platform's model.
+# The platform's clock wire model is M2-like at 51 ohm/um, while clock nets
+# are routed on M4 and above (19 to 12 ohm/um). CTS_CLOCK_WIRE_LAYER names
+# the layer, or the horizontal and vertical pair, whose wire model the
+# clock nets take. Left empty, it keeps the platform's model.
 set clock_wire_layer M5
 if {[info exists ::env(CTS_CLOCK_WIRE_LAYER)]} {
   set clock_wire_layer $::env(CTS_CLOCK_WIRE_LAYER)
 }
-if {$clock_wire_layer ne ""} {
+if {[llength $clock_wire_layer] == 1} {
   set_wire_rc -clock -layer $clock_wire_layer
+} elseif {[llength $clock_wire_layer] == 2} {
+  set_wire_rc -clock -layers $clock_wire_layer
 }
 
 # =============================================================================
@@ -941,25 +944,28 @@ if {[info exists ::env(CTS_STOP_AFTER)] && $::env(CTS_STOP_AFTER) eq "trunk"} {
 # Macro clock taps
 # =============================================================================
 
-# Mean clock-pin arrival (ps, slow corner) of a list of instances
-proc mean_latency {insts} {
-  set total 0.0
-  set count 0
+# Clock-pin arrivals (ps, slow corner) of a list of instances
+proc register_latencies {insts} {
+  set times {}
   foreach inst $insts {
     set pin [get_pins -quiet -of_objects $inst -filter "lib_pin_name == CLK"]
     if {$pin eq ""} {
       continue
     }
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $times clk slow]} {
-      set total [expr {$total + [dict get $times clk slow]}]
-      incr count
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrival clk slow]} {
+      lappend times [sta::time_sta_ui [dict get $arrival clk slow]]
     }
   }
-  if {!$count} {
+  return $times
+}
+
+proc mean_latency {insts} {
+  set times [register_latencies $insts]
+  if {![llength $times]} {
     return ""
   }
-  return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Arrival (ps, slow corner) at the output of a clock tree driver
@@ -1023,10 +1029,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Each macro hangs on the tree net whose arrival is closest to its lead
-# below the mean arrival of its registers, among the nets with a pin near
-# its clock pin. A partition's lead is its own insertion delay. A few ps of
-# wire are not counted.
+# Each macro hangs on the tree net whose arrival is closest to its target
+# less a shift, among the nets with a pin near its clock pin. A
+# partition's lead is its own insertion delay.
 proc tap_macro {macro {shift 0.0}} {
   global block drivers macro_registers
   sta::worst_slack_cmd max
@@ -1035,7 +1040,7 @@ proc tap_macro {macro {shift 0.0}} {
   set name [[$iterm getInst] getName]
   set writers [dict get $macro_registers $name]
   set writer_latency [mean_latency $writers]
-  set target [expr {$writer_latency - $lead - $shift}]
+  set target [expr {[macro_target $macro] - $shift}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {!$found} {
     error "no place for the clock pin of $name"
@@ -1081,112 +1086,186 @@ proc report_tap {tap} {
     $name $count $writer_latency $target [$net getName] $latency]
 }
 
-# Partitions first. Each gets a buffer beside the tree net's driver, so that
-# its long wire does not load the trunk: unbuffered, four partition wires
-# on the trunk moved the top's mean arrival by about 120 ps after the SRAMs
-# had been tapped (run top-8).
-set macro_report {}
+# A macro's tap: its clock pin on the tree net, behind a buffer beside the
+# net's driver, so that the macro's wire does not load the tree. Unbuffered,
+# four partition wires on the trunk moved the top's mean arrival by about
+# 120 ps (run top-8), and an SRAM's 25 fF pin slowed the leaves below its
+# net (runs/top_rebuild.rst, run 12).
 set dbu [$block getDbUnitsPerMicron]
 set tap_buffer [lindex $::env(CTS_BUF_LIST) 0]
-foreach macro $macro_clocks {
-  set iterm [lindex $macro 0]
-  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
-    continue
-  }
-  set tap [tap_macro $macro]
-  lassign $tap name count writer_latency target net latency driver_place
+if {[info exists ::env(CTS_TAP_BUFFER)] && $::env(CTS_TAP_BUFFER) ne ""} {
+  set tap_buffer $::env(CTS_TAP_BUFFER)
+}
+# A pin more than half a trunk segment from the tap buffer gets a line of
+# trunk buffers, the last beside the pin, so that no long wire ends on it.
+proc make_tap {iterm net driver_place} {
+  global dbu tap_buffer trunk trunk_master segment
+  set name [[$iterm getInst] getName]
   lassign $driver_place x y
   $iterm connect $net
-  estimate_parasitics -placement
   insert_buffer -buffer_cell $tap_buffer \
     -load_pins [get_pins $name/$::env(MACRO_CLOCK_PIN)] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap
-  lappend macro_report [report_tap $tap]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$trunk || abs($pin_x - $x) + abs($pin_y - $y) <= $segment / 2} {
+    return
+  }
+  set tap_net [$iterm getNet]
+  $iterm disconnect
+  set line_net [drive_line ${name}_clock_line $tap_net $trunk_master \
+    [list $x $y] [list $pin_x $pin_y] macro_line xy 0 end]
+  $iterm connect $line_net
 }
 
-# A partition's long clock wire gets repeaters
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# SRAMs on the tree as it now stands. With SRAM_CLOCK_TAP_BUFFER = 1 each
-# stands behind a buffer beside the tree net's driver, as the partitions
-# do: unbuffered, an SRAM's clock pin (25 fF) and its wire on an upper tree
-# net slowed the leaves below that net (runs/top_rebuild.rst, run 12).
-set sram_tap_buffer [expr {[info exists ::env(SRAM_CLOCK_TAP_BUFFER)] && $::env(SRAM_CLOCK_TAP_BUFFER) eq "1"}]
-foreach macro $macro_clocks {
-  set iterm [lindex $macro 0]
-  if {![string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
-    continue
-  }
-  set tap [tap_macro $macro]
-  if {$sram_tap_buffer} {
-    lassign $tap name count writer_latency target net latency driver_place
-    lassign $driver_place x y
-    $iterm connect $net
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell $tap_buffer \
-      -load_pins [get_pins $name/$::env(MACRO_CLOCK_PIN)] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap
-  } else {
-    $iterm connect [lindex $tap 4]
-  }
-  lappend macro_report [report_tap $tap]
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# One correction round. A tap's own load, its buffer and its repeaters put
-# the pin later than the net's arrival (about 100 ps for a partition, 40 ps
-# for an SRAM on run top-8's placement), so each macro that misses its
-# target by more than 15 ps moves to the net that is earlier by the miss.
-foreach macro $macro_clocks {
-  set iterm [lindex $macro 0]
-  set lead [lindex $macro 2]
-  set name [[$iterm getInst] getName]
-  sta::worst_slack_cmd max
-  set miss [expr {[pin_arrival $name] - ([mean_latency [dict get $macro_registers $name]] - $lead)}]
-  if {abs($miss) <= 15.0} {
-    continue
-  }
-  set tap [tap_macro $macro $miss]
-  set net [lindex $tap 4]
-  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]] && !$sram_tap_buffer} {
-    $iterm disconnect
-    $iterm connect $net
-  } else {
-    # The tap buffer is the first repeater back from the pin whose input is
-    # on the free-running tree
-    set net [$iterm getNet]
-    set input ""
-    while {$input eq ""} {
-      set buffer ""
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set buffer [$driver getInst]
-        }
-      }
-      set net [[$buffer findITerm A] getNet]
-      if {[dict exists $free_nets [$net getName]]} {
-        set input [$buffer findITerm A]
+# The buffers between a macro's clock pin and the free-running tree, from
+# the pin back: repeaters, the tap buffer and any delay buffers ahead of it
+proc tap_chain {iterm} {
+  global free_nets
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![dict exists $free_nets [$net getName]]} {
+    set buffer ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set buffer [$driver getInst]
       }
     }
-    set net [lindex $tap 4]
-    $input disconnect
-    $input connect $net
-    lassign [lindex $tap 6] x y
-    $buffer setLocation $x $y
+    if {$buffer eq ""} {
+      break
+    }
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $chain
+}
+
+# A tap taken apart again. Its buffers and their nets are removed, which
+# leaves the clock pin unconnected. Moving only the tap buffer beside the
+# new net's driver, as the first complete stages did, left its repeaters
+# where they were and a long unbuffered wire between them.
+proc remove_tap {iterm} {
+  set chain [tap_chain $iterm]
+  $iterm disconnect
+  foreach buffer $chain {
+    set output_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+}
+
+# Target arrival (ps, slow corner) of a macro's clock pin: its lead below
+# its registers' mean, or for an SRAM below the middle of its writers'
+# range, since every writer must stand within the lead window
+proc macro_target {macro} {
+  global macro_registers
+  lassign $macro iterm old_net lead reach
+  set name [[$iterm getInst] getName]
+  set registers [dict get $macro_registers $name]
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    set times [register_latencies $registers]
+    set centre [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  } else {
+    set centre [mean_latency $registers]
+  }
+  return [expr {$centre - $lead}]
+}
+
+proc report_tap {tap} {
+  lassign $tap name count writer_latency target net latency
+  return [format "%-40s registers %5d at %6.1f ps, target %6.1f ps, tapped on %-28s at %6.1f ps" \
+    $name $count $writer_latency $target [$net getName] $latency]
+}
+
+# Partitions first, then the SRAMs on the tree as it then stands. A
+# partition's long clock wire gets repeaters.
+set macro_report {}
+set sram_tap_buffer [expr {[info exists ::env(SRAM_CLOCK_TAP_BUFFER)] && $::env(SRAM_CLOCK_TAP_BUFFER) eq "1"}]
+foreach kind {partition sram} {
+  foreach macro $macro_clocks {
+    set iterm [lindex $macro 0]
+    set sram [string match fakeram* [[[$iterm getInst] getMaster] getName]]
+    if {$sram != ($kind eq "sram")} {
+      continue
+    }
+    set tap [tap_macro $macro]
+    if {$sram && !$sram_tap_buffer} {
+      $iterm connect [lindex $tap 4]
+    } else {
+      make_tap $iterm [lindex $tap 4] [lindex $tap 6]
+    }
+    dict set macro_nets [[$iterm getInst] getName] [list [lindex $tap 4] [lindex $tap 5]]
+    lappend macro_report [report_tap $tap]
   }
   estimate_parasitics -placement
-  lappend macro_report "[report_tap $tap], moved by [format %.1f $miss] ps"
+  repair_clock_nets
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
 sta::worst_slack_cmd max
+
+# One correction round. A tap's buffer, its wire and its repeaters put the
+# pin later than the net's arrival (about 100 ps for a partition, 40 ps for
+# an SRAM on run top-8's placement). Each macro that misses its target by
+# more than 10 ps is tapped again, from the net whose arrival is nearest
+# the target less that tap delay.
+set moved 0
+foreach macro $macro_clocks {
+  sta::worst_slack_cmd max
+  set iterm [lindex $macro 0]
+  set name [[$iterm getInst] getName]
+  set miss [expr {[pin_arrival $name] - [macro_target $macro]}]
+  if {abs($miss) <= 10.0} {
+    continue
+  }
+  lassign [dict get $macro_nets $name] net latency
+  set tap_delay [expr {[pin_arrival $name] - $latency}]
+  set tap [tap_macro $macro $tap_delay]
+  if {[lindex $tap 4] eq $net} {
+    continue
+  }
+  set sram [string match fakeram* [[[$iterm getInst] getMaster] getName]]
+  if {$sram && !$sram_tap_buffer} {
+    $iterm disconnect
+    $iterm connect [lindex $tap 4]
+  } else {
+    remove_tap $iterm
+    make_tap $iterm [lindex $tap 4] [lindex $tap 6]
+  }
+  dict set macro_nets $name [list [lindex $tap 4] [lindex $tap 5]]
+  lappend macro_report "[report_tap $tap], again after a miss of [format %.1f $miss] ps"
+  incr moved
+}
+if {$moved} {
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+}
+
+# A partition still early by more than CTS_DELAY_STEP gets delay buffers
+# ahead of its tap buffer, one a round
+set step $::env(CTS_DELAY_STEP)
+for {set round 0} {$trunk && $round < $::env(CTS_DELAY_CHAIN)} {incr round} {
+  sta::worst_slack_cmd max
+  set early 0
+  foreach macro $macro_clocks {
+    set iterm [lindex $macro 0]
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    set miss [expr {[pin_arrival $name] - [macro_target $macro]}]
+    if {$miss < -$step} {
+      delay_ahead [lindex [tap_chain $iterm] end]
+      incr early
+    }
+  }
+  if {!$early} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # Arrival at each macro's clock pin once every tap is made
 sta::worst_slack_cmd max
@@ -1197,8 +1276,8 @@ foreach macro $macro_clocks {
   if {$arrival ne ""} {
     set arrival [format %.1f $arrival]
   }
-  lappend macro_report [format "%-40s clock pin at %s ps, registers at %6.1f ps" \
-    $name $arrival [mean_latency [dict get $macro_registers $name]]]
+  lappend macro_report [format "%-40s clock pin at %s ps, target %6.1f ps, registers at %6.1f ps" \
+    $name $arrival [macro_target $macro] [mean_latency [dict get $macro_registers $name]]]
 }
 foreach line $macro_report {
   puts $line

@@ -8,11 +8,15 @@
 
 export CTS_ROOT_BUF         = BUFx12_ASAP7_75t_L
 
-# The tree is built on the platform's clock wire model. With the M5 model
-# the tree builder saw about 100 ps less insertion than the extraction of
-# run top-13 gave, and left leaf nets with 80 ps of wire and 243 ps edges
-# that it took for short ones (trial run top-19).
-export CTS_CLOCK_WIRE_LAYER =
+# Clock nets are estimated as M4 (horizontal) and M5 (vertical) wire, the
+# layers that the global router gives them (MIN_CLK_ROUTING_LAYER = M4).
+# Routed alone on run top-24's tree, every trunk and rib net lay on M4 and
+# M5 only, and the registers' late arrival at SS with the routed
+# parasitics (547 to 650 ps, mean 601.6) matched this model's (539 to 633,
+# mean 600.4), where the platform's 51 ohm/um gave 710 to 757 ps. The
+# tree builder's trees were built on the platform's model, because with
+# the M5 model it had left leaf nets with 243 ps edges (trial run top-19).
+export CTS_CLOCK_WIRE_LAYER = M4 M5
 # Most of the top's registers are behind clock gates, so the free-running
 # registers lie thinly over the die, and clusters of 24 within 40 um gave
 # leaf nets of up to 110 um with 170 ps leaf buffers. Clusters of 12 within
@@ -25,15 +29,17 @@ export CTS_CLUSTER_SIZE     = 12
 export CTS_CLUSTER_DIAMETER = 25
 
 # Macro clock pins come off the tree and are tapped from the register tree
-# after it: the SRAMs 40 ps ahead of the registers that write them from a net
-# within 40 um, the partitions ahead of the registers they exchange words
-# with by their own mean register latency (326.8 ps at SS on the routed
-# partition, run cluster-13). The partitions take an early net within
+# after it: the SRAMs 40 ps ahead of the middle of the range of the
+# registers that write them, from a net within 40 um, and the partitions
+# ahead of the mean of the registers they exchange words with by their own
+# insertion delay. That is 250 ps at SS, midway between the routed view's
+# shortest and longest clock-tree paths (204.9 and 295.6 ps, run
+# cluster-23). The partitions take an early net within
 # 200 um, since the nets within 80 um of their clock pins arrive up to
 # 127 ps late. Built on the tree, the partitions got a chain of delay
 # buffers ahead of the top's registers, which left those about 1.2 ns deep
 # (run top-7).
-export MACRO_CLOCK_MASTERS  = fakeram7_64x256 40 40 so_cluster 327 200
+export MACRO_CLOCK_MASTERS  = fakeram7_64x256 40 40 so_cluster 250 200
 export MACRO_CLOCK_PIN      = clk
 # Each SRAM's tap is a buffer beside the tree net's driver, as each
 # partition's is, in place of the SRAM's 25 fF pin and its wire on the net
@@ -54,7 +60,7 @@ export SRAM_CLOCK_TAP_BUFFER = 1
 # run top-13 had 208 copies over 40 um (up to 140.6 um), one of them the
 # 594 ps clock edge and the pulse-width misses at sign-off.
 export CLOCK_GATE_SINKS     = 12
-export CLOCK_GATE_MASTER    = ICGx3_ASAP7_75t_L
+export CLOCK_GATE_MASTER    = ICGx3_ASAP7_75t_SL
 
 # The free-running registers are grouped the same way behind BUFx3, whose
 # delay equals the gate's from its clock pin (47.7 against 47.3 ps at SS,
@@ -63,7 +69,7 @@ export CLOCK_GATE_MASTER    = ICGx3_ASAP7_75t_L
 # this took the clock pins over 60 ps at TT from 1,998 to 314, while the
 # skew between registers stayed at about 195 ps (trial runs top-16 and
 # top-20, the project's clock check).
-export FREE_REGISTER_BUFFER = BUFx3_ASAP7_75t_L
+export FREE_REGISTER_BUFFER = BUFx3_ASAP7_75t_SL
 export CLOCK_GATE_PROXY     = 1
 export CLOCK_GATE_DIAMETER  = 40
 export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets clk
@@ -75,19 +81,22 @@ export CTS_EXTRA_ARGS       = -macro_clustering_size 12 -macro_clustering_max_di
 # The tree above the gate copies and leaf buffers is built by cts.tcl from
 # the floorplan (specification section 8) in place of the tree builder,
 # whose own levels spread the leaf drivers over about 100 ps (runs top-19
-# and top-20). The trunk buffer and its spacing give the fastest repeated
-# clock wire with the platform's model: BUFx12f at 86 um takes 0.52 ps/um
-# at SS in SLVT and 0.60 ps/um in LVT, against 0.71 at 40 um and 0.65 at
-# 150 um in LVT. With eight columns of about 80 um, every leaf driver lies
-# within 40 um in x of its column node.
+# and top-20). Every clock cell from the root to the leaves is SLVT, so
+# that all stages scale alike between corners: with an SLVT trunk over LVT
+# levels and delay buffers, run top-24 had 42.5 ps of register skew at SS,
+# 61.7 ps at TT and 73.9 ps at FF. On M4 and M5 wire a BUFx12f stage costs
+# its own delay of about 25 ps plus 0.5 r c L^2, so stages 120 um apart
+# take fewer buffers than 90 um for about the same delay per um. With eight
+# columns of about 80 um, every leaf driver lies within 40 um in x of its
+# column node.
 export CTS_TRUNK            = 1
 export CTS_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_SL
-export CTS_TRUNK_SEGMENT    = 90
+export CTS_TRUNK_SEGMENT    = 120
 export CTS_TRUNK_COLUMNS    = 8
 
 # A tap serves up to 144 leaf drivers within 60 um, twelve cluster buffers
 # of up to 12 leaf drivers within 40 um, the grouping of the gate copies.
-export CTS_CLUSTER_BUFFER   = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_BUFFER   = BUFx12f_ASAP7_75t_SL
 export CTS_TAP_SINKS        = 144
 export CTS_TAP_SPAN         = 60
 export CTS_CLUSTER_SINKS    = 12
@@ -102,10 +111,11 @@ export CTS_CLUSTER_SPAN     = 40
 # gets a BUFx2 ahead, which adds 20 to 35 ps, and up to four in a row: the
 # spine's ribs arrive about 100 ps before the east zone's, and with one
 # buffer a level trial run top-22 put 1,373 of them ahead of leaf drivers.
-export CTS_LEVEL_BUFFERS    = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
-export CTS_LEAF_GATES       = ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-export CTS_LEAF_BUFFERS     = BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-export CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+export CTS_LEVEL_BUFFERS    = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_LEAF_GATES       = ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+export CTS_LEAF_BUFFERS     = BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_SL
+export CTS_TAP_BUFFER       = BUFx16f_ASAP7_75t_SL
 export CTS_DELAY_STEP       = 20
 export CTS_DELAY_CHAIN      = 4
 
