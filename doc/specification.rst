@@ -709,10 +709,16 @@ the west pin along the spine. Each partition's clock pin is a sink of the
 top's tree whose insertion delay, taken from the partition's routed view, is
 allowed for, so that paths between top and partition registers stay balanced
 in flat timing. The partition's clock pin is therefore taken off the clock
-net before the tree is built, like the SRAMs' below, and is tapped on the
-tree net whose arrival is nearest the partition's own mean register latency
-(326.8 ps at SS) below the mean arrival of the top registers that exchange
-words with it. A tap far from the pin gets repeaters.
+net before the tree is built, like the SRAMs' below, and is tapped so that
+it is clocked by the partition's own insertion delay ahead of the mean
+arrival of the top registers that exchange words with it. That delay is
+the mean clock arrival at the partition's registers, midway between early
+and late, with its routed netlist and parasitics timed alone: 296 ps at
+SS, 217 ps at TT and 173 ps at FF (run cluster-23). The tap is a buffer
+beside the driver of the chosen tree net, followed by a line of trunk
+buffers whose last stands beside the partition's pin. A tap that misses
+its target by more than 10 ps is taken apart and made again from another
+net, and one that is still early gets delay buffers ahead of it.
 
 Most of the top's registers are behind clock gates, and one gate can serve
 over 500 registers across the spine. Such a gate would need a subtree of its
@@ -724,7 +730,7 @@ function to the gate of the netlist.
 
 The free-running registers are grouped in the same way, and each group is
 driven by a buffer with the gate's output stage (BUFx3 beside ICGx3, both
-LVT, 47.7 and 47.3 ps at SS into 15 fF). Every register is thus one cell
+SLVT, 24.4 and 24.1 ps at SS into 5.8 fF with a 20 ps input edge). Every register is thus one cell
 below the tree, and the tree's sinks are the gate copies and these buffers.
 Without the buffers the gated registers were clocked about 70 ps after the
 free-running ones.
@@ -735,15 +741,19 @@ repeaters carries the clock to the middle of the leaf drivers' span, on a
 trunk line in the rows just above the SRAM row. From there a binary trunk of
 three levels, in which each node drives one line west and one east of equal
 length, reaches eight column nodes about 80 um apart. Trunk buffers are
-BUFx12f in SLVT, at most 90 um apart. That spacing gives the fastest
-repeated clock wire with the platform's wire model, 0.52 ps/um at SS in SLVT
-against 0.60 ps/um in LVT.
+BUFx12f, at most 120 um apart. Clock nets are routed on M4 and M5, and on
+that wire a stage costs the buffer's own delay of about 25 ps at SS plus
+the wire's, so that stages 90 to 120 um apart give about the same delay
+per um and the longer spacing needs fewer buffers. Every clock cell from
+the root buffer to the gate copies and leaf buffers, delay buffers
+included, is SLVT, so that every stage of the tree scales alike from SS
+to FF.
 
 From each column node a rib of two buffers runs north and south to the
 middle of that side's taps. Each tap stands at the centre of up to 144 leaf
 drivers within 60 um and drives cluster buffers, each of which drives up to
 12 leaf drivers within 40 um. Every path from the pin to a register thus
-passes the same number of cells: four on the root line, four on the trunk,
+passes the same number of cells: three on the root line, four on the trunk,
 two on the rib, the tap, the cluster buffer and the leaf driver.
 
 The trunk is balanced by its symmetry. Below the column nodes the lengths
@@ -815,9 +825,9 @@ wires and capture.
 The SRAM clock pins are taken off the clock net before the tree is built and
 are then tapped onto the net of the free-running register tree, reached from
 the clock pin through buffers and inverters only, whose arrival is nearest
-the lead below the mean arrival of the SRAM's writers. A net behind a clock
-gate is never used, because it would clock the SRAM only while the gate is
-open.
+the lead below the middle of the range of the SRAM's writers, because every
+writer must stand within the window. A net behind a clock gate is never
+used, because it would clock the SRAM only while the gate is open.
 
 Clock-pin slew is at most 60 ps at the typical corner. Registers on port paths
 lie within 30 ps of the mean clock arrival at every corner (section 3.1).

@@ -933,10 +933,10 @@ if {$trunk} {
   puts [format "balanced: latest register below each leaf driver %.1f to %.1f ps" [lindex $times 0] [lindex $times end]]
 }
 
-# CTS_STOP_AFTER = trunk stops before the macro taps, for trials of the
-# register tree
+# The register tree before the macro taps. CTS_STOP_AFTER = trunk stops
+# here, for trials of the register tree.
+write_db $build/7_cts_trunk.odb
 if {[info exists ::env(CTS_STOP_AFTER)] && $::env(CTS_STOP_AFTER) eq "trunk"} {
-  write_db $build/7_cts_trunk.odb
   exit
 }
 
@@ -1103,6 +1103,8 @@ proc make_tap {iterm net driver_place} {
   set name [[$iterm getInst] getName]
   lassign $driver_place x y
   $iterm connect $net
+  # insert_buffer stops with EST-0104 on nets changed since the last estimate
+  estimate_parasitics -placement
   insert_buffer -buffer_cell $tap_buffer \
     -load_pins [get_pins $name/$::env(MACRO_CLOCK_PIN)] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -1171,12 +1173,6 @@ proc macro_target {macro} {
     set centre [mean_latency $registers]
   }
   return [expr {$centre - $lead}]
-}
-
-proc report_tap {tap} {
-  lassign $tap name count writer_latency target net latency
-  return [format "%-40s registers %5d at %6.1f ps, target %6.1f ps, tapped on %-28s at %6.1f ps" \
-    $name $count $writer_latency $target [$net getName] $latency]
 }
 
 # Partitions first, then the SRAMs on the tree as it then stands. A

@@ -32,14 +32,13 @@ export CTS_CLUSTER_DIAMETER = 25
 # after it: the SRAMs 40 ps ahead of the middle of the range of the
 # registers that write them, from a net within 40 um, and the partitions
 # ahead of the mean of the registers they exchange words with by their own
-# insertion delay. That is 250 ps at SS, midway between the routed view's
-# shortest and longest clock-tree paths (204.9 and 295.6 ps, run
-# cluster-23). The partitions take an early net within
-# 200 um, since the nets within 80 um of their clock pins arrive up to
-# 127 ps late. Built on the tree, the partitions got a chain of delay
-# buffers ahead of the top's registers, which left those about 1.2 ns deep
-# (run top-7).
-export MACRO_CLOCK_MASTERS  = fakeram7_64x256 40 40 so_cluster 250 200
+# mean register latency, 296 ps at SS (midway between early and late, run
+# cluster-23's netlist and parasitics timed alone). The partitions take an
+# early net within 200 um, since the nets within 80 um of their clock pins
+# arrive up to 127 ps late. Built on the tree, the partitions got a chain
+# of delay buffers ahead of the top's registers, which left those about
+# 1.2 ns deep (run top-7).
+export MACRO_CLOCK_MASTERS  = fakeram7_64x256 40 40 so_cluster 296 200
 export MACRO_CLOCK_PIN      = clk
 # Each SRAM's tap is a buffer beside the tree net's driver, as each
 # partition's is, in place of the SRAM's 25 fF pin and its wire on the net
