@@ -133,20 +133,18 @@ export HOLD_BUFFER_PERCENT  = 20
 # Routing
 # -----------------------------------------------------------------------------
 
-export GRT_LAYER_ADJUSTMENTS     =
+# The platform takes a quarter of every layer's tracks. M2 and M4 keep more,
+# as in the partition, whose detailed route used them without a violation.
+# Run top-23's global route overflowed only on the horizontal layers.
+export GRT_LAYER_ADJUSTMENTS     = {M2 0.20} {M4 0.10}
 
-# The first pass stops the detailed router after two rounds, to reach a
-# GDS in the time of one session; what remains is in its violation report.
-# The first round of run 7 left 74,611 violations and took 27 minutes.
-export DETAILED_ROUTE_ITERATIONS = 2
+# The detailed router runs to its end. Two bounded rounds on run top-13
+# left 9,407 violations over a global route that overflowed by 657.
+export DETAILED_ROUTE_ITERATIONS = 64
 
-# The first pass is let through to detailed routing with the overflow of
-# its global route (2,061, run top-7), to reach a GDS. Most of it lies in
-# the 2.2 um strips between the partitions and the north and south edges,
-# which hold no rows: the cluster ports' buffers stand away from their pins,
-# and each pin net runs twice along the strip. The fix is rows in that strip
-# for the buffers, beside the pins.
-export GRT_OVERFLOW_LIMIT        = 2500
+# A global route that overflows stops the flow before detailed routing.
+export GRT_OVERFLOW_LIMIT        = 50
+
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -167,13 +165,19 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # cells to a faster flavour, and with the 40 um bound and the SRAM tap
 # buffers (run top-16) it left -269.4 ps (total -156.3 ns) at the global
 # route against -327.1 ps (-317.0 ns) in run top-13 (runs/top_rebuild.rst).
-# Hold repair stays off: on run top-13's tree it placed 18,543 buffers in
-# 43 minutes and had taken only 41% of the total hold slack (-566.5 to
-# -336.1 ns; 28,458 endpoints, most of them scan inputs), so hold waits for
-# a tree with less skew. Repair on the global route's parasitics stays off
-# too: each repeater that repair_design adds there reroutes the whole die
-# incrementally, and its slew repair had not ended after 35 minutes.
+# On run top-13's tree (211 ps of skew) hold repair placed 18,543 buffers
+# in 43 minutes and took only 41% of the total hold slack. Repair on the
+# global route's parasitics stays off: each repeater that repair_design
+# adds there reroutes the whole die incrementally, and its slew repair had
+# not ended after 35 minutes.
 export REPAIR_TIMING       = 1
 export SETUP_REPAIR_PASSES = 300
-export HOLD_REPAIR         = 0
+export HOLD_REPAIR         = 1
 export GRT_REPAIR          = 0
+
+# Hold repair after the tree, now that the designed trunk holds register
+# skew near 40 ps. The chains are stitched again by clock leaf first, as in
+# the partition, so that a shift path runs between neighbours of one leaf.
+export SCAN_ORDER_BY_LEAF       = 1
+export SCAN_ORDER_BRANCH_LEVELS = 3
+export SCAN_ORDER_TOLERANCE     = 4
