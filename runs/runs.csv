@@ -74,3 +74,5 @@ cluster-scan-3,so_cluster,9_drt,-26.1,-283.7,1.3,0,0,5081.5,48.7,cluster_scan_or
 top-22,tropea_so,7_cts,-5352.5,-9314301.7,-6065.9,,,24986.7,48.7,top_clock_trunk.rst
 cluster-23,so_cluster,10_final,-20.5,-30.3,-1.1,0,0,5071.8,48.7,cluster_closure.rst
 top-24,tropea_so,7_cts,,,,,,,,top_clock_trunk.rst
+top-25,tropea_so,6_dpl,-93.0,-343.5,-13.6,6292,,23643.2,48.2,top_channels.rst
+top-26,tropea_so,6_dpl,-90.5,-1229.0,-13.0,15813,,23699.1,48.2,top_channels.rst
