@@ -30,6 +30,10 @@ write_db $build/6_dpl.odb
 # the sum of the overflow of every congested global-route cell. A router
 # that gives up marks the figure as failed and leaves the stage standing.
 source $::env(FASTROUTE_TCL)
+foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+  lassign $adjustment layer value
+  set_global_routing_layer_adjustment $layer $value
+}
 set congestion $build/logs/6_dpl_congestion.rpt
 
 # The ideal clock net is left out, since the tree replaces it. Routed as one

@@ -29,7 +29,11 @@ export PARTITION_EDGE_GAP    = 4.86
 export PARTITION_WEST_X      = 70.0
 export PARTITION_EAST_X      = 248.4
 export LINE_STORE_OFFSET     = 28.0
-export COMMIT_REGION_HEIGHT        = 20.0
+# The commit loop's region fills the southern strip's height between the
+# pin channels of queues 2 and 1 (x 211 to 277.5 um). At 20 um high it was
+# 114 um wide and stood across both channels' mouths, where run top-23's
+# global route overflowed on either side of it.
+export COMMIT_REGION_HEIGHT        = 41.0
 export COMMIT_REGION_UTILISATION   = 40
 export POSITION_REGION_UTILISATION = 30
 export MIN_ROUTING_LAYER     = M2
