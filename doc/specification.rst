@@ -578,7 +578,7 @@ about 480 ps). The compares are short, because ``P[6]`` is at most
 6 x 2,044 = 12,264 bytes, so only the low 14 bits of ``R`` are compared and
 the rest are ORed.
 
-The loop's cells stay in a region of 61 x 41 um (section 7.2). The plan
+The loop's cells stay in a region of 55 x 41 um (section 7.2). The plan
 estimated its working state at about 670 flip-flops and 1,700 gates, or
 about 330 um², which would have needed 45 x 20 um. The synthesised loop is
 about 910 um², and the region is sized for 40% of that before repair. It
@@ -673,7 +673,7 @@ repeaters in the strips. M6 has a pitch of 64 nm, so the spine offers
 139.9 / 0.064 = 2,186 tracks, of which the buses need 513 + about 545 =
 about 1,058 (48%).
 
-The commit loop's region is 61 x 41 um in the southern strip near the middle
+The commit loop's region is 55 x 41 um in the southern strip near the middle
 of the spine, between the pin channels of queues 2 and 1, sized for 40% of its cells' area before repair, which leaves
 room for the ECO. The west zone (x 0 to 70 um) holds the command decoder, the
 first position stage and the reset synchroniser. The east zone (x 418.5 to
