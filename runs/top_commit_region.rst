@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. top_commit_region.rst : runs top-27 and top-28, route adjustments and commit region
+.. ===========================================================================
+
+==================================================================
+Runs top-27 and top-28: route adjustments and the commit region
+==================================================================
+
+Runs top-25 and top-26 showed that the queues' cells belong in the SRAM pin
+channels (runs/top_channels.rst). Two causes of run top-23's horizontal
+overflow remained, each read from its congestion map and floorplan.
+
+* The platform's global-route setting takes a quarter of the tracks of every
+  layer. The partition keeps 80% of M2 and 90% of M4 and its detailed route
+  ends with no violation on them, and the top's overflow lies only on the
+  horizontal layers (M2 555, M4 569, M6 767 in run top-23).
+* The commit loop's region was 114 x 20 um, centred in the southern strip
+  (x 182 to 307 um, y 149 to 169 um). It stood across the mouths of queue
+  2's pin channel (x 190 to 211 um) and queue 1's (x 277 to 298 um), and the
+  two heaviest columns of run top-23 lay at its two ends (x 160 to 180 and
+  x 290 to 300 um).
+
+The first change is the partition's adjustments at the top (``{M2 0.20}
+{M4 0.10}``). The second gives the region the strip's full height, 41 um,
+which makes it 54.5 um wide between the two channels (x 217 to 271.5 um) at
+the same share of its cells' area (40%), so that each channel's mouth is
+free.
+
+1 Placement
+===========
+
+The placement's congestion estimate now applies the level's global-route
+adjustments, as the global route does. Run top-23's placement was estimated
+again with them for comparison. Run top-28 placed main at commit 245d584
+with the new region, on 4 threads, with run cluster-23's views.
+
+=============================== ============= ============= =============
+Figure after placement          top-23        top-23        top-28
+=============================== ============= ============= =============
+route adjustments               platform      M2 0.20,      M2 0.20,
+                                              M4 0.10       M4 0.10
+commit region (um)              114 x 20      114 x 20      54.5 x 41
+congestion estimate             1,248         462           308
+horizontal / vertical           1,207 / 41    433 / 29      281 / 27
+setup, flow mode (ps)           -88.4         -88.4         -113.2
+hold at FF (ps)                 -30.7         -30.7         -13.3
+=============================== ============= ============= =============
+
+The estimate of run top-28 is a third below run top-23's with the same
+adjustments. What is left lies at the mouths of the four channels (x 180,
+290 and 360 um) and in the southern strip west of the region (x 150 to
+160 um), at most 28 in a 10 um bin.
