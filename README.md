@@ -10,15 +10,15 @@ each primitive fits every enabled buffer, combines the data into 64-byte lines
 and writes them to L2 through a 512-bit AXI4 write master. A 512-bit position
 bus of the setup unit passes through the top in exactly two register stages.
 
-![so_cluster after detailed routing: four banks along the north edge, cell density in blue](runs/so_cluster_final.png)
+![so_cluster as signed off: four banks along the north edge, cell density in blue](runs/so_cluster_final.png)
 
-The partition after detailed routing (run cluster-17): the four
+The partition as signed off (run cluster-24): the four
 `fakeram_256x128` banks along the north edge, the middle pair 12 um apart for
 the attribute wires, with the intake, crossbar and packers in the band below
 and the lower parts of the two pin channels. The top's routed layout
 (run top-13) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
-partitions along the north and south edges of the west part, the reorder SRAMs along the spine and
-the line-store pair in the east zone.
+partitions along the north and south edges of the west part, the reorder
+SRAMs along the spine and the line-store pair in the east zone.
 
 ## Status
 
