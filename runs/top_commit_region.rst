@@ -50,3 +50,47 @@ The estimate of run top-28 is a third below run top-23's with the same
 adjustments. What is left lies at the mouths of the four channels (x 180,
 290 and 360 um) and in the southern strip west of the region (x 150 to
 160 um), at most 28 in a 10 um bin.
+
+2 Tree and global route of run top-27
+=====================================
+
+Run top-27 took run top-23's placement through the designed tree of run
+top-trunk-3 (commit 2086727), the chains ordered again by clock leaf, hold
+repair after the tree and the global route with the partition's
+adjustments, on 6 threads, with run cluster-23's views. Reordering the
+chains cut their hold misses at FF from 3,489 to 76 and their length from
+384 to 223 mm, and hold repair then placed 13,363 buffers::
+
+    scan chains before  hold misses 3489 at FF (worst  -30.8 ps),  694 at SS (worst  -33.9 ps)
+    scan chains after   hold misses   76 at FF (worst  -24.2 ps),    7 at SS (worst  -16.8 ps)
+    [INFO RSZ-0032] Inserted 13363 hold buffers.
+
+The global route overflows by 61 in all, 40 of it horizontal, against 1,951
+for run top-23 with the tree builder's tree and the platform's adjustments::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             4518186       1062329           23.51%             2 /  0 /  5
+    M3             5698473       1187357           20.84%             0 /  2 /  6
+    M4             4882465       1179711           24.16%             2 /  0 / 11
+    M5             4396610        515864           11.73%             0 /  2 /  7
+    M6             3754869        609842           16.24%             2 /  0 / 24
+    M7             4388010         78172            1.78%             0 /  2 /  8
+    Total         27638613       4633275           16.76%             6 /  6 / 61
+
+The rest stands at the pin channels' mouths (x 130, 260 and 325 um) and
+beside the line store's SRAMs (x 455 um). The stage stops above an overflow
+of 50, so run top-27 wrote no global route and was not taken further.
+
+=============================== ============= =============
+Figure after the tree           top-23        top-27
+=============================== ============= =============
+tree                            tree builder  designed trunk
+setup, flow mode (ps)           -141.9        -139.7
+hold at SS / FF (ps)            -289.2 at FF  +22.5 / +9.4
+hold buffers                    none          13,363
+cells                           not read      157,734
+global route overflow           1,951         61
+=============================== ============= =============
+
+The setup figure of the flow mode includes the scan shift paths, whose worst
+runs from a partition's falling-edge lock-up latch into a top scan input.
