@@ -23,7 +23,11 @@ foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
 
 pin_access
 set congestion $build/logs/8_grt_congestion.rpt
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+set iterations $::env(CONGESTION_ITERATIONS)
+if {[info exists ::env(GRT_CONGESTION_ITERATIONS)] && $::env(GRT_CONGESTION_ITERATIONS) ne ""} {
+  set iterations $::env(GRT_CONGESTION_ITERATIONS)
+}
+global_route -congestion_iterations $iterations \
   -congestion_report_file $congestion -verbose -allow_congestion
 
 # Overflow left by the router, summed over the congestion report. A few
@@ -109,7 +113,7 @@ if {(![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)) && $grt_repai
 
   grt::clear_route_guides
   set congestion $build/logs/8_grt_repair_congestion.rpt
-  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+  global_route -congestion_iterations $iterations \
     -congestion_report_file $congestion -verbose -allow_congestion
   set overflow [report_overflow $congestion]
   if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {

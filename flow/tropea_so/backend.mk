@@ -149,6 +149,11 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # A global route that overflows stops the flow before detailed routing.
 export GRT_OVERFLOW_LIMIT        = 50
 
+# Five rip-up rounds left an overflow of 61 and 72 in about 60 cells at the
+# pin channels' mouths (runs top-27 and top-28), so the route of the stage
+# takes up to 30. The placement's estimate keeps 5, to stay comparable.
+export GRT_CONGESTION_ITERATIONS = 30
+
 
 # -----------------------------------------------------------------------------
 # GDS
