@@ -94,3 +94,32 @@ global route overflow           1,951         61
 
 The setup figure of the flow mode includes the scan shift paths, whose worst
 runs from a partition's falling-edge lock-up latch into a top scan input.
+
+3 Tree and global route of run top-28
+=====================================
+
+Run top-28 went on from its placement through the same tree, chain order
+and hold repair as run top-27, on 4 threads (7_cts 60 minutes). Hold repair
+placed 13,617 buffers, and the stage ends at -153.6 ps of setup in the
+flow's mode and +23.6 / +8.2 ps of hold at SS / FF. In the functional mode
+(scan enable held at 0, ideal clocks, placement parasitics) every D input
+meets setup, the worst by +19.2 ps in the commit loop, while the scan
+inputs are still timed there at up to -118.6 ps.
+
+The global route overflows by 72, against 61 for run top-27, although the
+placement's estimate was a third lower::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             4518490       1025202           22.69%             1 /  0 /  3
+    M3             5698473       1212505           21.28%             0 /  3 / 22
+    M4             4882465       1168828           23.94%             1 /  0 /  7
+    M5             4396610        536708           12.21%             0 /  1 / 13
+    M6             3754869        593644           15.81%             1 /  0 / 22
+    M7             4388010         94567            2.16%             0 /  1 /  6
+    Total         27638917       4631454           16.76%             3 /  5 / 73
+
+Its largest part, 34, stands at the line store's high SRAM's pins (x 498 to
+504 um, y 181 to 217 um), in the east zone, where the combiner and the
+line store now meet. The rest lies at the mouths of queue 3's and queue
+1's channels. Both runs stop at the stage's limit of 50 and were routed
+again with more rip-up rounds.
