@@ -50,9 +50,10 @@ changed only for a report, a review finding or a failing test:
   cluster-21 started there (runs/cluster_closure.rst).
 
 The top's tree is now designed from the floorplan in place of the tree
-builder's (runs/top_clock_trunk.rst), and the partition's scan chains are
-ordered by clock leaf after its tree (runs/cluster_scan_order.rst). No top
-has been routed with the present RTL, tree and grid.
+builder's (runs/top_clock_trunk.rst), and the scan chains of both levels are
+ordered by clock leaf after the tree (runs/cluster_scan_order.rst,
+runs/top_commit_region.rst). No top has been routed with the present RTL,
+tree and grid.
 
 Two revisions are built from this repository. The base revision ignores
 the independent overflow bit of the mode packet. The ECO revision adds the
@@ -106,11 +107,12 @@ four-state reset simulation pass.
 Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
-- Top congestion: after the tree the global route of run top-23 overflows
-  by 1,951 on M2, M4 and M6 over the reorder queues' metadata (64 entries
-  of 37 bits and 64 of 18 bits in flip-flops per queue) in the spine's
-  southern strip. A lower placement density does not help (runs
-  top_density_22.rst); the metadata's place or size has to change.
+- Top congestion: the global route after the tree overflows by 61 (run
+  top-27, run top-23's placement) and 72 (run top-28, commit region moved
+  between the pin channels), against 1,951 on run top-23, with the
+  partition's M2 and M4 route adjustments and the designed tree. What is
+  left stands at the SRAM pin channels' mouths and at the line store's
+  SRAM pins (runs/top_channels.rst, runs/top_commit_region.rst).
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
