@@ -48,6 +48,7 @@ foreach clock [all_clocks] {
   }
 }
 
+file delete -force $congestion
 set overflow 0
 set iterations $::env(CONGESTION_ITERATIONS)
 if {[catch {global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $congestion} message]} {

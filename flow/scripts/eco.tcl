@@ -756,6 +756,7 @@ foreach adjustment [eco_setting ECO_LAYER_ADJUSTMENTS $::env(GRT_LAYER_ADJUSTMEN
   set_global_routing_layer_adjustment $layer $value
 }
 set congestion $build/logs/9_eco_congestion.rpt
+file delete -force $congestion
 global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $congestion -verbose -allow_congestion
 set overflow 0

@@ -342,6 +342,7 @@ puts "cells added: [llength $added], removed: $removed, moved: $moved"
 puts "nets touched: [dict size $touched], wires removed: $wires"
 
 set congestion $build/logs/9_eco_congestion.rpt
+file delete -force $congestion
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $congestion
 } else {

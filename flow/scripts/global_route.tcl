@@ -22,7 +22,11 @@ foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 pin_access
+
+# The router writes its congestion report only when congestion remains, so
+# a report from an earlier run would be read as this one's.
 set congestion $build/logs/8_grt_congestion.rpt
+file delete -force $congestion
 set iterations $::env(CONGESTION_ITERATIONS)
 if {[info exists ::env(GRT_CONGESTION_ITERATIONS)] && $::env(GRT_CONGESTION_ITERATIONS) ne ""} {
   set iterations $::env(GRT_CONGESTION_ITERATIONS)
@@ -113,6 +117,7 @@ if {(![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)) && $grt_repai
 
   grt::clear_route_guides
   set congestion $build/logs/8_grt_repair_congestion.rpt
+  file delete -force $congestion
   global_route -congestion_iterations $iterations \
     -congestion_report_file $congestion -verbose -allow_congestion
   set overflow [report_overflow $congestion]
