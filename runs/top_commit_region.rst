@@ -121,5 +121,21 @@ placement's estimate was a third lower::
 Its largest part, 34, stands at the line store's high SRAM's pins (x 498 to
 504 um, y 181 to 217 um), in the east zone, where the combiner and the
 line store now meet. The rest lies at the mouths of queue 3's and queue
-1's channels. Both runs stop at the stage's limit of 50 and were routed
-again with more rip-up rounds.
+1's channels.
+
+4 More rip-up rounds
+====================
+
+Both runs stopped at the stage's limit of 50 after the router's five
+rip-up rounds. With up to 30 rounds (``GRT_CONGESTION_ITERATIONS``) the
+route of run top-27 ended with no overflow after 9 extra rounds and that of
+run top-28 after 12::
+
+    Total         27638613       4629347           16.75%             0 /  0 /  0     (top-27)
+    Total         27638917       4665692           16.88%             0 /  0 /  0     (top-28)
+
+The stage still stopped on both, at the old figures. The router writes its
+congestion report only when congestion remains, so the stage had read the
+report of the earlier five-round route in the same folder. Every global
+route of the flow now deletes its report first, and run top-28's global
+route was made again.
