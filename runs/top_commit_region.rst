@@ -139,3 +139,31 @@ congestion report only when congestion remains, so the stage had read the
 report of the earlier five-round route in the same folder. Every global
 route of the flow now deletes its report first, and run top-28's global
 route was made again.
+
+5 Global route of run top-28
+============================
+
+The global route of run top-28, made again, ends without overflow after
+12 extra rounds (1,260 s on 8 threads). With the global route's parasitics
+the timing is far from met, as the stage's figures show below. No repair
+was run on these parasitics at the top (``GRT_REPAIR = 0``).
+
+=============================== =============================
+Figure at 8_grt                 top-28
+=============================== =============================
+global route overflow           0
+setup, flow mode (ps)           -250.4, total -178,386.8
+hold at SS / FF (ps)            -10.3 / -32.0
+slew violations                 908
+cells                           156,443
+=============================== =============================
+
+The worst paths are functional. The position bus runs from its first stage
+at the west edge to its second at the east edge (-250.4 ps). The
+combiner's word gate enables miss by up to -160.3 ps, and the write pins of
+queue 1's and queue 3's SRAMs by up to -142.7 ps. At the tree's placement
+estimate every functional D input had met setup, the worst by +19.2 ps, so
+the gap between the placement estimate and the global route's layers is
+about 270 ps on these long nets. Repair on the global route's parasitics,
+as in the partition, is the next step. Not run: detailed route and
+sign-off.

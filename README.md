@@ -107,12 +107,14 @@ four-state reset simulation pass.
 Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
-- Top congestion: the global route after the tree overflows by 61 (run
-  top-27, run top-23's placement) and 72 (run top-28, commit region moved
-  between the pin channels), against 1,951 on run top-23, with the
-  partition's M2 and M4 route adjustments and the designed tree. What is
-  left stands at the SRAM pin channels' mouths and at the line store's
-  SRAM pins (runs/top_channels.rst, runs/top_commit_region.rst).
+- Top timing at the global route: run top-28's global route ends without
+  overflow (against 1,951 on run top-23), with the partition's M2 and M4
+  route adjustments, the commit region between the pin channels and up to
+  30 rip-up rounds. On its parasitics setup misses by up to 250.4 ps (the
+  position bus across the die, the combiner's word gate enables and two
+  queues' SRAM write pins) and hold by 32.0 ps at FF, with 908 slew
+  misses; repair on those parasitics has not yet been run at the top
+  (runs/top_channels.rst, runs/top_commit_region.rst).
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
