@@ -167,3 +167,35 @@ the gap between the placement estimate and the global route's layers is
 about 270 ps on these long nets. Repair on the global route's parasitics,
 as in the partition, is the next step. Not run: detailed route and
 sign-off.
+
+6 Repair on the global route's parasitics (run top-29)
+======================================================
+
+Run top-29 repeated run top-28's global-route stage with repair on its
+parasitics (``GRT_REPAIR = 1``, setup margin 30 ps, hold margin 15 ps, as in
+the partition), from run top-28's tree, on 8 threads. The setting was a
+trial and is not in the committed flow. The stage took 9,748 s, most of it
+in repair_design (about 25 minutes, 1,396 buffers) and hold repair (4,837
+buffers, with an incremental route after each change), and its second
+global route ends without overflow.
+
+=============================== ============= =============
+Figure at 8_grt                 top-28        top-29
+=============================== ============= =============
+repair on route parasitics      none          slew, setup, hold
+global route overflow           0             0
+setup, flow mode (ps)           -250.4        -220.3
+setup total (ns)                -178.4        -69.2
+hold at SS / FF (ps)            -10.3 / -32.0 +24.5 / -6.3
+slew violations                 908           98
+cells                           156,443       162,702
+=============================== ============= =============
+
+The worst setup paths are now scan shift paths from a partition's
+falling-edge lock-up latch into a top scan input (-220.3 ps) and from the
+scan_in ports into the partitions (-116.2 ps). The worst functional paths
+end in the AXI master's output line registers (-93.4 ps on a scan input,
+-85.6 ps on a D input) and in queue 1's word metadata (-79.4 ps), so
+functional setup misses by about 86 ps at the global route, short of the
+20 ps at which the detailed route is to start. Not run: detailed route and
+sign-off.

@@ -113,8 +113,12 @@ script judges it.
   30 rip-up rounds. On its parasitics setup misses by up to 250.4 ps (the
   position bus across the die, the combiner's word gate enables and two
   queues' SRAM write pins) and hold by 32.0 ps at FF, with 908 slew
-  misses; repair on those parasitics has not yet been run at the top
-  (runs/top_channels.rst, runs/top_commit_region.rst).
+  misses. A trial of repair on those parasitics (run top-29) takes the
+  functional setup misses to about -86 ps (AXI master's line registers,
+  queue 1's metadata), hold to -6.3 ps at FF and slew misses to 98, with
+  the scan shift paths from the partitions' lock-up latches at up to
+  -220.3 ps, in 2 h 42 min (runs/top_channels.rst,
+  runs/top_commit_region.rst).
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
