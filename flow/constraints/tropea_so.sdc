@@ -122,6 +122,65 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # Scan paths outside shift
 # =============================================================================
 
+# The cell library gives each scan flip-flop's SI pin setup and hold checks
+# with no condition on SE, and the partition's timing views do the same for
+# its scan_in pins, so case analysis on scan_en leaves them in place. A scan
+# flip-flop takes SI only while SE is 1, and SE is 1 only while scan_en is
+# 1, in scan shift, whose 10 ns clock the shift mode times. Leaf pins only:
+# in flat timing the partitions' scan_in pins are hierarchical and their
+# own flip-flops' SI pins are taken instead.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+set scan_select_pins [get_pins -quiet -hierarchical */SE]
+foreach pin [get_pins -quiet {u_cluster*/scan_in[*]}] {
+  if {![get_property $pin is_hierarchical]} {
+    lappend scan_data_pins $pin
+  }
+}
+foreach pin [get_pins -quiet {u_cluster*/scan_en}] {
+  if {![get_property $pin is_hierarchical]} {
+    lappend scan_select_pins $pin
+  }
+}
+
+# Proof for the functional mode's exception below: with scan_en held at 0,
+# constant propagation must give 0 on every scan select pin (the flip-flops'
+# SE, the clock gates' SE and the partitions' scan_en). A pin left at 1 or X
+# stops the constraints with an error, so the exception is never read
+# without its proof.
+proc scan_select_proof {pins} {
+  set open {}
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      lappend open [get_property $pin full_name]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "scan select proof: no scan select pin found"
+  }
+  if {[llength $open] > 0} {
+    error "scan select proof: [llength $open] of [llength $pins] scan select pins are not 0 in functional mode, first [lindex $open 0]"
+  }
+}
+
+if {$mode eq "func"} {
+  scan_select_proof $scan_select_pins
+  # Scan inputs are never selected in functional mode (proved just above),
+  # so their checks at the functional clock are false.
+  if {[llength $scan_data_pins] > 0} {
+    set_false_path -to $scan_data_pins
+  }
+}
+
+# The flow's mode leaves scan_en free, so that repair sees shift paths for
+# hold. Their setup belongs to the shift clock of 10 ns, eleven functional
+# cycles, and their hold check stays at the launch edge, as for scan_en
+# below. Both sign-off modes time these paths in full: the functional mode
+# proves them false, and the shift mode times them at 10 ns.
+if {$mode eq "flow" && [llength $scan_data_pins] > 0} {
+  set_multicycle_path -setup 11 -to $scan_data_pins
+  set_multicycle_path -hold 10 -to $scan_data_pins
+}
+
 # In functional mode the chains carry no data, and scan_out is read only in
 # scan shift.
 if {$mode eq "func"} {

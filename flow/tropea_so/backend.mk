@@ -175,14 +175,24 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # buffers (run top-16) it left -269.4 ps (total -156.3 ns) at the global
 # route against -327.1 ps (-317.0 ns) in run top-13 (runs/top_rebuild.rst).
 # On run top-13's tree (211 ps of skew) hold repair placed 18,543 buffers
-# in 43 minutes and took only 41% of the total hold slack. Repair on the
-# global route's parasitics stays off: each repeater that repair_design
-# adds there reroutes the whole die incrementally, and its slew repair had
-# not ended after 35 minutes.
+# in 43 minutes and took only 41% of the total hold slack.
+
+# Repair on the global route's parasitics: at the tree's placement
+# estimate every functional D input met setup (worst +19.2 ps), but the
+# global route of run top-28 read -250.4 ps on the long nets across the die
+# (the position bus, the combiner's word gate enables, the SRAM write pins),
+# -32.0 ps of hold at FF and 908 slew misses. With repair there, margins of
+# 30 ps for setup and 15 ps for hold as in the partition, trial run top-29
+# left functional setup at about -86 ps, hold at -6.3 ps at FF and 98 slew
+# misses in 2 h 42 min on 8 threads, with no overflow after its second
+# route. Its setup repair had spent its passes on scan shift paths, which
+# the flow's mode now times at the shift clock.
 export REPAIR_TIMING       = 1
 export SETUP_REPAIR_PASSES = 300
 export HOLD_REPAIR         = 1
-export GRT_REPAIR          = 0
+export GRT_REPAIR          = 1
+export GRT_SETUP_MARGIN    = 30
+export GRT_HOLD_MARGIN     = 15
 
 # Hold repair after the tree, now that the designed trunk holds register
 # skew near 40 ps. The chains are stitched again by clock leaf first, as in
