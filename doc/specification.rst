@@ -174,6 +174,15 @@ a derate of 10%, and every figure that rests on them is an estimate. The SRAM
 clock-to-output of 218 ps is thus timed as 240 ps, and its setup and hold of
 50 ps as 55 ps.
 
+The library's checks on a scan flip-flop's ``SI`` pin carry no condition on
+``SE``, so case analysis on ``scan_en`` leaves them in place, and the
+partition's timing views keep the same checks on its ``scan_in`` pins. At
+the top they are false paths in func mode. The constraints prove it before
+they declare it: with ``scan_en`` at 0, constant propagation must give 0 on
+every ``SE`` pin and on the partitions' ``scan_en`` pins, or reading them
+stops with an error. The flow's own mode, which leaves ``scan_en`` free for
+hold repair, times these paths at the 10 ns shift period.
+
 2.2 Reset
 ---------
 
@@ -685,15 +694,15 @@ its die edge.
 --------
 
 The pins of each edge are listed in the table below. West and east pins use
-the horizontal layers M4 and M6, and north and south pins use M5, directly
-over the partitions' ``att_`` pins.
+the horizontal layer M4, and north and south pins use M5, directly over the
+partitions' ``att_`` pins.
 
 ====== ========================================== ======= ===========================
 Edge   Ports                                      Pins    Room
 ====== ========================================== ======= ===========================
-west   ``clk``, ``rst_n``, ``scan_en``,           598     411 um, 6,429 M6 tracks
+west   ``clk``, ``rst_n``, ``scan_en``,           598     411 um, 8,572 M4 tracks
        ``scan_in``, ``cmd_``, ``pos_in_``
-east   ``pos_out_``, ``axi_``, ``scan_out``       1,168   411 um, 6,429 M6 tracks
+east   ``pos_out_``, ``axi_``, ``scan_out``       1,168   411 um, 8,572 M4 tracks
 north  ``cl0_``, ``cl1_``                         2 x 164 11 um over each B1-B2 gap
 south  ``cl2_``, ``cl3_``                         2 x 164 11 um over each B1-B2 gap
 ====== ========================================== ======= ===========================
