@@ -36,7 +36,8 @@ changed only for a report, a review finding or a failing test:
   AXI ready input on a clock-gate enable, registered line-store ready,
   combiner grant, word room and draw flag; runs/top_logic_depth.rst);
 - `LANES` of 2 and 3, which failed both benches (runs/lanes.rst; the
-  partition at 4 lanes is proved equal to the frozen RTL);
+  fix left the partition at 4 lanes equal to the frozen RTL, proved on the
+  commit of the proof by `make equiv-lanes4`);
 - the line store's rate after an AXI stall, found by a bench run that the
   review of these changes and of the ECO asked for (doc/design_review.rst,
   cases 22 to 30);
