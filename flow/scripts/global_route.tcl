@@ -31,7 +31,19 @@ set iterations $::env(CONGESTION_ITERATIONS)
 if {[info exists ::env(GRT_CONGESTION_ITERATIONS)] && $::env(GRT_CONGESTION_ITERATIONS) ne ""} {
   set iterations $::env(GRT_CONGESTION_ITERATIONS)
 }
-global_route -congestion_iterations $iterations \
+
+# Timing-driven route: the given share of the nets, the most critical on
+# the placement's parasitics, are routed first and, resistance-aware, on the
+# upper layers where their length calls for it
+set route_options {}
+if {[info exists ::env(GRT_CRITICAL_NETS)] && $::env(GRT_CRITICAL_NETS) ne ""} {
+  estimate_parasitics -placement
+  lappend route_options -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
+  if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+    lappend route_options -resistance_aware
+  }
+}
+global_route -congestion_iterations $iterations {*}$route_options \
   -congestion_report_file $congestion -verbose -allow_congestion
 
 # Overflow left by the router, summed over the congestion report. A few
@@ -111,15 +123,24 @@ if {(![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)) && $grt_repai
   set hold_buffers [expr {[llength [$block getInsts]] - $before}]
   keep_port_buffers $block 0
 
-  detailed_placement -max_displacement $displacement
-  global_connect
-  check_placement -verbose
-
-  grt::clear_route_guides
+  # GRT_INCREMENTAL routes again only the nets that repair and legalisation
+  # touched, in place of a second full route
   set congestion $build/logs/8_grt_repair_congestion.rpt
   file delete -force $congestion
-  global_route -congestion_iterations $iterations \
-    -congestion_report_file $congestion -verbose -allow_congestion
+  if {[info exists ::env(GRT_INCREMENTAL)] && $::env(GRT_INCREMENTAL)} {
+    global_route -start_incremental
+    detailed_placement -max_displacement $displacement
+    global_connect
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $congestion -verbose -allow_congestion
+  } else {
+    detailed_placement -max_displacement $displacement
+    global_connect
+    check_placement -verbose
+    grt::clear_route_guides
+    global_route -congestion_iterations $iterations {*}$route_options \
+      -congestion_report_file $congestion -verbose -allow_congestion
+  }
   set overflow [report_overflow $congestion]
   if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
     error "global route overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT) after repair"

@@ -194,6 +194,17 @@ export GRT_REPAIR          = 1
 export GRT_SETUP_MARGIN    = 30
 export GRT_HOLD_MARGIN     = 15
 
+# After run top-29's setup repair the endpoints stood 7.4 ns in all below
+# the 30 ps margin, so about met, and after its hold repair and a second
+# full route at -68 ns, with queue 1's metadata registers up to 79 ps short
+# on routes across the die. The second route is now incremental, and the
+# first routes the most critical tenth of the nets first, resistance-aware,
+# so that long ones can take the upper layers (M7 carried 3% of its tracks
+# in run top-23).
+export GRT_INCREMENTAL       = 1
+export GRT_CRITICAL_NETS     = 10
+export GRT_RESISTANCE_AWARE  = 1
+
 # Hold repair after the tree, now that the designed trunk holds register
 # skew near 40 ps. The chains are stitched again by clock leaf first, as in
 # the partition, so that a shift path runs between neighbours of one leaf.
