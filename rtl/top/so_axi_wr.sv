@@ -50,21 +50,17 @@ module so_axi_wr (
   assign accept     = line_valid & line_ready;
 
   // ---------------------------------------------------------------------------
-  // Output line and one skid line
+  // Pending flags and valid ports
   // ---------------------------------------------------------------------------
   // Both channels of a line are raised together from one register, and the
-  // next line is loaded only when both handshakes of this one are done. The
+  // next line is loaded only when both handshakes of this one are done. One
   // skid line keeps line_ready a register output.
   logic         aw_pend;
   logic         w_pend;
-  logic [561:0] out_line;
   logic         skid_valid;
-  logic [561:0] skid_line;
   logic         out_free;
   logic         out_load;
   logic         skid_next;
-  logic         out_clk;
-  logic         skid_clk;
   logic         awvalid_q;
   logic         wvalid_q;
 
@@ -91,15 +87,26 @@ module so_axi_wr (
     wvalid_q  <= rst_n & rst_q & (out_load | (w_pend & !axi_wready));
   end
 
-  // The ready inputs never reach a clock gate. The output line's gate opens
-  // whenever a line could move in, and the skid line takes every accepted
-  // line, which is read only if it was not sent straight on.
-  so_clock_gate u_out_gate (
-    .clk     (clk),
-    .enable  (skid_valid | accept),
-    .scan_en (scan_en),
-    .gclk    (out_clk)
-  );
+  // ---------------------------------------------------------------------------
+  // Line registers
+  // ---------------------------------------------------------------------------
+  // The ready inputs reach only out_from_skid among the line's registers.
+  // The skid line takes every accepted line, straight from line_data, which
+  // arrives late from the combiner through the line store's bypass. A loaded
+  // line is shown from the skid line for one cycle and copied meanwhile into
+  // the held line, which shows it from then on. An accepted line never meets
+  // a waiting skid line, because line_ready is low while one waits.
+  logic [561:0] skid_line;
+  logic [561:0] held_line;
+  logic [561:0] out_line;
+  logic         out_from_skid;
+  logic         skid_clk;
+  logic         held_clk;
+
+  // No reset: a waiting skid line can still move out in the first cycle of
+  // a reset, and out_load is low once the reset has cleared the flags.
+  always_ff @(posedge clk)
+    out_from_skid <= out_load;
 
   so_clock_gate u_skid_gate (
     .clk     (clk),
@@ -108,19 +115,20 @@ module so_axi_wr (
     .gclk    (skid_clk)
   );
 
-  // A new line passes the last multiplexer only, because it arrives late
-  // from the combiner through the line store's bypass.
-  logic         take_new;
-  logic [561:0] out_kept;
-
-  assign take_new = out_free & !skid_valid;
-  assign out_kept = out_free ? skid_line : out_line;
-
-  always_ff @(posedge out_clk)
-    out_line <= take_new ? {line_addr, line_strb, line_data} : out_kept;
+  so_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (out_from_skid),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
 
   always_ff @(posedge skid_clk)
     skid_line <= {line_addr, line_strb, line_data};
+
+  always_ff @(posedge held_clk)
+    held_line <= skid_line;
+
+  assign out_line = out_from_skid ? skid_line : held_line;
 
   // ---------------------------------------------------------------------------
   // Outstanding lines and responses
