@@ -99,14 +99,20 @@ module so_axi_wr (
   logic [561:0] skid_line;
   logic [561:0] held_line;
   logic [561:0] out_line;
-  logic         out_from_skid;
+  logic [8:0]   out_from_skid;
   logic         skid_clk;
   logic         held_clk;
 
-  // No reset: a waiting skid line can still move out in the first cycle of
-  // a reset, and out_load is low once the reset has cleared the flags.
-  always_ff @(posedge clk)
-    out_from_skid <= out_load;
+  // Copies of the select, one per 64 bits of data and one for the address
+  // and strobes, because one flip-flop cannot drive 562 loads in time. They
+  // share their input, so each is kept against merging. No reset: a waiting
+  // skid line can still move out in the first cycle of a reset, and out_load
+  // is low once the reset has cleared the flags.
+  for (genvar c = 0; c < 9; c++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk)
+      out_from_skid[c] <= out_load;
+  end
 
   so_clock_gate u_skid_gate (
     .clk     (clk),
@@ -117,7 +123,7 @@ module so_axi_wr (
 
   so_clock_gate u_held_gate (
     .clk     (clk),
-    .enable  (out_from_skid),
+    .enable  (out_from_skid[8]),
     .scan_en (scan_en),
     .gclk    (held_clk)
   );
@@ -128,7 +134,11 @@ module so_axi_wr (
   always_ff @(posedge held_clk)
     held_line <= skid_line;
 
-  assign out_line = out_from_skid ? skid_line : held_line;
+  for (genvar g = 0; g < 8; g++) begin : g_data
+    assign out_line[64*g +: 64] = out_from_skid[g] ? skid_line[64*g +: 64] : held_line[64*g +: 64];
+  end
+
+  assign out_line[561:512] = out_from_skid[8] ? skid_line[561:512] : held_line[561:512];
 
   // ---------------------------------------------------------------------------
   // Outstanding lines and responses
