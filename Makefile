@@ -134,6 +134,22 @@ equiv-lanes4:
 	  --edit tests/cases/equiv/so_xbar_run_on.json --out build/checks/equiv/case_run_on)
 
 # -----------------------------------------------------------------------------
+# AXI master with its line registers rebuilt: ports proved equal to the commit
+# before the change
+# -----------------------------------------------------------------------------
+
+AXI_WR_BASE ?= 7657385
+
+.PHONY: equiv-axi-wr
+
+# Functional mode only (scan_en low), from any state that a reset leads to.
+# The proof takes about two minutes on one thread, the damaged copy seconds.
+equiv-axi-wr:
+	$(PYTHON) tests/equiv/axi_wr_equiv.py --base $(AXI_WR_BASE) --out build/checks/equiv/so_axi_wr
+	$(call must_fail,$(PYTHON) tests/equiv/axi_wr_equiv.py --base $(AXI_WR_BASE) \
+	  --edit tests/cases/equiv/so_axi_wr_held_on_load.json --out build/checks/equiv/case_held_on_load)
+
+# -----------------------------------------------------------------------------
 # Constraints and taps before routing: the partition placed, the top synthesised
 # -----------------------------------------------------------------------------
 
