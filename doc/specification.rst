@@ -471,17 +471,19 @@ and the AXI master are therefore registered as follows.
 * The counter line is offered one cycle after its wait ends. Nothing can end
   the wait before the line is sent, because no line is pending or loaded
   while the counter record is at the head.
-* No AXI ready input reaches a clock-gate enable. The output line's clock
-  gate opens whenever a line could move in, and the skid line takes every
-  accepted line, which is read only when the output line was busy. The ready
-  inputs reach the registers listed below, within the 432 ps that the AXI
-  port's input delay leaves (section 3.1). The worst of these paths at
-  synthesis, from ``axi_awready`` into the line store's ready register, had
-  +92.1 ps of slack on the RTL of the second logic-depth pass
-  (runs/top_logic_depth.rst).
+* No AXI ready input reaches a clock-gate enable or a line register. The
+  skid line takes every accepted line with no multiplexer before it, and a
+  held line copies the skid line in the cycle after each load. The AXI
+  address, data and strobes show the skid line in the cycle after a load
+  and the held line otherwise. Nine copies of a one-bit register, loaded
+  when a line moves out, select them, one for each 64 bits of data and one
+  for the address and strobes, which also enables the held line's gate.
+  The ready inputs reach the registers listed below, within the 432 ps
+  that the AXI port's input delay leaves (section 3.1).
 
-  * the output line's hold multiplexer and its address and data pending
-    flags, with the ``axi_awvalid`` and ``axi_wvalid`` flip-flops
+  * the address and data pending flags, with the ``axi_awvalid`` and
+    ``axi_wvalid`` flip-flops
+  * the nine copies of the line select
   * the skid line's valid flag and the count of lines awaiting a response
   * the master's ready register and, through the master's next ready, the
     line store's ready register
