@@ -118,7 +118,10 @@ script judges it.
   queue 1's metadata), hold to -6.3 ps at FF and slew misses to 98, with
   the scan shift paths from the partitions' lock-up latches at up to
   -220.3 ps, in 2 h 42 min (runs/top_channels.rst,
-  runs/top_commit_region.rst).
+  runs/top_commit_region.rst). The AXI ready inputs no longer reach the
+  master's line registers, at the cost of a multiplexer before the AXI
+  output ports, and no layout has yet been built on that RTL
+  (runs/top_axi_out.rst).
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
