@@ -99,6 +99,7 @@ Partition against 7657385        PASS, 10,725 signals proven, 162 s
 Reset X-propagation, top RTL     PASS, 14 control outputs known from edge 4 to 48
 and synthesised netlist
 ``make eco-rtl``                 PASS, both patches apply with no fuzz
+``make bench-tropea_so_eco``     PASS, 15 of 15 items, line and commit rates 100
 Top synthesis                    PASS, figures in section 3
 ================================ ==================================================
 
