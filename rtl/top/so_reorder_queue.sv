@@ -232,6 +232,21 @@ module so_reorder_queue
   // ---------------------------------------------------------------------------
   // Word metadata, one entry per SRAM word
   // ---------------------------------------------------------------------------
+  // The entries are placed far from the SRAMs, so a word's metadata is held
+  // in a register for one cycle and written into its entry in the next,
+  // where neither data nor gate enable depends on the pop. The pending
+  // write follows sram_write in reset too, as the entries' gates did, so it
+  // needs no reset.
+  logic        meta_pending;
+  logic [5:0]  meta_pending_ptr;
+  logic [36:0] meta_pending_data;
+
+  always_ff @(posedge clk) begin
+    meta_pending      <= sram_write;
+    meta_pending_ptr  <= wr_ptr;
+    meta_pending_data <= write_meta;
+  end
+
   logic [36:0] meta_mem [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_meta
@@ -240,25 +255,37 @@ module so_reorder_queue
 
     so_clock_gate u_meta_gate (
       .clk     (clk),
-      .enable  (sram_write && wr_ptr == 6'(i)),
+      .enable  (meta_pending && meta_pending_ptr == 6'(i)),
       .scan_en (scan_en),
       .gclk    (meta_clk)
     );
 
     always_ff @(posedge meta_clk)
-      entry <= write_meta;
+      entry <= meta_pending_data;
 
     assign meta_mem[i] = entry;
   end
 
   // one-hot AND-OR reads cost about a third of a binary mux tree
+  logic [36:0] meta_entry;
   logic [36:0] meta_head;
 
   always_comb begin
-    meta_head = '0;
+    meta_entry = '0;
     for (int i = 0; i < DEPTH; i++)
-      meta_head = meta_head | ({37{rd_hot[i]}} & meta_mem[i]);
+      meta_entry = meta_entry | ({37{rd_hot[i]}} & meta_mem[i]);
   end
+
+  // The head's metadata is still pending when the word was written in the
+  // last cycle at the read pointer. An SRAM write and an SRAM pop never share
+  // a cycle, so the read pointer holds across the write and the select can
+  // be registered.
+  logic read_pending;
+
+  always_ff @(posedge clk)
+    read_pending <= sram_write & (rd_ptr == wr_ptr);
+
+  assign meta_head = read_pending ? meta_pending_data : meta_entry;
 
   always_comb begin
     if (sram_busy)
