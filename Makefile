@@ -134,6 +134,23 @@ equiv-lanes4:
 	  --edit tests/cases/equiv/so_xbar_run_on.json --out build/checks/equiv/case_run_on)
 
 # -----------------------------------------------------------------------------
+# Reorder queue: ports proved equal to the revision before its metadata write
+# was registered
+# -----------------------------------------------------------------------------
+
+QUEUE_BASE ?= 7657385
+
+.PHONY: equiv-queue
+
+# The proof takes about six minutes on two threads (base case and induction
+# side by side). The damaged copy reads no pending write and fails in its
+# base case within a minute.
+equiv-queue:
+	$(PYTHON) tests/equiv/queue_equiv.py --base $(QUEUE_BASE) --out build/checks/equiv/so_reorder_queue
+	$(call must_fail,$(PYTHON) tests/equiv/queue_equiv.py --base $(QUEUE_BASE) \
+	  --edit tests/cases/equiv/so_queue_no_bypass.json --out build/checks/equiv/case_no_bypass)
+
+# -----------------------------------------------------------------------------
 # Constraints and taps before routing: the partition placed, the top synthesised
 # -----------------------------------------------------------------------------
 
