@@ -144,11 +144,14 @@ QUEUE_BASE ?= 7657385
 
 # The proof takes about six minutes on two threads (base case and induction
 # side by side). The damaged copy reads no pending write and fails in its
-# base case within a minute.
+# base case within a minute. The cone check must fail on the base revision,
+# whose entries are written in the cycle of the pop.
 equiv-queue:
 	$(PYTHON) tests/equiv/queue_equiv.py --base $(QUEUE_BASE) --out build/checks/equiv/so_reorder_queue
 	$(call must_fail,$(PYTHON) tests/equiv/queue_equiv.py --base $(QUEUE_BASE) \
 	  --edit tests/cases/equiv/so_queue_no_bypass.json --out build/checks/equiv/case_no_bypass)
+	$(PYTHON) tests/equiv/queue_cone.py --out build/checks/equiv/queue_cone
+	$(call must_fail,$(PYTHON) tests/equiv/queue_cone.py --base $(QUEUE_BASE) --out build/checks/equiv/case_cone_base)
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing: the partition placed, the top synthesised
