@@ -47,7 +47,12 @@ changed only for a report, a review finding or a failing test:
   proved equal to the previous loop; runs/eco_physical.rst);
 - each buffer's last-vertex compare in the partition's declaration
   sequencer held in a register, since every routed setup miss of run
-  cluster-21 started there (runs/cluster_closure.rst).
+  cluster-21 started there (runs/cluster_closure.rst);
+- each reorder queue's metadata entries written a cycle after the SRAM
+  write, from registers, since most of run top-29's worst setup misses
+  (up to -79.4 ps) ended on queue 1's entries; the queue is proved equal at
+  its ports to the previous RTL by `make equiv-queue`
+  (runs/top_queue_meta.rst).
 
 The top's tree is now designed from the floorplan in place of the tree
 builder's (runs/top_clock_trunk.rst), and the scan chains of both levels are
