@@ -48,7 +48,12 @@ changed only for a report, a review finding or a failing test:
   proved equal to the previous loop; runs/eco_physical.rst);
 - each buffer's last-vertex compare in the partition's declaration
   sequencer held in a register, since every routed setup miss of run
-  cluster-21 started there (runs/cluster_closure.rst).
+  cluster-21 started there (runs/cluster_closure.rst);
+- each reorder queue's metadata entries written a cycle after the SRAM
+  write, from registers, since most of run top-29's worst setup misses
+  (up to -79.4 ps) ended on queue 1's entries; the queue is proved equal at
+  its ports to the previous RTL by `make equiv-queue`
+  (runs/top_queue_meta.rst).
 
 The top's tree is now designed from the floorplan in place of the tree
 builder's (runs/top_clock_trunk.rst), and the scan chains of both levels are
@@ -119,7 +124,10 @@ script judges it.
   queue 1's metadata), hold to -6.3 ps at FF and slew misses to 98, with
   the scan shift paths from the partitions' lock-up latches at up to
   -220.3 ps, in 2 h 42 min (runs/top_channels.rst,
-  runs/top_commit_region.rst).
+  runs/top_commit_region.rst). The AXI ready inputs no longer reach the
+  master's line registers, at the cost of a multiplexer before the AXI
+  output ports, and no layout has yet been built on that RTL
+  (runs/top_axi_out.rst).
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
