@@ -53,7 +53,11 @@ changed only for a report, a review finding or a failing test:
   write, from registers, since most of run top-29's worst setup misses
   (up to -79.4 ps) ended on queue 1's entries; the queue is proved equal at
   its ports to the previous RTL by `make equiv-queue`
-  (runs/top_queue_meta.rst).
+  (runs/top_queue_meta.rst);
+- the AXI master's ready inputs taken off its 562-bit line multiplexer,
+  which they reached through six buffer levels in run top-29 (-85.6 ps);
+  the master is proved equal at its ports by `make equiv-axi-wr`
+  (runs/top_axi_out.rst).
 
 The top's tree is now designed from the floorplan in place of the tree
 builder's (runs/top_clock_trunk.rst), and the scan chains of both levels are
@@ -113,21 +117,14 @@ four-state reset simulation pass.
 Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
-- Top timing at the global route: run top-28's global route ends without
-  overflow (against 1,951 on run top-23), with the partition's M2 and M4
-  route adjustments, the commit region between the pin channels and up to
-  30 rip-up rounds. On its parasitics setup misses by up to 250.4 ps (the
-  position bus across the die, the combiner's word gate enables and two
-  queues' SRAM write pins) and hold by 32.0 ps at FF, with 908 slew
-  misses. A trial of repair on those parasitics (run top-29) takes the
-  functional setup misses to about -86 ps (AXI master's line registers,
-  queue 1's metadata), hold to -6.3 ps at FF and slew misses to 98, with
-  the scan shift paths from the partitions' lock-up latches at up to
-  -220.3 ps, in 2 h 42 min (runs/top_channels.rst,
-  runs/top_commit_region.rst). The AXI ready inputs no longer reach the
-  master's line registers, at the cost of a multiplexer before the AXI
-  output ports, and no layout has yet been built on that RTL
-  (runs/top_axi_out.rst).
+- Top timing at the global route: with a timing-driven, resistance-aware
+  first route, repair on its parasitics and an incremental second route,
+  run top-31 ends without overflow at -54.6 ps of setup (0.55 ns in all,
+  a few AXI line registers behind the line store's bypass, 88 ps of clock
+  skew on the worst) and -17.0 ps of hold at FF, with 13 slew misses
+  (runs/top_grt_repair.rst). Run top-29 had read -220.3 ps and -69.2 ns.
+  The scan inputs are false in functional mode, proved in the constraints.
+  No top has been detailed-routed with the present RTL, tree and grid.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
