@@ -138,3 +138,27 @@ endpoints) can come only from hold repair, legalisation and the route of
 the 6,372 nets they touched; which of the three was not traced. Hold at FF
 ends at -17.0 ps, 32 ps short of the repair's margin, after the same steps.
 Not run: the detailed route and sign-off.
+
+Run top-30, with the committed flow, placed 3,280 hold buffers after the
+same setup repair and routed the whole die a second time (12 min, no
+overflow). Its figures show what the full second route costs.
+
+=============================== ============= =============
+Figure at 8_grt                 top-30        top-31
+=============================== ============= =============
+second route                    full          incremental
+setup, worst (ps)               -284.1        -54.6
+setup, total (ns)               -18.9         -0.55
+hold at SS / FF (ps)            +4.7 / -16.6  +17.1 / -17.0
+slew violations                 281           13
+hold buffers at 8_grt           3,280         2,390
+cells                           162,337       160,244
+=============================== ============= =============
+
+The worst path of run top-30 is the position bus between its two stages
+(-284.1 ps), then the AXI line registers (-237.6 ps) and a reorder merge
+register (-194.2 ps), all on long nets. Setup repair had left run top-30
+6.9 ps short of its margin at worst, so the loss came after it, in hold
+repair, legalisation or the full second route, which routes these nets
+anew after repair sized their drivers on the first route. The flow of run
+top-31 is therefore the committed one.
