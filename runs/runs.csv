@@ -88,3 +88,4 @@ top-28,tropea_so,8_grt,-250.4,-178386.8,-32.0,0,,25831.8,49.0,top_commit_region.
 top-29,tropea_so,8_grt,-220.3,-69167.9,-6.3,0,,26486.6,49.3,top_commit_region.rst
 top-30,tropea_so,8_grt,-284.1,-18939.9,-16.6,0,,26524.4,49.3,top_grt_repair.rst
 top-31,tropea_so,8_grt,-54.6,-547.6,-17.0,0,,26318.5,49.2,top_grt_repair.rst
+top-33,tropea_so,8_grt,-47.2,-182.1,10.6,0,,26052.1,49.1,top_grt_repair.rst

@@ -162,3 +162,41 @@ register (-194.2 ps), all on long nets. Setup repair had left run top-30
 repair, legalisation or the full second route, which routes these nets
 anew after repair sized their drivers on the first route. The flow of run
 top-31 is therefore the committed one.
+
+3 With the queue and AXI changes (run top-33)
+=============================================
+
+Run top-33 is main with run top-31's flow and the two RTL changes made for
+run top-29's report (runs/top_queue_meta.rst, runs/top_axi_out.rst), from
+its own synthesis, placement and tree, on 6 threads. After placement with an ideal clock the AXI
+outputs, now behind a multiplexer after registers, met by 0.3 ps (+99 ps
+before the change). Its figures at the global route are listed below.
+
+=============================== ============= =============
+Figure at 8_grt                 top-31        top-33
+=============================== ============= =============
+RTL                             7657385       the queue and AXI changes
+endpoints within 30 ps of a     1,337         1,042
+miss on the first route
+setup, worst (ps)               -54.6         -47.2
+setup, total (ns)               -0.55         -0.18
+hold at SS / FF (ps)            +17.1 / -17.0 +30.9 / +10.6
+slew violations                 13            27
+hold buffers at 8_grt           2,390         2,174
+cells                           160,244       157,000
+global route overflow           0             0
+=============================== ============= =============
+
+Neither the queues' metadata nor the AXI line is among the misses now. The
+few that remain lie in the commit loop, between registers of its own fence
+whose clocks arrive 82 ps apart (507.6 ps at the launch against 425.9 ps
+at the capture), through two BUFx2 that each drive 15 loads::
+
+    15   22.9  152.2   94.5  715.9 ^ u_commit/place42568/Y (BUFx2_ASAP7_75t_L)
+    ...
+                             -47.2   slack (VIOLATED)
+
+Hold is met at every corner on these parasitics. The tree's skew inside
+the commit loop on the global route's parasitics and the repair round
+after the detailed route are the next steps. Not run: the detailed route,
+the repair round after it and sign-off.

@@ -18,7 +18,9 @@ the attribute wires, with the intake, crossbar and packers in the band below
 and the lower parts of the two pin channels. The top's routed layout
 (run top-13) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
 partitions along the north and south edges of the west part, the reorder
-SRAMs along the spine and the line-store pair in the east zone.
+SRAMs along the spine and the line-store pair in the east zone. The
+present top at its global route (run top-33) is in
+[runs/tropea_so_grt.png](runs/tropea_so_grt.png).
 
 ## Status
 
@@ -83,8 +85,8 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition +0.5 ps routed (`signoff`); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); with the present RTL every functional endpoint meets setup after placement with an ideal clock, worst +4.0 ps, commit loop +5.7 ps | cluster-24 (117edae), top-13 (4daa2fc), top-23 |
-| Hold at SS and FF, 8 ps | met | partition +1.1 ps at FF (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`) | cluster-24, top-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition +0.5 ps routed (`signoff`); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); with the present RTL -47.2 ps at the global route after repair on its parasitics (0.18 ns in all, commit loop; flow's estimate) | cluster-24 (117edae), top-13 (4daa2fc), top-33 |
+| Hold at SS and FF, 8 ps | met | partition +1.1 ps at FF (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`); with the present RTL met at the global route, +10.6 ps at FF (flow's estimate) | cluster-24, top-13, top-33 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
@@ -119,12 +121,13 @@ script judges it.
 
 - Top timing at the global route: with a timing-driven, resistance-aware
   first route, repair on its parasitics and an incremental second route,
-  run top-31 ends without overflow at -54.6 ps of setup (0.55 ns in all,
-  a few AXI line registers behind the line store's bypass, 88 ps of clock
-  skew on the worst) and -17.0 ps of hold at FF, with 13 slew misses
-  (runs/top_grt_repair.rst). Run top-29 had read -220.3 ps and -69.2 ns.
-  The scan inputs are false in functional mode, proved in the constraints.
-  No top has been detailed-routed with the present RTL, tree and grid.
+  run top-33 (the present RTL and flow) ends without overflow at -47.2 ps
+  of setup (0.18 ns in all, in the commit loop, whose registers' clocks
+  arrive up to 82 ps apart on these parasitics), hold met at every corner
+  (+10.6 ps at FF) and 27 slew misses (runs/top_grt_repair.rst). Run
+  top-29 had read -220.3 ps and -69.2 ns. The scan inputs are false in
+  functional mode, proved in the constraints. No top has been
+  detailed-routed with the present RTL, tree and grid.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
