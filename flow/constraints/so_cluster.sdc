@@ -98,7 +98,7 @@ set_input_delay  {*}$outside -min 0.0   $attribute_inputs
 set_output_delay {*}$outside -max $attribute_budget [get_ports att_ready]
 set_output_delay {*}$outside -min 0.0   [get_ports att_ready]
 
-set config_inputs [get_ports {cfg_valid cfg_set cfg_addr[*] cfg_data[*]}]
+set config_inputs [get_ports {cfg_valid cfg_set cfg_addr[*] cfg_data[*] cfg_win_*}]
 set_input_delay {*}$outside -max $word_budget $config_inputs
 set_input_delay {*}$outside -min 0.0   $config_inputs
 

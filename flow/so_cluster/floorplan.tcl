@@ -155,7 +155,7 @@ place_edge_pins north $att_left $att_right [ports_matching {
 # Configuration, reset and scan come from the top's west zone, so they stand
 # at the west end of the south edge. The clock pin is in the middle.
 place_edge_pins south 2.0 24.0 [ports_matching {
-  cfg_valid cfg_set cfg_addr* cfg_data* rst_n scan_en scan_in* scan_out*
+  cfg_valid cfg_set cfg_addr* cfg_data* cfg_win_* rst_n scan_en scan_in* scan_out*
 }]
 set middle [expr {$die_width / 2.0}]
 place_edge_pins south [expr {$middle - 0.5}] [expr {$middle + 0.5}] clk

@@ -25,6 +25,10 @@ module so_cluster
   input  logic          cfg_set,
   input  logic [5:0]    cfg_addr,
   input  logic [15:0]   cfg_data,
+  input  logic [1:0][15:0] cfg_win_start,
+  input  logic [1:0][15:0] cfg_win_end,
+  input  logic [1:0]    cfg_win_wrap,
+  input  logic [1:0]    cfg_win_all,
 
   // packed words
   output logic          out_valid,
@@ -68,6 +72,22 @@ module so_cluster
   );
 
   // ---------------------------------------------------------------------------
+  // Sequence windows of the sets' draws
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][15:0] win_start;
+  logic [1:0][15:0] win_end;
+  logic [1:0]       win_wrap;
+  logic [1:0]       win_all;
+
+  always_ff @(posedge clk) begin
+    win_start <= cfg_win_start;
+    win_end   <= cfg_win_end;
+    win_wrap  <= cfg_win_wrap;
+    win_all   <= cfg_win_all;
+  end
+
+  // ---------------------------------------------------------------------------
   // Intake and banks
   // ---------------------------------------------------------------------------
 
@@ -101,6 +121,10 @@ module so_cluster
     .set_valid         (set_valid),
     .set_draw          (set_draw),
     .set_write         (set_write),
+    .win_start         (win_start),
+    .win_end           (win_end),
+    .win_wrap          (win_wrap),
+    .win_all           (win_all),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .free_slots        (free_slots),

@@ -20,6 +20,10 @@ module so_intake (
   input  logic [1:0]           set_valid,
   input  logic [1:0][15:0]     set_draw,
   input  logic [1:0]           set_write,
+  input  logic [1:0][15:0]     win_start,
+  input  logic [1:0][15:0]     win_end,
+  input  logic [1:0]           win_wrap,
+  input  logic [1:0]           win_all,
 
   // sequencer reads and released slots
   input  logic [3:0]           read_enable,
@@ -69,10 +73,14 @@ module so_intake (
   beat_t skid_q;
   logic  skid_next;
   logic  advance;
+  logic  landing;
+  beat_t arriving;
 
   assign att_ready = ready_q & rst_q;
   assign take      = att_valid & att_ready;
   assign port_beat = {att_data, att_seq, att_draw, att_last_attr, att_last_vtx};
+  assign landing   = !land_valid_q || advance;
+  assign arriving  = skid_valid_q ? skid_q : port_beat;
 
   // Ready depends only on the skid register, so it can reset high and the
   // first beat after reset is taken before any set is loaded.
@@ -91,8 +99,8 @@ module so_intake (
   end
 
   always_ff @(posedge clk) begin
-    if (!land_valid_q || advance) begin
-      land_q <= skid_valid_q ? skid_q : port_beat;
+    if (landing) begin
+      land_q <= arriving;
     end
     if (take) begin
       skid_q <= port_beat;
@@ -200,13 +208,37 @@ module so_intake (
   // Draw check
   // ---------------------------------------------------------------------------
 
+  // A set can still hold an older unretired draw of the beat's number, so
+  // the first beat must also fall in the window of sequence numbers that
+  // the set's draw has not yet started at the top. The flag is computed a
+  // cycle ahead from the window register, so it sees a start at the top two
+  // edges late. That is safe because a primitive is decided at least an edge
+  // after its start, and a beat of a later primitive with the same number is
+  // sent only after that decision.
+  logic        in_window_q;
+
+  function automatic logic in_window(input logic [15:0] seq, input logic set);
+    logic above;
+    logic below;
+
+    above = seq >= win_start[set];
+    below = seq < win_end[set];
+    return win_all[set] | (win_wrap[set] ? above | below : above & below);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    in_window_q <= landing ? in_window(arriving.seq, arriving.draw[0])
+                           : in_window(land_q.seq, land_q.draw[0]);
+  end
+
   // Only a primitive's first beat is checked. A set that is being written
   // counts as not loaded, because its valid bit clears one cycle later.
   logic set_loaded;
 
   assign set_loaded = set_valid[land_q.draw[0]]
                    && set_draw[land_q.draw[0]] == land_q.draw
-                   && !set_write[land_q.draw[0]];
+                   && !set_write[land_q.draw[0]]
+                   && in_window_q;
 
   assign advance = land_valid_q
                 && (!prim_start_q || set_loaded)

@@ -7,7 +7,8 @@
 module so_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_held_n
 );
 
   logic stage1_q;
@@ -19,5 +20,6 @@ module so_reset_sync (
   end
 
   assign rst_sync_n = stage2_q;
+  assign rst_held_n = rst_n & stage1_q & stage2_q;
 
 endmodule

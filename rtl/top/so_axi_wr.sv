@@ -5,6 +5,7 @@
 module so_axi_wr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_port_n,
   input  logic         scan_en,
 
   input  logic         line_valid,
@@ -82,9 +83,12 @@ module so_axi_wr (
 
   // Each valid port is driven by a flip-flop of its own that holds the
   // pending flag ANDed with rst_q, so no gate lies behind the register.
+  // rst_port_n is low from the edge that first samples the port's reset
+  // until the unit's own reset is under way, so both valids fall at once, as
+  // AXI requires, and stay low until the unit leaves reset.
   always_ff @(posedge clk) begin
-    awvalid_q <= rst_n & rst_q & (out_load | (aw_pend & !axi_awready));
-    wvalid_q  <= rst_n & rst_q & (out_load | (w_pend & !axi_wready));
+    awvalid_q <= rst_port_n & rst_n & rst_q & (out_load | (aw_pend & !axi_awready));
+    wvalid_q  <= rst_port_n & rst_n & rst_q & (out_load | (w_pend & !axi_wready));
   end
 
   // ---------------------------------------------------------------------------

@@ -27,6 +27,11 @@ module so_reorder
   input  logic [15:0]       dq_first_seq,
   input  logic [31:0]       dq_count,
 
+  output logic [1:0][15:0]  win_start,
+  output logic [1:0][15:0]  win_end,
+  output logic [1:0]        win_wrap,
+  output logic [1:0]        win_all,
+
   output logic              desc_valid,
   input  logic              desc_ready,
   output logic [15:0]       desc_seq,
@@ -185,6 +190,29 @@ module so_reorder
       draw_left_one <= draw_left == 32'd2;
       draw_first    <= 1'b0;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence window of each set's draw, from its next primitive to its end
+  // ---------------------------------------------------------------------------
+
+  for (genvar s = 0; s < 2; s++) begin : g_window
+    logic        current;
+    logic        waiting;
+    logic [15:0] first;
+    logic [31:0] left;
+    logic [16:0] stop;
+
+    assign current = draw_valid & (draw_set == 1'(s));
+    assign waiting = next_valid & (next_set == 1'(s));
+    assign first   = current ? expect_seq : next_first_seq;
+    assign left    = current ? draw_left : next_count;
+    assign stop    = {1'b0, first} + {1'b0, left[15:0]};
+
+    assign win_start[s] = {16{current | waiting}} & first;
+    assign win_end[s]   = {16{current | waiting}} & stop[15:0];
+    assign win_wrap[s]  = (current | waiting) & stop[16];
+    assign win_all[s]   = (current | waiting) & (left[31:16] != '0);
   end
 
   // ---------------------------------------------------------------------------

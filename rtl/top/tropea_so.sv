@@ -82,13 +82,15 @@ module tropea_so (
   // the same synchroniser output, so every unit's own reset register falls
   // after the same edge.
   logic        rst_sync_n;
+  logic        rst_held_n;
   logic        rst_top_q;
   logic [3:0]  rst_cl_q;
 
   so_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .rst_held_n (rst_held_n)
   );
 
   always_ff @(posedge clk) begin
@@ -107,6 +109,10 @@ module tropea_so (
   logic         cfg_set;
   logic [5:0]   cfg_addr;
   logic [15:0]  cfg_data;
+  logic [1:0][15:0] cfg_win_start;
+  logic [1:0][15:0] cfg_win_end;
+  logic [1:0]   cfg_win_wrap;
+  logic [1:0]   cfg_win_all;
 
   logic [3:0]        cl_out_valid;
   logic [3:0][511:0] cl_out_data;
@@ -137,6 +143,10 @@ module tropea_so (
     .cfg_set       (cfg_set),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
+    .cfg_win_start (cfg_win_start),
+    .cfg_win_end   (cfg_win_end),
+    .cfg_win_wrap  (cfg_win_wrap),
+    .cfg_win_all   (cfg_win_all),
     .out_valid     (cl_out_valid[0]),
     .out_data      (cl_out_data[0]),
     .out_strb      (cl_out_strb[0]),
@@ -164,6 +174,10 @@ module tropea_so (
     .cfg_set       (cfg_set),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
+    .cfg_win_start (cfg_win_start),
+    .cfg_win_end   (cfg_win_end),
+    .cfg_win_wrap  (cfg_win_wrap),
+    .cfg_win_all   (cfg_win_all),
     .out_valid     (cl_out_valid[1]),
     .out_data      (cl_out_data[1]),
     .out_strb      (cl_out_strb[1]),
@@ -191,6 +205,10 @@ module tropea_so (
     .cfg_set       (cfg_set),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
+    .cfg_win_start (cfg_win_start),
+    .cfg_win_end   (cfg_win_end),
+    .cfg_win_wrap  (cfg_win_wrap),
+    .cfg_win_all   (cfg_win_all),
     .out_valid     (cl_out_valid[2]),
     .out_data      (cl_out_data[2]),
     .out_strb      (cl_out_strb[2]),
@@ -218,6 +236,10 @@ module tropea_so (
     .cfg_set       (cfg_set),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
+    .cfg_win_start (cfg_win_start),
+    .cfg_win_end   (cfg_win_end),
+    .cfg_win_wrap  (cfg_win_wrap),
+    .cfg_win_all   (cfg_win_all),
     .out_valid     (cl_out_valid[3]),
     .out_data      (cl_out_data[3]),
     .out_strb      (cl_out_strb[3]),
@@ -340,6 +362,10 @@ module tropea_so (
     .dq_set       (dq_set),
     .dq_first_seq (dq_first_seq),
     .dq_count     (dq_count),
+    .win_start    (cfg_win_start),
+    .win_end      (cfg_win_end),
+    .win_wrap     (cfg_win_wrap),
+    .win_all      (cfg_win_all),
     .desc_valid   (desc_valid),
     .desc_ready   (desc_ready),
     .desc_seq     (desc_seq),
@@ -499,6 +525,7 @@ module tropea_so (
   so_axi_wr u_axi_wr (
     .clk               (clk),
     .rst_n             (rst_top_q),
+    .rst_port_n        (rst_held_n),
     .scan_en           (scan_en),
     .line_valid        (store_valid),
     .line_ready        (store_ready),
