@@ -17,6 +17,8 @@ module so_axi_wr (
 
   input  logic         store_empty_next,
   input  logic         combine_idle_next,
+  input  logic         barrier_taken,
+  input  logic         barrier_done,
   output logic         wr_idle,
   output logic         err,
 
@@ -194,6 +196,30 @@ module so_axi_wr (
 
   assign wr_idle = issued == '0;
 
+  // Flushes and counter writes from their last command word until their
+  // records are done in the combiner. The decoder's flag arrives registered
+  // and takes axi_idle low from the cycle after that word, while the count
+  // takes over a cycle later. At most one is held in the decoder, four in
+  // the commit loop's record queue and two in the combiner.
+  logic [3:0] barriers;
+  logic [3:0] barriers_next;
+  logic       barrier_taken_q;
+  logic       barrier_busy_q;
+
+  assign barriers_next = barriers + {3'd0, barrier_taken_q} - {3'd0, barrier_done};
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      barriers        <= '0;
+      barrier_taken_q <= 1'b0;
+      barrier_busy_q  <= 1'b0;
+    end else begin
+      barriers        <= barriers_next;
+      barrier_taken_q <= barrier_taken;
+      barrier_busy_q  <= barriers_next != '0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
@@ -206,7 +232,7 @@ module so_axi_wr (
   assign axi_wdata   = out_line[511:0];
   assign axi_wlast   = 1'b1;
   assign axi_bready  = rst_q;
-  assign axi_idle    = idle_q & rst_q;
+  assign axi_idle    = idle_q & rst_q & !barrier_taken_q & !barrier_busy_q;
 
   for (genvar j = 0; j < 16; j++) begin : g_strb
     assign axi_wstrb[4*j +: 4] = {4{out_line[512 + j]}};

@@ -53,7 +53,8 @@ module so_cmd_dec (
   input  logic         br_ready,
   output logic         br_kind,
   output logic [39:6]  br_addr,
-  input  logic         cw_done
+  input  logic         cw_done,
+  output logic         br_taken
 );
 
   localparam logic [3:0] OP_DRAW   = 4'h1;
@@ -172,6 +173,10 @@ module so_cmd_dec (
         settle_q <= settle_q + 2'd1;
     end
   end
+
+  // last word of a flush or counter write, for axi_idle
+  assign br_taken = take & (word_q == 2'd0 ? cmd_data[63:60] == OP_FLUSH
+                                           : word_q == 2'd1 & is_cwrite);
 
   // The opcode is stored one-hot, because it steers every apply decision.
   always_ff @(posedge clk) begin

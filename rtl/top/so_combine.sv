@@ -41,7 +41,8 @@ module so_combine
   output logic [15:0]  line_strb,
 
   output logic         cw_done,
-  output logic         idle_next
+  output logic         idle_next,
+  output logic         barrier_done
 );
 
   localparam logic [1:0] KIND_PRIM     = 2'd0;
@@ -429,5 +430,9 @@ module so_combine
   // counter line is at the head and not yet sent, which is what counter_go
   // adds once the store and the AXI master are empty.
   assign idle_next = ((full_load | (full & ~sent)) == '0) & !counter_wait_next;
+
+  // A flush record is done once its lines are full, and a counter record once
+  // its line is in the store, so the idle terms above take over from then.
+  assign barrier_done = rec_done & ((head_kind == KIND_FLUSH) | (head_kind == KIND_COUNTER));
 
 endmodule

@@ -286,6 +286,8 @@ module tropea_so (
   logic         br_kind;
   logic [39:6]  br_addr;
   logic         cw_done;
+  logic         br_taken;
+  logic         barrier_done;
 
   so_cmd_dec u_cmd_dec (
     .clk              (clk),
@@ -322,7 +324,8 @@ module tropea_so (
     .br_ready         (br_ready),
     .br_kind          (br_kind),
     .br_addr          (br_addr),
-    .cw_done          (cw_done)
+    .cw_done          (cw_done),
+    .br_taken         (br_taken)
   );
 
   // ---------------------------------------------------------------------------
@@ -500,7 +503,8 @@ module tropea_so (
     .line_data    (line_data),
     .line_strb    (line_strb),
     .cw_done      (cw_done),
-    .idle_next    (combine_idle_next)
+    .idle_next    (combine_idle_next),
+    .barrier_done (barrier_done)
   );
 
   so_line_store u_line_store (
@@ -535,6 +539,8 @@ module tropea_so (
     .line_strb         (store_strb),
     .store_empty_next  (store_empty_next),
     .combine_idle_next (combine_idle_next),
+    .barrier_taken     (br_taken),
+    .barrier_done      (barrier_done),
     .wr_idle           (wr_idle),
     .err               (axi_err),
     .axi_awvalid       (axi_awvalid),
