@@ -185,8 +185,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # 30 ps for setup and 15 ps for hold as in the partition, trial run top-29
 # left functional setup at about -86 ps, hold at -6.3 ps at FF and 98 slew
 # misses in 2 h 42 min on 8 threads, with no overflow after its second
-# route. Its setup repair had spent its passes on scan shift paths, which
-# the flow's mode now times at the shift clock.
+# route. Scan shift paths are timed at the shift clock in the flow's mode.
 export REPAIR_TIMING       = 1
 export SETUP_REPAIR_PASSES = 300
 export HOLD_REPAIR         = 1
@@ -211,3 +210,28 @@ export GRT_RESISTANCE_AWARE  = 1
 export SCAN_ORDER_BY_LEAF       = 1
 export SCAN_ORDER_BRANCH_LEVELS = 3
 export SCAN_ORDER_TOLERANCE     = 4
+
+# -----------------------------------------------------------------------------
+# Repair round after the detailed route
+# -----------------------------------------------------------------------------
+
+# The partition's exact round (its backend.mk, run cluster-24): slew
+# drivers resized or buffered, setup misses swapped or upsized on their own
+# paths, one delay cell a hold miss, clock sinks and port registers left on
+# their leaves, repeated on its own extraction. Hold keeps the 10 ps that
+# flat timing takes from a block.
+export ECO_REPAIR              = 1
+export ECO_EXACT               = 1
+export ECO_ROUNDS              = 3
+export ECO_CLOCK_REACH         = 0
+export ECO_CLOCK_SKEW          = 20
+export ECO_SETUP_MARGIN        = 10
+export ECO_HOLD_MARGIN         = 10
+export ECO_SLEW_MARGIN         = 5
+export ECO_SLEW_REROUTE_MARGIN = 20
+export ECO_HOLD_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+export ECO_PORT_WINDOW         = 0
+export ECO_PORT_REACH          = 30
+export ECO_PORT_GUARD          = 5
+export ECO_LAYER_ADJUSTMENTS   = {M2 0} {M3 0} {M4 0} {M5 0}
+export ECO_ROUTE_RETRIES       = 3
