@@ -152,8 +152,10 @@ place_edge_pins north $att_left $att_right [ports_matching {
   att_valid att_ready att_last_attr att_last_vtx att_draw* att_seq* att_data*
 }]
 
-# Configuration, reset and scan come from the top's west zone, so they stand
-# at the west end of the south edge. The clock pin is in the middle.
+# Configuration, reset and scan come from the top's west zone, and the
+# draw sets' sequence windows from the reorder store in the spine, none of
+# them within a cycle's reach of a register, so they share the west end of
+# the south edge. The clock pin is in the middle.
 place_edge_pins south 2.0 24.0 [ports_matching {
   cfg_valid cfg_set cfg_addr* cfg_data* cfg_win_* rst_n scan_en scan_in* scan_out*
 }]
