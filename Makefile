@@ -117,6 +117,23 @@ lanes-bench:
 	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
+# Port faults: their cases alone, one run for each fault
+# -----------------------------------------------------------------------------
+
+PORT_RUNS := +test=idle_flush,idle_counter,idle_reset \
+             +test=reset_valid \
+             +test=draw_reuse,reuse_random1,reuse_random2,reuse_random3,reuse_random4,reuse_random5,reuse_random6
+
+.PHONY: bench-ports
+
+bench-ports:
+	mkdir -p build/designs
+	$(PYTHON) -c 'import json, sys; design = json.load(open("designs/tropea_so.json")); design["bench"]["plusargs"] = sys.argv[1:]; print(json.dumps(design, indent=2))' \
+	  $(PORT_RUNS) > build/designs/tropea_so-ports.json
+	$(SIGNOFF) run signoff/tropea_so.toml -D variant=-ports -D designs=build/designs \
+	  --only design,bench -j $(JOBS) --out build/signoff/tropea_so-ports.bench
+
+# -----------------------------------------------------------------------------
 # LANES 4 unchanged: the partition's RTL proved equal to the frozen commit
 # -----------------------------------------------------------------------------
 

@@ -1175,6 +1175,18 @@ Run                Content
 ``reset``          reset in mid-traffic, first transfer after release, a
                    counter line right after a reset
 ``random``         random packets, draws and stalls against the model
+``idle_flush``,    one point whose line only a flush or a counter write as
+``idle_counter``   the last packet writes, ``axi_idle`` low from that packet
+                   until its lines have their responses
+``idle_reset``     the block reset alone as soon as ``axi_idle`` is high
+                   behind a flush or a counter write, no line lost
+``reset_valid``    reset with lines waiting at an AXI port that is not
+                   ready, ``axi_awvalid`` and ``axi_wvalid`` low from the
+                   first edge of the reset
+``draw_reuse``     a draw number used again while the older draw of that
+                   number is still in flight on a slow cluster
+``reuse_random1``  random draws on clusters at different rates, about 3% of
+to ``6``           them using a recent number of the same parity again
 ``independent``    ECO revision only: sustained workload in independent mode
                    with line and commit rates, then in each mode one buffer
                    overflowing, all four overflowing, overflow at a draw's
@@ -1184,7 +1196,10 @@ Run                Content
                    mode to base
 ================== ==============================================================
 
-The ECO revision's bench runs every run of the table. Its ``overflow`` and
+The cases from ``idle_flush`` to ``reuse_random6`` run in turn as one run of
+the base revision's bench, because sign-off takes at most twelve runs of a
+bench. ``make bench-ports`` runs them alone, one run for each port rule. The
+ECO revision's bench runs every other run of the table. Its ``overflow`` and
 ``random`` runs contain mode packets that set the independent overflow bit,
 so they are checked against the ECO revision's model. The other runs give the
 same results in both revisions. The ``independent`` run prints the line and

@@ -15,6 +15,8 @@ from .stream_out import (StreamOut, Primitive, CTRL_SEND, CTRL_PAUSE,
 # 9..14 cluster, command, awready and wready percentages and response latency
 # range, 15 error line, 16 lossy tag, 17 phases, 18 data line writes,
 # 19..22 runs per cluster, 23 position valid percentage, 24 lossy lines,
+# 25 percentage per cluster, 26 drain records, 27..30 lines written in phase
+# p (counter lines, data lines), 31 port checks,
 # 32 + 8p phase p (command start, run starts, trigger, counter start, lossy),
 # 64 + 8m measure m (kind, from, to, bytes a primitive, threshold, figure)
 MAGIC = 0x50A00001
@@ -35,6 +37,14 @@ TRIGGER_NONE = 0
 TRIGGER_RESET_BUSY = 1
 TRIGGER_RESET_IDLE = 2
 TRIGGER_RESET_DATA_SENT = 3
+TRIGGER_RESET_ON_IDLE = 4
+TRIGGER_RESET_PORT_HELD = 5
+RESET_TRIGGERS = (TRIGGER_RESET_BUSY, TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT,
+                  TRIGGER_RESET_ON_IDLE, TRIGGER_RESET_PORT_HELD)
+
+# Port checks that a case turns on in the testbench
+CHECK_DRAIN = 1
+CHECK_RESET_VALID = 2
 
 
 def entry(buffer, attribute, component=0, count=4, gap=0):
@@ -66,7 +76,8 @@ class Case:
         self.index = [0] * 4
         self.pending_wait = [0] * 4
         self.policy = dict(cluster=100, command=100, awready=100, wready=100,
-                           latency_min=4, latency_max=4, position=50)
+                           latency_min=4, latency_max=4, position=50, clusters=None)
+        self.checks = 0
         self.measures = []
         self.watchdog = 200000
         self.error_line = None
@@ -152,11 +163,22 @@ class Case:
     def evaluate(self):
         model = StreamOut(self.salt, self.error_line, self.revision)
         counter_starts = []
+        self.drains = []
+        self.phase_lines = []
         for phase in self.phases:
-            counter_starts.append(len(model.counter_lines))
+            counter_start = len(model.counter_lines)
+            line_start = len(model.line_writes)
+            drain_start = len(model.drains)
+            counter_starts.append(counter_start)
             commands = [(control, word) for (control, _), word in phase.commands]
             model.run(commands, phase.draws, phase.lossy)
-            if phase.trigger in (TRIGGER_RESET_BUSY, TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT):
+
+            # line counts from the phase's start, as the testbench counts responses
+            self.drains.append([(index, lines - line_start, counters - counter_start)
+                                for index, lines, counters in model.drains[drain_start:]])
+            self.phase_lines.append((len(model.line_writes) - line_start,
+                                     len(model.counter_lines) - counter_start))
+            if phase.trigger in RESET_TRIGGERS:
                 model.reset()
         self.model = model
         self.counter_starts = counter_starts
@@ -248,6 +270,16 @@ class Case:
             for address, data, checksum, count in model.counter_lines:
                 f.write(f"{address:012x}{checksum:016x}{count:08x}{data:0128x}\n")
 
+        # lines that must have their responses before axi_idle rises
+        drains = []
+        for p, records in enumerate(self.drains):
+            for index, lines_due, counters_due in records:
+                drains.append((phase_command_start[p] + index, lines_due, counters_due))
+        with open(os.path.join(directory, "drains.hex"), "w") as f:
+            f.write(banner)
+            for index, lines_due, counters_due in drains:
+                f.write(f"{index:08x}{lines_due:08x}{counters_due:04x}\n")
+
         # parameters
         data_writes = sum(1 for w in model.line_writes if not w[3])
         params = [0] * PARAMS
@@ -274,6 +306,15 @@ class Case:
             params[19 + cluster] = run_totals[cluster]
         params[23] = self.policy["position"]
         params[24] = len(lossy_lines)
+        if self.policy["clusters"] is not None:
+            params[25] = 1 << 63
+            for cluster, percent in enumerate(self.policy["clusters"]):
+                assert 0 < percent <= 100
+                params[25] |= percent << (8 * cluster)
+        params[26] = len(drains)
+        for p, (lines_due, counters_due) in enumerate(self.phase_lines):
+            params[27 + p] = counters_due << 32 | lines_due
+        params[31] = self.checks
         assert len(self.phases) <= 4 and len(self.measures) <= 2
         for p, phase in enumerate(self.phases):
             base = 32 + 8 * p

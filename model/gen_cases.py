@@ -13,9 +13,11 @@ if __package__ in (None, ""):
 
 from model.cases import (Case, entry, gap, MEASURE_LINE, MEASURE_COMMIT, MEASURE_INPUT,
                          FIGURE_LINE_RATE, FIGURE_COMMIT_RATE, TRIGGER_RESET_BUSY,
-                         TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT)
+                         TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT, TRIGGER_RESET_ON_IDLE,
+                         TRIGGER_RESET_PORT_HELD, CHECK_DRAIN, CHECK_RESET_VALID)
 from model import layout
 from model import packets
+from model.stream_out import dword_value
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "top")
 RANDOM_POLICY = dict(cluster=70, command=80, awready=60, wready=60, latency_min=1,
@@ -712,6 +714,209 @@ def random_case(seed=1):
     return case
 
 
+# =============================================================================
+# idle_flush, idle_counter, idle_reset
+# =============================================================================
+# One point whose line is formed only when the last packet, a flush or a
+# counter write, is applied behind the draw. The AXI port is always ready and
+# answers each line one cycle after its data.
+IDLE_POLICY = dict(cluster=99, command=100, awready=100, wready=100, latency_min=1,
+                   latency_max=1, position=50)
+
+
+def one_point(case, last):
+    case.setup(0, 1, 0x100000, 4096, 0)
+    case.command(packets.declaration(0, 0, entry(0, 0)))
+    case.command(packets.stride(0, 0, 16))
+    case.draw(0, 0, [(1, 1, 0)])
+    if last == "flush":
+        case.flush()
+    else:
+        case.counter_write(Counters().next())
+
+
+def idle_last_packet(name, last):
+    case = Case(name, salt=1)
+    one_point(case, last)
+    case.policy.update(IDLE_POLICY)
+    case.checks = CHECK_DRAIN
+    case.watchdog = 2000
+    return case
+
+
+def idle_reset():
+    case = Case("idle_reset", salt=2)
+    rng = random.Random(21)
+    regions = Regions(rng)
+    counters = Counters()
+
+    # Each phase leaves a partial line in every buffer for its last packet,
+    # and the block is reset as soon as axi_idle is high after that packet.
+    entries = [entry(b, b % 2, 0, 4 - b) for b in range(4)]
+    strides = [4 * (4 - b) for b in range(4)]
+    sequence = 0x40
+    for draw, last in ((0x10, "flush"), (0x11, "counter")):
+        for b in range(4):
+            case.setup(b, 1, regions.take(0x1000), 0x1000, 4 * b)
+        case.declare(draw, entries, strides)
+        primitives = random_primitives(rng, 9, 2)
+        assert all((4 * b + footprint(primitives, strides[b])) % 64 for b in range(4))
+        case.draw(draw, sequence, primitives)
+        sequence += 9
+        if last == "flush":
+            case.flush()
+        else:
+            case.counter_write(counters.next())
+        case.new_phase(TRIGGER_RESET_ON_IDLE)
+
+    # counters and offsets as the reset left them
+    case.counter_write(counters.next())
+
+    case.policy.update(IDLE_POLICY)
+    case.checks = CHECK_DRAIN
+    case.watchdog = 4000
+    return case
+
+
+# =============================================================================
+# reset_valid
+# =============================================================================
+def reset_valid():
+    case = Case("reset_valid", salt=3)
+    rng = random.Random(22)
+    counters = Counters()
+    tag = 0x3C3C3
+    case.lossy_tag = tag
+    case.phase.lossy = True
+
+    # Eight lines queue behind an AXI port whose ready inputs stay low, and
+    # the block is reset with them waiting.
+    lossy = Regions(rng, start=0x1000)
+    case.setup(0, 1, lossy.take(0x1000, high=tag), 0x1000)
+    case.setup(1, 1, lossy.take(0x1000, high=tag), 0x1000)
+    case.declare(0x30, [entry(0, a) for a in range(4)] + [entry(1, 0)], [64, 16, 0, 0])
+    case.draw(0x30, 0x0, round_robin(6, 1, 4))
+    case.flush()
+    case.new_phase(TRIGGER_RESET_PORT_HELD)
+
+    # the port in use again after the reset
+    regions = Regions(rng, start=0x40000)
+    case.setup(0, 1, regions.take(0x1000), 0x1000)
+    case.declare(0x31, [entry(0, 0)], [16, 0, 0, 0])
+    case.draw(0x31, 0x10, round_robin(8, 1, 1))
+    case.counter_write(counters.next())
+
+    case.policy.update(IDLE_POLICY)
+    case.checks = CHECK_RESET_VALID
+    case.watchdog = 4000
+    return case
+
+
+# =============================================================================
+# draw_reuse, reuse_random
+# =============================================================================
+def draw_reuse():
+    case = Case("draw_reuse", salt=4)
+    rng = random.Random(23)
+    regions = Regions(rng)
+    counters = Counters()
+    bases = [regions.take(0x1000) for _ in range(4)]
+    for b in range(4):
+        case.setup(b, 1, bases[b], 0x100000)
+
+    # Draw A is slow on cluster 1. Three draws later draw B takes A's number
+    # again, legally, since draw n + 2 came between, and cluster 0 sends all
+    # of B at once while A is still in flight.
+    number = 0x00A0
+    sequence = 0x0200
+    case.declare(number, [entry(0, 0)], [16, 0, 0, 0])
+    case.draw(number, sequence, round_robin(16, 1, 2, clusters=(1,)))
+    sequence += 16
+    for step in range(1, 4):
+        case.declare(number + step, [entry(1, step % 2, 0, 4)], [0, 16, 0, 0])
+        case.draw(number + step, sequence, round_robin(4, 1, 2, clusters=(1,)))
+        sequence += 4
+    case.declare(number, [entry(0, 1)], [16, 0, 0, 0])
+    case.draw(number, sequence, round_robin(6, 1, 2, clusters=(0,)))
+    case.flush()
+    case.counter_write(counters.next())
+
+    # B's points follow A's 16 in buffer 0 and hold attribute 1, as B declares
+    image = case.evaluate().image.bytes
+    for point in range(6):
+        for component in range(4):
+            address = bases[0] + 16 * (16 + point) + 4 * component
+            value = sum(image[address + i] << (8 * i) for i in range(4))
+            assert value == dword_value(case.salt, 0, point, 0, 1, component)
+
+    case.policy.update(cluster=10, clusters=[100, 10, 100, 100])
+    case.watchdog = 8000
+    return case
+
+
+REUSE_DRAWS = 100
+REUSE_RECENT = 6
+
+
+def reuse_random(seed):
+    case = Case(f"reuse_random{seed}", salt=seed & 7)
+    rng = random.Random(3000 + seed)
+    regions = Regions(rng)
+    counters = Counters()
+
+    # Draws take the next number, except about 3% that take a recent one
+    # again. A reused number is never that of the last earlier draw of the
+    # same parity, which may still be loaded in its set.
+    plans = []
+    numbers = []
+    normal = rng.randrange(0x10000)
+    sequence = rng.randrange(0x10000)
+    for _ in range(REUSE_DRAWS):
+        recent = numbers[-REUSE_RECENT:]
+        allowed = [n for n in recent if n != [m for m in numbers if m % 2 == n % 2][-1]]
+        if allowed and rng.random() < 0.03:
+            number = rng.choice(allowed)
+        else:
+            normal = (normal + 1) & 0xFFFF
+            number = normal
+        numbers.append(number)
+
+        # each draw on one to three clusters, so a fast cluster can run ahead
+        entries = [entry(rng.randrange(4), rng.randrange(2), rng.randrange(4), rng.randrange(1, 5))
+                   for _ in range(rng.randrange(1, 5))]
+        strides = [4 * sum(len(layout.entry_dwords(e)) for e in entries if layout.decode_entry(e)[0] == b)
+                   for b in range(4)]
+        clusters = rng.sample(range(4), rng.choice((1, 1, 2, 3)))
+        primitives = random_primitives(rng, rng.randrange(1, 13), 2, clusters=clusters)
+        plans.append((number, sequence, entries, strides, primitives))
+        sequence = (sequence + len(primitives)) & 0xFFFF
+
+    # every buffer large enough for the whole run
+    sizes = [0x40] * 4
+    for _, _, _, strides, primitives in plans:
+        for b in range(4):
+            sizes[b] += footprint(primitives, strides[b])
+    for b in range(4):
+        size = (sizes[b] + 0x3F) & ~0x3F
+        case.setup(b, 1, regions.take(size), size)
+    for number, first, entries, strides, primitives in plans:
+        case.declare(number, entries, strides)
+        case.draw(number, first, primitives)
+    case.flush()
+    case.counter_write(counters.next())
+    assert len(set(numbers)) < len(numbers)
+
+    rates = [100, 50, 20, 8]
+    rng.shuffle(rates)
+    case.policy.update(RANDOM_POLICY)
+    case.policy.update(cluster=min(rates), clusters=rates)
+    case.watchdog = 30000
+    return case
+
+
+REUSE_SEEDS = range(1, 7)
+
+
 CASES = {
     "workload": workload,
     "single_buffer": single_buffer,
@@ -724,7 +929,13 @@ CASES = {
     "barriers": barriers,
     "reset": reset,
     "random": random_case,
+    "idle_flush": lambda: idle_last_packet("idle_flush", "flush"),
+    "idle_counter": lambda: idle_last_packet("idle_counter", "counter"),
+    "idle_reset": idle_reset,
+    "reset_valid": reset_valid,
+    "draw_reuse": draw_reuse,
 }
+CASES.update({f"reuse_random{seed}": (lambda seed=seed: reuse_random(seed)) for seed in REUSE_SEEDS})
 
 
 def main(names):

@@ -100,6 +100,7 @@ class StreamOut:
         self.line_writes = []
         self.decisions = []
         self.commit_bits = []
+        self.drains = []
         self.error_pending = error_line is not None
         self.reset()
 
@@ -225,6 +226,10 @@ class StreamOut:
                 raise ValueError("command stream ends inside a packet")
             position += length
             self.apply(code, words, draws, lossy)
+
+            # lines that a flush or counter write leaves behind it
+            if code in (packets.FLUSH, packets.COUNTER_WRITE):
+                self.drains.append((position - 1, len(self.line_writes), len(self.counter_lines)))
         if draws:
             raise ValueError(f"{len(draws)} draws of traffic without a draw start")
 

@@ -15,13 +15,16 @@ module tropea_so_tb;
   localparam int MAX_RUNS     = 4096;
   localparam int MAX_LINES    = 8192;
   localparam int MAX_COUNTERS = 64;
+  localparam int MAX_DRAINS   = 256;
   localparam int TABLE        = 16384;
   localparam int QUEUE        = 64;
   localparam int RESET_CYCLES = 6;
+  localparam int CASE_RESET   = 8;
   localparam int LATENCY_A    = 3;
-  localparam int RULES        = 20;
+  localparam int RULES        = 24;
   localparam int STALL_MARGIN = 200;
   localparam int SETTLE       = 16;
+  localparam int HELD_SETTLE  = 100;
 
   localparam int CTRL_PAUSE       = 1;
   localparam int CTRL_SPURIOUS    = 2;
@@ -37,6 +40,11 @@ module tropea_so_tb;
   localparam int TRIGGER_RESET_BUSY      = 1;
   localparam int TRIGGER_RESET_IDLE      = 2;
   localparam int TRIGGER_RESET_DATA_SENT = 3;
+  localparam int TRIGGER_RESET_ON_IDLE   = 4;
+  localparam int TRIGGER_RESET_PORT_HELD = 5;
+
+  localparam int CHECK_DRAIN       = 1;
+  localparam int CHECK_RESET_VALID = 2;
 
   localparam int MEASURE_LINE   = 1;
   localparam int MEASURE_COMMIT = 2;
@@ -171,6 +179,8 @@ module tropea_so_tb;
   string        case_dir;
   int unsigned  seed;
   logic         trace;
+  string        test_list;
+  int           case_start;
 
   logic [63:0]  params        [0:79];
   logic [79:0]  commands      [0:MAX_COMMANDS-1];
@@ -181,6 +191,7 @@ module tropea_so_tb;
   logic [623:0] expected      [0:MAX_LINES-1];
   logic [623:0] lossy_lines   [0:MAX_LINES-1];
   logic [655:0] counter_lines [0:MAX_COUNTERS-1];
+  logic [79:0]  drains        [0:MAX_DRAINS-1];
   int           run_index     [0:3][0:MAX_RUNS-1];
 
   function automatic logic [95:0] run_word(input int cluster, input int index);
@@ -248,6 +259,7 @@ module tropea_so_tb;
   // Bench state
   // ===========================================================================
   int          errors;
+  int          case_errors;
   int          cycle;
   logic [2:0]  salt;
   int          phase;
@@ -269,6 +281,7 @@ module tropea_so_tb;
   logic        reset_was_idle;
   logic        drivers_stopped;
   logic        expect_first_command;
+  logic        reset_checked;
 
   // random streams
   logic [31:0] random_cluster [0:3];
@@ -288,6 +301,8 @@ module tropea_so_tb;
   int          pct_position;
   logic        full_rate;
   int          stall_until;
+  int          pct_each     [0:3];
+  int          port_checks;
 
   // command driver
   int          command_index;
@@ -334,6 +349,16 @@ module tropea_so_tb;
   logic         b_spurious;
   logic         error_line_done;
   logic         l2_reset;
+  logic         b_counter  [0:QUEUE-1];
+  int           data_responses;
+  int           counter_responses;
+
+  // lines due before axi_idle may rise, after a flush or counter write
+  int           drain_next;
+  logic         drain_armed;
+  int           drain_edge;
+  int           drain_lines;
+  int           drain_counters;
 
   // memory image
   logic [511:0] memory_data  [0:TABLE-1];
@@ -379,7 +404,8 @@ module tropea_so_tb;
 
   task automatic fail(input string message);
     errors = errors + 1;
-    if (errors <= 40)
+    case_errors = case_errors + 1;
+    if (case_errors <= 40)
       $display("ERROR cycle %0d [%s]: %s", cycle, test_name, message);
   endtask
 
@@ -388,20 +414,36 @@ module tropea_so_tb;
     kind_errors[rule] = kind_errors[rule] + 1;
     if (kind_errors[rule] == 1)
       kind_message[rule] = message;
-    if (kind_errors[rule] <= 3)
+    if (kind_errors[rule] <= 3) begin
       fail(message);
-    else
+    end else begin
       errors = errors + 1;
+      case_errors = case_errors + 1;
+    end
   endtask
 
   // ===========================================================================
   // Loading
   // ===========================================================================
+  // +test= names one case or a comma-separated list, run in turn
+  task automatic next_test_name();
+    int comma;
+    comma = -1;
+    for (int i = 0; i < test_list.len() && comma < 0; i++)
+      if (test_list.getc(i) == ",")
+        comma = i;
+    if (comma < 0) begin
+      test_name = test_list;
+      test_list = "";
+    end else begin
+      test_name = test_list.substr(0, comma - 1);
+      test_list = test_list.substr(comma + 1, test_list.len() - 1);
+    end
+  endtask
+
   task automatic load_case();
     logic [95:0] word;
     int total;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
@@ -424,7 +466,7 @@ module tropea_so_tb;
       $finish;
     end
     if (params[1] > MAX_COMMANDS || params[2] > MAX_LINES || params[3] > MAX_COUNTERS
-        || params[24] > MAX_LINES || params[19] > MAX_RUNS || params[20] > MAX_RUNS
+        || params[24] > MAX_LINES || params[26] > MAX_DRAINS || params[19] > MAX_RUNS || params[20] > MAX_RUNS
         || params[21] > MAX_RUNS || params[22] > MAX_RUNS) begin
       $display("ERROR [%s]: case exceeds the testbench tables", test_name);
       $display("BENCH FAIL");
@@ -446,6 +488,8 @@ module tropea_so_tb;
       $readmemh({case_dir, "lossy.hex"}, lossy_lines, 0, int'(params[24]) - 1);
     if (params[3] > 0)
       $readmemh({case_dir, "counters.hex"}, counter_lines, 0, int'(params[3]) - 1);
+    if (params[26] > 0)
+      $readmemh({case_dir, "drains.hex"}, drains, 0, int'(params[26]) - 1);
 
     // primitive index at each run start
     for (int c = 0; c < 4; c++) begin
@@ -481,6 +525,10 @@ module tropea_so_tb;
     latency_min = int'(params[13]);
     latency_max = int'(params[14]);
     pct_position = int'(params[23]);
+    for (int c = 0; c < 4; c++)
+      pct_each[c] = params[25][63] ? int'(params[25][8 * c +: 8]) : pct_cluster;
+    port_checks = int'(params[31]);
+    void'($value$plusargs("port_checks=%d", port_checks));
   endtask
 
   // ===========================================================================
@@ -503,6 +551,10 @@ module tropea_so_tb;
     command_gate_done = 1'b0;
     command_pause = -1;
     words_left = 0;
+    drain_armed = 1'b0;
+    drain_next = 0;
+    while (drain_next < int'(params[26]) && int'(drains[drain_next][79:48]) < command_index)
+      drain_next = drain_next + 1;
   endtask
 
   function automatic int phase_trigger();
@@ -613,7 +665,7 @@ module tropea_so_tb;
       if (cl_wait[c] > 0) begin
         cl_wait[c] = cl_wait[c] - 1;
         cl_valid[c] <= 1'b0;
-      end else if (full_rate || int'(random_cluster[c] % 100) < pct_cluster) begin
+      end else if (full_rate || int'(random_cluster[c] % 100) < pct_each[c]) begin
         present_beat(c);
         cl_valid[c] <= 1'b1;
       end else begin
@@ -652,6 +704,15 @@ module tropea_so_tb;
         stall_until = cycle + int'(command_entry[75:64]);
       if (int'(command_entry[79:76]) == CTRL_IDLE_WINDOW)
         open_window(cmd_data[47:32], int'(command_entry[75:64]));
+
+      // last word of a flush or counter write
+      if (drain_next < int'(params[26]) && int'(drains[drain_next][79:48]) == command_index) begin
+        drain_armed = 1'b1;
+        drain_edge = cycle + 1;
+        drain_lines = int'(drains[drain_next][47:16]);
+        drain_counters = int'(drains[drain_next][15:0]);
+        drain_next = drain_next + 1;
+      end
       command_index = command_index + 1;
       command_gate_done = 1'b0;
       command_pause = -1;
@@ -797,6 +858,7 @@ module tropea_so_tb;
       latency = 400;
     b_due[b_tail % QUEUE] = cycle + latency;
     b_code[b_tail % QUEUE] = code;
+    b_counter[b_tail % QUEUE] = address[39:36] == 4'hF;
     b_tail = b_tail + 1;
   endtask
 
@@ -812,6 +874,8 @@ module tropea_so_tb;
     b_count = 0;
     b_spurious = 1'b0;
     spurious_request = 1'b0;
+    data_responses = 0;
+    counter_responses = 0;
   endtask
 
   task automatic drive_l2();
@@ -846,6 +910,10 @@ module tropea_so_tb;
       if (b_spurious) begin
         b_spurious = 1'b0;
       end else begin
+        if (b_counter[b_head % QUEUE])
+          counter_responses = counter_responses + 1;
+        else
+          data_responses = data_responses + 1;
         b_head = b_head + 1;
         b_count = b_count + 1;
       end
@@ -863,7 +931,7 @@ module tropea_so_tb;
     // ready policy
     random_aw = next_random(random_aw);
     random_w = next_random(random_w);
-    if (l2_reset || cycle < stall_until || window_stall) begin
+    if (l2_reset || cycle < stall_until || window_stall || phase_trigger() == TRIGGER_RESET_PORT_HELD) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
     end else if (phase_trigger() == TRIGGER_RESET_BUSY) begin
@@ -988,6 +1056,14 @@ module tropea_so_tb;
     if (first_low_edge > 0 && quiet_window && outputs !== 9'h0)
       fail_rule(11, $sformatf("outputs %b not low in reset (edges %0d to %0d)", outputs, low_edge, high_edge));
 
+    // AXI4 valids low from the first edge that samples rst_n low, after a
+    // reset in mid-run (the reset from time zero has no defined state before it)
+    if ((port_checks & CHECK_RESET_VALID) != 0 && reset_checked && edge_number > low_edge
+        && (reset_busy || edge_number <= high_edge + LATENCY_A)
+        && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0))
+      fail_rule(21, $sformatf("axi_awvalid %b axi_wvalid %b after edge %0d, with rst_n sampled low from edge %0d",
+                              axi_awvalid, axi_wvalid, edge_number - 1, low_edge));
+
     // exact latency on the ports that idle high
     if (!reset_busy && high_edge > 0 && edge_number == high_edge + LATENCY_A + 1) begin
       if (cmd_ready !== 1'b1 || axi_bready !== 1'b1 || axi_idle !== 1'b1)
@@ -1050,6 +1126,22 @@ module tropea_so_tb;
     last_wdata = axi_wdata;
     last_wstrb = axi_wstrb;
     last_wlast = axi_wlast;
+  endtask
+
+  // From the cycle after the last word of a flush or counter write is taken,
+  // axi_idle stays low until every line that the model writes up to it in
+  // the phase, and every counter line, has its response. Earlier lines count
+  // too, because the flush's own lines are only formed behind them.
+  task automatic check_drain();
+    if (!drain_armed)
+      return;
+    if (data_responses >= drain_lines && counter_responses >= drain_counters) begin
+      drain_armed = 1'b0;
+    end else if ((port_checks & CHECK_DRAIN) != 0 && axi_idle !== 1'b0) begin
+      fail_rule(20, $sformatf("axi_idle high after edge %0d, behind the flush or counter write taken at edge %0d, with %0d of %0d data lines and %0d of %0d counter lines answered",
+                              cycle, drain_edge, data_responses, drain_lines, counter_responses,
+                              drain_counters));
+    end
   endtask
 
   task automatic drive_position(input int edge_number);
@@ -1154,8 +1246,10 @@ module tropea_so_tb;
     rst_n <= 1'b0;
     reset_release_at = cycle + RESET_CYCLES;
     reset_was_idle = idle;
+    reset_checked = 1'b1;
     drivers_stopped = 1'b1;
     l2_reset = 1'b1;
+    drain_armed = 1'b0;
     window_state = WINDOW_OFF;
     window_stall = 1'b0;
     lossy_closed = params[39 + 8 * phase] == 0;
@@ -1170,6 +1264,16 @@ module tropea_so_tb;
       beat_seen[i] = 1'b0;
     end
     $display("reset at edge %0d (%s)", cycle + 1, idle ? "idle" : "busy");
+  endtask
+
+  // Software resets the block alone once axi_idle is high behind its last
+  // flush or counter write, so every line of the phase must be answered.
+  task automatic check_lines_answered();
+    logic [63:0] due;
+    due = params[27 + phase];
+    if (data_responses != int'(due[31:0]) || counter_responses != int'(due[47:32]))
+      fail($sformatf("rst_n asserted on axi_idle high with %0d of %0d data lines and %0d of %0d counter lines of the phase answered",
+                     data_responses, due[31:0], counter_responses, due[47:32]));
   endtask
 
   // ===========================================================================
@@ -1219,9 +1323,11 @@ module tropea_so_tb;
   // ===========================================================================
   // Main loop
   // ===========================================================================
-  initial begin
-    errors = 0;
-    cycle = 0;
+  // Every case starts with the design and the L2 port in reset, from time
+  // zero for the first case and behind the previous case for the others.
+  task automatic start_case();
+    next_test_name();
+    case_errors = 0;
     for (int i = 0; i < RULES; i++)
       kind_errors[i] = 0;
     load_case();
@@ -1237,13 +1343,10 @@ module tropea_so_tb;
     finishing = 1'b0;
     finish_wait = 0;
     idle_cycles = 0;
-    last_progress = 0;
-    rst_sampled = 1'b1;
-    first_low_edge = 0;
-    low_edge = 0;
-    high_edge = 0;
-    reset_busy = 1'b0;
+    case_start = cycle;
+    last_progress = cycle;
     reset_was_idle = 1'b0;
+    reset_checked = 1'b0;
     expect_first_command = 1'b1;
     full_rate = 1'b0;
     stall_until = 0;
@@ -1262,6 +1365,25 @@ module tropea_so_tb;
       measure_stop[m] = -1;
       measure_bytes[m] = 0;
     end
+    clear_l2();
+
+    // Offer no traffic until the release edge, because the design's ready
+    // outputs are undefined until reset has acted at edge k + A.
+    reset_release_at = cycle + CASE_RESET;
+    drivers_stopped = 1'b1;
+    l2_reset = 1'b1;
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    rst_sampled = 1'b1;
+    first_low_edge = 0;
+    low_edge = 0;
+    high_edge = 0;
+    reset_busy = 1'b0;
     for (int i = 1; i <= 3; i++) begin
       pos_valid_history[i] = 1'b0;
       pos_data_history[i] = 512'h0;
@@ -1270,16 +1392,10 @@ module tropea_so_tb;
     last_wvalid = 1'b0;
     last_awready = 1'b0;
     last_wready = 1'b0;
-    clear_l2();
+    start_case();
 
     // reset from time zero, with the L2 port in reset alongside
     rst_n = 1'b0;
-    reset_release_at = 8;
-    reset_was_idle = 1'b0;
-    // Offer no traffic until the release edge, because the design's ready
-    // outputs are undefined until reset has acted at edge k + A.
-    drivers_stopped = 1'b1;
-    l2_reset = 1'b1;
     cmd_valid = 1'b0;
     cmd_data = 64'h0;
     cl_valid = 4'h0;
@@ -1316,6 +1432,7 @@ module tropea_so_tb;
     rst_sampled = rst_n;
 
     check_ports(edge_number);
+    check_drain();
     check_window();
     drive_position(edge_number);
 
@@ -1350,6 +1467,24 @@ module tropea_so_tb;
           enter_phase(phase + 1);
           start_reset(1'b0);
         end
+      end else if (phase_trigger() == TRIGGER_RESET_ON_IDLE) begin
+        // integration steps: last packet sent, command stream stopped, reset once axi_idle is high
+        if (traffic_done() && axi_idle === 1'b1) begin
+          check_lines_answered();
+          enter_phase(phase + 1);
+          start_reset(1'b1);
+        end
+      end else if (phase_trigger() == TRIGGER_RESET_PORT_HELD) begin
+        // lines waiting at the port with both ready inputs low
+        if (traffic_done() && axi_awvalid === 1'b1 && axi_wvalid === 1'b1
+            && cycle - last_progress > HELD_SETTLE) begin
+          enter_phase(phase + 1);
+          start_reset(1'b0);
+        end else if (traffic_done() && cycle - last_progress > 2000) begin
+          fail("no line offered at the AXI port held not ready");
+          enter_phase(phase + 1);
+          start_reset(1'b0);
+        end
       end else if (traffic_done() && counter_index >= phase_counter_end() && axi_quiet()) begin
         idle_cycles = axi_idle ? idle_cycles + 1 : 0;
         finish_wait = finish_wait + 1;
@@ -1374,7 +1509,7 @@ module tropea_so_tb;
     end
 
     // watchdogs
-    if (cycle > int'(params[7])) begin
+    if (cycle - case_start > int'(params[7])) begin
       fail($sformatf("watchdog at cycle %0d: phase %0d, command %0d of %0d, runs %0d %0d %0d %0d, counter lines %0d",
                      cycle, phase, command_index, command_end, cl_run[0], cl_run[1], cl_run[2],
                      cl_run[3], counter_index));
@@ -1390,14 +1525,26 @@ module tropea_so_tb;
       for (int i = 0; i < RULES; i++)
         if (kind_errors[i] > 3)
           $display("ERROR [%s]: %0d times in all: %s", test_name, kind_errors[i], kind_message[i]);
-      $display("FIGURE cycles %0d", cycle);
       $display("%0d data lines, %0d bytes, %0d counter lines, at most %0d writes open",
                data_writes, written_bytes, counter_index, max_open);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL (%0d errors)", errors);
-      $finish(0);
+      $display("case %s: %0d errors", test_name, case_errors);
+      if (test_list.len() > 0) begin
+        // next case, behind a reset of the design and the L2 port
+        rst_n <= 1'b0;
+        cmd_valid <= 1'b0;
+        cl_valid <= 4'h0;
+        axi_awready <= 1'b0;
+        axi_wready <= 1'b0;
+        axi_bvalid <= 1'b0;
+        start_case();
+      end else begin
+        $display("FIGURE cycles %0d", cycle);
+        if (errors == 0)
+          $display("BENCH PASS");
+        else
+          $display("BENCH FAIL (%0d errors)", errors);
+        $finish(0);
+      end
     end
     cycle = cycle + 1;
   end
