@@ -42,9 +42,10 @@ TRIGGER_RESET_PORT_HELD = 5
 RESET_TRIGGERS = (TRIGGER_RESET_BUSY, TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT,
                   TRIGGER_RESET_ON_IDLE, TRIGGER_RESET_PORT_HELD)
 
-# Port checks that a case turns on in the testbench
+# Port checks that the testbench makes in a case, all of them by default
 CHECK_DRAIN = 1
 CHECK_RESET_VALID = 2
+CHECK_ALL = CHECK_DRAIN | CHECK_RESET_VALID
 
 
 def entry(buffer, attribute, component=0, count=4, gap=0):
@@ -77,7 +78,7 @@ class Case:
         self.pending_wait = [0] * 4
         self.policy = dict(cluster=100, command=100, awready=100, wready=100,
                            latency_min=4, latency_max=4, position=50, clusters=None)
-        self.checks = 0
+        self.checks = CHECK_ALL
         self.measures = []
         self.watchdog = 200000
         self.error_line = None

@@ -14,7 +14,7 @@ if __package__ in (None, ""):
 from model.cases import (Case, entry, gap, MEASURE_LINE, MEASURE_COMMIT, MEASURE_INPUT,
                          FIGURE_LINE_RATE, FIGURE_COMMIT_RATE, TRIGGER_RESET_BUSY,
                          TRIGGER_RESET_IDLE, TRIGGER_RESET_DATA_SENT, TRIGGER_RESET_ON_IDLE,
-                         TRIGGER_RESET_PORT_HELD, CHECK_DRAIN, CHECK_RESET_VALID)
+                         TRIGGER_RESET_PORT_HELD)
 from model import layout
 from model import packets
 from model.stream_out import dword_value
@@ -739,7 +739,6 @@ def idle_last_packet(name, last):
     case = Case(name, salt=1)
     one_point(case, last)
     case.policy.update(IDLE_POLICY)
-    case.checks = CHECK_DRAIN
     case.watchdog = 2000
     return case
 
@@ -773,7 +772,6 @@ def idle_reset():
     case.counter_write(counters.next())
 
     case.policy.update(IDLE_POLICY)
-    case.checks = CHECK_DRAIN
     case.watchdog = 4000
     return case
 
@@ -807,7 +805,6 @@ def reset_valid():
     case.counter_write(counters.next())
 
     case.policy.update(IDLE_POLICY)
-    case.checks = CHECK_RESET_VALID
     case.watchdog = 4000
     return case
 
