@@ -15,6 +15,8 @@ complete enough to write a bench or a model from.
 
 All signals are synchronous to the rising edge of ``clk``. A transfer on a
 valid/ready interface takes place at a rising edge at which both are high.
+A ready output never waits for its valid input. A source keeps valid high,
+and its word or beat unchanged, until the transfer.
 Widths are in bits, addresses are byte addresses and a dword is 32 bits.
 Dword ``i`` of a 512-bit bus is bits ``32i+31:32i``.
 
@@ -80,9 +82,11 @@ on other beats. A primitive has 1, 2 or 3 vertices (point, line, triangle).
 
 ``clN_seq`` and ``clN_draw`` are those of the primitive and are read on the
 first beat of each primitive. ``clN_seq`` is the primitive's draw-order number,
-modulo 2^16, and gives only the order across clusters. ``clN_draw`` is the draw
-number, modulo 2^16, of the draw that the primitive belongs to. Within one
-cluster port, primitives arrive in increasing sequence order.
+modulo 2^16, and gives only the order across clusters. A primitive must not
+be sent while an earlier primitive with the same sequence number is
+undecided. ``clN_draw`` is the draw number, modulo 2^16, of the draw that the
+primitive belongs to. Within one cluster port, primitives arrive in
+increasing sequence order.
 
 A beat is used only when the partition's draw set ``clN_draw`` mod 2 holds
 exactly that draw number (section 4.3). A beat of a draw that is not loaded
@@ -128,14 +132,14 @@ cycles. Barrier packets hold ``cmd_ready`` low for longer (section 2.4).
 Addresses of bases and counter lines are 64-byte aligned and bits 5:0 are
 ignored. Strides, sizes and offsets are multiples of 4 and bits 1:0 are
 ignored. A stride is at most 2,044 bytes. A draw start with a primitive count
-of 0 is consumed and has no effect, so that draw numbers are given only to
-draws that have primitives. The primitives of a draw carry the sequence
-numbers ``first`` to ``first + count - 1``, modulo 2^16, and draws are decided
-in the order of their draw start packets. Draw numbers normally increase by
-one from draw to draw. A draw's number must differ from that of the last
-earlier draw of the same parity, because that draw may still be loaded in the
-set, and a cluster that runs ahead would have its beats packed with the older
-declarations.
+of 0 is consumed at once, even while its set is busy, and has no effect, so
+that draw numbers are given only to draws that have primitives. The
+primitives of a draw carry the sequence numbers ``first`` to
+``first + count - 1``, modulo 2^16, and draws are decided in the order of
+their draw start packets. Draw numbers normally increase by one from draw to
+draw. A draw's number must differ from that of the last earlier draw of the
+same parity, because that draw may still be loaded in the set, and a cluster
+that runs ahead would have its beats packed with the older declarations.
 
 The declaration entry is laid out as in the table below.
 
@@ -151,6 +155,7 @@ Bits   Field     Meaning
 
 A non-gap entry writes components ``component`` to ``component + count - 1``
 of its attribute. Components beyond 3 are not written and take no space.
+A gap entry takes ``count`` dwords whatever its component.
 
 1.4 Position bus
 ----------------
@@ -195,25 +200,27 @@ number, after which the clusters' beats of draw ``n`` are accepted.
 
 A set is busy from the draw start of its draw until that draw retires. A draw
 retires when the commit loop has decided every one of its primitives and every
-word of its primitives has left the reorder store. A declaration, stride or
-draw start packet that writes a busy set is held, and with it every later
-command word, until the set is free. Declaration and stride packets of a draw
-are therefore sent before its draw start. Packets for a draw sent after its
-draw start wait until that draw retires, and then change a set that no
-primitive uses any more.
+word of its primitives has left the reorder store. A declaration or stride
+packet, or a draw start with a non-zero count, that writes a busy set is
+held, and with it every later command word, until the set is free.
+Declaration and stride packets of a draw are therefore sent before its draw
+start. Packets for a draw sent after its draw start wait until that draw
+retires, and then change a set that no primitive uses any more.
 
 2.2 Memory layout of a vertex
 -----------------------------
 
 For each buffer ``b``, the entries of the set with buffer ``b`` and a non-zero
-count, taken in entry order, lay out one vertex: each entry takes ``count``
-dwords, a gap entry leaves them unwritten, and the rest of the stride is
-padding. Dwords beyond the stride are not written. A stride of 0 means that the
-draw writes nothing to that buffer and does not advance its offset.
+count, taken in entry order, lay out one vertex: each entry takes its dwords
+(section 1.3), a gap entry leaves them unwritten, and the rest of the stride
+is padding. Dwords beyond the stride are not written. A stride of 0 means
+that the draw writes nothing to that buffer and does not advance its offset.
 
 Vertex ``v`` (0, 1 or 2) of a primitive committed at offset ``o`` in buffer
 ``b`` occupies bytes ``base + o + v * stride`` to
-``base + o + (v + 1) * stride - 1``. Gap and padding bytes are never written.
+``base + o + (v + 1) * stride - 1``. Byte addresses wrap modulo 2^40. Gap
+and padding bytes are never written. The dwords of an entry that names an
+attribute beyond the vertex's last hold undefined values.
 
 2.3 Buffers
 -----------
@@ -289,9 +296,11 @@ then drops every primitive until the next buffer set-up.
 
 Data of committed primitives is combined per buffer into 64-byte lines. A line
 is written when the data reaches its end, when a primitive places data in
-another line, at a flush and at a counter write. A line with no byte to write
-is not written. Lines of different buffers may be written in any order, and a
-flushed partial line may be written again later with the rest of its bytes.
+another line, at a flush and at a counter write. Gap and padding dwords count
+as data here. A line with no byte to write is not written. Lines of different
+buffers may be written in any order, and the lines of one buffer are written
+in the order of its data. A flushed partial line may be written again later
+with the rest of its bytes.
 
 3.2 Counter line
 ----------------
@@ -336,7 +345,8 @@ Two counter writes in a row                  the second is taken after the
 An AXI error response                        sets status bit 1, writing goes
                                              on, the line is not retried
 A response with nothing outstanding          dropped, sets status bit 1
-Two clusters send the same sequence number   outside this specification
+Sequence number reused before it is decided  outside this specification
+                                             (section 1.2)
 Partial line flushed, then completed         the same line is written twice
                                              with disjoint strobes
 Set write for a busy set                     held with every later word
