@@ -154,14 +154,16 @@ reset of the block included. The bus has no flow control.
 ========================
 
 ``rst_n`` is active low and synchronous to ``clk``, which must run while it is
-low. It must stay low for at least 4 cycles. If ``rst_n`` is first sampled
-low at edge ``k`` and first sampled high again at edge ``m``, every ready and
-valid output and ``axi_idle`` are low from just after edge ``k + 3`` until
-just after edge ``m + 3`` (``pos_out_valid`` aside, which is never reset).
-The first transfer can complete at edge ``m + 4`` (Tropea-SO interface,
-section 5). No port accepts a transfer while the logic behind it is in reset.
-Everything in the block when it enters reset is lost, including draw sets,
-offsets, counters and partial lines. The position bus is not affected.
+low. It must stay low for at least 4 cycles. If ``rst_n`` is first sampled low
+at edge ``k`` and first sampled high again at edge ``m``, every ready and valid
+output and ``axi_idle`` are low from just after edge ``k + 3`` until just after
+edge ``m + 3`` (``pos_out_valid`` aside, which is never reset). ``axi_awvalid``
+and ``axi_wvalid`` fall earlier, just after edge ``k``, as AXI requires of a
+master in reset (AMBA AXI and ACE Protocol Specification, section A3.1.2). The
+first transfer can complete at edge ``m + 4`` (Tropea-SO interface, section 5).
+No port accepts a transfer while the logic behind it is in reset. Everything in
+the block when it enters reset is lost, including draw sets, offsets, counters
+and partial lines. The position bus is not affected.
 
 ``rst_n`` is also the reset of the AXI4 write port, and AXI4 makes that reset
 common to master and slave. The L2 port must therefore be reset together with
@@ -171,16 +173,19 @@ the steps below.
 #. Send a flush or a counter write as the last packet, so that no partial
    line is left in the block.
 #. Stop the command stream.
-#. Wait until ``axi_idle`` is high. No completed line is then waiting in the
-   block, no address or data is waiting for its handshake, and no write is
-   awaiting its response.
+#. Wait until ``axi_idle`` is high, sampled at an edge after the one that
+   took the packet's last word. Every line of the stream, the counter line
+   included, has then been written and has its response.
 #. Assert ``rst_n``.
 
-A reset of the block that skips these steps can pair a later write with an
-earlier address in L2, or let a stray response reach the block. Such a
-response is dropped and sets the error bit of the status word, but lines
-already lost are not replayed. ``axi_idle`` does not count partial lines
-that are still being combined, which is why the flush comes first.
+``axi_idle`` is held low from the cycle after the flush or counter write is
+taken until its record is done in the block, and the lines that it writes
+then hold it low until their responses. Partial lines that no flush or
+counter write has reached are not counted, which is why the flush comes
+last. A reset of the block that skips these steps can pair a later write
+with an earlier address in L2, or let a stray response reach the block. Such
+a response is dropped and sets the error bit of the status word, but lines
+already lost are not replayed.
 
 5 Power
 =======

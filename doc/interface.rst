@@ -65,7 +65,7 @@ axi_wlast          out 1     east   always 1
 axi_bvalid         in  1     east   AXI4 write response valid
 axi_bready         out 1     east   AXI4 write response ready
 axi_bresp          in  2     east   write response, 0 is OKAY
-axi_idle           out 1     east   no line queued or awaiting its response
+axi_idle           out 1     east   write port idle (section 1.5)
 ================== === ===== ====== ===========================================
 
 Clusters 0 and 1 are on the north edge, clusters 2 and 3 on the south edge.
@@ -88,10 +88,11 @@ undecided. ``clN_draw`` is the draw number, modulo 2^16, of the draw that the
 primitive belongs to. Within one cluster port, primitives arrive in
 increasing sequence order.
 
-A beat is used only when the partition's draw set ``clN_draw`` mod 2 holds
-exactly that draw number (section 4.3). A beat of a draw that is not loaded
-yet waits in the partition's input registers, which take at most two such
-beats before ``clN_ready`` falls.
+The first beat of a primitive is used only when the partition's draw set
+``clN_draw`` mod 2 holds exactly that draw number and the primitive's sequence
+number is one that the draw has not yet started (sections 2.1 and 4.3). Until
+then that beat, and every beat behind it, waits in the partition's input
+registers, which take at most two beats before ``clN_ready`` falls.
 
 A vertex of more than 32 attributes or a primitive of more than three
 vertices is outside this specification, and its effect on memory is undefined.
@@ -174,17 +175,30 @@ transaction ID, so the port has no ID signals and responses return in the
 order of the writes. The write address and write data of a line are offered
 together, and each channel completes on its own handshake. At most 32 lines
 are awaiting their response at a time. ``axi_bready`` is high whenever the
-block is out of reset.
+block is out of reset. ``axi_awvalid`` and ``axi_wvalid`` are low from the
+first edge at which ``rst_n`` is sampled low (section 5).
 
 A response other than OKAY does not stop the block. It sets the sticky error
 bit of the status word (section 3.2). A response that arrives while no write
 is outstanding is accepted and dropped, and also sets the error bit.
 
-``axi_idle`` is high when no completed line is waiting in the block, no write
-address or write data is waiting for its handshake, and no write is awaiting
-its response, counter lines included. Partial lines still being combined
-(section 3.1) are not counted, so software issues a flush or counter write
-first. ``axi_idle`` is low during reset.
+``axi_idle`` is high when all of the following hold:
+
+* no flush or counter write is in progress (a flush is in progress from the
+  cycle after its word is taken until its partial lines are completed, and
+  a counter write from the cycle after its last word is taken until its
+  counter line is queued for the AXI port);
+* no completed line is waiting in the block;
+* no write address or write data is waiting for its handshake;
+* no write is awaiting its response, counter lines included.
+
+The lines that a flush or counter write completes, and its counter line,
+then keep ``axi_idle`` low until they have their responses. Partial lines
+that no flush or counter write has yet reached (section 3.1) are not
+counted. When a flush or counter write is the last packet and the command
+stream is then stopped, ``axi_idle`` high, sampled at any edge after the one
+that took its last word, therefore means that every line of the stream has
+been written and has its response. ``axi_idle`` is low during reset.
 
 2 Configuration
 ===============
@@ -206,6 +220,19 @@ held, and with it every later command word, until the set is free.
 Declaration and stride packets of a draw are therefore sent before its draw
 start. Packets for a draw sent after its draw start wait until that draw
 retires, and then change a set that no primitive uses any more.
+
+A draw start for a busy set waits in the decoder, and every later command word
+with it, while clusters can run ahead. A set can therefore still hold an
+earlier draw while beats arrive of a draw two or more draw starts later of the
+same parity, which can carry the same number (section 1.3 rules out only the
+number of the last earlier draw). The first beat of a primitive is also checked
+against the sequence numbers of the set's draw that have not yet started. A
+primitive starts when the top takes its first word into draw order, which
+happens only after its beats have been used, so every primitive of the draw in
+the set passes this check. A primitive of a later draw with the same number
+could pass it only with a sequence number that an undecided primitive of the
+earlier draw still carries, and section 1.2 forbids sending it then. Its beats
+wait until its own draw is loaded.
 
 2.2 Memory layout of a vertex
 -----------------------------
@@ -347,6 +374,8 @@ An AXI error response                        sets status bit 1, writing goes
 A response with nothing outstanding          dropped, sets status bit 1
 Sequence number reused before it is decided  outside this specification
                                              (section 1.2)
+Later draw with the number of a draw still   its beats wait until its own
+in the set                                   draw is loaded (section 2.1)
 Partial line flushed, then completed         the same line is written twice
                                              with disjoint strobes
 Set write for a busy set                     held with every later word
@@ -366,40 +395,62 @@ Mode bit cleared while the halt is set       halt stays set, every primitive
 The ports of ``so_cluster`` are listed below. Every input lands in a register
 and every output leaves one, apart from the reset gating of section 5.
 
-============== === ===== ======================================================
-Port           Dir Width Function
-============== === ===== ======================================================
-clk            in  1     core clock
-rst_n          in  1     synchronous reset, active low, already synchronised
-scan_en        in  1     scan shift enable
-scan_in        in  4     scan chain inputs
-scan_out       out 4     scan chain outputs
-att_valid      in  1     attribute beat valid (section 1.2)
-att_ready      out 1     attribute beat accepted
-att_data       in  128   attribute
-att_seq        in  16    sequence number
-att_draw       in  16    draw number
-att_last_attr  in  1     last attribute of a vertex
-att_last_vtx   in  1     last vertex of a primitive
-cfg_valid      in  1     configuration write, no flow control
-cfg_set        in  1     draw set
-cfg_addr       in  6     0..31 entry, 32..35 stride of buffer 0..3, 36 draw number
-cfg_data       in  16    entry (table 1.3b), stride in bytes, or draw number
-out_valid      out 1     output word valid, no flow control
-out_data       out 512   packed dwords
-out_strb       out 16    dword written
-out_count      out 20    dwords of buffer b in bits 5b+4:5b, 0 to 16
-out_seq        out 16    sequence number of the word's primitive
-out_nvert      out 2     vertices of the primitive, 1 to 3
-out_last       out 1     last word of the primitive
-out_credit     in  1     one word's space freed in the top
-============== === ===== ======================================================
+============== === ====== ======================================================
+Port           Dir Width  Function
+============== === ====== ======================================================
+clk            in  1      core clock
+rst_n          in  1      synchronous reset, active low, already synchronised
+scan_en        in  1      scan shift enable
+scan_in        in  4      scan chain inputs
+scan_out       out 4      scan chain outputs
+att_valid      in  1      attribute beat valid (section 1.2)
+att_ready      out 1      attribute beat accepted
+att_data       in  128    attribute
+att_seq        in  16     sequence number
+att_draw       in  16     draw number
+att_last_attr  in  1      last attribute of a vertex
+att_last_vtx   in  1      last vertex of a primitive
+cfg_valid      in  1      configuration write, no flow control
+cfg_set        in  1      draw set
+cfg_addr       in  6      0..31 entry, 32..35 stride of buffer 0..3, 36 draw
+                          number
+cfg_data       in  16     entry (table 1.3b), stride in bytes, or draw number
+cfg_win_start  in  2 x 16 per set, first sequence number of the window
+cfg_win_end    in  2 x 16 per set, end of the window, exclusive, modulo 2^16
+cfg_win_wrap   in  2      per set, the window runs past 65535
+cfg_win_all    in  2      per set, every sequence number is in the window
+out_valid      out 1      output word valid, no flow control
+out_data       out 512    packed dwords
+out_strb       out 16     dword written
+out_count      out 20     dwords of buffer b in bits 5b+4:5b, 0 to 16
+out_seq        out 16     sequence number of the word's primitive
+out_nvert      out 2      vertices of the primitive, 1 to 3
+out_last       out 1      last word of the primitive
+out_credit     in  1      one word's space freed in the top
+============== === ====== ======================================================
 
 A cfg write of address 36 makes the set valid for
 that draw number. A cfg write of any other address clears the set's valid bit,
 so that no beat is accepted against a set that is being rewritten, even when a
 later draw reuses the number of an earlier one. Reset clears both sets' valid
 bits, entries and strides.
+
+The ``cfg_win_`` ports give, for each set, the window of sequence numbers of
+the set's draw that the top has not yet started. Set ``s`` uses bits
+``16s+15:16s`` of ``cfg_win_start`` and ``cfg_win_end`` and bit ``s`` of
+``cfg_win_wrap`` and ``cfg_win_all``. A sequence number ``q`` is in the
+window as listed in the table below. The window is empty, with all four
+fields 0, when the set's draw has started every primitive or no draw is
+loaded. ``cfg_win_all`` is set while 65,536 or more primitives of the draw
+are left.
+
+============ ============ ==================================================
+cfg_win_all  cfg_win_wrap ``q`` is in the window when
+============ ============ ==================================================
+1            any          always
+0            0            ``cfg_win_start <= q < cfg_win_end``
+0            1            ``q >= cfg_win_start`` or ``q < cfg_win_end``
+============ ============ ==================================================
 
 4.2 Output words
 ----------------
@@ -427,11 +478,21 @@ holds a credit, and gains one for each cycle in which ``out_credit`` is high.
 ------------------
 
 ``att_ready`` comes from a register, so the check is made on beats that have
-already been taken. A beat of draw ``n`` waits in the partition's two input
-registers until set ``n mod 2`` is valid with draw number ``n``. All 16 bits
-are compared. While a beat waits, ``att_ready`` falls, so at most two beats of
-a draw that is not loaded are taken. Nothing of such a beat reaches the banks
-or ``out_`` before its set holds the draw. Beats that find their set loaded are
+already been taken. Only the first beat of a primitive is checked. The first
+beat of a primitive of draw ``n`` with sequence number ``q`` waits in the
+partition's two input registers, and moves on at edge ``e`` only when all of
+the following hold:
+
+* set ``n mod 2`` is valid with draw number ``n`` just before edge ``e``,
+  all 16 bits compared;
+* no ``cfg_`` write to the set was sampled at edge ``e - 1``, because such a
+  write takes effect only at edge ``e``;
+* ``q`` is in the set's window as sampled at edge ``e - 2`` (section 4.1).
+
+The window ports are registered in the partition, and the window check is
+registered from them, which gives the two edges. While a beat waits,
+``att_ready`` falls, so at most two beats are taken ahead of the check.
+Nothing of a waiting beat reaches the banks or ``out_``. Beats that pass are
 taken at one per cycle.
 
 5 Reset
@@ -442,8 +503,13 @@ running. Only control registers are reset. The position bus is never reset.
 
 If ``rst_n`` is first sampled low at rising edge ``k`` and first sampled high
 again at edge ``m``, every ``ready`` and ``valid`` output of a port, and
-``axi_idle``, is low (``pos_out_valid`` aside, which is never reset) from just after edge ``k + A`` until just after edge
-``m + A``, and the first transfer can complete at edge ``m + A + 1``.
+``axi_idle``, is low (``pos_out_valid`` aside, which is never reset) from
+just after edge ``k + A`` until just after edge ``m + A``, and the first
+transfer can complete at edge ``m + A + 1``. ``axi_awvalid`` and
+``axi_wvalid`` fall earlier, just after edge ``k`` itself, because a master
+must drive them low during reset (AMBA AXI and ACE Protocol Specification,
+section A3.1.2). They then stay low until just after edge ``m + 3``, as the
+other outputs of the top.
 
 ============================ =====
 Level, ports                 A
@@ -455,6 +521,8 @@ Level, ports                 A
 Beats, command words and lines that were in the block when its logic entered
 reset are lost, and so are counters, offsets, draw sets and partial lines.
 ``rst_n`` is also the reset of the AXI4 write port, which the protocol makes
-common to master and slave. The L2 port must be reset with the block, or be
-idle (``axi_idle`` high, with the command stream stopped) when the block alone
-is reset.
+common to master and slave. The L2 port must be reset with the block. Where
+the block alone is reset, the last packet before it must be a flush or
+counter write, the command stream must then be stopped, and ``rst_n`` may be
+asserted once ``axi_idle`` is high (section 1.5). No line is then lost and
+no response is left in L2.

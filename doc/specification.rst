@@ -193,6 +193,7 @@ sampled low.
 =============================================== ======================
 Register                                        Falls just after edge
 =============================================== ======================
+``axi_awvalid`` and ``axi_wvalid`` flip-flops   k
 ``so_reset_sync`` first stage                   k
 ``so_reset_sync`` second stage                  k + 1
 ``rst_top_q`` and ``rst_cl_q[0..3]`` in the top k + 2
@@ -204,9 +205,14 @@ flip-flop has an asynchronous reset. Every ready and valid output of a port,
 and ``axi_idle``, is the driving register ANDed with its unit's ``rst_q``. The
 top's ports therefore follow ``rst_n`` after three edges, and a partition's
 ports follow its own ``rst_n`` after none. Release takes the same path. These
-are the latencies of the Tropea-SO interface, section 5. Only control
-registers are reset. Datapath registers and the two position stages have no
-reset, so the position bus keeps working while the block is in reset.
+are the latencies of the Tropea-SO interface, section 5. The flip-flops of
+``axi_awvalid`` and ``axi_wvalid`` also take ``rst_n`` and both synchroniser
+stages at their input, so they fall just after edge ``k``, as a master in
+reset must, and stay low until ``rst_q`` rises. This adds a path from the
+west ``rst_n`` pin to the east zone, timed with the reset budget of
+section 3.1. Only control registers are reset. Datapath registers and the
+two position stages have no reset, so the position bus keeps working while
+the block is in reset.
 
 ``rst_n`` is also the reset of the AXI4 write port. The conditions for a reset
 of the block alone are given in the Tropea-SO integration notes.
@@ -247,7 +253,8 @@ port registers at or after it, within 30 ps.
 -------------
 
 Both sides of every partition port are registered, apart from the ``att_``
-ports, which face the die edge. The partition's budgets are derived from the
+ports, which face the die edge, and the top's side of the ``cfg_win_``
+ports (section 5.2). The partition's budgets are derived from the
 top's budgets and the floorplan, and are listed in the table below.
 
 =========================================== ====== ============ ============
@@ -263,11 +270,12 @@ The ``att_`` pins stand at most 5 um inside the die edge. The top's 360 ps
 reaches them through the top's input buffer and at most 10 um of wire, about
 20 ps at SS, and 10 ps of margin gives 390 ps. The partition keeps 492 ps
 for the climb over the banks to the band below. The spine-side ports are
-registered on both sides, apart from the reset gating of ``out_valid``. The
-top's register, its wire along the spine and any repeaters take 680 ps, and
-the partition keeps 909 - 680 - 27 = 202 ps for the setup or
-clock-to-output of the register beside its pin, one gate and a port
-buffer.
+registered on both sides, apart from the reset gating of ``out_valid`` and
+the top's side of ``cfg_win_``. The top's register, its wire along the spine
+and any repeaters take 680 ps, which on ``cfg_win_`` must also hold the
+window's multiplexer and adder, and the partition keeps
+909 - 680 - 27 = 202 ps for the setup or clock-to-output of the register
+beside its pin, one gate and a port buffer.
 
 4 Partition ``so_cluster``
 ==========================
@@ -281,9 +289,10 @@ word per cycle. Its units, in data-flow order, are listed in the table below.
 ======================= =====================================================
 Unit                    Function
 ======================= =====================================================
-``so_intake``           accepts beats, allocates one of 32 vertex slots,
-                        writes one attribute a cycle, builds primitive
-                        descriptors
+``so_intake``           accepts beats, checks each primitive's first beat
+                        against its draw set and window, allocates one of
+                        32 vertex slots, writes one attribute a cycle,
+                        builds primitive descriptors
 ``so_sram_256x128`` (4) bank wrapper around ``fakeram_256x128``
 ``so_decl_table``       two draw sets of 32 entries, four strides and a
                         16-bit draw number, written over ``cfg_``
@@ -342,11 +351,29 @@ queue, and sends a word only while it holds one.
 -------------
 
 Each draw set holds a declaration table of 32 entries, four strides and the
-number of the draw that uses it. A beat waits at the intake with ``att_ready``
-low until set ``n mod 2`` is valid with draw number ``n``, and all 16 bits are
-compared. A cluster can therefore run any number of draws ahead without
-packing against a stale set. The top writes a set only after the draw that
-last used it has retired (section 5.4).
+number of the draw that uses it. The top writes a set only after the draw
+that last used it has retired (section 5.4). A later draw start of the same
+parity waits in the decoder meanwhile, so while a cluster runs ahead the set
+can hold any earlier unretired draw of its parity, not only the last, and a
+later draw can carry its number.
+
+Each partition therefore also registers, per set, the window of sequence
+numbers of the set's draw that the reorder store has not yet started
+(section 5.2). A primitive's first beat waits at the intake, with
+``att_ready`` low once both input registers are full, until its set holds
+exactly its draw number in all 16 bits, is not being written, and the beat's
+sequence number is in the window. A primitive of the set's own draw is
+started only after its beats are used, so it always finds its number there.
+A primitive of a later draw with the same number would find it there only
+while a primitive of the older draw with that sequence number is still
+undecided, and the interface forbids sending it then (Tropea-SO interface,
+section 1.2). A cluster can therefore run any number of draws ahead without
+packing against a stale set.
+
+The intake registers its window check from the window register, so it sees
+a start at the top two cycles late. A primitive is decided at least one cycle after it
+starts, and a later primitive with the same number is sent only after that
+decision, so its first beat already sees the start.
 
 5 Top ``tropea_so``
 ===================
@@ -360,12 +387,14 @@ The top's units, in data-flow order, are listed in the table below.
 Unit                Function
 =================== =========================================================
 ``so_cmd_dec``      decodes packets, broadcasts draw sets over ``cfg_``,
-                    holds barrier packets, tracks draw retirement
+                    holds barrier packets, tracks draw retirement, flags
+                    the last word of each flush and counter write
 ``so_pos_pipe``     two 513-bit register stages, west to east, no reset
 ``so_reorder``      per cluster a landing register, a 64-word queue in two
                     ``fakeram7_64x256`` (low and high 256 bits), word metadata
                     in flip-flops and a staging buffer, selection of the next
-                    sequence number, the merge chain with its two registers
+                    sequence number, the merge chain with its two registers,
+                    the sequence window of each draw set
 ``so_commit``       the commit loop, both counters, the record queue
 ``so_combine``      per buffer a 16-dword rotator, a pending line with dword
                     valid bits and a completed-line register, round-robin to
@@ -373,7 +402,8 @@ Unit                Function
 ``so_line_store``   64-line queue in two ``fakeram7_64x256``, addresses and
                     strobes in flip-flops, bypassed when empty
 ``so_axi_wr``       one single-beat burst per line, outstanding count,
-                    response errors, ``axi_idle``
+                    response errors, ``axi_idle`` with a count of flushes and
+                    counter writes in progress
 =================== =========================================================
 
 5.2 Reorder and merge
@@ -407,6 +437,15 @@ port stalled for 100 cycles and then for 1, 2 and 10 cycles every 60 cycles,
 580 lines took 914 cycles, of which 126 were stalled (trace of top run
 ``single_cluster``, lines 60 to 640 of its second draw). Once the SRAM is
 empty again the cluster moves one word a cycle.
+
+A primitive starts when its first word is read. The reorder holds the
+current draw and one waiting draw, and from them forms, for each draw set,
+the window of sequence numbers of the set's draw that have not yet started:
+from the next expected number of the current draw to its end, or the whole
+range of the waiting draw, and empty otherwise. The window is broadcast to
+every partition on ``cfg_win_`` straight from these registers through a
+multiplexer and an adder, with no register at the top, so that a partition
+sees a start one cycle later (section 4.4).
 
 The descriptor of a primitive (sequence number, vertex count, draw set, first
 and last of its draw) goes to the commit loop when the primitive's first word
@@ -517,8 +556,18 @@ The flag for no unretired draw is a register, loaded from the next draw
 count, because a buffer set-up selects most of the commit loop's state. A
 counter write also waits, in the combiner, until every earlier line has its
 response before its own line is queued, and the decoder takes no further word
-until that line is queued. With the command stream then stopped, ``axi_idle``
-rises once the counter line has its response.
+until that line is queued.
+
+``axi_idle`` also covers flushes and counter writes from their last command
+word on. The decoder flags that word, and the AXI master registers the flag
+and counts each such packet from the cycle after the word until the
+combiner has done its record, that is until a flush's lines are completed or
+a counter line is in the line store. The flag and the count (at most one
+packet in the decoder, four in the record queue and two in the combiner)
+hold ``axi_idle`` low, and the completed lines and the counter line then
+hold it low until their responses. With a flush or counter write as the last
+packet and the command stream then stopped, ``axi_idle`` rises once every
+line that the packet writes, and the counter line, have their responses.
 
 6 Commit loop
 =============
@@ -637,7 +686,9 @@ adds up as 4 x 16.72 + 2 x 45 + 12 = 169 um.
 
 Below the banks a band of 131 - 84 = 47 um across the full width holds the
 intake, the crossbar, the packers and the output stage. The ``out_``,
-``cfg_``, clock, reset and scan pins stand on the south edge. The banks block
+``cfg_``, clock, reset and scan pins stand on the south edge. The ``cfg_``
+pins (``cfg_win_`` included), reset and scan pins are placed at its west end,
+from x 2 to 24 um. The banks block
 M1 to M4, and the global router takes M5 over a bank as blocked too, so
 nothing crosses a bank. The 164 ``att_`` pins therefore stand on the north
 edge over the 12 um gap between B1 and B2 (229 M5 tracks) and drop through it
@@ -923,7 +974,7 @@ top's are built apart. The top has 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Top chain ``k`` passes through chain ``k mod 4`` of
 partition ``k div 4`` and a share of the top's own registers. No chain ends on
 the synchroniser's first stage, so that the stage that samples ``rst_n``
-drives only the second stage.
+drives only the second stage and the reset term of the AXI valids.
 
 At about 32,000 flip-flops in all, a chain holds about 2,000. With the top's
 registers as counted in section 1.3 and about 6,000 in each partition by
