@@ -139,8 +139,7 @@ primitives of a draw carry the sequence numbers ``first`` to
 ``first + count - 1``, modulo 2^16, and draws are decided in the order of
 their draw start packets. Draw numbers normally increase by one from draw to
 draw. A draw's number must differ from that of the last earlier draw of the
-same parity, because that draw may still be loaded in the set, and a cluster
-that runs ahead would have its beats packed with the older declarations.
+same parity.
 
 The declaration entry is laid out as in the table below.
 
