@@ -214,52 +214,79 @@ foreach inst $added {
 # Clock, scan enable and scan chain of the new registers
 # =============================================================================
 
-# Each new register takes the nearest leaf of the free-running tree and the
-# scan enable of the nearest register on that leaf's tree.
-proc leaf_nets {} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clknet_leaf_\d+_clk$} [$net getName]]} {
-      lappend leaves $net
+# Leaves of the free-running tree, found by what they drive whatever the
+# tree named them (clknet_leaf_* from the tree builder, clock_leaf_* from
+# the designed trunk): nets reached from the clock port through buffers,
+# and inverters in pairs, that reach a flip-flop's clock pin. A clock gate
+# or a macro ends the walk, because the new registers run free.
+set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+set frontier [list [list [[$block findBTerm $clock_port] getNet] 0]]
+set free_nets [dict create]
+while {[llength $frontier]} {
+  set frontier [lassign $frontier entry]
+  lassign $entry net inverted
+  if {$net eq "NULL" || [dict exists $free_nets [$net getName]]} {
+    continue
+  }
+  dict set free_nets [$net getName] $inverted
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend frontier [list [$output getNet] [expr {$inverted ^ [string match *INV* $master_name]}]]
+      }
     }
   }
-  return $leaves
 }
-proc driver_of {net} {
+
+set leaves [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[dict exists $free_nets [$net getName]] && ![dict get $free_nets [$net getName]]} {
+    dict set leaves [$net getName] $net
+  }
+}
+if {[llength $registers] && ![dict size $leaves]} {
+  error "eco: no net of the free-running tree from $clock_port reaches a flip-flop's clock pin, so the new registers have no leaf to join"
+}
+puts "clock: free-running leaves from $clock_port: [dict size $leaves]"
+
+# Place of a net's driver, a cell's output or the port
+proc driver_place {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return $iterm
+      return [lrange [$iterm getAvgXY] 1 2]
     }
   }
-  return NULL
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set leaves [leaf_nets]
-set clock_joins {}
-set scan_joins {}
-foreach inst $registers {
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach net $leaves {
-    lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  set leaf [lindex $best 1]
-  [$inst findITerm CLK] connect $leaf
-  lappend clock_joins [list [$inst getName] [$leaf getName] [expr {[lindex $best 0] / double($dbu)}]]
 
-  # Scan: after the nearest scan flop on the same leaf, whose QN feeds the
-  # next element's scan input
+# Nearest scan flip-flop on a leaf whose QN feeds the next flop's scan
+# input, and that input. A flop that ends its chain (QN into a lock-up
+# latch) is passed over.
+proc scan_position {leaf inst x y} {
   set best ""
   foreach iterm [$leaf getITerms] {
     set other [$iterm getInst]
     if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
       continue
     }
+    set chain_net [[$other findITerm QN] getNet]
+    if {$chain_net eq "NULL"} {
+      continue
+    }
     set successor ""
-    foreach load [[[$other findITerm QN] getNet] getITerms] {
+    foreach load [$chain_net getITerms] {
       if {[[$load getMTerm] getName] eq "SI" || [string match scan_lockup_* [[$load getInst] getName]]} {
         set successor $load
       }
@@ -273,7 +300,37 @@ foreach inst $registers {
       set best [list $distance $other $successor]
     }
   }
-  lassign $best distance previous successor
+  return [lrange $best 1 2]
+}
+
+# Each new register takes the nearest leaf, by its driver's place, that
+# holds a flop inside a chain, and goes into the chain after the nearest
+# such flop with that flop's scan enable.
+set clock_joins {}
+set scan_joins {}
+foreach inst $registers {
+  lassign [$inst getLocation] x y
+  set ranked {}
+  dict for {name net} $leaves {
+    lassign [driver_place $net] leaf_x leaf_y
+    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+  }
+  set join ""
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lassign $entry distance leaf
+    set position [scan_position $leaf $inst $x $y]
+    if {[llength $position]} {
+      set join [list $distance $leaf {*}$position]
+      break
+    }
+  }
+  if {$join eq ""} {
+    error "eco: no leaf of the free-running tree holds a scan flip-flop inside a chain for [$inst getName]"
+  }
+  lassign $join distance leaf previous successor
+  [$inst findITerm CLK] connect $leaf
+  lappend clock_joins [list [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+
   [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
   $successor disconnect
   [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
