@@ -391,12 +391,14 @@ signoff-scripts:
 # builds. The top's scripts wait for the top's run, because that run alone
 # takes most of the machine's memory (runs/signoff_time.rst).
 #
-# A part is skipped when its inputs hash as at its last run that exited 0
-# (flow/scripts/signoff_part.sh), so a stopped `make signoff` loses at most
-# the stage or part in progress. A failed part runs again next time, or
-# keeps its failure with SIGNOFF_RERUN_FAILED=0. Times go to
-# build/signoff/parts/times.txt, with the flow stages', and a summary ends
-# the target, which fails when any part failed or could not run.
+# A part passes when it exits 0, and a sign-off run (--verdict) only when
+# it ends in SIGNOFF PASS. A part is skipped when its inputs hash as at its
+# last pass (flow/scripts/signoff_part.sh), so a stopped `make signoff` loses
+# at most the stage or part in progress. A part that failed or stayed open
+# runs again next time, or keeps its result with SIGNOFF_RERUN_FAILED=0.
+# Times go to build/signoff/parts/times.txt, with the flow stages', and a
+# summary ends the target, which lists open levels as open and fails when
+# any part did not pass.
 SIGNOFF_PARTS        ?= 3
 SIGNOFF_RERUN_FAILED ?= 1
 SIGNOFF_STATE         = build/signoff/parts
@@ -441,12 +443,12 @@ signoff-summary:
 
 # Sign-off runs
 part-signoff-so_cluster: $(call level_built,so_cluster) cluster-views
-	@$(PART) signoff-so_cluster -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	@$(PART) signoff-so_cluster --verdict -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
 	  $(call level_built,so_cluster) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) $(call level_sources,so_cluster) -- \
 	  $(SIGNOFF) run signoff/so_cluster.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/so_cluster
 
 part-signoff-tropea_so: $(call level_built,tropea_so) part-signoff-so_cluster
-	@$(PART) signoff-tropea_so -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	@$(PART) signoff-tropea_so --verdict -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
 	  $(call level_built,tropea_so) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) build/signoff/so_cluster/report.json \
 	  $(call level_sources,tropea_so) -- \
 	  $(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so

@@ -11,10 +11,13 @@ to GDS, the partition's `signoff` run, the top's, then the project's scripts
 in a loop. A stop anywhere lost every `signoff` run and script in progress
 or not yet reached, and a second call ran them all again. Each part is now
 run by flow/scripts/signoff_part.sh, which skips it when the hash of its
-inputs equals the stamp of its last run that exited 0, keeps its exit status
-and appends its time to build/signoff/parts/times.txt. The flow stages keep
-their own content hashes (the .inputs files), so a stop loses at most the
-stage or part in progress.
+inputs equals the stamp of its last pass, keeps its exit status, and for a
+`signoff` run its verdict, and appends its time to
+build/signoff/parts/times.txt. A part passes when it exits 0, and a
+`signoff` run only when its last line is SIGNOFF PASS, because the command
+exits 0 on SIGNOFF OPEN and PARTIAL as well. The flow stages keep their own
+content hashes (the .inputs files), so a stop loses at most the stage or
+part in progress.
 
 1 Parts and their order
 =======================
@@ -52,7 +55,7 @@ top's 442 MB database, and the top's scripts take 2 to 4 GB each.
 
 The following table gives each part's time, from the records of the runs
 named and from the runs of this session (times.txt), with the machine
-shared by other work. A stamp is written only by a run that exited 0.
+shared by other work. A stamp is written only by a passed run.
 
 ======================== ========== ============ ============================
 Part                     Threads    Time         Run
@@ -98,8 +101,8 @@ The longest chain is the partition's flow, the top's flow, the top's
 partition's run and scripts (about 30 minutes on 4 jobs) and the case
 checks now stand off that chain, and the top's `signoff` run no longer
 waits for the partition's scripts. A second call with nothing changed runs
-no part: each reports "inputs unchanged since its last complete run,
-skipped".
+no part that passed: each reports "inputs unchanged since its last passed
+run, skipped".
 
 3 Resumption, as run
 ====================
@@ -124,6 +127,27 @@ The partition's `signoff` run completed (SIGNOFF OPEN, slack and electrical
 open as in run cluster-18) but was not stamped: flow/scripts/signoff_part.sh
 was edited while the run went on, and bash read the edited file. The script
 is now read whole before it runs.
+
+The verdict was tried on a stand-in for the command, outside the
+repository, that printed a check line and then one last line with a given
+exit status. The results are listed in the following table. The summary of
+these parts listed one OPEN and the rest FAILED, and exited 1. A stamp
+written before the verdict was judged did not match the part's hash, so
+the part ran again. Short runs of `signoff` itself that ended in SIGNOFF
+PARTIAL, FAIL and ERROR were recorded as FAILED with those verdicts.
+
+============================== ====== ==================================
+Last line of the output        Exit   Recorded as
+============================== ====== ==================================
+SIGNOFF PASS ...               0      passed, stamped
+SIGNOFF OPEN ...               0      OPEN
+SIGNOFF PARTIAL ...            0      FAILED 0, PARTIAL
+SIGNOFF FAIL ...               1      FAILED 1, FAIL
+SIGNOFF ERROR: ...             2      FAILED 2, ERROR
+SIGNOFF PASS ...               1      FAILED 1, PASS
+SIGNOFF PASSED maybe           0      FAILED 0, no verdict
+a check line, no verdict       0      FAILED 0, no verdict
+============================== ====== ==================================
 
 4 Not run
 =========

@@ -186,19 +186,21 @@ once: the partition's `signoff` run and scripts while the top builds, the
 top's run once the partition's report exists, and the top's scripts after
 the top's run, which needs most of the machine's memory. Threads are set by
 `FLOW_CORES` (each flow stage, 4), `JOBS` (each `signoff` run, 4) and
-`TRACE_JOBS` (each Verilator build of the commit trace, 2). A part is
-skipped when its inputs hash as at its last run that exited 0, so a stopped
-run resumes at the stage or part in progress. A failed part runs again
-(`SIGNOFF_RERUN_FAILED=0` keeps its failure instead), and the target ends
-with a summary that fails on any part that failed or could not run. Times
-are written to `build/signoff/parts/times.txt`, with each part's log beside
-it (runs/signoff_time.rst).
+`TRACE_JOBS` (each Verilator build of the commit trace, 2). A part passes
+when it exits 0, and a `signoff` run only when its last line is SIGNOFF
+PASS, since the command also exits 0 on SIGNOFF OPEN. A part is skipped when
+its inputs hash as at its last pass, so a stopped run resumes at the stage
+or part in progress. A part that failed or stayed open runs again
+(`SIGNOFF_RERUN_FAILED=0` keeps its result instead), and the target ends
+with a summary that lists each open level as OPEN and fails on any part
+that did not pass. Times are written to `build/signoff/parts/times.txt`,
+with each part's log beside it (runs/signoff_time.rst).
 
 The following targets were added for it.
 
 | Target | Does |
 |---|---|
-| `signoff-summary` | the table of parts with result and time, failing on any part not passed |
+| `signoff-summary` | the table of parts with result (passed, skipped, OPEN, FAILED or not run) and time, failing on any part not passed |
 | `part-NAME` | one part, for example `part-scan-tropea_so`, skipped once done |
 | `trace-base` | the top bench's workload and overflow runs on the RTL and on the routed netlists; each commit decision (cycle, sequence number, commit bits, offsets, counters) matches the reference model, and the netlist's trace matches the RTL's cycle for cycle |
 | `trace-eco` | the same comparison for the ECO revision, on its `independent`, `overflow` and `random` runs against the model's ECO revision, on the patched RTL and on the ECO's routed netlist with the partition's |
