@@ -67,7 +67,7 @@ eco-rtl:
 	  patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --quiet -d $(ECO_SRC) -i $(CURDIR)/$$patch
 	done
 
-bench-tropea_so_eco mutants-tropea_so_eco: eco-rtl
+bench-tropea_so_eco mutants-tropea_so_eco: eco-rtl eco-removed
 
 # Cells of the commit loop in both revisions, as gates before ABC and mapped
 # to the worst-case library. ABC restructures the whole loop on each run, so
@@ -650,17 +650,28 @@ checks-ci: checks-cases xprop trace-cases
 # Cells that the ECO removes, and its new register, excepted from [frozen]
 # -----------------------------------------------------------------------------
 
+# The ECO's sign-off configuration includes this list. It is written again
+# from the present patch before each use and holds no cell while no patch
+# is built, so that the exception never names more than the patch changes.
+ECO_EXCEPT = $(ECO_BUILD)/frozen_except.toml
+
 .PHONY: eco-removed
-eco-removed: build/tropea_so_eco/patch.txt
+eco-removed:
+	mkdir -p $(ECO_BUILD)
+	patch=$(ECO_BUILD)/patch.txt
 	{
 	  echo "# ============================================================================="
-	  echo "# tropea_so_eco.removed.toml : ECO cells excepted from [frozen], generated"
+	  echo "# frozen_except.toml : ECO cells excepted from [frozen], generated"
 	  echo "# ============================================================================="
 	  echo
-	  echo "# Written by make eco-removed from build/tropea_so_eco/patch.txt: the new"
-	  echo "# register, which joins the clock tree, and every removed cell."
+	  echo "# Written by make eco-removed from $$patch:"
+	  echo "# the new register, which joins the clock tree, and every removed cell."
+	  test -f $$patch || echo "# No patch is built, so no cell is excepted."
 	  echo "[frozen]"
 	  echo "except = ["
-	  awk '$$1 == "cell" && $$4 == "register" {printf "  \"%s\",\n", $$2} $$1 == "remove" {printf "  \"%s\",\n", $$2}' $<
+	  if [ -f $$patch ]; then
+	    awk '$$1 == "cell" && $$4 == "register" {printf "  \"%s\",\n", $$2} $$1 == "remove" {printf "  \"%s\",\n", $$2}' $$patch
+	  fi
 	  echo "]"
-	} > signoff/tropea_so_eco.removed.toml
+	} > $(ECO_EXCEPT).new
+	if cmp -s $(ECO_EXCEPT).new $(ECO_EXCEPT); then rm $(ECO_EXCEPT).new; else mv $(ECO_EXCEPT).new $(ECO_EXCEPT); fi

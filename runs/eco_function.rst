@@ -15,9 +15,10 @@ stays frozen and make still rebuilds the base revision.
 ``designs/tropea_so_eco.json`` and ``signoff/tropea_so_eco.toml`` describe the
 patched copy to ``signoff`` with the top's limits (``make bench-tropea_so_eco``,
 ``make mutants-tropea_so_eco``). The reference model gives both revisions, the
-base revision by default. The physical ECO of the routed top is recorded in runs/eco_physical.rst,
-so the ECO's configuration has no database, ``[frozen]`` table or layout
-figure yet.
+base revision by default. The physical ECO of the routed top is recorded in
+runs/eco_physical.rst. The configuration's ``[frozen]`` table compares the
+ECO's final top with the routed base top, except for the cells that
+``make eco-removed`` lists from the present patch.
 
 The ECO revision's bench is the frozen bench with
 ``eco/20_tb_overflow.patch``, which adds ``+cases=`` to read a run from another

@@ -2,13 +2,14 @@
 # tropea_so_eco.toml : sign-off configuration of the top's ECO revision
 # =============================================================================
 
-include = ["signoff/tropea_so.limits.toml", "signoff/tropea_so_eco.removed.toml"]
+include = ["signoff/tropea_so.limits.toml", "build/tropea_so_eco/frozen_except.toml"]
 design = "designs/tropea_so_eco.json"
 patience = 4
 
 # The design and bench read the patched copy under build/eco/src, which
-# make eco-rtl writes. The layout is the base revision's routed top with the
-# functional patch of make eco-final.
+# make eco-rtl writes, and the included except list is written by make
+# eco-removed from the present patch. The layout is the base revision's
+# routed top with the functional patch of make eco-final.
 [files]
 synth = "build/tropea_so_eco/1_synth_top.v"
 odb   = "build/tropea_so_eco/10_final.odb"
@@ -18,8 +19,8 @@ gds   = "build/tropea_so_eco/10_final.gds"
 # routed top has them, and its clock tree stays as built. The patch adds
 # one register, u_commit/mode_independent_q, on an existing leaf of the
 # free-running tree, and removes the old next-state gates of the changed
-# registers; the removed cells are listed in the included file, which
-# make eco-removed writes from the patch.
+# registers. The included except list names that register and the removed
+# cells, and nothing else.
 [frozen]
 start  = "build/tropea_so/10_final.odb"
 keep   = ["ports", "pins", "outline", "clock_tree", "placement"]

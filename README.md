@@ -202,6 +202,7 @@ The following targets were added for it.
 |---|---|
 | `signoff-summary` | the table of parts with result (passed, skipped, OPEN, FAILED or not run) and time, failing on any part not passed |
 | `part-NAME` | one part, for example `part-scan-tropea_so`, skipped once done |
+| `eco-removed` | the ECO revision's `[frozen]` except list, `build/tropea_so_eco/frozen_except.toml`, from the present patch: the new register and the removed cells, none while no patch is built; the ECO's bench and mutants write it first |
 | `trace-base` | the top bench's workload and overflow runs on the RTL and on the routed netlists; each commit decision (cycle, sequence number, commit bits, offsets, counters) matches the reference model, and the netlist's trace matches the RTL's cycle for cycle |
 | `trace-eco` | the same comparison for the ECO revision, on its `independent`, `overflow` and `random` runs against the model's ECO revision, on the patched RTL and on the ECO's routed netlist with the partition's |
 | `trace-base-rtl`, `trace-eco-rtl` | the RTL part of either trace alone, which needs no routed netlist |
