@@ -35,10 +35,11 @@ model-test:
 	$(PYTHON) -m model.commit
 
 # -----------------------------------------------------------------------------
-# Function: design and bench at each level, through signoff
+# Function: design and bench at each level and of the ECO revision, through
+# signoff
 # -----------------------------------------------------------------------------
 
-bench: $(LEVELS:%=bench-%)
+bench: $(LEVELS:%=bench-%) bench-tropea_so_eco
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/$*.bench
@@ -384,12 +385,13 @@ signoff-scripts:
 # Sign-off in parts: side by side, each skipped once done
 # -----------------------------------------------------------------------------
 
-# `make signoff` builds both levels to GDS and runs every part below, as many
-# side by side as SIGNOFF_PARTS allows. Threads: each flow stage takes
-# FLOW_CORES, each sign-off run JOBS, the Verilator builds TRACE_JOBS and
-# the other scripts one. The partition's run and scripts go on while the top
-# builds. The top's scripts wait for the top's run, because that run alone
-# takes most of the machine's memory (runs/signoff_time.rst).
+# `make signoff` builds both levels and the ECO revision's top to GDS and
+# runs every part below, as many side by side as SIGNOFF_PARTS allows.
+# Threads: each flow stage takes FLOW_CORES, each sign-off run JOBS, the
+# Verilator builds TRACE_JOBS and the other scripts one. The partition's run
+# and scripts go on while the top builds. The top's scripts wait for the
+# top's run, and the ECO revision's run for both, because a sign-off run of
+# the top alone takes most of the machine's memory (runs/signoff_time.rst).
 #
 # A part passes when it exits 0, and a sign-off run (--verdict) only when
 # it ends in SIGNOFF PASS. A part is skipped when its inputs hash as at its
@@ -429,7 +431,7 @@ level_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/layout.mk flow/$(1)/ba
 XPROP_SOURCES = tests/xprop/reset_xprop.py tests/scan/netlist.py sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv
 SCAN_SOURCES  = tests/scan/scan_shift.py tests/scan/netlist.py tests/scan/write_netlist.tcl
 
-SIGNOFF_PART_NAMES = signoff-so_cluster signoff-tropea_so flat-timing \
+SIGNOFF_PART_NAMES = signoff-so_cluster signoff-tropea_so signoff-tropea_so_eco flat-timing \
   clock-so_cluster clock-tropea_so floorplan-so_cluster floorplan-tropea_so floorplan-cases \
   xprop-rtl xprop-so_cluster xprop-tropea_so checks-cases trace-cases \
   scan-so_cluster scan-tropea_so trace-base trace-eco
@@ -452,6 +454,23 @@ part-signoff-tropea_so: $(call level_built,tropea_so) part-signoff-so_cluster
 	  $(call level_built,tropea_so) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) build/signoff/so_cluster/report.json \
 	  $(call level_sources,tropea_so) -- \
 	  $(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so
+
+# The ECO revision's run reads the ECO's final top, the routed base top that
+# [frozen] compares it with, and the except list written again from the
+# present patch. Its RTL is written by make eco-rtl from the frozen RTL and
+# the patches, which are hashed in its place.
+ECO_BUILT   = $(ECO_BUILD)/1_synth_top.v $(ECO_BUILD)/10_final.odb $(ECO_BUILD)/10_final.gds \
+  $(ECO_BUILD)/patch.txt build/tropea_so/10_final.odb
+ECO_SOURCES = signoff/tropea_so_eco.toml designs/tropea_so_eco.json $(ECO_PATCHES) \
+  $(filter-out signoff/tropea_so.toml designs/tropea_so.json,$(call level_sources,tropea_so)) \
+  $(shell find tests/cases/top_eco -type f | sort)
+
+part-signoff-tropea_so_eco: $(ECO_BUILT) part-signoff-so_cluster eco-rtl
+	@$(MAKE) --no-print-directory eco-removed
+	$(PART) signoff-tropea_so_eco --verdict -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	  $(ECO_BUILT) $(ECO_EXCEPT) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) build/signoff/so_cluster/report.json \
+	  $(ECO_SOURCES) -- \
+	  $(SIGNOFF) run signoff/tropea_so_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so_eco
 
 FLAT_INPUTS = $(foreach level,so_cluster tropea_so,$(foreach file,layout/final.v parasitics/SS.spef parasitics/FF.spef,\
   build/signoff/$(level)/$(file))) flow/scripts/flat_timing.tcl $(call level_settings,tropea_so) $(CLUSTER_VIEWS)
@@ -482,8 +501,12 @@ part-scan-tropea_so: build/tropea_so/10_final.odb build/so_cluster/10_final.odb
 	  $(PYTHON) tests/scan/scan_shift.py --level tropea_so --netlist $< \
 	  --partition build/so_cluster/10_final.odb --out build/checks/scan/tropea_so
 
-# The top's scripts wait for the top's run, for memory.
-part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base part-trace-eco: | part-signoff-tropea_so
+# Order for memory. The ECO's run reads build/eco/src, which the ECO trace's
+# own make copies again, so it also waits for that trace.
+TOP_SCRIPT_PARTS = part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base part-trace-eco
+
+$(TOP_SCRIPT_PARTS): | part-signoff-tropea_so
+part-signoff-tropea_so_eco: | part-signoff-tropea_so $(TOP_SCRIPT_PARTS)
 
 # Four-state reset simulations and the checks' own cases
 part-xprop-rtl:

@@ -32,10 +32,14 @@ run's line and commit rates are both 100, and coverage is 99.9% of lines and
 99.6% of branches. Mutants (``--only mutants -j 2``) catch 29 of 30 and 17 of
 20 in control logic, with the base revision's four survivors and none in the
 commit loop. The three ECO cases fail on the base revision's RTL, which
-ignores the mode bit (364, 9 and 92 errors). ``make eco-size`` synthesises the commit loop in both revisions with
-Yosys: before ABC the change is four multiplexers, one OR gate and one
-flip-flop, against the customer's estimate of about 80 gates and two
-flip-flops (specification, section 11.7).
+ignores the mode bit (364, 9 and 92 errors). Continuous integration runs
+this bench, design and coverage (``make bench-tropea_so_eco``, part of
+``make bench``). With ``JOBS=3`` it took 59 s on this machine, against 49 s
+for the base top's (``make bench-tropea_so``). ``make eco-size``
+synthesises the commit loop in both revisions with Yosys: before ABC the
+change is four multiplexers, one OR gate and one flip-flop, against the
+customer's estimate of about 80 gates and two flip-flops (specification,
+section 11.7).
 
 Commit trace
 ============

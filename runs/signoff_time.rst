@@ -30,6 +30,9 @@ Part                   Waits for                         Threads
 ====================== ================================= ====================
 signoff-so_cluster     the partition's GDS and views     JOBS (4)
 signoff-tropea_so      the top's GDS, signoff-so_cluster JOBS (4)
+signoff-tropea_so_eco  the ECO's GDS and except list,    JOBS (4)
+                       signoff-so_cluster, the top's
+                       run and scripts (memory)
 flat-timing            both sign-off runs                1
 clock-, floorplan-,    the partition's routed database   1, FLOW_CORES for
 scan-so_cluster                                          OpenROAD
@@ -41,14 +44,19 @@ checks-cases,
 trace-cases
 clock-, floorplan-,    signoff-tropea_so (memory)        1, TRACE_JOBS (2)
 scan-tropea_so,                                          for Verilator
-trace-base
+trace-base, trace-eco
 ====================== ================================= ====================
 
 At most `SIGNOFF_PARTS` (3) run at once, beside the flow stages of the level
 being built, so the partition's run and scripts go on while the top builds.
-The top's scripts wait for the top's run: run top-13's record gives the
-command about 26 GB for itself and 10 GB for each OpenROAD session on the
-top's 442 MB database, and the top's scripts take 2 to 4 GB each.
+The top's scripts wait for the top's run, and the ECO revision's run for
+both: run top-13's record gives the command about 26 GB for itself and
+10 GB for each OpenROAD session on the top's 442 MB database, the top's
+scripts take 2 to 4 GB each, and the machine has 47 GB. The ECO's run also
+waits for trace-eco, whose own make copies build/eco/src again while the
+run would read it. Before the run, `make eco-removed` writes the ECO's
+`[frozen]` except list from the present patch, and the list is hashed with
+the run's inputs.
 
 2 Times
 =======
@@ -96,13 +104,14 @@ trace-cases              1          3 s          this session
 ======================== ========== ============ ============================
 
 The longest chain is the partition's flow, the top's flow, the top's
-`signoff` run and the top's scripts: about 2 h, 4 h 30 min, 6 h 51 min and
-45 minutes, where the commit trace's Verilator build sets the last. The
-partition's run and scripts (about 30 minutes on 4 jobs) and the case
-checks now stand off that chain, and the top's `signoff` run no longer
-waits for the partition's scripts. A second call with nothing changed runs
-no part that passed: each reports "inputs unchanged since its last passed
-run, skipped".
+`signoff` run, the top's scripts and the ECO revision's `signoff` run: about
+2 h, 4 h 30 min, 6 h 51 min, 45 minutes (the commit trace's Verilator build)
+and, not yet measured, about as long as the top's run, since it judges a
+layout of the same size. The partition's run and scripts (about 30 minutes
+on 4 jobs) and the case checks now stand off that chain, and the top's
+`signoff` run no longer waits for the partition's scripts. A second call
+with nothing changed runs no part that passed: each reports "inputs
+unchanged since its last passed run, skipped".
 
 3 Resumption, as run
 ====================
@@ -160,11 +169,16 @@ hours before the top's scripts. The top's `signoff` run and the top's clock,
 floorplan, scan and trace parts were not run as parts; flat timing, the
 floorplan check on the top and the commit trace were run on their own. The
 trials above used -o on the partition's databases so that make did not
-rebuild them.
+rebuild them. No routed ECO top exists, so the ECO revision's part was tried
+only with `make -n`, where it came after the top's run and scripts and
+reported its synthesised netlist missing.
 
 Weaknesses: the inputs of a `signoff` run are the files that the project
 knows it reads (configuration, limits, pending list, design description, RTL,
 benches, models, cases, constraints, specification, databases and views);
 runs/signoff.csv is left out, since a run with --record writes it. The
 command line is not hashed, so a change of JOBS alone reruns nothing. The
-commit trace builds Verilator again on each run of the part.
+commit trace builds Verilator again on each run of the part. The ECO
+revision's top gets its `signoff` run and the commit trace, but no part
+runs flat timing, the clock, floorplan and scan checks or the four-state
+reset simulation on it.

@@ -141,7 +141,9 @@ script judges it.
   hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
   synthesised base (run eco-2); it has not been applied to a routed top.
-  `make handoff` writes the views of both revisions and has not been run.
+  The ECO revision's `signoff` run, a part of `make signoff`, has not been
+  made. `make handoff` writes the views of both revisions and has not been
+  run.
 - A reorder queue reads nothing after a stall of the word path until its
   partition has spent its credits, up to 64 cycles (doc/design_review.rst,
   case 22).
@@ -163,16 +165,17 @@ Python 3.11 and the ASAP7 kit of the flow's platform folder.
     make test
 
 This is what continuous integration runs (`.ci/run`). It runs the model's
-self-test, `signoff run --only lock,design,bench,coverage` and the mutants on
-each level, short benches of both levels at 2 and 3 lanes, the partition's flow through global placement with its gates,
+self-test, `signoff run --only lock,design,bench,coverage` on each level and
+on the ECO revision, the mutants on each level, short benches of both levels
+at 2 and 3 lanes, the partition's flow through global placement with its gates,
 the floorplan and scan check, `signoff run --early` on each level, the
 four-state reset simulation of both levels' RTL, the scan shift simulation
 of the placed partition, and each of the project's checks on its damaged
 input, where it must report a fault.
 
-`make signoff` rebuilds both levels to GDS and runs `signoff` on each, then
-the project's own scripts: flat timing across the hierarchy
-(`flow/scripts/flat_timing.tcl`), the clock targets
+`make signoff` rebuilds both levels and the ECO revision's top to GDS and
+runs `signoff` on each of the three, then the project's own scripts: flat
+timing across the hierarchy (`flow/scripts/flat_timing.tcl`), the clock targets
 (`flow/scripts/check_clock.tcl`), the floorplan and scan targets
 (`flow/check_floorplan.tcl`), the four-state reset simulation of the
 netlists (`tests/xprop`), the scan shift simulation through every chain
@@ -183,8 +186,9 @@ takes hours and runs outside CI.
 
 `make signoff` runs its parts side by side, up to `SIGNOFF_PARTS` (3) at
 once: the partition's `signoff` run and scripts while the top builds, the
-top's run once the partition's report exists, and the top's scripts after
-the top's run, which needs most of the machine's memory. Threads are set by
+top's run once the partition's report exists, the top's scripts after the
+top's run, and the ECO revision's run after those, since a run of the top
+needs most of the machine's memory. Threads are set by
 `FLOW_CORES` (each flow stage, 4), `JOBS` (each `signoff` run, 4) and
 `TRACE_JOBS` (each Verilator build of the commit trace, 2). A part passes
 when it exits 0, and a `signoff` run only when its last line is SIGNOFF
@@ -202,7 +206,7 @@ The following targets were added for it.
 |---|---|
 | `signoff-summary` | the table of parts with result (passed, skipped, OPEN, FAILED or not run) and time, failing on any part not passed |
 | `part-NAME` | one part, for example `part-scan-tropea_so`, skipped once done |
-| `eco-removed` | the ECO revision's `[frozen]` except list, `build/tropea_so_eco/frozen_except.toml`, from the present patch: the new register and the removed cells, none while no patch is built; the ECO's bench and mutants write it first |
+| `eco-removed` | the ECO revision's `[frozen]` except list, `build/tropea_so_eco/frozen_except.toml`, from the present patch: the new register and the removed cells, none while no patch is built; `part-signoff-tropea_so_eco` and the ECO's bench and mutants write it first |
 | `trace-base` | the top bench's workload and overflow runs on the RTL and on the routed netlists; each commit decision (cycle, sequence number, commit bits, offsets, counters) matches the reference model, and the netlist's trace matches the RTL's cycle for cycle |
 | `trace-eco` | the same comparison for the ECO revision, on its `independent`, `overflow` and `random` runs against the model's ECO revision, on the patched RTL and on the ECO's routed netlist with the partition's |
 | `trace-base-rtl`, `trace-eco-rtl` | the RTL part of either trace alone, which needs no routed netlist |
