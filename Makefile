@@ -35,10 +35,11 @@ model-test:
 	$(PYTHON) -m model.commit
 
 # -----------------------------------------------------------------------------
-# Function: design and bench at each level, through signoff
+# Function: design and bench at each level and of the ECO revision, through
+# signoff
 # -----------------------------------------------------------------------------
 
-bench: $(LEVELS:%=bench-%)
+bench: $(LEVELS:%=bench-%) bench-tropea_so_eco
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/$*.bench
@@ -67,7 +68,7 @@ eco-rtl:
 	  patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --quiet -d $(ECO_SRC) -i $(CURDIR)/$$patch
 	done
 
-bench-tropea_so_eco mutants-tropea_so_eco: eco-rtl
+bench-tropea_so_eco mutants-tropea_so_eco: eco-rtl eco-removed
 
 # Cells of the commit loop in both revisions, as gates before ABC and mapped
 # to the worst-case library. ABC restructures the whole loop on each run, so
@@ -411,19 +412,22 @@ signoff-scripts:
 # Sign-off in parts: side by side, each skipped once done
 # -----------------------------------------------------------------------------
 
-# `make signoff` builds both levels to GDS and runs every part below, as many
-# side by side as SIGNOFF_PARTS allows. Threads: each flow stage takes
-# FLOW_CORES, each sign-off run JOBS, the Verilator builds TRACE_JOBS and
-# the other scripts one. The partition's run and scripts go on while the top
-# builds. The top's scripts wait for the top's run, because that run alone
-# takes most of the machine's memory (runs/signoff_time.rst).
+# `make signoff` builds both levels and the ECO revision's top to GDS and
+# runs every part below, as many side by side as SIGNOFF_PARTS allows.
+# Threads: each flow stage takes FLOW_CORES, each sign-off run JOBS, the
+# Verilator builds TRACE_JOBS and the other scripts one. The partition's run
+# and scripts go on while the top builds. The top's scripts wait for the
+# top's run, and the ECO revision's run for both, because a sign-off run of
+# the top alone takes most of the machine's memory (runs/signoff_time.rst).
 #
-# A part is skipped when its inputs hash as at its last run that exited 0
-# (flow/scripts/signoff_part.sh), so a stopped `make signoff` loses at most
-# the stage or part in progress. A failed part runs again next time, or
-# keeps its failure with SIGNOFF_RERUN_FAILED=0. Times go to
-# build/signoff/parts/times.txt, with the flow stages', and a summary ends
-# the target, which fails when any part failed or could not run.
+# A part passes when it exits 0, and a sign-off run (--verdict) only when
+# it ends in SIGNOFF PASS. A part is skipped when its inputs hash as at its
+# last pass (flow/scripts/signoff_part.sh), so a stopped `make signoff` loses
+# at most the stage or part in progress. A part that failed or stayed open
+# runs again next time, or keeps its result with SIGNOFF_RERUN_FAILED=0.
+# Times go to build/signoff/parts/times.txt, with the flow stages', and a
+# summary ends the target, which lists open levels as open and fails when
+# any part did not pass.
 SIGNOFF_PARTS        ?= 3
 SIGNOFF_RERUN_FAILED ?= 1
 SIGNOFF_STATE         = build/signoff/parts
@@ -454,7 +458,7 @@ level_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/layout.mk flow/$(1)/ba
 XPROP_SOURCES = tests/xprop/reset_xprop.py tests/scan/netlist.py sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv
 SCAN_SOURCES  = tests/scan/scan_shift.py tests/scan/netlist.py tests/scan/write_netlist.tcl
 
-SIGNOFF_PART_NAMES = signoff-so_cluster signoff-tropea_so flat-timing \
+SIGNOFF_PART_NAMES = signoff-so_cluster signoff-tropea_so signoff-tropea_so_eco flat-timing \
   clock-so_cluster clock-tropea_so floorplan-so_cluster floorplan-tropea_so floorplan-cases \
   xprop-rtl xprop-so_cluster xprop-tropea_so checks-cases trace-cases \
   scan-so_cluster scan-tropea_so trace-base trace-eco
@@ -468,15 +472,32 @@ signoff-summary:
 
 # Sign-off runs
 part-signoff-so_cluster: $(call level_built,so_cluster) cluster-views
-	@$(PART) signoff-so_cluster -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	@$(PART) signoff-so_cluster --verdict -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
 	  $(call level_built,so_cluster) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) $(call level_sources,so_cluster) -- \
 	  $(SIGNOFF) run signoff/so_cluster.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/so_cluster
 
 part-signoff-tropea_so: $(call level_built,tropea_so) part-signoff-so_cluster
-	@$(PART) signoff-tropea_so -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	@$(PART) signoff-tropea_so --verdict -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
 	  $(call level_built,tropea_so) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) build/signoff/so_cluster/report.json \
 	  $(call level_sources,tropea_so) -- \
 	  $(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so
+
+# The ECO revision's run reads the ECO's final top, the routed base top that
+# [frozen] compares it with, and the except list written again from the
+# present patch. Its RTL is written by make eco-rtl from the frozen RTL and
+# the patches, which are hashed in its place.
+ECO_BUILT   = $(ECO_BUILD)/1_synth_top.v $(ECO_BUILD)/10_final.odb $(ECO_BUILD)/10_final.gds \
+  $(ECO_BUILD)/patch.txt build/tropea_so/10_final.odb
+ECO_SOURCES = signoff/tropea_so_eco.toml designs/tropea_so_eco.json $(ECO_PATCHES) \
+  $(filter-out signoff/tropea_so.toml designs/tropea_so.json,$(call level_sources,tropea_so)) \
+  $(shell find tests/cases/top_eco -type f | sort)
+
+part-signoff-tropea_so_eco: $(ECO_BUILT) part-signoff-so_cluster eco-rtl
+	@$(MAKE) --no-print-directory eco-removed
+	$(PART) signoff-tropea_so_eco --verdict -s "$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)" \
+	  $(ECO_BUILT) $(ECO_EXCEPT) $(CLUSTER_VIEWS) $(CLUSTER_HANDOFF) build/signoff/so_cluster/report.json \
+	  $(ECO_SOURCES) -- \
+	  $(SIGNOFF) run signoff/tropea_so_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so_eco
 
 FLAT_INPUTS = $(foreach level,so_cluster tropea_so,$(foreach file,layout/final.v parasitics/SS.spef parasitics/FF.spef,\
   build/signoff/$(level)/$(file))) flow/scripts/flat_timing.tcl $(call level_settings,tropea_so) $(CLUSTER_VIEWS)
@@ -507,8 +528,12 @@ part-scan-tropea_so: build/tropea_so/10_final.odb build/so_cluster/10_final.odb
 	  $(PYTHON) tests/scan/scan_shift.py --level tropea_so --netlist $< \
 	  --partition build/so_cluster/10_final.odb --out build/checks/scan/tropea_so
 
-# The top's scripts wait for the top's run, for memory.
-part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base part-trace-eco: | part-signoff-tropea_so
+# Order for memory. The ECO's run reads build/eco/src, which the ECO trace's
+# own make copies again, so it also waits for that trace.
+TOP_SCRIPT_PARTS = part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base part-trace-eco
+
+$(TOP_SCRIPT_PARTS): | part-signoff-tropea_so
+part-signoff-tropea_so_eco: | part-signoff-tropea_so $(TOP_SCRIPT_PARTS)
 
 # Four-state reset simulations and the checks' own cases
 part-xprop-rtl:
@@ -675,17 +700,28 @@ checks-ci: checks-cases xprop trace-cases
 # Cells that the ECO removes, and its new register, excepted from [frozen]
 # -----------------------------------------------------------------------------
 
+# The ECO's sign-off configuration includes this list. It is written again
+# from the present patch before each use and holds no cell while no patch
+# is built, so that the exception never names more than the patch changes.
+ECO_EXCEPT = $(ECO_BUILD)/frozen_except.toml
+
 .PHONY: eco-removed
-eco-removed: build/tropea_so_eco/patch.txt
+eco-removed:
+	mkdir -p $(ECO_BUILD)
+	patch=$(ECO_BUILD)/patch.txt
 	{
 	  echo "# ============================================================================="
-	  echo "# tropea_so_eco.removed.toml : ECO cells excepted from [frozen], generated"
+	  echo "# frozen_except.toml : ECO cells excepted from [frozen], generated"
 	  echo "# ============================================================================="
 	  echo
-	  echo "# Written by make eco-removed from build/tropea_so_eco/patch.txt: the new"
-	  echo "# register, which joins the clock tree, and every removed cell."
+	  echo "# Written by make eco-removed from $$patch:"
+	  echo "# the new register, which joins the clock tree, and every removed cell."
+	  test -f $$patch || echo "# No patch is built, so no cell is excepted."
 	  echo "[frozen]"
 	  echo "except = ["
-	  awk '$$1 == "cell" && $$4 == "register" {printf "  \"%s\",\n", $$2} $$1 == "remove" {printf "  \"%s\",\n", $$2}' $<
+	  if [ -f $$patch ]; then
+	    awk '$$1 == "cell" && $$4 == "register" {printf "  \"%s\",\n", $$2} $$1 == "remove" {printf "  \"%s\",\n", $$2}' $$patch
+	  fi
 	  echo "]"
-	} > signoff/tropea_so_eco.removed.toml
+	} > $(ECO_EXCEPT).new
+	if cmp -s $(ECO_EXCEPT).new $(ECO_EXCEPT); then rm $(ECO_EXCEPT).new; else mv $(ECO_EXCEPT).new $(ECO_EXCEPT); fi

@@ -15,9 +15,10 @@ stays frozen and make still rebuilds the base revision.
 ``designs/tropea_so_eco.json`` and ``signoff/tropea_so_eco.toml`` describe the
 patched copy to ``signoff`` with the top's limits (``make bench-tropea_so_eco``,
 ``make mutants-tropea_so_eco``). The reference model gives both revisions, the
-base revision by default. The physical ECO of the routed top is recorded in runs/eco_physical.rst,
-so the ECO's configuration has no database, ``[frozen]`` table or layout
-figure yet.
+base revision by default. The physical ECO of the routed top is recorded in
+runs/eco_physical.rst. The configuration's ``[frozen]`` table compares the
+ECO's final top with the routed base top, except for the cells that
+``make eco-removed`` lists from the present patch.
 
 The ECO revision's bench is the frozen bench with
 ``eco/20_tb_overflow.patch``, which adds ``+cases=`` to read a run from another
@@ -31,10 +32,14 @@ run's line and commit rates are both 100, and coverage is 99.9% of lines and
 99.6% of branches. Mutants (``--only mutants -j 2``) catch 29 of 30 and 17 of
 20 in control logic, with the base revision's four survivors and none in the
 commit loop. The three ECO cases fail on the base revision's RTL, which
-ignores the mode bit (364, 9 and 92 errors). ``make eco-size`` synthesises the commit loop in both revisions with
-Yosys: before ABC the change is four multiplexers, one OR gate and one
-flip-flop, against the customer's estimate of about 80 gates and two
-flip-flops (specification, section 11.7).
+ignores the mode bit (364, 9 and 92 errors). Continuous integration runs
+this bench, design and coverage (``make bench-tropea_so_eco``, part of
+``make bench``). With ``JOBS=3`` it took 59 s on this machine, against 49 s
+for the base top's (``make bench-tropea_so``). ``make eco-size``
+synthesises the commit loop in both revisions with Yosys: before ABC the
+change is four multiplexers, one OR gate and one flip-flop, against the
+customer's estimate of about 80 gates and two flip-flops (specification,
+section 11.7).
 
 Commit trace
 ============

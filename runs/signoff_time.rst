@@ -11,10 +11,13 @@ to GDS, the partition's `signoff` run, the top's, then the project's scripts
 in a loop. A stop anywhere lost every `signoff` run and script in progress
 or not yet reached, and a second call ran them all again. Each part is now
 run by flow/scripts/signoff_part.sh, which skips it when the hash of its
-inputs equals the stamp of its last run that exited 0, keeps its exit status
-and appends its time to build/signoff/parts/times.txt. The flow stages keep
-their own content hashes (the .inputs files), so a stop loses at most the
-stage or part in progress.
+inputs equals the stamp of its last pass, keeps its exit status, and for a
+`signoff` run its verdict, and appends its time to
+build/signoff/parts/times.txt. A part passes when it exits 0, and a
+`signoff` run only when its last line is SIGNOFF PASS, because the command
+exits 0 on SIGNOFF OPEN and PARTIAL as well. The flow stages keep their own
+content hashes (the .inputs files), so a stop loses at most the stage or
+part in progress.
 
 1 Parts and their order
 =======================
@@ -27,6 +30,9 @@ Part                   Waits for                         Threads
 ====================== ================================= ====================
 signoff-so_cluster     the partition's GDS and views     JOBS (4)
 signoff-tropea_so      the top's GDS, signoff-so_cluster JOBS (4)
+signoff-tropea_so_eco  the ECO's GDS and except list,    JOBS (4)
+                       signoff-so_cluster, the top's
+                       run and scripts (memory)
 flat-timing            both sign-off runs                1
 clock-, floorplan-,    the partition's routed database   1, FLOW_CORES for
 scan-so_cluster                                          OpenROAD
@@ -38,21 +44,26 @@ checks-cases,
 trace-cases
 clock-, floorplan-,    signoff-tropea_so (memory)        1, TRACE_JOBS (2)
 scan-tropea_so,                                          for Verilator
-trace-base
+trace-base, trace-eco
 ====================== ================================= ====================
 
 At most `SIGNOFF_PARTS` (3) run at once, beside the flow stages of the level
 being built, so the partition's run and scripts go on while the top builds.
-The top's scripts wait for the top's run: run top-13's record gives the
-command about 26 GB for itself and 10 GB for each OpenROAD session on the
-top's 442 MB database, and the top's scripts take 2 to 4 GB each.
+The top's scripts wait for the top's run, and the ECO revision's run for
+both: run top-13's record gives the command about 26 GB for itself and
+10 GB for each OpenROAD session on the top's 442 MB database, the top's
+scripts take 2 to 4 GB each, and the machine has 47 GB. The ECO's run also
+waits for trace-eco, whose own make copies build/eco/src again while the
+run would read it. Before the run, `make eco-removed` writes the ECO's
+`[frozen]` except list from the present patch, and the list is hashed with
+the run's inputs.
 
 2 Times
 =======
 
 The following table gives each part's time, from the records of the runs
 named and from the runs of this session (times.txt), with the machine
-shared by other work. A stamp is written only by a run that exited 0.
+shared by other work. A stamp is written only by a passed run.
 
 ======================== ========== ============ ============================
 Part                     Threads    Time         Run
@@ -93,13 +104,14 @@ trace-cases              1          3 s          this session
 ======================== ========== ============ ============================
 
 The longest chain is the partition's flow, the top's flow, the top's
-`signoff` run and the top's scripts: about 2 h, 4 h 30 min, 6 h 51 min and
-45 minutes, where the commit trace's Verilator build sets the last. The
-partition's run and scripts (about 30 minutes on 4 jobs) and the case
-checks now stand off that chain, and the top's `signoff` run no longer
-waits for the partition's scripts. A second call with nothing changed runs
-no part: each reports "inputs unchanged since its last complete run,
-skipped".
+`signoff` run, the top's scripts and the ECO revision's `signoff` run: about
+2 h, 4 h 30 min, 6 h 51 min, 45 minutes (the commit trace's Verilator build)
+and, not yet measured, about as long as the top's run, since it judges a
+layout of the same size. The partition's run and scripts (about 30 minutes
+on 4 jobs) and the case checks now stand off that chain, and the top's
+`signoff` run no longer waits for the partition's scripts. A second call
+with nothing changed runs no part that passed: each reports "inputs
+unchanged since its last passed run, skipped".
 
 3 Resumption, as run
 ====================
@@ -125,6 +137,27 @@ open as in run cluster-18) but was not stamped: flow/scripts/signoff_part.sh
 was edited while the run went on, and bash read the edited file. The script
 is now read whole before it runs.
 
+The verdict was tried on a stand-in for the command, outside the
+repository, that printed a check line and then one last line with a given
+exit status. The results are listed in the following table. The summary of
+these parts listed one OPEN and the rest FAILED, and exited 1. A stamp
+written before the verdict was judged did not match the part's hash, so
+the part ran again. Short runs of `signoff` itself that ended in SIGNOFF
+PARTIAL, FAIL and ERROR were recorded as FAILED with those verdicts.
+
+============================== ====== ==================================
+Last line of the output        Exit   Recorded as
+============================== ====== ==================================
+SIGNOFF PASS ...               0      passed, stamped
+SIGNOFF OPEN ...               0      OPEN
+SIGNOFF PARTIAL ...            0      FAILED 0, PARTIAL
+SIGNOFF FAIL ...               1      FAILED 1, FAIL
+SIGNOFF ERROR: ...             2      FAILED 2, ERROR
+SIGNOFF PASS ...               1      FAILED 1, PASS
+SIGNOFF PASSED maybe           0      FAILED 0, no verdict
+a check line, no verdict       0      FAILED 0, no verdict
+============================== ====== ==================================
+
 4 Not run
 =========
 
@@ -136,11 +169,16 @@ hours before the top's scripts. The top's `signoff` run and the top's clock,
 floorplan, scan and trace parts were not run as parts; flat timing, the
 floorplan check on the top and the commit trace were run on their own. The
 trials above used -o on the partition's databases so that make did not
-rebuild them.
+rebuild them. No routed ECO top exists, so the ECO revision's part was tried
+only with `make -n`, where it came after the top's run and scripts and
+reported its synthesised netlist missing.
 
 Weaknesses: the inputs of a `signoff` run are the files that the project
 knows it reads (configuration, limits, pending list, design description, RTL,
 benches, models, cases, constraints, specification, databases and views);
 runs/signoff.csv is left out, since a run with --record writes it. The
 command line is not hashed, so a change of JOBS alone reruns nothing. The
-commit trace builds Verilator again on each run of the part.
+commit trace builds Verilator again on each run of the part. The ECO
+revision's top gets its `signoff` run and the commit trace, but no part
+runs flat timing, the clock, floorplan and scan checks or the four-state
+reset simulation on it.
