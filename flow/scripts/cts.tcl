@@ -1246,8 +1246,8 @@ for {set round 0} {$round < 2} {incr round} {
 
 # A partition still early by more than CTS_DELAY_STEP gets delay buffers
 # ahead of its tap buffer, one a round
-set step $::env(CTS_DELAY_STEP)
 for {set round 0} {$trunk && $round < $::env(CTS_DELAY_CHAIN)} {incr round} {
+  set step $::env(CTS_DELAY_STEP)
   sta::worst_slack_cmd max
   set early 0
   foreach macro $macro_clocks {
