@@ -26,6 +26,7 @@ RECORD_LOAD = 0x1
 RECORD_CFG = 0x2
 RECORD_PRIMITIVE = 0x3
 RECORD_PHASE = 0x4
+RECORD_WINDOW = 0x5
 
 NORMAL = 0
 DRAIN = 1
@@ -42,6 +43,7 @@ CREDIT_BURSTS = 0x10   # credits come back only in one cycle window of three
 # load flags
 WRITE_DRAW = 0x1
 CHECK_RELEASE = 0x2
+CHECK_WINDOW = 0x4     # a beat of the draw waits behind the open window of an earlier draw of its number
 
 ADDRESS_STRIDE = 32
 ADDRESS_DRAW = 36
@@ -65,6 +67,7 @@ class DrawSet:
         self.draw = 0
         self.entries = [0] * layout.ENTRIES
         self.strides = [0] * layout.BUFFERS
+        self.window = None
 
 
 class Case:
@@ -95,11 +98,13 @@ class Case:
                                 reset_at=reset_at, mid_len=mid_len, flags=flags, items=[]))
 
     def load(self, draw, entries=None, strides=None, hold=0, hold_draw=None, write_draw=True,
-             check_release=False):
+             check_release=False, window=None, check_window=False):
         """Configuration of one draw set, issued once the set is free.
 
         entries is a list of 32 entries or a dict of index to entry, strides a
         list of four or a dict of buffer to stride; None writes nothing.
+        window is the draw's (first sequence number, count) as the top holds
+        it; None takes the span of the draw's primitives in this case.
         """
         draw &= 0xFFFF
         target = self.sets[draw & 1]
@@ -114,12 +119,15 @@ class Case:
             for buffer, stride in items:
                 writes.append((draw & 1, ADDRESS_STRIDE + buffer, stride & 0xFFC))
                 target.strides[buffer] = stride & 0xFFC
+        window = dict(window=window, seqs=[])
         if write_draw:
             target.valid = True
             target.draw = draw
-        flags = (WRITE_DRAW if write_draw else 0) | (CHECK_RELEASE if check_release else 0)
+            target.window = window
+        flags = ((WRITE_DRAW if write_draw else 0) | (CHECK_RELEASE if check_release else 0)
+                 | (CHECK_WINDOW if check_window else 0))
         self.phases[-1]["items"].append(("load", draw, writes, flags, hold,
-                                         draw if hold_draw is None else hold_draw & 0xFFFF))
+                                         draw if hold_draw is None else hold_draw & 0xFFFF, window))
 
     def primitive(self, draw, seq, attributes):
         draw &= 0xFFFF
@@ -134,6 +142,7 @@ class Case:
                 raise ValueError(f"{self.name}: entry reads attribute {attribute} of a "
                                  f"{min(attributes)}-attribute vertex")
         streams = words.primitive_streams(target.entries, target.strides, len(attributes))
+        target.window["seqs"].append(seq & 0xFFFF)
         self.phases[-1]["items"].append(("primitive", draw, seq & 0xFFFF, list(attributes), streams))
         self.primitives += 1
 
@@ -149,7 +158,8 @@ class Case:
             items = phase["items"]
             for i, item in enumerate(items):
                 if item[0] == "load":
-                    _, draw, writes, flags, hold, hold_draw = item
+                    _, draw, writes, flags, hold, hold_draw, window = item
+                    first, count = self.window_of(draw, window)
                     primitives_of_draw = 0
                     for later in items[i + 1:]:
                         if later[0] == "load" and later[1] == draw:
@@ -162,6 +172,7 @@ class Case:
                                 | primitives_of_draw << 22 | len(writes) << 16 | hold_draw)
                     for cfg_set, address, data in writes:
                         stimulus.append(RECORD_CFG << 60 | cfg_set << 48 | address << 40 | data)
+                    stimulus.append(RECORD_WINDOW << 60 | count << 16 | first)
                     loads += 1
                 else:
                     _, draw, seq, attributes, streams = item
@@ -185,6 +196,35 @@ class Case:
                 or len(self.phases) > PHASE_DEPTH or loads > LOAD_DEPTH):
             raise ValueError(f"{self.name}: case exceeds the bench's memories")
         return stimulus, golden
+
+    def window_of(self, draw, window):
+        """First sequence number and count of a draw's window, checked against its primitives.
+
+        The bench moves the window's start past each primitive as its last
+        word leaves, so the primitives must follow in sequence order.
+        """
+        seqs = window["seqs"]
+        if window["window"] is None:
+            if not seqs:
+                return 0, 0
+            first = seqs[0]
+            count = sum((b - a) & 0xFFFF for a, b in zip(seqs, seqs[1:])) + 1
+        else:
+            first, count = window["window"]
+            first &= 0xFFFF
+        if not 0 <= count < 1 << 44:
+            raise ValueError(f"{self.name}: window of draw {draw:#x} holds {count} numbers")
+        position = None
+        previous = first
+        for seq in seqs:
+            step = (seq - previous) & 0xFFFF
+            if position is not None and step == 0:
+                raise ValueError(f"{self.name}: primitive {seq:#x} of draw {draw:#x} repeats its number")
+            position = step if position is None else position + step
+            previous = seq
+            if position >= count:
+                raise ValueError(f"{self.name}: primitive {seq:#x} outside the window of draw {draw:#x}")
+        return first, count
 
     def write(self, directory):
         stimulus, golden = self.records()
@@ -391,16 +431,22 @@ def case_draw_tag():
         case.primitive(6, seq.next(), shape())
 
     # Every bit of the draw number: set n mod 2 holds n with one bit flipped.
+    # The decoy's window holds n's sequence numbers, so that only the draw
+    # number keeps n's beat waiting.
     case.phase(NORMAL, gap=0, credit_delay=1)
     for bit in range(1, 16):
         n = rng.randrange(0x10000)
         decoy = n ^ (1 << bit)
         t = simple_table(bit)
+        first = seq.next()
+        first_shape = [rng.randint(3, 5)]
+        second = seq.next()
+        second_shape = [rng.randint(3, 5), rng.randint(3, 5)]
         case.load(decoy, simple_table(bit + 7), strides_of(simple_table(bit + 7)), hold=12,
-                  hold_draw=n)
+                  hold_draw=n, window=(first, ((second - first) & 0xFFFF) + 1))
         case.load(n, t, strides_of(t), check_release=True)
-        case.primitive(n, seq.next(), [rng.randint(3, 5)])
-        case.primitive(n, seq.next(), [rng.randint(3, 5), rng.randint(3, 5)])
+        case.primitive(n, first, first_shape)
+        case.primitive(n, second, second_shape)
 
     # Set reuse: each set is rewritten as soon as its last draw has left.
     case.phase(NORMAL, gap=10, credit_delay=4, flags=SCRAMBLE | CFG_GAPS)
@@ -413,6 +459,41 @@ def case_draw_tag():
         for _ in range(rng.randint(3, 6)):
             vertices = rng.randint(1, 3)
             case.primitive(draw, seq.next(), vertex_attributes(rng, attributes, vertices, 2))
+
+    # Sequence windows. Set n mod 2 still holds an earlier draw of number n
+    # whose window excludes the later draw's first beat, which must wait
+    # until the later draw is loaded. The two draws' declarations differ, so
+    # a beat taken against the earlier draw shows in the words. The earlier
+    # draw ends with a primitive of many words, which keeps its window open
+    # while the later beat waits.
+    def window_pair(n, earlier, earlier_seqs, later, later_seqs):
+        early_table = full_table(0)
+        late_table = full_table(3)
+        case.load(n, early_table, tight_strides(early_table), window=earlier)
+        for index, number in enumerate(earlier_seqs):
+            case.primitive(n, number, [32] * (3 if index == len(earlier_seqs) - 1 else 1))
+        case.load(n, late_table, tight_strides(late_table), hold=8, hold_draw=n,
+                  check_release=True, check_window=True, window=later)
+        for number in later_seqs:
+            case.primitive(n, number, [32, 32])
+
+    # beat at the window's end, then one below its start
+    case.phase(NORMAL, gap=0, credit_delay=1)
+    window_pair(0x3A5C, (0x5000, 0x100), [0x5000, 0x5080, 0x50FF], (0x5100, 0x10), [0x5100, 0x5101])
+    window_pair(0xC5A3, (0x6000, 0x100), [0x6000], (0x5FFF, 1), [0x5FFF])
+
+    # windows across 65535, with beats at the end and below the start
+    case.phase(NORMAL, gap=0, credit_delay=1)
+    window_pair(0x7E11, (0xFFF0, 0x30), [0xFFF0, 0x0005], (0x0020, 0x10), [0x0020, 0x0021])
+    window_pair(0x7E10, (0xFFF0, 0x30), [0xFFF0, 0x001F], (0xFFEF, 1), [0xFFEF])
+
+    # More than 65,535 numbers left: the window holds every number, although
+    # its start and end are equal at first.
+    case.phase(NORMAL, gap=0, credit_delay=1)
+    t = full_table(1)
+    case.load(0x1BEE, t, tight_strides(t), window=(0x3000, 0x20000))
+    for number in (0x3000, 0x8000, 0xF000, 0x0100, 0x2FFF):
+        case.primitive(0x1BEE, number, [32, 32])
     return case
 
 

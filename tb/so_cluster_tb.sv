@@ -40,6 +40,7 @@ module so_cluster_tb;
   localparam logic [3:0] RECORD_CFG   = 4'h2;
   localparam logic [3:0] RECORD_PRIMITIVE  = 4'h3;
   localparam logic [3:0] RECORD_PHASE = 4'h4;
+  localparam logic [3:0] RECORD_WINDOW = 4'h5;
 
   localparam int NORMAL       = 0;
   localparam int DRAIN        = 1;
@@ -74,6 +75,10 @@ module so_cluster_tb;
   logic         cfg_set;
   logic [5:0]   cfg_addr;
   logic [15:0]  cfg_data;
+  logic [1:0][15:0] cfg_win_start;
+  logic [1:0][15:0] cfg_win_end;
+  logic [1:0]   cfg_win_wrap;
+  logic [1:0]   cfg_win_all;
   logic         out_valid;
   logic [511:0] out_data;
   logic [15:0]  out_strb;
@@ -100,6 +105,10 @@ module so_cluster_tb;
     .cfg_set       (cfg_set),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
+    .cfg_win_start (cfg_win_start),
+    .cfg_win_end   (cfg_win_end),
+    .cfg_win_wrap  (cfg_win_wrap),
+    .cfg_win_all   (cfg_win_all),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_strb      (out_strb),
@@ -147,9 +156,15 @@ module so_cluster_tb;
   int primitive_count;
   int primitive_record [0:PRIMITIVE_DEPTH-1];
   int primitive_golden [0:PRIMITIVE_DEPTH-1];
+  int primitive_load   [0:PRIMITIVE_DEPTH-1];
 
-  int load_count;
-  int load_record [0:LOAD_DEPTH-1];
+  // each load's draw window as the top holds it, and its primitives
+  int          load_count;
+  int          load_record       [0:LOAD_DEPTH-1];
+  logic [15:0] load_window_first [0:LOAD_DEPTH-1];
+  longint      load_window_count [0:LOAD_DEPTH-1];
+  int          load_primitives   [0:LOAD_DEPTH-1];
+  int          load_window_waits [0:LOAD_DEPTH-1];
 
   function automatic int primitive_vertices(int p);
     return int'(stimulus[primitive_record[p]][59:58]);
@@ -231,6 +246,15 @@ module so_cluster_tb;
   bit          set_valid   [0:1];
   logic [15:0] set_draw    [0:1];
   int          set_pending [0:1];
+  int          set_load    [0:1];
+
+  // Sequence window of each set's draw. The start moves past a primitive
+  // when its last word is taken, which lags the top's start of it, and the
+  // window closes when the last primitive of its load has left.
+  int          window_load       [0:1];
+  logic [15:0] window_start      [0:1];
+  longint      window_left       [0:1];
+  int          window_unreceived [0:1];
 
   // word checker
   int check_primitive;
@@ -249,7 +273,7 @@ module so_cluster_tb;
   int          gap_left;
   int          wait_loads_count;
   int          early_beats;
-  logic [15:0] early_draw;
+  int          early_load;
   bit          early_valid;
 
   // configuration driver
@@ -261,6 +285,8 @@ module so_cluster_tb;
   int          hold_count;
   int          draw_write_primitives;
   bit          draw_write_release;
+  bit          draw_write_window;
+  int          draw_write_load;
   bit          release_armed;
   logic [15:0] release_draw;
   int          release_deadline;
@@ -297,6 +323,12 @@ module so_cluster_tb;
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     return int'(random_state % limit);
+  endfunction
+
+  function automatic string window_text(int s);
+    if (window_load[s] < 0)
+      return "empty";
+    return $sformatf("from %h, %0d numbers", window_start[s], window_left[s]);
   endfunction
 
   task automatic finish_run();
@@ -347,6 +379,10 @@ module so_cluster_tb;
              set_valid[1], set_draw[1], set_pending[1]);
     $display("  load %0d of %0d (busy %0d), %0d words in flight, %0d credits queued",
              load_next, load_end, load_busy, outstanding, credit_queued);
+    for (int s = 0; s < 2; s++)
+      $display("  set %0d: load %0d, window of load %0d from %h, %0d numbers, %0d primitives left",
+               s, set_load[s], window_load[s], window_start[s], window_left[s],
+               window_unreceived[s]);
   endtask
 
   // ===========================================================================
@@ -358,6 +394,7 @@ module so_cluster_tb;
     int i;
     int g;
     int total;
+    int owner [0:1];
     logic [63:0] r;
 
     // unwritten words decode as bad records, so a missing file cannot pass
@@ -394,6 +431,12 @@ module so_cluster_tb;
         end
         if (r[63:60] == RECORD_END)
           break;
+
+        // a reset before the phase empties both sets
+        if (phase_count == 0 || r[39:32] != 0 || stimulus[phase_record[phase_count - 1]][31:16] != 0) begin
+          owner[0] = -1;
+          owner[1] = -1;
+        end
         phase_record[phase_count] = i;
         phase_first[phase_count] = primitive_count;
         phase_load_first[phase_count] = load_count;
@@ -401,9 +444,26 @@ module so_cluster_tb;
         i++;
       end else if (r[63:60] == RECORD_LOAD && phase_count > 0) begin
         load_record[load_count] = i;
-        load_count++;
         i += 1 + int'(r[21:16]);
+        if (stimulus[i][63:60] != RECORD_WINDOW) begin
+          fail($sformatf("%s.stimulus.hex: load at %0d has no window record", base, load_record[load_count]));
+          finish_run();
+        end
+        load_window_first[load_count] = stimulus[i][15:0];
+        load_window_count[load_count] = longint'(stimulus[i][59:16]);
+        load_primitives[load_count] = 0;
+        load_window_waits[load_count] = 0;
+        if (r[56])
+          owner[r[32]] = load_count;
+        load_count++;
+        i++;
       end else if (r[63:60] == RECORD_PRIMITIVE && phase_count > 0) begin
+        if (owner[r[16]] < 0 || stimulus[load_record[owner[r[16]]]][47:32] != r[31:16]) begin
+          fail($sformatf("%s.stimulus.hex: primitive at %0d has no load of its draw", base, i));
+          finish_run();
+        end
+        primitive_load[primitive_count] = owner[r[16]];
+        load_primitives[owner[r[16]]]++;
         primitive_record[primitive_count] = i;
         primitive_golden[primitive_count] = g;
         if (golden[g][63:62] != 2'b11 || golden[g][15:0] != r[15:0]
@@ -472,6 +532,8 @@ module so_cluster_tb;
       set_valid[s] = 1'b0;
       set_draw[s] = 16'h0;
       set_pending[s] = 0;
+      set_load[s] = -1;
+      window_load[s] = -1;
     end
     credit_head = 0;
     credit_queued = 0;
@@ -500,7 +562,9 @@ module so_cluster_tb;
 
   task automatic take_beat();
     logic [15:0] draw;
+    int load;
     draw = primitive_draw(beat_primitive);
+    load = primitive_load[beat_primitive];
     beat_taken = 1'b1;
     beat_total++;
     last_beat_edge = edge_count;
@@ -508,16 +572,21 @@ module so_cluster_tb;
 
     // The port registers its inputs, so a beat of a draw whose set is not
     // loaded can land before att_ready falls. Only the two beats that a
-    // registered-ready port can hold are allowed in.
-    if (!(set_valid[draw[0]] && set_draw[draw[0]] == draw)) begin
-      if (early_valid && early_draw == draw) begin
+    // registered-ready port can hold are allowed in. An earlier draw of the
+    // same number in the set does not count as loaded.
+    if (!(set_valid[draw[0]] && set_load[draw[0]] == load)) begin
+      if (early_valid && early_load == load) begin
         early_beats++;
       end else begin
         early_valid = 1'b1;
-        early_draw = draw;
+        early_load = load;
         early_beats = 1;
       end
-      if (early_beats > EARLY_BEATS && set_valid[draw[0]])
+      if (early_beats > EARLY_BEATS && set_valid[draw[0]] && set_draw[draw[0]] == draw)
+        fail($sformatf("beat %0d of draw %h (sequence %h) taken while set %0d holds an earlier draw of that number, window %s",
+                       early_beats, draw, primitive_seq(beat_primitive), draw[0],
+                       window_text(draw[0])));
+      else if (early_beats > EARLY_BEATS && set_valid[draw[0]])
         fail($sformatf("beat %0d of draw %h taken while set %0d holds draw %h", early_beats, draw,
                        draw[0], set_draw[draw[0]]));
       else if (early_beats > EARLY_BEATS)
@@ -530,9 +599,27 @@ module so_cluster_tb;
 
   task automatic finish_primitive();
     logic [15:0] draw;
+    logic [15:0] next_start;
+    longint step;
+    int s;
     draw = primitive_draw(check_primitive);
     if (set_valid[draw[0]] && set_draw[draw[0]] == draw && set_pending[draw[0]] > 0)
       set_pending[draw[0]]--;
+
+    // window start past the primitive
+    s = int'(draw[0]);
+    if (window_load[s] == primitive_load[check_primitive]) begin
+      next_start = primitive_seq(check_primitive) + 16'd1;
+      step = longint'(16'(next_start - window_start[s]));
+      if (step == 0 || step > window_left[s])
+        fail($sformatf("primitive %0d (sequence %h) lies outside its window %s", check_primitive,
+                       primitive_seq(check_primitive), window_text(s)));
+      window_start[s] = next_start;
+      window_left[s] -= step;
+      window_unreceived[s]--;
+      if (window_unreceived[s] <= 0 || window_left[s] <= 0)
+        window_load[s] = -1;
+    end
     primitives_checked++;
     check_primitive++;
     for (int b = 0; b < 4; b++)
@@ -589,6 +676,9 @@ module so_cluster_tb;
     if (!(set_valid[draw[0]] && set_draw[draw[0]] == draw))
       fail($sformatf("word of primitive %0d of draw %h before set %0d holds that draw", p, draw,
                      draw[0]));
+    else if (set_load[draw[0]] != primitive_load[p])
+      fail($sformatf("word of primitive %0d (draw %h, sequence %h) while set %0d holds an earlier draw of that number",
+                     p, draw, primitive_seq(p), draw[0]));
 
     // slots in buffer order
     lane = 0;
@@ -648,9 +738,24 @@ module so_cluster_tb;
   task automatic take_cfg();
     last_progress = edge_count;
     if (cfg_addr == ADDRESS_DRAW) begin
+      if (draw_write_window && load_window_waits[draw_write_load] == 0)
+        fail($sformatf("draw %h loaded, but none of its beats waited behind the open window of an earlier draw of that number",
+                       cfg_data));
+      else if (draw_write_window)
+        $display("draw %h loaded after %0d cycles of its beat refused behind the window of an earlier draw of that number",
+                 cfg_data, load_window_waits[draw_write_load]);
       set_valid[cfg_set] = 1'b1;
       set_draw[cfg_set] = cfg_data;
       set_pending[cfg_set] = draw_write_primitives;
+      set_load[cfg_set] = draw_write_load;
+
+      // the window opens after the draw number has been taken
+      window_load[cfg_set] = draw_write_load;
+      window_start[cfg_set] = load_window_first[draw_write_load];
+      window_left[cfg_set] = load_window_count[draw_write_load];
+      window_unreceived[cfg_set] = load_primitives[draw_write_load];
+      if (window_left[cfg_set] == 0)
+        window_load[cfg_set] = -1;
       if (draw_write_release && beat_on && beat_primitive < beat_end
           && primitive_draw(beat_primitive) == cfg_data) begin
         release_armed = 1'b1;
@@ -686,6 +791,8 @@ module so_cluster_tb;
         fail("att_ready unknown");
       if (seen_out_valid !== 1'b0 && seen_out_valid !== 1'b1)
         fail("out_valid unknown");
+      if (att_valid && seen_att_ready === 1'b0)
+        note_window_wait();
       if (att_valid && seen_att_ready === 1'b1)
         take_beat();
       if (seen_out_valid === 1'b1)
@@ -715,6 +822,25 @@ module so_cluster_tb;
       low_required = 1'b0;
       ready_required = 1'b1;
       last_progress = edge_count;
+    end
+  endtask
+
+  // A beat refused while its set holds an earlier draw of the same number
+  // whose window is still open.
+  task automatic note_window_wait();
+    logic [15:0] draw;
+    int s;
+    if (!beat_on || beat_primitive >= beat_end)
+      return;
+    draw = primitive_draw(beat_primitive);
+    s = int'(draw[0]);
+    if (set_valid[s] && set_draw[s] == draw && set_load[s] >= 0
+        && set_load[s] != primitive_load[beat_primitive] && window_load[s] == set_load[s]) begin
+      if (load_window_waits[primitive_load[beat_primitive]] == 0)
+        $display("beat of draw %h (sequence %h) refused while set %0d holds an earlier draw of that number, window start %h end %h wrap %b all %b",
+                 draw, primitive_seq(beat_primitive), s, cfg_win_start[s], cfg_win_end[s],
+                 cfg_win_wrap[s], cfg_win_all[s]);
+      load_window_waits[primitive_load[beat_primitive]]++;
     end
   endtask
 
@@ -850,6 +976,8 @@ module so_cluster_tb;
         cfg_data = r[47:32];
         draw_write_primitives = int'(r[31:22]);
         draw_write_release = r[57];
+        draw_write_window = r[58];
+        draw_write_load = load_next;
       end
       load_busy = 1'b0;
       load_next++;
@@ -870,6 +998,26 @@ module so_cluster_tb;
     end
   endtask
 
+  // Encoded as the top's reorder store gives it: the end modulo 2^16, wrap
+  // on a carry out of start plus count, all from 65,536 numbers on.
+  task automatic drive_window();
+    logic [16:0] stop;
+    for (int s = 0; s < 2; s++) begin
+      if (window_load[s] < 0) begin
+        cfg_win_start[s] = 16'h0;
+        cfg_win_end[s] = 16'h0;
+        cfg_win_wrap[s] = 1'b0;
+        cfg_win_all[s] = 1'b0;
+      end else begin
+        stop = {1'b0, window_start[s]} + {1'b0, 16'(window_left[s])};
+        cfg_win_start[s] = window_start[s];
+        cfg_win_end[s] = stop[15:0];
+        cfg_win_wrap[s] = stop[16];
+        cfg_win_all[s] = window_left[s] >= 65536;
+      end
+    end
+  endtask
+
   task automatic drive();
     bit released;
     bit reset_held;
@@ -879,6 +1027,7 @@ module so_cluster_tb;
     drive_beats();
     drive_cfg(released);
     drive_credit(reset_held);
+    drive_window();
   endtask
 
   task automatic cycle();
@@ -1047,6 +1196,10 @@ module so_cluster_tb;
     cfg_set = 1'b0;
     cfg_addr = 6'h0;
     cfg_data = 16'h0;
+    cfg_win_start = '0;
+    cfg_win_end = '0;
+    cfg_win_wrap = '0;
+    cfg_win_all = '0;
     out_credit = 1'b0;
 
     error_count = 0;
@@ -1077,6 +1230,8 @@ module so_cluster_tb;
     hold_count = 0;
     draw_write_primitives = 0;
     draw_write_release = 1'b0;
+    draw_write_window = 1'b0;
+    draw_write_load = 0;
     release_armed = 1'b0;
     credits_enabled = 1'b1;
     credit_head = 0;
@@ -1101,7 +1256,15 @@ module so_cluster_tb;
       set_valid[s] = 1'b0;
       set_draw[s] = 16'h0;
       set_pending[s] = 0;
+      set_load[s] = -1;
+      window_load[s] = -1;
+      window_start[s] = 16'h0;
+      window_left[s] = 0;
+      window_unreceived[s] = 0;
     end
+    early_valid = 1'b0;
+    early_beats = 0;
+    early_load = -1;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
