@@ -609,6 +609,17 @@ def case_layout():
             vertices = rng.randint(1, 3)
             case.primitive(draw, seq.next(), vertex_attributes(rng, attributes, vertices))
         draw += 1
+
+    # A stream to one buffer fills whole words from its first word on. The
+    # other buffers keep their entries but have stride 0.
+    case.phase(NORMAL, gap=0, credit_delay=2)
+    for buffer in range(layout.BUFFERS):
+        t = table(*[(b, b, 0, 4, 0) for b in range(layout.BUFFERS)])
+        for stride in (24, 100):
+            case.load(draw, t, [stride if b == buffer else 0 for b in range(layout.BUFFERS)])
+            for vertices in (1, 2, 3):
+                case.primitive(draw, seq.next(), [4] * vertices)
+            draw += 1
     return case
 
 

@@ -729,6 +729,20 @@ module so_cluster_tb;
         if (word_position[b] != golden_count(p, b))
           fail($sformatf("primitive %0d buffer %0d: last word after %0d of %0d dwords", p, b,
                          word_position[b], golden_count(p, b)));
+
+      // Runs that fit one word travel as one, and a stream to one buffer
+      // fills whole words. Elsewhere the split is free.
+      used = 0;
+      count = 0;
+      for (int b = 0; b < 4; b++) begin
+        total = golden_count(p, b);
+        used += (total + LANES - 1) / LANES;
+        count += total > 0;
+      end
+      if ((used <= WORD_SLOTS || count == 1) && words_in_primitive != (used + WORD_SLOTS - 1) / WORD_SLOTS
+          && !(used == 0 && words_in_primitive == 1))
+        fail($sformatf("primitive %0d: %0d words for %0d slots in %0d buffers", p, words_in_primitive,
+                       used, count));
       finish_primitive();
     end else if (seen_out_last !== 1'b0) begin
       fail("out_last unknown");
