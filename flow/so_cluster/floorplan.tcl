@@ -152,21 +152,25 @@ place_edge_pins north $att_left $att_right [ports_matching {
   att_valid att_ready att_last_attr att_last_vtx att_draw* att_seq* att_data*
 }]
 
-# Configuration, reset and scan come from the top's west zone, and the
-# draw sets' sequence windows from the reorder store in the spine, none of
-# them within a cycle's reach of a register, so they share the west end of
-# the south edge. The clock pin is in the middle.
+# Configuration, reset and scan come from the top's west zone, so they stand
+# at the west end of the south edge. The clock pin is in the middle.
 place_edge_pins south 2.0 24.0 [ports_matching {
-  cfg_valid cfg_set cfg_addr* cfg_data* cfg_win_* rst_n scan_en scan_in* scan_out*
+  cfg_valid cfg_set cfg_addr* cfg_data* rst_n scan_en scan_in* scan_out*
 }]
 set middle [expr {$die_width / 2.0}]
 place_edge_pins south [expr {$middle - 0.5}] [expr {$middle + 0.5}] clk
+
+# The draw sets' sequence windows come from the reorder store in the spine
+# and end in the intake below the bank gap, so they stand just west of the
+# clock pin. At the west end their 68 wires along the band overflowed the
+# global route by 112 on M2 and M4 in the band under the gap.
+place_edge_pins south [expr {$middle - 9.0}] [expr {$middle - 1.0}] [ports_matching {cfg_win_*}]
 
 # Output words go south to the top's reorder queue in dword order, the low
 # half over its low SRAM and the high half with the sideband over its high
 # SRAM.
 set word [ports_matching {out_data*}]
-place_edge_pins south 26.0 [expr {$middle - 1.0}] [lrange $word 0 255]
+place_edge_pins south 26.0 [expr {$middle - 10.0}] [lrange $word 0 255]
 place_edge_pins south [expr {$middle + 1.0}] [expr {$die_width - 2.0}] [concat \
   [lrange $word 256 end] \
   [ports_matching {out_strb* out_count* out_seq* out_nvert* out_last out_valid out_credit}]]
