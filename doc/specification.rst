@@ -687,9 +687,10 @@ adds up as 4 x 16.72 + 2 x 45 + 12 = 169 um.
 Below the banks a band of 131 - 84 = 47 um across the full width holds the
 intake, the crossbar, the packers and the output stage. The ``out_``,
 ``cfg_``, clock, reset and scan pins stand on the south edge. The ``cfg_``
-pins (``cfg_win_`` included), reset and scan pins are placed at its west end,
-from x 2 to 24 um. The banks block
-M1 to M4, and the global router takes M5 over a bank as blocked too, so
+pins, reset and scan pins are placed at its west end, from x 2 to 24 um. The
+``cfg_win_`` pins stand from 9 to 1 um west of the clock pin in the middle,
+under the intake, and the low half of ``out_data`` from x 26 um to 10 um west
+of the middle. The banks block M1 to M4, and the global router takes M5 over a bank as blocked too, so
 nothing crosses a bank. The 164 ``att_`` pins therefore stand on the north
 edge over the 12 um gap between B1 and B2 (229 M5 tracks) and drop through it
 to the intake.
