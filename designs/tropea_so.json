@@ -63,7 +63,7 @@
       "+test=barriers",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=idle_flush,idle_counter,idle_reset,reset_valid,draw_reuse,reuse_random1,reuse_random2,reuse_random3,reuse_random4,reuse_random5,reuse_random6"
+      "+test=idle_flush,idle_counter,idle_reset,reset_valid,draw_reuse,reuse_random1,reuse_random2,reuse_random3,reuse_random4,reuse_random5,reuse_random6,sequence_wrap"
     ]
   },
   "spec": "doc/specification.rst",

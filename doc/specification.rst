@@ -1239,6 +1239,11 @@ Run                Content
                    number is still in flight on a slow cluster
 ``reuse_random1``  random draws on clusters at different rates, about 3% of
 to ``6``           them using a recent number of the same parity again
+``sequence_wrap``  draws of each parity whose sequence numbers run past 65535
+                   to 0 on all four clusters, beats taken against the wrapped
+                   window of the current draw and of the next one, and a
+                   draw that ends at 65535, each part behind a reset of the
+                   block alone
 ``independent``    ECO revision only: sustained workload in independent mode
                    with line and commit rates, then in each mode one buffer
                    overflowing, all four overflowing, overflow at a draw's
@@ -1248,15 +1253,15 @@ to ``6``           them using a recent number of the same parity again
                    mode to base
 ================== ==============================================================
 
-The cases from ``idle_flush`` to ``reuse_random6`` run in turn as one run of
+The cases from ``idle_flush`` to ``sequence_wrap`` run in turn as one run of
 the base revision's bench, because sign-off takes at most twelve runs of a
-bench. ``make bench-ports`` runs them alone, one run for each port rule. The
-ECO revision's bench runs every other run of the table. Its ``overflow`` and
-``random`` runs contain mode packets that set the independent overflow bit,
-so they are checked against the ECO revision's model. The other runs give the
-same results in both revisions. The ``independent`` run prints the line and
-commit rates of section 12.3 for the independent mode, and each must be at
-least 95 there too.
+bench. ``make bench-ports`` runs those up to ``reuse_random6`` alone, one run
+for each port rule. The ECO revision's bench runs every other run of the
+table. Its ``overflow`` and ``random`` runs contain mode packets that set the
+independent overflow bit, so they are checked against the ECO revision's
+model. The other runs give the same results in both revisions. The
+``independent`` run prints the line and commit rates of section 12.3 for the
+independent mode, and each must be at least 95 there too.
 
 The partition's runs are listed in the table below.
 

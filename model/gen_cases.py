@@ -914,6 +914,82 @@ def reuse_random(seed):
 REUSE_SEEDS = range(1, 7)
 
 
+# =============================================================================
+# sequence_wrap
+# =============================================================================
+def wrap_phase(case, rng, regions, draws, held):
+    # Draws are (number, first sequence number, count). Buffer 0 takes
+    # attribute 0 of every vertex whole, the others a tail of it that changes
+    # from draw to draw.
+    bases = [regions.take(0x1000) for _ in range(4)]
+    for b in range(4):
+        case.setup(b, 1, bases[b], 0x1000)
+    placed = []
+    for n, (number, first, count) in enumerate(draws):
+        entries = [entry(0, 0)] + [entry(b, 0, (b + n) % 4, 4 - (b + n) % 4) for b in range(1, 4)]
+        case.declare(number, entries, tight_strides(entries))
+        primitives = [(rng.randrange(1, 4), 2, i % 4) for i in range(count)]
+
+        # the last primitive of the first draw comes late, on its own cluster
+        if n == 0:
+            primitives = [(v, a, (c + 1) % 4 if c == held else c) for v, a, c in primitives[:-1]]
+            primitives.append((2, 2, held))
+            case.wait(held, 300)
+        indices = list(case.index)
+        case.draw(number, first, primitives)
+        for vertices, _, cluster in primitives:
+            placed.append((cluster, indices[cluster], vertices))
+            indices[cluster] += 1
+    return bases[0], placed
+
+
+def check_buffer0(case, base, placed):
+    # buffer 0 holds attribute 0 of every vertex in draw order
+    image = case.evaluate().image.bytes
+    address = base
+    for cluster, index, vertices in placed:
+        for vertex in range(vertices):
+            for component in range(4):
+                value = sum(image[address + i] << (8 * i) for i in range(4))
+                assert value == dword_value(case.salt, cluster, index, vertex, 0, component)
+                address += 4
+
+
+def sequence_wrap():
+    case = Case("sequence_wrap", salt=5)
+    rng = random.Random(24)
+    regions = Regions(rng)
+    counters = Counters()
+    checks = []
+
+    # An even draw runs from 0xFFD8 past 65535 to 0x0007 on all four
+    # clusters. It follows an odd draw whose last primitive is held back, so
+    # its first beats meet its wrapped window before it is current. Every
+    # phase uses the same sequence numbers again, which is legal only because
+    # the block is reset behind the phase's last packet, once all of its
+    # primitives have been decided.
+    checks.append(wrap_phase(case, rng, regions, [(0x0041, 0xFFC0, 24), (0x0042, 0xFFD8, 48)], 3))
+    case.counter_write(counters.next())
+    case.new_phase(TRIGGER_RESET_ON_IDLE)
+
+    # the same for an odd draw, 0xFFC8 to 0x0007
+    checks.append(wrap_phase(case, rng, regions, [(0x0050, 0xFFB0, 24), (0x0051, 0xFFC8, 64)], 0))
+    case.counter_write(counters.next())
+    case.new_phase(TRIGGER_RESET_ON_IDLE)
+
+    # an odd draw that ends at 65535 exactly, so its window ends at 0
+    checks.append(wrap_phase(case, rng, regions,
+                             [(0x0060, 0xFFD0, 16), (0x0061, 0xFFE0, 32), (0x0062, 0x0000, 16)], 2))
+    case.flush()
+    case.counter_write(counters.next())
+
+    for base, placed in checks:
+        check_buffer0(case, base, placed)
+    case.policy.update(RANDOM_POLICY)
+    case.watchdog = 20000
+    return case
+
+
 CASES = {
     "workload": workload,
     "single_buffer": single_buffer,
@@ -931,6 +1007,7 @@ CASES = {
     "idle_reset": idle_reset,
     "reset_valid": reset_valid,
     "draw_reuse": draw_reuse,
+    "sequence_wrap": sequence_wrap,
 }
 CASES.update({f"reuse_random{seed}": (lambda seed=seed: reuse_random(seed)) for seed in REUSE_SEEDS})
 
