@@ -61,10 +61,10 @@
       "+test=long_draw",
       "+test=layout",
       "+test=one_attribute",
-      "+test=barriers",
-      "+test=reset",
+      "+test=barriers,reset",
       "+test=random +seed=1 +cases=top_eco",
-      "+test=independent +cases=top_eco"
+      "+test=independent +cases=top_eco",
+      "+test=idle_flush,idle_counter,idle_reset,reset_valid,draw_reuse,reuse_random1,reuse_random2,reuse_random3,reuse_random4,reuse_random5,reuse_random6,sequence_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1254,10 +1254,10 @@ to ``6``           them using a recent number of the same parity again
 ================== ==============================================================
 
 The cases from ``idle_flush`` to ``sequence_wrap`` run in turn as one run of
-the base revision's bench, because sign-off takes at most twelve runs of a
-bench. ``make bench-ports`` runs those up to ``reuse_random6`` alone, one run
-for each port rule. The ECO revision's bench runs every other run of the
-table. Its ``overflow`` and ``random`` runs contain mode packets that set the
+each revision's bench, because sign-off takes at most twelve runs of a
+bench, and the ECO revision's bench runs ``barriers`` and ``reset`` as one
+run too. ``make bench-ports`` runs the cases up to ``reuse_random6`` alone,
+one run for each port rule. The ECO revision's ``overflow`` and ``random`` runs contain mode packets that set the
 independent overflow bit, so they are checked against the ECO revision's
 model. The other runs give the same results in both revisions. The
 ``independent`` run prints the line and commit rates of section 12.3 for the
