@@ -309,8 +309,13 @@ foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 10
                -endpoint_path_count 1 -slack_max $setup_margin] {
   lappend endpoints [get_full_name [$end pin]]
 }
+# An endpoint can be an output port, whose path cells are changed the same
+# way.
 foreach name $endpoints {
-  set pin [get_pins $name]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports $name]
+  }
   set start [setup_slack $pin]
   set changes {}
   while {[set slack [setup_slack $pin]] < $setup_margin} {
