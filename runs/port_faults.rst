@@ -13,7 +13,8 @@ draw's declarations, and the AXI valids stayed high for three cycles of the
 port's reset. Each has a test in the top bench that failed on the RTL of
 commit 59ffb45 and passes on the mended RTL. The partition's ports changed
 with the second mend, so the partition was laid out again (runs cluster-25
-to cluster-27). The top has not been laid out with the mends yet.
+to cluster-27), and it misses setup by 28.1 ps on 22 endpoints of its
+declaration sequencer. The top has not been laid out with the mends yet.
 
 1 Tests before the mends
 ========================
@@ -88,7 +89,73 @@ terms change on purpose.
 4 Partition runs
 ================
 
-PARTITION_RUNS
+The partition was built from its synthesis on 8 threads. Run cluster-25
+stopped at the tree: ``cts.tcl`` read ``CTS_DELAY_STEP``, a setting of the
+top's designed trunk, before it tested for the trunk::
+
+    Error: cts.tcl, 1249 can't read "::env(CTS_DELAY_STEP)": no such variable
+
+No partition had been built since that loop was added, so every partition
+run from a clean checkout would have stopped there. The loop now reads the
+setting only on a trunk.
+
+Run cluster-26 had the 68 ``cfg_win_`` pins with the other ``cfg_`` pins at
+the west end of the south edge. Their wires run along the band to the
+intake under bank B2, and the global route overflowed there::
+
+    M2              475942        176536           37.09%             1 /  0 / 82
+    M4              497396        144915           29.13%             2 /  0 / 31
+    Error: global_route.tcl, 66 global route overflow 112 exceeds 50
+
+Run cluster-27 places them from 9 to 1 um west of the clock pin, under the
+intake, and the low half of ``out_data`` from x 26 um to 10 um west of the
+middle. The global route then ended with no overflow, with demand down
+from 176,536 to 169,234 on M2 and from 257,632 to 232,562 on M3. Its first
+repair round stopped on an output port among the setup endpoints
+(``out_data[237]``, STA-0511), because the exact round looked every
+endpoint up as a pin; the round now looks ports up as ports, and the stage
+was run again from the routed database. The flow's figures by stage are
+given in the following table (SS setup, FF hold, placement parasitics up
+to 7_cts, global route at 8_grt, extraction after).
+
+========= ========= ========== ======== ====== ======== =====================
+Stage     Setup     Total      Hold FF  Slew   Cells    Time
+========= ========= ========== ======== ====== ======== =====================
+5_gpl     -64.8 ps  -11.43 ns  -2.8 ps  2      31,853   205 s
+6_dpl     +0.8 ps   0          -2.5 ps  1      31,862   138 s
+7_cts     -14.2 ps  -19.0 ps   +2.9 ps  0      33,411   163 s
+8_grt     -40.1 ps  -722.1 ps  -0.7 ps  14     34,852   2,097 s
+9_drt     -58.5 ps  -1.01 ns   -0.8 ps  63     34,852   971 s
+10_final  -28.1 ps  -326.6 ps  -0.6 ps  0      34,857   2,597 s (9_eco), 60 s
+========= ========= ========== ======== ====== ======== =====================
+
+The three exact rounds took setup from -58.5 to -41.0, -33.9 and -28.1 ps
+and cleared the 63 slew misses, each round routed without a violation. The
+worst paths stay in the declaration sequencer, from one buffer's walker to
+another buffer's slot registers or to ``reserved_q``. On the worst of them
+about 280 ps of the path is wire buffers (``wire6323`` BUFx16f 79.1 ps,
+``place3673`` BUFx12f 99.3 ps), because the sequencer's cells lie from x 28
+to 146 um and from y 19 to 80 um (10th to 90th percentile), up into the
+pin channels. The new window logic is not on a failing path: the window
+registers meet setup by about +20 ps after the rounds' threshold swaps.
+Run cluster-24, with the same sequencer and the earlier pins, had closed at
++4.9 ps.
+
+The full ``signoff`` run of run cluster-27 (4 jobs, about 14 minutes,
+written to runs/signoff.csv with ``--record``) passes 26 checks, among them
+equivalence, LVS, DRC, IR drop, clocks, electrical, bench, coverage and
+mutants, and fails slack alone::
+
+    FAIL  slack        35 of 36 items passed, 179 s
+            fail setup/func/SS: -0.028081 ns (at least 0),
+            u_decl_seq/g_buffer[2].slot_q[2]$_DFFE_PP_/QN to
+            u_decl_seq/reserved_q$_SDFF_PN0_/D; 22 of 12634 endpoints miss,
+            by 0.3296 ns in all
+
+Hold is met by 3.2 ps at FF (+1.1 ps on run cluster-24), the clock skew is
+71.2 ps and the port registers lie within 37.0 ps of the mean arrival. The
+run ended SIGNOFF FAIL, because the miss was added to signoff/pending only
+after it.
 
 5 Not run
 =========

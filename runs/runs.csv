@@ -89,3 +89,6 @@ top-29,tropea_so,8_grt,-220.3,-69167.9,-6.3,0,,26486.6,49.3,top_commit_region.rs
 top-30,tropea_so,8_grt,-284.1,-18939.9,-16.6,0,,26524.4,49.3,top_grt_repair.rst
 top-31,tropea_so,8_grt,-54.6,-547.6,-17.0,0,,26318.5,49.2,top_grt_repair.rst
 top-33,tropea_so,8_grt,-47.2,-182.1,10.6,0,,26052.1,49.1,top_grt_repair.rst
+cluster-25,so_cluster,7_cts,,,,,,,,port_faults.rst
+cluster-26,so_cluster,8_grt,,,,112,,,,port_faults.rst
+cluster-27,so_cluster,10_final,-28.1,-326.6,-0.6,0,0,5173.9,49.2,port_faults.rst

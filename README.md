@@ -10,23 +10,24 @@ each primitive fits every enabled buffer, combines the data into 64-byte lines
 and writes them to L2 through a 512-bit AXI4 write master. A 512-bit position
 bus of the setup unit passes through the top in exactly two register stages.
 
-![so_cluster as signed off: four banks along the north edge, cell density in blue](runs/so_cluster_final.png)
+![so_cluster as routed: four banks along the north edge, cell density in blue](runs/so_cluster_final.png)
 
-The partition as signed off (run cluster-24): the four
+The partition as routed with the port mends (run cluster-27): the four
 `fakeram_256x128` banks along the north edge, the middle pair 12 um apart for
 the attribute wires, with the intake, crossbar and packers in the band below
 and the lower parts of the two pin channels. The top's routed layout
 (run top-13) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
 partitions along the north and south edges of the west part, the reorder
 SRAMs along the spine and the line-store pair in the east zone. The
-present top at its global route (run top-33) is in
+top at its global route before the port mends (run top-33) is in
 [runs/tropea_so_grt.png](runs/tropea_so_grt.png).
 
 ## Status
 
 The block is **not signed off**. The partition's latest full `signoff` run
-is SIGNOFF PASS (run cluster-24, exact repair rounds on run cluster-23's
-route). The top's only full run is SIGNOFF FAIL (run top-13, from
+(run cluster-27, with the port mends) passes every check but slack, which
+misses setup by 28.1 ps on 22 endpoints; the run before the mends (run
+cluster-24) was SIGNOFF PASS. The top's only full run is SIGNOFF FAIL (run top-13, from
 the frozen RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical
 and levels open and no figures recorded. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
@@ -58,21 +59,29 @@ changed only for a report, a review finding or a failing test:
   (runs/top_queue_meta.rst);
 - the AXI master's ready inputs taken off its 562-bit line multiplexer,
   which they reached through six buffer levels in run top-29 (-85.6 ps);
-  the master is proved equal at its ports by `make equiv-axi-wr`
-  (runs/top_axi_out.rst).
+  the master is proved equal at its ports by `make equiv-axi-wr`, on the
+  tree of the commit that proved it (runs/top_axi_out.rst);
+- three port faults, each with a test in the top bench that failed before
+  its mend (runs/port_faults.rst): `axi_idle` now stays low from the last
+  word of a flush or counter write until its lines are answered; each
+  partition takes a primitive's first beat only inside its draw's window
+  of sequence numbers that the reorder store has not started (new `cfg_win_`
+  ports), so a reused draw number no longer meets an older draw's
+  declarations; and `axi_awvalid` and `axi_wvalid` fall just after the
+  first edge that samples `rst_n` low.
 
 The top's tree is now designed from the floorplan in place of the tree
 builder's (runs/top_clock_trunk.rst), and the scan chains of both levels are
 ordered by clock leaf after the tree (runs/cluster_scan_order.rst,
 runs/top_commit_region.rst). No top has been routed with the present RTL,
-tree and grid.
+tree and grid, and no top has been laid out since the port mends.
 
 Two revisions are built from this repository. The base revision ignores
 the independent overflow bit of the mode packet. The ECO revision adds the
 independent overflow mode (Tropea-SO specification, section 11) as patches
 in `eco/`, which `make eco-rtl` applies to a copy of the frozen sources, so
 that make still rebuilds the base. Its bench passes all 12 runs on the
-patched RTL, and its physical ECO is a scripted stage on the base top's
+patched RTL, the port cases among them, and its physical ECO is a scripted stage on the base top's
 routed database (runs/eco_physical.rst).
 
 Chip integration and the hand-off views of both revisions (`make handoff`) are described in doc/integration.rst.
@@ -85,20 +94,20 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition +0.5 ps routed (`signoff`); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); with the present RTL -47.2 ps at the global route after repair on its parasitics (0.18 ns in all, commit loop; flow's estimate) | cluster-24 (117edae), top-13 (4daa2fc), top-33 |
-| Hold at SS and FF, 8 ps | met | partition +1.1 ps at FF (`signoff`); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`); with the present RTL met at the global route, +10.6 ps at FF (flow's estimate) | cluster-24, top-13, top-33 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); before the port mends -47.2 ps at the global route after repair on its parasitics (0.18 ns in all, commit loop; flow's estimate) | cluster-27, cluster-24 (117edae), top-13 (4daa2fc), top-33 |
+| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`); before the port mends met at the global route, +10.6 ps at FF (flow's estimate) | cluster-27, cluster-24, top-13, top-33 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
 | Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 7 pins over 60 ps with the designed trunk, worst 89.8 ps on an SRAM (project's clock check, placement estimate) | cluster-21, top-13, top-trunk-4 |
-| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 44.6 ps at SS (34.9 at TT, 36.0 at FF), arrivals 495 to 540 ps with the designed trunk on the present RTL's placement; 410.1 ps and 639 to 1,050 ps with the tree builder on the same placement (project's clock check, placement estimate) | top-trunk-3 (2086727), top-23 |
+| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 44.6 ps at SS (34.9 at TT, 36.0 at FF), arrivals 495 to 540 ps with the designed trunk on the placement of the RTL before the port mends; 410.1 ps and 639 to 1,050 ps with the tree builder on the same placement (project's clock check, placement estimate) | top-trunk-3 (2086727), top-23 |
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes); top routed on M1-M7 with 9,407 router violations after three bounded rounds (global route overflow 657) | cluster-17, top-13 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes, run cluster-27); top routed on M1-M7 with 9,407 router violations after three bounded rounds (global route overflow 657) | cluster-17, top-13 |
 | SLVT share | at most 28% of cells | partition 2.2%, top 1.2% (1,686 of 138,021 cells) | cluster-18, top-13 |
 | Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 3.25% on VDD and 3.39% on VSS at partition 1's supply pins (`signoff` ir); with the new grid 1.76% and 1.71% at worst by the flow's analysis calibrated to `signoff` on the same layout (all estimates on typical-only SRAM views) | cluster-17, top-13, grid d9073ce |
-| Partition cells | 31,000 after the first synthesis, limit 50,000 | 31,188 at synthesis, 35,728 routed (`LANES` 4) | cluster-17 |
+| Partition cells | 31,000 after the first synthesis, limit 50,000 | 31,636 at synthesis, 34,857 routed (`LANES` 4) | cluster-27 |
 | Top cells | 110,000 after the first synthesis, limit 220,000 | 119,529 at synthesis (`signoff` size passes), 138,021 routed, 110,930 by `signoff` without buffers and ties; 138,507 placed with the new RTL | top-13, top-21 (cc4e13d) |
 | Line rate (`bench_line_rate_pct`) | at least 95 | 100 | top bench, workload |
 | Commit rate (`bench_commit_rate_pct`) | at least 95 | 100 | top bench, workload |
@@ -121,26 +130,42 @@ script judges it.
 
 - Top timing at the global route: with a timing-driven, resistance-aware
   first route, repair on its parasitics and an incremental second route,
-  run top-33 (the present RTL and flow) ends without overflow at -47.2 ps
+  run top-33 (the flow of now, the RTL before the port mends) ends without
+  overflow at -47.2 ps
   of setup (0.18 ns in all, in the commit loop, whose registers' clocks
   arrive up to 82 ps apart on these parasitics), hold met at every corner
   (+10.6 ps at FF) and 27 slew misses (runs/top_grt_repair.rst). Run
   top-29 had read -220.3 ps and -69.2 ns. The scan inputs are false in
   functional mode, proved in the constraints. No top has been
-  detailed-routed with the present RTL, tree and grid.
+  detailed-routed with the present tree and grid.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
   the input port window at FF or the SRAM leads (runs/top_clock_trunk.rst).
 - Top hold, slew, IR drop, routing, DRC and LVS on a layout with the present
-  RTL, tree and grid: not yet built past the global route.
-- Partition: signed off on run cluster-24 with 0.5 ps of setup and 1.1 ps
-  of hold to spare, less than the 4 to 6 ps that flat timing takes from a
-  block; its tree leaves up to 83 ps between branches
+  tree and grid: not yet built past the global route.
+- Partition setup: with the port mends (run cluster-27) `signoff` reads
+  -28.1 ps at SS on 22 endpoints between the declaration sequencer's
+  buffers, whose cells now spread from x 28 to 146 um and into the pin
+  channels, with about 280 ps of wire buffers on the worst path; hold is met
+  by 3.2 ps at FF and every other check passes (runs/port_faults.rst).
+  Before the mends run cluster-24 was signed off with 0.5 ps of setup and
+  1.1 ps of hold to spare, less than the 4 to 6 ps that flat timing takes
+  from a block; its tree left up to 83 ps between branches
   (runs/cluster_closure.rst). The SRAM clock lead of 30 to 50 ps cannot
   hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
+- Top layout since the port mends: no top has been placed with the mended
+  RTL, so the new paths (`rst_n` from the west
+  edge to the AXI valid registers at the east edge, the command port to the
+  decoder's flag and on to `axi_idle`, and the windows from the reorder
+  store to the four partitions with no register on the top's side) are not
+  yet timed in a layout (runs/port_faults.rst).
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
   synthesised base (run eco-2); it has not been applied to a routed top.
+  The ECO stage now finds the leaves of the free-running tree by what they
+  drive, since the designed trunk names them `clock_leaf_<i>` and the stage
+  had kept only the tree builder's names; the selection was tried on a small
+  synthetic database only, not yet on a top built by the present flow.
   The ECO revision's `signoff` run, a part of `make signoff`, has not been
   made. `make handoff` writes the views of both revisions and has not been
   run.
