@@ -152,7 +152,12 @@ mutants, and fails slack alone::
             u_decl_seq/reserved_q$_SDFF_PN0_/D; 22 of 12634 endpoints miss,
             by 0.3296 ns in all
 
-Hold is met by 3.2 ps at FF (+1.1 ps on run cluster-24), the clock skew is
+The worst path, to ``reserved_q``, is launched at 332.5 ps and captured at
+255.3 ps, 77.2 ps of skew against it between two branches of the tree
+(``clkbuf_5_14__f_clk_regs`` with 11 loads at 72.0 ps against
+``clkbuf_5_25__f_clk_regs`` with 6 at 34.7 ps). The next four, from a
+walker's entry to the slot registers, miss by 25.8 to 27.4 ps with 12 to
+14 ps of skew, so they are long by logic and wire. Hold is met by 3.2 ps at FF (+1.1 ps on run cluster-24), the clock skew is
 71.2 ps and the port registers lie within 37.0 ps of the mean arrival. The
 run ended SIGNOFF FAIL, because the miss was added to signoff/pending only
 after it.
