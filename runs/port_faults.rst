@@ -162,12 +162,37 @@ walker's entry to the slot registers, miss by 25.8 to 27.4 ps with 12 to
 run ended SIGNOFF FAIL, because the miss was added to signoff/pending only
 after it.
 
-5 Not run
+5 Top placement
+===============
+
+Run top-34 takes the top from its synthesis with the mended RTL and run
+cluster-27's views, on 8 threads. After detailed placement (585.9 s, with
+global placement 1,634.6 s before it), timed with an ideal clock at SS,
+only the new reset term misses setup::
+
+    rst_n (in)                       372.6
+    input2433/Y  (BUFx12f)           396.0
+    wire46448/Y  (BUFx16f)   103.0   499.1
+    place45070/Y (BUFx12f)   103.7   602.8
+    wire46421/Y  (BUFx16f)    97.3   700.1
+    place45069/Y (BUFx12f)   101.6   801.7
+    u_reset_sync/_4_/Y (AND3x4)      880.1
+    u_axi_wr/_3890_/Y  (AND3x1)      908.3   u_axi_wr/axi_wvalid D
+    required 859.0, slack -49.3 ps (axi_awvalid -48.6 ps)
+
+The reset port stands on the west edge and the AXI master at the east, so
+the 364 ps input delay (0.4 of the period) leaves about 495 ps for some
+600 um of wire, which the placement's wire model buffers every 130 um or
+so at 100 ps a stage. The command port's path to the decoder's flag and the
+windows to the partitions meet setup at this stage (worst other endpoint
+0.0 ps, a command register of the buffer set-up). The global route,
+resistance-aware and routing the most critical tenth of the nets first,
+may put the reset net on M6 and M7; it had not been reached when these
+figures were taken.
+
+6 Not run
 =========
 
-The top has not been laid out with the mends. Its new paths are untimed in
-layout: ``rst_n`` from the west edge to the AXI valid registers at the east
-edge within one cycle (0.4 of the period is the port's budget), the command
-port to the decoder flag's register and that register to ``axi_idle``, and
-the windows from the reorder store to all four partitions within the
-``cfg_`` budget of 680 ps with no register on the top's side.
+The top's tree, routes and sign-off with the mends, flat timing across the
+hierarchy, the project's clock check on run cluster-27, and both ECO
+stages on a top of the present flow have not been run.

@@ -92,3 +92,4 @@ top-33,tropea_so,8_grt,-47.2,-182.1,10.6,0,,26052.1,49.1,top_grt_repair.rst
 cluster-25,so_cluster,7_cts,,,,,,,,port_faults.rst
 cluster-26,so_cluster,8_grt,,,,112,,,,port_faults.rst
 cluster-27,so_cluster,10_final,-28.1,-326.6,-0.6,0,0,5173.9,49.2,port_faults.rst
+top-34,tropea_so,6_dpl,-49.3,-97.9,-16.1,,,23619.1,48.2,port_faults.rst

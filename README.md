@@ -154,12 +154,14 @@ script judges it.
   from a block; its tree left up to 83 ps between branches
   (runs/cluster_closure.rst). The SRAM clock lead of 30 to 50 ps cannot
   hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
-- Top layout since the port mends: no top has been placed with the mended
-  RTL, so the new paths (`rst_n` from the west
-  edge to the AXI valid registers at the east edge, the command port to the
-  decoder's flag and on to `axi_idle`, and the windows from the reorder
-  store to the four partitions with no register on the top's side) are not
-  yet timed in a layout (runs/port_faults.rst).
+- Top layout since the port mends: run top-34 (the mended RTL, run
+  cluster-27's views) misses setup after detailed placement only on the
+  new reset term of the AXI valids, -49.3 ps with an ideal clock: `rst_n`
+  enters at the west edge and the registers stand at the east, some 600 um
+  away, within the port's 0.4 of the period. The command port's path to
+  the decoder's flag and the windows to the partitions meet setup there.
+  The tree, routes and sign-off of this top have not been run
+  (runs/port_faults.rst).
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
   synthesised base (run eco-2); it has not been applied to a routed top.
   The ECO stage now finds the leaves of the free-running tree by what they
