@@ -162,8 +162,8 @@ walker's entry to the slot registers, miss by 25.8 to 27.4 ps with 12 to
 run ended SIGNOFF FAIL, because the miss was added to signoff/pending only
 after it.
 
-5 Top placement
-===============
+5 Top layout
+============
 
 Run top-34 takes the top from its synthesis with the mended RTL and run
 cluster-27's views, on 8 threads. After detailed placement (585.9 s, with
@@ -183,12 +183,41 @@ only the new reset term misses setup::
 The reset port stands on the west edge and the AXI master at the east, so
 the 364 ps input delay (0.4 of the period) leaves about 495 ps for some
 600 um of wire, which the placement's wire model buffers every 130 um or
-so at 100 ps a stage. The command port's path to the decoder's flag and the
-windows to the partitions meet setup at this stage (worst other endpoint
-0.0 ps, a command register of the buffer set-up). The global route,
-resistance-aware and routing the most critical tenth of the nets first,
-may put the reset net on M6 and M7; it had not been reached when these
-figures were taken.
+so at 100 ps a stage. The reset synchroniser is placed beside the master
+(x 579 um), so its first stage sees the same wire. The command port's path
+to the decoder's flag and the windows to the partitions meet setup at this
+stage.
+
+After the tree (2,669 s) the same paths read -111.2 ps on the placement's
+wire model. The AXI master's leaves clock it about 78 ps before the
+register that the port budgets take as the mean arrival (484.2 against
+562.6 ps at SS), which the reset term loses on top of its wire. The global
+route (7,655 s for the stage, 28 min of it the first route, which needed
+12 rip-up rounds to reach no overflow) then times the reset term as met:
+the resistance-aware route gives the long nets the upper layers. Repair on
+its parasitics left one endpoint below zero, the command port's path to
+the new barrier flag, captured 60 ps before the mean arrival::
+
+    cmd_data[62] (in)                 952.1
+    u_cmd_dec/_2301_/Y  (AOI21x1)    1132.5
+    u_axi_wr/place35244/Y (BUFx12f)  1230.2
+    u_axi_wr/barrier_taken_q D       1300.5
+    required 1296.3, slack -4.2 ps
+
+The stage's figures are listed in the following table (SS setup, FF hold,
+placement parasitics up to 7_cts, global route at 8_grt).
+
+========= ========= ========== ======== ====== ======== =========
+Stage     Setup     Total      Hold FF  Slew   Cells    Time
+========= ========= ========== ======== ====== ======== =========
+6_dpl     -49.3 ps  -97.9 ps   -16.1 ps 32     137,888  586 s
+7_cts     -111.2 ps -376.6 ps  +7.5 ps  0      155,572  2,669 s
+8_grt     -4.2 ps   -4.2 ps    +11.8 ps 7      159,024  7,655 s
+========= ========= ========== ======== ====== ======== =========
+
+The global route ended with no overflow (M7 5.4% of its tracks, M6 18.0%,
+3,038 mm of wire). Hold repair there placed 2,152 buffers, against 2,390
+in run top-31 before the mends.
 
 6 Not run
 =========
