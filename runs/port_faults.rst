@@ -162,6 +162,79 @@ walker's entry to the slot registers, miss by 25.8 to 27.4 ps with 12 to
 run ended SIGNOFF FAIL, because the miss was added to signoff/pending only
 after it.
 
+4.1 Useful skew in the repair round
+-----------------------------------
+
+Trial run cluster-28 repeated the repair stage alone on run cluster-27's
+routed database, with useful skew added to the exact round after its
+swaps (``ECO_SKEW_REACH`` 25 um and ``ECO_SKEW_MARGIN`` 5 ps, set in the
+environment). A register still under the setup margin moved to a later
+leaf of its own tree, or the register that launched its worst path to an
+earlier one, where the paths that the move shortens kept 5 ps of setup and
+the register's own hold paths kept the 10 ps hold margin at FF and SS.
+Each move was timed on the round's extraction and undone when the worst
+setup or hold slack got worse. Port registers stayed on their leaves,
+among them every register behind ``rst_n``, because sign-off holds its
+1,000 port registers within 45.5 ps of the mean arrival. ``reserved_q``
+is one of them.
+
+The rounds are compared below with run cluster-27's (SS setup and total,
+FF hold, each round's own extraction).
+
+===== ================== ================== ===== =============== =======
+Round cluster-27         cluster-28 trial   Moves Leaves refused  Hold FF
+===== ================== ================== ===== =============== =======
+1     -41.3 / -552.8 ps  -43.3 / -581.4 ps  4     31              -0.7 ps
+2     -33.8 / -429.7 ps  -43.5 / -581.4 ps  2     22              -0.7 ps
+3     -28.1 / -326.6 ps  -36.1 / -447.6 ps  2     74              -0.7 ps
+===== ================== ================== ===== =============== =======
+
+Hold at SS stayed at +15.6 ps, and the stage took 4,575 s on 6 threads
+against 2,597 s. Of the 127 refused leaves, 113 broke the hold bound. The
+chains are stitched by clock leaf, so a register's scan neighbours share
+its leaf, and a move to another branch loses the removed pessimism (about
+a tenth of the clock delay that the two no longer share) on top of the
+shift. On run cluster-27's final layout, the walker entry
+``g_buffer[2].u_walker/entry[0]`` moved 10.3 ps earlier took its hold path
+to ``remain_q[15]/SI`` from 16.0 to 4.9 ps at FF. The same loss cancels
+gains on the setup side: ``slot_q[3]`` of buffer 2, moved 9.0 ps later,
+gained nothing.
+
+The moves also made the trial worse than run cluster-27. A moved pin is
+timed in the round at its new driver's output, without its wire or load,
+and the two leaves are routed again, so small shifts went wrong. Buffer
+3's walker entries 1 and 0, moved 2.3 and 1.8 ps earlier in rounds 1 and
+2, lost instead of gaining on their paths into buffer 2's ``slot_q[2]``
+at the next extraction (-41.3 to -43.3 ps against run cluster-27 after
+round 1, and -39.5 to -43.4 ps). The exact round changes cells only on an
+endpoint's worst path and keeps a change only when the endpoint gains, so
+with two paths that close no cell was changed for ``slot_q[2]`` in rounds
+2 and 3. Run cluster-27 had swapped ``_08773_`` (AO221x1, round 2, for
+buffer 1's ``slot_q[1]``) and ``_08772_`` (OA31x2, round 3, for
+``slot_q[2]``) to SLVT. Both lie on the path from
+``g_buffer[3].part_q[1]``, which is now the worst::
+
+    cluster-27  _08772_/Y (OA31x2_ASAP7_75t_SL)   30.9   slack -14.2 ps
+    trial       _08772_/Y (OA31x2_ASAP7_75t_R)    47.1   slack -36.1 ps
+
+The larger move of round 3 (entry 1 by 8.7 ps) did gain, from -43.5 to
+-32.8 ps on its path, but no round was left to swap on the next one.
+
+Applied once to run cluster-27's final layout, in a session and before
+any route, the same pass moved 6 registers and left the worst slack at
+-28.1 ps: that path ends at ``reserved_q``, a port register, and starts at
+buffer 2's ``slot_q[2]``, which misses setup on its paths in and out.
+
+No clock schedule closes this layout. ``g_buffer[2].slot_q[1]`` feeds its
+own D input through 877 ps of logic and wire, including ``wire6323``
+(BUFx16f, 79.1 ps) and ``clone6911`` (BUFx12f, 100.4 ps), and reads
+-18.6 ps on both layouts. Worked out over every setup and hold path within
+80 ps of failing on run cluster-27's extraction, with port registers fixed,
+every other register free to move by 30 ps and hold kept at 10 ps, the
+best worst slack by skew alone is the same -18.6 ps. The script change
+was therefore not kept in the flow, and the partition was not laid out or
+signed off with it.
+
 5 Top layout
 ============
 

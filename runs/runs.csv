@@ -95,3 +95,4 @@ cluster-27,so_cluster,10_final,-28.1,-326.6,-0.6,0,0,5173.9,49.2,port_faults.rst
 top-34,tropea_so,6_dpl,-49.3,-97.9,-16.1,,,23619.1,48.2,port_faults.rst
 top-34,tropea_so,7_cts,-111.2,-376.6,7.5,,,25722.8,49.0,port_faults.rst
 top-34,tropea_so,8_grt,-4.2,-4.2,11.8,0,,26134.6,49.1,port_faults.rst
+cluster-28-trial,so_cluster,9_eco,-36.1,-447.6,-0.7,0,0,5173.8,49.2,port_faults.rst
