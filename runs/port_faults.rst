@@ -160,7 +160,11 @@ walker's entry to the slot registers, miss by 25.8 to 27.4 ps with 12 to
 14 ps of skew, so they are long by logic and wire. Hold is met by 3.2 ps at FF (+1.1 ps on run cluster-24), the clock skew is
 71.2 ps and the port registers lie within 37.0 ps of the mean arrival. The
 run ended SIGNOFF FAIL, because the miss was added to signoff/pending only
-after it.
+after it. Run again on the same layout with the row in place (4 jobs,
+about 17 minutes), it ends::
+
+    SIGNOFF OPEN so_cluster (not signed off): 28 passed; open: slack;
+      not applicable: frozen, antenna, rebuilt, levels, faults
 
 4.1 Useful skew in the repair round
 -----------------------------------
