@@ -175,4 +175,52 @@ place_edge_pins south [expr {$middle + 1.0}] [expr {$die_width - 2.0}] [concat \
   [lrange $word 256 end] \
   [ports_matching {out_strb* out_count* out_seq* out_nvert* out_last out_valid out_credit}]]
 
+# =============================================================================
+# Sequencer fence
+# =============================================================================
+
+# The declaration sequencer's issue loop runs from the walkers' entries
+# through the four buffers' go terms and the word plan back to every buffer
+# register. Left to the placer, the walkers and buffers stayed with the
+# declaration table in the west pin channel, and the word plan and the
+# primitive queue went to the east one next to the intake. Each turn of the
+# loop then ran down one channel, along the band and up the other, which the
+# placement estimate took straight across B1 and B2. The whole sequencer is
+# therefore fenced in the lower west channel and the band below it, at 60%
+# of the fence's area. The upper 14 um of channel rows stay free for the
+# bank registers of B0 and B1 (about 345 um2 of cells).
+#
+# Repair, hold and clock buffers join no fence and are legalised outside it.
+set fence_share 60.0
+set bank_rows   14.0
+set members {}
+set area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_decl_seq/* [$inst getName]]} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+
+set b0_box [[$block findInst [lindex $banks 0]] getBBox]
+set fence_left  [expr {[$b0_box xMax] / double($dbu) + $halo}]
+set fence_right [expr {[$b1_box xMin] / double($dbu) - $halo}]
+set fence_width [expr {$fence_right - $fence_left}]
+set fence_top   [expr {$channel_top / double($dbu) - $bank_rows}]
+set fence_height [expr {100.0 * $area / $fence_share / $fence_width}]
+set fence_bottom [expr {$fence_top - $fence_height}]
+
+set region [odb::dbRegion_create $block sequencer]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+  [expr {round($fence_right * $dbu)}] [expr {round($fence_top * $dbu)}]
+set group [odb::dbGroup_create $region sequencer]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "fence sequencer %.1f x %.1f um at %.1f %.1f, %d cells of %.1f um2" \
+  $fence_width $fence_height $fence_left $fence_bottom [llength $members] $area]
+
 write_db $build/2_floorplan.odb
