@@ -239,6 +239,107 @@ best worst slack by skew alone is the same -18.6 ps. The script change
 was therefore not kept in the flow, and the partition was not laid out or
 signed off with it.
 
+4.2 Sequencer fence
+-------------------
+
+On run cluster-27 the placer split the declaration sequencer in two. The
+walkers and the buffers' registers stayed in the west pin channel and the
+band beside the declaration table. The primitive queue
+(``np_*``), the word plan (``plan_*``, ``reserved_q``) and ``cur_slots_q``
+went to the east pin channel, by the intake that sends the descriptors.
+The sequencer's own logic shares 1,037 nets with the declaration table
+(the draw sets' entries, masks and strides) and 1,612 with its walkers.
+Every turn of the issue loop therefore runs down one channel, along the
+band under B1 and B2 and up the other. The worst path from a walker on
+the final database (-27.4 ps) shows it, with its cells at the following
+places (x, y in um)::
+
+    g_buffer[2].u_walker/entry[0]   west channel      23.6  72.6
+    _09259_  (OA211x2)              west channel      57.0  62.6
+    wire6335 (BUFx12f)              band              75.9  21.3
+    _10118_  (AOI21x1)              east channel     115.1  63.2
+    wire6323 (BUFx16f)              band             104.3  23.2
+    place3673 (BUFx12f)             west channel      49.1  70.5
+    g_buffer[2].slot_q[2]           west channel      44.3  75.6
+
+The placement's wire model takes these nets straight across B1 and B2,
+where no layer runs east to west, so the loop reads +0.8 ps at 6_dpl and
+-58.5 ps once routed.
+
+Run cluster-29 fences every ``u_decl_seq`` cell in an exclusive region
+made in the partition's floorplan (``flow/so_cluster/floorplan.tcl``). The
+fence spans the west channel's rows between the halos of B0 and B1 and
+leaves the upper 14 um of them to the banks' registers. Its height gives
+60% of the synthesized cell area::
+
+    fence sequencer 41.1 x 60.9 um at 19.3 13.5, 12697 cells of 1499.2 um2
+
+After the scan swap the members fill 61.0% of it (1,524 um2), and 92%
+with the placer's padding. The run was built from the floorplan on 4
+threads. Its figures are compared with run cluster-27's below (SS setup
+and total, FF hold, placement parasitics, congestion from the estimate
+after detailed placement).
+
+================================ ====================== ======================
+Figure                           cluster-27             cluster-29
+================================ ====================== ======================
+5_gpl setup                      -64.8 ps / -11.43 ns   -75.2 ps / -13.87 ns
+6_dpl setup                      +0.8 ps / 0            -21.0 ps / -1.03 ns
+6_dpl hold FF                    -2.5 ps                -1.9 ps
+6_dpl congestion overflow        0                      2,018
+Sequencer x, 10th to 90th pct    27.6 to 145.9 um       24.5 to 58.0 um
+Sequencer y, 10th to 90th pct    18.6 to 79.7 um        17.0 to 69.9 um
+Worst sequencer path, 6_dpl      +3.0 ps, 7 buffers,    -21.0 ps, 8 buffers,
+                                 231.7 ps               239.0 ps
+7_cts setup                      -14.2 ps / -19.0 ps    not reached
+7_cts hold FF                    +2.9 ps                not reached
+================================ ====================== ======================
+
+The sequencer is compact, but the stage is worse for three reasons.
+Repair buffers join no fence, so the 645 that the gpl and 6_dpl repairs
+placed on the sequencer's nets were legalised onto its edge (median 0.6
+um outside, up to 26 um). The repair at 6_dpl started from -260.9 ps
+against -64.4 ps on run cluster-27, reached +0.03 ps, and lost it again
+in the second legalisation. Four buffers of the worst path stand on the
+fence edge (``place3528`` and ``place3527`` at y 13.2 below it,
+``rebuffer5449`` and ``place3473`` at y 75.3 above it). Second, the loop
+now starts from ``credit_ok``, the register of ``u_out`` beside the
+``out_credit`` pin at the east end of the south edge (167.7, 31.3), about
+130 um from the fence. Of the 20 worst paths at 6_dpl, 17 start there.
+Third, the congestion estimate overflows by 2,018, of which 2,015 lie
+between x 40 and 80 um, at the fence's edges and over the west edge of
+B1.
+
+The tree stage stopped in its hold repair, after the setup repair had
+reached +0.1 ps (-14.3 ps on run cluster-27, on the intake's
+``in_window_q``)::
+
+    0 | 0 | 0 | 0 | +0.0% | -51.883 | -4365.038 | win_end[11]$_DFF_P_/D
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'att_data[117]'.
+    Error: cts.tcl, 1329 RSZ-3009
+
+Hold started from -51.9 ps on 286 endpoints, against -37.3 ps on 199 on
+run cluster-27. The fence moved the intake from the east end of the band
+into its middle (x 42.6 to 121.7 um against 53.6 to 160.4 um), under the
+fixed attribute port buffers, and the repair then picked the port net of
+``att_data[117]``, whose only load is its fixed buffer.
+
+A trial on the same floorplan removed the fence right after global
+placement, so that the repairs and the legalisation placed the buffers
+freely. It reached +1.0 ps and no total at 6_dpl, with the sequencer
+within x 24.8 to 57.6 um and y 17.3 to 69.1 um and a congestion overflow
+of 6. Its worst sequencer path met by 4.5 ps with 3 buffers (162.1 ps).
+After the tree, setup repair ended at -2.2 ps on the intake's
+``in_window_q``, and the hold repair stopped with the same RSZ-3009 on
+``att_data[117]``. Dropping the fence needs a step in the shared
+``global_place.tcl``, so the trial was run outside the flow.
+
+The fence was not kept in the flow. Run cluster-29 was not taken beyond
+the tree, so nothing was routed or signed off, and the trial was not
+taken beyond the tree either. Both fail in the tree's hold repair, which
+must be mended before either placement can be routed.
+
 5 Top layout
 ============
 
