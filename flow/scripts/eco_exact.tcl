@@ -349,6 +349,279 @@ foreach name $endpoints {
 }
 
 # =============================================================================
+# Useful skew
+# =============================================================================
+
+# With ECO_SKEW_REACH (um), a register that still misses setup after the
+# swaps moves to a later leaf of its own tree within that reach, and
+# otherwise the register that launches its worst path moves to an earlier
+# one. A leaf's shift is the mean arrival of its flip-flops against the
+# register's own, at each corner. It may not exceed the worst setup slack
+# of the paths that the move shortens, less ECO_SKEW_MARGIN, nor take the
+# register's own hold paths under ECO_HOLD_MARGIN at either corner. Port
+# registers stay on their leaves, because sign-off holds them near the mean
+# arrival.
+#
+# The moved pin keeps no extracted wire until the round's route, so its
+# leaf's driver is timed at the load that the extraction saw. Each move is
+# therefore judged on the timer and undone when it leaves the worst setup or
+# hold slack worse, and a leaf takes at most two new sinks in a round.
+set skew_reach  [eco_setting ECO_SKEW_REACH 0]
+set skew_margin [eco_setting ECO_SKEW_MARGIN 5]
+set skew_moves  {}
+
+proc path_slack {args} {
+  set ends [find_timing_paths {*}$args]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc worst_slacks {} {
+  return [list [path_slack -path_delay max -corner slow] \
+    [path_slack -path_delay min -corner fast] [path_slack -path_delay min -corner slow]]
+}
+
+# Slacks that a move of a register's clock changes: setup of the paths it
+# launches and receives, and hold of the same, at FF and SS
+proc register_slacks {inst} {
+  return [dict create \
+    setup_from [path_slack -from $inst -path_delay max -corner slow] \
+    setup_to   [path_slack -to $inst -path_delay max -corner slow] \
+    hold_from  [list [path_slack -from $inst -path_delay min -corner fast] \
+                     [path_slack -from $inst -path_delay min -corner slow]] \
+    hold_to    [list [path_slack -to $inst -path_delay min -corner fast] \
+                     [path_slack -to $inst -path_delay min -corner slow]]]
+}
+
+if {$skew_reach > 0} {
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+
+  # Flip-flops and leaves
+  set flop_pin [dict create]
+  set leaf_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict set flop_pin [get_full_name [$pin instance]] $pin
+    dict lappend leaf_pins [[$iterm getNet] getName] $pin
+  }
+
+  # Port registers, with the reset among the ports
+  set port_registers [dict create]
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set port_inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_sources && ![regexp {^scan_} $name]} {
+      lappend port_inputs $port
+    }
+  }
+  set port_outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+      lappend port_outputs $port
+    }
+  }
+  foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+
+  # Each leaf: tree, mean arrival by corner and pin places
+  set skew_arrival [dict create]
+  set skew_leaves [dict create]
+  dict for {name pins} $leaf_pins {
+    set net [$block findNet $name]
+    set sums [dict create slow 0.0 fast 0.0]
+    set timed 0
+    foreach pin $pins {
+      set times [clock_pin_arrival $pin]
+      if {![dict exists $times slow] || ![dict exists $times fast]} {
+        continue
+      }
+      dict set skew_arrival $pin $times
+      foreach corner {slow fast} {
+        dict set sums $corner [expr {[dict get $sums $corner] + [dict get $times $corner]}]
+      }
+      incr timed
+    }
+    if {!$timed} {
+      continue
+    }
+    set mean [dict map {corner sum} $sums {expr {$sum / $timed}}]
+    set places {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend places [list $x $y]
+      }
+    }
+    dict set skew_leaves $name [dict create root [tree_root $net] mean $mean places $places \
+      flops [llength $pins] added 0]
+  }
+
+  # Leaves for a register, shifted by direction (1 later, -1 earlier) by at
+  # most the room at SS and within the hold room at each corner, those whose
+  # shift comes nearest the need first, and then the nearest
+  proc skew_leaves_for {pin direction need room hold_room} {
+    global skew_leaves skew_arrival skew_reach dbu
+    set iterm [sta::sta_to_db_pin $pin]
+    set own [[$iterm getNet] getName]
+    set root [dict get $skew_leaves $own root]
+    lassign [$iterm getAvgXY] found x y
+    set leaves {}
+    dict for {name data} $skew_leaves {
+      if {$name eq $own || [dict get $data root] ne $root || [dict get $data added] >= 2} {
+        continue
+      }
+      set shift_slow [expr {$direction * ([dict get $data mean slow] - [dict get $skew_arrival $pin slow])}]
+      set shift_fast [expr {$direction * ([dict get $data mean fast] - [dict get $skew_arrival $pin fast])}]
+      if {$shift_slow < 1.0 || $shift_slow > $room
+          || max($shift_fast, 0.0) > [lindex $hold_room 0] || $shift_slow > [lindex $hold_room 1]} {
+        continue
+      }
+      set distance [tcl::mathfunc::min {*}[lmap place [dict get $data places] {
+        expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}
+      }]]
+      if {$distance > $skew_reach * $dbu} {
+        continue
+      }
+      set gain [expr {round(min($shift_slow, $need))}]
+      lappend leaves [list $gain $distance $name $shift_slow $shift_fast]
+    }
+    return [lsort -integer -decreasing -index 0 [lsort -real -index 1 $leaves]]
+  }
+
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $setup_margin] {
+    if {![[$end pin] is_top_level_port]} {
+      lappend endpoints [get_full_name [$end pin]]
+    }
+  }
+  set skew_moved [dict create]
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    foreach side {capture launch} {
+      set slack [setup_slack $pin]
+      if {$slack >= $setup_margin} {
+        break
+      }
+      if {$side eq "capture"} {
+        set inst [$pin instance]
+        set direction 1
+      } else {
+        set start [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] startpoint]
+        if {[$start is_top_level_port]} {
+          break
+        }
+        set inst [$start instance]
+        set direction -1
+      }
+      set register [get_full_name $inst]
+      if {![dict exists $flop_pin $register] || [dict exists $port_registers $register]
+          || [dict exists $skew_moved $register]} {
+        continue
+      }
+      set clock_pin [dict get $flop_pin $register]
+      set iterm [sta::sta_to_db_pin $clock_pin]
+      set own [[$iterm getNet] getName]
+      if {![dict exists $skew_arrival $clock_pin] || [dict get $skew_leaves $own flops] < 2} {
+        continue
+      }
+
+      # A later capture takes from the paths that the register launches and
+      # from its own hold paths in, an earlier launch from the paths that it
+      # receives and its hold paths out.
+      if {$direction > 0} {
+        set gained_side setup_to
+        set taken_side setup_from
+        set hold_side hold_to
+      } else {
+        set gained_side setup_from
+        set taken_side setup_to
+        set hold_side hold_from
+      }
+      set before [register_slacks $inst]
+      set room [expr {[dict get $before $taken_side] - $skew_margin}]
+      set hold_room [lmap value [dict get $before $hold_side] {expr {$value - $hold_margin}}]
+      set candidates [skew_leaves_for $clock_pin $direction [expr {$setup_margin - $slack}] $room $hold_room]
+      if {![llength $candidates]} {
+        continue
+      }
+
+      # The shared clock path, and with it the pessimism removed, changes
+      # with the leaf, so up to four leaves are tried on the timer and the
+      # best that keeps every bound is taken. A launching register is judged
+      # by all the paths it launches, since an endpoint can miss from
+      # several.
+      lassign [worst_slacks] setup_worst hold_fast_worst hold_slow_worst
+      set gained_before [dict get $before $gained_side]
+      set best ""
+      foreach candidate [lrange $candidates 0 3] {
+        lassign $candidate gain distance target shift_slow shift_fast
+        $iterm disconnect
+        $iterm connect [$block findNet $target]
+        set after [register_slacks $inst]
+        set gained [dict get $after $gained_side]
+        set reason ""
+        if {$gained <= $gained_before + 0.5 || ($best ne "" && $gained <= [lindex $best 0])} {
+          set reason [format "%s %.1f ps" [string map {_ " "} $gained_side] $gained]
+        } else {
+          set taken [dict get $after $taken_side]
+          set hold_now [dict get $after $hold_side]
+          if {$taken < $skew_margin || [tcl::mathfunc::min {*}$hold_now] < $hold_margin} {
+            set reason [format "other side %.1f ps, hold %.1f / %.1f ps" $taken {*}$hold_now]
+          } else {
+            lassign [worst_slacks] setup_now hold_fast_now hold_slow_now
+            if {$setup_now < $setup_worst - 0.05 || $hold_fast_now < $hold_fast_worst - 0.05
+                || $hold_slow_now < $hold_slow_worst - 0.05} {
+              set reason [format "worst %.1f / %.1f / %.1f ps" $setup_now $hold_fast_now $hold_slow_now]
+            }
+          }
+        }
+        $iterm disconnect
+        $iterm connect [$block findNet $own]
+        if {$reason ne ""} {
+          puts [format "skew: %s not to %s (%+.1f ps): %s" $register $target \
+            [expr {$direction * $shift_slow}] $reason]
+          continue
+        }
+        set best [list $gained $target $distance $shift_slow $shift_fast $taken $hold_now]
+      }
+      if {$best eq ""} {
+        continue
+      }
+
+      lassign $best gained target distance shift_slow shift_fast taken hold_now
+      $iterm disconnect
+      $iterm connect [$block findNet $target]
+      set new_slack [setup_slack $pin]
+      dict set skew_moved $register 1
+      dict set skew_leaves $target added [expr {[dict get $skew_leaves $target added] + 1}]
+      dict set skew_leaves $own flops [expr {[dict get $skew_leaves $own flops] - 1}]
+      lappend skew_moves [list $register $own $target]
+      edit [format "skew: %s %s from %s to %s (%.1f um), %+.1f ps at SS, %+.1f ps at FF: %s %.1f to %.1f ps, %s %.1f to %.1f ps, other side %.1f to %.1f ps, hold %.1f / %.1f ps" \
+        $side $register $own $target [expr {$distance / $dbu}] [expr {$direction * $shift_slow}] \
+        [expr {$direction * $shift_fast}] $name $slack $new_slack [string map {_ " "} $gained_side] \
+        $gained_before $gained [dict get $before $taken_side] $taken {*}$hold_now]
+    }
+  }
+  puts "useful skew: [llength $skew_moves] registers moved"
+}
+
+# =============================================================================
 # Hold
 # =============================================================================
 
