@@ -236,8 +236,8 @@ own D input through 877 ps of logic and wire, including ``wire6323``
 80 ps of failing on run cluster-27's extraction, with port registers fixed,
 every other register free to move by 30 ps and hold kept at 10 ps, the
 best worst slack by skew alone is the same -18.6 ps. The script change
-was therefore not kept in the flow, and the partition was not laid out or
-signed off with it.
+was therefore not kept in the flow (commit 9f16d30 holds it for this
+trial), and the partition was not laid out or signed off with it.
 
 4.2 Sequencer fence
 -------------------
@@ -335,7 +335,8 @@ After the tree, setup repair ended at -2.2 ps on the intake's
 ``att_data[117]``. Dropping the fence needs a step in the shared
 ``global_place.tcl``, so the trial was run outside the flow.
 
-The fence was not kept in the flow. Run cluster-29 was not taken beyond
+The fence was not kept in the flow (commit 1ad87a1 holds it for this
+run). Run cluster-29 was not taken beyond
 the tree, so nothing was routed or signed off, and the trial was not
 taken beyond the tree either. Both fail in the tree's hold repair, which
 must be mended before either placement can be routed.
