@@ -398,9 +398,34 @@ The global route ended with no overflow (M7 5.4% of its tracks, M6 18.0%,
 3,038 mm of wire). Hold repair there placed 2,152 buffers, against 2,390
 in run top-31 before the mends.
 
+The detailed route (6,165 s, 22.4 GB) ended with no violation. On its
+extraction the flow reads -51.6 ps of setup (0.86 ns in all, from reorder
+queue 0's ``head_busy``), 140 slew misses, and hold misses of up to
+-80.1 ps at SS and -71.6 ps at FF, all on partition 3's attribute, draw
+and sequence inputs. A session with the fast corner alone, as sign-off
+times it, gives the same -71.2 ps::
+
+    cl3_data[51] (in)                         141.1
+    input1767/Y (BUFx2)                       159.7
+    u_cluster3/att_data[51]                   160.8
+    u_cluster3/clk at 101.4 ps, hold 123.1 ps 232.4
+    slack -71.2 ps (reference pin at 140.3 ps)
+
+The exact repair round leaves hold misses on paths from ports alone,
+because its two-corner session was taken to time port delays exactly at
+the slow corner only, so its rounds will not repair these. The reset term
+from ``rst_n`` to the AXI valids, routed, meets setup by 137.1 ps.
+
+The ECO stage's search for clock leaves was run by itself on this top
+after the tree (7_cts, a scratch session). It found 562 leaves of the
+free-running tree, all named ``clock_leaf_<i>``, which clock 6,357 of the
+36,222 register clock pins outside the partitions; the others are behind
+clock gates.
+
 6 Not run
 =========
 
-The top's tree, routes and sign-off with the mends, flat timing across the
-hierarchy, the project's clock check on run cluster-27, and both ECO
-stages on a top of the present flow have not been run.
+The top's repair rounds, final stage and sign-off with the mends, flat
+timing across the hierarchy, the project's clock check on run cluster-27,
+and the ECO stage as a whole on a top of the present flow have not been
+run for this record.

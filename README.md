@@ -25,11 +25,14 @@ top at its global route before the port mends (run top-33) is in
 ## Status
 
 The block is **not signed off**. The partition's latest full `signoff` run
-(run cluster-27, with the port mends) passes every check but slack, which
-misses setup by 28.1 ps on 22 endpoints; the run before the mends (run
-cluster-24) was SIGNOFF PASS. The top's only full run is SIGNOFF FAIL (run top-13, from
-the frozen RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical
-and levels open and no figures recorded. Every open item stands in
+(run cluster-27, with the port mends) is SIGNOFF OPEN: it passes 28 checks
+and misses setup by 28.1 ps on 22 endpoints, a miss that three attempts
+have not closed; the run before the mends (run cluster-24) was SIGNOFF
+PASS. The top's only full run is SIGNOFF FAIL (run top-13, from the frozen
+RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
+open and no figures recorded. The top with the port mends (run top-34) is
+detailed-routed without a router violation; its repair rounds, final
+stage and sign-off are not part of this revision of the records. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
@@ -73,8 +76,8 @@ changed only for a report, a review finding or a failing test:
 The top's tree is now designed from the floorplan in place of the tree
 builder's (runs/top_clock_trunk.rst), and the scan chains of both levels are
 ordered by clock leaf after the tree (runs/cluster_scan_order.rst,
-runs/top_commit_region.rst). No top has been routed with the present RTL,
-tree and grid, and no top has been laid out since the port mends.
+runs/top_commit_region.rst). Run top-34 is the first top routed with the
+present RTL, tree and grid (runs/port_faults.rst).
 
 Two revisions are built from this repository. The base revision ignores
 the independent overflow bit of the mode packet. The ECO revision adds the
@@ -94,7 +97,7 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair); before the port mends -47.2 ps at the global route after repair on its parasitics (0.18 ns in all, commit loop; flow's estimate) | cluster-27, cluster-24 (117edae), top-13 (4daa2fc), top-33 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -4.2 ps on one endpoint at the global route after repair on its parasitics, and -51.6 ps (0.86 ns in all, a reorder queue's head flag) detailed-routed before its repair rounds (flow's figures); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-34, top-13 (4daa2fc) |
 | Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`); before the port mends met at the global route, +10.6 ps at FF (flow's estimate) | cluster-27, cluster-24, top-13, top-33 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
@@ -104,7 +107,7 @@ and every timing figure here rests on them.
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes, run cluster-27); top routed on M1-M7 with 9,407 router violations after three bounded rounds (global route overflow 657) | cluster-17, top-13 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes, run cluster-27); top routed on M1-M7 with 0 router violations and no global route overflow (run top-34; 9,407 on run top-13) | cluster-27, top-34 |
 | SLVT share | at most 28% of cells | partition 2.2%, top 1.2% (1,686 of 138,021 cells) | cluster-18, top-13 |
 | Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 3.25% on VDD and 3.39% on VSS at partition 1's supply pins (`signoff` ir); with the new grid 1.76% and 1.71% at worst by the flow's analysis calibrated to `signoff` on the same layout (all estimates on typical-only SRAM views) | cluster-17, top-13, grid d9073ce |
 | Partition cells | 31,000 after the first synthesis, limit 50,000 | 31,636 at synthesis, 34,857 routed (`LANES` 4) | cluster-27 |
@@ -128,46 +131,46 @@ four-state reset simulation pass.
 Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
-- Top timing at the global route: with a timing-driven, resistance-aware
-  first route, repair on its parasitics and an incremental second route,
-  run top-33 (the flow of now, the RTL before the port mends) ends without
-  overflow at -47.2 ps
-  of setup (0.18 ns in all, in the commit loop, whose registers' clocks
-  arrive up to 82 ps apart on these parasitics), hold met at every corner
-  (+10.6 ps at FF) and 27 slew misses (runs/top_grt_repair.rst). Run
-  top-29 had read -220.3 ps and -69.2 ns. The scan inputs are false in
-  functional mode, proved in the constraints. No top has been
-  detailed-routed with the present tree and grid.
+- Top timing with the port mends (run top-34, runs/port_faults.rst): after
+  the global route and repair on its parasitics one endpoint misses setup
+  (-4.2 ps, the command port into the AXI master's new barrier flag,
+  captured 60 ps before the mean arrival), hold is met (+11.8 ps at FF) and
+  there is no overflow. The detailed route ends with no router violation
+  at -51.6 ps of setup (0.86 ns in all, from reorder queue 0's head flag)
+  and, in the flow's two-corner session, -71.6 ps of hold at FF on
+  partition 3's attribute inputs. The reset term across the die, which
+  missed by 111 ps on the placement's wire model, meets by 137 ps once
+  routed. The repair rounds leave hold misses on paths from ports alone,
+  so partition 3's input misses need their own repair. The repair rounds,
+  the final stage and sign-off of this top are not recorded here, and its
+  IR drop, DRC, LVS, clocks and electrical checks stay as run top-13 left
+  them in `signoff/pending`.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
   the input port window at FF or the SRAM leads (runs/top_clock_trunk.rst).
-- Top hold, slew, IR drop, routing, DRC and LVS on a layout with the present
-  tree and grid: not yet built past the global route.
 - Partition setup: with the port mends (run cluster-27) `signoff` reads
-  -28.1 ps at SS on 22 endpoints between the declaration sequencer's
-  buffers, whose cells now spread from x 28 to 146 um and into the pin
-  channels, with about 280 ps of wire buffers on the worst path; hold is met
-  by 3.2 ps at FF and every other check passes (runs/port_faults.rst).
-  Before the mends run cluster-24 was signed off with 0.5 ps of setup and
-  1.1 ps of hold to spare, less than the 4 to 6 ps that flat timing takes
-  from a block; its tree left up to 83 ps between branches
-  (runs/cluster_closure.rst). The SRAM clock lead of 30 to 50 ps cannot
+  -28.1 ps at SS on 22 endpoints of the declaration sequencer; hold is met
+  by 3.2 ps at FF and every other check passes. Three attempts have not
+  closed it (runs/port_faults.rst): the exact repair rounds stop at
+  -28.1 ps, useful skew in the repair round (trial run cluster-28) ended
+  at -36.1 ps, and an exclusive fence for the sequencer (run cluster-29)
+  ended detailed placement at -21.0 ps with a congestion overflow of 2,018.
+  The placer splits the sequencer between the declaration table in the
+  west and the intake in the east, with two banks between them, and the
+  loop of one buffer's slot register reads -18.6 ps under any clock
+  schedule. Before the mends run cluster-24 was signed off with 0.5 ps of
+  setup and 1.1 ps of hold to spare, less than the 4 to 6 ps that flat
+  timing takes from a block. The SRAM clock lead of 30 to 50 ps cannot
   hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
-- Top layout since the port mends: run top-34 (the mended RTL, run
-  cluster-27's views) misses setup after detailed placement only on the
-  new reset term of the AXI valids, -49.3 ps with an ideal clock: `rst_n`
-  enters at the west edge and the registers stand at the east, some 600 um
-  away, within the port's 0.4 of the period. The command port's path to
-  the decoder's flag and the windows to the partitions meet setup there.
-  The tree, routes and sign-off of this top have not been run
-  (runs/port_faults.rst).
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
   synthesised base (run eco-2); it has not been applied to a routed top.
   The ECO stage now finds the leaves of the free-running tree by what they
   drive, since the designed trunk names them `clock_leaf_<i>` and the stage
-  had kept only the tree builder's names; the selection was tried on a small
-  synthetic database only, not yet on a top built by the present flow.
+  had kept only the tree builder's names. On run top-34's tree the
+  selection finds 562 free-running leaves, which clock 6,357 of its 36,222
+  register clock pins (the rest are behind clock gates); the stage itself
+  has not yet been run on a routed top of the present flow.
   The ECO revision's `signoff` run, a part of `make signoff`, has not been
   made. `make handoff` writes the views of both revisions and has not been
   run.
