@@ -19,8 +19,8 @@ and the lower parts of the two pin channels. The top's routed layout
 (run top-13) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
 partitions along the north and south edges of the west part, the reorder
 SRAMs along the spine and the line-store pair in the east zone. The
-top at its global route before the port mends (run top-33) is in
-[runs/tropea_so_grt.png](runs/tropea_so_grt.png).
+top with the port mends after its detailed route (run top-34) is in
+[runs/tropea_so_drt.png](runs/tropea_so_drt.png).
 
 ## Status
 
