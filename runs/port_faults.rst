@@ -422,10 +422,33 @@ free-running tree, all named ``clock_leaf_<i>``, which clock 6,357 of the
 36,222 register clock pins outside the partitions; the others are behind
 clock gates.
 
+The ECO's patch was then made against the routed top (a netlist written
+from 9_drt, with ``ECO_BASE`` and ``ECO_BUILD`` set on make's command line
+to a scratch folder): 17 cells added, one of them the register
+``u_commit/mode_independent_q``, 10 pins rewired and 12 cells removed.
+The stage, run up to its route in a scratch session on the routed
+database, stopped at the removals::
+
+    Error: eco_functional.tcl, 158 u_commit/_11709_ still drives u_commit/place28429/A
+
+On the synthesised base no removed gate drove another, but on a routed top
+the next-state gates drive repair buffers that the patch removes too. The
+stage now removes the patch's cells together, after every rewire, and
+stops only when a removed cell drives a kept one. Run again, it placed the
+new cells with no existing cell moved, and joined the register to the
+tree and the chain::
+
+    clock: free-running leaves from clk: 562
+    clock: u_commit/mode_independent_q$_SDFFE_PN0P_ on clock_leaf_219, 19.8 um from its driver
+    scan: u_commit/mode_independent_q$_SDFFE_PN0P_ between u_commit/remain_q\[0\]\[6\]$_DFFE_PP_ and u_commit/fit_q\[0\]\[0\]$_DFFE_PP_
+
+Its D input meets setup by 587.2 ps on the placement's estimate. The
+stage's route, final stage and the ECO revision's sign-off were not run.
+
 6 Not run
 =========
 
 The top's repair rounds, final stage and sign-off with the mends, flat
 timing across the hierarchy, the project's clock check on run cluster-27,
-and the ECO stage as a whole on a top of the present flow have not been
-run for this record.
+and the ECO stage's route and final stage on a top of the present flow
+have not been run for this record.

@@ -79,6 +79,7 @@ proc patch_net {name} {
 set added {}
 set registers {}
 set removed 0
+set removals [dict create]
 set handle [open $::env(ECO_PATCH)]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -130,29 +131,37 @@ foreach line $lines {
       if {$inst eq "NULL"} {
         error "no instance [lindex $line 1]"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
-          continue
-        }
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal]} {
-            error "[lindex $line 1] still drives [$load getName]"
-          }
-        }
-      }
-      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-      odb::dbInst_destroy $inst
-      incr removed
-      foreach net $nets {
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && \
-              [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-          odb::dbNet_destroy $net
-        }
-      }
+      dict set removals [$inst getName] $inst
     }
     default {
       error "unknown patch line: $line"
+    }
+  }
+}
+
+# Removed cells go after every rewire, and together, since a removed gate
+# can drive a removed repair buffer.
+dict for {name inst} $removals {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![dict exists $removals [[$load getInst] getName]]} {
+        error "$name still drives [$load getName]"
+      }
+    }
+  }
+}
+dict for {name inst} $removals {
+  set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+  odb::dbInst_destroy $inst
+  incr removed
+  foreach net $nets {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && \
+          [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
     }
   }
 }

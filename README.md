@@ -164,13 +164,15 @@ script judges it.
   timing takes from a block. The SRAM clock lead of 30 to 50 ps cannot
   hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
-  synthesised base (run eco-2); it has not been applied to a routed top.
+  synthesised base (run eco-2) and on run top-34's routed netlist.
   The ECO stage now finds the leaves of the free-running tree by what they
   drive, since the designed trunk names them `clock_leaf_<i>` and the stage
-  had kept only the tree builder's names. On run top-34's tree the
-  selection finds 562 free-running leaves, which clock 6,357 of its 36,222
-  register clock pins (the rest are behind clock gates); the stage itself
-  has not yet been run on a routed top of the present flow.
+  had kept only the tree builder's names. On run top-34's routed top the
+  patch adds 17 cells and removes 12, and the stage, run up to its route,
+  joins the new register to one of 562 free-running leaves and to a scan
+  chain; it also removes the patch's cells together now, since on a routed
+  top a removed gate can drive a removed repair buffer. The stage's route
+  and final stage have not been run on a top of the present flow.
   The ECO revision's `signoff` run, a part of `make signoff`, has not been
   made. `make handoff` writes the views of both revisions and has not been
   run.
