@@ -416,6 +416,23 @@ because its two-corner session was taken to time port delays exactly at
 the slow corner only, so its rounds will not repair these. The reset term
 from ``rst_n`` to the AXI valids, routed, meets setup by 137.1 ps.
 
+The repair stage (9_eco) stopped in its first exact round after 5,010 s.
+The round made 32 setup, 3 hold and 127 slew edits (53 cells changed,
+112 nets without their wires), and each of its four detailed routes, the
+first and three retries, stopped with DRT-1231 on a scan pin of a
+flip-flop that the round had not edited, each time on another one::
+
+    [ERROR DRT-1231] Pin u_combine/g_buffer\[1\].u_buffer/line\[4\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_reorder/g_queue\[2\].u_queue/g_meta\[14\].entry\[18\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_reorder/g_queue\[2\].u_queue/g_meta\[25\].entry\[2\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_commit/snap_needed\[26\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 59 round 1 of the repair stopped
+
+A retry frees only the named cell's nets and costs a full detailed route
+of the top (about 12 minutes), so one stop a retry does not converge
+here. The final stage was therefore not reached, and the figures of the
+detailed route stand for this top.
+
 The ECO stage's search for clock leaves was run by itself on this top
 after the tree (7_cts, a scratch session). It found 562 leaves of the
 free-running tree, all named ``clock_leaf_<i>``, which clock 6,357 of the
@@ -448,7 +465,7 @@ stage's route, final stage and the ECO revision's sign-off were not run.
 6 Not run
 =========
 
-The top's repair rounds, final stage and sign-off with the mends, flat
-timing across the hierarchy, the project's clock check on run cluster-27,
-and the ECO stage's route and final stage on a top of the present flow
-have not been run for this record.
+The top's repair rounds past the first, its final stage and sign-off with
+the mends, flat timing across the hierarchy, the project's clock check on
+run cluster-27, and the ECO stage's route and final stage on a top of the
+present flow have not been run for this record.

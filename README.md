@@ -31,8 +31,8 @@ have not closed; the run before the mends (run cluster-24) was SIGNOFF
 PASS. The top's only full run is SIGNOFF FAIL (run top-13, from the frozen
 RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
 open and no figures recorded. The top with the port mends (run top-34) is
-detailed-routed without a router violation; its repair rounds, final
-stage and sign-off are not part of this revision of the records. Every open item stands in
+detailed-routed without a router violation; its repair stage stopped in
+the router, so its final stage and sign-off have not been run. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
@@ -140,11 +140,14 @@ script judges it.
   and, in the flow's two-corner session, -71.6 ps of hold at FF on
   partition 3's attribute inputs. The reset term across the die, which
   missed by 111 ps on the placement's wire model, meets by 137 ps once
-  routed. The repair rounds leave hold misses on paths from ports alone,
-  so partition 3's input misses need their own repair. The repair rounds,
-  the final stage and sign-off of this top are not recorded here, and its
-  IR drop, DRC, LVS, clocks and electrical checks stay as run top-13 left
-  them in `signoff/pending`.
+  routed. The repair stage stopped in its first round: each of its four
+  detailed routes stopped with DRT-1231 on the scan pin of a flip-flop
+  that the round had not edited, another one each time, and a retry frees
+  only that cell's nets. The rounds also leave hold misses on paths from
+  ports alone, so partition 3's input misses need a repair of their own.
+  The final stage and sign-off of this top have not been run, and its IR
+  drop, DRC, LVS, clocks and electrical checks stay as run top-13 left them
+  in `signoff/pending`.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
