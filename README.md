@@ -98,7 +98,7 @@ and every timing figure here rests on them.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -4.2 ps on one endpoint at the global route after repair on its parasitics, and -51.6 ps (0.86 ns in all, a reorder queue's head flag) detailed-routed before its repair rounds (flow's figures); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-34, top-13 (4daa2fc) |
-| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`); before the port mends met at the global route, +10.6 ps at FF (flow's estimate) | cluster-27, cluster-24, top-13, top-33 |
+| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top with the port mends +11.8 ps at FF at the global route after repair, and -71.6 ps at FF on partition 3's inputs after the detailed route (flow's figures); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`, frozen RTL) | cluster-27, cluster-24, top-34, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
