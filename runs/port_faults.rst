@@ -433,6 +433,14 @@ of the top (about 12 minutes), so one stop a retry does not converge
 here. The final stage was therefore not reached, and the figures of the
 detailed route stand for this top.
 
+A scratch session then took the round's last routing database
+(``9_eco_guides.odb``), removed the wires of every net with a pin on a
+cell within 15 um of any of the four stopped cells (9,620 nets), and ran
+the global and detailed routes again on 8 threads. The detailed route
+ended with no violation and no stop in 32 min 45 s (29,151 violations
+after its first pass, 0 after its eighth, 22.5 GB). Its timing was not
+read, and the flow's retry was not changed.
+
 The ECO stage's search for clock leaves was run by itself on this top
 after the tree (7_cts, a scratch session). It found 562 leaves of the
 free-running tree, all named ``clock_leaf_<i>``, which clock 6,357 of the
