@@ -266,7 +266,7 @@ include flow/Makefile.inc
 TOP_VIEW_DIR = build/tropea_so/views
 TOP_VIEWS    = $(TOP_VIEW_DIR)/tropea_so.lef $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/tropea_so_$(corner).lib)
 
-$(TOP_VIEWS) &: build/tropea_so/10_final.odb flow/scripts/abstract.tcl
+$(TOP_VIEWS) &: build/tropea_so/10_final.odb flow/scripts/abstract.tcl flow/scripts/parasitics.tcl
 	for corner in slow typical fast; do
 	  VIEW_CORNER=$$corner VIEW_STAGE=10_final $(call openroad,tropea_so,flow/scripts/abstract.tcl,views_$$corner)
 	done
@@ -285,7 +285,7 @@ views: cluster-views top-views
 ECO_VIEW_DIR = $(ECO_BUILD)/views
 ECO_VIEWS    = $(ECO_VIEW_DIR)/tropea_so.lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/tropea_so_$(corner).lib)
 
-$(ECO_VIEWS) &: $(ECO_BUILD)/10_final.odb flow/scripts/abstract.tcl
+$(ECO_VIEWS) &: $(ECO_BUILD)/10_final.odb flow/scripts/abstract.tcl flow/scripts/parasitics.tcl
 	for corner in slow typical fast; do
 	  VIEW_CORNER=$$corner VIEW_STAGE=10_final $(call eco_openroad,flow/scripts/abstract.tcl,views_$$corner)
 	done
@@ -306,17 +306,17 @@ CLUSTER_MODE_SDC = $(foreach mode,$(VIEW_MODES),$(CLUSTER_VIEW_DIR)/so_cluster_$
 TOP_MODE_SDC     = $(foreach mode,$(VIEW_MODES),$(TOP_VIEW_DIR)/tropea_so_$(mode).sdc)
 ECO_MODE_SDC     = $(foreach mode,$(VIEW_MODES),$(ECO_VIEW_DIR)/tropea_so_$(mode).sdc)
 
-$(CLUSTER_MODE_SDC) &: build/so_cluster/10_final.odb flow/scripts/mode_sdc.tcl flow/constraints/so_cluster.sdc
+$(CLUSTER_MODE_SDC) &: build/so_cluster/10_final.odb flow/scripts/mode_sdc.tcl flow/scripts/parasitics.tcl flow/constraints/so_cluster.sdc
 	for mode in $(VIEW_MODES); do
 	  SIGNOFF_MODE=$$mode VIEW_STAGE=10_final $(call openroad,so_cluster,flow/scripts/mode_sdc.tcl,sdc_$$mode)
 	done
 
-$(TOP_MODE_SDC) &: build/tropea_so/10_final.odb $(CLUSTER_VIEWS) flow/scripts/mode_sdc.tcl flow/constraints/tropea_so.sdc
+$(TOP_MODE_SDC) &: build/tropea_so/10_final.odb $(CLUSTER_VIEWS) flow/scripts/mode_sdc.tcl flow/scripts/parasitics.tcl flow/constraints/tropea_so.sdc
 	for mode in $(VIEW_MODES); do
 	  SIGNOFF_MODE=$$mode VIEW_STAGE=10_final $(call openroad,tropea_so,flow/scripts/mode_sdc.tcl,sdc_$$mode)
 	done
 
-$(ECO_MODE_SDC) &: $(ECO_BUILD)/10_final.odb $(CLUSTER_VIEWS) flow/scripts/mode_sdc.tcl flow/constraints/tropea_so.sdc
+$(ECO_MODE_SDC) &: $(ECO_BUILD)/10_final.odb $(CLUSTER_VIEWS) flow/scripts/mode_sdc.tcl flow/scripts/parasitics.tcl flow/constraints/tropea_so.sdc
 	for mode in $(VIEW_MODES); do
 	  SIGNOFF_MODE=$$mode VIEW_STAGE=10_final $(call eco_openroad,flow/scripts/mode_sdc.tcl,sdc_$$mode)
 	done
@@ -500,7 +500,7 @@ part-signoff-tropea_so_eco: $(ECO_BUILT) part-signoff-so_cluster eco-rtl
 	  $(SIGNOFF) run signoff/tropea_so_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so_eco
 
 FLAT_INPUTS = $(foreach level,so_cluster tropea_so,$(foreach file,layout/final.v parasitics/SS.spef parasitics/FF.spef,\
-  build/signoff/$(level)/$(file))) flow/scripts/flat_timing.tcl $(call level_settings,tropea_so) $(CLUSTER_VIEWS)
+  build/signoff/$(level)/$(file))) flow/scripts/flat_timing.tcl flow/scripts/parasitics.tcl $(call level_settings,tropea_so) $(CLUSTER_VIEWS)
 
 part-flat-timing: part-signoff-so_cluster part-signoff-tropea_so
 	@$(PART) flat-timing $(FLAT_INPUTS) -- $(MAKE) --no-print-directory flat-timing
@@ -509,7 +509,7 @@ part-flat-timing: part-signoff-so_cluster part-signoff-tropea_so
 # no pattern rule, so each level gets its own.
 define level_parts
 part-clock-$(1): build/$(1)/10_final.odb
-	@$$(PART) clock-$(1) $$< flow/scripts/check_clock.tcl $$(FLOW_COMMON) $$(call level_settings,$(1)) -- \
+	@$$(PART) clock-$(1) $$< flow/scripts/check_clock.tcl flow/scripts/parasitics.tcl $$(FLOW_COMMON) $$(call level_settings,$(1)) -- \
 	  env CHECK_STAGE=10_final $$(call openroad,$(1),flow/scripts/check_clock.tcl,check_clock)
 
 part-floorplan-$(1): build/$(1)/10_final.odb

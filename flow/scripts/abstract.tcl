@@ -12,6 +12,7 @@ set views  $build/views
 file mkdir $views
 
 source $::env(PLATFORM_TCL)
+source flow/scripts/parasitics.tcl
 define_corners $corner
 foreach file $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $file
@@ -29,7 +30,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $build/$stage.spef
+  read_parasitics $build/$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -34,6 +34,7 @@ set slew_limit     [setting CLOCK_SLEW_LIMIT 60.0]
 # The standard cells come at each corner. The SRAMs have only a typical view,
 # and a hardened block that lacks one takes its slow view at typical.
 source $::env(PLATFORM_TCL)
+source flow/scripts/parasitics.tcl
 set corners {slow typical fast}
 define_corners {*}$corners
 
@@ -77,7 +78,7 @@ if {$spef_folder ne ""} {
     if {![file readable $spef_folder/$spef.spef]} {
       fail "$spef_folder/$spef.spef is missing"
     }
-    read_spef -corner $corner $spef_folder/$spef.spef
+    read_parasitics -corner $corner $spef_folder/$spef.spef
   }
 } else {
   source $::env(SET_RC_TCL)

@@ -275,7 +275,7 @@ if {[info exists ::env(FREE_REGISTER_BUFFER)] && $::env(FREE_REGISTER_BUFFER) ne
     lassign [group_centre $group] x y
     set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_$index"]
     [$buffer findITerm A] connect $clock_net
-    set leaf_net [odb::dbNet_create $block "clock_leaf_$index"]
+    set leaf_net [odb::dbNet_create $block "clock_leaf_${index}_net"]
     $leaf_net setSigType CLOCK
     [$buffer findITerm Y] connect $leaf_net
     foreach sink $group {
@@ -424,13 +424,16 @@ proc clear_spot {x y {axis xy}} {
   return [list $x $y]
 }
 
-# Clock buffer centred on a point (dbu) with a clock net of its own
+# Clock buffer centred on a point (dbu) with a clock net of its own. The
+# net's name differs from the buffer's, because the timer reads a SPEF node
+# name:index as a pin of the instance of that name, and the net then lost
+# its parasitics (run top-34, STA-1652).
 proc clock_buffer {name master x y} {
   global block
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
@@ -1098,17 +1101,19 @@ if {[info exists ::env(CTS_TAP_BUFFER)] && $::env(CTS_TAP_BUFFER) ne ""} {
 }
 # A pin more than half a trunk segment from the tap buffer gets a line of
 # trunk buffers, the last beside the pin, so that no long wire ends on it.
+#
+# The tap's cells and nets are made at the top of the hierarchy with flat
+# names. insert_buffer made them inside the macro's module under its full
+# path again, and the timer found none of those nets in the SPEF (run
+# top-34, STA-1650).
 proc make_tap {iterm net driver_place} {
-  global dbu tap_buffer trunk trunk_master segment
-  set name [[$iterm getInst] getName]
+  global tap_buffer trunk trunk_master segment
+  regsub -all {[\\/\[\].]+} [[$iterm getInst] getName] _ name
   lassign $driver_place x y
-  $iterm connect $net
-  # insert_buffer stops with EST-0104 on nets changed since the last estimate
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $tap_buffer \
-    -load_pins [get_pins $name/$::env(MACRO_CLOCK_PIN)] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap
+  set buffer [clock_buffer ${name}_clock_tap [[ord::get_db] findMaster $tap_buffer] $x $y]
+  [$buffer findITerm A] connect $net
+  $iterm disconnect
+  $iterm connect [[$buffer findITerm Y] getNet]
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {!$trunk || abs($pin_x - $x) + abs($pin_y - $y) <= $segment / 2} {
     return

@@ -64,6 +64,7 @@ if {!$route_only && $round > 1} {
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
+source flow/scripts/parasitics.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -86,7 +87,7 @@ proc route_round {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build/9_eco.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/9_eco.spef
+    read_parasitics -corner $corner $build/9_eco.spef
   }
 
   set stage 9_eco
@@ -369,7 +370,7 @@ if {$repair && $port_window > 0} {
 }
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $design_spef
+  read_parasitics -corner $corner $design_spef
 }
 
 set port_targets [dict create]
@@ -774,9 +775,13 @@ if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
 # The detailed router can stop with DRT-1231 (a pin without access point)
 # on a net that kept its wires, even one that no change is near. With
 # ECO_ROUTE_RETRIES, the route runs in a session of its own, and after such
-# a stop the wires of every net on the named pin's cell are removed too, the
-# global route is run again, and so is the detailed route.
+# a stop the wires of every net on the named pin's cell, and on each
+# standard cell within ECO_ROUTE_RETRY_RADIUS um of it, are removed too, the global route
+# is run again, and so is the detailed route. Freeing the named cell alone,
+# the top's first round stopped four times on four flip-flops 5 to 70 um
+# from any change (run top-34). Freed within 15 um of those four, it routed.
 set retries [eco_setting ECO_ROUTE_RETRIES 0]
+set retry_radius [expr {round([eco_setting ECO_ROUTE_RETRY_RADIUS 0] * $dbu)}]
 if {!$retries} {
   route_round
 } else {
@@ -812,18 +817,36 @@ if {!$retries} {
     if {$inst eq "NULL"} {
       error "no cell $inst_name for DRT-1231 on $pin_name"
     }
+    set cells [list $inst]
+    if {$retry_radius > 0} {
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        set dx [expr {max(0, max([$box xMin] - [$other_box xMax], [$other_box xMin] - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - [$other_box yMax], [$other_box yMin] - [$box yMax]))}]
+        if {$other ne $inst && $dx + $dy <= $retry_radius && ![[$other getMaster] isBlock]} {
+          lappend cells $other
+        }
+      }
+    }
     set cleared {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        dict set touched [$net getName] $net
+        lappend cleared [$net getName]
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict set touched [$net getName] $net
-      lappend cleared [$net getName]
+    }
+    set cleared [lsort -unique $cleared]
+    if {[llength $cleared] > 10} {
+      set cleared "[llength $cleared] nets on [llength $cells] cells"
     }
     puts "detailed route stopped on $pin_name, wires removed from: $cleared"
     global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \

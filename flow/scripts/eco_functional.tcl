@@ -224,7 +224,7 @@ foreach inst $added {
 # =============================================================================
 
 # Leaves of the free-running tree, found by what they drive whatever the
-# tree named them (clknet_leaf_* from the tree builder, clock_leaf_* from
+# tree named them (clknet_leaf_* from the tree builder, clock_leaf_*_net from
 # the designed trunk): nets reached from the clock port through buffers,
 # and inverters in pairs, that reach a flip-flop's clock pin. A clock gate
 # or a macro ends the walk, because the new registers run free.

@@ -6,9 +6,10 @@ set build $::env(FLOW_BUILD)
 set design_input $build/10_final.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
+source flow/scripts/parasitics.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/10_final.spef
+  read_parasitics -corner $corner $build/10_final.spef
 }
 
 # New cells: gates named by the patch and the new register

@@ -6,6 +6,7 @@ set build $::env(FLOW_BUILD)
 set design_input $build/9_eco.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
+source flow/scripts/parasitics.tcl
 set_propagated_clock [all_clocks]
 
 # Fill and supplies
@@ -33,7 +34,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/10_final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/10_final.spef
+  read_parasitics -corner $corner $build/10_final.spef
 }
 
 set stage 10_final

@@ -103,28 +103,12 @@ puts "linked $top with $partition as [join $copy_names {, }]"
 # Parasitics
 # =============================================================================
 
-# A flat layout keeps slashes in its names, so its SPEF may use | as the
-# divider. The netlist reader holds those slashes escaped, so such a file is
-# read through a copy with escaped slashes and the usual divider.
-proc read_parasitics {file args} {
-  global build
-  set handle [open $file]
-  set header [read $handle 4096]
-  close $handle
-  if {![regexp -line {^\*DIVIDER\s+\|} $header]} {
-    read_spef {*}$args $file
-    return
-  }
-  set copy $build/[file rootname [file tail $file]]_divider.spef
-  exec sed -e {s#\\/#/#g} -e {s#/#\\/#g} -e {s#|#/#g} $file > $copy
-  read_spef {*}$args $copy
-  file delete $copy
-}
+source flow/scripts/parasitics.tcl
 
 if {!$no_spef} {
   read_parasitics $top_spef
   foreach copy $copy_names {
-    read_parasitics $cluster_spef -path $copy
+    read_parasitics -path $copy $cluster_spef
   }
 
   # A driver without a load, such as a spare buffer output, is not

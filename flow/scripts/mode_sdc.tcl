@@ -10,6 +10,7 @@ set views  $build/views
 file mkdir $views
 
 source $::env(PLATFORM_TCL)
+source flow/scripts/parasitics.tcl
 
 # Libraries and parasitics of every corner
 set corners {slow typical fast}
@@ -21,7 +22,7 @@ foreach corner $corners {
 }
 read_db $build/$stage.odb
 foreach corner $corners {
-  read_spef -corner $corner $build/$stage.spef
+  read_parasitics -corner $corner $build/$stage.spef
 }
 
 # The constraints are read after the parasitics, so that each port delay

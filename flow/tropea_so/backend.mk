@@ -219,7 +219,10 @@ export SCAN_ORDER_TOLERANCE     = 4
 # drivers resized or buffered, setup misses swapped or upsized on their own
 # paths, one delay cell a hold miss, clock sinks and port registers left on
 # their leaves, repeated on its own extraction. Hold keeps the 10 ps that
-# flat timing takes from a block.
+# flat timing takes from a block. A detailed route stopped by DRT-1231 runs
+# again without the wires of the nets on every cell within 15 um of the
+# named cell, because freeing the named cell alone met a new stop each
+# time (run top-34).
 export ECO_REPAIR              = 1
 export ECO_EXACT               = 1
 export ECO_ROUNDS              = 3
@@ -234,4 +237,5 @@ export ECO_PORT_WINDOW         = 0
 export ECO_PORT_REACH          = 30
 export ECO_PORT_GUARD          = 5
 export ECO_LAYER_ADJUSTMENTS   = {M2 0} {M3 0} {M4 0} {M5 0}
-export ECO_ROUTE_RETRIES       = 3
+export ECO_ROUTE_RETRIES       = 6
+export ECO_ROUTE_RETRY_RADIUS  = 15

@@ -169,7 +169,7 @@ script judges it.
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
   synthesised base (run eco-2) and on run top-34's routed netlist.
   The ECO stage now finds the leaves of the free-running tree by what they
-  drive, since the designed trunk names them `clock_leaf_<i>` and the stage
+  drive, since the designed trunk names them `clock_leaf_<i>_net` and the stage
   had kept only the tree builder's names. On run top-34's routed top the
   patch adds 17 cells and removes 12, and the stage, run up to its route,
   joins the new register to one of 562 free-running leaves and to a scan
