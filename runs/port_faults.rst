@@ -470,6 +470,52 @@ tree and the chain::
 Its D input meets setup by 587.2 ps on the placement's estimate. The
 stage's route, final stage and the ECO revision's sign-off were not run.
 
+5.1 Lost clock parasitics
+-------------------------
+
+The routed figures above rest on an extraction that the timer read only in
+part. Reading run top-34's ``9_drt.spef`` gives 1,001 warnings of one kind
+and 496 of another::
+
+    [WARNING STA-1652] build/tropea_so/9_drt.spef line 348137, pin clock_cluster_5_north_0_4:181 not found.
+    [WARNING STA-1650] build/tropea_so/9_drt.spef line 389752, net u_reorder/g_queue\[3\].u_queue/u_sram_hi/u_reorder/g_queue\[3\].u_queue/u_sram_hi/u_ram_clock_tap46514 not found.
+    Found 31 unannotated drivers.
+    Found 2100 partially unannotated drivers.
+
+The designed trunk gave each clock buffer's net the buffer's own name, so
+the timer took every SPEF node ``name:index`` of such a net for a pin of
+the buffer and dropped it. The macro taps, made with ``insert_buffer``,
+stood in the macro's module under the macro's full path again, a net the
+timer could not find. The trunk's wires were therefore lost, and with them
+most of the clock latency: a trunk stage at FF reads 8 to 10 ps on the
+extraction against 58 to 68 ps on the placement's wire model, and the
+capture of partition 3's inputs moves by some 190 ps. On the placement
+estimate of the same routed database the two worst paths meet:
+
+============================================== ============ ===============
+Path                                           Extraction   Placement model
+============================================== ============ ===============
+``cl3_data[51]`` into partition 3, hold at FF  -71.6 ps     +99.7 ps
+``head_busy`` of queue 0 into queue 3's SRAM   -51.6 ps     +44.3 ps
+============================================== ============ ===============
+
+Both warnings stand in run top-34's detailed-route and repair logs. The
+partition's logs have none. The fast-corner
+session quoted above read the same file and lost the same wires.
+
+The trunk now names a buffer's net ``<buffer>_net``, and builds a macro's
+tap buffer and its net at the top of the hierarchy with flat names. Each
+flow stage and check script reads a SPEF through one procedure that fails
+on any such warning. It refused run top-34's file (1,269 unmatched names at
+one corner) and accepted a one-net file whose broken copy it refused.
+The top is being built again from its tree with these changes (run
+top-35), and the partition from its tree, whose code paths they do not
+touch, to check that its views come out the same.
+
+The repair stage's retry at the top now frees the nets on every cell
+within 15 um of the named cell, since the four stopped flip-flops of run
+top-34 lay 5 to 70 um from the nearest net that the round had changed.
+
 6 Not run
 =========
 

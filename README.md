@@ -31,8 +31,11 @@ have not closed; the run before the mends (run cluster-24) was SIGNOFF
 PASS. The top's only full run is SIGNOFF FAIL (run top-13, from the frozen
 RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
 open and no figures recorded. The top with the port mends (run top-34) is
-detailed-routed without a router violation; its repair stage stopped in
-the router, so its final stage and sign-off have not been run. Every open item stands in
+detailed-routed without a router violation, but its routed timing rests
+on an extraction in which the timer matched none of the clock trunk's
+wires, and its repair stage stopped in the router. It is being built again
+from its tree with the trunk's nets renamed (run top-35). Its final stage
+and sign-off have not been run. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
@@ -97,8 +100,8 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -4.2 ps on one endpoint at the global route after repair on its parasitics, and -51.6 ps (0.86 ns in all, a reorder queue's head flag) detailed-routed before its repair rounds (flow's figures); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-34, top-13 (4daa2fc) |
-| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top with the port mends +11.8 ps at FF at the global route after repair, and -71.6 ps at FF on partition 3's inputs after the detailed route (flow's figures); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`, frozen RTL) | cluster-27, cluster-24, top-34, top-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -4.2 ps on one endpoint at the global route after repair on its parasitics (flow's figures; its detailed-route figures lost the trunk's wires); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-34, top-13 (4daa2fc) |
+| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top with the port mends +11.8 ps at FF at the global route after repair (flow's figures; its detailed-route figures lost the trunk's wires); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`, frozen RTL) | cluster-27, cluster-24, top-34, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
@@ -135,19 +138,21 @@ script judges it.
   the global route and repair on its parasitics one endpoint misses setup
   (-4.2 ps, the command port into the AXI master's new barrier flag,
   captured 60 ps before the mean arrival), hold is met (+11.8 ps at FF) and
-  there is no overflow. The detailed route ends with no router violation
-  at -51.6 ps of setup (0.86 ns in all, from reorder queue 0's head flag)
-  and, in the flow's two-corner session, -71.6 ps of hold at FF on
-  partition 3's attribute inputs. The reset term across the die, which
-  missed by 111 ps on the placement's wire model, meets by 137 ps once
-  routed. The repair stage stopped in its first round: each of its four
-  detailed routes stopped with DRT-1231 on the scan pin of a flip-flop
-  that the round had not edited, another one each time, and a retry frees
-  only that cell's nets. The rounds also leave hold misses on paths from
-  ports alone, so partition 3's input misses need a repair of their own.
-  The final stage and sign-off of this top have not been run, and its IR
-  drop, DRC, LVS, clocks and electrical checks stay as run top-13 left them
-  in `signoff/pending`.
+  there is no overflow. The detailed route ends with no router violation.
+  Its extraction lost the clock trunk's wires in the timer: each trunk
+  buffer's net had the buffer's name, which the timer read as a pin of the
+  buffer (STA-1652), and the macro taps' nets stood under a doubled path
+  (STA-1650). The figures read on it (-51.6 ps of setup, -71.6 ps of hold
+  at FF on partition 3's inputs) are void; the same paths meet by 44.3 ps
+  and 99.7 ps on the placement's wire model. The trunk's nets are now named
+  apart from their buffers, every SPEF read fails on such a warning, and
+  the top is being built again from its tree (run top-35). The repair
+  stage of run top-34 stopped in its first round, each of four detailed
+  routes with DRT-1231 on the scan pin of a flip-flop that the round had
+  not edited; its retry at the top now frees the nets within 15 um of the
+  named cell. The final stage and sign-off of this top have not been run,
+  and its IR drop, DRC, LVS, clocks and electrical checks stay as run
+  top-13 left them in `signoff/pending`.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
