@@ -250,7 +250,9 @@ checks-cases:
 	$(call must_fail,$(PYTHON) tests/xprop/reset_xprop.py --level so_cluster --view rtl \
 	  --edit tests/cases/xprop/so_out_valid_unreset.json --out build/checks/xprop/case_unreset)
 	$(PYTHON) tests/scan/scan_shift.py --level scan_case --netlist tests/cases/scan/chains_good.v \
-	  --out build/checks/scan/case_good
+	  --patch tests/cases/scan/patch_good.txt --out build/checks/scan/case_good
+	$(call must_fail,$(PYTHON) tests/scan/scan_shift.py --level scan_case --netlist tests/cases/scan/chains_good.v \
+	  --patch tests/cases/scan/patch_absent.txt --out build/checks/scan/case_absent)
 	$(call must_fail,$(PYTHON) tests/scan/scan_shift.py --level scan_case \
 	  --netlist tests/cases/scan/chains_cut.v --out build/checks/scan/case_cut)
 	$(call must_fail,$(PYTHON) tests/scan/scan_shift.py --level scan_case \

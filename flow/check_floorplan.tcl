@@ -412,16 +412,16 @@ proc driver_of {net} {
   }
   return ""
 }
-set in_chain 0
-set broken {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+
+# Start port, lock-up latches behind the last flop and the level's own scan
+# flip-flops from scan_in[k] on, or nothing when scan_out[k] is open
+proc trace_chain {block chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    lappend broken "scan_out\[$chain\] unconnected"
-    continue
+    return {}
   }
   set net [$bterm getNet]
-  set length 0
+  set flops {}
   set latch 0
   set start ""
   for {set step 0} {$step < 100000} {incr step} {
@@ -437,10 +437,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      incr length
+      lappend flops [$inst getName]
       set pin SI
     } elseif {[string match DLL* $master]} {
-      if {$length == 0} {
+      if {![llength $flops]} {
         incr latch
       }
       set pin D
@@ -456,13 +456,77 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
   }
+  return [list $start $latch [lreverse $flops]]
+}
+
+set in_chain 0
+set broken {}
+set chain_flops {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set traced [trace_chain $block $chain]
+  if {![llength $traced]} {
+    lappend broken "scan_out\[$chain\] unconnected"
+    lappend chain_flops {}
+    continue
+  }
+  lassign $traced start latch flops
   if {$start ne "scan_in\[$chain\]" || $latch != 1} {
     lappend broken "chain $chain from '$start' with $latch lock-up latches"
   }
-  incr in_chain $length
+  incr in_chain [llength $flops]
+  lappend chain_flops $flops
 }
 check scan_chains [expr {![llength $broken] && $in_chain == [llength $scan_flops]}] \
   "$scan_chains chains holding $in_chain of [llength $scan_flops] scan flip-flops [lrange $broken 0 3]"
+
+# A revision made by a patch on a routed top (CHECK_PATCH, that top as
+# CHECK_BASE_DATABASE) keeps the base's flip-flops on each chain in the
+# base's order, with only the patch's new registers between them.
+if {[info exists ::env(CHECK_PATCH)]} {
+  set added [split [exec awk {$1 == "cell" && $4 == "register" {print $2}} $::env(CHECK_PATCH)] \n]
+  set base_file $::env(CHECK_BASE_DATABASE)
+  if {![file readable $base_file]} {
+    error "base database $base_file is missing"
+  }
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $base_file
+  set base_block [[$base_db getChip] getBlock]
+
+  set joined [dict create]
+  set changed {}
+  set lengths {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set base_flops [lmap name [lindex [trace_chain $base_block $chain] 2] {string map {\\ {}} $name}]
+    set flops [lmap name [lindex $chain_flops $chain] {string map {\\ {}} $name}]
+    set kept {}
+    foreach name $flops {
+      if {$name in $added} {
+        dict lappend joined $name $chain
+      } else {
+        lappend kept $name
+      }
+    }
+    if {$kept ne $base_flops} {
+      lappend changed $chain
+    }
+    if {[llength $flops] != [llength $base_flops]} {
+      lappend lengths "chain $chain from [llength $base_flops] to [llength $flops] flip-flops"
+    }
+  }
+  set missing [lmap name $added {expr {[dict exists $joined $name] ? [continue] : $name}}]
+  odb::dbDatabase_destroy $base_db
+
+  set detail [list "[llength $added] new registers" {*}$lengths]
+  if {[llength $changed]} {
+    lappend detail "chains $changed not the base's without them"
+  } else {
+    lappend detail "every chain the base's without them"
+  }
+  if {[llength $missing]} {
+    lappend detail "on no chain [lrange $missing 0 1]"
+  }
+  check eco_chains [expr {![llength $changed] && ![llength $missing]}] [join $detail {, }]
+}
 
 # =============================================================================
 # Routing layers

@@ -231,6 +231,51 @@ foreach pin $flops name $flop_names {
 }
 
 # =============================================================================
+# Registers of a patch
+# =============================================================================
+
+# A revision made by a patch on a routed top (CHECK_PATCH) must put each
+# new register on a leaf of the free-running tree that already clocks
+# flip-flops of the base, since the tree is frozen. The timer names cells
+# without the escapes that the database keeps before brackets.
+set patch_rows {}
+set patch [setting CHECK_PATCH ""]
+if {$patch ne ""} {
+  if {![file readable $patch]} {
+    fail "$patch is missing"
+  }
+  set added [split [exec awk {$1 == "cell" && $4 == "register" {print $2}} $patch] \n]
+  foreach name $added {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set pin_name [expr {$inst eq "NULL" ? "" : "[string map {\\ {}} [$inst getName]]/CLK"}]
+    if {$pin_name eq "" || ![dict exists $arrivals $pin_name]} {
+      lappend patch_rows [list $name - - 0 "" "" 0]
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set mates {}
+    foreach iterm [$leaf getITerms] {
+      set other [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[info exists flop_of($other)] && $other ni $added} {
+        lappend mates $flop_of($other)
+      }
+    }
+    set source [clock_source $clock_pin]
+    set arrival [dict get $arrivals $pin_name slow]
+    set offset ""
+    if {[llength $mates]} {
+      set offset [expr {$arrival - [lindex [spread $mates slow] 2]}]
+    }
+    lappend patch_rows [list $name [$leaf getName] $source [llength $mates] $arrival $offset \
+      [expr {[string match "* (ungated)" $source] && [llength $mates] > 0}]]
+  }
+}
+
+# =============================================================================
 # SRAM clock offset
 # =============================================================================
 
@@ -463,6 +508,20 @@ foreach row $port_rows {
   lassign $row corner class count outside low high least most
   set state [verdict [expr {$outside == 0}]]
   puts [format "  %-8s %-7s %6d %6d %8s %8s %8s %8s %s" $corner $class $count $outside [ps $low] [ps $high] [ps $least] [ps $most] $state]
+}
+
+if {$patch ne ""} {
+  puts ""
+  puts "Registers of $patch on the free-running tree, slow corner, ps"
+  puts "(offset from the mean of the base flip-flops on the same leaf)"
+  puts [format "  %-48s %-20s %-16s %6s %8s %8s %s" register leaf source mates arrival offset verdict]
+  foreach row $patch_rows {
+    lassign $row name leaf source mates arrival offset passed
+    puts [format "  %-48s %-20s %-16s %6d %8s %8s %s" $name $leaf $source $mates [ps $arrival] [ps $offset] [verdict $passed]]
+  }
+  if {![llength $patch_rows]} {
+    puts "  no register in the patch"
+  }
 }
 
 puts ""

@@ -51,6 +51,7 @@ class Chain:
     def __init__(self, index):
         self.index = index
         self.flops = 0
+        self.members = []
         self.inversions = 0
         self.blocks = []
         self.last = None
@@ -143,6 +144,7 @@ def trace(module, directions, block_chains):
             on_chain.add(key)
             if SCAN_FLOP.match(inst.cell):
                 chain.flops += 1
+                chain.members.append(inst.name)
                 chain.inversions += 1
                 chain.last = "flop"
                 net = inst.pins.get("QN")
@@ -310,6 +312,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist (.v) or database (.odb)")
     parser.add_argument("--partition", help="partition netlist or database, for a top with so_cluster blocks")
     parser.add_argument("--block", default="so_cluster", help="module name of the hardened block")
+    parser.add_argument("--patch", help="ECO patch whose new registers must each be on a chain of the level")
     parser.add_argument("--out", default=None, help="work folder")
     parser.add_argument("--margin", type=int, default=256, help="cycles compared beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -361,8 +364,21 @@ def main():
         problems += check_chains(args.level, chains, off_chain, unused)
         say(f"{args.level}: {flop_count} scan flip-flops of its own, {len(chains)} chains")
 
+        # new registers of an ECO, each on a chain
+        if args.patch:
+            added = netlist.patch_registers(args.patch)
+            say(f"{args.patch}: {len(added)} new registers")
+            holders = {name.replace("\\", ""): chain for chain in chains for name in chain.members}
+            for name in added:
+                found = holders.get(name)
+                if found:
+                    say(f"{name}: new register on chain {found.index} of {found.flops} flip-flops")
+                else:
+                    problems.append(f"{args.level}: new register {name} of {args.patch} is on no chain")
+
+        simulated = [netlist.distinct_names(path, work) for path in files]
         results, cycles, build_seconds, run_seconds = simulate(
-            top, [models, stubs] + files, chains, work, args.margin, args.seed, args.timeout)
+            top, [models, stubs] + simulated, chains, work, args.margin, args.seed, args.timeout)
     except CheckError as error:
         fail(f"scan shift {args.level}: {error}", 2)
 

@@ -62,9 +62,10 @@ def rtl_ports(path, top):
     return ports
 
 
-def write_bench(path, top, ports, reset_cycles, latency, after):
+def write_bench(path, top, ports, reset_cycles, latency, after, probes=()):
     """Bench that holds rst_n low from the first edge for reset_cycles edges,
-    keeps every input idle, and reports unknown or wrongly high outputs."""
+    keeps every input idle, and reports unknown or wrongly high outputs, and
+    probed register outputs unknown after the release."""
     first_edge = 1
     release_edge = first_edge + reset_cycles
     check_from = first_edge + latency
@@ -108,8 +109,17 @@ def write_bench(path, top, ports, reset_cycles, latency, after):
         if LOW_IN_RESET.search(name) and name not in NEVER_RESET:
             lines.append(f"      else if (edge_count <= {low_until} && {name} !== 1'b0)")
             lines.append(f"        $display(\"HIGH %0d {name} %b\", edge_count, {name});")
-    lines += ["    end",
-              f"    if (edge_count == {check_until}) begin",
+    lines.append("    end")
+
+    # Registers inside the level owe their reset value only once rst_n is
+    # released, since their reset may pass more stages than a port's.
+    if probes:
+        lines.append(f"    if (edge_count >= {release_edge} && edge_count <= {check_until}) begin")
+        for label, reference in probes:
+            lines.append(f"      if (({reference}) === 1'bx)")
+            lines.append(f"        $display(\"UNKNOWN %0d {label} %b\", edge_count, {reference});")
+        lines.append("    end")
+    lines += [f"    if (edge_count == {check_until}) begin",
               "      $display(\"DONE %0d\", edge_count);",
               "      $finish;",
               "    end",
@@ -117,6 +127,55 @@ def write_bench(path, top, ports, reset_cycles, latency, after):
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     return release_edge, check_from, low_until, check_until
+
+
+def find_instance(modules, top, name):
+    """Instance named as in a flat netlist (u_commit/name), in a flat or a
+    hierarchical netlist: the instance names of its scope and the instance,
+    or None."""
+    module = modules.get(top)
+    scope = []
+    rest = name
+    while module is not None:
+        instances = {inst.name.replace("\\", ""): inst for inst in module.instances}
+        if rest in instances:
+            return scope, instances[rest]
+        parts = rest.split("/")
+        module = None
+        for count in range(len(parts) - 1, 0, -1):
+            owner = instances.get("/".join(parts[:count]))
+            if owner and owner.cell in modules:
+                scope.append(owner.name)
+                module = modules[owner.cell]
+                rest = "/".join(parts[count:])
+                break
+    return None
+
+
+def register_probes(netlist_path, top, names, models):
+    """Bench references to every output of the named registers, and the names
+    not found."""
+    modules = netlist.read_verilog(netlist_path)
+    cells = netlist.read_verilog(models)
+    probes = []
+    missing = []
+    for name in names:
+        found = find_instance(modules, top, name)
+        if found is None:
+            missing.append(name)
+            continue
+        scope, inst = found
+        if inst.cell not in cells:
+            raise CheckError(f"register {name} is a {inst.cell}, which has no cell model")
+        outputs = [pin for pin, direction in cells[inst.cell].ports.items() if direction == "output"]
+        reference = "dut." + "".join(identifier(part) + "." for part in scope + [inst.name])
+        probes += [(f"{name}/{pin}", reference + pin) for pin in outputs]
+    return probes, missing
+
+
+def identifier(name):
+    """A Verilog identifier, escaped where it must be."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
 
 
 def kit_sram_model(work):
@@ -168,6 +227,9 @@ def main():
     parser.add_argument("--partition", help="partition netlist or database for the top,"
                         " default build/so_cluster/1_synth.v")
     parser.add_argument("--edit", help="case of RTL edits applied to a copy (a check that must fail)")
+    parser.add_argument("--design", help="design description, default designs/LEVEL.json")
+    parser.add_argument("--patch", help="ECO patch whose new registers must also be known after reset"
+                        " (netlist view)")
     parser.add_argument("--reset-cycles", type=int, default=RESET_CYCLES)
     parser.add_argument("--after", type=int, default=40, help="cycles checked after the release")
     parser.add_argument("--out", default=None, help="work folder")
@@ -181,7 +243,8 @@ def main():
     latency = RESET_LATENCY[args.level]
 
     try:
-        with open(os.path.join(ROOT, "designs", f"{args.level}.json")) as handle:
+        design_path = args.design or os.path.join(ROOT, "designs", f"{args.level}.json")
+        with open(netlist.require_file(design_path, "design description")) as handle:
             design = json.load(handle)
         rtl = [os.path.join(ROOT, path) for path in design["files"]]
         top_source = [path for path in rtl if os.path.basename(path) == f"{args.level}.sv"]
@@ -190,7 +253,11 @@ def main():
                        kit_sram_model(work)]
 
         description = ""
+        probes = []
+        missing = []
         if args.view == "rtl":
+            if args.patch:
+                raise CheckError("--patch applies to the netlist view only")
             if args.edit:
                 copy, description = apply_edits(args.edit, work)
                 rtl = [os.path.join(copy, os.path.relpath(path, ROOT))
@@ -207,12 +274,16 @@ def main():
                 gates.append(netlist.netlist_from_database(
                     args.partition or os.path.join(ROOT, "build", "so_cluster", "1_synth.v"),
                     work, args.timeout))
+            gates = [netlist.distinct_names(path, work) for path in gates]
             models = netlist.write_cell_models(netlist.cells_used(gates), work, args.timeout)
             files = gates + [models] + sram_models
+            if args.patch:
+                probes, missing = register_probes(gates[0], args.level, netlist.patch_registers(args.patch),
+                                                  models)
 
         bench = os.path.join(work, "xprop_bench.sv")
         release_edge, check_from, low_until, check_until = write_bench(
-            bench, args.level, ports, args.reset_cycles, latency, args.after)
+            bench, args.level, ports, args.reset_cycles, latency, args.after, probes)
         image = os.path.join(work, "xprop_bench.vvp")
         build_seconds = netlist.run(["iverilog", "-g2012", "-s", "xprop_bench", "-o", image] + files + [bench],
                                     os.path.join(work, "iverilog.log"), args.timeout)
@@ -246,6 +317,9 @@ def main():
     checked = [name for direction, _, name in ports
                if direction == "output" and CONTROL.search(name) and name not in NOTED]
     say(f"checked outputs ({len(checked)}): {' '.join(checked)}")
+    if args.patch:
+        say(f"checked register outputs of {args.patch} after edges {release_edge} to {check_until}"
+            f" ({len(probes)}): {' '.join(label for label, _ in probes)}")
     reported = [name for direction, _, name in ports if direction == "output" and name in NOTED]
     if reported:
         say(f"reported only: {' '.join(reported)}")
@@ -260,14 +334,17 @@ def main():
             say(f"note: {text}, allowed in function mode")
         else:
             problems.append(text)
+    for name in missing:
+        problems.append(f"register {name} of {args.patch} is not in the netlist")
     for port, (first, last, value) in sorted(high.items()):
         problems.append(f"{port} not low in reset after edges {first} to {last} (value {value})")
     if problems:
         for problem in problems:
             say(f"FAIL {args.level} {args.view}: {problem}")
         sys.exit(1)
-    say(f"PASS reset xprop {args.level} {args.view}: {len(checked)} control outputs known"
-        f" from edge {check_from} to {check_until}")
+    registers = f" and {len(probes)} register outputs" if probes else ""
+    say(f"PASS reset xprop {args.level} {args.view}: {len(checked)} control outputs{registers}"
+        f" known from edge {check_from} to {check_until}")
 
 
 if __name__ == "__main__":
