@@ -374,15 +374,31 @@ build/tropea_so/10_final.gds: build/so_cluster/views/so_cluster.gds
 signoff-tropea_so: build/tropea_so/10_final.gds signoff-so_cluster
 	$(SIGNOFF) run signoff/tropea_so.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so
 
+# OpenROAD script on the build folder of a level or of the ECO revision:
+# $(call check_openroad,NAME,SCRIPT,LOG)
+check_openroad = $(if $(filter tropea_so_eco,$(1)),$(call eco_openroad,$(2),$(3)),$(call openroad,$(1),$(2),$(3)))
+
 # Flat timing over the hierarchy reads the netlists and parasitics that the
-# two sign-off runs extracted, one corner per session.
-flat-timing:
+# sign-off runs of a revision's top and of the partition extracted, one
+# corner per session: $(call flat_timing,TARGET,REVISION)
+define flat_timing
+$(1):
 	failed=0
 	for corner in slow fast; do
-	  FLAT_CORNER=$$corner TOP_OUT=build/signoff/tropea_so CLUSTER_OUT=build/signoff/so_cluster SIGNOFF_MODE=func \
-	    $(call openroad,tropea_so,flow/scripts/flat_timing.tcl,flat_timing_$$corner) OPENROAD_EXE=$$(command -v sta) || failed=1
+	  FLAT_CORNER=$$$$corner TOP_OUT=build/signoff/$(2) CLUSTER_OUT=build/signoff/so_cluster SIGNOFF_MODE=func \
+	    FLAT_BUILD=build/checks/flat/$(2) \
+	    $$(call check_openroad,$(2),flow/scripts/flat_timing.tcl,flat_timing_$$$$corner) OPENROAD_EXE=$$$$(command -v sta) || failed=1
 	done
-	test $$failed -eq 0
+	test $$$$failed -eq 0
+
+part-$(1): part-signoff-so_cluster part-signoff-$(2)
+	@$$(PART) $(1) $$(foreach level,so_cluster $(2),$$(foreach file,layout/final.v parasitics/SS.spef parasitics/FF.spef,\
+	  build/signoff/$$(level)/$$(file))) flow/scripts/flat_timing.tcl $$(call level_settings,tropea_so) $$(CLUSTER_VIEWS) -- \
+	  $$(MAKE) --no-print-directory $(1)
+endef
+
+$(eval $(call flat_timing,flat-timing,tropea_so))
+$(eval $(call flat_timing,flat-timing-eco,tropea_so_eco))
 
 # Clock targets after the tree, floorplan and scan targets on the routed
 # levels. Each level is checked even when the other fails.
@@ -463,7 +479,8 @@ SCAN_SOURCES  = tests/scan/scan_shift.py tests/scan/netlist.py tests/scan/write_
 SIGNOFF_PART_NAMES = signoff-so_cluster signoff-tropea_so signoff-tropea_so_eco flat-timing \
   clock-so_cluster clock-tropea_so floorplan-so_cluster floorplan-tropea_so floorplan-cases \
   xprop-rtl xprop-so_cluster xprop-tropea_so checks-cases trace-cases \
-  scan-so_cluster scan-tropea_so trace-base trace-eco
+  scan-so_cluster scan-tropea_so trace-base trace-eco \
+  flat-timing-eco clock-tropea_so_eco floorplan-tropea_so_eco xprop-tropea_so_eco scan-tropea_so_eco
 
 signoff-parts: $(SIGNOFF_PART_NAMES:%=part-%)
 
@@ -501,41 +518,51 @@ part-signoff-tropea_so_eco: $(ECO_BUILT) part-signoff-so_cluster eco-rtl
 	  $(ECO_SOURCES) -- \
 	  $(SIGNOFF) run signoff/tropea_so_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tropea_so_eco
 
-FLAT_INPUTS = $(foreach level,so_cluster tropea_so,$(foreach file,layout/final.v parasitics/SS.spef parasitics/FF.spef,\
-  build/signoff/$(level)/$(file))) flow/scripts/flat_timing.tcl $(call level_settings,tropea_so) $(CLUSTER_VIEWS)
-
-part-flat-timing: part-signoff-so_cluster part-signoff-tropea_so
-	@$(PART) flat-timing $(FLAT_INPUTS) -- $(MAKE) --no-print-directory flat-timing
-
-# Clock, floorplan and scan checks of each routed level. Phony targets take
-# no pattern rule, so each level gets its own.
+# Clock, floorplan and scan checks of each routed level and of the ECO
+# revision's top. The ECO's new registers come from its patch, and its
+# chains are compared with those of the routed base top that the patch was
+# made on. Phony targets take no pattern rule, so each gets its own:
+# $(call level_parts,NAME,LEVEL,INPUTS,ENVIRONMENT)
 define level_parts
-part-clock-$(1): build/$(1)/10_final.odb
-	@$$(PART) clock-$(1) $$< flow/scripts/check_clock.tcl $$(FLOW_COMMON) $$(call level_settings,$(1)) -- \
-	  env CHECK_STAGE=10_final $$(call openroad,$(1),flow/scripts/check_clock.tcl,check_clock)
+part-clock-$(1): $(3)
+	@$$(PART) clock-$(1) $$^ flow/scripts/check_clock.tcl $$(FLOW_COMMON) $$(call level_settings,$(2)) -- \
+	  env CHECK_STAGE=10_final $(4) $$(call check_openroad,$(1),flow/scripts/check_clock.tcl,check_clock)
 
-part-floorplan-$(1): build/$(1)/10_final.odb
-	@$$(PART) floorplan-$(1) $$< flow/check_floorplan.tcl $$(call level_settings,$(1)) -- \
-	  env CHECK_STAGE=10_final $$(call openroad,$(1),flow/check_floorplan.tcl,check_floorplan)
+part-floorplan-$(1): $(3)
+	@$$(PART) floorplan-$(1) $$^ flow/check_floorplan.tcl $$(call level_settings,$(2)) -- \
+	  env CHECK_STAGE=10_final $(4) $$(call check_openroad,$(1),flow/check_floorplan.tcl,check_floorplan)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_parts,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_parts,$(level),$(level),build/$(level)/10_final.odb)))
+$(eval $(call level_parts,tropea_so_eco,tropea_so,$(ECO_BUILD)/10_final.odb $(ECO_BUILD)/patch.txt $(ECO_BASE).odb,\
+  CHECK_PATCH=$(ECO_BUILD)/patch.txt CHECK_BASE_DATABASE=$(ECO_BASE).odb))
 
 part-scan-so_cluster: build/so_cluster/10_final.odb
 	@$(PART) scan-so_cluster $^ $(SCAN_SOURCES) -- \
 	  $(PYTHON) tests/scan/scan_shift.py --level so_cluster --netlist $< --out build/checks/scan/so_cluster
 
-part-scan-tropea_so: build/tropea_so/10_final.odb build/so_cluster/10_final.odb
-	@$(PART) scan-tropea_so $^ $(SCAN_SOURCES) -- \
-	  $(PYTHON) tests/scan/scan_shift.py --level tropea_so --netlist $< \
-	  --partition build/so_cluster/10_final.odb --out build/checks/scan/tropea_so
+# Scan shift of a routed top with the partition in its copies:
+# $(call top_scan_part,NAME,DATABASE,INPUTS,OPTIONS)
+define top_scan_part
+part-scan-$(1): $(2) build/so_cluster/10_final.odb $(3)
+	@$$(PART) scan-$(1) $$^ $$(SCAN_SOURCES) -- \
+	  $$(PYTHON) tests/scan/scan_shift.py --level tropea_so --netlist $$< \
+	  --partition build/so_cluster/10_final.odb $(4) --out build/checks/scan/$(1)
+endef
+
+$(eval $(call top_scan_part,tropea_so,build/tropea_so/10_final.odb))
+$(eval $(call top_scan_part,tropea_so_eco,$(ECO_BUILD)/10_final.odb,$(ECO_BUILD)/patch.txt,\
+  --patch $(ECO_BUILD)/patch.txt))
 
 # Order for memory. The ECO's run reads build/eco/src, which the ECO trace's
-# own make copies again, so it also waits for that trace.
-TOP_SCRIPT_PARTS = part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base part-trace-eco
+# own make copies again, so it also waits for that trace, and so does the
+# ECO's reset simulation, which takes its ports from there.
+TOP_SCRIPT_PARTS = part-clock-tropea_so part-floorplan-tropea_so part-scan-tropea_so part-trace-base part-trace-eco \
+  part-clock-tropea_so_eco part-floorplan-tropea_so_eco part-scan-tropea_so_eco part-xprop-tropea_so_eco
 
 $(TOP_SCRIPT_PARTS): | part-signoff-tropea_so
 part-signoff-tropea_so_eco: | part-signoff-tropea_so $(TOP_SCRIPT_PARTS)
+part-xprop-tropea_so_eco: | part-trace-eco
 
 # Four-state reset simulations and the checks' own cases
 part-xprop-rtl:
@@ -549,6 +576,15 @@ part-xprop-so_cluster: build/so_cluster/1_synth.v
 part-xprop-tropea_so: build/tropea_so/1_synth.v build/so_cluster/1_synth.v
 	@$(PART) xprop-tropea_so $^ $(XPROP_SOURCES) $(wildcard $(KIT_SRAM_MODEL)) -- \
 	  $(PYTHON) tests/xprop/reset_xprop.py --level tropea_so --view netlist --out build/checks/xprop/tropea_so_netlist
+
+# The ECO's routed netlist with the routed partition's, the ports from its
+# patched RTL, and the patch's new registers held known as well
+part-xprop-tropea_so_eco: $(ECO_BUILD)/10_final.v build/so_cluster/10_final.v $(ECO_BUILD)/patch.txt eco-rtl
+	@$(PART) xprop-tropea_so_eco $(filter-out eco-rtl,$^) $(XPROP_SOURCES) $(wildcard $(KIT_SRAM_MODEL)) \
+	  designs/tropea_so_eco.json $(ECO_PATCHES) -- \
+	  $(PYTHON) tests/xprop/reset_xprop.py --level tropea_so --view netlist --design designs/tropea_so_eco.json \
+	  --netlist $< --partition build/so_cluster/10_final.v --patch $(ECO_BUILD)/patch.txt \
+	  --out build/checks/xprop/tropea_so_eco_netlist
 
 part-checks-cases:
 	@$(PART) checks-cases $(XPROP_SOURCES) $(SCAN_SOURCES) $(shell find tests/cases/xprop tests/cases/scan -type f | sort) \

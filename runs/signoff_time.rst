@@ -45,6 +45,12 @@ trace-cases
 clock-, floorplan-,    signoff-tropea_so (memory)        1, TRACE_JOBS (2)
 scan-tropea_so,                                          for Verilator
 trace-base, trace-eco
+clock-, floorplan-,    the ECO's final database and      1, FLOW_CORES for
+scan-, xprop-          patch, signoff-tropea_so          OpenROAD
+tropea_so_eco          (memory), and for xprop also
+                       trace-eco
+flat-timing-eco        signoff-so_cluster and            1
+                       signoff-tropea_so_eco
 ====================== ================================= ====================
 
 At most `SIGNOFF_PARTS` (3) run at once, beside the flow stages of the level
@@ -52,11 +58,12 @@ being built, so the partition's run and scripts go on while the top builds.
 The top's scripts wait for the top's run, and the ECO revision's run for
 both: run top-13's record gives the command about 26 GB for itself and
 10 GB for each OpenROAD session on the top's 442 MB database, the top's
-scripts take 2 to 4 GB each, and the machine has 47 GB. The ECO's run also
-waits for trace-eco, whose own make copies build/eco/src again while the
-run would read it. Before the run, `make eco-removed` writes the ECO's
-`[frozen]` except list from the present patch, and the list is hashed with
-the run's inputs.
+scripts take 2 to 4 GB each, and the machine has 47 GB. The scripts on the
+ECO revision's top are ordered as the top's, and its flat timing waits for
+its run. The ECO's run and its reset simulation also wait for trace-eco,
+whose own make copies build/eco/src again while they would read it. Before
+the run, `make eco-removed` writes the ECO's `[frozen]` except list from the
+present patch, and the list is hashed with the run's inputs.
 
 2 Times
 =======
@@ -182,3 +189,76 @@ commit trace builds Verilator again on each run of the part. The ECO
 revision's top gets its `signoff` run and the commit trace, but no part
 runs flat timing, the clock, floorplan and scan checks or the four-state
 reset simulation on it.
+
+5 Scripts on the ECO revision's top
+===================================
+
+Flat timing, the clock and floorplan checks, the four-state reset simulation
+and the scan shift simulation are now parts of `make signoff` on the ECO
+revision's top as well (flat-timing-eco, clock-, floorplan-, xprop- and
+scan-tropea_so_eco). They read the ECO's final database, netlist and
+parasitics with the partition's, and take the new registers from the ECO's
+patch (the `cell ... register` lines, as the `[frozen]` except list does).
+On this top the clock check also requires each new register to share a leaf
+of the free-running tree with base flip-flops. The floorplan check traces
+the chains of the routed base top that the patch was made on and requires
+every chain to hold the base's flip-flops in the base's order, with only the
+new registers added. The scan shift simulation requires each new register on
+a shifted chain, and the reset simulation requires its outputs to be known
+from the first edge after `rst_n` is released. Flat timing writes each
+revision's reports to a folder of its own under build/checks/flat.
+
+No routed ECO top exists, so none of these parts has been run. A stand-in
+was made in a scratch session: the ECO stage's edit of the routed top (its
+script up to the legalisation, so with no new cell legalised or routed) on
+run top-34's detailed route, with the patch made against that route. It
+joined ``u_commit/mode_independent_q$_SDFFE_PN0P_`` to ``clock_leaf_219``
+and to scan chain 9, as in runs/port_faults.rst. Each script was run once on
+the stand-in and once on run top-34's route itself, which lacks the
+register and so must fail. The results are listed in the following table.
+
+=============== ============================== ======================================= ===============
+Script          Input                          Result                                  Time, memory
+=============== ============================== ======================================= ===============
+floorplan       stand-in, top-34 as base       every check passes, chain 9 from 2,264  33 s, 1.5 GB
+                                               to 2,265 flip-flops, every chain the
+                                               base's without the register
+floorplan       top-34 as the ECO              eco_chains fails, register on no chain  33 s, 1.5 GB
+clock           stand-in                       register on clock_leaf_219 with 12 base 143 s, 4.2 GB
+                                               flip-flops, ungated, 1.1 ps after their
+                                               mean at SS, 36 base targets missed
+clock           top-34 as the ECO              register not found, 37 targets missed   138 s, 4.2 GB
+scan shift      stand-in and cluster-27        passes, chain 9 of 3,761 flip-flops     239 s, 4.2 GB
+                                               against 3,760 on top-34
+scan shift      top-34 as the ECO              fails, register on no chain             247 s, 4.2 GB
+reset           stand-in and cluster-27        passes, 14 outputs and the register's   68 s, 4.3 GB
+                                               QN known
+reset           ECO's synthesised top          passes                                  116 s
+reset           top-34 as the ECO              fails, register not in the netlist      73 s
+flat timing     top-34's netlist and the       fails at both corners, 13,844 loaded    126 s and 117 s,
+                flow's SPEF, cluster-27's      nets without parasitics                 2.8 GB
+                sign-off extraction
+=============== ============================== ======================================= ===============
+
+The clock check's 36 base targets (SRAM leads and port windows) are missed
+on top-34 with or without the patch, as `signoff/pending` lists under
+clock_targets. With a missing ECO input each new part is recorded as
+missing-input and the summary fails (`make -o` on the inputs with a state
+folder of its own)::
+
+    flat-timing-eco          missing-input                -
+    clock-tropea_so_eco      missing-input                -
+    floorplan-tropea_so_eco  missing-input                -
+    xprop-tropea_so_eco      missing-input                -
+    scan-tropea_so_eco       missing-input                -
+    make signoff: not signed off, 0 open, 5 failed or not run
+
+The designed trunk (flow/scripts/cts.tcl) names each buffer after its output
+net. Verilator and Icarus refuse an instance with the name of a net of the
+same module, and both simulations failed to build on run top-34's netlist.
+They now read a copy in which such an instance is named with a ``_cell``
+suffix (2,195 buffers on top-34). OpenSTA reads an internal node of such a
+net in the SPEF (``clock_leaf_152:20``) as a pin of the buffer, so flat
+timing fails on the trunk's nets of either revision until the trunk names
+its nets apart from its buffers. The commit trace builds the same netlists
+under Verilator and has not been changed or run on top-34.

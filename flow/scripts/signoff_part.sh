@@ -42,7 +42,7 @@ passes() {
 if [ "$mode" = summary ]; then
   failed=0
   open=0
-  printf '%-22s %-28s %s\n' part result "last run"
+  printf '%-24s %-28s %s\n' part result "last run"
   for name in "$@"; do
     status=$state/$name.status
     result="not run"
@@ -77,7 +77,7 @@ if [ "$mode" = summary ]; then
       *) failed=$((failed + 1)) ;;
     esac
     last=$(grep -E "^[^ ]+ $name +[0-9.]+ s" "$times" 2>/dev/null | tail -1 | awk '{print $1 ", " $3 " s, exit " $NF}')
-    printf '%-22s %-28s %s\n' "$name" "$result" "${last:--}"
+    printf '%-24s %-28s %s\n' "$name" "$result" "${last:--}"
   done
   if [ -f "$state/session" ]; then
     echo "session from $(cat "$state/session") to $(date -u +%FT%TZ)"

@@ -176,9 +176,9 @@ script judges it.
   chain; it also removes the patch's cells together now, since on a routed
   top a removed gate can drive a removed repair buffer. The stage's route
   and final stage have not been run on a top of the present flow.
-  The ECO revision's `signoff` run, a part of `make signoff`, has not been
-  made. `make handoff` writes the views of both revisions and has not been
-  run.
+  The ECO revision's `signoff` run and the project's scripts on its top,
+  parts of `make signoff`, have not been run. `make handoff` writes the
+  views of both revisions and has not been run.
 - A reorder queue reads nothing after a stall of the word path until its
   partition has spent its credits, up to 64 cycles (doc/design_review.rst,
   case 22).
@@ -215,15 +215,22 @@ timing across the hierarchy (`flow/scripts/flat_timing.tcl`), the clock targets
 (`flow/check_floorplan.tcl`), the four-state reset simulation of the
 netlists (`tests/xprop`), the scan shift simulation through every chain
 (`tests/scan`) and the commit trace of the routed top (`tests/trace`). It
-takes hours and runs outside CI.
+takes hours and runs outside CI. The ECO revision's routed top gets the
+same flat timing, clock and floorplan checks, reset simulation and scan
+shift simulation. On that top the checks also hold the patch's new register
+to a leaf of the free-running tree that clocks base flip-flops, to a scan
+chain whose other flip-flops keep the routed base top's order, and to a
+known value after reset. These five parts have not been run yet, because no
+routed ECO top exists.
 
 ## Sign-off targets
 
 `make signoff` runs its parts side by side, up to `SIGNOFF_PARTS` (3) at
 once: the partition's `signoff` run and scripts while the top builds, the
-top's run once the partition's report exists, the top's scripts after the
-top's run, and the ECO revision's run after those, since a run of the top
-needs most of the machine's memory. Threads are set by
+top's run once the partition's report exists, the scripts on both
+revisions' tops after the top's run, the ECO revision's run after those,
+and the ECO's flat timing after its run, since a run of the top needs most
+of the machine's memory. Threads are set by
 `FLOW_CORES` (each flow stage, 4), `JOBS` (each `signoff` run, 4) and
 `TRACE_JOBS` (each Verilator build of the commit trace, 2). A part passes
 when it exits 0, and a `signoff` run only when its last line is SIGNOFF
