@@ -253,12 +253,12 @@ folder of its own)::
     scan-tropea_so_eco       missing-input                -
     make signoff: not signed off, 0 open, 5 failed or not run
 
-The designed trunk (flow/scripts/cts.tcl) names each buffer after its output
-net. Verilator and Icarus refuse an instance with the name of a net of the
-same module, and both simulations failed to build on run top-34's netlist.
-They now read a copy in which such an instance is named with a ``_cell``
-suffix (2,195 buffers on top-34). OpenSTA reads an internal node of such a
-net in the SPEF (``clock_leaf_152:20``) as a pin of the buffer, so flat
-timing fails on the trunk's nets of either revision until the trunk names
-its nets apart from its buffers. The commit trace builds the same netlists
-under Verilator and has not been changed or run on top-34.
+On run top-34 the designed trunk gave each buffer's net the buffer's name.
+Verilator and Icarus refuse an instance with the name of a net of the same
+module, so the scan and reset simulations above read a copy of the netlist
+in which 2,195 such buffers had a ``_cell`` suffix. OpenSTA read an internal
+node of such a net in the SPEF (``clock_leaf_152:20``) as a pin of the
+buffer, which is why flat timing found nets without parasitics. The trunk
+now names each net ``<buffer>_net`` (runs/port_faults.rst, section 5.1), so
+the renamed copy is not kept. The commit trace builds the same netlists
+under Verilator and has not been run on top-34.

@@ -285,41 +285,6 @@ def cells_used(paths):
     return found
 
 
-# Instance header of a gate netlist: cell, instance, open parenthesis
-INSTANCE_HEADER = re.compile(r"^(\s*)([A-Za-z_\\]\S*)\s+(\S+)(\s*\()", re.MULTILINE)
-NET_DECLARATION = re.compile(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", re.MULTILINE)
-KEYWORDS = {"module", "wire", "input", "output", "inout", "assign", "reg", "supply0", "supply1"}
-
-
-def distinct_names(path, out_dir):
-    """Copy of a gate netlist in which no instance has the name of a net of
-    its module, which Verilator and Icarus refuse. The designed clock trunk
-    names each buffer after its output net. The path itself is returned when
-    no name clashes."""
-    with open(path) as handle:
-        text = handle.read()
-
-    def module_copy(module):
-        nets = set(NET_DECLARATION.findall(module))
-
-        def rename(match):
-            indent, cell, name, rest = match.groups()
-            if cell in KEYWORDS or name not in nets:
-                return match.group(0)
-            return f"{indent}{cell} {name}_cell{rest}"
-
-        return INSTANCE_HEADER.sub(rename, module)
-
-    renamed = "".join(module_copy(module) for module in re.split(r"(?<=\bendmodule\b)", text))
-    if renamed == text:
-        return path
-    digest = hashlib.sha256(os.path.abspath(path).encode()).hexdigest()[:8]
-    copy = os.path.join(out_dir, f"{os.path.basename(path).rsplit('.', 1)[0]}_{digest}_distinct.v")
-    with open(copy, "w") as handle:
-        handle.write(renamed)
-    return copy
-
-
 def patch_registers(path):
     """Registers that an ECO patch adds ("cell NAME MASTER register" lines)."""
     with open(require_file(path, "ECO patch")) as handle:

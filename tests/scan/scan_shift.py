@@ -376,9 +376,8 @@ def main():
                 else:
                     problems.append(f"{args.level}: new register {name} of {args.patch} is on no chain")
 
-        simulated = [netlist.distinct_names(path, work) for path in files]
         results, cycles, build_seconds, run_seconds = simulate(
-            top, [models, stubs] + simulated, chains, work, args.margin, args.seed, args.timeout)
+            top, [models, stubs] + files, chains, work, args.margin, args.seed, args.timeout)
     except CheckError as error:
         fail(f"scan shift {args.level}: {error}", 2)
 

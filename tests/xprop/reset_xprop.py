@@ -274,7 +274,6 @@ def main():
                 gates.append(netlist.netlist_from_database(
                     args.partition or os.path.join(ROOT, "build", "so_cluster", "1_synth.v"),
                     work, args.timeout))
-            gates = [netlist.distinct_names(path, work) for path in gates]
             models = netlist.write_cell_models(netlist.cells_used(gates), work, args.timeout)
             files = gates + [models] + sram_models
             if args.patch:
