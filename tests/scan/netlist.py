@@ -111,7 +111,9 @@ def tokens(text):
 
 
 def strip_comments(text):
+    """Text without comments and without the attributes that Yosys writes."""
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL)
+    text = re.sub(r"\(\*(?!\)).*?\*\)", " ", text, flags=re.DOTALL)
     return re.sub(r"//[^\n]*", " ", text)
 
 
@@ -281,6 +283,14 @@ def cells_used(paths):
         with open(path) as handle:
             found.update(pattern.findall(handle.read()))
     return found
+
+
+def patch_registers(path):
+    """Registers that an ECO patch adds ("cell NAME MASTER register" lines)."""
+    with open(require_file(path, "ECO patch")) as handle:
+        lines = [line.split() for line in handle]
+    return [fields[1] for fields in lines
+            if len(fields) == 4 and fields[0] == "cell" and fields[3] == "register"]
 
 
 # =============================================================================
