@@ -508,9 +508,13 @@ tap buffer and its net at the top of the hierarchy with flat names. Each
 flow stage and check script reads a SPEF through one procedure that fails
 on any such warning. It refused run top-34's file (1,269 unmatched names at
 one corner) and accepted a one-net file whose broken copy it refused.
-The top is being built again from its tree with these changes (run
-top-35), and the partition from its tree, whose code paths they do not
-touch, to check that its views come out the same.
+The partition, whose code paths these changes do not touch, was built
+again from its tree on 8 threads. Each stage's figures equal run
+cluster-27's, and its LEF and three Liberty views are the same bytes, so
+the top's stages up to detailed placement stand. The top is being built
+again from its tree (run top-35). Its tree stage reads -111.7 ps of setup
+(0.65 ns in all) and +8.4 ps of hold at FF on the placement's wire model,
+against -111.2 ps and +7.5 ps on run top-34.
 
 The repair stage's retry at the top now frees the nets on every cell
 within 15 um of the named cell, since the four stopped flip-flops of run

@@ -99,3 +99,4 @@ cluster-28-trial,so_cluster,9_eco,-36.1,-447.6,-0.7,0,0,5173.8,49.2,port_faults.
 cluster-29,so_cluster,6_dpl,-21.0,-1032.2,-1.9,2018,,4665.4,46.8,port_faults.rst
 top-34,tropea_so,9_drt,-51.6,-857.9,-71.6,0,0,26134.6,49.1,port_faults.rst
 top-34,tropea_so,9_eco,,,,,,,,port_faults.rst
+top-35,tropea_so,7_cts,-111.7,-651.5,8.4,,,25700.7,49.0,port_faults.rst
