@@ -514,7 +514,13 @@ cluster-27's, and its LEF and three Liberty views are the same bytes, so
 the top's stages up to detailed placement stand. The top is being built
 again from its tree (run top-35). Its tree stage reads -111.7 ps of setup
 (0.65 ns in all) and +8.4 ps of hold at FF on the placement's wire model,
-against -111.2 ps and +7.5 ps on run top-34.
+against -111.2 ps and +7.5 ps on run top-34. Its global route (5,498 s)
+ended with no overflow and, after repair on its parasitics, -27.6 ps of
+setup (83.6 ps in all, the position pipeline's stage into its output
+register across a long detour), +11.9 ps of hold at FF, 20 slew misses and
+2,277 hold buffers. The project's clock check on it (placement estimate
+for the clock wires) misses 36 targets, the SRAM leads and port windows, as
+on run top-34.
 
 The repair stage's retry at the top now frees the nets on every cell
 within 15 um of the named cell, since the four stopped flip-flops of run
