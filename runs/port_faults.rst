@@ -522,6 +522,25 @@ register across a long detour), +11.9 ps of hold at FF, 20 slew misses and
 for the clock wires) misses 36 targets, the SRAM leads and port windows, as
 on run top-34.
 
+The detailed route (5,175 s, 21.8 GB) ended with no violation, and its
+extraction read with no unmatched name. On it the flow reads -95.6 ps of
+setup (4.27 ns in all), -4.0 ps of hold at FF and 136 slew misses. The
+worst paths run from the commit loop's snapshot registers through the
+combiner and the line store into the AXI master's skid line, launched
+517.4 ps and captured 426.9 ps into the clock, so 90 ps of the tree's
+skew stands against them, and one buffer in the path drives a 206 ps
+wire::
+
+    u_commit/snap_high_part[1][10] CLK      517.4
+    u_combine/place36187/Y (BUFx3)  206.3    860.4
+    u_line_store/_07746_/Y (AO21x2)         1224.8
+    u_axi_wr/skid_line[122] D               1400.4
+    clock at 1325.2, setup 20.3, slack -95.6 ps
+
+These are the first routed figures of the top with its whole clock tree
+extracted. The repair stage (9_eco) was started on them and had not ended
+when this record was written.
+
 The repair stage's retry at the top now frees the nets on every cell
 within 15 um of the named cell, since the four stopped flip-flops of run
 top-34 lay 5 to 70 um from the nearest net that the round had changed.

@@ -19,7 +19,7 @@ and the lower parts of the two pin channels. The top's routed layout
 (run top-13) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
 partitions along the north and south edges of the west part, the reorder
 SRAMs along the spine and the line-store pair in the east zone. The
-top with the port mends after its detailed route (run top-34) is in
+top with the port mends after its detailed route (run top-35) is in
 [runs/tropea_so_drt.png](runs/tropea_so_drt.png).
 
 ## Status
@@ -30,12 +30,12 @@ and misses setup by 28.1 ps on 22 endpoints, a miss that three attempts
 have not closed; the run before the mends (run cluster-24) was SIGNOFF
 PASS. The top's only full run is SIGNOFF FAIL (run top-13, from the frozen
 RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
-open and no figures recorded. The top with the port mends (run top-34) is
-detailed-routed without a router violation, but its routed timing rests
-on an extraction in which the timer matched none of the clock trunk's
-wires, and its repair stage stopped in the router. It is being built again
-from its tree with the trunk's nets renamed (run top-35). Its final stage
-and sign-off have not been run. Every open item stands in
+open and no figures recorded. The top with the port mends was built again
+from its tree with the trunk's nets renamed (run top-35), because the
+timer had matched none of the trunk's wires in run top-34's extraction.
+It is detailed-routed without a router violation at -95.6 ps of setup and
+-4.0 ps of hold at FF (flow's figures); its repair stage, final stage and
+sign-off have not been completed. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
@@ -79,7 +79,7 @@ changed only for a report, a review finding or a failing test:
 The top's tree is now designed from the floorplan in place of the tree
 builder's (runs/top_clock_trunk.rst), and the scan chains of both levels are
 ordered by clock leaf after the tree (runs/cluster_scan_order.rst,
-runs/top_commit_region.rst). Run top-34 is the first top routed with the
+runs/top_commit_region.rst). Run top-35 is the top routed with the
 present RTL, tree and grid (runs/port_faults.rst).
 
 Two revisions are built from this repository. The base revision ignores
@@ -100,8 +100,8 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -4.2 ps on one endpoint at the global route after repair on its parasitics (flow's figures; its detailed-route figures lost the trunk's wires); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-34, top-13 (4daa2fc) |
-| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top with the port mends +11.8 ps at FF at the global route after repair (flow's figures; its detailed-route figures lost the trunk's wires); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`, frozen RTL) | cluster-27, cluster-24, top-34, top-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -95.6 ps (4.27 ns in all, commit snapshot into the AXI skid line with 90 ps of clock skew against it) detailed-routed before its repair rounds, -27.6 ps at the global route after repair (flow's figures, run top-35); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-35, top-13 (4daa2fc) |
+| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top with the port mends -4.0 ps at FF detailed-routed before its repair rounds, +11.9 ps at the global route after repair (flow's figures, run top-35); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`, frozen RTL) | cluster-27, cluster-24, top-35, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
@@ -110,7 +110,7 @@ and every timing figure here rests on them.
 | SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes, run cluster-27); top routed on M1-M7 with 0 router violations and no global route overflow (run top-34; 9,407 on run top-13) | cluster-27, top-34 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes, run cluster-27); top routed on M1-M7 with 0 router violations and no global route overflow (run top-35; 9,407 on run top-13) | cluster-27, top-35 |
 | SLVT share | at most 28% of cells | partition 2.2%, top 1.2% (1,686 of 138,021 cells) | cluster-18, top-13 |
 | Static IR drop | 3% (1% partition, 2% top) | partition passes `signoff` ir; top 3.25% on VDD and 3.39% on VSS at partition 1's supply pins (`signoff` ir); with the new grid 1.76% and 1.71% at worst by the flow's analysis calibrated to `signoff` on the same layout (all estimates on typical-only SRAM views) | cluster-17, top-13, grid d9073ce |
 | Partition cells | 31,000 after the first synthesis, limit 50,000 | 31,636 at synthesis, 34,857 routed (`LANES` 4) | cluster-27 |
@@ -134,25 +134,23 @@ four-state reset simulation pass.
 Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
-- Top timing with the port mends (run top-34, runs/port_faults.rst): after
-  the global route and repair on its parasitics one endpoint misses setup
-  (-4.2 ps, the command port into the AXI master's new barrier flag,
-  captured 60 ps before the mean arrival), hold is met (+11.8 ps at FF) and
-  there is no overflow. The detailed route ends with no router violation.
-  Its extraction lost the clock trunk's wires in the timer: each trunk
-  buffer's net had the buffer's name, which the timer read as a pin of the
-  buffer (STA-1652), and the macro taps' nets stood under a doubled path
-  (STA-1650). The figures read on it (-51.6 ps of setup, -71.6 ps of hold
-  at FF on partition 3's inputs) are void; the same paths meet by 44.3 ps
-  and 99.7 ps on the placement's wire model. The trunk's nets are now named
-  apart from their buffers, every SPEF read fails on such a warning, and
-  the top is being built again from its tree (run top-35). The repair
-  stage of run top-34 stopped in its first round, each of four detailed
-  routes with DRT-1231 on the scan pin of a flip-flop that the round had
-  not edited; its retry at the top now frees the nets within 15 um of the
-  named cell. The final stage and sign-off of this top have not been run,
-  and its IR drop, DRC, LVS, clocks and electrical checks stay as run
-  top-13 left them in `signoff/pending`.
+- Top timing with the port mends (runs/port_faults.rst): run top-34's
+  extraction lost the clock trunk's wires in the timer, because each trunk
+  buffer's net had the buffer's name (STA-1652) and the macro taps' nets
+  stood under a doubled path (STA-1650), so its routed figures are void.
+  The trunk's nets are now named apart from their buffers, every SPEF read
+  fails on such a warning, and the top was built again from its tree (run
+  top-35). Its global route has no overflow and after repair reads
+  -27.6 ps of setup and +11.9 ps of hold at FF. Its detailed route ends
+  with no router violation at -95.6 ps of setup (4.27 ns in all), worst
+  from the commit loop's snapshot registers into the AXI master's skid
+  line with 90 ps of clock skew against them, -4.0 ps of hold at FF and
+  136 slew misses. The repair stage has not been completed on it; its
+  retry at the top now frees the nets within 15 um of a cell named by
+  DRT-1231, since run top-34's first round stopped four times there. The
+  final stage and sign-off of this top have not been run, and its IR
+  drop, DRC, LVS, clocks and electrical checks stay as run top-13 left
+  them in `signoff/pending`.
 - Top clock tree: the designed trunk meets the skew target at SS, TT and
   FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
   trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
