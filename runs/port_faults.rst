@@ -538,12 +538,41 @@ wire::
     clock at 1325.2, setup 20.3, slack -95.6 ps
 
 These are the first routed figures of the top with its whole clock tree
-extracted. The repair stage (9_eco) was started on them and had not ended
-when this record was written.
+extracted.
 
-The repair stage's retry at the top now frees the nets on every cell
-within 15 um of the named cell, since the four stopped flip-flops of run
-top-34 lay 5 to 70 um from the nearest net that the round had changed.
+The repair stage (9_eco) was started on them. Its first exact round made
+68 cell changes and 149 nets lost their wires; after the edits the round
+timed setup at +9.6 ps at SS and hold at -3.4 ps at FF (a path from a
+port, which the round leaves alone). Its detailed route stopped with
+DRT-1231 again, and so did the retries, each of which freed the nets of
+some 1,100 to 1,300 cells around the named flip-flop::
+
+    [ERROR DRT-1231] Pin u_reorder/g_queue\[2\].u_queue/g_meta\[60\].entry\[15\]$_DFF_P_/SE does not have access point
+    detailed route stopped on ..., wires removed from: 1746 nets on 1293 cells
+    [ERROR DRT-1231] Pin u_reorder/g_queue\[0\].u_queue/g_meta\[56\].entry\[11\]$_DFF_P_/SE does not have access point
+    detailed route stopped on ..., wires removed from: 1948 nets on 1250 cells
+    [ERROR DRT-1231] Pin u_reorder/g_queue\[2\].u_queue/g_desc\[30\].entry\[5\]$_DFF_P_/SE does not have access point
+    detailed route stopped on ..., wires removed from: 1599 nets on 1112 cells
+
+Every stop of runs top-34 and top-35 fell on a scan pin (SE or SI) of an
+SDFHx1, and those of run top-35 on scan-enable nets of 23 to 50 pins. The
+first of them hangs from a scan-enable buffer whose input net the round
+had rerouted. The pin access step itself reports no pin without an access
+point (``#stdCellPinNoAp = 0``); the stop comes in the first optimisation
+pass. A freed neighbourhood takes in the wide scan-enable nets that pass
+through it, so the next stop can fall anywhere along them, which the
+second stop, in another queue 180 um to the east, fits. Freeing a wider area
+therefore does not converge here. Not yet tried: keeping the wires of the
+wide nets (scan enable) when a neighbourhood is freed, or a detailed route
+of every net on the kept guides, which ``signoff help closing`` gives as 20 minutes
+on a smaller block with slack within 7 ps. The stage was still retrying
+when this record was written, and its final stage was not reached.
+
+The repair stage's retry at the top frees the nets on every cell within
+15 um of the named cell, since the four stopped flip-flops of run top-34
+lay 5 to 70 um from the nearest net that the round had changed, and a
+scratch route freed so around all four had routed. On run top-35 it did
+not converge, as above.
 
 6 Not run
 =========

@@ -145,9 +145,12 @@ script judges it.
   with no router violation at -95.6 ps of setup (4.27 ns in all), worst
   from the commit loop's snapshot registers into the AXI master's skid
   line with 90 ps of clock skew against them, -4.0 ps of hold at FF and
-  136 slew misses. The repair stage has not been completed on it; its
-  retry at the top now frees the nets within 15 um of a cell named by
-  DRT-1231, since run top-34's first round stopped four times there. The
+  136 slew misses. The repair stage has not been completed on it. Its
+  retry at the top frees the nets within 15 um of a cell named by
+  DRT-1231, since run top-34's first round stopped four times there, but
+  on run top-35 the first round's route stopped again after each retry,
+  each time on the scan-enable pin of a reorder-queue register elsewhere
+  along the freed scan-enable nets, so the retry does not converge. The
   final stage and sign-off of this top have not been run, and its IR
   drop, DRC, LVS, clocks and electrical checks stay as run top-13 left
   them in `signoff/pending`.
