@@ -471,7 +471,7 @@ level_built   = build/$(1)/1_synth.v build/$(1)/10_final.odb build/$(1)/10_final
 SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>&1)
 
 # Settings that a stage or check script reads
-level_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/layout.mk flow/$(1)/backend.mk) flow/constraints/$(1).sdc
+level_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/layout.mk flow/$(1)/backend.mk flow/$(1)/repair.mk) flow/constraints/$(1).sdc
 
 XPROP_SOURCES = tests/xprop/reset_xprop.py tests/scan/netlist.py sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv
 SCAN_SOURCES  = tests/scan/scan_shift.py tests/scan/netlist.py tests/scan/write_netlist.tcl

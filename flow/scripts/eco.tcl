@@ -772,6 +772,29 @@ if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "global route overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
 }
 
+# With ECO_ROUTE_ALL, every signal net loses its wires once the global route
+# has given the touched nets their guides, and the detailed router routes
+# the whole layout again on the guides. Its first iteration reroutes every
+# net whether or not its wires are kept: on run top-35's first round it
+# stood at 31,000 markers after 12.5 minutes at 90%, against 53,700 after
+# 20 minutes in the stage's own full route. With wires kept, that round
+# stopped with DRT-1231 on a kept scan-enable pin at each of four attempts,
+# while the full route of the same cells had stopped on none.
+if {[eco_setting ECO_ROUTE_ALL 0]} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  puts "every net routed again: wires removed from $freed more nets"
+}
+
 # The detailed router can stop with DRT-1231 (a pin without access point)
 # on a net that kept its wires, even one that no change is near. With
 # ECO_ROUTE_RETRIES, the route runs in a session of its own, and after such

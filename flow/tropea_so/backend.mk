@@ -215,27 +215,6 @@ export SCAN_ORDER_TOLERANCE     = 4
 # Repair round after the detailed route
 # -----------------------------------------------------------------------------
 
-# The partition's exact round (its backend.mk, run cluster-24): slew
-# drivers resized or buffered, setup misses swapped or upsized on their own
-# paths, one delay cell a hold miss, clock sinks and port registers left on
-# their leaves, repeated on its own extraction. Hold keeps the 10 ps that
-# flat timing takes from a block. A detailed route stopped by DRT-1231 runs
-# again without the wires of the nets on every cell within 15 um of the
-# named cell, because freeing the named cell alone met a new stop each
-# time (run top-34).
-export ECO_REPAIR              = 1
-export ECO_EXACT               = 1
-export ECO_ROUNDS              = 3
-export ECO_CLOCK_REACH         = 0
-export ECO_CLOCK_SKEW          = 20
-export ECO_SETUP_MARGIN        = 10
-export ECO_HOLD_MARGIN         = 10
-export ECO_SLEW_MARGIN         = 5
-export ECO_SLEW_REROUTE_MARGIN = 20
-export ECO_HOLD_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
-export ECO_PORT_WINDOW         = 0
-export ECO_PORT_REACH          = 30
-export ECO_PORT_GUARD          = 5
-export ECO_LAYER_ADJUSTMENTS   = {M2 0} {M3 0} {M4 0} {M5 0}
-export ECO_ROUTE_RETRIES       = 6
-export ECO_ROUTE_RETRY_RADIUS  = 15
+# The round's settings stand apart, so that a change there does not route
+# the top again.
+include flow/tropea_so/repair.mk
