@@ -416,10 +416,28 @@ if {$incremental} {
     -congestion_report_file $congestion -verbose -allow_congestion
 }
 
-# One round of the detailed router by default: every round revisits the
-# base top's 9,400 markers, and the touched nets are routed in the first.
+# With the level's ECO_ROUTE_ALL, as in its repair round, every signal net
+# loses its wires once the global route has given the touched nets their
+# guides, and the detailed router routes the whole layout on the guides to
+# its end: on run top-35 a route that kept the other nets' wires stopped
+# with DRT-1231 on kept pins (runs/port_faults.rst). Otherwise the router
+# runs ECO_ROUTE_ITERATIONS rounds, in which it routes the touched nets
+# first.
 set rounds $::env(DETAILED_ROUTE_ITERATIONS)
-if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  puts "every net routed again: wires removed from $freed more nets"
+} elseif {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
   set rounds $::env(ECO_ROUTE_ITERATIONS)
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
