@@ -562,17 +562,57 @@ point (``#stdCellPinNoAp = 0``); the stop comes in the first optimisation
 pass. A freed neighbourhood takes in the wide scan-enable nets that pass
 through it, so the next stop can fall anywhere along them, which the
 second stop, in another queue 180 um to the east, fits. Freeing a wider area
-therefore does not converge here. Not yet tried: keeping the wires of the
-wide nets (scan enable) when a neighbourhood is freed, or a detailed route
-of every net on the kept guides, which ``signoff help closing`` gives as 20 minutes
-on a smaller block with slack within 7 ps. The stage was still retrying
-when this record was written, and its final stage was not reached.
+therefore does not converge here. The stage was stopped during its fifth
+attempt; section 5.2 gives the route that replaced the retry.
 
-The repair stage's retry at the top frees the nets on every cell within
-15 um of the named cell, since the four stopped flip-flops of run top-34
-lay 5 to 70 um from the nearest net that the round had changed, and a
-scratch route freed so around all four had routed. On run top-35 it did
-not converge, as above.
+The retry freed the nets on every cell within 15 um of the named cell,
+since the four stopped flip-flops of run top-34 lay 5 to 70 um from the
+nearest net that the round had changed, and a scratch route freed so
+around all four had routed. On run top-35 it did not converge, as above.
+
+5.2 Repair rounds with every net routed again
+---------------------------------------------
+
+The log of the stopped attempts showed the router's first iteration
+rerouting every net, kept wires or not: 31,000 markers at 90% after
+12.5 minutes, against 53,700 after 20 minutes in the 9_drt stage's own
+full route, which had stopped on none of the same pins. The repair stage
+now frees every signal net once the round's global route has given the
+touched nets their guides (``ECO_ROUTE_ALL``, in flow/tropea_so/repair.mk),
+so each round's detailed route is a full route on the kept guides, as
+``signoff help closing`` describes for a small block. Each round so costs a
+full detailed route, and the top's stage stops after two rounds. The
+repair settings moved from backend.mk to repair.mk, which only the repair
+stage hashes; run top-35's tree, global route and detailed route stand,
+since the moved lines are read only by the repair stage's scripts.
+
+The stage ran on 8 threads in 11,381 s (27.2 GB at most); the final stage
+took 333 s and the GDS 51 s. The flow's figures after each step are given
+in the following table (setup at SS, hold at FF, both with the extracted
+route).
+
+============================== =========== ========== ========= ===== =====
+Step                           Setup (ps)  TNS (ns)   Hold (ps) Slew  DRC
+============================== =========== ========== ========= ===== =====
+9_drt                          -95.6       -4.27      -4.0      136   0
+round 1: 68 cells, 149 nets    +9.6        (estimate) -3.4      0
+round 1 routed again in full   -36.9       -0.30      -1.9      9     0
+round 2: 12 cells, 24 nets     +9.4        (estimate) -1.9      0
+round 2 routed again in full   -4.3        -0.013     -2.9      0     0
+10_final                       -4.3        -0.013     -2.9      0
+============================== =========== ========== ========= ===== =====
+
+The rows of edits give the round's own figures after its edits, with the
+changed nets on the placement estimate. Each full route moves slack by
+tens of picoseconds on paths that the round did not touch. After the
+second round the worst setup path runs from the reorder merge's
+``word_used_q[2]`` into queue 3's upper SRAM, whose clock arrives 124 ps
+before the launching register's (409.8 against 533.4 ps at SS). The worst
+hold path at FF starts at the port ``cmd_data[62]`` and ends on the
+command decoder's ``op_q[2]``; the round leaves port paths to sign-off,
+since with both corners loaded their input delays count from a reference
+pin that is exact only at the slow corner. The picture
+runs/tropea_so_final.png is run top-35's final stage.
 
 6 Not run
 =========

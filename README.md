@@ -15,12 +15,11 @@ bus of the setup unit passes through the top in exactly two register stages.
 The partition as routed with the port mends (run cluster-27): the four
 `fakeram_256x128` banks along the north edge, the middle pair 12 um apart for
 the attribute wires, with the intake, crossbar and packers in the band below
-and the lower parts of the two pin channels. The top's routed layout
-(run top-13) is in [runs/tropea_so_final.png](runs/tropea_so_final.png): the
-partitions along the north and south edges of the west part, the reorder
-SRAMs along the spine and the line-store pair in the east zone. The
-top with the port mends after its detailed route (run top-35) is in
-[runs/tropea_so_drt.png](runs/tropea_so_drt.png).
+and the lower parts of the two pin channels. The top's routed layout with
+the port mends (run top-35, final stage) is in
+[runs/tropea_so_final.png](runs/tropea_so_final.png): the partitions along
+the north and south edges of the west part, the reorder SRAMs along the
+spine and the line-store pair in the east zone.
 
 ## Status
 
@@ -33,9 +32,10 @@ RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
 open and no figures recorded. The top with the port mends was built again
 from its tree with the trunk's nets renamed (run top-35), because the
 timer had matched none of the trunk's wires in run top-34's extraction.
-It is detailed-routed without a router violation at -95.6 ps of setup and
--4.0 ps of hold at FF (flow's figures); its repair stage, final stage and
-sign-off have not been completed. Every open item stands in
+After two repair rounds, each of which routes every net again, its final
+stage reads -4.3 ps of setup (12.8 ps in all) and -2.9 ps of hold at FF on
+a path from a port, with no slew miss and no router violation (flow's
+figures, runs/port_faults.rst). Its full sign-off has not been run. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
