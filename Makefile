@@ -404,9 +404,8 @@ $(eval $(call flat_timing,flat-timing-eco,tropea_so_eco))
 # levels. Each level is checked even when the other fails.
 clock-checks: build/so_cluster/10_final.odb build/tropea_so/10_final.odb
 	failed=0
-	for level in so_cluster tropea_so; do
-	  CHECK_STAGE=10_final $(call openroad,$$level,flow/scripts/check_clock.tcl,check_clock) || failed=1
-	done
+	CHECK_STAGE=10_final $(call openroad,so_cluster,flow/scripts/check_clock.tcl,check_clock) || failed=1
+	CHECK_STAGE=10_final $(TOP_CLOCK_TARGETS) $(call openroad,tropea_so,flow/scripts/check_clock.tcl,check_clock) || failed=1
 	test $$failed -eq 0
 
 final-checks: build/so_cluster/10_final.odb build/tropea_so/10_final.odb
@@ -533,9 +532,13 @@ part-floorplan-$(1): $(3)
 	  env CHECK_STAGE=10_final $(4) $$(call check_openroad,$(1),flow/check_floorplan.tcl,check_floorplan)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_parts,$(level),$(level),build/$(level)/10_final.odb)))
+# The top's tree targets of the architecture plan: register skew within
+# 50 ps and insertion delay below 500 ps at SS.
+TOP_CLOCK_TARGETS = CLOCK_SKEW_MAX=50 CLOCK_LATENCY_MAX=500
+$(eval $(call level_parts,so_cluster,so_cluster,build/so_cluster/10_final.odb))
+$(eval $(call level_parts,tropea_so,tropea_so,build/tropea_so/10_final.odb,$(TOP_CLOCK_TARGETS)))
 $(eval $(call level_parts,tropea_so_eco,tropea_so,$(ECO_BUILD)/10_final.odb $(ECO_BUILD)/patch.txt $(ECO_BASE).odb,\
-  CHECK_PATCH=$(ECO_BUILD)/patch.txt CHECK_BASE_DATABASE=$(ECO_BASE).odb))
+  CHECK_PATCH=$(ECO_BUILD)/patch.txt CHECK_BASE_DATABASE=$(ECO_BASE).odb $(TOP_CLOCK_TARGETS)))
 
 part-scan-so_cluster: build/so_cluster/10_final.odb
 	@$(PART) scan-so_cluster $^ $(SCAN_SOURCES) -- \

@@ -26,6 +26,11 @@ set sram_lead_min  [setting SRAM_LEAD_MIN 30.0]
 set sram_lead_max  [setting SRAM_LEAD_MAX 50.0]
 set port_window    [setting PORT_WINDOW 30.0]
 set slew_limit     [setting CLOCK_SLEW_LIMIT 60.0]
+# Register skew and latest register arrival at the slow corner, judged where
+# the level sets them (the top's tree targets of the architecture plan,
+# section on the top clock tree: skew within 50 ps, insertion below 500 ps)
+set skew_max       [setting CLOCK_SKEW_MAX ""]
+set latency_max    [setting CLOCK_LATENCY_MAX ""]
 
 # =============================================================================
 # Views, parasitics and constraints
@@ -458,6 +463,15 @@ puts [format "  %-8s %8s %8s %8s %8s" corner min max mean skew]
 foreach corner $corners {
   lassign [spread $flop_names $corner] low high centre
   puts [format "  %-8s %8s %8s %8s %8s" $corner [ps $low] [ps $high] [ps $centre] [ps [expr {$high - $low}]]]
+}
+lassign [spread $flop_names slow] low high centre
+if {$skew_max ne ""} {
+  puts [format "  register skew at slow %s ps, at most %s ps: %s" \
+    [ps [expr {$high - $low}]] $skew_max [verdict [expr {$high - $low <= $skew_max}]]]
+}
+if {$latency_max ne ""} {
+  puts [format "  latest register arrival at slow %s ps, below %s ps: %s" \
+    [ps $high] $latency_max [verdict [expr {$high < $latency_max}]]]
 }
 
 puts ""
