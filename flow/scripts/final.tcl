@@ -9,6 +9,11 @@ source flow/scripts/open.tcl
 source flow/scripts/parasitics.tcl
 set_propagated_clock [all_clocks]
 
+# Threshold swaps on the repaired layout, where the level asks for them
+if {[info exists ::env(FINAL_TRIM)] && $::env(FINAL_TRIM) eq "1"} {
+  source flow/scripts/trim.tcl
+}
+
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
