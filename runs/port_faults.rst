@@ -614,10 +614,40 @@ since with both corners loaded their input delays count from a reference
 pin that is exact only at the slow corner. The picture
 runs/tropea_so_final.png is run top-35's final stage.
 
+5.3 Threshold swaps and the timing group of sign-off
+----------------------------------------------------
+
+``signoff run --only timing`` on the final stage as first built read
+-4.3 ps of setup at SS on 8 endpoints (12.8 ps in all) and -7.5 ps of hold
+at FF and -3.7 ps at TT on the path from ``cmd_data[62]`` to the command
+decoder's ``op_q[2]``, in both modes. The flow's session, with both
+corners loaded, had read that path at -2.9 ps: it takes the port's input
+delay from its reference pin's latency at the slow corner, 322.7 ps at FF
+against the 318.1 ps that sign-off takes. Electrical, parasitics and
+corners passed, and nothing failed under the electrical pending row.
+
+Another repair round would have cost a full detailed route, so the final
+stage now swaps flavours first (flow/scripts/trim.tcl, the top only): a
+swap between R, L and SL keeps the cell's footprint and every wire. It made
+33 swaps: 23 for setup (most an OA21x2 or OR3x1 ahead of queue 3's SRAMs
+from R to SL); for hold, the three buffers and the OR5 of the port path
+from SL or L to R, which took that path from -2.9 to +11.9 ps in the
+flow's session, and six more on other endpoints under the 10 ps margin. On the final extraction the flow reads -3.9 ps of setup on
+one endpoint and 0.0 ps of hold at FF.
+
+``signoff run --only timing`` on the swapped top (1,603 s on 4 jobs):
+slack 35 of 36 items pass; the one miss is setup at SS in functional
+mode, -3.9 ps on 1 of 43,171 endpoints, from queue 0's ``head_busy``
+register into queue 3's lower SRAM (``wd_in[59]``). Every cell of that
+path is already SL; the SRAM's clock arrives 139 ps before the launching
+register's (412.7 against 551.3 ps), and a BUFx6f with 66 loads ahead of a
+141 ps OA21 stands on the path. Hold is met at every corner in both
+modes, and electrical, parasitics and corners pass.
+
 6 Not run
 =========
 
-The top's repair rounds past the first, its final stage and sign-off with
-the mends, flat timing across the hierarchy, the project's clock check on
-run cluster-27, and the ECO stage's route and final stage on a top of the
-present flow have not been run for this record.
+The top's whole `signoff` run (routing, antennas, IR drop, DRC, LVS and the
+project checks of sign-off among them), flat timing across the hierarchy
+and the project's clock check on run cluster-27 have not been run for this
+record.

@@ -103,4 +103,4 @@ top-35,tropea_so,7_cts,-111.7,-651.5,8.4,,,25700.7,49.0,port_faults.rst
 top-35,tropea_so,8_grt,-27.6,-83.6,11.9,0,,26082.4,49.1,port_faults.rst
 top-35,tropea_so,9_drt,-95.6,-4274.3,-4.0,0,0,26082.4,49.1,port_faults.rst
 top-35,tropea_so,9_eco,-4.3,-12.8,-2.9,0,0,26092.1,49.1,port_faults.rst
-top-35,tropea_so,10_final,-4.3,-12.8,-2.9,0,0,26092.1,49.1,port_faults.rst
+top-35,tropea_so,10_final,-3.9,-3.9,0.0,0,0,26092.1,49.1,port_faults.rst

@@ -32,10 +32,11 @@ RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
 open and no figures recorded. The top with the port mends was built again
 from its tree with the trunk's nets renamed (run top-35), because the
 timer had matched none of the trunk's wires in run top-34's extraction.
-After two repair rounds, each of which routes every net again, its final
-stage reads -4.3 ps of setup (12.8 ps in all) and -2.9 ps of hold at FF on
-a path from a port, with no slew miss and no router violation (flow's
-figures, runs/port_faults.rst). Its full sign-off has not been run. Every open item stands in
+After two repair rounds, each of which routes every net again, and
+threshold swaps in its final stage, `signoff`'s timing group alone reads
+-3.9 ps of setup at SS on one endpoint and hold met at every corner, with
+electrical, parasitics and corners passing (runs/port_faults.rst). Its
+whole `signoff` run has not been made. Every open item stands in
 `signoff/pending` with its figure, and the run records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
@@ -100,14 +101,14 @@ and every timing figure here rests on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -95.6 ps (4.27 ns in all, commit snapshot into the AXI skid line with 90 ps of clock skew against it) detailed-routed before its repair rounds, -27.6 ps at the global route after repair (flow's figures, run top-35); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-35, top-13 (4daa2fc) |
-| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top with the port mends -4.0 ps at FF detailed-routed before its repair rounds, +11.9 ps at the global route after repair (flow's figures, run top-35); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`, frozen RTL) | cluster-27, cluster-24, top-35, top-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition -28.1 ps routed with the port mends, on 22 endpoints of the declaration sequencer (`signoff`), +0.5 ps before them (cluster-24); top with the port mends -3.9 ps on 1 of 43,171 endpoints, into queue 3's lower SRAM on an all-SL path (`signoff` timing group only, final stage after its threshold swaps; -4.3 ps on 8 endpoints before them); top -399.2 ps routed on 7,194 endpoints (`signoff`, frozen RTL, no repair) | cluster-27, cluster-24 (117edae), top-35, top-13 (4daa2fc) |
+| Hold at SS and FF, 8 ps | met | partition +3.2 ps at FF with the port mends (`signoff`; cluster-24 +1.1 ps); top with the port mends met at SS, TT and FF in both modes (`signoff` timing group only, after the threshold swaps; -7.5 ps at FF from `cmd_data[62]` before them); top -202.0 ps at SS and -171.7 ps at FF routed, not repaired (`signoff`, frozen RTL) | cluster-27, cluster-24, top-35, top-13 |
 | Scan shift | 100 MHz, full scan | 4 chains per partition (1,477 to 1,478 flip-flops), 16 at the top (3,615 to 3,617 flip-flops, each led by one partition chain); the shift simulation passes through every chain of the routed partition and of the routed top with the routed partition in its four copies (`tests/scan`) | cluster-18, top-13 |
 | Port budgets | cl 360, cmd 450, pos 400, axi 450 ps, others 40% | written in both levels' constraints; `signoff` sdc passes on both levels | cluster-17, top-13 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 909 of 1,768 port registers over at SS, worst 73.4 ps from the mean against 45.5 ps (`signoff` clocks) | cluster-17, top-13 |
-| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 519.4 ps, 7,706 of 34,230 pins over 60 ps (`signoff` clocks); 7 pins over 60 ps with the designed trunk, worst 89.8 ps on an SRAM (project's clock check, placement estimate) | cluster-21, top-13, top-trunk-4 |
-| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 44.6 ps at SS (34.9 at TT, 36.0 at FF), arrivals 495 to 540 ps with the designed trunk on the placement of the RTL before the port mends; 410.1 ps and 639 to 1,050 ps with the tree builder on the same placement (project's clock check, placement estimate) | top-trunk-3 (2086727), top-23 |
-| SRAM clock lead on their writers | 30 to 50 ps | top -63.6 to +187.4 ps per writer at SS (project's clock check) | top-13 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | partition passes (`signoff` clocks); top 104 of 2,344 port registers out of their window at SS (15 of 690 inputs, worst 0.5 ps over; 89 of 1,640 outputs, worst 4.0 ps early) and 113 at FF (project's clock check, placement estimate for the clock wires); 909 of 1,768 over at SS with the tree builder (`signoff` clocks) | cluster-17, top-35, top-13 |
+| Clock-pin slew at TT | at most 60 ps | partition passes (`signoff` clocks); top 8 pins over 60 ps, worst 75.7 ps on a reorder SRAM (project's clock check, placement estimate); 519.4 ps on 7,706 of 34,230 pins with the tree builder (`signoff` clocks) | cluster-21, top-35, top-13 |
+| Top register skew and insertion delay at SS | at most 50 ps, below 500 ps | 54.2 ps at SS (45.9 at TT, 45.7 at FF), arrivals 486.0 to 540.3 ps with the designed trunk (project's clock check on the final stage, placement estimate for the clock wires); 410.1 ps and 639 to 1,050 ps with the tree builder | top-35, top-23 |
+| SRAM clock lead on their writers | 30 to 50 ps | top 9.4 to 76.8 ps per writer at SS and -4.4 to 47.3 ps at FF; none of the ten SRAMs within the range at every corner (project's clock check) | top-35 |
 | Partition outline | about 1.3:1 at 47% | 170.1 x 130.95 um (1.30:1), 46.6% after placement, 49.2% routed | cluster-17 |
 | Top outline | about 1.6:1, channels at most 10 um, partitions at most 5 um from the edges | 649.7 x 411.5 um (1.58:1) and 8.3 um between the partitions (project's floorplan check), 4.8 to 4.9 um to the die edges (top-8, same floorplan) | top-13 |
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M1-M5 with 0 violations (`signoff` drc passes, run cluster-27); top routed on M1-M7 with 0 router violations and no global route overflow (run top-35; 9,407 on run top-13) | cluster-27, top-35 |
@@ -135,29 +136,26 @@ Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
 - Top timing with the port mends (runs/port_faults.rst): run top-34's
-  extraction lost the clock trunk's wires in the timer, because each trunk
-  buffer's net had the buffer's name (STA-1652) and the macro taps' nets
-  stood under a doubled path (STA-1650), so its routed figures are void.
-  The trunk's nets are now named apart from their buffers, every SPEF read
-  fails on such a warning, and the top was built again from its tree (run
-  top-35). Its global route has no overflow and after repair reads
-  -27.6 ps of setup and +11.9 ps of hold at FF. Its detailed route ends
-  with no router violation at -95.6 ps of setup (4.27 ns in all), worst
-  from the commit loop's snapshot registers into the AXI master's skid
-  line with 90 ps of clock skew against them, -4.0 ps of hold at FF and
-  136 slew misses. The repair stage has not been completed on it. Its
-  retry at the top frees the nets within 15 um of a cell named by
-  DRT-1231, since run top-34's first round stopped four times there, but
-  on run top-35 the first round's route stopped again after each retry,
-  each time on the scan-enable pin of a reorder-queue register elsewhere
-  along the freed scan-enable nets, so the retry does not converge. The
-  final stage and sign-off of this top have not been run, and its IR
-  drop, DRC, LVS, clocks and electrical checks stay as run top-13 left
-  them in `signoff/pending`.
-- Top clock tree: the designed trunk meets the skew target at SS, TT and
-  FF, but misses the insertion delay by 32 ps (about 350 ps of M4 and M5
-  trunk to the far corner), and not yet the clock-pin slew at TT (7 pins),
-  the input port window at FF or the SRAM leads (runs/top_clock_trunk.rst).
+  extraction lost the clock trunk's wires in the timer (STA-1652 and
+  STA-1650), so its routed figures are void; the trunk's nets are now named
+  apart from their buffers, every SPEF read fails on such a warning, and the
+  top was built again from its tree (run top-35). Its repair rounds route
+  every net again on the kept guides, since a route that kept the other
+  nets' wires stopped with DRT-1231 on a kept scan-enable pin after every
+  retry. After two rounds and the final stage's threshold swaps
+  (flow/scripts/trim.tcl), `signoff`'s timing group reads -3.9 ps of setup
+  at SS on one endpoint, from queue 0's `head_busy` into queue 3's lower
+  SRAM, on a path whose cells are all SL already and whose SRAM is clocked
+  139 ps before the launching register; hold is met at every corner and
+  electrical passes. Its whole `signoff` run has not been made, so its
+  routing, IR drop, DRC and LVS rows in `signoff/pending` still give run
+  top-13's figures.
+- Top clock tree: on run top-35's final stage the project's clock check
+  misses 38 targets: register skew 54.2 ps at SS against 50 ps, latest
+  arrival 540.3 ps against 500 ps (about 350 ps of M4 and M5 trunk to the
+  far corner, runs/top_clock_trunk.rst), the SRAM leads of all ten SRAMs
+  and the port register windows (104 of 2,344 registers out at SS); 8 clock
+  pins are over 60 ps at TT (placement estimate for the clock wires).
 - Partition setup: with the port mends (run cluster-27) `signoff` reads
   -28.1 ps at SS on 22 endpoints of the declaration sequencer; hold is met
   by 3.2 ps at FF and every other check passes. Three attempts have not
