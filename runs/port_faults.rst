@@ -644,10 +644,30 @@ register's (412.7 against 551.3 ps), and a BUFx6f with 66 loads ahead of a
 141 ps OA21 stands on the path. Hold is met at every corner in both
 modes, and electrical, parasitics and corners pass.
 
+5.4 The ECO stage on run top-35 (run eco-3)
+------------------------------------------
+
+``make eco-final`` ran on run top-35's final stage as first built, before
+its threshold swaps, on 8 threads. The patch from its netlist adds 17 cells
+and removes 12, as on run top-34. The stage found 562 free-running clock
+leaves and joined the new register ``u_commit/mode_independent_q`` to
+``clock_leaf_219_net``, 20.1 um from the leaf's driver. With
+``ECO_ROUTE_ALL`` it routed every net again on the kept guides (9_eco
+4,732 s, 24.6 GB) and ended with no router violation; the final stage took
+340 s and the GDS 51 s.
+
+The ECO stage makes no timing repair. Its final stage reads -38.0 ps of
+setup at SS (0.23 ns in all), -3.8 ps of hold at FF and 4 slew misses
+(flow's figures). The worst path runs from the reorder store through the
+patch's new gates in the commit loop (``eco_4``, ``eco_13``, ``eco_15``, on
+R and L cells) into ``remain_q[1][18]``. The base top has since changed by
+its threshold swaps, so the ECO revision is to be built again on it, and
+its sign-off parts have not been run.
+
 6 Not run
 =========
 
 The top's whole `signoff` run (routing, antennas, IR drop, DRC, LVS and the
-project checks of sign-off among them), flat timing across the hierarchy
-and the project's clock check on run cluster-27 have not been run for this
-record.
+project checks of sign-off among them), the ECO revision's sign-off parts,
+flat timing across the hierarchy and the project's clock check on run
+cluster-27 have not been run for this record.

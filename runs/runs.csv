@@ -104,3 +104,4 @@ top-35,tropea_so,8_grt,-27.6,-83.6,11.9,0,,26082.4,49.1,port_faults.rst
 top-35,tropea_so,9_drt,-95.6,-4274.3,-4.0,0,0,26082.4,49.1,port_faults.rst
 top-35,tropea_so,9_eco,-4.3,-12.8,-2.9,0,0,26092.1,49.1,port_faults.rst
 top-35,tropea_so,10_final,-3.9,-3.9,0.0,0,0,26092.1,49.1,port_faults.rst
+eco-3,tropea_so_eco,10_final,-38.0,-227.9,-3.8,,0,26092.5,49.1,port_faults.rst

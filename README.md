@@ -171,18 +171,19 @@ script judges it.
   timing takes from a block. The SRAM clock lead of 30 to 50 ps cannot
   hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
 - Physical ECO: with the kept commit nets the patch is 17 cells on the
-  synthesised base (run eco-2) and on run top-34's routed netlist.
-  The ECO stage now finds the leaves of the free-running tree by what they
-  drive, since the designed trunk names them `clock_leaf_<i>_net` and the stage
-  had kept only the tree builder's names. On run top-34's routed top the
-  patch adds 17 cells and removes 12, and the stage, run up to its route,
-  joins the new register to one of 562 free-running leaves and to a scan
-  chain; it also removes the patch's cells together now, since on a routed
-  top a removed gate can drive a removed repair buffer. The stage's route
-  and final stage have not been run on a top of the present flow.
-  The ECO revision's `signoff` run and the project's scripts on its top,
-  parts of `make signoff`, have not been run. `make handoff` writes the
-  views of both revisions and has not been run.
+  synthesised base (run eco-2). The ECO stage finds the leaves of the
+  free-running tree by what they drive, since the designed trunk names them
+  `clock_leaf_<i>_net`. On run top-35's final stage, before its threshold
+  swaps, it ran to its GDS (run eco-3, runs/port_faults.rst): the patch adds
+  17 cells and removes 12, the new register joins one of 562 free-running
+  leaves 20.1 um from its driver, and every net is routed again with no
+  router violation. The stage makes no timing repair, and its final stage
+  reads -38.0 ps of setup through the patch's gates in the commit loop,
+  -3.8 ps of hold at FF and 4 slew misses (flow's figures). The base top
+  has changed since by its threshold swaps, so the ECO revision is to be
+  built again on it; the ECO revision's `signoff` run and the project's
+  scripts on its top, parts of `make signoff`, have not been run.
+  `make handoff` writes the views of both revisions and has not been run.
 - A reorder queue reads nothing after a stall of the word path until its
   partition has spent its credits, up to 64 cycles (doc/design_review.rst,
   case 22).
