@@ -87,6 +87,18 @@ signoff-so_cluster       4 jobs     about 25 min cluster-18
 signoff-so_cluster       2 jobs     3,104 s      this session, OPEN, 26
                                                  passed, 4.4 GB
 signoff-tropea_so        14 jobs    6 h 51 min   top-13
+timing group of the top  4 jobs     1,603 s to   top-35 (--only timing):
+                                    slack, then  extraction of three corners
+                                    the audit    first; the audit of
+                                                 constraints ran on alone
+ECO stage on the top     8          4,732 s      eco-3: every net routed
+                                                 again, 24.6 GB; final
+                                                 stage 340 s
+Top repair stage         8          11,381 s     top-35: two rounds, each
+                                                 routed again in full,
+                                                 27.2 GB; final stage with
+                                                 threshold swaps 556 s on
+                                                 6 threads (8.8 GB)
 flat-timing              1          1,069 s      this session on the
                                                  extraction of runs top-13
                                                  and cluster-18: slow 622 s,
