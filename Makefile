@@ -676,7 +676,7 @@ part-trace-eco: $(TRACE_ECO_NETLIST) $(TRACE_BASE_PARTITION)
 
 # The ECO is made on the routed top that the same call builds, so its patch
 # waits for that top rather than failing on a netlist not yet written.
-$(ECO_BUILD)/patch.inputs $(ECO_BUILD)/9_eco.inputs: | $(ECO_BASE).v $(ECO_BASE).odb
+$(ECO_BUILD)/patch.inputs $(ECO_BUILD)/9_drt.inputs: | $(ECO_BASE).v $(ECO_BASE).odb
 
 # The comparison on a committed trace of the overflow run, and on two damaged
 # copies: one commit bit flipped, and one decision a cycle late. The ECO

@@ -657,10 +657,11 @@ puts [format "after the edits: setup %.1f ps at SS, hold %.1f ps at FF, %d slew 
   $setup_worst $hold_worst [sta::max_slew_violation_count]]
 
 # A round that finds nothing to change passes its input through with its
-# figures.
+# extraction and figures.
 set edit_count [expr {[info exists edits] ? [llength $edits] : -1}]
 if {!$edit_count} {
   write_db $build/9_eco.odb
+  file copy -force $design_spef $build/9_eco.spef
   file copy -force [file rootname $design_input].figures $build/9_eco.figures
   set handle [open $build/9_eco.figures a]
   puts $handle [format "%-18s %s" edits 0]

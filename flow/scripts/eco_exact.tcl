@@ -11,6 +11,27 @@ set reroute_margin [eco_setting ECO_SLEW_REROUTE_MARGIN 20]
 set hold_cells     [eco_setting ECO_HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 set flavours       {R L SL}
 
+# ECO_FROZEN_CELLS names a file of cells, one a line, that keep their size:
+# they may take another threshold flavour, which keeps the footprint, but
+# no larger cell, which legalisation would move. The ECO revision lists the
+# cells of the routed base top there, since its [frozen] placement allows
+# no such cell to move; the patch's cells and the cells that a round adds
+# may take any size.
+set ::eco_frozen [dict create]
+set frozen_file [eco_setting ECO_FROZEN_CELLS ""]
+if {$frozen_file ne ""} {
+  set handle [open $frozen_file]
+  foreach name [split [read -nonewline $handle] "\n"] {
+    dict set ::eco_frozen $name 1
+  }
+  close $handle
+  puts "cells that keep their size: [dict size $::eco_frozen]"
+}
+
+proc keeps_size {inst} {
+  return [dict exists $::eco_frozen [$inst getName]]
+}
+
 proc dont_use {name} {
   foreach pattern $::env(FLOW_DONT_USE) {
     if {[string match $pattern $name]} {
@@ -114,10 +135,16 @@ proc hold_slack {pin} {
 
 # A cell between a net and some of its loads, made in the database: the
 # resizer's insert_buffer stops with EST-0104 once extracted parasitics are
-# read.
+# read. A name that an earlier round or stage has taken gets a suffix.
 proc insert_cell {loads master_name inst_name x y} {
   set block [ord::get_db_block]
   set net [[lindex $loads 0] getNet]
+  set base_name $inst_name
+  set index 0
+  while {[$block findInst $inst_name] ne "NULL" || [$block findNet ${inst_name}_net] ne "NULL"} {
+    incr index
+    set inst_name ${base_name}_$index
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $inst_name]
   set output [odb::dbNet_create $block ${inst_name}_net]
   foreach iterm $loads {
@@ -190,6 +217,8 @@ foreach pin [slew_violators $kept_target] {
   foreach master_name [larger_masters $original] {
     if {[footprint $master_name] eq [footprint $original]} {
       set target $kept_target
+    } elseif {[keeps_size $inst]} {
+      continue
     } else {
       set target $reroute_target
     }
@@ -295,7 +324,8 @@ proc setup_changes {pin} {
       lappend swaps [list $inst $name $faster]
     }
     foreach larger [larger_masters $name] {
-      if {[footprint $larger] ne [footprint $name] && [flavour_of $larger] eq $flavour} {
+      if {[footprint $larger] ne [footprint $name] && [flavour_of $larger] eq $flavour
+          && ![keeps_size $inst]} {
         lappend sizes [list $inst $name $larger]
         break
       }

@@ -6,6 +6,7 @@ set build $::env(FLOW_BUILD)
 set design_input $::env(ECO_BASE)
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
+source flow/scripts/parasitics.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -407,7 +408,7 @@ dict for {name net} $touched {
 puts "cells added: [llength $added], removed: $removed, moved: $moved"
 puts "nets touched: [dict size $touched], wires removed: $wires"
 
-set congestion $build/logs/9_eco_congestion.rpt
+set congestion $build/logs/9_patch_congestion.rpt
 file delete -force $congestion
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $congestion
@@ -441,23 +442,46 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   set rounds $::env(ECO_ROUTE_ITERATIONS)
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set violations $build/logs/9_eco_drc.rpt
+set violations $build/logs/9_patch_drc.rpt
 detailed_route \
   -output_drc $violations \
   -droute_end_iter $rounds \
   -verbose 1
-check_antennas -report_file $build/logs/9_eco_antennas.rpt
+check_antennas -report_file $build/logs/9_patch_antennas.rpt
 
-write_db $build/9_eco.odb
+# The patched and routed top takes the detailed route's name in the ECO's
+# build folder, with its extraction and figures, because the repair stage
+# that follows (eco.tcl, with the top's repair settings) reads the routed
+# database, parasitics and figures of that name.
+write_db $build/9_drt.odb
 
-# Figures of the patch
+# Cells of the routed base top, which the repair stage keeps at their size
+# (ECO_FROZEN_CELLS)
+set handle [open $build/9_drt.start_cells w]
+foreach name [lsort [dict keys $cells_before]] {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $handle $name
+  }
+}
+close $handle
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/9_drt.spef
+foreach corner {slow fast} {
+  read_parasitics -corner $corner $build/9_drt.spef
+}
+set stage 9_drt
+source flow/scripts/report_timing.tcl
+
+# Figures of the patch, after the timing figures of the same file
 set markers 0
 if {[file exists $violations]} {
   set handle [open $violations]
   set markers [regexp -all {violation type:} [read $handle]]
   close $handle
 }
-set handle [open $build/9_eco.figures w]
+set handle [open $build/9_drt.figures a]
 puts $handle [format "%-18s %s" cells_added [llength $added]]
 puts $handle [format "%-18s %s" cells_removed $removed]
 puts $handle [format "%-18s %s" cells_moved $moved]

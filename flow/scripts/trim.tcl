@@ -15,8 +15,10 @@
 # swap that gains most first; each endpoint under the hold margin at FF,
 # paths from ports included, takes a slower flavour the same way. A swap
 # that takes any path through the cell under the other margin, or further
-# under it than it was, is not made. Clock cells and flip-flops are left as
-# they are.
+# under it than it was, is not made. A path's launching flip-flop is among
+# its cells, since its flavour sets its clock-to-output: on run top-35 the
+# one endpoint left after the swaps had every combinational cell in SL
+# already. Clock cells, latches and clock gates are left as they are.
 #
 # Both corners are loaded, so a port's input delay counts from its reference
 # pin's latency at the slow corner, about 5 ps more at FF than sign-off
@@ -106,7 +108,8 @@ proc trim_through {inst kind} {
   return $worst
 }
 
-# Combinational cells of an endpoint's worst path
+# Cells of an endpoint's worst path: its combinational cells and its
+# launching flip-flop
 proc trim_path_cells {pin kind} {
   if {$kind eq "max"} {
     set ends [find_timing_paths -to $pin -path_delay max -corner slow]
@@ -124,8 +127,9 @@ proc trim_path_cells {pin kind} {
     }
     set inst [sta::sta_to_db_inst [$path_pin instance]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || $inst in $found
-        || [regexp {^(S?DF|DHL|DLL|ICG)} [$master getName]]} {
+    set flop [regexp {^S?DF} [$master getName]]
+    if {[$master isBlock] || ([$master isSequential] && !$flop) || $inst in $found
+        || [regexp {^(DHL|DLL|ICG)} [$master getName]]} {
       continue
     }
     lappend found $inst

@@ -13,13 +13,16 @@
 # while its first iteration rerouted every net anyway. Each round so costs
 # a full detailed route (74 minutes on 8 threads in run top-35), and the
 # stage stops after two rounds; what the second leaves stands in the final
-# figures.
+# figures. A full route moves slack by 14 ps and more on paths that no
+# round touched (run top-35's second round: at worst +9.4 ps on its own
+# figures after its edits, -4.3 ps after its route), so the setup margin is
+# 20 ps.
 export ECO_REPAIR              = 1
 export ECO_EXACT               = 1
 export ECO_ROUNDS              = 2
 export ECO_CLOCK_REACH         = 0
 export ECO_CLOCK_SKEW          = 20
-export ECO_SETUP_MARGIN        = 10
+export ECO_SETUP_MARGIN        = 20
 export ECO_HOLD_MARGIN         = 10
 export ECO_SLEW_MARGIN         = 5
 export ECO_SLEW_REROUTE_MARGIN = 20
