@@ -364,7 +364,9 @@ handoff: cluster-views top-views eco-views $(CLUSTER_MODE_SDC) $(TOP_MODE_SDC) $
 # partition's report under build/signoff, so the partition runs first.
 .PHONY: signoff-so_cluster signoff-tropea_so signoff-scripts flat-timing clock-checks final-checks
 
-SIGNOFF_FLAGS ?=
+# A whole run writes its figures to runs/signoff.csv, which the record
+# check of each level reads.
+SIGNOFF_FLAGS ?= --record
 
 signoff-so_cluster: build/so_cluster/10_final.gds cluster-views
 	$(SIGNOFF) run signoff/so_cluster.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/so_cluster

@@ -9,14 +9,17 @@ patience = 4
 # The design and bench read the patched copy under build/eco/src, which
 # make eco-rtl writes, and the included except list is written by make
 # eco-removed from the present patch. The layout is the base revision's
-# routed top with the functional patch of make eco-final.
+# routed top with the functional patch and the timing repair of make
+# eco-final.
 [files]
 synth = "build/tropea_so_eco/1_synth_top.v"
 odb   = "build/tropea_so_eco/10_final.odb"
 gds   = "build/tropea_so_eco/10_final.gds"
 
-# Partitions, SRAMs and every unchanged cell stay where the base revision's
-# routed top has them, and its clock tree stays as built. The patch adds
+# Partitions, SRAMs and every cell of the base top stay where the base
+# revision's routed top has them, and its clock tree stays as built: the
+# ECO's timing repair may give a base cell another threshold flavour, which
+# keeps its footprint, and adds cells, but resizes none. The patch adds
 # one register, u_commit/mode_independent_q, on an existing leaf of the
 # free-running tree, and removes the old next-state gates of the changed
 # registers. The included except list names that register and the removed
