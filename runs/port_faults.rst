@@ -14,7 +14,9 @@ port's reset. Each has a test in the top bench that failed on the RTL of
 commit 59ffb45 and passes on the mended RTL. The partition's ports changed
 with the second mend, so the partition was laid out again (runs cluster-25
 to cluster-27), and it misses setup by 28.1 ps on 22 endpoints of its
-declaration sequencer. The top has not been laid out with the mends yet.
+declaration sequencer. The top was laid out with the mends in runs top-34
+and top-35 (section 5), and the ECO revision on run top-35 in run eco-3.
+Section 5.5 gives the rebuild of both levels on a replaced machine.
 
 1 Tests before the mends
 ========================
@@ -663,6 +665,52 @@ patch's new gates in the commit loop (``eco_4``, ``eco_13``, ``eco_15``, on
 R and L cells) into ``remain_q[1][18]``. The base top has since changed by
 its threshold swaps, so the ECO revision is to be built again on it, and
 its sign-off parts have not been run.
+
+5.5 Both levels built again on a replaced machine
+-------------------------------------------------
+
+The build folder did not survive a change of machine, so both levels were
+built again from their synthesis on 8 threads with the committed scripts.
+Before the repair stages ran, those scripts changed (commit 907edea): the
+top's repair rounds keep 20 ps of setup margin in place of 10 ps, the final
+stage's threshold swaps (trim.tcl) take a path's launching flip-flop among
+its cells, and eco_exact.tcl gains a list of cells that keep their size and
+a suffix for a new cell's name that a cell has taken already, neither of
+which the partition's settings use.
+
+The partition's stages gave run cluster-27's figures at every stage, as in
+the following table (SS setup, FF hold, placement parasitics up to 7_cts,
+global route at 8_grt, extraction after).
+
+========= ========= ========== ======== ====== ======== ==========
+Stage     Setup     Total      Hold FF  Slew   Cells    Time
+========= ========= ========== ======== ====== ======== ==========
+5_gpl     -64.8 ps  -11.43 ns  -2.8 ps  2      31,853   237 s
+6_dpl     +0.8 ps   0          -2.5 ps  1      31,862   155 s
+7_cts     -14.2 ps  -19.0 ps   +2.9 ps  0      33,411   173 s
+8_grt     -40.1 ps  -722.1 ps  -0.7 ps  14     34,852   2,211 s
+9_drt     -58.5 ps  -1.01 ns   -0.8 ps  63     34,852   962 s
+9_eco     -28.1 ps  -326.6 ps  -0.6 ps  0      34,857   2,996 s
+10_final  -28.1 ps  -326.6 ps  -0.6 ps  0      34,857   72 s
+========= ========= ========== ======== ====== ======== ==========
+
+Its whole ``signoff`` run (4 jobs, 828 s) ends as run cluster-27's did,
+with the figures in runs/signoff.csv unchanged::
+
+    SIGNOFF OPEN so_cluster (not signed off): 27 passed; open: slack;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack reads -28.081 ps of setup and +3.167 ps of hold; record is not
+applicable because the run wrote its 17 figures. On the same layout the
+project's clock check misses 18 targets, as its pending row gives, and the
+floorplan check, the scan shift simulation and the four-state reset
+simulation of both synthesised netlists pass.
+
+A scratch session ran the new trim.tcl on a copy of the partition's routed
+database (9_drt) with a setup margin of 0 ps, to try the new code path: 89
+swaps took setup from -58.5 to -45.1 ps and hold at FF from -0.8 to
++1.3 ps, and two of them were flip-flops (SDFHx1 from L to R, for hold).
+The partition's final stage makes no swaps, so this changes nothing built.
 
 6 Not run
 =========

@@ -23,21 +23,24 @@ spine and the line-store pair in the east zone.
 
 ## Status
 
-The block is **not signed off**. The partition's latest full `signoff` run
-(run cluster-27, with the port mends) is SIGNOFF OPEN: it passes 28 checks
-and misses setup by 28.1 ps on 22 endpoints, a miss that three attempts
-have not closed; the run before the mends (run cluster-24) was SIGNOFF
-PASS. The top's only full run is SIGNOFF FAIL (run top-13, from the frozen
-RTL), with routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
-open and no figures recorded. The top with the port mends was built again
-from its tree with the trunk's nets renamed (run top-35), because the
-timer had matched none of the trunk's wires in run top-34's extraction.
-After two repair rounds, each of which routes every net again, and
-threshold swaps in its final stage, `signoff`'s timing group alone reads
--3.9 ps of setup at SS on one endpoint and hold met at every corner, with
-electrical, parasitics and corners passing (runs/port_faults.rst). Its
-whole `signoff` run has not been made. Every open item stands in
-`signoff/pending` with its figure, and the run records are under `runs/`.
+The block is **not signed off**: no level or revision has a SIGNOFF PASS
+with the port mends, and the top and the ECO revision have not had a whole
+`signoff` run with them. The last finished layout of each level and
+revision is given below; each carries the three port mends.
+
+| Level or revision | Last finished layout | Recorded in commit | `signoff` on it |
+|---|---|---|---|
+| Partition `so_cluster` | run cluster-27, to GDS and views; built again from the files of commit 907edea with the same figures at every stage | 17877c8 | whole run SIGNOFF OPEN: 27 checks pass, setup misses by 28.1 ps on 22 endpoints of the declaration sequencer, a miss that three attempts have not closed; before the mends run cluster-24 was SIGNOFF PASS |
+| Top `tropea_so` | run top-35, to its final stage with threshold swaps and GDS, on run cluster-27's views | a52b987 | timing group only: setup -3.9 ps at SS on one endpoint, hold met at every corner, electrical, parasitics and corners pass; the whole run has not been made (run top-13, from the frozen RTL, was SIGNOFF FAIL) |
+| ECO revision | run eco-3, the ECO stage on run top-35's final stage before its threshold swaps | 76c907a | not run; the stage made no timing repair (-38.0 ps of setup by the flow's figures), and its base has changed since |
+
+From commit 907edea on, the top's repair rounds keep a 20 ps setup margin,
+its final stage's threshold swaps take a path's launching flip-flop too,
+and the ECO stage repairs timing after the patch's route with the base
+top's cells kept at their size. No layout of the top or of the ECO revision
+has been finished from those commits (runs/port_faults.rst, section 5.5).
+Every open item stands in `signoff/pending` with its figure, and the run
+records are under `runs/`.
 
 The RTL of both levels is frozen at commit 0a55ec5. Since then it has
 changed only for a report, a review finding or a failing test:
@@ -122,34 +125,34 @@ and every timing figure here rests on them.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 | signoff mutants |
 | RTL coverage by the benches | 90% of lines and branches | top 99.9% and 99.6%; partition 100% and 99.5% | signoff coverage, in CI |
 
-The partition's full `signoff` run (run cluster-24) passes 27 checks, with
-7 not applicable. The top's (run top-13, before the changes
-above) passes 20 and leaves routing, IR drop, DRC, LVS, slack, clocks,
-electrical and levels open, with record failed. The project's flat timing,
-clock-target check and floorplan check on the same layouts are in
-`signoff/pending` and runs/top_signoff.rst; the scan shift simulation and the
-four-state reset simulation pass.
+The partition's latest whole `signoff` run, on the layout of run
+cluster-27 built again from the files of commit 907edea, is SIGNOFF OPEN
+with 27 checks passed and slack open; on the same layout the project's
+floorplan check, scan shift simulation and four-state reset simulation
+pass and its clock-target check misses 18 targets (`signoff/pending`). The
+top's only whole run (run top-13, from the frozen RTL) passed 20 checks
+and left routing, IR drop, DRC, LVS, slack, clocks, electrical and levels
+open, with record failed; the project's flat timing, clock-target check
+and floorplan check on that layout are in `signoff/pending` and
+runs/top_signoff.rst.
 
 ## Open items
 
 Each is in `signoff/pending` with its figure where `signoff` or a project
 script judges it.
 
-- Top timing with the port mends (runs/port_faults.rst): run top-34's
-  extraction lost the clock trunk's wires in the timer (STA-1652 and
-  STA-1650), so its routed figures are void; the trunk's nets are now named
-  apart from their buffers, every SPEF read fails on such a warning, and the
-  top was built again from its tree (run top-35). Its repair rounds route
-  every net again on the kept guides, since a route that kept the other
-  nets' wires stopped with DRT-1231 on a kept scan-enable pin after every
-  retry. After two rounds and the final stage's threshold swaps
-  (flow/scripts/trim.tcl), `signoff`'s timing group reads -3.9 ps of setup
-  at SS on one endpoint, from queue 0's `head_busy` into queue 3's lower
-  SRAM, on a path whose cells are all SL already and whose SRAM is clocked
-  139 ps before the launching register; hold is met at every corner and
-  electrical passes. Its whole `signoff` run has not been made, so its
-  routing, IR drop, DRC and LVS rows in `signoff/pending` still give run
-  top-13's figures.
+- Top timing with the port mends (runs/port_faults.rst): on run top-35's
+  final stage `signoff`'s timing group reads -3.9 ps of setup at SS on one
+  endpoint, from queue 0's `head_busy` into queue 3's lower SRAM, whose
+  clock arrives 139 ps before the launching register's, on a path whose
+  combinational cells are all SL already; hold is met at every corner. Each
+  repair round routes every net again (a route that kept the other nets'
+  wires stopped with DRT-1231), which moved slack by 14 ps and more on
+  paths that no round touched, so from commit 907edea on the rounds keep a
+  setup margin of 20 ps and the final swaps take launching flip-flops too;
+  no layout has been finished with them. The top's whole `signoff` run has
+  not been made, so its routing, IR drop, DRC and LVS rows in
+  `signoff/pending` still give run top-13's figures.
 - Top clock tree: on run top-35's final stage the project's clock check
   misses 38 targets: register skew 54.2 ps at SS against 50 ps, latest
   arrival 540.3 ps against 500 ps (about 350 ps of M4 and M5 trunk to the
@@ -170,20 +173,19 @@ script judges it.
   setup and 1.1 ps of hold to spare, less than the 4 to 6 ps that flat
   timing takes from a block. The SRAM clock lead of 30 to 50 ps cannot
   hold at every corner with the tree's delay scaling by 0.6 from SS to FF.
-- Physical ECO: with the kept commit nets the patch is 17 cells on the
-  synthesised base (run eco-2). The ECO stage finds the leaves of the
-  free-running tree by what they drive, since the designed trunk names them
-  `clock_leaf_<i>_net`. On run top-35's final stage, before its threshold
-  swaps, it ran to its GDS (run eco-3, runs/port_faults.rst): the patch adds
-  17 cells and removes 12, the new register joins one of 562 free-running
-  leaves 20.1 um from its driver, and every net is routed again with no
-  router violation. The stage makes no timing repair, and its final stage
-  reads -38.0 ps of setup through the patch's gates in the commit loop,
-  -3.8 ps of hold at FF and 4 slew misses (flow's figures). The base top
-  has changed since by its threshold swaps, so the ECO revision is to be
-  built again on it; the ECO revision's `signoff` run and the project's
-  scripts on its top, parts of `make signoff`, have not been run.
-  `make handoff` writes the views of both revisions and has not been run.
+- Physical ECO (runs/port_faults.rst): on the routed base top the patch
+  adds 17 cells and removes 12; the new register joins one of the
+  free-running tree's leaves (562 on run top-35, found by what they drive)
+  and a scan chain, and every net is routed again. Run eco-3, on run
+  top-35's final stage before its threshold swaps, routed with no router
+  violation but made no timing repair: its final stage reads -38.0 ps of
+  setup through the patch's gates in the commit loop, -3.8 ps of hold at FF
+  and 4 slew misses (flow's figures). From commit 907edea on, two repair
+  rounds follow the patch with a 10 ps margin, in which no cell of the base
+  top takes another size, since [frozen] placement lets none of them move,
+  and the final stage makes its threshold swaps; that build has not been
+  run. The ECO revision's `signoff` run and the project's scripts on its
+  top have not been run, nor has `make handoff`.
 - A reorder queue reads nothing after a stall of the word path until its
   partition has spent its credits, up to 64 cycles (doc/design_review.rst,
   case 22).
@@ -225,8 +227,8 @@ same flat timing, clock and floorplan checks, reset simulation and scan
 shift simulation. On that top the checks also hold the patch's new register
 to a leaf of the free-running tree that clocks base flip-flops, to a scan
 chain whose other flip-flops keep the routed base top's order, and to a
-known value after reset. These five parts have not been run yet, because no
-routed ECO top exists.
+known value after reset. These five parts have not been run yet: the one
+routed ECO top (run eco-3) was made before its base's threshold swaps.
 
 ## Sign-off targets
 
@@ -237,7 +239,9 @@ revisions' tops after the top's run, the ECO revision's run after those,
 and the ECO's flat timing after its run, since a run of the top needs most
 of the machine's memory. Threads are set by
 `FLOW_CORES` (each flow stage, 4), `JOBS` (each `signoff` run, 4) and
-`TRACE_JOBS` (each Verilator build of the commit trace, 2). A part passes
+`TRACE_JOBS` (each Verilator build of the commit trace, 2). Each whole
+`signoff` run writes its figures to runs/signoff.csv (`SIGNOFF_FLAGS`,
+`--record` by default), which the record check reads. A part passes
 when it exits 0, and a `signoff` run only when its last line is SIGNOFF
 PASS, since the command also exits 0 on SIGNOFF OPEN. A part is skipped when
 its inputs hash as at its last pass, so a stopped run resumes at the stage
