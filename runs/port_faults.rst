@@ -712,10 +712,22 @@ swaps took setup from -58.5 to -45.1 ps and hold at FF from -0.8 to
 +1.3 ps, and two of them were flip-flops (SDFHx1 from L to R, for hold).
 The partition's final stage makes no swaps, so this changes nothing built.
 
+The top was then built again from its synthesis (run top-36), on 8 threads
+and on the rebuilt partition views, with the same scripts up to its
+detailed route as runs top-34 and top-35. Its detailed placement gave run
+top-34's figures (-49.3 ps of setup, -97.9 ps in all, -16.1 ps of hold at
+FF, 32 slew misses, 137,888 cells; global placement 2,090 s and detailed
+placement 749 s with other work beside them), and its tree stage gave run
+top-35's (-111.7 ps, -651.5 ps, +8.4 ps at FF, 2,364 s). Its global route
+had not finished when this record was written. From its repair stage on,
+run top-36 differs from run top-35 by the 20 ps margin and the swaps of
+launching flip-flops above.
+
 6 Not run
 =========
 
-The top's whole `signoff` run (routing, antennas, IR drop, DRC, LVS and the
-project checks of sign-off among them), the ECO revision's sign-off parts,
-flat timing across the hierarchy and the project's clock check on run
-cluster-27 have not been run for this record.
+The top's repair and final stages with the present scripts (run top-36),
+its whole `signoff` run (routing, antennas, IR drop, DRC, LVS and the
+project checks of sign-off among them), the ECO revision's build with its
+repair rounds and its sign-off parts, flat timing across the hierarchy and
+the project's clock check on the top have not been run for this record.

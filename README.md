@@ -38,7 +38,10 @@ From commit 907edea on, the top's repair rounds keep a 20 ps setup margin,
 its final stage's threshold swaps take a path's launching flip-flop too,
 and the ECO stage repairs timing after the patch's route with the base
 top's cells kept at their size. No layout of the top or of the ECO revision
-has been finished from those commits (runs/port_faults.rst, section 5.5).
+has been finished from those commits: the top's rebuild from them (run
+top-36) repeated run top-34's placement and run top-35's tree and had not
+finished its global route when this was written (runs/port_faults.rst,
+section 5.5).
 Every open item stands in `signoff/pending` with its figure, and the run
 records are under `runs/`.
 
