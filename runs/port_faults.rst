@@ -719,8 +719,17 @@ top-34's figures (-49.3 ps of setup, -97.9 ps in all, -16.1 ps of hold at
 FF, 32 slew misses, 137,888 cells; global placement 2,090 s and detailed
 placement 749 s with other work beside them), and its tree stage gave run
 top-35's (-111.7 ps, -651.5 ps, +8.4 ps at FF, 2,364 s). Its global route
-had not finished when this record was written. From its repair stage on,
-run top-36 differs from run top-35 by the 20 ps margin and the swaps of
+did not: with no overflow, and after the stage's repair on the global
+route's parasitics, it reads -1.9 ps of setup on one endpoint, +11.2 ps of
+hold at FF and 5 slew misses with 158,888 cells (26,135.7 um2), where run
+top-35 read -27.6 ps (83.6 ps in all) and +11.9 ps with 26,082.4 um2. The
+stage took 8,735 s against 5,498 s, with other work beside it; its repair
+resized 188 cells and added 1,420 buffers for slew, resized 383 for setup
+(332 of them threshold swaps) and added 2,197 hold buffers. Its scripts and
+settings are those of run top-35's stage, and what made the two differ was
+not found. Run top-36 is therefore a new layout from its global route on;
+its detailed route had not finished when this record was written, and
+from its repair stage on it also takes the 20 ps margin and the swaps of
 launching flip-flops above.
 
 6 Not run

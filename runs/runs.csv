@@ -107,3 +107,4 @@ top-35,tropea_so,10_final,-3.9,-3.9,0.0,0,0,26092.1,49.1,port_faults.rst
 eco-3,tropea_so_eco,10_final,-38.0,-227.9,-3.8,,0,26092.5,49.1,port_faults.rst
 top-36,tropea_so,6_dpl,-49.3,-97.9,-16.1,,,23619.1,48.2,port_faults.rst
 top-36,tropea_so,7_cts,-111.7,-651.5,8.4,,,25700.7,49.0,port_faults.rst
+top-36,tropea_so,8_grt,-1.9,-1.9,11.2,0,,26135.7,49.1,port_faults.rst

@@ -39,8 +39,9 @@ its final stage's threshold swaps take a path's launching flip-flop too,
 and the ECO stage repairs timing after the patch's route with the base
 top's cells kept at their size. No layout of the top or of the ECO revision
 has been finished from those commits: the top's rebuild from them (run
-top-36) repeated run top-34's placement and run top-35's tree and had not
-finished its global route when this was written (runs/port_faults.rst,
+top-36) repeated run top-34's placement and run top-35's tree, and its
+global route reads -1.9 ps of setup against run top-35's -27.6 ps; its
+detailed route had not finished when this was written (runs/port_faults.rst,
 section 5.5).
 Every open item stands in `signoff/pending` with its figure, and the run
 records are under `runs/`.
